@@ -1,0 +1,246 @@
+Kitchenet-LSM interface
+=======================
+
+This is what the neighbouring blocks and software see of ``lsm``: its ports,
+the AHB-Lite register port, the register map, the interrupt, memory BIST and
+the spectrum read-back. The internal design is in the specification
+(``spec.rst``). Lane ``i`` of a per-lane bus is bits ``[i*W +: W]``. The
+figures below are for ``LANES`` = 4.
+
+Ports
+-----
+
+=====================================  ====  ==========  =======  ==========================================
+Port                                   Dir   Width       Clock    Use
+=====================================  ====  ==========  =======  ==========================================
+``clk``                                in    1                    core clock, 130 MHz
+``hclk``                               in    1                    fabric clock, 50 MHz, asynchronous
+``rst_n``                              in    1                    core reset, active low
+``hresetn``                            in    1                    fabric reset, active low
+``can_valid``                          in    LANES       clk      one sample of both streams this cycle
+``can_ref_i``, ``can_ref_q``           in    12 LANES    clk      transmitted reference, two's complement
+``can_res_i``, ``can_res_q``           in    12 LANES    clk      canceller residual, two's complement
+``code_atten``                         out   6 LANES     clk      attenuation code
+``code_step``                          out   4 LANES     clk      canceller step-size code
+``code_valid``                         out   LANES       clk      one-cycle strobe with each new decision
+``ahb_hsel``                           in    1           hclk     AHB-Lite slave select
+``ahb_haddr``                          in    12          hclk     byte address in the 4 KB window
+``ahb_htrans``                         in    2           hclk     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``                         in    1           hclk     1 for a write
+``ahb_hsize``                          in    3           hclk     only 2 (word) is accepted
+``ahb_hwdata``                         in    32          hclk     write data, in the data phase
+``ahb_hready``                         in    1           hclk     bus ready, from the interconnect
+``ahb_hrdata``                         out   32          hclk     read data
+``ahb_hreadyout``                      out   1           hclk     0 stretches the data phase
+``ahb_hresp``                          out   1           hclk     0 OKAY, 1 ERROR
+``irq``                                out   1           hclk     interrupt, active high, level
+``test_mode``                          in    1           static   1 during scan test
+``scan_en``                            in    1           shift    scan shift enable
+``scan_in``                            in    20          shift    scan chain inputs
+``scan_out``                           out   20          shift    scan chain outputs
+=====================================  ====  ==========  =======  ==========================================
+
+Every output leaves a flip-flop. ``code_*`` come from the lane's output
+registers on ``clk``, and ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``irq`` from registers on ``hclk``.
+
+Canceller streams
+~~~~~~~~~~~~~~~~~
+
+A lane takes one sample of both streams in each cycle in which its
+``can_valid`` bit is 1. The rated rate is 64/7 MS/s, which is 512 samples in
+every 7,280 cycles (one every 14.21875 cycles on average). Samples may come in
+any pattern, but two valid samples must be at least 8 cycles apart. A lane
+ignores ``can_valid`` while it is disabled, while the core is in reset and
+while BIST runs.
+
+Codes
+~~~~~
+
+``code_atten`` is the attenuation in steps of 1/8 of a factor of two in
+amplitude (0.7526 dB), 0 to 63. ``code_step`` is the canceller step-size code,
+0 to 15. Both change only in the cycle in which ``code_valid`` is 1, and hold
+otherwise, also while the lane is disabled and through BIST. After a core reset
+``code_atten`` is 63 (47.4 dB, the safest setting) and ``code_step`` is 15, and
+``code_valid`` is 0. A lane that has no qualifying bin in a block (every bin
+below its power floor) makes no decision: ``code_valid`` stays 0 and the codes
+hold.
+
+AHB-Lite register port
+----------------------
+
+The port is an AHB-Lite slave on ``hclk``. It takes single 32-bit transfers at
+word-aligned addresses. A transfer starts in a cycle with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` all 1. Each transfer crosses into the core
+clock domain and back, so the data phase is stretched by ``ahb_hreadyout`` = 0
+for 6 to 12 ``hclk`` cycles. Bursts are taken as sequences of single
+transfers.
+
+The slave gives the two-cycle ERROR response of AHB-Lite (``ahb_hresp`` = 1
+with ``ahb_hreadyout`` = 0, then ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1)
+for:
+
+- a transfer with ``ahb_hsize`` other than 2,
+- a transfer with ``ahb_haddr[1:0]`` other than 0,
+- any transfer that starts while the core is in reset, and any that is in
+  progress when the core reset asserts.
+
+An erroneous write changes nothing, and an erroneous read returns 0. Addresses
+that the map below does not name read as 0 and ignore writes, with an OKAY
+response. ``ahb_hrdata`` is 0 except in the last cycle of an OKAY read.
+
+While ``hresetn`` is 0 the slave holds ``ahb_hreadyout`` at 1 and
+``ahb_hresp`` at 0 and starts no transfer. A fabric reset alone leaves the
+core, its registers and the running lanes untouched. A write that has crossed
+into the core when ``hresetn`` falls still completes in the core, with the
+address and data that the bus gave, and a write that has not crossed is
+dropped whole. A core reset alone leaves the fabric side ready. After either
+reset ends, the first transfer may start in the first ``hclk`` cycle.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``hresetn`` assert asynchronously and release through two-stage
+synchronizers in their own domain. Each must be held low for at least 100 ns
+(5 ``hclk`` cycles and 13 ``clk`` cycles), which covers both synchronizers and
+the request and acknowledge handshake between the clocks on both sides. Both
+clocks run during a reset. The core reset clears every lane, the evaluator,
+the register file and BIST, and sets every register to its reset value.
+
+Register map
+------------
+
+Offsets are bytes from the window's base. Access types: RW read and write, RO
+read only, W1C write 1 to clear, W1S write 1 to start (reads 0).
+
+Common registers
+~~~~~~~~~~~~~~~~
+
+======  ==================  ======  ==========  ===================================================
+Offset  Name                Access  Reset       Fields
+======  ==================  ======  ==========  ===================================================
+0x000   ``ID``              RO      0x4C534D01  identification, ``LSM`` and version 1
+0x004   ``LANE_EN``         RW      0           [LANES-1:0] lane enables
+0x008   ``STATUS``          RO      0x0000000F  [3:0] lane idle, [8] BIST pending or running,
+                                                [9] BIST done since reset, [10] BIST start refused,
+                                                [11] read-back busy
+0x00C   ``IRQ_STATUS``      W1C     0           [3:0] margin alarm, [7:4] overrun,
+                                                [8] BIST done, [9] enable write held off
+0x010   ``IRQ_ENABLE``      RW      0           the bits of ``IRQ_STATUS``
+0x014   ``BIST_CTRL``       W1S     0           [0] start BIST
+0x018   ``BIST_RESULT``     RO      0           [23:0] fail bit of each macro, ``6*lane + m``
+0x020   ``RB_CTRL``         RW      0           [8:0] bin, [13:12] lane; a write starts a read-back
+0x024   ``RB_SXX``          RO      0           S_xx word of the bin read back
+0x028   ``RB_SXY_LO``       RO      0           S_xy word [31:0]
+0x02C   ``RB_SXY_HI``       RO      0           S_xy word [63:32]
+======  ==================  ======  ==========  ===================================================
+
+The macro index ``m`` in ``BIST_RESULT`` is 0 for REF0, 1 REF1, 2 RES0,
+3 RES1, 4 S_xy and 5 S_xx.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane ``i`` has a block of registers at 0x100 + 0x40 i.
+
+======  ==================  ======  ==========  ===================================================
+Offset  Name                Access  Reset       Fields
+======  ==================  ======  ==========  ===================================================
++0x00   ``AVG_SHIFT``       RW      3           [2:0] averaging shift m, S += (P - S) 2^-m
++0x04   ``NOM_GAIN``        RW      0           [7:0] nominal forward gain, 1/8 octave steps
++0x08   ``POWER_FLOOR``     RW      0           [31:26] exponent, [25:0] mantissa, as S_xx
++0x0C   ``MARGIN_LOW``      RW      0x0600      [15:0] attack threshold, signed, 1/256 dB
++0x10   ``MARGIN_HIGH``     RW      0x0C00      [15:0] release threshold, signed, 1/256 dB
++0x14   ``ALARM_LEVEL``     RW      0x0300      [15:0] alarm threshold, signed, 1/256 dB
++0x18   ``ATTACK``          RW      0x00040104  [5:0] attack step, [13:8] release step,
+                                                [23:16] release count
++0x20   ``MARGIN``          RO      0           [15:0] margin, signed, 1/256 dB, [24:16] worst bin,
+                                                [31] last block had no qualifying bin
++0x24   ``GAIN``            RO      0x000F003F  [5:0] attenuation code, [11:8] step code,
+                                                [23:16] forward gain code
++0x28   ``DECISIONS``       RO      0           [15:0] decisions since reset, wrapping
+======  ==================  ======  ==========  ===================================================
+
+Register fields not named read as 0. Configuration may be written at any time
+and takes effect at the lane's next block, except ``AVG_SHIFT``, which is
+sampled when the averager starts a block.
+
+``MARGIN`` keeps the last decision's margin and worst bin. Its bit 31 is set
+by a block with no qualifying bin, which leaves [24:0] unchanged, and cleared
+by the next decision.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is 1 while any bit of ``IRQ_STATUS`` is set together with its bit in
+``IRQ_ENABLE``. A status bit is set by its event and stays set until software
+writes 1 to it. An event in the same core cycle as the clearing write sets the
+bit again. ``irq`` follows the status with a delay of at most 4 ``hclk``
+cycles.
+
+=========  ====================================================================
+Bit        Event
+=========  ====================================================================
+[3:0]      a decision of lane i with a margin below its ``ALARM_LEVEL``
+[7:4]      a block of lane i dropped because the previous one was still in work
+[8]        BIST finished
+[9]        ``LANE_EN`` was written while BIST was pending or running
+=========  ====================================================================
+
+Lane enable
+-----------
+
+Setting a lane's enable starts its capture at the next valid sample. The first
+block after an enable loads the averages (S = P) instead of updating them.
+Clearing an enable aborts the block in capture, in the FFT and in the
+averager. If the lane has already asked for the evaluator, the pass still
+runs to its end and its result is discarded, so the codes do not change. The
+lane then reports idle in ``STATUS`` and its clock stops. Clearing and setting
+an enable keeps the codes and the attenuation state.
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CTRL[0]`` starts BIST if every bit of ``LANE_EN`` is 0;
+otherwise the start is refused and ``STATUS[10]`` is set until the next
+accepted start. An accepted start sets ``STATUS[8]``, waits until every lane
+is idle, and then runs March C- with a solid and a checkerboard background
+over all 24 macros at once. It takes 10,240 cycles plus at most 40. At the end
+``BIST_RESULT`` holds a 1 for each failing macro, ``STATUS[8]`` clears,
+``STATUS[9]`` and ``IRQ_STATUS[8]`` are set. A write to ``LANE_EN`` while
+``STATUS[8]`` is 1 is stored and read back, but takes effect only when BIST
+ends, and it sets ``IRQ_STATUS[9]``. A start while BIST is pending or running
+is ignored. BIST leaves its last pattern in the power memories, and every lane
+reloads its averages at its next enable.
+
+Spectrum read-back
+------------------
+
+Writing ``RB_CTRL`` asks lane ``RB_CTRL[13:12]`` for bin ``RB_CTRL[8:0]`` and
+sets ``STATUS[11]``. The lane reads the bin from its power memories when they
+are free: at once if the lane is disabled and idle, otherwise after its
+averager and its evaluator pass of the current block. The word then travels
+over the spectrum bus in a gap between passes, so no pass waits for it. When
+it arrives, ``RB_SXX``, ``RB_SXY_LO`` and ``RB_SXY_HI`` are loaded and
+``STATUS[11]`` clears. A read-back returns the averages after the latest
+update. A write to ``RB_CTRL`` while ``STATUS[11]`` is 1 is ignored. A
+read-back asked for during BIST waits until BIST ends. For a lane index at or
+above ``LANES`` the read-back completes at once with zeros.
+
+Where requests meet
+-------------------
+
+======================================  ========================================================
+Case                                    Outcome
+======================================  ========================================================
+read-back against the lane's update     served after the averager and the evaluator pass
+two lanes ask the evaluator together    round robin, starting from the lane after the one
+                                        served last (lane 0 first after reset)
+lane disabled with a decision pending   the pass finishes, its result is discarded, then idle
+lane disabled during its own pass       as above; the other lanes' passes are not delayed
+``LANE_EN`` written during BIST         stored, applied when BIST ends, ``IRQ_STATUS[9]`` set
+BIST start with a lane enabled          refused, ``STATUS[10]`` set
+block closes while the lane is busy     block dropped, ``IRQ_STATUS[4+i]`` set
+status event and its W1C write          the bit stays set
+AHB transfer during a core reset        ERROR response
+======================================  ========================================================

@@ -1,0 +1,416 @@
+Kitchenet-LSM specification
+===========================
+
+Kitchenet-LSM (design level ``lsm``) is the loop-stability monitor of a
+four-channel DVB-T2 gap-filler, in IHP SG13G2 at 130 MHz. Each of its lanes
+watches one channel. A lane captures 512-sample blocks of the transmitted
+reference and of the canceller residual, transforms both with a
+block-floating-point FFT, windows them in frequency and keeps exponentially
+averaged reference power S_xx and cross power S_xy for every bin. A shared
+evaluator scales each bin by the lane's forward gain G, forms the open-loop
+response L = G S_xy / S_xx and finds the least distance of L from minus one
+over the channel. The lane's gain controller turns that margin into an
+attenuation code and a canceller step-size code. The top parameter ``LANES``
+is 4; 2 is the accepted variant.
+
+The ports and registers are in ``interface.rst``. This document fixes the
+number formats, the schedule and the unit boundaries, exactly enough for the
+reference model in ``model/`` to match the RTL bit for bit.
+
+Clocks, modes and resets
+------------------------
+
+======  ========  ==================  ====================================
+Clock   Port      Period              Use
+======  ========  ==================  ====================================
+clk     ``clk``   7.692 ns (130 MHz)  lanes, evaluator, registers, BIST
+hclk    ``hclk``  20 ns (50 MHz)      AHB-Lite bridge only
+shift   both      40 ns (25 MHz)      scan shift, both driven by the tester
+======  ========  ==================  ====================================
+
+``clk`` and ``hclk`` are asynchronous. There are two modes, ``func`` and
+``shift``. In ``shift`` ``test_mode`` and ``scan_en`` are 1, every clock gate
+is open and the reset synchronizers are bypassed. Setup uncertainty is 3% of
+the period (0.231, 0.6 and 1.2 ns), hold uncertainty 50 ps, and derates 5%
+early and late on cells and nets.
+
+Each lane region has its own core reset synchronizer, and the centre has one
+for the evaluator, the register file and the core side of the bridge. The
+fabric side of the bridge has an ``hresetn`` synchronizer, and a second
+synchronizer on ``hclk`` brings the core reset into the fabric domain so that
+the bridge can answer ERROR while the core is in reset. Only the handshake
+control of the bridge is reset. The held address, write flag, write data and
+read data have no reset and are loaded only while the other side is idle, so
+a reset of one side cannot change what the other side is using.
+
+Number formats
+--------------
+
+=============  ==============================================================
+Quantity       Format
+=============  ==============================================================
+input sample   12-bit two's complement I and Q
+buffer sample  16-bit two's complement I and Q, the input times 16
+buffer word    ``{Q odd, I odd, Q even, I even}``, 16 bits each, LSB first
+block exponent 4-bit unsigned, E, the sum of the pass shifts (0 to 13)
+S_xx word      ``{e[5:0], m[25:0]}``, value m 2^e, m unsigned
+S_xy word      ``{e[5:0], r[28:0], i[28:0]}``, value (r + j i) 2^e, r, i signed
+G              16-bit mantissa g, 5-bit exponent h, value g 2^(h-15)
+d              16-bit signed, log2 abs(1 + L) in units of 2^-10
+margin         16-bit signed, dB in units of 1/256 dB
+gain code      8-bit unsigned, forward gain in units of 1/8 octave
+=============  ==============================================================
+
+A buffer word holds samples 2w (bits [31:0]) and 2w+1 (bits [63:32]) at word
+address w. Rounding follows two rules throughout:
+
+- ``rsh(x, s)`` is floor((x + 2^(s-1)) / 2^s) for s > 0 and x for s = 0, on
+  signed or unsigned x (round half up).
+- ``msb(x)`` is floor(log2 x) for x > 0.
+
+FFT
+---
+
+The FFT is a 512-point radix-4 decimation in frequency with spans 128, 32, 8
+and 2, then one radix-2 pass of span 1, in place on both streams of the working
+set in lockstep. Each stream keeps its own scaling. Before a pass, M is the
+largest magnitude of any I or Q value in that stream's block (abs(-32768) is
+32768). Capture measures M for the first pass, and each pass measures it on
+the values it writes.
+
+A radix-4 pass of span S (L = 4S) takes, for each n with q = n mod S in
+every group, a = x[n], b = x[n+S], c = x[n+2S], d = x[n+3S], and forms
+
+- t0 = a + c, t1 = a - c, t2 = b + d, t3 = b - d
+- y0 = t0 + t2, y2 = t0 - t2
+- y1 = (t1.re + t3.im) + j (t1.im - t3.re), which is t1 - j t3
+- y3 = (t1.re - t3.im) + j (t1.im + t3.re), which is t1 + j t3
+
+It shifts each by s: z_k = rsh(y_k, s) on I and Q, where s is 0 if M <= 4096,
+1 if M <= 8192, 2 if M <= 16384, and 3 otherwise. It then writes x[n] = z0 and
+x[n + kS] = rot(z_k, k q 512 / L) for k = 1, 2, 3. With the twiddle
+w_t = (wr_t, wi_t), wr_t = rnd(32767 cos(2 pi t / 512)),
+wi_t = -rnd(32767 sin(2 pi t / 512)), rnd rounding half away from zero,
+
+- rot(z, t).re = rsh(z.re wr_t - z.im wi_t, 15)
+- rot(z, t).im = rsh(z.re wi_t + z.im wr_t, 15)
+
+For t = 0 the rotation is still computed (wr_0 = 32767), so z0 of a butterfly
+is the only value written unrotated. The radix-2 pass takes a = x[2m],
+b = x[2m+1], writes x[2m] = rsh(a + b, s) and x[2m+1] = rsh(a - b, s), with s
+0 if M <= 16383 and 1 otherwise. No value overflows 16 bits under these rules.
+The block exponent is E = the sum of the five shifts. The stored values then
+approximate the unnormalised DFT of the buffer samples divided by 2^E.
+
+After the last pass, buffer position p = 128 b1 + 32 b2 + 8 b3 + 2 b4 + b5
+holds bin k = b1 + 4 b2 + 16 b3 + 64 b4 + 256 b5. Bin k therefore lies in
+word ``{k[1:0], k[3:2], k[5:4], k[7:6]}``, in the half given by k[8].
+
+Averager
+--------
+
+The averager reads the two working buffers in natural bin order and windows
+in frequency, circularly:
+
+- Wx[k] = 2 X[k] - X[k-1] - X[k+1], and Wy[k] alike from the residual,
+  18-bit I and Q (the 1/4 of the window is dropped, since it cancels)
+- P = Wx.re^2 + Wx.im^2 (unsigned), at exponent 2 Ex
+- C = Wy conj(Wx), C.re = Wy.re Wx.re + Wy.im Wx.im,
+  C.im = Wy.im Wx.re - Wy.re Wx.im (signed), at exponent Ex + Ey
+
+Ex and Ey are the two block exponents. P and C are converted to the memory
+formats, and the memories are updated in place. The normalising rule for an
+unsigned value v at exponent b into an S_xx word is: e = max(0, b + msb(v) -
+24), m = v 2^(b - e) (exact) if b >= e, else rsh(v, e - b); v = 0 gives e = 0,
+m = 0. For a signed pair (r, i) at b into an S_xy word, the same rule applies
+with msb(max(abs(r), abs(i))) - 27. Both leave one bit of headroom, so the
+rounding never carries out of the mantissa.
+
+With m_avg = ``AVG_SHIFT`` and G = 8 guard bits, an update of S_xx by P is:
+
+1. (mp, ep) = normalise(P, 2 Ex); (ms, es) is the stored word.
+2. ew = max(es, ep); a = rsh(ms 2^8, ew - es); b = rsh(mp 2^8, ew - ep).
+3. u = a + rsh(b - a, m_avg).
+4. The new word is normalise(u, ew - 8).
+
+S_xy is updated alike, component by component, with the shared exponents. On
+the first block after an enable (``load``), the new words are the normalised
+P and C. The largest exponent reached is 38, so no exponent saturates.
+
+Evaluator
+---------
+
+For each bin the evaluator takes the S_xx word (mx, ex), the S_xy word
+(yr, yi, ey), the lane's G (g, h) and the lane's ``POWER_FLOOR`` (mf, ef).
+
+1. The bin qualifies if mx != 0 and, when mf != 0, mx 2^ex >= mf 2^ef
+   (compared exactly).
+2. A = mx 2^sa, sa = 25 - msb(mx), so A is in [2^25, 2^26).
+3. tr = g yr, ti = g yi. If both are 0, d = 0. Otherwise pt = msb(max(abs(tr),
+   abs(ti))), st = 29 - pt, and Tr = tr 2^st (exact) if st >= 0, else
+   rsh(tr, -st); Ti alike.
+4. delta = (ey + h - 15 - st + 29) - (ex - sa + 25). If delta <= 0:
+   Ar = A 2^4 and (Tr, Ti) are shifted by rsh(., -delta). If delta > 0:
+   Ar = rsh(A 2^4, delta) and (Tr, Ti) stay. A shift of 40 or more gives 0.
+5. Nr = Ar + Tr, Ni = Ti. If both are 0, d = -32768.
+6. pn = msb(max(abs(Nr), abs(Ni))), sn = pn - 15; Nr, Ni are shifted to
+   rsh(., sn) if sn > 0, else by 2^-sn (exact). Q = Nr^2 + Ni^2.
+7. lg(x) = 1024 msb(x) + LT[f], where f is the 8 bits of x below its leading
+   one (zero-filled below bit 0) and LT[i] = rnd(1024 log2(1 + (i + 0.5) /
+   256)).
+8. d = floor((lg(Q) - 2 lg(A)) / 2) + 1024 (sn + max(0, delta) - 4),
+   saturated to [-32768, 32767].
+
+The evaluator keeps the least d over the qualifying bins and the lowest bin
+that has it. margin = rsh(d_min 24660, 14), saturated to 16 bits, so the
+margin is 20 log10(2) d in units of 1/256 dB. If no bin qualifies, the result
+carries ``novalid`` and no margin.
+
+Gain controller
+---------------
+
+On each result of its own lane that is not discarded and not ``novalid``, with
+the margin M:
+
+- M < ``MARGIN_LOW``: atten = min(63, atten + attack step), count = 0.
+- M > ``MARGIN_HIGH``: count = count + 1; if count >= max(1, release count),
+  atten = max(0, atten - release step) and count = 0.
+- otherwise count = 0.
+- step = 15 - clamp(floor((M - ``MARGIN_LOW``) / 512), 0, 15).
+- M < ``ALARM_LEVEL`` raises the lane's alarm.
+- gain code F = max(0, ``NOM_GAIN`` - atten), h = F[7:3], g = GT[F[2:0]],
+  GT = 32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097
+  (rnd(32768 2^(k/8))).
+
+The new codes leave on the output registers with a one-cycle ``code_valid``.
+The G of a pass is the one computed from the attenuation at the time the
+burst starts. After a core reset atten = 63, step = 15, count = 0.
+
+Lane schedule
+-------------
+
+A block is 512 samples, exactly 7,280 cycles at the rated rate. While set c
+captures block n+1, set 1-c holds block n.
+
+==========================================  ==================
+Step                                        Cycles (at most)
+==========================================  ==================
+last sample at the input register to close  4
+FFT, five passes of 512 memory cycles       2,700
+averager, 1,024 memory cycles and drain     1,070
+waiting for three other lanes               1,680
+own evaluation                              560
+gain controller to the output register      10
+total                                       6,024
+==========================================  ==================
+
+The latency limit is 7,000 cycles, so 14% is left. A lane is busy from the
+close of a block until its result arrives, at most 6,024 cycles, so at the
+rated rate no block is dropped. A block that closes while the lane is busy is
+dropped, its capture set is reused, and the overrun flag is raised.
+
+Spectrum buses
+--------------
+
+Lanes 0 to LANES/2-1 use the west bus and the rest the east bus. A bus is a
+chain of lane ports, from the outer lane to the inner one, and then the
+evaluator's input register. Each stage is a register. A beat carries
+``valid``, ``kind`` (0 gain, 1 bin, 2 read-back), ``last``, ``lane`` and 96
+bits of data. A burst is one gain beat (data[20:0] = ``{h, g}``) and 512 bin
+beats in bin order (data = ``{S_xx word, S_xy word}``), ``last`` on bin 511.
+A read-back is one beat of kind 2. Requests and grants are single wires
+between each lane and the evaluator, registered at both ends. The evaluator
+grants one lane at a time, round robin from the lane after the one served
+last, and grants again only when the last beat and the result are through.
+Eval requests go first; a read-back is granted only when no pass is asked
+for. Results go back on a broadcast chain through the lane ports.
+
+Unit interfaces
+---------------
+
+Memory wrappers register every input (the pin band) and the read data. A read
+asked for in cycle t (``men``, ``ren``, ``addr`` at the wrapper inputs in that
+cycle) gives ``dout`` from cycle t+3, held until the next read. A write asked
+for in cycle t reaches the macro two edges later. In ``test_mode`` the wrapper
+holds the macro's A_MEN, A_BIST_EN and A_BIST_MEN at 0. A_DLY is tied to 1 and
+A_BIST_CLK joins A_CLK.
+
+.. code-block:: verilog
+
+   module lsm_sram_256x64 (input clk, input rst_n, input test_mode,
+     input men, input wen, input ren, input [7:0] addr, input [63:0] din,
+     input [63:0] bm, output [63:0] dout,
+     input bist_en, input bist_men, input bist_wen, input bist_ren,
+     input [7:0] bist_addr, input [63:0] bist_din, input [63:0] bist_bm);
+   // lsm_sram_512x64: addr and bist_addr [8:0]
+   // lsm_sram_512x32: addr [8:0], data and masks [31:0]
+
+   module lsm_clock_gate (input clk, input enable, input scan_en, output gclk);
+   module lsm_sync #(parameter WIDTH = 1) (input clk, input rst_n,
+     input [WIDTH-1:0] d, output [WIDTH-1:0] q);
+   module lsm_reset_sync (input clk, input rst_n_in, input test_mode,
+     output rst_n_out);
+
+The FFT of a lane (sequencer, twiddle ROM and two datapaths):
+
+.. code-block:: verilog
+
+   module lsm_fft (input clk, input rst_n,
+     input start, input abort, input [15:0] peak_ref, input [15:0] peak_res,
+     output busy, output done, output [3:0] exp_ref, output [3:0] exp_res,
+     output mem_men, output mem_wen, output mem_ren, output [7:0] mem_addr,
+     output [63:0] ref_wdata, output [63:0] res_wdata,
+     input [63:0] ref_rdata, input [63:0] res_rdata);
+
+``start`` is a pulse; ``busy`` is 1 from the cycle after it until ``done``,
+a one-cycle pulse in which ``exp_ref`` and ``exp_res`` are valid (and stay
+until the next start). ``abort`` clears the unit in one cycle with no
+further memory access. Writes use the whole word.
+
+.. code-block:: verilog
+
+   module lsm_capture (input clk, input rst_n, input enable,
+     input can_valid, input [11:0] can_ref_i, input [11:0] can_ref_q,
+     input [11:0] can_res_i, input [11:0] can_res_q,
+     input working_busy,
+     output block_start, output block_set, output overrun,
+     output [15:0] peak_ref, output [15:0] peak_res,
+     output capture_set,
+     output mem_men, output mem_wen, output [7:0] mem_addr,
+     output [63:0] ref_wdata, output [63:0] res_wdata, output [63:0] mem_bm);
+
+The input registers are in ``lsm_capture`` and load every cycle. With
+``enable`` 0 the unit forgets its partial block. After the 512th sample of a
+block is written, ``block_start`` pulses if ``working_busy`` is 0, together
+with ``block_set`` (the set just filled) and the peaks, and the unit swaps to
+the other set. Otherwise ``overrun`` pulses and the set is filled again.
+``capture_set`` names the set being filled.
+
+.. code-block:: verilog
+
+   module lsm_averager (input clk, input rst_n,
+     input start, input abort, input load, input [2:0] avg_shift,
+     input [3:0] exp_ref, input [3:0] exp_res,
+     output busy, output done,
+     output buf_men, output buf_ren, output [7:0] buf_addr,
+     input [63:0] ref_rdata, input [63:0] res_rdata,
+     output sxx_men, output sxx_wen, output sxx_ren, output [8:0] sxx_addr,
+     output [31:0] sxx_wdata, input [31:0] sxx_rdata,
+     output sxy_men, output sxy_wen, output sxy_ren, output [8:0] sxy_addr,
+     output [63:0] sxy_wdata, input [63:0] sxy_rdata);
+
+.. code-block:: verilog
+
+   module lsm_gain_ctrl (input clk, input rst_n,
+     input res_valid, input res_discard, input [15:0] res_margin,
+     input res_novalid,
+     input [7:0] nom_gain, input [15:0] margin_low, input [15:0] margin_high,
+     input [15:0] alarm_level, input [5:0] attack_step,
+     input [5:0] release_step, input [7:0] release_count,
+     output [5:0] code_atten, output [3:0] code_step, output code_valid,
+     output alarm, output decision,
+     output [15:0] g_mant, output [4:0] g_exp, output [7:0] gain_code);
+
+.. code-block:: verilog
+
+   module lsm_lane_port #(parameter LANE = 0) (input clk, input rst_n,
+     input own_valid, input [1:0] own_kind, input own_last,
+     input [95:0] own_data,
+     input up_valid, input [1:0] up_kind, input up_last, input [1:0] up_lane,
+     input [95:0] up_data,
+     output dn_valid, output [1:0] dn_kind, output dn_last,
+     output [1:0] dn_lane, output [95:0] dn_data,
+     input res_in_valid, input [1:0] res_in_lane, input [15:0] res_in_margin,
+     input [8:0] res_in_bin, input res_in_novalid,
+     output res_out_valid, output [1:0] res_out_lane,
+     output [15:0] res_out_margin, output [8:0] res_out_bin,
+     output res_out_novalid,
+     output own_res_valid, output [15:0] own_res_margin,
+     output [8:0] own_res_bin, output own_res_novalid);
+
+.. code-block:: verilog
+
+   module lsm_evaluator #(parameter LANES = 4) (input clk, input rst_n,
+     input scan_en,
+     input [LANES-1:0] req, input [LANES-1:0] rb_req,
+     output [LANES-1:0] grant,
+     input west_valid, input [1:0] west_kind, input west_last,
+     input [1:0] west_lane, input [95:0] west_data,
+     input east_valid, input [1:0] east_kind, input east_last,
+     input [1:0] east_lane, input [95:0] east_data,
+     input [32*LANES-1:0] power_floor,
+     output res_valid, output [1:0] res_lane, output [15:0] res_margin,
+     output [8:0] res_bin, output res_novalid,
+     output rb_valid, output [95:0] rb_data);
+
+``grant`` is a one-cycle pulse. The lane answers with its burst or its
+read-back beat and drops its request.
+
+.. code-block:: verilog
+
+   module lsm_mbist (input clk, input rst_n, input start,
+     output busy, output done, output [5:0] fail,
+     output bist_en, output [5:0] bist_men, output bist_wen, output bist_ren,
+     output [8:0] bist_addr, output [63:0] bist_din,
+     input [63:0] ref0_dout, input [63:0] ref1_dout, input [63:0] res0_dout,
+     input [63:0] res1_dout, input [63:0] sxy_dout, input [31:0] sxx_dout);
+
+``lsm_lane`` holds one lane: its reset synchronizer, root clock gate, capture,
+FFT, averager, gain controller, BIST engine, control (``lsm_lane_ctrl``), the
+burst and read-back reader and the six memories. Its configuration inputs and
+status outputs are registered inside the lane, since they cross up to 3 mm.
+
+.. code-block:: verilog
+
+   module lsm_lane #(parameter LANE = 0) (input clk, input rst_n,
+     input test_mode, input scan_en,
+     input can_valid, input [11:0] can_ref_i, input [11:0] can_ref_q,
+     input [11:0] can_res_i, input [11:0] can_res_q,
+     output [5:0] code_atten, output [3:0] code_step, output code_valid,
+     input cfg_enable, input [2:0] cfg_avg_shift, input [7:0] cfg_nom_gain,
+     input [15:0] cfg_margin_low, input [15:0] cfg_margin_high,
+     input [15:0] cfg_alarm_level, input [5:0] cfg_attack_step,
+     input [5:0] cfg_release_step, input [7:0] cfg_release_count,
+     output st_idle, output st_overrun, output st_alarm, output st_decision,
+     output [15:0] st_margin, output [8:0] st_worst_bin, output st_novalid,
+     output [5:0] st_atten, output [3:0] st_step, output [7:0] st_gain_code,
+     output eval_req, output rb_req, input grant,
+     output own_valid, output [1:0] own_kind, output own_last,
+     output [95:0] own_data,
+     input res_valid, input [15:0] res_margin, input [8:0] res_bin,
+     input res_novalid,
+     input rb_start, input [8:0] rb_bin,
+     input bist_start, output bist_busy, output bist_done,
+     output [5:0] bist_fail,
+     output port_active);
+
+``st_overrun``, ``st_alarm``, ``st_decision`` and ``bist_done`` are one-cycle
+pulses; ``st_novalid`` is a level that follows the last result. ``rb_start``
+is a one-cycle pulse. ``port_active`` is 1 while the lane is enabled, not
+idle, or has a read-back in flight; the top ORs it over a bus to enable the
+lane ports' clock branch. ``st_idle`` is 1 only when the lane is disabled, its
+pipelines are clear, no request or result is outstanding, its macros are idle
+and ``code_valid`` is 0. The root clock gate is enabled by ``cfg_enable``,
+``!st_idle``, BIST and a pending read-back, and by ``scan_en`` on its test pin.
+
+``lsm_regs`` is the register file in the core domain, and ``lsm_ahb_bridge``
+the AHB-Lite slave with its crossing into the core. Between them:
+
+.. code-block:: verilog
+
+   module lsm_ahb_bridge (input hclk, input hresetn, input clk, input rst_n,
+     input test_mode,
+     input ahb_hsel, input [11:0] ahb_haddr, input [1:0] ahb_htrans,
+     input ahb_hwrite, input [2:0] ahb_hsize, input [31:0] ahb_hwdata,
+     input ahb_hready,
+     output [31:0] ahb_hrdata, output ahb_hreadyout, output ahb_hresp,
+     input irq_core, output irq,
+     output reg_wr, output reg_rd, output [11:2] reg_addr,
+     output [31:0] reg_wdata, input [31:0] reg_rdata);
+
+``rst_n`` here is the centre's synchronized core reset. ``reg_wr`` and
+``reg_rd`` are one-cycle pulses on ``clk``, and ``reg_rdata`` is valid in the
+cycle after ``reg_rd``. ``irq_core`` is the register file's interrupt level,
+which the bridge synchronizes into ``hclk`` and registers onto ``irq``.
+``lsm`` connects the lanes, their ports, the evaluator, the register file and
+the bridge.
