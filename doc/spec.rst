@@ -414,3 +414,107 @@ cycle after ``reg_rd``. ``irq_core`` is the register file's interrupt level,
 which the bridge synchronizes into ``hclk`` and registers onto ``irq``.
 ``lsm`` connects the lanes, their ports, the evaluator, the register file and
 the bridge.
+
+Clock structure
+---------------
+
+The ``clk`` pin is at the west end, and its trunk runs east along the strip
+with a non-default rule of double width and spacing. Each lane has a root
+clock gate, enabled while the lane is enabled or not yet idle, while BIST runs
+and while a read-back is pending. The evaluator's datapath has its own gate,
+which opens on any request and stays open for a pass. Each lane port has its
+own branch, enabled while any lane of its bus is enabled or busy. Synthesis
+adds enable gating below these gates. Every clock gate takes ``scan_en`` on its
+test pin. ``hclk`` only feeds the bridge and the fabric-side synchronizers in
+the centre.
+
+The macros of a lane are clocked from its root gate through a short tree that
+arrives 0.9 to 1.2 ns before the lane's registers. At the slow corner the
+512-word macros give read data 6.42 to 6.56 ns after their clock and the
+256-word ones 5.15 to 5.40 ns, so with an advance of 0.9 ns the worst read path
+is 6.56 - 0.9 + 0.33 (5% derate) + 0.23 (uncertainty) + 0.1 (setup) = 6.32 ns
+of the 7.69 ns period. The same advance covers most of the macros' input hold
+(1.05 to 1.22 ns at slow, 0.41 ns at fast), and hold repair covers the rest.
+Every macro output goes straight into a flip-flop at the macro's pin edge.
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+insertion delay to a lane at the far end of the strip is not part of a port
+budget. The port registers of each interface must stay within 300 ps of that
+mean (500 ps where macros are involved).
+
+Power
+-----
+
+Full load is the testbench's sustained four-lane workload, about 90 mW at the
+typical corner, about half of it in the macros. A disabled lane draws only
+leakage and its share of the trunk, because its root gate is closed. Idle
+standard-cell power is expected near 3% of full load (the limit is 15%) and
+one active lane near 27% (the limit is 35%).
+
+The grid has Metal1 followpin rails, horizontal Metal5 straps (also over the
+macros, where they cross the macros' Metal4 supply pins) and vertical
+TopMetal1 straps. TopMetal2 belongs to the chip, which feeds each rail through
+six taps on the block's TopMetal1 at x = (2k + 1) W / 12, k = 0 to 5, near the
+strip's centre line. These taps are the sign-off power sources. The
+requirement is a static drop under 2% per rail at 1.25 times full-load power.
+Static drop scales with current, so this is 2% / 1.25 = 1.6% at the
+workload's power, which is the limit that sign-off applies. Signals route on
+Metal2 to Metal5.
+
+DFT
+---
+
+Full scan uses mux-D flip-flops (sg13g2_sdfrbpq_1). There are 20 chains
+(``scan_in[19:0]``, ``scan_out[19:0]``), four in each lane region and four in
+the centre, of at most 1,400 flip-flops each. The chains are stitched by
+placement after the first global placement. A chain stays in one clock domain
+and never ends on a synchronizer's first stage. In ``test_mode`` the reset
+synchronizers pass the reset pins straight through, and the SRAM wrappers hold
+A_MEN, A_BIST_EN and A_BIST_MEN low, because the macro selects its BIST port
+whenever A_BIST_EN is 1 and those pins come from scan flip-flops.
+
+Floorplan
+---------
+
+The die is a 5:1 strip at 62% utilization of the core by cells and macros. The
+24 macros take 2.41 mm2. The first floorplan assumes 2.7 mm2 of cells after the
+clock tree and repair (about 20,000 scan flip-flops at 63.5 um2 are 1.27 mm2 of
+it, and the kit has no full-adder cell), so the core is
+(2.7 + 2.41) / 0.62 = 8.24 mm2, about 6,420 x 1,284 um, in a die of about
+6,450 x 1,290 um. The outline is frozen with the RTL, from the area measured
+after the tree and repair.
+
+======================  ==============  ====================================================
+Region                  Width           Contents
+======================  ==============  ====================================================
+lane 0, lane 1          about 1,500 um  one lane each, from the west end
+centre                  420 um          evaluator, register file, bridge, BIST sequencing
+lane 2, lane 3          about 1,500 um  one lane each, to the east end
+======================  ==============  ====================================================
+
+In each lane a 784 um macro column stands on the side away from the centre,
+and a logic column of about 675 um faces it. From north to south the column
+holds a 90 um band for the input registers, capture control, gain controller
+and code registers, then REF0 (pins facing south), a 180 um channel, REF1
+(pins facing north), RES0 (pins facing south), a second 180 um channel, RES1
+(pins facing north) and S_xy. S_xx stands in the logic column beside S_xy.
+Both power memories face the south channel (about 125 um to the core edge),
+which carries the averager's memory side and the spectrum bus. The two
+datapath channels are pin bands for the macro pin flip-flops, write
+multiplexers and hold cells. Each FFT datapath is placed in the logic column
+at its channel's mouth, one register stage away from the pin band. Macros keep
+a 20 um halo, and back-to-back macros stand 20 um apart. Every region is held
+to a placed density of at most 75%.
+
+With ``LANES`` = 2 the core is only about 870 um tall, so each lane's macros
+stand in two columns: REF0, REF1 and S_xy in one, RES0, RES1 and S_xx in the
+other, each about 790 um tall, for a lane about 1,950 um wide.
+
+========  ==========================================================================
+Edge      Pins
+========  ==========================================================================
+north     ``can_*`` and ``code_*`` of lane i above lane i, lanes 0 to 3 west to east
+south     ``ahb_*``, ``irq`` and ``test_mode``, at the centre
+west      ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``scan_in``,
+          ``scan_out``
+========  ==========================================================================

@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+again later from a second reading. Each finding below came with a failing case
+worked through the plan. The plan and the specification were changed for every
+one, and the last column names the test or run that covers it. Runs of the
+testbench are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The margin was 20 log10(d_min), although d = log2 abs(1+L) is already a
+       logarithm. L = 0.01 read -36.9 dB instead of +0.09 dB, and L = -0.5
+       gave the logarithm of a negative number.
+     - high
+     - margin = 20 log10(2) d_min = 6.0206 d_min. log2 abs(N) saturates at
+       N = 0. Bins qualify on S_xx at or above max(POWER_FLOOR, 1).
+     - ``margin``: abs(1+L) of 0.5, 1.0, 1.01 and 2.0, a bin exactly at minus
+       one, POWER_FLOOR = 0
+   * - 2
+     - Clearing a lane's enable only stopped its clock. The lane froze in
+       mid-block and later averaged a mixed block into stale S, and BIST ran
+       into a frozen FFT with A_MEN high.
+     - high
+     - Disable aborts and clears the pipelines, holds MEN low, sets load-S and
+       reports idle before the gate closes. BIST starts only with every lane
+       idle, and enable writes during BIST are held off.
+     - ``enable``
+   * - 3
+     - The arbiter sat behind the evaluator's gate, which opened only while a
+       lane was served, so no request was ever granted.
+     - high
+     - Arbiter, bus input registers and result output on the ungated clock.
+       The datapath gate opens on any request.
+     - ``workload``, grant-time assertion in the evaluator's unit bench
+   * - 4
+     - The west bus passes lane 1's port. With lane 0 alone enabled, lane 1's
+       gate was closed and lane 0's bursts never arrived.
+     - high
+     - Each lane port has its own clock branch, enabled while any lane of its
+       bus is enabled or busy.
+     - ``one_lane``, ``lanes03``
+   * - 5
+     - 2.0 mm2 of cells was assumed, but the scan flops alone take 1.27 mm2.
+       About 2.7 mm2 after the tree and repair put the planned core at 69 to
+       72% utilization.
+     - high
+     - First floorplan sized for 2.7 mm2 of cells. The outline is frozen from
+       the area measured after the tree and repair.
+     - floorplan check in CI
+   * - 6
+     - A 140 um channel left 78,400 um2 for a 6,500-cell datapath (145% full)
+       before about 280 hold cells.
+     - medium
+     - 180 um channels as pin bands. Each datapath sits at its channel's mouth
+       in the logic column, one register stage away.
+     - placement run, region density in the floorplan check
+   * - 7
+     - 16 chains of at most 1,400 flops could not hold 4,470 flops a lane and
+       the centre's 2,100 once chains stay in their region.
+     - medium
+     - 20 chains, four in each lane region and four in the centre.
+     - scan check and scan shift simulation
+   * - 8
+     - In test_mode only A_MEN was held low, so shifted patterns on A_BIST_EN
+       and A_BIST_MEN made the macros read and write on every shift clock.
+     - medium
+     - The SRAM wrapper holds A_MEN, A_BIST_EN and A_BIST_MEN low in
+       test_mode, with matching case analysis in the shift constraints.
+     - scan shift simulation asserting that no macro is enabled
+   * - 9
+     - With LANES = 2 the core is about 870 um tall and the one-column macro
+       stack of 1,186 um did not fit.
+     - medium
+     - Two macro columns a lane, chosen by the floorplan script from the
+       number of lanes.
+     - placement run with LANES = 2
+   * - 10
+     - A 32-bit fixed S_xy with truncating averages lost about 1 dB where
+       L is near minus one at a forward gain of 90 dB.
+     - medium
+     - Floating formats for S_xx and S_xy, rounding averages, a 0.1 dB target
+       for abs(L) from -30 to +6 dB over G from 0 to 90 dB.
+     - model sweep, ``margin``
+   * - 11
+     - A macro clock advance of 0.6 ns left A_DIN hold at the slow corner
+       0.26 ns short.
+     - medium
+     - Macro clocks arrive 0.9 to 1.2 ns before the lane's registers.
+     - clock-tree run record, hold at the macro inputs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A lane disabled during its evaluator pass left the evaluator waiting
+       for the rest of the burst, or evaluating stale data for a lane that
+       was re-enabled meanwhile.
+     - high
+     - A requested or running pass always finishes with the power memories
+       enabled, its result is discarded, and only then is the lane cleared. A
+       request is never withdrawn.
+     - ``enable`` (disable with a decision pending)
+   * - 13
+     - With every bin below the power floor the margin was undefined, and a
+       best-possible margin would release the attenuation block after block
+       while the signal was silent.
+     - high
+     - The result carries a no-valid-bin flag. The gain controller then holds
+       both codes, no ``code_valid`` is given, and ``MARGIN[31]`` is set.
+     - ``margin`` (all-zero block), floor case
+   * - 14
+     - The attenuation code had no defined value through disable, re-enable
+       and core reset, so a re-enabled lane could run at full gain.
+     - high
+     - Codes and attenuation state are held through disable and re-enable. A
+       core reset sets the attenuation to 63, the safest code.
+     - ``enable``, ``resets``
+   * - 15
+     - A fabric reset during a register write cleared the held address and
+       data while the core's synchronized request was still high, so the core
+       could write zero to address 0.
+     - high
+     - Only the handshake control is reset. Held address, write flag, write
+       data and read data have no reset and are loaded only while the other
+       side is idle.
+     - ``resets`` (fabric reset swept over a write's crossing)
+   * - 16
+     - The code outputs' 3.5 ns budget seemed to leave no room for the clock
+       insertion delay to the lane registers at the far end of the strip.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers,
+       so the insertion delay is not part of the budget. The code registers
+       must then stay within the port-skew limit of that mean, which the
+       clock plan must give them.
+     - clock-tree run (port skew at the code registers)
