@@ -76,7 +76,7 @@ and 2, then one radix-2 pass of span 1, in place on both streams of the working
 set in lockstep. Each stream keeps its own scaling. Before a pass, M is the
 largest magnitude of any I or Q value in that stream's block (abs(-32768) is
 32768). Capture measures M for the first pass, and each pass measures it on
-the values it writes.
+the values it writes, after rotation.
 
 A radix-4 pass of span S (L = 4S) takes, for each n with q = n mod S in
 every group, a = x[n], b = x[n+S], c = x[n+2S], d = x[n+3S], and forms
@@ -123,8 +123,10 @@ formats, and the memories are updated in place. The normalising rule for an
 unsigned value v at exponent b into an S_xx word is: e = max(0, b + msb(v) -
 24), m = v 2^(b - e) (exact) if b >= e, else rsh(v, e - b); v = 0 gives e = 0,
 m = 0. For a signed pair (r, i) at b into an S_xy word, the same rule applies
-with msb(max(abs(r), abs(i))) - 27. Both leave one bit of headroom, so the
-rounding never carries out of the mantissa.
+with msb(max(abs(r), abs(i))) - 27. The S_xx rule leaves one bit of
+headroom, so its rounding never carries out of the mantissa. An S_xy mantissa
+that rounds up to 2^28 does not fit in 29 bits, and is limited to 2^28 - 1,
+both on a load and on an update.
 
 With m_avg = ``AVG_SHIFT`` and G = 8 guard bits, an update of S_xx by P is:
 
@@ -182,9 +184,13 @@ the margin M:
   GT = 32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097
   (rnd(32768 2^(k/8))).
 
-The new codes leave on the output registers with a one-cycle ``code_valid``.
-The G of a pass is the one computed from the attenuation at the time the
-burst starts. After a core reset atten = 63, step = 15, count = 0.
+The rules apply in the order written, so a margin below ``MARGIN_LOW``
+attacks even where ``MARGIN_LOW`` is set above ``MARGIN_HIGH``. A discarded or
+``novalid`` result changes neither the codes nor the count, and raises no
+alarm. The new codes leave on the output registers with a one-cycle
+``code_valid``. F, g and h follow ``NOM_GAIN`` and the attenuation at all
+times, and the G of a pass is the one at the time its burst starts. After a
+core reset atten = 63, step = 15, count = 0.
 
 Lane schedule
 -------------
