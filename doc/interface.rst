@@ -83,7 +83,9 @@ for:
 - a transfer with ``ahb_hsize`` other than 2,
 - a transfer with ``ahb_haddr[1:0]`` other than 0,
 - any transfer that starts while the core is in reset, and any that is in
-  progress when the core reset asserts.
+  progress when the core reset asserts, unless its data phase ends within two
+  ``hclk`` cycles after the assertion (the core reset reaches the fabric side
+  through a synchronizer).
 
 An erroneous write changes nothing, and an erroneous read returns 0. Addresses
 that the map below does not name read as 0 and ignore writes, with an OKAY
@@ -95,7 +97,9 @@ core, its registers and the running lanes untouched. A write that has crossed
 into the core when ``hresetn`` falls still completes in the core, with the
 address and data that the bus gave, and a write that has not crossed is
 dropped whole. A core reset alone leaves the fabric side ready. After either
-reset ends, the first transfer may start in the first ``hclk`` cycle.
+reset ends, the first transfer may start in the first ``hclk`` cycle. A
+transfer that starts in the first cycles after the core reset ends waits in its
+data phase until the core is out of reset, and then completes normally.
 
 Resets
 ~~~~~~
@@ -156,7 +160,7 @@ Offset  Name                Access  Reset       Fields
                                                 [23:16] release count
 +0x20   ``MARGIN``          RO      0           [15:0] margin, signed, 1/256 dB, [24:16] worst bin,
                                                 [31] last block had no qualifying bin
-+0x24   ``GAIN``            RO      0x000F003F  [5:0] attenuation code, [11:8] step code,
++0x24   ``GAIN``            RO      0x00000F3F  [5:0] attenuation code, [11:8] step code,
                                                 [23:16] forward gain code
 +0x28   ``DECISIONS``       RO      0           [15:0] decisions since reset, wrapping
 ======  ==================  ======  ==========  ===================================================
@@ -164,6 +168,10 @@ Offset  Name                Access  Reset       Fields
 Register fields not named read as 0. Configuration may be written at any time
 and takes effect at the lane's next block, except ``AVG_SHIFT``, which is
 sampled when the averager starts a block.
+
+A disabled lane's clock is stopped, so its read-only registers show its
+state when it stopped. A ``NOM_GAIN`` written to a disabled lane shows in
+``GAIN[23:16]`` once the lane runs again.
 
 ``MARGIN`` keeps the last decision's margin and worst bin. Its bit 31 is set
 by a block with no qualifying bin, which leaves [24:0] unchanged, and cleared
