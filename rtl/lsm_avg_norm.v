@@ -1,0 +1,122 @@
+// This normaliser brings the two components of a bin to the memory format
+// with one shift, which puts the leading one of the larger magnitude at bit
+// MW - 2 unless the exponent would fall below 0, and rounds half up. The
+// components arrive on consecutive cycles, second marking the later one. The
+// mantissas leave four cycles after their value, and the exponent is ready a
+// cycle before the first of them. With PAIR = 0 only the second one counts.
+module lsm_avg_norm #(
+  parameter WIDTH = 36,
+  parameter MW    = 29,
+  parameter PAIR  = 1
+) (
+  input              clk,
+  input              rst_n,
+  input  [WIDTH-1:0] value,
+  input              second,
+  input  [6:0]       base,
+  input              reload,
+  output reg [MW:0]  mant,
+  output reg [6:0]   expo
+);
+
+  localparam LEAD = MW - 2;
+  localparam [MW:0] CARRY = {2'b01, {(MW - 1){1'b0}}};
+  localparam [MW:0] LARGEST = {2'b00, {(MW - 1){1'b1}}};
+
+  function [5:0] leading_one;
+    input [WIDTH-1:0] x;
+    integer n;
+    begin
+      leading_one = 6'd0;
+      for (n = 0; n < WIDTH; n = n + 1)
+        if (x[n])
+          leading_one = n[5:0];
+    end
+  endfunction
+
+  reg [WIDTH-1:0] value1;
+  reg [WIDTH-1:0] value2;
+  reg [WIDTH-1:0] value3;
+  reg [5:0]       top1;
+  reg [5:0]       top2;
+  reg             zero1;
+  reg             zero2;
+  reg             second1;
+  reg [5:0]       shift;
+  reg [5:0]       shift_next;
+  reg [6:0]       expo_next;
+
+  // leading one of each magnitude
+  wire [WIDTH-1:0] magnitude = value[WIDTH-1] ? (~value + 1'b1) : value;
+  wire [5:0]       top0 = leading_one(magnitude);
+  wire             zero0 = ~|magnitude;
+
+  // larger of the two, and the exponent
+  wire             first_larger = (PAIR != 0) && !zero2 && (zero1 || top2 > top1);
+  wire [5:0]       top = first_larger ? top2 : top1;
+  wire             zero = zero1 && ((PAIR == 0) || zero2);
+  wire signed [7:0] base_wide = {base[6], base};
+  wire signed [7:0] top_wide = {2'b00, top};
+  wire signed [7:0] excess = base_wide + top_wide - LEAD;
+
+  // A reloaded value is a stored mantissa times 256, so it is shifted back
+  // exactly. Normalising it again would move a mantissa that rounded up to
+  // the top of its range.
+  always @(*) begin
+    if (reload) begin
+      shift_next = 6'b111000;
+      expo_next = base + 7'd8;
+    end else if (zero) begin
+      shift_next = 6'd0;
+      expo_next = 7'd0;
+    end else if (excess > 0) begin
+      shift_next = LEAD - top;
+      expo_next = excess[6:0];
+    end else begin
+      shift_next = base[5:0];
+      expo_next = 7'd0;
+    end
+  end
+
+  // shift and round half up
+  wire [WIDTH:0]        doubled = {value3, 1'b0};
+  wire [4:0]            right = 5'd0 - shift[4:0];
+  wire signed [WIDTH:0] shifted = shift[5] ? ($signed(doubled) >>> right) : ($signed(doubled) <<< shift[4:0]);
+  wire [MW:0]           halved = shifted[MW+1:1];
+  wire [MW:0]           rounded = halved + shifted[0];
+
+  // A positive S_xy mantissa can round up to 2^28, which the 29-bit field
+  // cannot hold, so it is clamped one below.
+  wire clamp = (PAIR != 0) && (rounded == CARRY);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value1 <= {WIDTH{1'b0}};
+      value2 <= {WIDTH{1'b0}};
+      value3 <= {WIDTH{1'b0}};
+      top1 <= 6'd0;
+      top2 <= 6'd0;
+      zero1 <= 1'b1;
+      zero2 <= 1'b1;
+      second1 <= 1'b0;
+      shift <= 6'd0;
+      expo <= 7'd0;
+      mant <= {(MW + 1){1'b0}};
+    end else begin
+      value1 <= value;
+      value2 <= value1;
+      value3 <= value2;
+      top1 <= top0;
+      top2 <= top1;
+      zero1 <= zero0;
+      zero2 <= zero1;
+      second1 <= second;
+      if (second1) begin
+        shift <= shift_next;
+        expo <= expo_next;
+      end
+      mant <= clamp ? LARGEST : rounded;
+    end
+  end
+
+endmodule
