@@ -1,0 +1,55 @@
+# Kitchenet-LSM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+LANES     ?= 4
+THREADS   ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+BUILD_DIR ?= build/lsm
+
+SYNTH_DIR  = $(BUILD_DIR)/synth
+NETLIST    = $(SYNTH_DIR)/lsm_synth.v
+FLOORPLAN  = $(BUILD_DIR)/floorplan/lsm_floorplan.odb
+PLACED     = $(BUILD_DIR)/place/lsm_placed.odb
+PLACED_DEF = $(BUILD_DIR)/place/lsm_placed.def
+PICTURE    = $(BUILD_DIR)/place/lsm_placed.png
+
+export LANES THREADS BUILD_DIR NETLIST
+
+.PHONY: synth floorplan place early check-floorplan picture clean
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(PLACED)
+picture: $(PICTURE)
+
+$(NETLIST): $(RTL_FILES) constraints/lsm_func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH_RUN,$(SYNTH_DIR)) $(SYNTH_DIR) constraints/lsm_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(FLOORPLAN): $(NETLIST) constraints/lsm_func.sdc flow/settings.tcl flow/read_design.tcl flow/regions.tcl \
+		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+	mkdir -p $(dir $@)
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(dir $@)/floorplan.log
+	test -f $@
+
+$(PLACED): $(FLOORPLAN) flow/place.tcl flow/report.tcl
+	mkdir -p $(dir $@)
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(dir $@)/place.log
+	test -f $@
+
+$(PICTURE): $(PLACED) flow/picture.tcl
+	$(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(dir $@)/picture.log
+	test -f $@
+
+early: $(PLACED)
+	$(SIGNOFF) run -j $(THREADS) signoff/lsm.toml --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED)
+	$(PNR_RUN) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,58 @@
+# Kitchenet-LSM, functional mode
+
+# Clocks
+create_clock -name clk -period 7.692 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.231 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# The chip holds test_mode and scan_en low in normal operation, so scan muxes, wrapper holds and reset bypasses stay out of the timing.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+source /opt/signoff/sdc.tcl
+
+# Canceller interface
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -max 3.1 [get_ports can_*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports can_*]
+set_output_delay {*}$core_edge -max 3.5 [get_ports code_*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports code_*]
+
+# Scan ports, idle here
+set_input_delay {*}$core_edge -max 3.077 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 3.077 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# AHB-Lite and interrupt
+set fabric_edge [at_mean_arrival hclk]
+set_input_delay {*}$fabric_edge -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$fabric_edge -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+# Resets
+# rst_n and hresetn assert asynchronously and release through two-stage synchronizers, so each is bounded by one core period instead of a budget and has no removal check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Clock crossings
+# clk and hclk are asynchronous. Every crossing goes through a synchronizer or a held word of the bridge handshake, so the path is bounded by one core period and has no hold check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,50 @@
+# Kitchenet-LSM, scan shift mode
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# The tester holds test_mode and scan_en high for the whole shift, which opens every clock gate, bypasses the reset synchronizers and holds the macros idle.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -max 16.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# Canceller interface
+set_input_delay {*}$core_edge -max 16.0 [get_ports can_*]
+set_input_delay {*}$core_edge -min 0.0 [get_ports can_*]
+set_output_delay {*}$core_edge -max 16.0 [get_ports code_*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports code_*]
+
+# AHB-Lite and interrupt
+set fabric_edge [at_mean_arrival hclk]
+set_input_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+# Resets
+# With the synchronizers bypassed, rst_n and hresetn reach the flops' asynchronous pins straight from the tester, which holds them inactive through the shift; each is bounded by one core period and has no removal check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -1,0 +1,34 @@
+# Placement stage: global placement, repair and legalization
+
+source flow/settings.tcl
+read_liberty $slow_lib
+foreach master $macro_masters {
+    read_liberty $macro_lib($master)
+}
+read_db $build/floorplan/lsm_floorplan.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Repair
+# scan_en and test_mode are freed while repairing, so that their nets get buffer trees like any other.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Legalization
+detailed_placement
+check_placement
+
+# Save
+file mkdir $build/place
+write_db $build/place/lsm_placed.odb
+write_def $build/place/lsm_placed.def
+
+source flow/report.tcl

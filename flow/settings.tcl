@@ -1,0 +1,80 @@
+# Layout settings for lsm, by stage
+
+# Run
+set threads 4
+set build $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set func_sdc constraints/lsm_func.sdc
+
+# Kit
+# The views are those that sign-off reads: the flow platform's copies where it has them, else the kit's own.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set buffer_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set cross_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set power_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_masters [list $buffer_master $cross_master $power_master]
+foreach master $macro_masters {
+    set macro_lef($master) $platform/lef/$master.lef
+    set macro_lib($master) $platform/lib/${master}_slow_1p08V_125C.lib
+    if {![file exists $macro_lef($master)]} { set macro_lef($master) $kit/sg13g2_sram/lef/$master.lef }
+    if {![file exists $macro_lib($master)]} { set macro_lib($master) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+}
+set site CoreSite
+set row_height 3.78
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1}
+
+# Floorplan
+set utilization 0.62
+set aspect 5.0
+# The core margin is one row north and south and 40 sites east and west, so the die stays 5:1 and the
+# core corner sits on the row, site and track grids.
+set margin_y 3.78
+set margin_x 19.2
+set lane_cells_um2 600000
+set centre_cells_um2 300000
+set scan_growth 1.15
+set tree_growth 1.175
+set centre_width 420.0
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Macros
+set halo 20.0
+set north_band 90.0
+set channel 180.0
+set macro_gap 20.0
+set pin_channel 100.0
+
+# Pins
+set pin_hor_layer Metal3
+set pin_ver_layer Metal4
+
+# Power grid
+set rail_width 0.44
+set riser_layer Metal4
+set riser_width 2.0
+set strap_layer Metal5
+set strap_width 2.0
+set strap_pitch 37.8
+set macro_strap_width 2.0
+set macro_strap_pitch 25.0
+set top_layer TopMetal1
+set top_width 10.0
+set top_spacing 5.0
+set taps 6
+set top_per_tap 10
+
+# Checks
+set region_density 0.75
+set utilization_margin 0.02
+
+# Placement
+set place_density 0.60
+set layer_adjustment 0.3
+set paths_reported 20
