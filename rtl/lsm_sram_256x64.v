@@ -3,6 +3,7 @@ module lsm_sram_256x64 (
   input         clk,
   input         rst_n,
   input         test_mode,
+  input         scan_en,
   input         men,
   input         wen,
   input         ren,
@@ -31,7 +32,6 @@ module lsm_sram_256x64 (
   reg [63:0] bm_q;
   reg [7:0]  bist_addr_q;
   reg [63:0] bist_din_q;
-  reg [63:0] bist_bm_q;
   reg        read_q;
   reg [63:0] dout_q;
 
@@ -39,6 +39,7 @@ module lsm_sram_256x64 (
   wire        macro_bist_en;
   wire        macro_bist_men;
   wire        macro_read;
+  wire        read_clk;
   wire [63:0] macro_dout;
 
   // pin band controls
@@ -70,8 +71,10 @@ module lsm_sram_256x64 (
     bm_q <= bm;
     bist_addr_q <= bist_addr;
     bist_din_q <= bist_din;
-    bist_bm_q <= bist_bm;
   end
+
+  // The BIST mask is tied high at every use, so it goes to the macro
+  // unregistered.
 
   // The enables come from scan flops, so they are forced low in test mode
   // to keep shift patterns from reaching the array.
@@ -96,7 +99,7 @@ module lsm_sram_256x64 (
     .A_BIST_REN(bist_ren_q),
     .A_BIST_ADDR(bist_addr_q),
     .A_BIST_DIN(bist_din_q),
-    .A_BIST_BM(bist_bm_q)
+    .A_BIST_BM(bist_bm)
   );
 
   // read register, loaded only after a macro read
@@ -109,9 +112,17 @@ module lsm_sram_256x64 (
       read_q <= macro_read;
   end
 
-  always @(posedge clk) begin
-    if (read_q)
-      dout_q <= macro_dout;
+  // The read register is clocked only after a macro read, so that no
+  // multiplexer sits between the macro's output and its flop.
+  lsm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    dout_q <= macro_dout;
   end
 
   assign dout = dout_q;

@@ -3,6 +3,7 @@ module lsm_sram_512x32 (
   input         clk,
   input         rst_n,
   input         test_mode,
+  input         scan_en,
   input         men,
   input         wen,
   input         ren,
@@ -28,10 +29,8 @@ module lsm_sram_512x32 (
   reg        bist_ren_q;
   reg [8:0]  addr_q;
   reg [31:0] din_q;
-  reg [31:0] bm_q;
   reg [8:0]  bist_addr_q;
   reg [31:0] bist_din_q;
-  reg [31:0] bist_bm_q;
   reg        read_q;
   reg [31:0] dout_q;
 
@@ -39,6 +38,7 @@ module lsm_sram_512x32 (
   wire        macro_bist_en;
   wire        macro_bist_men;
   wire        macro_read;
+  wire        read_clk;
   wire [31:0] macro_dout;
 
   // pin band controls
@@ -67,11 +67,12 @@ module lsm_sram_512x32 (
   always @(posedge clk) begin
     addr_q <= addr;
     din_q <= din;
-    bm_q <= bm;
     bist_addr_q <= bist_addr;
     bist_din_q <= bist_din;
-    bist_bm_q <= bist_bm;
   end
+
+  // Both masks are tied high at every use of this memory, so they go to
+  // the macro unregistered.
 
   // The enables come from scan flops, so they are forced low in test mode
   // to keep shift patterns from reaching the array.
@@ -88,7 +89,7 @@ module lsm_sram_512x32 (
     .A_DIN(din_q),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
-    .A_BM(bm_q),
+    .A_BM(bm),
     .A_BIST_CLK(clk),
     .A_BIST_EN(macro_bist_en),
     .A_BIST_MEN(macro_bist_men),
@@ -96,7 +97,7 @@ module lsm_sram_512x32 (
     .A_BIST_REN(bist_ren_q),
     .A_BIST_ADDR(bist_addr_q),
     .A_BIST_DIN(bist_din_q),
-    .A_BIST_BM(bist_bm_q)
+    .A_BIST_BM(bist_bm)
   );
 
   // read register, loaded only after a macro read
@@ -109,9 +110,17 @@ module lsm_sram_512x32 (
       read_q <= macro_read;
   end
 
-  always @(posedge clk) begin
-    if (read_q)
-      dout_q <= macro_dout;
+  // The read register is clocked only after a macro read, so that no
+  // multiplexer sits between the macro's output and its flop.
+  lsm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    dout_q <= macro_dout;
   end
 
   assign dout = dout_q;

@@ -45,42 +45,42 @@ module lsm_mbist_tb;
 
   // macros, functional ports quiet
   lsm_sram_256x64 u_ref0 (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[0]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(ref0_dout),
     .bist_en(bist_en), .bist_men(bist_men[0]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_ref1 (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[1]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(ref1_dout),
     .bist_en(bist_en), .bist_men(bist_men[1]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_res0 (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[2]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(res0_dout),
     .bist_en(bist_en), .bist_men(bist_men[2]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_res1 (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[3]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(res1_dout),
     .bist_en(bist_en), .bist_men(bist_men[3]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_512x64 u_sxy (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[4]), .wen(port_wen), .ren(port_ren), .addr(port_addr), .din(port_din), .bm(port_bm), .dout(sxy_dout),
     .bist_en(bist_en), .bist_men(bist_men[4]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_512x32 u_sxx (
-    .clk(clk), .rst_n(rst_n), .test_mode(test_mode),
+    .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[5]), .wen(port_wen), .ren(port_ren), .addr(port_addr), .din(port_din[31:0]), .bm(port_bm[31:0]), .dout(sxx_dout),
     .bist_en(bist_en), .bist_men(bist_men[5]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr), .bist_din(bist_din[31:0]), .bist_bm({32{1'b1}})
