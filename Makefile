@@ -19,7 +19,27 @@ PICTURE    = $(BUILD_DIR)/place/lsm_placed.png
 
 export LANES THREADS BUILD_DIR NETLIST
 
-.PHONY: synth floorplan place early check-floorplan picture clean
+.PHONY: test model-test unit-test synth floorplan place early check-floorplan picture clean
+
+UNIT_BENCHES = lsm_fft:lsm_fft_tb lsm_averager_tb lsm_capture_tb lsm_evaluator_tb lsm_gain_ctrl_tb \
+               lsm_regs_tb lsm_ahb_bridge_tb lsm_mbist_tb lsm_lane_tb
+UNIT_DIR     = build/unit
+
+test: model-test unit-test
+
+model-test:
+	python3 model/test_model.py
+	python3 model/accuracy_sweep.py > build/accuracy_sweep.txt
+	tail -n 3 build/accuracy_sweep.txt
+
+unit-test:
+	mkdir -p $(UNIT_DIR)
+	@for entry in $(UNIT_BENCHES); do \
+	    list=$${entry%%:*}; top=$${entry##*:}; \
+	    echo "unit bench $$top"; \
+	    $(call SIM_UNIT,tb/unit/$$list.f,$$top) > $(UNIT_DIR)/$$top.log 2>&1 || { tail -n 20 $(UNIT_DIR)/$$top.log; exit 1; }; \
+	    tail -n 1 $(UNIT_DIR)/$$top.log; \
+	done
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
