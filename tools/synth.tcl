@@ -3,7 +3,7 @@
 set out [lindex $argv 0]
 set sdc [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 4}]
+set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 2}]
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -37,6 +37,10 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_rtl -top lsm -parameter LANES=$lanes -language 1364-2005 {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
+
+# Synthesis keeps back 0.8 ns of the core period for wires, the clock tree and scan, which its estimate
+# does not see; without it the complex multipliers came out 0.48 ns short after placement.
+set_clock_uncertainty -setup [expr {0.231 + 0.8}] [get_clocks clk]
 
 synthesize -stages $out/stages
 report_results
