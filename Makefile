@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-LANES     ?= 4
+LANES     ?= 2
 THREADS   ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 BUILD_DIR ?= build/lsm

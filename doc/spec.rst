@@ -10,8 +10,15 @@ averaged reference power S_xx and cross power S_xy for every bin. A shared
 evaluator scales each bin by the lane's forward gain G, forms the open-loop
 response L = G S_xy / S_xx and finds the least distance of L from minus one
 over the channel. The lane's gain controller turns that margin into an
-attenuation code and a canceller step-size code. The top parameter ``LANES``
-is 4; 2 is the accepted variant.
+attenuation code and a canceller step-size code.
+
+The top parameter ``LANES`` sets the size. The plan has four lanes, and two
+(the two-multiplex variant) are accepted if synthesis runs large. The first
+synthesis of four lanes gave 168,760 cells, against a planned 110,000 and
+about 150,000 that the sign-off machine takes in one level, and two lanes
+gave 91,260. This implementation therefore builds ``LANES`` = 2, with lane 0
+west and lane 1 east of the centre. The RTL, the model and the register map
+keep the four-lane form, and ``LANES`` = 4 still elaborates.
 
 The ports and registers are in ``interface.rst``. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the

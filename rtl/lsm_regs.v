@@ -194,7 +194,10 @@ module lsm_regs #(
   wire [9:0]       irq_events = {write_lane_en & bist_active, bist_finish, overrun_events[3:0], alarm_events[3:0]};
   wire [9:0] irq_clear = write_irq_status ? reg_wdata[9:0] : 10'd0;
   wire [9:0] irq_status_next = (irq_status & ~irq_clear) | irq_events;
-  wire [9:0] irq_enable_next = write_irq_enable ? reg_wdata[9:0] : irq_enable;
+  // Enable bits of lanes that are not built read as 0.
+  wire [3:0] lane_bits = (4'd1 << LANES) - 4'd1;
+  wire [9:0] irq_enable_mask = {2'b11, lane_bits, lane_bits};
+  wire [9:0] irq_enable_next = write_irq_enable ? (reg_wdata[9:0] & irq_enable_mask) : irq_enable;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,261 @@
+Verification
+============
+
+The top-level testbench ``lsm_tb`` (``tb/lsm_tb.sv`` with the AHB-Lite master
+in ``tb/lsm_tb_ahb.sv``) drives one ``lsm`` with its default parameters through
+its ports only. It was written from the specification and the interface
+document, and every expected result comes from the reference model through the
+vectors in ``tests/cases/``. Each run is selected by ``+test=NAME`` and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. Sign-off builds the bench with
+Verilator and runs every entry from the project root with ``+period_ns``
+added, and the same files run in the four-state simulator (see ``tools/``).
+
+How the bench works
+-------------------
+
+``clk`` takes its half period from ``+period_ns``. ``hclk`` runs at 19.988 ns
+with a 2.345 ns offset, so its edges drift across ``clk`` and the crossings
+see every phase over a run. Every run starts with both resets asserted from
+power-up, and no output is judged until the resets have acted.
+
+The stream drivers put the samples of a block at cycle floor(j P / 512) of the
+block, where P is 7,280 cycles at the rated rate. Blocks of different lanes
+started on the same grid close in the same cycle. Samples are driven in
+mid-cycle and the AHB master changes its outputs 1 ns after the ``hclk`` edge,
+while DUT outputs are sampled in mid-cycle. Because every output of ``lsm``
+leaves a flip-flop, this gives the same cycle-exact behaviour in any simulator,
+whatever order it runs processes at an edge.
+
+Each fed block is either expected to produce the next line of its lane's
+``.exp`` file or nothing (a dropped, aborted or ignored block). The checks are:
+
+- at each ``code_valid``, ``code_atten`` and ``code_step`` against the line, and
+  the latency from the edge at which the last sample enters the input register
+  to the edge at which ``code_valid`` rises (at least 2,560 and at most 7,000
+  cycles),
+- soon after, ``MARGIN``, ``GAIN`` (with the gain code NOM_GAIN minus the new
+  attenuation, floored at 0), ``DECISIONS`` and the lane's alarm bit in
+  ``IRQ_STATUS``, which is then cleared,
+- for a line with no qualifying bin, no ``code_valid`` and, 6,400 cycles after
+  the close, ``MARGIN[31]`` set with ``MARGIN[24:0]`` unchanged,
+- codes that change without ``code_valid``, a ``code_valid`` that no block
+  expects, and codes other than 63 and 15 during a core reset,
+- the AHB-Lite protocol on every transfer: 6 to 12 wait states for OKAY, the
+  two-cycle ERROR response, ``ahb_hrdata`` at 0 outside the last cycle of an
+  OKAY read, and ``ahb_hreadyout`` at 1 with ``ahb_hresp`` at 0 during a fabric
+  reset,
+- spectra read back through ``RB_CTRL`` against the lane's ``.spc`` file.
+
+Runs that decide blocks print ``FIGURE lane_msps`` (512 samples over the
+longest close-to-close interval of two decided blocks in a row, the lowest over
+the lanes) and ``FIGURE latency_cycles`` (the longest latency seen). A watchdog
+ends any run after 2 ms of simulated time.
+
+The bench's ``LANES`` constant must equal the default of ``lsm``, because the
+bench cannot read it. The bench was checked with both 4 and 2. Register blocks
+and bits of lanes at or above ``LANES`` are expected to read as 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Case ``workload`` on every lane, all lanes closing in the same cycle at
+       the rated rate, five blocks each. Every decision, no overrun, three
+       read-back bins a lane. It is mostly traffic and gives the activity for
+       power.
+     - throughput and latency goals, review 3
+   * - ``one_lane``
+     - Lane 0 alone with the workload's lane 0 stream, so its results must
+       equal the workload's. Other lanes report idle. Six read-back bins.
+     - review 4
+   * - ``lanes03``
+     - The outer lane of each bus alone (lanes 0 and 3 with four lanes), so
+       bursts and results pass the ports of disabled lanes. With two lanes
+       there is no inner lane, and lane 1 runs alone on its bus.
+     - review 4
+   * - ``idle``
+     - Lanes off and about 9,000 cycles of back-to-back register writes and
+       read-backs. No ``code_valid``, codes at 63 and 15, every lane idle.
+     - idle power workload
+   * - ``margin``
+     - Case ``margin`` and then case ``floor`` on lane 0 (disabled and
+       re-enabled between them), case ``gain`` on lane 1 at the same time, one
+       sample every 12 cycles. The case margin must hold blocks within 0.1 dB
+       of -6.02, 0, +0.09 and +6.02 dB, a block at -32768 and one with no
+       qualifying bin. The case gain must attack and release through both ends
+       of the code. Lane 1's alarm also drives ``irq``.
+     - review 1, 10, 13
+   * - ``enable``
+     - Lane 0 disabled in its FFT and later in capture, lane 1 with its pass
+       pending and later in its averager, each while the other lane keeps
+       deciding. After each re-enable the first block must load S = P with the
+       held attenuation. Both lanes are then disabled in their FFT and BIST is
+       started at once. ``LANE_EN`` written during BIST is held off and
+       flagged, and applies when BIST ends, after which the lanes load S again.
+     - review 2, 12, 14
+   * - ``regs``
+     - Every register's reset value and access type, unmapped addresses, W1S
+       and W1C (with BIST as the source), ERROR for ``ahb_hsize`` other than 2
+       and for unaligned addresses, pipelined and burst transfers,
+       ``ahb_hready`` held low by the interconnect (the address is not taken,
+       or taken once when it rises), and IDLE and BUSY cycles with the slave
+       selected.
+     - AHB-Lite register port, register map
+   * - ``resets``
+     - Both resets at 100 ns from power-up. A 100 ns fabric reset during
+       traffic with a read in its first ``hclk`` cycle after, the lane still
+       deciding and the configuration kept. A fabric reset swept in 3.7 ns
+       steps over a 32-bit write's whole crossing, the register holding the
+       old or the new value. Core resets of 300 ns and 100 ns in mid-FFT, each
+       with ERROR for the transfer in progress and a read in the first cycle
+       after. The next block must decide as from reset. A core reset swept in
+       7.3 ns steps over a write.
+     - resets, review 14, 15
+   * - ``overrun``
+     - Workload lane 2's stream on lane 0. Three blocks at one sample every 8
+       cycles, so the second is dropped and flagged on ``irq``, then two at the
+       rated rate with no further overrun.
+     - lane schedule
+   * - ``mbist``
+     - A start refused with a lane enabled (``STATUS[10]``), then an accepted
+       start with a read-back and a second start during it. BIST must take
+       10,200 to 10,340 cycles from the start write to ``irq``, pass, and
+       release the read-back.
+     - memory BIST
+   * - ``readback``
+     - Two workload blocks on every lane. A read-back asked while the last lane
+       averages is served after its evaluator pass with the new averages, and a
+       second ``RB_CTRL`` write meanwhile is ignored. Six bins a lane while
+       enabled, one a lane while disabled (at once), and zeros at once for
+       lane indices at or above ``LANES``.
+     - spectrum read-back
+
+Vectors
+-------
+
+Cases ``workload``, ``margin``, ``gain`` and ``floor`` come from the model's
+vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
+expectations for streams that are interrupted or cut short, so
+``tests/cases/gen_bench_cases.py`` builds the cases ``bench_enable``,
+``bench_overrun`` and ``bench_readback`` from the workload streams with the
+model's own lane. The generator refuses a case in which the tested effect would
+not show, for example a load after an enable that decides the same as an
+update.
+
+Every check was seen to fail once, on perturbed vectors, on a copy of the bench
+with wrong expectations, or on a faulty stand-in for ``lsm`` with the same
+ports.
+
+Results
+-------
+
+RTL results with four lanes. The two-lane build gives the same except for the
+``IRQ_ENABLE`` issue below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 14 16 16
+
+   * - Run
+     - Result
+     - Decisions
+     - Cycles
+     - lane_msps
+     - latency_cycles
+   * - ``workload``
+     - pass
+     - 20
+     - 44,619
+     - 9.1432
+     - 5,837
+   * - ``one_lane``
+     - pass
+     - 5
+     - 42,317
+     - 9.1432
+     - 4,234
+   * - ``lanes03``
+     - pass
+     - 10
+     - 42,828
+     - 9.1432
+     - 4,769
+   * - ``idle``
+     - pass
+     - 0
+     - 9,856
+     -
+     -
+   * - ``margin``
+     - pass
+     - 22
+     - 93,196
+     - 10.8338
+     - 4,767
+   * - ``enable``
+     - pass
+     - 10
+     - 91,322
+     - 9.1432
+     - 4,768
+   * - ``regs``
+     - pass
+     - 0
+     - 23,864
+     -
+     -
+   * - ``resets``
+     - miss
+     - 3
+     - 46,032
+     - 9.1432
+     - 4,769
+   * - ``overrun``
+     - pass
+     - 4
+     - 31,566
+     - 9.1432
+     - 4,234
+   * - ``mbist``
+     - pass
+     - 0
+     - 10,653
+     -
+     -
+   * - ``readback``
+     - pass
+     - 8
+     - 25,054
+     - 9.1432
+     - 5,837
+
+All eleven runs take about 3.6 s in Verilator. The goal of 64/7 = 9.142857
+MS/s is met at the 7.692 ns period with 512 samples in 7,280 cycles.
+
+Known misses and limits
+-----------------------
+
+``resets`` is listed in ``tb/pending``. When ``rst_n`` asserts within the last
+two ``hclk`` cycles of a write's data phase, the bridge still answers OKAY,
+while the interface asks for ERROR for any transfer in progress when the core
+reset asserts. The core is reset either way, so the write's effect is lost in
+both cases.
+
+The interface gives ``GAIN`` a reset value of 0x000F003F, which contradicts its
+own fields (attenuation 63 in [5:0], step 15 in [11:8]). The bench follows the
+fields and expects 0x00000F3F, which the RTL gives.
+
+With two lanes, ``IRQ_ENABLE`` keeps bits 2, 3, 6 and 7, which belong to lanes
+at or above ``LANES`` and should read as 0. ``regs`` and ``resets`` fail on
+this in a two-lane build.
+
+The bench does not check a failing BIST (it cannot inject a memory fault), a
+status event in the same core cycle as its W1C write, the ``irq`` delay to
+better than 5 ``hclk`` cycles, or the scan ports, which stay at 0.
