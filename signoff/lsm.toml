@@ -27,3 +27,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [decks]
 extra_rules = false
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"

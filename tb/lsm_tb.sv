@@ -1501,7 +1501,7 @@ module lsm_tb;
                       done - asked));
     wait_results(RATED_PERIOD + 8000);
 
-    // Several bins of every lane, while enabled and then while disabled
+    // Several bins of every lane while enabled, then all of them while disabled
     for (int lane = 0; lane < LANES; lane++) begin
       check_spectrum(lane, 0);
       check_spectrum(lane, 511);
@@ -1519,6 +1519,12 @@ module lsm_tb;
       if (done - asked > 200)
         error($sformatf("read-back of disabled lane %0d took %0d cycles", lane, done - asked));
     end
+
+    // Every bin of every lane, so that a wrong low bit anywhere in the FFT or
+    // the averager shows even where it moves no margin
+    for (int lane = 0; lane < LANES; lane++)
+      for (int bin = 0; bin < 512; bin++)
+        check_spectrum(lane, bin);
 
     // A lane index at or above LANES completes at once with zeros
     for (int lane = LANES; lane < 4; lane++) begin
