@@ -18,6 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Slew limit
+# A tenth of the core period. The kit's own limit let single-fanout wires of 170 um run at 1.5 ns edges
+# across the macro columns, which repair never buffered.
+set_max_transition 0.75 [current_design]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -75,6 +75,6 @@ set region_density 0.75
 set utilization_margin 0.02
 
 # Placement
-set place_density 0.60
+set place_density 0.75
 set layer_adjustment 0.3
 set paths_reported 20
