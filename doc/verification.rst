@@ -51,8 +51,8 @@ longest close-to-close interval of two decided blocks in a row, the lowest over
 the lanes) and ``FIGURE latency_cycles`` (the longest latency seen). A watchdog
 ends any run after 2 ms of simulated time.
 
-The bench's ``LANES`` constant must equal the default of ``lsm``, because the
-bench cannot read it. The bench was checked with both 4 and 2. Register blocks
+The bench's ``LANES`` constant must equal the default of ``lsm`` (2), because
+the bench cannot read it. The bench was checked with both 4 and 2. Register blocks
 and bits of lanes at or above ``LANES`` are expected to read as 0.
 
 Runs
@@ -133,8 +133,8 @@ Runs
      - Two workload blocks on every lane. A read-back asked while the last lane
        averages is served after its evaluator pass with the new averages, and a
        second ``RB_CTRL`` write meanwhile is ignored. Six bins a lane while
-       enabled, one a lane while disabled (at once), and zeros at once for
-       lane indices at or above ``LANES``.
+       enabled, one a lane while disabled (at once), then every bin of every
+       lane, and zeros at once for lane indices at or above ``LANES``.
      - spectrum read-back
 
 Vectors
@@ -156,106 +156,104 @@ ports.
 Results
 -------
 
-RTL results with four lanes. The two-lane build gives the same except for the
-``IRQ_ENABLE`` issue below.
+Results of the sign-off bench (Verilator) on the two-lane RTL at commit
+6e71ed7. All eleven runs take 17 s together, the read-back of every bin of
+both lanes most of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 12 14 16 16
+   :widths: 16 12 16 18 18
 
    * - Run
      - Result
-     - Decisions
-     - Cycles
+     - Simulated
      - lane_msps
      - latency_cycles
    * - ``workload``
      - pass
-     - 20
-     - 44,619
+     - 329 us
      - 9.1432
-     - 5,837
+     - 4,766
    * - ``one_lane``
      - pass
-     - 5
-     - 42,317
+     - 325 us
      - 9.1432
-     - 4,234
+     - 4,232
    * - ``lanes03``
      - pass
-     - 10
-     - 42,828
+     - 323 us
      - 9.1432
-     - 4,769
+     - 4,232
    * - ``idle``
      - pass
-     - 0
-     - 9,856
-     -
-     -
+     - 73 us
+     - 
+     - 
    * - ``margin``
      - pass
-     - 22
-     - 93,196
+     - 717 us
      - 10.8338
-     - 4,767
+     - 4,766
    * - ``enable``
      - pass
-     - 10
-     - 91,322
+     - 702 us
      - 9.1432
-     - 4,768
+     - 4,766
    * - ``regs``
      - pass
-     - 0
-     - 23,864
-     -
-     -
+     - 150 us
+     - 
+     - 
    * - ``resets``
-     - miss
-     - 3
-     - 46,032
+     - pass
+     - 347 us
      - 9.1432
-     - 4,769
+     - 4,766
    * - ``overrun``
      - pass
-     - 4
-     - 31,566
+     - 243 us
      - 9.1432
-     - 4,234
+     - 4,232
    * - ``mbist``
      - pass
-     - 0
-     - 10,653
-     -
-     -
+     - 82 us
+     - 
+     - 
    * - ``readback``
      - pass
-     - 8
-     - 25,054
+     - 1.0 ms
      - 9.1432
-     - 5,837
+     - 4,766
 
-All eleven runs take about 3.6 s in Verilator. The goal of 64/7 = 9.142857
-MS/s is met at the 7.692 ns period with 512 samples in 7,280 cycles.
+The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
+samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,
+which is why it shows a higher rate. With two lanes the longest latency is
+4,766 cycles, since a lane waits for one other lane at most.
 
 Known misses and limits
 -----------------------
 
-``resets`` is listed in ``tb/pending``. When ``rst_n`` asserts within the last
-two ``hclk`` cycles of a write's data phase, the bridge still answers OKAY,
-while the interface asks for ERROR for any transfer in progress when the core
-reset asserts. The core is reset either way, so the write's effect is lost in
-both cases.
-
-The interface gives ``GAIN`` a reset value of 0x000F003F, which contradicts its
-own fields (attenuation 63 in [5:0], step 15 in [11:8]). The bench follows the
-fields and expects 0x00000F3F, which the RTL gives.
-
-With two lanes, ``IRQ_ENABLE`` keeps bits 2, 3, 6 and 7, which belong to lanes
-at or above ``LANES`` and should read as 0. ``regs`` and ``resets`` fail on
-this in a two-lane build.
+The core reset reaches the fabric side of the bridge through a synchronizer,
+so a transfer whose data phase ends within two ``hclk`` cycles of the reset's
+assertion may still end OKAY. The interface states this window, and the
+``resets`` sweep allows exactly two ``hclk`` cycles.
 
 The bench does not check a failing BIST (it cannot inject a memory fault), a
 status event in the same core cycle as its W1C write, the ``irq`` delay to
-better than 5 ``hclk`` cycles, or the scan ports, which stay at 0.
+better than 5 ``hclk`` cycles, or the scan ports, which stay at 0. It checks
+neither the FFT's nor the averager's exact duration, only the latency limit.
+
+Mutants
+-------
+
+Sign-off's mutant draw at commit 6e71ed7 caught 23 of 30 mutants over all
+modules (76.7%, the bar is 85%) and passed the control-logic draw. Of the seven
+survivors, four change no output by our reading, but the prover could not
+settle them in its time: a case match of the gain table that ORs 0x8000 into a
+mantissa whose bit 15 is always set, two held averager words in cycles where
+no later stage reads them, and a read register's clock gate held open while
+the macro output holds. The other three need new tests: an FFT word bit that
+rounding hides at the workload's amplitudes (a small-amplitude block would
+show it), one cycle more per FFT pass (only the exact duration shows it), and
+a shift constant of the evaluator (rounding corners driven from the ports).
+The miss stands in ``signoff/pending``.

@@ -1,0 +1,149 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the
+slow corner (1.08 V, 125 C) in ``func`` mode with 5% derates and the
+specification's uncertainty. Until the clock tree is built every figure uses
+ideal clocks, so hold is only indicative. Cell area excludes the macros
+(1.205 mm2 for two lanes, 2.410 mm2 for four). The records below give the
+paths and the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - syn-l4
+     - 1b71678
+     - 4
+     - synthesis
+     - -1.73 (tool estimate)
+     - -934
+     - n/a
+     - n/a
+     - n/a
+     - 2.651
+   * - place-l4-blockage
+     - 1b71678
+     - 4
+     - placement
+     - -3.235
+     - -282.938
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-l4
+     - 1b71678
+     - 4
+     - placement
+     - -0.001
+     - -0.001
+     - -0.683
+     - 165 edges
+     - not run
+     - 3.164
+   * - place-l2-first
+     - 1b71678
+     - 2
+     - placement
+     - -0.479
+     - -2.208
+     - -0.681
+     - not read
+     - not run
+     - 1.713
+   * - place-l2-wrappers
+     - 76400f8
+     - 2
+     - placement
+     - -3.012
+     - -81.691
+     - -0.683
+     - congested
+     - not run
+     - n/a
+   * - place-l2-nomargin
+     - 76400f8
+     - 2
+     - placement
+     - -1.443
+     - -15.807
+     - -0.683
+     - congested
+     - not run
+     - n/a
+   * - place-l2-cmul
+     - 8e1f859
+     - 2
+     - placement
+     - -0.801
+     - -5.908
+     - -0.681
+     - congested
+     - not run
+     - n/a
+   * - place-l2-groups
+     - 8e1f859
+     - 2
+     - placement
+     - -2.407
+     - -77.215
+     - -0.688
+     - not read
+     - not run
+     - n/a
+   * - place-l2-density
+     - 8e1f859
+     - 2
+     - placement
+     - -3.523
+     - -9.808
+     - -0.681
+     - not read
+     - not run
+     - n/a
+   * - place-l2-slew
+     - 8e1f859
+     - 2
+     - placement
+     - -1.599
+     - -10.269
+     - -0.681
+     - not read
+     - not run
+     - n/a
+   * - place-l2-final
+     - 6e71ed7
+     - 2
+     - placement
+     - -0.380
+     - -1.265
+     - -0.681
+     - 2,821 gcells
+     - not run
+     - 1.707
+
+"Overflow" is the congestion estimate of a global route after placement, at
+a layer adjustment of 0.3. No run has reached detailed routing yet, so no
+router DRC count exists.
+
+Records
+-------
+
+- ``trial-synthesis.rst``: the first synthesis of four lanes and the choice
+  of two.
+- ``place-channel-blockage.rst``: partial blockages in the macro channels.
+- ``place-two-lane-closure.rst``: the two-lane placement from -3.0 ns to
+  -0.38 ns.
+- Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
+  (with the check failing on a turned macro), ``place-lanes2-first.txt``,
+  ``place-lanes2-final.txt``, ``early-lanes2.txt``.
