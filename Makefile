@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+-include tools/equiv.mk
 
 LANES     ?= 2
 THREADS   ?= 4
@@ -73,3 +74,8 @@ check-floorplan: $(PLACED)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Later stages, each in its own include
+-include flow/scan.mk
+-include flow/backend.mk
+-include tb/checks.mk

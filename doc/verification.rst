@@ -243,6 +243,17 @@ status event in the same core cycle as its W1C write, the ``irq`` delay to
 better than 5 ``hclk`` cycles, or the scan ports, which stay at 0. It checks
 neither the FFT's nor the averager's exact duration, only the latency limit.
 
+Checks that wait for the layout
+-------------------------------
+
+Some review findings can only be shown on a layout with a clock tree. The
+clock-tree run must measure the advance of every macro clock against its
+lane's registers (0.9 to 1.2 ns, review 11), hold at every macro input at the
+slow and fast corners, and the arrival of the code registers against the mean
+of the port registers (within 300 ps, review 16), since the 3.5 ns output
+budget counts from that mean. The scan shift simulation must show that no
+macro is enabled on any shift cycle (review 8).
+
 Mutants
 -------
 
