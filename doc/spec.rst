@@ -211,15 +211,16 @@ Step                                        Cycles (at most)
 last sample at the input register to close  4
 FFT, five passes of 512 memory cycles       2,700
 averager, 1,024 memory cycles and drain     1,070
-waiting for three other lanes               1,680
+waiting for the other lanes (560 each)      1,680
 own evaluation                              560
 gain controller to the output register      10
 total                                       6,024
 ==========================================  ==================
 
-The latency limit is 7,000 cycles, so 14% is left. A lane is busy from the
-close of a block until its result arrives, at most 6,024 cycles, so at the
-rated rate no block is dropped. A block that closes while the lane is busy is
+The latency limit is 7,000 cycles, so 14% is left with four lanes. With the
+two lanes built here a lane waits for one other lane at most, so the total is
+4,904 cycles. A lane is busy from the close of a block until its result
+arrives, so at the rated rate no block is dropped. A block that closes while the lane is busy is
 dropped, its capture set is reused, and the overrun flag is raised.
 
 Spectrum buses

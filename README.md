@@ -26,7 +26,7 @@ sign-off run are the next work.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lanes | 4, or 2 if synthesis runs large | 2 | syn-l4, 6e71ed7 |
-| Cells (synthesized) | about 110,000 planned | 89,160 | place-l2-final |
+| Cells (synthesized) | about 110,000 planned | 89,160 (1.389 mm2; 1.594 mm2 after scan) | place-l2-final |
 | Core clock | 130 MHz (7.692 ns) | placed WNS -0.380 ns, TNS -1.265 ns, ideal clocks (limit -0.385) | place-l2-final |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload, 6e71ed7 |
 | Latency, last sample to code | at most 7,000 cycles | 4,766 cycles | bench, 6e71ed7 |
