@@ -480,7 +480,10 @@ DFT
 
 Full scan uses mux-D flip-flops (sg13g2_sdfrbpq_1). There are 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``), four in each lane region and four in
-the centre, of at most 1,400 flip-flops each. The chains are stitched by
+the centre, of at most 1,400 flip-flops each. With ``LANES`` = 2 we keep the
+20 chains and give each lane region eight of them, which puts about 780
+flip-flops on a lane chain. The centre keeps four, and the ``hclk`` flip-flops
+of the bridge fill one of these on their own. The chains are stitched by
 placement after the first global placement. A chain stays in one clock domain
 and never ends on a synchronizer's first stage. In ``test_mode`` the reset
 synchronizers pass the reset pins straight through, and the SRAM wrappers hold

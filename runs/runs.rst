@@ -131,6 +131,16 @@ paths and the reasons.
      - 2,821 gcells
      - not run
      - 1.707
+   * - place-l2-scan
+     - (this commit)
+     - 2
+     - placement with scan chains
+     - -0.006
+     - -0.013
+     - -0.701
+     - 2,926 gcells
+     - not run
+     - n/a
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3. No run has reached detailed routing yet, so no
@@ -144,6 +154,8 @@ Records
 - ``place-channel-blockage.rst``: partial blockages in the macro channels.
 - ``place-two-lane-closure.rst``: the two-lane placement from -3.0 ns to
   -0.38 ns.
+- ``scan-stitch.rst``: the 20 scan chains, the scan check and the scan shift
+  simulation.
 - Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
   (with the check failing on a turned macro), ``place-lanes2-first.txt``,
   ``place-lanes2-final.txt``, ``early-lanes2.txt``.
