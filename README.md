@@ -13,12 +13,12 @@ implementation builds the accepted two-lane variant, with six SRAM macros a
 lane, because four lanes synthesized to 168,760 cells (see
 `runs/trial-synthesis.rst`).
 
-![Placed layout, run place-l2-final](doc/layout.png)
+![Placed layout, run place-l2-scan](doc/layout.png)
 
-The picture is the placed layout of run place-l2-final (commit 6e71ed7): the
+The picture is the placed layout of run place-l2-scan (commit 1cb8605; the run table names the commit of each figure): the
 5:1 strip, each lane's two macro columns at its outer end and the logic
 between them and the centre. **The design is not signed off.** It has been
-synthesized and placed; scan stitching, the clock tree, routing and the whole
+synthesized, scan-stitched and placed; the clock tree, routing and the whole
 sign-off run are the next work.
 
 ## Targets and results
@@ -27,7 +27,7 @@ sign-off run are the next work.
 |---|---|---|---|
 | Lanes | 4, or 2 if synthesis runs large | 2 | syn-l4, 6e71ed7 |
 | Cells (synthesized) | about 110,000 planned | 89,160 (1.389 mm2; 1.594 mm2 after scan) | place-l2-final |
-| Core clock | 130 MHz (7.692 ns) | placed WNS -0.380 ns, TNS -1.265 ns, ideal clocks (limit -0.385) | place-l2-final |
+| Core clock | 130 MHz (7.692 ns) | placed WNS -0.006 ns, TNS -0.013 ns with scan chains, ideal clocks (limit -0.385) | place-l2-scan |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload, 6e71ed7 |
 | Latency, last sample to code | at most 7,000 cycles | 4,766 cycles | bench, 6e71ed7 |
 | Margin resolution | 0.1 dB, abs(L) -30 to +6 dB, G 0 to 90 dB | 0.024 dB worst | model sweep |
@@ -48,7 +48,8 @@ since static drop scales with current.
 Closed: the specification, the reference model and its sweep, the RTL of every
 unit at full size, the testbench (eleven runs, all passing on the RTL), the
 constraints of both modes, synthesis, floorplan, macro and pin placement, the
-power grid, the scan flop swap, placement within 5% of the period, the early
+power grid, the scan flop swap and 20 stitched chains (scan check and shift
+simulation pass), placement within 5% of the period, the early
 sign-off run (lock, sdc, constrained, exceptions all pass) and the floorplan
 check.
 
@@ -66,7 +67,8 @@ The test command is
 which runs the model's self-test and accuracy sweep and every unit testbench.
 `make place` synthesizes and places the design in `build/lsm/`, `make early`
 runs the early sign-off on the placed layout, `make check-floorplan` holds it
-to the floorplan targets, and `make picture` draws it. CI (`.ci/run`) runs all
+to the floorplan targets, `make check-scan` and `make scan-sim` check and
+shift the scan chains, and `make picture` draws it. CI (`.ci/run`) runs all
 of these and `signoff run signoff/lsm.toml --only lock,design,bench,mutants`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
