@@ -40,8 +40,10 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports code_*]
 # Scan ports, idle here
 set_input_delay {*}$core_edge -max 3.077 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 3.077 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+# Every chain but 11, whose flops are on hclk
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$core_edge -max 3.077 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
 
 # AHB-Lite and interrupt
 set fabric_edge [at_mean_arrival hclk]
@@ -49,6 +51,10 @@ set_input_delay {*}$fabric_edge -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_output_delay {*}$fabric_edge -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+# Scan chain 11 holds the hclk flops, at 40% of the fabric period
+set_output_delay {*}$fabric_edge -max 8.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[11]}]
 
 # Resets
 # rst_n and hresetn assert asynchronously and release through two-stage synchronizers, so each is bounded by one core period instead of a budget and has no removal check.

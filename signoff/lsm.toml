@@ -40,3 +40,31 @@ reason = "the scan chains are stitched after placement; scan_en is 0 in function
 workload = "test=workload"
 sources.VDD = [["TopMetal1", 411.50, 502.74], ["TopMetal1", 1249.50, 502.74], ["TopMetal1", 2087.50, 502.74], ["TopMetal1", 2925.50, 502.74], ["TopMetal1", 3763.50, 502.74], ["TopMetal1", 4601.50, 502.74]]
 sources.VSS = [["TopMetal1", 426.50, 502.74], ["TopMetal1", 1264.50, 502.74], ["TopMetal1", 2102.50, 502.74], ["TopMetal1", 2940.50, 502.74], ["TopMetal1", 3778.50, 502.74], ["TopMetal1", 4616.50, 502.74]]
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_bridge.early_bad", "u_bridge.early_start", "u_bridge.hreadyout"]
+reason = "these three registers leave reset with hresetn itself so that a transfer in the first cycles after the fabric reset is stretched; their inputs equal their reset values on an idle bus"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.req", "u_regs.irq_level"]
+reason = "the bridge's four-phase request and acknowledge, and the interrupt level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "u_core_reset.stable"]
+modes = ["func"]
+reason = "outside resets, and the centre's core reset into the fabric side, assert asynchronously and release through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr", "u_bridge.hold_wdata", "u_bridge.hold_write", "u_bridge.hold_rdata"]
+reason = "held words of the bridge handshake, loaded only while the other side is idle and taken when the synchronized request or acknowledge arrives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a slave of single transfers needs only htrans[1]; SEQ and BUSY are taken as NONSEQ and IDLE"
