@@ -1,0 +1,24 @@
+# Equivalence of the synthesized and the latest layout netlist with the RTL
+
+EQUIV_DIR    ?= $(BUILD_DIR)/equiv
+EQUIV_WALL   ?= 300
+EQUIV_SYNTH  ?= $(NETLIST)
+# The last database of the flow, whose netlist carries scan
+EQUIV_LAYOUT ?= $(PLACED)
+
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_WALL=$(EQUIV_WALL) tools/equiv_run.sh
+
+.PHONY: equiv equiv-synth equiv-layout
+
+equiv: equiv-synth equiv-layout
+
+equiv-synth: synth
+	$(EQUIV_RUN) plain $(EQUIV_DIR)/synth $(EQUIV_SYNTH) $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# The layout database is named late, once the stage that writes it is known, so make is asked for it here.
+equiv-layout: synth
+	$(MAKE) --no-print-directory $(EQUIV_LAYOUT)
+	mkdir -p $(EQUIV_DIR)/layout
+	EQUIV_DB=$(EQUIV_LAYOUT) EQUIV_NETLIST=$(EQUIV_DIR)/layout/lsm_layout.v $(PNR_RUN) tools/equiv_netlist.tcl \
+	    > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { cat $(EQUIV_DIR)/layout/netlist.log; exit 1; }
+	$(EQUIV_RUN) scan $(EQUIV_DIR)/layout $(EQUIV_DIR)/layout/lsm_layout.v $(SYNTH_DIR)/stages $(RTL_FILES)
