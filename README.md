@@ -39,6 +39,7 @@ sign-off run are the next work.
 | DRC, LVS, antennas | clean | not run | |
 | Mutants | 85% and 70% | 76.7% and passing | signoff mutants, 6e71ed7 |
 | Coverage | 90% lines and branches | not run (after RTL freeze) | |
+| Equivalence to the RTL | proved | synthesized and placed netlists proved | make equiv, 4e7b83b |
 
 The IR limit of 1.6% is the requirement's 2% at 1.25 times full-load power,
 since static drop scales with current.
@@ -68,7 +69,8 @@ which runs the model's self-test and accuracy sweep and every unit testbench.
 `make place` synthesizes and places the design in `build/lsm/`, `make early`
 runs the early sign-off on the placed layout, `make check-floorplan` holds it
 to the floorplan targets, `make check-scan` and `make scan-sim` check and
-shift the scan chains, and `make picture` draws it. CI (`.ci/run`) runs all
+shift the scan chains, `make equiv` proves the synthesized and placed
+netlists equal to the RTL, and `make picture` draws it. CI (`.ci/run`) runs all
 of these and `signoff run signoff/lsm.toml --only lock,design,bench,mutants`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
