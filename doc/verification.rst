@@ -44,7 +44,16 @@ Each fed block is either expected to produce the next line of its lane's
   two-cycle ERROR response, ``ahb_hrdata`` at 0 outside the last cycle of an
   OKAY read, and ``ahb_hreadyout`` at 1 with ``ahb_hresp`` at 0 during a fabric
   reset,
-- spectra read back through ``RB_CTRL`` against the lane's ``.spc`` file.
+- spectra read back through ``RB_CTRL`` against the lane's ``.spc`` file,
+- the order in which lanes whose blocks closed in the same cycle decide, which
+  must follow the round robin of the evaluator (lane 0 first after a reset).
+
+Lanes are identical and their FFT and averager run for a fixed number of
+cycles, so lanes that close together ask for the evaluator together. The
+bench predicts the order only while it knows every pass since the last
+decision. A block that is dropped, aborted or has no qualifying bin, and any
+read-back, leaves the order open until that work is surely over, and the next
+decision sets it again.
 
 Runs that decide blocks print ``FIGURE lane_msps`` (512 samples over the
 longest close-to-close interval of two decided blocks in a row, the lowest over
@@ -90,8 +99,10 @@ Runs
        sample every 12 cycles. The case margin must hold blocks within 0.1 dB
        of -6.02, 0, +0.09 and +6.02 dB, a block at -32768 and one with no
        qualifying bin. The case gain must attack and release through both ends
-       of the code. Lane 1's alarm also drives ``irq``.
-     - review 1, 10, 13
+       of the code. Lane 1's alarm also drives ``irq``. Both resets are then
+       applied and case ``bench_corners`` runs on both lanes, with twelve
+       read-back bins a lane.
+     - review 1, 10, 13, evaluator and FFT range
    * - ``enable``
      - Lane 0 disabled in its FFT and later in capture, lane 1 with its pass
        pending and later in its averager, each while the other lane keeps
@@ -145,9 +156,27 @@ vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
 expectations for streams that are interrupted or cut short, so
 ``tests/cases/gen_bench_cases.py`` builds the cases ``bench_enable``,
 ``bench_overrun`` and ``bench_readback`` from the workload streams with the
-model's own lane. The generator refuses a case in which the tested effect would
-not show, for example a load after an enable that decides the same as an
-update.
+model's own lane, and the case ``bench_corners`` from streams of its own. The
+generator refuses a case in which the tested effect would not show, for example
+a load after an enable that decides the same as an update.
+
+Case ``bench_corners`` covers the edges of the number range:
+
+========  =====================================================================
+Lane      Blocks
+========  =====================================================================
+0         References of at most 3 LSB, so no pass of the reference FFT shifts.
+          Two small residuals, then two full-scale ones against F = 204
+          (G about 2^25.5), where the margin saturates at +32767 and the step
+          code is 0. The first decision releases the whole attenuation, so the
+          later passes use the gain table entry 46341.
+1         G = 1 throughout. An impulse of 1 LSB with its negative as residual,
+          so every bin of tiny power (S_xy mantissa below 2^10 at exponent 0)
+          is exactly at minus one and bin 0 is worst. A reference whose first
+          pass writes 23170, so the second pass shifts by 3. A 1 LSB residual
+          against a full-scale reference (within 0.1 dB of 0 dB) and a residual
+          of zero (d = 0 in every bin).
+========  =====================================================================
 
 Every check was seen to fail once, on perturbed vectors, on a copy of the bench
 with wrong expectations, or on a faulty stand-in for ``lsm`` with the same
@@ -156,9 +185,10 @@ ports.
 Results
 -------
 
-Results of the sign-off bench (Verilator) on the two-lane RTL at commit
-6e71ed7. All eleven runs take 17 s together, the read-back of every bin of
-both lanes most of it.
+Results of the sign-off bench (Verilator) on the two-lane RTL, unchanged
+since commit 8e1f859. All eleven runs take 17 s together, the read-back of
+every bin of both lanes most of it. The same runs pass in the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +221,7 @@ both lanes most of it.
      - 
    * - ``margin``
      - pass
-     - 717 us
+     - 969 us
      - 10.8338
      - 4,766
    * - ``enable``
@@ -241,7 +271,11 @@ assertion may still end OKAY. The interface states this window, and the
 The bench does not check a failing BIST (it cannot inject a memory fault), a
 status event in the same core cycle as its W1C write, the ``irq`` delay to
 better than 5 ``hclk`` cycles, or the scan ports, which stay at 0. It checks
-neither the FFT's nor the averager's exact duration, only the latency limit.
+neither the FFT's nor the averager's exact duration, only the latency limit,
+because the specification gives their cycles only as upper bounds. The order
+check assumes that identical lanes take the same time, so a lane that is
+slower than its neighbour by a few cycles shows only if it is the one that
+should be served first.
 
 Checks that wait for the layout
 -------------------------------
@@ -254,17 +288,72 @@ of the port registers (within 300 ps, review 16), since the 3.5 ns output
 budget counts from that mean. The scan shift simulation must show that no
 macro is enabled on any shift cycle (review 8).
 
+Coverage
+--------
+
+All runs together reach the figures below (sign-off coverage, Verilator).
+The first column is the bench at commit a6f911a, the second adds case
+``bench_corners`` and the order check, and the third also leaves out code
+that no input can reach, each exclusion with its reason in ``signoff/lsm.toml``.
+
+==========  ==========  ============  =================
+Figure      Before      New tests     With exclusions
+==========  ==========  ============  =================
+lines       98.57%      98.95%        99.61% (2068 of 2076)
+branches    97.92%      98.37%        99.45% (1085 of 1091)
+==========  ==========  ============  =================
+
+The exclusions are the unused codes of two state machines, the unused
+entries of the twiddle table, the arbiter's RELEASE state and its read grant
+that turns into a pass (a lane never holds both requests, and drops its
+request before its beat or result arrives), d below -32768 (d never falls
+below -30719), and a lane that finds its read-back beat still waiting when it
+asks for a pass (with two lanes it waits for one pass at most). Still
+uncovered, though some input could reach them: the S_xy mantissa clamp (only
+the averager's unit bench reaches it), a core reset in the one cycle in
+which the bridge loads a transfer, a lane disabled in the one cycle between
+its averager and its request, an alignment distance above 63, Q of 2^33, and
+``test_mode``, which the bench holds at 0.
+
+Reset check
+-----------
+
+``make reset-check`` runs ``tb/checks/lsm_reset_check_tb.sv`` in the
+four-state simulator. Both resets are held for 100 ns from power-up, then
+released, and from the end of the 100 ns on no ``code_*``, ``ahb_hrdata``,
+``ahb_hreadyout``, ``ahb_hresp``, ``irq`` or ``scan_out`` bit may be X or Z
+for 400 ``clk`` cycles. ``RESET_CHECK_NETLIST=FILE`` runs it on a netlist
+instead of the RTL. It passes on the RTL and on the synthesized netlist, and
+``make reset-check-bad-input`` shows it failing on a copy of the RTL whose
+attenuation register has no reset.
+
 Mutants
 -------
 
-Sign-off's mutant draw at commit 6e71ed7 caught 23 of 30 mutants over all
-modules (76.7%, the bar is 85%) and passed the control-logic draw. Of the seven
-survivors, four change no output by our reading, but the prover could not
-settle them in its time: a case match of the gain table that ORs 0x8000 into a
-mantissa whose bit 15 is always set, two held averager words in cycles where
-no later stage reads them, and a read register's clock gate held open while
-the macro output holds. The other three need new tests: an FFT word bit that
-rounding hides at the workload's amplitudes (a small-amplitude block would
-show it), one cycle more per FFT pass (only the exact duration shows it), and
-a shift constant of the evaluator (rounding corners driven from the ports).
+Sign-off's mutant draw catches 25 of 30 mutants over all modules (83.3%,
+the bar is 85%) and 17 of 20 in control logic (85%, the bar is 70%). At commit
+6e71ed7 it was 23 of 30. The order check now catches one cycle more per FFT
+pass in lane 0 (lane 0 asks late and lane 1 is served first), and the minus-one
+bins of tiny power catch the constant of the evaluator's T shift (the worst
+bin moves from 0 to 91).
+
+None of the five survivors changes an output by our reading, and the prover
+could not settle them in its time:
+
+========  ====================================================================
+Mutant    Why no test sees it
+========  ====================================================================
+2         bit 4 of the held S_xy word forced while ``second`` is 0; the word is
+          reloaded in every cycle with ``second`` at 1 before it is read again
+5         the gain table's first entry ORs 0x8000 into a mantissa whose bit 15
+          is always set
+10        the FFT's first group word with bit 18 inverted at its flop output;
+          the inverted value feeds the hold path, so the word toggles every
+          cycle and the butterfly takes it six cycles after the load, which is
+          the right value (a small-amplitude block does not change this)
+25        a read register's clock gate held open while the macro output holds
+29        a bit of the held first component of S_xx, whose result the
+          averager never writes (S_xx uses the second slot only)
+========  ====================================================================
+
 The miss stands in ``signoff/pending``.

@@ -68,3 +68,43 @@ reason = "held words of the bridge handshake, loaded only while the other side i
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a slave of single transfers needs only htrans[1]; SEQ and BUSY are taken as NONSEQ and IDLE"
+
+[[coverage.exclude]]
+module = "lsm_eval_arbiter"
+text = ["if (gain_beat) begin"]
+reason = "a lane holds its eval request back while its read-back beat waits, so a read-back grant is always answered with the read-back beat"
+
+[[coverage.exclude]]
+module = "lsm_eval_arbiter"
+text = ["state <= served_low ? IDLE : RELEASE;", "default: begin", "if (served_low)"]
+reason = "the served lane drops its request one cycle after the grant reaches it, at least one cycle before its read-back beat or the result of its pass reaches the arbiter, so RELEASE is never entered"
+
+[[coverage.exclude]]
+module = "lsm_eval_datapath"
+text = ["else if (d_wide < -20'sd32768)"]
+reason = "with Q at or above 2^30, lg(A) below 26 * 1024 and sn at least -15, d is never below -30719"
+
+[[coverage.exclude]]
+module = "lsm_lane_ctrl"
+text = ["else if (rb_free)"]
+reason = "with two lanes a read-back beat waits at most for one pass of the other lane, while the lane needs an FFT and an averager after the read before it asks for a pass"
+
+[[coverage.exclude]]
+module = "lsm_lane_ctrl"
+text = ["default: state <= WORK_IDLE;"]
+reason = "no input leads to the two unused codes of the work state"
+
+[[coverage.exclude]]
+module = "lsm_mbist"
+text = ["default: phase <= PHASE_IDLE;"]
+reason = "no input leads to the three unused codes of the BIST phase"
+
+[[coverage.exclude]]
+module = "lsm_twiddle"
+text = ["default: quarter_cosine = 15'd0;"]
+reason = "offset and mirror lie in 0 to 128, which the table covers"
+
+[[coverage.exclude]]
+module = "lsm_twiddle"
+text = ["default: begin"]
+reason = "the FFT asks for twiddle indices up to 381 (3 q 512 / L), so the fourth quadrant is never used"

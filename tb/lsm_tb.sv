@@ -170,6 +170,20 @@ module lsm_tb;
     repeat (count) @(posedge hclk);
   endtask
 
+  // Evaluator round robin. Blocks that close together ask together, since
+  // the lanes take fixed times. A block without a decision, or a read-back,
+  // leaves the order open until its work is surely over.
+  int          served_last = LANES - 1;
+  longint      served_seen = 0;
+  longint      served_unknown_until = -1;
+  int          order_checks = 0;
+
+  always @(negedge rst_n) begin
+    served_last = LANES - 1;
+    served_seen = cycle;
+    served_unknown_until = -1;
+  end
+
   // Register access
 
   semaphore bus_lock = new(1);
@@ -327,11 +341,14 @@ module lsm_tb;
       bus_operation(BUS_TRANSFER, register_write, register_addr, register_data, register_size, 0, value, status);
       bus_lock.put(1);
       case (register_kind)
-        REG_WRITE:
+        REG_WRITE: begin
+          if (register_addr == REG_RB_CTRL)
+            served_unknown_until = cycle + 30000;
           if (status != OKAY)
             error($sformatf("write %03h = %08h: %s", register_addr, register_data, ahb.status_name(status)));
           else
             shadow_write(register_addr, register_data);
+        end
         REG_READ:
           if (status != OKAY)
             error($sformatf("read %03h: %s", register_addr, ahb.status_name(status)));
@@ -558,6 +575,7 @@ module lsm_tb;
 
     if (block.outcome != EXPECT) begin
       chain_close[lane] = -1;
+      served_unknown_until = close + LATENCY_LIMIT;
       return;
     end
     if (chain_close[lane] >= 0 && close - chain_close[lane] > longest_interval[lane])
@@ -568,10 +586,12 @@ module lsm_tb;
       return;
     end
     expected = exp_q[lane].pop_front();
-    if (expected[63])
+    if (expected[63]) begin
+      served_unknown_until = close + LATENCY_LIMIT;
       job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY});
-    else
+    end else begin
       pending_q[lane].push_back('{close, expected, block.tag});
+    end
   endtask
 
   // Samples are driven in mid-cycle and enter the input registers at edge cycle
@@ -665,6 +685,7 @@ module lsm_tb;
             if (atten !== entry.expected[29:24] || step !== entry.expected[19:16])
               error($sformatf("lane %0d block %0d: codes atten %0d step %0d, expected %0d %0d", lane,
                               entry.tag, atten, step, entry.expected[29:24], entry.expected[19:16]));
+            check_order(lane, entry.close);
             last_margin_field[lane] = {entry.expected[56:48], entry.expected[47:32]};
             job_q.push_back('{1'b0, lane, entry.expected, decision_count[lane], cycle + 16});
           end
@@ -678,6 +699,32 @@ module lsm_tb;
       end
     end
   end
+
+  // Of the lanes whose blocks closed together, the first served is the next
+  // after the lane served last
+  task automatic check_order(int lane, longint close);
+    int first = -1;
+    bit together = 1'b0;
+    if (served_unknown_until < served_seen) begin
+      for (int step = 1; step <= LANES && first < 0; step++) begin
+        int other = (served_last + step) % LANES;
+        if (other == lane)
+          first = lane;
+        else if (pending_q[other].size() > 0 && pending_q[other][0].close == close)
+          first = other;
+      end
+      for (int other = 0; other < LANES; other++)
+        together |= other != lane && pending_q[other].size() > 0 && pending_q[other][0].close == close;
+      if (together) begin
+        order_checks++;
+        if (first != lane)
+          error($sformatf("lane %0d decided first of the lanes closing at %0d, expected lane %0d after lane %0d",
+                          lane, close, first, served_last));
+      end
+    end
+    served_last = lane;
+    served_seen = cycle;
+  endtask
 
   task automatic clear_expectations();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -853,6 +900,7 @@ module lsm_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       last_atten[lane] = 6'd63;
       last_step[lane] = 4'd15;
+      chain_close[lane] = -1;
     end
     watch_codes = 1'b1;
     ahb.monitor_on = 1'b1;
@@ -1687,6 +1735,7 @@ module lsm_tb;
     int margin_blocks;
     int gain_blocks;
     int floor_blocks = 0;
+    int corner_blocks;
     longint first;
     longint seen;
     longint floor_start;
@@ -1726,6 +1775,21 @@ module lsm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the margin run");
     check_spectrum(0, 0);
     check_spectrum(1, 0);
+
+    // Case bench_corners from reset, where the FFT of lane 0 never shifts
+    // and the evaluator meets the ends of its range
+    start(200.0);
+    load_case("bench_corners", 'h3, corner_blocks);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_write(REG_LANE_EN, 32'h3);
+    first = cycle + 64;
+    for (int lane = 0; lane < 2; lane++)
+      feed(lane, 0, corner_blocks, first, PERIOD, EXPECT);
+    wait_results(corner_blocks * PERIOD + 8000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the corner blocks");
+    for (int lane = 0; lane < 2; lane++)
+      for (int n = 0; n < 12; n++)
+        check_spectrum(lane, (5 + 43 * n + 19 * lane) % 512);
     print_figures();
   endtask
 
@@ -1761,8 +1825,8 @@ module lsm_tb;
     endcase
 
     errors += ahb.errors;
-    note($sformatf("%0d AHB transfers, %0d to %0d wait states, %0d decisions, %0d cycles", ahb.transfers,
-                   ahb.min_waits, ahb.max_waits, decisions_total, cycle));
+    note($sformatf("%0d AHB transfers, %0d to %0d wait states, %0d decisions, %0d arbitration orders, %0d cycles",
+                   ahb.transfers, ahb.min_waits, ahb.max_waits, decisions_total, order_checks, cycle));
     if (errors != 0)
       $fatal(1, "BENCH FAIL: %0d errors", errors);
     $display("BENCH PASS");

@@ -3,6 +3,7 @@
 
 import copy
 import os
+import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -163,9 +164,80 @@ def readback_case(settings, streams):
                "differs between the first and the second block." % READBACK_BIN, lanes)
 
 
+def random_block(rng, ref_amplitude, res_amplitude):
+    return [((rng.randint(-ref_amplitude, ref_amplitude), rng.randint(-ref_amplitude, ref_amplitude)),
+             (rng.randint(-res_amplitude, res_amplitude), rng.randint(-res_amplitude, res_amplitude)))
+            for _ in range(model.POINTS)]
+
+
+def corners_case():
+    """Small-amplitude FFTs and the edges of the evaluator's range.
+
+    Lane 0 has a reference of at most 3 LSB, so every pass of its FFT shifts
+    by 0. Its first two residuals are as small, the last two are full scale
+    against a large forward gain, so the margin saturates. Lane 1 runs at
+    G = 1: a loop at exactly minus one in bins of tiny power, a reference whose
+    first pass grows by more than four, a residual of 1 LSB against a
+    full-scale reference, and a residual of zero.
+    """
+    rng = random.Random(20261223)
+    lanes = {}
+
+    # Lane 0: the first decision releases the whole attenuation, so F = NOM_GAIN afterwards
+    settings = model.lane_settings(avg_shift=2, nom_gain=204, attack_step=8, release_step=63, release_count=1)
+    blocks = [random_block(rng, 3, 1), random_block(rng, 3, 2), random_block(rng, 2, 2047),
+              random_block(rng, 2, 2047)]
+    lane = model.Lane(settings)
+    records = [decide(lane, block) for block in blocks]
+    for number, record in enumerate(records):
+        ref_shifts, res_shifts = record["shifts"]
+        assert ref_shifts == [0] * 5, "lane 0 block %d: a reference pass shifts" % number
+        assert number >= 2 or res_shifts == [0] * 5, "lane 0 block %d: a residual pass shifts" % number
+    assert records[1]["margin"] < 32767 and records[3]["margin"] == 32767, "lane 0: no margin saturates"
+    assert any(r["gain_code"] % 8 == 4 for r in records) and records[3]["step"] == 0
+    lanes[0] = (settings, blocks, records, lane)
+
+    # Lane 1: NOM_GAIN 63 against the reset attenuation of 63, and no attack or release
+    settings = model.lane_settings(avg_shift=0, nom_gain=63, attack_step=0, release_step=0, release_count=1)
+    impulse = [(0, 0)] * model.POINTS
+    impulse[1] = (1, 0)
+    minus_one = [(ref, (-ref[0], -ref[1])) for ref in impulse]
+    corners = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+    growth = [(256 * corners[n // 128][0], 256 * corners[n // 128][1]) for n in range(model.POINTS)]
+    growth_block = [(ref, (-(ref[0] // 2), -(ref[1] // 2))) for ref in growth]
+    full_scale = random_block(rng, 2047, 1)
+    silent = [(ref, (0, 0)) for ref, _ in random_block(rng, 2047, 0)]
+    blocks = [minus_one, growth_block, full_scale, silent]
+    lane = model.Lane(settings)
+    records = []
+    for number, block in enumerate(blocks):
+        records.append(decide(lane, block))
+        record = records[-1]
+        worst = record["worst_bin"]
+        _, steps = model.evaluate_bin(lane.sxx[worst], lane.sxy[worst], record["g"], record["h"])
+        if number == 0:
+            # T is normalised up by five bits or more, so its rounding starts below bit 0
+            assert steps["case"] == "N=0" and steps["st"] >= 5, "lane 1: the tiny minus-one bin is not worst"
+            assert record["margin"] == -32768
+        if number == 1:
+            assert record["shifts"][0][1] == 3, "lane 1: the second pass does not shift by 3"
+        if number == 2:
+            assert abs(record["margin"]) < 26, "lane 1: a 1 LSB residual moves the margin by 0.1 dB"
+        if number == 3:
+            assert steps["case"] == "T=0" and record["margin"] == 0
+    lanes[1] = (settings, blocks, records, lane)
+
+    write_case("bench_corners", "Lane 0: references of at most 3 LSB, so no FFT pass shifts, with small "
+               "residuals and then full-scale ones against F = 204, where the margin saturates. Lane 1 at "
+               "G = 1: an impulse with its negative as residual (every bin of tiny power at exactly minus one), "
+               "a reference whose first pass grows past 16384, a 1 LSB residual against a full-scale "
+               "reference, and a residual of zero.", lanes)
+
+
 if __name__ == "__main__":
     lane_settings = workload_settings()
     lane_streams = [workload_blocks(lane) for lane in range(4)]
     enable_case(lane_settings, lane_streams)
     overrun_case(lane_settings, lane_streams)
     readback_case(lane_settings, lane_streams)
+    corners_case()

@@ -37,8 +37,8 @@ sign-off run are the next work.
 | IR drop | 1.6% at the workload's power | not run | |
 | Idle and one-lane power | 15% and 35% of full load | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% and 70% | 76.7% and passing | signoff mutants, 6e71ed7 |
-| Coverage | 90% lines and branches | not run (after RTL freeze) | |
+| Mutants | 85% and 70% | 83.3% (open) and 85% | signoff mutants, after 4e7b83b |
+| Coverage | 90% lines and branches | 99.61% and 99.45% (RTL not frozen yet) | signoff coverage, after 4e7b83b |
 | Equivalence to the RTL | proved | synthesized and placed netlists proved | make equiv, 4e7b83b |
 
 The IR limit of 1.6% is the requirement's 2% at 1.25 times full-load power,
@@ -55,7 +55,7 @@ sign-off run (lock, sdc, constrained, exceptions all pass) and the floorplan
 check.
 
 Open, each listed in `signoff/pending` where sign-off judges it: mutants
-(76.7%, survivors in the list), and everything that needs a routed layout.
+(83.3%, survivors in the list), and everything that needs a routed layout.
 Flat timing is sign-off's own timing for this flat design, so there is no
 hierarchy script.
 
