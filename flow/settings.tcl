@@ -78,3 +78,36 @@ set utilization_margin 0.02
 set place_density 0.75
 set layer_adjustment 0.3
 set paths_reported 20
+
+# Corners
+# Timing repair after the tree works on both corners at once. The kit has the 512x32 macro's views only,
+# so its fast view comes from there.
+set backend_threads 8
+set fast_lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+    set macro_fast_lib($master) $platform/lib/${master}_fast_1p32V_m55C.lib
+    if {![file exists $macro_fast_lib($master)]} { set macro_fast_lib($master) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
+}
+
+# Clock tree
+set cluster_size 8
+set tree_skew 0.2
+set clock_pad sg13g2_dlygate4sd2_1
+set branch_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_4
+set branch_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set macro_advance {0.9 1.2}
+set macro_advance_aim 1.05
+set port_skew 0.3
+set trunk_rule clock_trunk
+set hold_margin 0.1
+
+# Routing
+# The router's own estimate of what detailed routing can fill stayed under 100% with these margins on
+# every layer; the larger Metal2 and Metal3 cuts overflowed at the macro column gaps.
+set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform/rcx_patterns.rules
