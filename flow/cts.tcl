@@ -15,9 +15,90 @@ proc pin_of {term} {
     get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
 }
 
+set db [ord::get_db]
+
 proc root_gate {lane} {
     [ord::get_db_block] findInst "g_lane\[$lane\].u_lane.u_root_gate.u_cell"
 }
+
+# Constant nets
+# Placement buffered the tie nets (unused resets, tied selects) like any other, and timing repair then
+# shrinks those buffers freely, since the router's timer reads no edge on a constant. Sign-off still holds
+# them to the slew limit. Each buffer or inverter with a constant input becomes a tie cell of its output
+# value, and the repairs below share and place the ties.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set constants {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set lib [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0]
+    set inverter [get_property $lib is_inverter]
+    if {!$inverter && ![get_property $lib is_buffer]} continue
+    with_output_to_variable value {report_constant [pin_of $input]}
+    if {[regexp {A ([01])} $value -> level]} {
+        lappend constants $inst [expr {$inverter ? 1 - $level : $level}]
+    }
+}
+set tie(0) [list [$db findMaster [lindex $tie_low 0]] [lindex $tie_low 1]]
+set tie(1) [list [$db findMaster [lindex $tie_high 0]] [lindex $tie_high 1]]
+set count 0
+foreach {inst level} $constants {
+    lassign $tie($level) master pin
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { set output [$term getNet] }
+    }
+    set box [$inst getBBox]
+    set cell [odb::dbInst_create $block $master constant_tie_[incr count]]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    odb::dbInst_destroy $inst
+    [$cell findITerm $pin] connect $output
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$term isOutputSignal]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        break
+    }
+}
+global_connect
+puts "constant nets: [expr {[llength $constants] / 2}] buffers and inverters became tie cells"
+
+# Port buffers
+# Every switching port gets its own buffer; scan_en and test_mode are still free here, so they get one too.
+buffer_ports
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+
+# Read registers at the macro pins
+# Every macro output goes straight into its read register, which placement had left up to 200 um away.
+# The register moves to its pin, just outside the halo, so that the output stays under the macro's load
+# limit of 64 fF.
+set moved 0
+foreach inst [lsm_macros] {
+    set middle [[$inst getBBox] yCenter]
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        set loads {}
+        foreach load [[$term getNet] getITerms] {
+            if {![$load isOutputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+        set register [[lindex $loads 0] getInst]
+        set box [$term getBBox]
+        set offset [expr {int(($halo + $row_height) * $units)}]
+        set y [expr {[$box yCenter] < $middle ? [$box yCenter] - $offset - [[$register getMaster] getHeight] : [$box yCenter] + $offset}]
+        $register setLocation [$box xCenter] $y
+        incr moved
+    }
+}
+detailed_placement
+puts "read registers moved to their macro pins: $moved"
 
 # Macro clock pins
 # They are taken off their lane's clock until the tree stands, so that the tree builder does not balance
@@ -149,7 +230,8 @@ estimate_parasitics -placement
 
 # Branch delay
 # A lane whose gate the tree feeds early gets too much advance. Delay cells go in ahead of its branch root,
-# the largest first that still leaves the lane's mean advance at the aim or above it.
+# the largest first that keeps every macro of the lane within 0.05 ns of the aim or above it, because the
+# routed wires later take up to 0.09 ns of the advance.
 lassign $macro_advance least most
 foreach lane $lane_ids {
     foreach cell [lreverse $branch_delays] {
@@ -162,7 +244,7 @@ foreach lane $lane_ids {
             -buffer_name lane${lane}_macro_delay -net_name lane${lane}_macro_delay]
         set after [dict values [macro_advances [list $lane]]]
         set low [tcl::mathfunc::min {*}[lmap times $after {dict get $times slow}]]
-        if {$low < $macro_advance_aim - 0.1} {
+        if {$low < $macro_advance_aim - 0.05} {
             remove_buffers [get_cells [get_full_name $delay]]
         } else {
             lappend branch [get_full_name $delay]
@@ -215,10 +297,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at both corners
-# scan_en and test_mode are freed for hold, so that the shift paths between scan flops get repaired too.
+# scan_en and test_mode are freed, so that their own nets keep their buffers and slew limits, the reset
+# bypass of the shift mode stays within its bound and the shift paths get hold repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 repair_timing -setup
-unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 

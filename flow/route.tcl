@@ -5,17 +5,24 @@ set layout $build/cts/lsm_cts.odb
 source flow/read_layout.tcl
 source flow/regions.tcl
 source flow/stage_report.tcl
+
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set reports $build/route/reports
 file mkdir $reports
 
+# Boxes {x0 y0 x1 y1} of the gcells over capacity in a congestion report
 proc congested_gcells {file} {
-    if {![file exists $file]} { return 0 }
-    set text [read [set channel [open $file]]]
+    if {![file exists $file]} { return {} }
+    set channel [open $file]
+    set text [read $channel]
     close $channel
-    regexp -all {violation type} $text
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return $boxes
 }
 
 # Global route
@@ -24,30 +31,41 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -congestion_report_file $reports/congestion_first.rpt
 estimate_parasitics -global_routing
-puts "first global route: [congested_gcells $reports/congestion_first.rpt] congested gcells"
+puts "first global route: [llength [congested_gcells $reports/congestion_first.rpt]] congested gcells"
 report_wns -digits 3
 report_tns -digits 3
 
 # Repair on global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup
+# As after the tree, scan_en and test_mode are free while repairing. Each repair runs only for a miss of
+# its own, since it otherwise buffers and resizes nets and paths that meet (about 600 buffers here), and
+# the new cells crowd the macro corners. The ECO round takes hold to its margin on extracted wires.
+set congestion $reports/congestion_first.rpt
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set setup [expr {[worst_slack -max] < 0}]
+set hold [expr {[worst_slack -min] < 0}]
+puts "global route: $limits slew, capacitance and fanout misses, setup [expr {$setup ? "missed" : "met"}], hold [expr {$hold ? "missed" : "met"}]"
+if {$limits || $setup || $hold} {
+    global_route -start_incremental
+    if {$limits} { repair_design }
+    if {$setup} { repair_timing -setup }
+    if {$hold} { repair_timing -hold }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    set congestion $reports/congestion.rpt
+    estimate_parasitics -global_routing
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # Detailed routing waits for a clean global route.
-set congested [congested_gcells $reports/congestion.rpt]
-puts "global route: $congested congested gcells"
+set congested [congested_gcells $congestion]
+puts "global route: [llength $congested] congested gcells"
 write_db $build/route/lsm_global.odb
-if {$congested > 0} {
-    error "global route leaves $congested congested gcells, see $reports/congestion.rpt"
+if {[llength $congested]} {
+    error "global route leaves [llength $congested] congested gcells, see $congestion"
 }
 
 # Antennas on the global routes

@@ -100,6 +100,8 @@ set macro_advance {0.9 1.2}
 set macro_advance_aim 1.05
 set port_skew 0.3
 set trunk_rule clock_trunk
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
 set hold_margin 0.1
 
 # Routing
@@ -111,3 +113,14 @@ set antenna_margin 30
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform/rcx_patterns.rules
+
+# Final files
+set layer_map $kit/../libs.tech/klayout/tech/sg13g2.map
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+foreach master $macro_masters {
+    set macro_gds($master) $kit/sg13g2_sram/gds/$master.gds
+}
+
+# ECO
+# Sign-off reads the fast corner with its least wire capacitance, so hold keeps a little margin here.
+set eco_hold_margin 0.05

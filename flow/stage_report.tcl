@@ -71,7 +71,9 @@ proc port_registers {} {
         foreach end $ends {
             if {[get_property $end is_port]} continue
             set cell [get_full_name [$end instance]]
-            dict set pins $cell [list [get_full_name $port] [get_pins $cell/CLK]]
+            set clock [get_pins -quiet $cell/CLK]
+            if {$clock eq ""} continue
+            dict set pins $cell [list [get_full_name $port] $clock]
         }
     }
     return $pins
@@ -143,7 +145,10 @@ proc stage_reports {reports} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/paths.txt
     report_checks -path_delay min -group_path_count $paths_reported -sort_by_slack -format end -digits 3 > $reports/hold.txt
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/hold_paths.txt
+    # Limits hold on the nets of scan_en and test_mode too, which case analysis would hide.
+    unset_case_analysis [get_ports {test_mode scan_en}]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     report_clock_skew -digits 3 > $reports/skew.txt
     report_clock_latency -digits 3 >> $reports/skew.txt
     set faults [clock_report $reports/clock.txt]

@@ -131,6 +131,56 @@ paths and the reasons.
      - 2,821 gcells
      - not run
      - 1.707
+   * - cts-l2
+     - 021373f and the uncommitted backend flow
+     - 2
+     - clock tree
+     - 0.000
+     - 0.000
+     - +0.100
+     - n/a
+     - n/a
+     - 1.743
+   * - route-l2-gap20
+     - 021373f and the uncommitted backend flow
+     - 2
+     - global route, stopped
+     - -3.353
+     - -49.367
+     - -0.176
+     - 477 gcells
+     - not run
+     - 1.743
+   * - route-l2-gap140-a
+     - 97c5dc2, the uncommitted backend flow and a 140 um column gap
+     - 2
+     - ECO, sign-off groups
+     - 0.000
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 1.755
+   * - route-l2-gap140-b
+     - as route-l2-gap140-a
+     - 2
+     - ECO, sign-off groups
+     - 0.000
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 1.750
+   * - route-l2-gap140
+     - as route-l2-gap140-a
+     - 2
+     - final files, sign-off groups
+     - 0.000
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 1.740
    * - place-l2-scan
      - (this commit)
      - 2
@@ -143,8 +193,10 @@ paths and the reasons.
      - n/a
 
 "Overflow" is the congestion estimate of a global route after placement, at
-a layer adjustment of 0.3. No run has reached detailed routing yet, so no
-router DRC count exists.
+a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
+routing stage's own global route after that. From the clock tree on, hold is
+the flow's worst hold slack over both corners (the fast one binds), after the
+ECO round where there is one, and "DRC" is the router's violation count.
 
 Records
 -------
@@ -154,6 +206,12 @@ Records
 - ``place-channel-blockage.rst``: partial blockages in the macro channels.
 - ``place-two-lane-closure.rst``: the two-lane placement from -3.0 ns to
   -0.38 ns.
+- ``cts-macro-advance.rst``: the clock tree, and the macros' clock 0.9 to
+  1.2 ns ahead of their lane.
+- ``route-column-gap.rst``: the global route that stopped, and the wider gap
+  between a lane's macro columns.
+- ``route-two-lane.rst``: the routed layouts and the slack, electrical and
+  clocks groups of sign-off.
 - ``scan-stitch.rst``: the 20 scan chains, the scan check and the scan shift
   simulation.
 - Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
