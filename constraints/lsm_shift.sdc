@@ -33,8 +33,10 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set_input_delay {*}$core_edge -max 16.0 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 16.0 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+# Every chain but 11, whose flops are on hclk
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$core_edge -max 16.0 $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
 
 # Canceller interface
 set_input_delay {*}$core_edge -max 16.0 [get_ports can_*]
@@ -44,6 +46,9 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports code_*]
 
 # AHB-Lite and interrupt
 set fabric_edge [at_mean_arrival hclk]
+# Scan chain 11 holds the hclk flops
+set_output_delay {*}$fabric_edge -max 16.0 [get_ports {scan_out[11]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[11]}]
 set_input_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_output_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
@@ -53,3 +58,12 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyou
 # With the synchronizers bypassed, rst_n and hresetn reach the flops' asynchronous pins straight from the tester, which holds them inactive through the shift; each is bounded by one core period and has no removal check.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Clock crossings
+# No chain crosses between clk and hclk, and with scan_en high every flop takes its scan input, so the
+# functional paths between the two clocks carry nothing in shift. They keep the functional mode's bound
+# of one core period and have no hold check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -84,7 +84,8 @@ First review
        stack of 1,186 um did not fit.
      - medium
      - Two macro columns a lane, chosen by the floorplan script from the
-       number of lanes.
+       number of lanes, 140 um apart so that global routing has room
+       between them.
      - placement run with LANES = 2
    * - 10
      - A 32-bit fixed S_xy with truncating averages lost about 1 dB where

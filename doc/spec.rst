@@ -525,7 +525,12 @@ to a placed density of at most 75%.
 
 With ``LANES`` = 2 the core is only about 870 um tall, so each lane's macros
 stand in two columns: REF0, REF1 and S_xy in one, RES0, RES1 and S_xx in the
-other, each about 790 um tall, for a lane about 1,950 um wide.
+other, each about 790 um tall, for a lane about 1,950 um wide. The two
+columns stand 140 um apart: the macros block Metal2 to Metal4, so every
+vertical wire between the north band, the two pin channels and the south
+channel passes between the columns or round them, and a 20 um gap overflowed
+at global routing (Runs, route-column-gap). The lane's logic column is
+narrower by the difference.
 
 ========  ==========================================================================
 Edge      Pins

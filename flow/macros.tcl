@@ -56,10 +56,10 @@ foreach lane $lane_ids {
     lassign [size_of $macro($lane,S_XX)] power_width
     if {$lane_side($lane) eq "west"} {
         set outer [expr {$lane_x0($lane) + $halo}]
-        set inner [expr {$outer + $column_width + $macro_gap + $track_x_pitch}]
+        set inner [expr {$outer + $column_width + $column_gap + $track_x_pitch}]
     } else {
         set outer [expr {$lane_x1($lane) - $halo - $column_width}]
-        set inner [expr {$outer - $macro_gap - $column_width}]
+        set inner [expr {$outer - $column_gap - $column_width}]
     }
     if {$lanes > 2} {
         set column [stack $outer {REF0 REF1 RES0 RES1 S_XY} [list $channel $macro_gap $channel $macro_gap 0]]

@@ -49,6 +49,9 @@ set halo 20.0
 set north_band 90.0
 set channel 180.0
 set macro_gap 20.0
+# A lane's two macro columns stand further apart: the macros block Metal2 to Metal4, and every vertical
+# wire between the north band, the pin channels and the south channel passes between them.
+set column_gap 140.0
 set pin_channel 100.0
 
 # Pins
