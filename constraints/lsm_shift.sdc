@@ -31,9 +31,10 @@ source /opt/signoff/sdc.tcl
 
 # Scan chains
 set core_edge [at_mean_arrival clk]
-set_input_delay {*}$core_edge -max 16.0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 # Every chain but 11, whose flops are on hclk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay {*}$core_edge -max 16.0 $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
 set_output_delay {*}$core_edge -max 16.0 $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
@@ -44,11 +45,12 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports can_*]
 set_output_delay {*}$core_edge -max 16.0 [get_ports code_*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports code_*]
 
-# AHB-Lite and interrupt
+# AHB-Lite, interrupt and scan chain 11, whose flops are on hclk
 set fabric_edge [at_mean_arrival hclk]
-# Scan chain 11 holds the hclk flops
 set_output_delay {*}$fabric_edge -max 16.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay {*}$fabric_edge -max 16.0 [get_ports {scan_in[11]}]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set_output_delay {*}$fabric_edge -max 16.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]

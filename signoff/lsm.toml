@@ -3,10 +3,14 @@ include = "signoff/lsm.limits.toml"
 design = "signoff/design.json"
 patience = 4
 
+# The build folder of the layout under judgement: -D build=FOLDER judges another.
+[vars]
+build = "build/lsm"
+
 [files]
-synth = "build/lsm/synth/lsm_synth.v"
-def = "build/lsm/final/lsm_final.def"
-gds = "build/lsm/final/lsm_final.gds"
+synth = "$build/synth/lsm_synth.v"
+def = "$build/final/lsm_final.def"
+gds = "$build/final/lsm_final.gds"
 
 [[mode]]
 name = "func"
