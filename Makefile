@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 -include tools/equiv.mk
@@ -76,6 +77,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # Later stages, each in its own include
--include flow/scan.mk
 -include flow/backend.mk
+-include flow/scan.mk
 -include tb/checks.mk

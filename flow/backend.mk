@@ -4,6 +4,7 @@ CTS_DB    = $(BUILD_DIR)/cts/lsm_cts.odb
 ROUTED_DB = $(BUILD_DIR)/route/lsm_routed.odb
 FINAL_DEF = $(BUILD_DIR)/final/lsm_final.def
 FINAL_GDS = $(BUILD_DIR)/final/lsm_final.gds
+FINAL_DB  = $(BUILD_DIR)/final/lsm_final.odb
 ECO_DB    = $(BUILD_DIR)/eco/lsm_eco.odb
 
 # The final files come from the ECO round; FINAL_LAYOUT=$(ROUTED_DB) takes the routed layout as it is.
@@ -12,7 +13,7 @@ export FINAL_LAYOUT
 
 BACKEND_COMMON = flow/settings.tcl flow/read_layout.tcl flow/regions.tcl flow/stage_report.tcl
 
-.PHONY: cts route final eco signoff-slack
+.PHONY: cts route final eco signoff-slack final-bad-input
 
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
@@ -35,6 +36,10 @@ $(FINAL_GDS): $(FINAL_LAYOUT) flow/finish.tcl flow/merge_gds.py flow/picture.tcl
 	PICTURE_STAGE=final $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(dir $@)/picture.log
 	test -f $@
 
+# The final stage writes its database ahead of the GDS.
+$(FINAL_DB): $(FINAL_GDS)
+	test -f $@
+
 $(ECO_DB): $(ROUTED_DB) flow/eco.tcl $(BACKEND_COMMON)
 	mkdir -p $(dir $@)
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(dir $@)/eco.log
@@ -42,3 +47,11 @@ $(ECO_DB): $(ROUTED_DB) flow/eco.tcl $(BACKEND_COMMON)
 
 signoff-slack: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/lsm.toml --only slack,electrical,clocks -j 8 --out $(dir $(BUILD_DIR))signoff/slack
+
+# Must fail: the final stage on a routed layout with a macro moved 10 um under its wires
+BAD_DIR = $(BUILD_DIR)/bad_final
+final-bad-input: $(FINAL_LAYOUT)
+	mkdir -p $(BAD_DIR)
+	BAD_SOURCE=$(FINAL_LAYOUT) BAD_LAYOUT=$(BAD_DIR)/lsm_moved.odb $(PNR_RUN) flow/bad_layout.tcl > $(BAD_DIR)/move.log 2>&1
+	! FINAL_LAYOUT=$(BAD_DIR)/lsm_moved.odb BUILD_DIR=$(BAD_DIR) $(PNR_RUN) flow/finish.tcl > $(BAD_DIR)/finish.log 2>&1
+	grep -e 'Number of violations' -e '^final:' -e 'Error' $(BAD_DIR)/finish.log | head -n 5

@@ -32,3 +32,7 @@ foreach master $macro_masters {
     lappend merge --lef $macro_lef($master) --gds $macro_gds($master)
 }
 exec {*}$merge >@ stdout 2>@ stderr
+
+# The layout is written either way, so that a failing one can still be viewed.
+if {[file size $final/drc.rpt] > 0} { error "final: the router's check finds violations, see $final/drc.rpt" }
+if {$antennas > 0} { error "final: $antennas nets break the antenna rules, see $final/antenna.rpt" }

@@ -1,7 +1,10 @@
 # Scan chains: check, shift simulation and their bad inputs
 
 SCAN_DIR     = $(BUILD_DIR)/scan
-SCAN_NETLIST = $(SCAN_DIR)/lsm_placed.v
+# The shift simulation runs on the final netlist, with the clock tree and repair buffers in the chains;
+# SCAN_DB=$(PLACED) takes the placed one.
+SCAN_DB     ?= $(FINAL_DB)
+SCAN_NETLIST = $(SCAN_DIR)/lsm_scan.v
 SCAN_CHAINS  = $(SCAN_DIR)/lsm_placed.chains
 
 # $(call scan_list,CHAIN_TABLE,PLUSARG,FILE): file list of one shift run
@@ -16,9 +19,9 @@ check-scan: $(PLACED)
 	mkdir -p $(SCAN_DIR)
 	$(PNR_RUN) flow/check_scan.tcl 2>&1 | tee $(SCAN_DIR)/check_scan.log
 
-$(SCAN_NETLIST): $(PLACED) tb/scan/netlist.tcl
+$(SCAN_NETLIST): $(SCAN_DB) tb/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
-	$(PNR_RUN) tb/scan/netlist.tcl 2>&1 | tee $(SCAN_DIR)/netlist.log
+	SCAN_DB=$(SCAN_DB) $(PNR_RUN) tb/scan/netlist.tcl 2>&1 | tee $(SCAN_DIR)/netlist.log
 
 scan-sim: check-scan $(SCAN_NETLIST)
 	$(call scan_list,$(SCAN_CHAINS),,$(SCAN_DIR)/scan_sim.f)

@@ -65,6 +65,8 @@ module lsm_reset_check_tb;
   int failures = 0;
   bit watching = 1'b0;
 
+  // scan_out is left out: on a netlist each bit shows the last flop of its chain, which may be a data
+  // register without reset, and it carries nothing outside shift.
   task automatic check_outputs(string clock);
     string unknown = "";
     if ($isunknown(code_atten))
@@ -79,8 +81,6 @@ module lsm_reset_check_tb;
       unknown = {unknown, $sformatf(" irq=%b", irq)};
     if ($isunknown(ahb_hrdata))
       unknown = {unknown, $sformatf(" ahb_hrdata=%h", ahb_hrdata)};
-    if ($isunknown(scan_out))
-      unknown = {unknown, $sformatf(" scan_out=%b", scan_out)};
     if (unknown != "") begin
       failures++;
       if (failures <= 10)

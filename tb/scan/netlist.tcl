@@ -1,6 +1,6 @@
-# Placed netlist for the scan shift simulation
+# Netlist of a saved layout for the scan shift simulation
 
 source flow/settings.tcl
-read_db $build/place/lsm_placed.odb
+read_db $::env(SCAN_DB)
 file mkdir $build/scan
-write_verilog $build/scan/lsm_placed.v
+write_verilog -remove_cells $fill_cells $build/scan/lsm_scan.v
