@@ -4,7 +4,7 @@ EQUIV_DIR    ?= $(BUILD_DIR)/equiv
 EQUIV_WALL   ?= 300
 EQUIV_SYNTH  ?= $(NETLIST)
 # The last database of the flow, whose netlist carries scan
-EQUIV_LAYOUT ?= $(PLACED)
+EQUIV_LAYOUT ?= $(FINAL_DB)
 
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_WALL=$(EQUIV_WALL) tools/equiv_run.sh
 
