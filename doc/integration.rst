@@ -2,9 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``lsm`` between the echo
-canceller and the modulator. The block is a 5:1 strip of about 5,028 x
-1,005 um with two lanes. Its ports, registers and timing budgets are in
-``interface.rst``.
+canceller and the modulator. The block is a 5:1 strip of 4,914.72 x
+982.80 um with two lanes. Its ports, registers and timing budgets are in
+the Kitchenet-LSM interface document.
 
 Placement and pins
 ------------------

@@ -20,7 +20,11 @@ gave 91,260. This implementation therefore builds ``LANES`` = 2, with lane 0
 west and lane 1 east of the centre. The RTL, the model and the register map
 keep the four-lane form, and ``LANES`` = 4 still elaborates.
 
-The ports and registers are in ``interface.rst``. This document fixes the
+The RTL is frozen at commit 8e1f859, the last commit that changed ``rtl/``.
+A later RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and is recorded in the run table.
+
+The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the
 reference model in ``model/`` to match the RTL bit for bit.
 
@@ -500,6 +504,12 @@ it, and the kit has no full-adder cell), so the core is
 (2.7 + 2.41) / 0.62 = 8.24 mm2, about 6,420 x 1,284 um, in a die of about
 6,450 x 1,290 um. The outline is frozen with the RTL, from the area measured
 after the tree and repair.
+
+With ``LANES`` = 2 the cells measured 1.738 mm2 after the tree and repair,
+against 1.389 mm2 synthesized (run route-l2-frozen). With the 1.205 mm2 of
+the twelve macros the core is (1.738 + 1.205) / 0.62 = 4.747 mm2, which at
+5:1 gives 258 rows of 3.78 um, a core of 4,876.32 x 975.24 um and a die of
+4,914.72 x 982.80 um. This outline is frozen.
 
 ======================  ==============  ====================================================
 Region                  Width           Contents

@@ -34,10 +34,8 @@ set aspect 5.0
 # core corner sits on the row, site and track grids.
 set margin_y 3.78
 set margin_x 19.2
-set lane_cells_um2 600000
-set centre_cells_um2 300000
-set scan_growth 1.15
-set tree_growth 1.175
+# The outline is frozen with the RTL, from the cell area after the clock tree and repair (runs, route-l2-frozen).
+set frozen_cell_um2 1738300
 set centre_width 420.0
 set track_x_pitch 0.48
 set track_y_pitch 0.42

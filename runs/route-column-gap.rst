@@ -69,6 +69,6 @@ that placement (regions 50.0 to 51.5% full, utilization 58.6%).
 
 The change is in ``flow/macros.tcl`` and the floorplan section of
 ``flow/settings.tcl``, which belong to the floorplan, so it is not part of the
-backend flow itself. The routed runs of ``route-two-lane.rst`` used it from a
+backend flow itself. The routed runs of the record "Routed two-lane layout" used it from a
 copy of the repository. The specification's floorplan section (20 um between
 back-to-back macros) needs the same update.

@@ -2,7 +2,7 @@ Routed two-lane layout and the slack, electrical and clocks groups
 ==================================================================
 
 These runs take the stitched placement of commit 97c5dc2 with the column gap
-of ``route-column-gap.rst`` (140 um) through the backend stages: the clock
+of the record "Routing: the gap between a lane's macro columns" (140 um) through the backend stages: the clock
 tree, routing, an ECO round and the final files. The floorplan change and the
 backend scripts were not committed at the time, so every run below used a
 copy of the repository with both. Each stage takes under a minute, and the

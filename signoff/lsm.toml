@@ -38,12 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
-# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 5028.00 um; a VDD and a VSS
-# strap of TopMetal1 stand 7.5 um to either side of each tap.
+# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4914.72 um; a VDD and a VSS
+# strap of TopMetal1 stand 7.5 um to either side of each tap, and the sources lie on the straps' centres.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 411.50, 502.74], ["TopMetal1", 1249.50, 502.74], ["TopMetal1", 2087.50, 502.74], ["TopMetal1", 2925.50, 502.74], ["TopMetal1", 3763.50, 502.74], ["TopMetal1", 4601.50, 502.74]]
-sources.VSS = [["TopMetal1", 426.50, 502.74], ["TopMetal1", 1264.50, 502.74], ["TopMetal1", 2102.50, 502.74], ["TopMetal1", 2940.50, 502.74], ["TopMetal1", 3778.50, 502.74], ["TopMetal1", 4616.50, 502.74]]
+sources.VDD = [["TopMetal1", 402.06, 491.40], ["TopMetal1", 1221.16, 491.40], ["TopMetal1", 2040.26, 491.40], ["TopMetal1", 2859.36, 491.40], ["TopMetal1", 3678.46, 491.40], ["TopMetal1", 4497.56, 491.40]]
+sources.VSS = [["TopMetal1", 417.06, 491.40], ["TopMetal1", 1236.16, 491.40], ["TopMetal1", 2055.26, 491.40], ["TopMetal1", 2874.36, 491.40], ["TopMetal1", 3693.46, 491.40], ["TopMetal1", 4512.56, 491.40]]
 
 # Crossings
 [[crossing]]
