@@ -78,5 +78,6 @@ clean:
 
 # Later stages, each in its own include
 -include flow/backend.mk
+-include flow/views.mk
 -include flow/scan.mk
 -include tb/checks.mk
