@@ -57,20 +57,20 @@ a reset of one side cannot change what the other side is using.
 Number formats
 --------------
 
-=============  ==============================================================
-Quantity       Format
-=============  ==============================================================
-input sample   12-bit two's complement I and Q
-buffer sample  16-bit two's complement I and Q, the input times 16
-buffer word    ``{Q odd, I odd, Q even, I even}``, 16 bits each, LSB first
-block exponent 4-bit unsigned, E, the sum of the pass shifts (0 to 13)
-S_xx word      ``{e[5:0], m[25:0]}``, value m 2^e, m unsigned
-S_xy word      ``{e[5:0], r[28:0], i[28:0]}``, value (r + j i) 2^e, r, i signed
-G              16-bit mantissa g, 5-bit exponent h, value g 2^(h-15)
-d              16-bit signed, log2 abs(1 + L) in units of 2^-10
-margin         16-bit signed, dB in units of 1/256 dB
-gain code      8-bit unsigned, forward gain in units of 1/8 octave
-=============  ==============================================================
+===============  ==============================================================
+Quantity         Format
+===============  ==============================================================
+input sample     12-bit two's complement I and Q
+buffer sample    16-bit two's complement I and Q, the input times 16
+buffer word      ``{Q odd, I odd, Q even, I even}``, 16 bits each, LSB first
+block exponent   4-bit unsigned, E, the sum of the pass shifts (0 to 13)
+S_xx word        ``{e[5:0], m[25:0]}``, value m 2^e, m unsigned
+S_xy word        ``{e[5:0], r[28:0], i[28:0]}``, value (r + j i) 2^e, r, i signed
+G                16-bit mantissa g, 5-bit exponent h, value g 2^(h-15)
+d                16-bit signed, log2 abs(1 + L) in units of 2^-10
+margin           16-bit signed, dB in units of 1/256 dB
+gain code        8-bit unsigned, forward gain in units of 1/8 octave
+===============  ==============================================================
 
 A buffer word holds samples 2w (bits [31:0]) and 2w+1 (bits [63:32]) at word
 address w. Rounding follows two rules throughout:

@@ -30,16 +30,16 @@ balance. Every lane's registers sit behind a pad (sg13g2_dlygate4sd2_1, about
 0.3 ns) after the root gate, and the rest of ``clk`` behind an equal pad at the
 centre. The macro branch taps the gate ahead of the pad.
 
-=========================  =========  =========  =========  ==========
-Region (mean late arrival)  no pads    lane pads  all pads   all pads
-                                                             and branch
-=========================  =========  =========  =========  ==========
-lane 0                     2.478 ns   2.957 ns   2.903 ns   2.831 ns
-lane 1                     2.481 ns   2.867 ns   2.904 ns   2.836 ns
-lane ports                 2.482 ns   2.653 ns   2.911 ns
-centre                     2.477 ns   2.653 ns   2.889 ns
-evaluator                  2.487 ns   2.661 ns   2.901 ns
-=========================  =========  =========  =========  ==========
+===========================  =========  =========  =========  ==========
+Region (mean late arrival)   no pads    lane pads  all pads   all pads
+                                                              and branch
+===========================  =========  =========  =========  ==========
+lane 0                       2.478 ns   2.957 ns   2.903 ns   2.831 ns
+lane 1                       2.481 ns   2.867 ns   2.904 ns   2.836 ns
+lane ports                   2.482 ns   2.653 ns   2.911 ns
+centre                       2.477 ns   2.653 ns   2.889 ns
+evaluator                    2.487 ns   2.661 ns   2.901 ns
+===========================  =========  =========  =========  ==========
 
 The last column uses the midpoint of early and late arrival, as the port
 budgets do. Lane 1's gate is fed about 0.25 ns earlier than lane 0's, so its
@@ -57,13 +57,13 @@ small clock needed a buffer by hand.
 Final figures (run route-l2-gap140, commit 97c5dc2 with the uncommitted
 backend flow):
 
-==========================  =================  =================
-Figure                      after the tree     routed, after ECO
-==========================  =================  =================
-macro advance, slow         0.99 to 1.10 ns    0.94 to 1.07 ns
-macro advance, fast         0.49 to 0.53 ns    0.43 to 0.47 ns
-port registers off the mean  at most 0.047 ns   at most 0.065 ns
-==========================  =================  =================
+============================  =================  =================
+Figure                        after the tree     routed, after ECO
+============================  =================  =================
+macro advance, slow           0.99 to 1.10 ns    0.94 to 1.07 ns
+macro advance, fast           0.49 to 0.53 ns    0.43 to 0.47 ns
+port registers off the mean   at most 0.047 ns   at most 0.065 ns
+============================  =================  =================
 
 Each stage writes the advance of every macro and the offset of every can_*
 and code_* register to ``reports/clock.txt``. The fast-corner advance was not

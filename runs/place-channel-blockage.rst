@@ -12,15 +12,15 @@ logic column and the north band. The moved flops then drove the SRAM pins over s
 The blockages were removed. The halos stay hard (rows cut around each macro and a full blockage over the
 same box), and the floorplan check now holds every lane and the centre to 75% of their rows instead.
 
-========================  ======================  ===================
-Full design, LANES = 4    channel blockages 60%   no channel blockage
-========================  ======================  ===================
-average displacement      22.1 um                 2.1 um
-largest displacement      728.3 um                187.4 um
-wire length at legalizing +23%                    +2%
-setup WNS (slow)          -3.235 ns               -0.001 ns
-setup TNS (slow)          -282.938 ns             -0.001 ns
-========================  ======================  ===================
+==========================  ======================  ===================
+Full design, LANES = 4      channel blockages 60%   no channel blockage
+==========================  ======================  ===================
+average displacement        22.1 um                 2.1 um
+largest displacement        728.3 um                187.4 um
+wire length at legalizing   +23%                    +2%
+setup WNS (slow)            -3.235 ns               -0.001 ns
+setup TNS (slow)            -282.938 ns             -0.001 ns
+==========================  ======================  ===================
 
 Both runs used the same netlist (168,760 cells) and outline, with ideal clocks. Hold was not compared,
 since neither run has a clock tree yet. Whether the channels keep enough room for the hold cells is

@@ -191,29 +191,63 @@ paths and the reasons.
      - 2,926 gcells
      - not run
      - n/a
+   * - signoff-l2-gap140
+     - 7301fd7
+     - 2
+     - whole sign-off
+     - -11.876 (shift)
+     - -11.876
+     - +0.087
+     - 0
+     - 0
+     - 1.740
+   * - route-l2-sdc
+     - c5bd736
+     - 2
+     - final files, sign-off slack
+     - +0.519
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 1.738
+   * - signoff-l2-frozen
+     - 5b8912d
+     - 2
+     - whole sign-off, frozen outline
+     - +0.341
+     - 0.000
+     - +0.017
+     - 0
+     - 0
+     - 1.753
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
 routing stage's own global route after that. From the clock tree on, hold is
 the flow's worst hold slack over both corners (the fast one binds), after the
-ECO round where there is one, and "DRC" is the router's violation count.
+ECO round where there is one, and "DRC" is the router's violation count. From
+signoff-l2-gap140 on, WNS and hold are sign-off's worst over both modes and
+all three corners, and cell area is sign-off's.
 
 Records
 -------
 
-- ``trial-synthesis.rst``: the first synthesis of four lanes and the choice
-  of two.
-- ``place-channel-blockage.rst``: partial blockages in the macro channels.
-- ``place-two-lane-closure.rst``: the two-lane placement from -3.0 ns to
-  -0.38 ns.
-- ``cts-macro-advance.rst``: the clock tree, and the macros' clock 0.9 to
-  1.2 ns ahead of their lane.
-- ``route-column-gap.rst``: the global route that stopped, and the wider gap
-  between a lane's macro columns.
-- ``route-two-lane.rst``: the routed layouts and the slack, electrical and
-  clocks groups of sign-off.
-- ``scan-stitch.rst``: the 20 scan chains, the scan check and the scan shift
-  simulation.
+- Trial synthesis and the lane count: the first synthesis of four lanes and
+  the choice of two.
+- Partial blockages in the datapath channels.
+- Two-lane placement closure: from -3.0 ns to -0.38 ns.
+- Clock tree and the macro clock advance: the macros' clock 0.9 to 1.2 ns
+  ahead of their lane.
+- Routing, the gap between a lane's macro columns: the global route that
+  stopped, and the wider gap.
+- Routed two-lane layout and the slack, electrical and clocks groups.
+- Scan stitching after global placement: the 20 scan chains, the scan check
+  and the scan shift simulation.
+- Frozen outline and the whole sign-off runs: the first whole run, the outline
+  at 62% and the run that reads open only on the mutants.
 - Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
   (with the check failing on a turned macro), ``place-lanes2-first.txt``,
-  ``place-lanes2-final.txt``, ``early-lanes2.txt``.
+  ``place-lanes2-final.txt``, ``early-lanes2.txt``, ``signoff-l2-frozen.txt``.
+- ``signoff.csv``: the figures of run signoff-l2-frozen, which later whole runs
+  are compared with.
