@@ -43,9 +43,27 @@ and bumps come on top and must be budgeted by the chip.
 Hand-off views
 --------------
 
-The hand-off views are the routed GDS, a LEF abstract, a Liberty timing model
-for each corner, the Verilog netlist, the SPEF and the SDC of both modes. The
-flow writes them once the layout is routed, each Liberty view in a session of
-its own from an SDC without the driving-cell lines, so that the fast view
-keeps its own delays. The layout is placed but not yet routed, so none of
-these views exists yet (see the README).
+``make views`` writes the hand-off views from the final layout into
+``build/lsm/views/``, and ``make views-check`` reads each one back:
+
+===================================================  ====================================================================
+File                                                 Contents
+===================================================  ====================================================================
+``lsm.gds``                                          the routed layout with the kit's cells and SRAMs
+``lsm.lef``                                          abstract, signal pins on Metal3 and Metal4, VDD and VSS on TopMetal1
+``lsm_slow.lib``, ``lsm_typ.lib``, ``lsm_fast.lib``  timing model of the ``func`` mode, one corner each
+``lsm_slow.spef`` and the others                     parasitics of the final layout
+``lsm_func.sdc``, ``lsm_shift.sdc``                  constraints of both modes, reference registers fixed
+``lsm.v``, ``lsm_pg.v``                              netlist without and with supplies
+``views.txt``                                        each file's corner and checksum
+===================================================  ====================================================================
+
+Each model is written from a copy of the ``func`` constraints without the
+driving-cell lines, so that no driver delay sits in its arcs. The models
+leave out the exceptions inside the block (the clock-crossing bounds). The
+extraction rules hold one nominal corner, so the three SPEF files are the
+same extraction, while sign-off spreads wire RC by 12% either way. The slow
+model is therefore slightly optimistic, and the fast model's clock-to-output
+slightly late, which makes hold at the top slightly optimistic. Pin names in
+the written constraints are relative to the block.
+
