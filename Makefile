@@ -21,11 +21,14 @@ PICTURE    = $(BUILD_DIR)/place/lsm_placed.png
 
 export LANES THREADS BUILD_DIR NETLIST
 
-.PHONY: test model-test unit-test synth floorplan place early check-floorplan picture clean
+.PHONY: all test model-test unit-test synth floorplan place early check-floorplan picture clean
 
 UNIT_BENCHES = lsm_fft:lsm_fft_tb lsm_averager_tb lsm_capture_tb lsm_evaluator_tb lsm_gain_ctrl_tb \
                lsm_regs_tb lsm_ahb_bridge_tb lsm_mbist_tb lsm_lane_tb
 UNIT_DIR     = build/unit
+
+# Every result: the layout to the GDS, the hand-off views with their check, and the power reports
+all: final views views-check power
 
 test: model-test unit-test
 
@@ -79,5 +82,6 @@ clean:
 # Later stages, each in its own include
 -include flow/backend.mk
 -include flow/views.mk
+-include flow/power.mk
 -include flow/scan.mk
 -include tb/checks.mk

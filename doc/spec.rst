@@ -463,11 +463,18 @@ mean (500 ps where macros are involved).
 Power
 -----
 
-Full load is the testbench's sustained four-lane workload, about 90 mW at the
-typical corner, about half of it in the macros. A disabled lane draws only
-leakage and its share of the trunk, because its root gate is closed. Idle
-standard-cell power is expected near 3% of full load (the limit is 15%) and
-one active lane near 27% (the limit is 35%).
+Full load is the testbench's sustained workload with every built lane
+active. A disabled lane draws only leakage and its share of the trunk,
+because its root gate is closed. Idle standard-cell power must stay at most
+15% of full load, and one active lane, cells and macros together, at most 35%.
+
+With ``LANES`` = 2 the final layout draws 103.2 mW at full load at the typical
+corner, 22.3 mW of it in the macros, 54.5 mW with one lane active and 5.1 mW
+idle (run power-l2-frozen). Idle standard-cell power is 6.3% of full load.
+One active lane is 52.8%, which misses the 35% limit: with two lanes built,
+one lane is half of the lanes. The figures split into a shared part of
+5.7 mW and 48.8 mW a lane, so with four lanes one active lane would draw
+about 27% of full load. The miss stands open.
 
 The grid has Metal1 followpin rails, horizontal Metal5 straps (also over the
 macros, where they cross the macros' Metal4 supply pins) and vertical
