@@ -1,0 +1,6 @@
+# Simulator command of the power runs
+
+# $(call SIM_ACTIVITY,FILE_LIST,SAIF,FROM,PLUSARGS): the top-level testbench on a netlist at zero delay, with the
+# SAIF activity of lsm_tb.dut from time FROM (in ps, the bench's precision) to the end of the run
+SIM_ACTIVITY = $(SIM) sim -f $(1) --top lsm_tb --seed 1 -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+               --activity $(2) --activity-scope lsm_tb.dut --activity-from $(3) $(4)
