@@ -13,51 +13,81 @@ implementation builds the accepted two-lane variant, with six SRAM macros a
 lane, because four lanes synthesized to 168,760 cells (see
 `runs/trial-synthesis.rst`).
 
-![Placed layout, run place-l2-scan](doc/layout.png)
+![Final layout, run signoff-l2-frozen](doc/layout.png)
 
-The picture is the placed layout of run place-l2-scan (commit 1cb8605; the run table names the commit of each figure): the
-5:1 strip, each lane's two macro columns at its outer end and the logic
-between them and the centre. **The design is not signed off.** It has been
-synthesized, scan-stitched and placed; the clock tree, routing and the whole
-sign-off run are the next work.
+The picture is the routed layout of run signoff-l2-frozen (commit 5b8912d),
+drawn as cell density: the 5:1 strip of 4,914.72 x 982.80 um, each lane's two
+macro columns at its outer end, and the logic between them and the centre.
+
+**The design is not signed off.** The whole sign-off run on that layout reads
+`SIGNOFF OPEN`: 28 groups pass, among them slack in both modes at all three
+corners, DRC, LVS, antennas, IR, clocks, electrical, crossings, equivalence,
+gate-level simulation and coverage. Two items stay open, each in
+`signoff/pending`: the mutant score (83.3% against 85%) and the one-lane power
+budget, which two lanes can't meet (52.8% against 35%).
 
 ## Targets and results
+
+Every figure below comes from the layout of commit 5b8912d, which the committed
+files rebuild exactly, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lanes | 4, or 2 if synthesis runs large | 2 | syn-l4, 6e71ed7 |
-| Cells (synthesized) | about 110,000 planned | 89,160 (1.389 mm2; 1.594 mm2 after scan) | place-l2-final |
-| Core clock | 130 MHz (7.692 ns) | placed WNS -0.006 ns, TNS -0.013 ns with scan chains, ideal clocks (limit -0.385) | place-l2-scan |
-| Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload, 6e71ed7 |
-| Latency, last sample to code | at most 7,000 cycles | 4,766 cycles | bench, 6e71ed7 |
+| Cells | about 110,000 planned, at most 220,000 | 89,148 synthesized, 106,532 placed | signoff-l2-frozen |
+| Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload |
+| Latency, last sample to code | at most 7,000 cycles | 4,766 cycles | bench |
 | Margin resolution | 0.1 dB, abs(L) -30 to +6 dB, G 0 to 90 dB | 0.024 dB worst | model sweep |
-| Outline | 5:1, 62% utilization after tree and repair | 5,028 x 1,005 um (5.001:1), 58.5% placed | place-l2-final |
-| Region density | at most 75% | 49.4 to 51.0% | place-l2-final |
-| Setup and hold, slow and fast, OCV | met after routing | not run (no clock tree yet) | |
-| IR drop | 1.6% at the workload's power | not run | |
-| Idle and one-lane power | 15% and 35% of full load | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Mutants | 85% and 70% | 83.3% (open) and 85% | signoff mutants, after 4e7b83b |
-| Coverage | 90% lines and branches | 99.61% and 99.45% (RTL not frozen yet) | signoff coverage, after 4e7b83b |
-| Equivalence to the RTL | proved | synthesized and placed netlists proved | make equiv, 4e7b83b |
+| Outline | 5:1, 62% after tree and repair | 4,914.72 x 982.80 um, 62.2% | signoff-l2-frozen |
+| Setup, `func` | met at slow, typical and fast | +0.341 ns (slow) | signoff-l2-frozen |
+| Hold, `func` and `shift` | met at every corner | +0.017 ns (fast) | signoff-l2-frozen |
+| Setup, `shift` | met | +1.436 ns | signoff-l2-frozen |
+| Macro clock advance | 0.9 to 1.2 ns before the lane | 0.943 to 1.157 ns (slow) | ECO stage report of that layout |
+| Port register skew | within 300 ps of the mean | 0.165 ns | signoff-l2-frozen |
+| DRC, LVS, antennas | clean | clean (router: 0 violations) | signoff-l2-frozen |
+| IR drop | 1.6% at the workload's power | 0.390% (4.68 mV) | signoff-l2-frozen |
+| Full-load power | none | 107.08 mW (sign-off), 103.2 mW (own) | signoff-l2-frozen, power-l2-frozen |
+| Idle cell power | at most 15% of full load | 6.3% | power-l2-frozen |
+| One-lane power | at most 35% of full load | 52.8% (open) | power-l2-frozen |
+| Mutants | 85% and 70% in control | 83.3% (open) and 85% | signoff-l2-frozen |
+| Coverage | 90% lines and branches | 99.61% and 99.45% | signoff-l2-frozen |
+| Equivalence to the RTL | proved | synthesized and final netlists proved | signoff-l2-frozen, make equiv |
 
 The IR limit of 1.6% is the requirement's 2% at 1.25 times full-load power,
-since static drop scales with current.
+since static drop scales with current. The sign-off run feeds each rail at the
+six TopMetal1 taps that the chip gives.
+
+The two power figures differ in method. Sign-off takes the whole workload run
+and the timer's figure for the macros (4.88 mW). Our own `make power` takes a
+steady-state window after the first decision and adds the macros' clock-edge
+energy from counted accesses (22.3 mW of macros in total). Both leave glitch
+power out.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its sweep, the RTL of every
-unit at full size, the testbench (eleven runs, all passing on the RTL), the
-constraints of both modes, synthesis, floorplan, macro and pin placement, the
-power grid, the scan flop swap and 20 stitched chains (scan check and shift
-simulation pass), placement within 5% of the period, the early
-sign-off run (lock, sdc, constrained, exceptions all pass) and the floorplan
-check.
+Closed: the specification, the reference model and its sweep, the RTL (frozen
+at commit 8e1f859), the testbench (eleven runs, passing on the RTL and on the
+synthesized and final netlists), the constraints of both modes, synthesis,
+floorplan, macro and pin placement, the power grid, 20 stitched scan chains,
+placement, the clock trees, routing, the ECO round, the GDS, the hand-off
+views, the power reports and the whole sign-off run apart from the two open
+items. Flat timing is sign-off's own timing for this flat design, so there is
+no hierarchy script.
 
-Open, each listed in `signoff/pending` where sign-off judges it: mutants
-(83.3%, survivors in the list), and everything that needs a routed layout.
-Flat timing is sign-off's own timing for this flat design, so there is no
-hierarchy script.
+Open, each in `signoff/pending`:
+
+- Mutants: 25 of 30 caught (the bar is 85%). By our reading none of the five
+  survivors changes an output, and the prover could not settle them; they are
+  listed with their reasons in the verification plan.
+- One-lane power: the requirement's 35% assumes four lanes. The measured
+  shared part and lane give about 27% for four lanes, but with two built one
+  lane is half the load.
+
+Known weaknesses: fast-corner hold keeps only 17 ps; the three SPEF views are
+one nominal extraction (the rules hold no corners); three bridge registers
+leave reset with `hresetn` itself, a crossing listed with its reason but not
+verified; parts of the averager's shared update datapath are unused in the
+S_xx instance; the accuracy sweep covers S_xx from 2^28 to 2^41.
 
 ## Building and testing
 
@@ -66,17 +96,29 @@ The test command is
     make test
 
 which runs the model's self-test and accuracy sweep and every unit testbench.
-`make place` synthesizes and places the design in `build/lsm/`, `make early`
-runs the early sign-off on the placed layout, `make check-floorplan` holds it
-to the floorplan targets, `make check-scan` and `make scan-sim` check and
-shift the scan chains, `make equiv` proves the synthesized and placed
-netlists equal to the RTL, and `make picture` draws it. CI (`.ci/run`) runs all
-of these and `signoff run signoff/lsm.toml --only lock,design,bench,mutants`.
+`make all` rebuilds every result in `build/lsm/` from the committed files:
+synthesis, the layout through the final stage (`make final`, about two and a
+half minutes), the hand-off views with their check (`make views views-check`)
+and the power reports (`make power`, which exits non-zero on the open
+one-lane budget). Other targets: `make place`, `make early` (early sign-off
+on the placed layout), `make check-floorplan`, `make check-scan`,
+`make scan-sim` (scan shift on the final netlist), `make reset-check`,
+`make equiv` (synthesized and final netlists against the RTL) and
+`make picture`. Each own check has a `*-bad-input` target that shows it
+failing on a bad input.
+
+`signoff run signoff/lsm.toml` is the whole sign-off, about 21 minutes with
+`-j 8`; `-D build=FOLDER` judges a layout in another build folder. CI
+(`.ci/run`, about 21 minutes) runs the test command, the source groups of
+sign-off with mutants and coverage, the flow to the GDS, the layout groups
+of sign-off (placement, macros, grid, routing, antenna, constrained,
+exceptions, slack), the views, equivalence, the early run and the own checks.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis tool, router and simulator named in `tools/`, whose
 `README.rst` gives their versions and the step each one runs. Open tools draw
-the pictures. `build/` holds every product and is never committed.
+the pictures and merge the GDS. `build/` holds every product and is never
+committed.
 
 ## Documents
 
@@ -84,6 +126,7 @@ the pictures. `build/` holds every product and is never committed.
   clocking, power, DFT and floorplan.
 - `doc/interface.rst`: ports, the AHB-Lite port, the register map, interrupt,
   BIST and read-back.
+- `doc/integration.rst`: placement, clocks, power and the hand-off views.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the test plan and its results.
 - `runs/runs.rst`: the runs table and their records.
