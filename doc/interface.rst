@@ -111,6 +111,9 @@ synchronizers in their own domain. Each must be held low for at least 100 ns
 the request and acknowledge handshake between the clocks on both sides. Both
 clocks run during a reset. The core reset clears every lane, the evaluator,
 the register file and BIST, and sets every register to its reset value.
+As AHB-Lite requires, ``hresetn`` must rise just after a rising edge of
+``hclk``: three bridge registers that accept a transfer in the first fabric
+cycle after the reset leave reset with ``hresetn`` itself.
 
 Register map
 ------------
