@@ -155,3 +155,52 @@ Second review
        must then stay within the port-skew limit of that mean, which the
        clock plan must give them.
      - clock-tree run (port skew at the code registers)
+
+Review of the floorplan change
+------------------------------
+
+The wider gap between a lane's macro columns and the outline frozen from the
+measured cell area were reviewed against the requirements and the plan in
+the same way, with the routed layout of run signoff-l2-frozen at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The frozen cell area (two lanes) sized every outline. With four lanes
+       the core would be 5,802 x 1,160 um, S_xy would stand 3.78 um below the
+       die, and the cells of run place-l4 would fill 82.8% of the core.
+     - medium
+     - The frozen area applies to two lanes only. Any other lane count is
+       sized from the plan or its netlist's growth, as before.
+     - floorplan check
+   * - 18
+     - The timing models gave the block's area as the sum of its instances
+       (4.352 mm2), 9.9% below its outline of 4.830 mm2, so a chip budgeting
+       area from the model would get too little.
+     - low
+     - Each model gives the die's area, and the views check compares it with
+       the abstract's size.
+     - ``make views-check``, ``views-bad-input``
+   * - 19
+     - The specification's two-lane sizes (columns 790 um tall, a lane
+       1,950 um wide) did not match the frozen outline (stacks 633 um, lane
+       region 2,228 um, logic column 499 um, south channel 249 um).
+     - low
+     - The specification's floorplan section gives the built sizes.
+     - floorplan check, the layout picture
+   * - 20
+     - The plan claimed 62% utilization, but the outline was frozen from a
+       cell area measured on the earlier outline, and sign-off reads 62.2%
+       after the ECO.
+     - low
+     - 62.2% is accepted and stated; the floorplan check holds utilization
+       to 64%.
+     - floorplan check, sign-off placement figures
+

@@ -516,7 +516,12 @@ With ``LANES`` = 2 the cells measured 1.738 mm2 after the tree and repair,
 against 1.389 mm2 synthesized (run route-l2-frozen). With the 1.205 mm2 of
 the twelve macros the core is (1.738 + 1.205) / 0.62 = 4.747 mm2, which at
 5:1 gives 258 rows of 3.78 um, a core of 4,876.32 x 975.24 um and a die of
-4,914.72 x 982.80 um. This outline is frozen.
+4,914.72 x 982.80 um. This outline is frozen. The cell area was measured on
+the earlier outline; on the frozen one the tree, repair and ECO add a little
+more, and the final utilization is 62.2%, which we accept. The floorplan
+check holds utilization to 64%. Any lane count other than two is still sized
+from the plan (600,000 um2 a lane and 300,000 um2 for the centre) or from its
+netlist's growth, whichever is larger.
 
 ======================  ==============  ====================================================
 Region                  Width           Contents
@@ -540,14 +545,16 @@ at its channel's mouth, one register stage away from the pin band. Macros keep
 a 20 um halo, and back-to-back macros stand 20 um apart. Every region is held
 to a placed density of at most 75%.
 
-With ``LANES`` = 2 the core is only about 870 um tall, so each lane's macros
-stand in two columns: REF0, REF1 and S_xy in one, RES0, RES1 and S_xx in the
-other, each about 790 um tall, for a lane about 1,950 um wide. The two
-columns stand 140 um apart: the macros block Metal2 to Metal4, so every
-vertical wire between the north band, the two pin channels and the south
-channel passes between the columns or round them, and a 20 um gap overflowed
-at global routing (Runs, route-column-gap). The lane's logic column is
-narrower by the difference.
+With ``LANES`` = 2 the core is only 975 um tall, so each lane's macros stand
+in two columns of 785 um: REF0, REF1 and S_xy in the outer one, RES0, RES1
+and S_xx in the inner one, each stack 633 um tall from REF0's top edge to the
+power memories' bottom edge. The north band above the macros is 93 um and
+the south channel below them 249 um. The two columns stand 140 um apart: the
+macros block Metal2 to Metal4, so every vertical wire between the north band,
+the two pin channels and the south channel passes between the columns or round
+them, and a 20 um gap overflowed at global routing (Runs, route-column-gap).
+A lane region is 2,228 um wide, of which the macro columns with their gap take
+1,709 um and the logic column the remaining 499 um.
 
 ========  ==========================================================================
 Edge      Pins

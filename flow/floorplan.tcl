@@ -20,14 +20,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Outline
-set cells $frozen_cell_um2
+if {$lanes == $frozen_lanes} {
+    set cells $frozen_cell_um2
+} else {
+    set planned [expr {$lane_cells_um2 * $lanes + $centre_cells_um2}]
+    set grown [expr {$cell_area * $scan_growth * $tree_growth}]
+    set cells [expr {max($planned, $grown)}]
+}
 set core_area [expr {($cells + $macro_area) / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($aspect * $core_height / $track_x_pitch) * $track_x_pitch}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: %d lanes, synthesized cells %.0f um2, frozen cell area %.0f um2, macros %.0f um2" \
+puts [format "outline: %d lanes, synthesized cells %.0f um2, cell area %.0f um2, macros %.0f um2" \
     $lanes $cell_area $cells $macro_area]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 

@@ -34,8 +34,14 @@ set aspect 5.0
 # core corner sits on the row, site and track grids.
 set margin_y 3.78
 set margin_x 19.2
-# The outline is frozen with the RTL, from the cell area after the clock tree and repair (runs, route-l2-frozen).
+# The two-lane outline is frozen with the RTL, from the cell area after the clock tree and repair (runs,
+# route-l2-frozen). Any other lane count is sized from the plan and the growth of its own netlist.
+set frozen_lanes 2
 set frozen_cell_um2 1738300
+set lane_cells_um2 600000
+set centre_cells_um2 300000
+set scan_growth 1.15
+set tree_growth 1.175
 set centre_width 420.0
 set track_x_pitch 0.48
 set track_y_pitch 0.42
@@ -123,5 +129,6 @@ foreach master $macro_masters {
 }
 
 # ECO
-# Sign-off reads the fast corner with its least wire capacitance, so hold keeps a little margin here.
-set eco_hold_margin 0.05
+# Sign-off reads the fast corner with its least wire capacitance, so hold keeps a margin here. At 50 ps a
+# removal check inside lane 1's reset kept only 17 ps at sign-off; 80 ps gave it 52 ps.
+set eco_hold_margin 0.08

@@ -79,7 +79,8 @@ views-check:
 	echo "views-check: passed"
 
 # Each run below must fail: a fast model written with the slow corner loaded too, the slow model under
-# the fast name, functional constraints that name the slow library, and an empty abstract.
+# the fast name, functional constraints that name the slow library, a model that gives the area of its
+# instances instead of the outline's, and an empty abstract.
 views-bad-input: $(VIEWS_DIR)/views.txt
 	rm -rf $(VIEWS_BAD)
 	$(call view_bad_folder,loaded,lsm_fast.lib lsm_fast.spef)
@@ -94,6 +95,10 @@ views-bad-input: $(VIEWS_DIR)/views.txt
 	cp $(VIEWS_RUN)/$(notdir $(VIEWS_DIR))/func/lsm_func.sdc $(VIEWS_BAD)/bound/lsm_func.sdc
 	$(call view_manifest,$(VIEWS_BAD)/bound)
 	$(call view_must_fail,bound,lsm_func.sdc unreadable)
+	$(call view_bad_folder,area,lsm_slow.lib)
+	sed '/^  cell ("lsm") {/,/area :/s/area : [0-9.]*;/area : 4351711.275;/' $(VIEWS_DIR)/lsm_slow.lib > $(VIEWS_BAD)/area/lsm_slow.lib
+	$(call view_manifest,$(VIEWS_BAD)/area)
+	$(call view_must_fail,area,gives an area of)
 	$(call view_bad_folder,empty,lsm.lef)
 	touch $(VIEWS_BAD)/empty/lsm.lef
 	$(call view_manifest,$(VIEWS_BAD)/empty)

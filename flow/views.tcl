@@ -87,6 +87,20 @@ set_propagated_clock [all_clocks]
 if {$step eq "model"} {
     report_checks -to [get_ports {code_valid[0]}] -scene $corner -digits 3 -format end
     write_timing_model -corner $corner -library_name lsm_$corner -cell_name lsm $views/lsm_$corner.lib
+
+    # The model's area is the sum of its instances. The chip budgets the block by its outline, which is
+    # what the abstract gives, so the cell takes the die's area.
+    set die [[ord::get_db_block] getDieArea]
+    set die_area [expr {[$die dx] * [$die dy] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}]
+    set channel [open $views/lsm_$corner.lib]
+    set text [read $channel]
+    close $channel
+    if {![regsub {(cell \("lsm"\) \{\s*area : )[0-9.]+;} $text "\\1[format %.3f $die_area];" text]} {
+        error "lsm_$corner.lib has no area for cell lsm"
+    }
+    set channel [open $views/lsm_$corner.lib w]
+    puts -nonewline $channel $text
+    close $channel
     exit
 }
 

@@ -97,6 +97,9 @@ foreach corner $corners {
     if {![llength [get_lib_cells -quiet lsm_$corner/lsm]]} { fail "lsm_$corner.lib has no cell lsm in library lsm_$corner" }
     set ports [lmap pin [get_lib_pins lsm_$corner/lsm/*] { get_name $pin }]
     if {[lsort $ports] ne [lsort $signals]} { fail "the ports of lsm_$corner.lib differ from the pins of lsm.lef" }
+    set outline [expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+    set area [get_property [get_lib_cells lsm_$corner/lsm] area]
+    if {abs($area - $outline) > 1.0} { fail "lsm_$corner.lib gives an area of $area um2, the abstract $outline um2" }
 }
 
 # Minimum period of each clock, from the model's text

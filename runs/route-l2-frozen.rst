@@ -69,7 +69,11 @@ cells placed                     106,532
 DRC, LVS, antennas               clean
 ===============================  ===========================================
 
-Fast-corner hold keeps only 17 ps. The ECO round repairs hold to 50 ps on
-the flow's own extraction, and sign-off reads the fast corner with 0.88 times
-the nominal wire capacitance, which takes most of that margin.
+The worst fast-corner figure, 17 ps, is a removal check, not a data hold:
+lane 1's reset synchronizer output to the reset pin of
+``u_ctrl.st_bist_done_q``, whose clock comes through the lane's root gate
+while the synchronizer sits on the centre's branch. The ECO round repairs
+data hold to 50 ps, but its hold repair does not work on removal checks. A
+trial with a hold margin of 80 ps (849 cells touched) left that path as it
+was, so the setting stays at 50 ps.
 ``runs/signoff-l2-frozen.txt`` has the verdict lines of the run.

@@ -38,8 +38,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
-# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4914.72 um; a VDD and a VSS
-# strap of TopMetal1 stand 7.5 um to either side of each tap, and the sources lie on the straps' centres.
+# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4914.72 um for the frozen
+# two-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
+# sources lie on the straps' centres.
 [power]
 workload = "test=workload"
 sources.VDD = [["TopMetal1", 402.06, 491.40], ["TopMetal1", 1221.16, 491.40], ["TopMetal1", 2040.26, 491.40], ["TopMetal1", 2859.36, 491.40], ["TopMetal1", 3678.46, 491.40], ["TopMetal1", 4497.56, 491.40]]
