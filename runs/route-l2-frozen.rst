@@ -73,7 +73,7 @@ The worst fast-corner figure, 17 ps, is a removal check, not a data hold:
 lane 1's reset synchronizer output to the reset pin of
 ``u_ctrl.st_bist_done_q``, whose clock comes through the lane's root gate
 while the synchronizer sits on the centre's branch. The ECO round repairs
-data hold to 50 ps, but its hold repair does not work on removal checks. A
-trial with a hold margin of 80 ps (849 cells touched) left that path as it
-was, so the setting stays at 50 ps.
+data hold to 50 ps on the flow's own extraction. A trial with a hold margin
+of 80 ps (849 cells new, moved or resized, against 239) gave that path 52 ps
+in sign-off's slack group, so the ECO round now uses 80 ps (commit 3d09af0).
 ``runs/signoff-l2-frozen.txt`` has the verdict lines of the run.

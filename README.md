@@ -83,8 +83,7 @@ Open, each in `signoff/pending`:
   shared part and lane give about 27% for four lanes, but with two built one
   lane is half the load.
 
-Known weaknesses: a removal check inside lane 1's reset keeps only 17 ps at
-the fast corner, and the flow's hold repair does not work on removal; the three SPEF views are
+Known weaknesses: the three SPEF views are
 one nominal extraction (the rules hold no corners); three bridge registers
 leave reset with `hresetn` itself, a crossing listed with its reason but not
 verified; parts of the averager's shared update datapath are unused in the
