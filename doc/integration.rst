@@ -61,9 +61,8 @@ File                                                 Contents
 Each model is written from a copy of the ``func`` constraints without the
 driving-cell lines, so that no driver delay sits in its arcs. The models
 leave out the exceptions inside the block (the clock-crossing bounds). The
-extraction rules hold one nominal corner, so the three SPEF files are the
-same extraction, while sign-off spreads wire RC by 12% either way. The slow
-model is therefore slightly optimistic, and the fast model's clock-to-output
-slightly late, which makes hold at the top slightly optimistic. Pin names in
+extraction rules hold one nominal corner. As sign-off does, the slow and
+fast views take that extraction with every capacitance scaled by 1.12 and
+0.88, and the typical view takes it as it is. Wire resistance is not scaled. Pin names in
 the written constraints are relative to the block.
 

@@ -10,7 +10,7 @@ VIEW_FILES    = lsm.lef $(foreach corner,$(VIEW_CORNERS),lsm_$(corner).lib lsm_$
                 $(foreach mode,$(VIEW_MODES),lsm_$(mode).sdc) lsm.v lsm_pg.v lsm.gds
 # The final stage writes its GDS last, so that file stands for all of them.
 VIEW_SOURCE   = $(FINAL_DIR)/lsm_final.gds
-VIEW_SCRIPTS  = flow/views.tcl flow/settings.tcl
+VIEW_SCRIPTS  = flow/views.tcl flow/scale_spef.py flow/settings.tcl
 
 # $(call view_session,FOLDER,STEP,LOG,SETTINGS): one session of flow/views.tcl
 view_session = mkdir -p $(VIEWS_RUN) && VIEWS_DIR=$(1) VIEW_STEP=$(2) $(4) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/$(3).log

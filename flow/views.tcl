@@ -53,12 +53,19 @@ read_db $build/final/lsm_final.odb
 set_thread_count $threads
 
 # Wires
-# The rules hold one nominal model (DensityModel 0), and adjust_rc is not there to scale it, so the
-# slow, typical and fast parasitics are the same extraction.
+# The rules hold one nominal model (DensityModel 0), and the extractor can't scale it. Sign-off takes
+# the slow and fast corners' wires as the nominal capacitance times 1.12 and 0.88, so each model's
+# parasitics are the nominal extraction with its corner's factor.
+set view_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-set spef [expr {$step eq "model" ? "$views/lsm_$corner.spef" : "$work/lsm.spef"}]
-write_spef $spef
+write_spef $work/lsm_nominal.spef
+if {$step eq "model"} {
+    set spef $views/lsm_$corner.spef
+    exec python3 flow/scale_spef.py [dict get $view_cap_scale $corner] $work/lsm_nominal.spef $spef >@ stdout
+} else {
+    set spef $work/lsm_nominal.spef
+}
 read_spef $spef
 
 # Constraints

@@ -83,8 +83,9 @@ Open, each in `signoff/pending`:
   shared part and lane give about 27% for four lanes, but with two built one
   lane is half the load.
 
-Known weaknesses: the three SPEF views are
-one nominal extraction (the rules hold no corners); three bridge registers
+Known weaknesses: the extraction rules hold no corners, so the slow and fast
+SPEF views are the nominal extraction with its capacitance scaled by 1.12 and
+0.88, as sign-off takes them; three bridge registers
 leave reset with `hresetn` itself, a crossing listed with its reason but not
 verified; parts of the averager's shared update datapath are unused in the
 S_xx instance; the accuracy sweep covers S_xx from 2^28 to 2^41.
