@@ -77,3 +77,28 @@ data hold to 50 ps on the flow's own extraction. A trial with a hold margin
 of 80 ps (849 cells new, moved or resized, against 239) gave that path 52 ps
 in sign-off's slack group, so the ECO round now uses 80 ps (commit 3d09af0).
 ``runs/signoff-l2-frozen.txt`` has the verdict lines of the run.
+
+Hold margin of 80 ps
+--------------------
+
+Run signoff-l2-hold80 took the layout of commit 3d09af0, whose ECO round
+repairs hold to 80 ps, through the whole sign-off again (20 minutes). It
+reads ``SIGNOFF OPEN`` with the mutants alone open, as before. Only the hold
+figures and the area moved:
+
+===============================  ==================  ==================
+Figure                           signoff-l2-frozen   signoff-l2-hold80
+===============================  ==================  ==================
+hold slack, fast                 +0.017 ns           +0.052 ns
+hold slack, slow                 +0.232 ns           +0.274 ns
+setup slack, slow                +0.341 ns           +0.341 ns
+cell area                        1.753 mm2           1.757 mm2
+utilization                      62.2%               62.3%
+cells placed                     106,532             107,084
+power at the workload            107.08 mW           107.10 mW
+static IR drop                   0.390%              0.390%
+===============================  ==================  ==================
+
+``runs/signoff.csv`` now holds this run's figures, and
+``runs/signoff-l2-hold80.txt`` its verdict lines.
+

@@ -221,6 +221,16 @@ paths and the reasons.
      - 0
      - 0
      - 1.753
+   * - signoff-l2-hold80
+     - 3d09af0
+     - 2
+     - whole sign-off, ECO hold margin 80 ps
+     - +0.341
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 1.757
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -248,6 +258,7 @@ Records
   at 62% and the run that reads open only on the mutants.
 - Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
   (with the check failing on a turned macro), ``place-lanes2-first.txt``,
-  ``place-lanes2-final.txt``, ``early-lanes2.txt``, ``signoff-l2-frozen.txt``.
-- ``signoff.csv``: the figures of run signoff-l2-frozen, which later whole runs
+  ``place-lanes2-final.txt``, ``early-lanes2.txt``, ``signoff-l2-frozen.txt``,
+  ``signoff-l2-hold80.txt``, ``power-l2-frozen.txt``, ``power-l2-hold80.txt``.
+- ``signoff.csv``: the figures of run signoff-l2-hold80, which later whole runs
   are compared with.

@@ -13,9 +13,9 @@ implementation builds the accepted two-lane variant, with six SRAM macros a
 lane, because four lanes synthesized to 168,760 cells (see
 `runs/trial-synthesis.rst`).
 
-![Final layout, run signoff-l2-frozen](doc/layout.png)
+![Final layout, run signoff-l2-hold80](doc/layout.png)
 
-The picture is the routed layout of run signoff-l2-frozen (commit 5b8912d),
+The picture is the routed layout of run signoff-l2-hold80 (commit 3d09af0),
 drawn as cell density: the 5:1 strip of 4,914.72 x 982.80 um, each lane's two
 macro columns at its outer end, and the logic between them and the centre.
 
@@ -28,30 +28,31 @@ budget, which two lanes can't meet (52.8% against 35%).
 
 ## Targets and results
 
-Every figure below comes from the layout of commit 5b8912d, which the committed
-files rebuild exactly, unless the row names another run.
+Every figure below comes from the layout of commit 3d09af0 (runs
+signoff-l2-hold80 and power-l2-hold80), which the committed files rebuild
+exactly, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lanes | 4, or 2 if synthesis runs large | 2 | syn-l4, 6e71ed7 |
-| Cells | about 110,000 planned, at most 220,000 | 89,148 synthesized, 106,532 placed | signoff-l2-frozen |
+| Cells | about 110,000 planned, at most 220,000 | 89,148 synthesized, 107,084 placed | signoff-l2-hold80 |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload |
 | Latency, last sample to code | at most 7,000 cycles | 4,766 cycles | bench |
 | Margin resolution | 0.1 dB, abs(L) -30 to +6 dB, G 0 to 90 dB | 0.024 dB worst | model sweep |
-| Outline | 5:1, 62% after tree and repair | 4,914.72 x 982.80 um, 62.2% | signoff-l2-frozen |
-| Setup, `func` | met at slow, typical and fast | +0.341 ns (slow) | signoff-l2-frozen |
-| Hold, `func` and `shift` | met at every corner | +0.017 ns (fast) | signoff-l2-frozen |
-| Setup, `shift` | met | +1.436 ns | signoff-l2-frozen |
+| Outline | 5:1, 62% after tree and repair | 4,914.72 x 982.80 um, 62.3% | signoff-l2-hold80 |
+| Setup, `func` | met at slow, typical and fast | +0.341 ns (slow) | signoff-l2-hold80 |
+| Hold, `func` and `shift` | met at every corner | +0.052 ns (fast) | signoff-l2-hold80 |
+| Setup, `shift` | met | +1.428 ns | signoff-l2-hold80 |
 | Macro clock advance | 0.9 to 1.2 ns before the lane | 0.943 to 1.157 ns (slow) | ECO stage report of that layout |
-| Port register skew | within 300 ps of the mean | 0.165 ns | signoff-l2-frozen |
-| DRC, LVS, antennas | clean | clean (router: 0 violations) | signoff-l2-frozen |
-| IR drop | 1.6% at the workload's power | 0.390% (4.68 mV) | signoff-l2-frozen |
-| Full-load power | none | 107.08 mW (sign-off), 103.2 mW (own) | signoff-l2-frozen, power-l2-frozen |
-| Idle cell power | at most 15% of full load | 6.3% | power-l2-frozen |
-| One-lane power | at most 35% of full load | 52.8% (open) | power-l2-frozen |
-| Mutants | 85% and 70% in control | 83.3% (open) and 85% | signoff-l2-frozen |
-| Coverage | 90% lines and branches | 99.61% and 99.45% | signoff-l2-frozen |
-| Equivalence to the RTL | proved | synthesized and final netlists proved | signoff-l2-frozen, make equiv |
+| Port register skew | within 300 ps of the mean | 0.166 ns | signoff-l2-hold80 |
+| DRC, LVS, antennas | clean | clean (router: 0 violations) | signoff-l2-hold80 |
+| IR drop | 1.6% at the workload's power | 0.390% (4.68 mV) | signoff-l2-hold80 |
+| Full-load power | none | 107.10 mW (sign-off), 103.2 mW (own) | signoff-l2-hold80, power-l2-hold80 |
+| Idle cell power | at most 15% of full load | 6.3% | power-l2-hold80 |
+| One-lane power | at most 35% of full load | 52.8% (open) | power-l2-hold80 |
+| Mutants | 85% and 70% in control | 83.3% (open) and 85% | signoff-l2-hold80 |
+| Coverage | 90% lines and branches | 99.61% and 99.45% | signoff-l2-hold80 |
+| Equivalence to the RTL | proved | synthesized and final netlists proved | signoff-l2-hold80, make equiv |
 
 The IR limit of 1.6% is the requirement's 2% at 1.25 times full-load power,
 since static drop scales with current. The sign-off run feeds each rail at the
