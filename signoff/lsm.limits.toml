@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 110,000 cells; the ceiling is twice that
-cells = 220000
+# planned size 90,000 cells for the two-lane build (the four-lane plan gave 110,000); the ceiling is twice that
+cells = 180000
 
 [timing]
 # crossings and asynchronous inputs are bounded by one core period
@@ -67,7 +67,7 @@ ir_drop_pct = 1.6
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# throughput: every lane keeps up with 64/7 MS/s in the sustained four-lane workload
+# throughput: every lane keeps up with 64/7 MS/s in the sustained workload of every built lane
 [[goal]]
 figure = "bench_lane_msps"
 min = 9.142857
@@ -76,3 +76,8 @@ min = 9.142857
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7000
+
+# outline: 5:1 at 62% utilization from the cell area after the tree and repair, frozen at 4,914.72 x 982.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 4831000
