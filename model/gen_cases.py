@@ -393,6 +393,92 @@ def realistic_memories(rng, shift):
     return sxx, sxy
 
 
+def words_at_delta(rng, mx, yr, yi, g, h, delta):
+    """S_xx and S_xy words with these mantissas whose alignment distance is delta."""
+    pt = model.msb(max(abs(g * yr), abs(g * yi)))
+    base = h + pt + 25 - model.msb(mx) - 40 - delta
+    ex = rng.randint(max(0, base), min(63, 63 + base))
+    return model.sxx_word(mx, ex), model.sxy_word(yr, yi, ex - base)
+
+
+def t_carry_bins(rng, g, h):
+    """Bins whose G S_xy component rounds to 2^30 or -2^30 in step 3, for g = 65535.
+
+    2^(pt+1) - 2^(pt-31) = 2^(pt-31) (2^32 - 1) is a multiple of 65535 and lies
+    within the half step below 2^(pt+1) that rounds up. From pt = 43 on, the S_xy
+    mantissa would not fit.
+    """
+    carry = []
+    for pt in range(31, 43):
+        value = ((1 << (pt + 1)) - (1 << (pt - 31))) // g
+        carry += [value, -value]
+
+    bins = []
+    for k in range(512):
+        big = rng.choice(carry)
+        other = rng.choice(carry)
+        small = rng.choice((other, other >> rng.randint(1, 20), 0,
+                            rng.randint(-abs(big), abs(big))))
+        if model.msb(abs(small)) > model.msb(abs(big)):
+            big, small = small, big
+        yr, yi = (big, small) if k % 2 == 0 else (small, big)
+        mx = rng.choice(((1 << 26) - 1 - rng.randint(0, 15), rng.randint(1, (1 << 26) - 1)))
+        delta = rng.choice((0, 0, rng.randint(-8, 8), rng.randint(-40, 40)))
+        bins.append(words_at_delta(rng, mx, yr, yi, g, h, delta))
+    return bins
+
+
+def n_carry_bins(rng, g, h):
+    """Bins for g = 1, h = 0 whose Ar, Nr or Ni round up into the next bit.
+
+    With g = 1 and the larger S_xy mantissa in [2^27, 2^28), Tr is exactly 4 yr, so
+    Nr = 16 A + 4 yr can be placed just below a power of two.
+    """
+    bins = []
+    while len(bins) < 512:
+        kind = len(bins) % 4
+        if kind == 0:
+            # Nr rounds up to 2^16 at pn from 18 to 28, Ni small
+            pn = rng.randint(18, 28)
+            nr = (1 << (pn + 1)) - 4 * rng.randint(1, 1 << (pn - 18))
+            low = max(1 << 25, ((1 << 29) + nr + 15) // 16)
+            if low >= (1 << 26):
+                continue
+            a = rng.randint(low, (1 << 26) - 1)
+            tr = nr - 16 * a
+            if not (1 << 29) <= abs(tr) < (1 << 30):
+                continue
+            yr = tr // 4
+            yi = rng.randint(-abs(yr), abs(yr)) >> rng.randint(0, 27)
+            bins.append(words_at_delta(rng, a, yr, yi, g, h, 0))
+        elif kind == 1:
+            # Ni rounds up to plus or minus 2^16, Nr often too (Q = 2^33)
+            yi = rng.choice((1, -1)) * ((1 << 28) - rng.randint(1, 1 << 11))
+            nr = (1 << 30) - 4 * rng.randint(1, 1 << 11)
+            if rng.random() < 0.3:
+                nr = rng.randint(1 << 29, 1 << 30)
+            a = rng.randint(1 << 25, (1 << 26) - 1)
+            tr = nr - 16 * a
+            if tr % 4 or not -(1 << 30) <= tr < (1 << 30):
+                continue
+            bins.append(words_at_delta(rng, a, tr // 4, yi, g, h, 0))
+        elif kind == 2:
+            # Ar rounds up to 2^(30 - delta)
+            delta = rng.randint(5, 30)
+            a = (1 << 26) - rng.randint(1, 1 << (delta - 5))
+            yr = rng.randint(-(1 << 28), model.SXY_MANT_MAX)
+            yi = rng.randint(-(1 << 28), model.SXY_MANT_MAX) >> rng.randint(0, 28)
+            bins.append(words_at_delta(rng, a, yr, yi, g, h, delta))
+        else:
+            # Ar and Nr both round up
+            delta = rng.randint(5, 12)
+            a = (1 << 26) - rng.randint(1, 1 << (delta - 5))
+            tr = (1 << 30) - (1 << (30 - delta)) - 4 * rng.randint(1, 1 << 10)
+            yi = rng.randint(-(1 << 27), 1 << 27) >> rng.randint(0, 27)
+            bins.append(words_at_delta(rng, a, tr // 4, yi, g, h, delta))
+    return bins
+
+
 def evaluator_passes():
     rng = random.Random(3003)
     passes = []
@@ -525,6 +611,34 @@ def evaluator_passes():
         sxx.append(word[0])
         sxy.append(word[1])
     passes.append(("L within 1e-4 to 0.3 of minus one, F = 100", g, h, 0, sxx, sxy))
+
+    # Rounding carries, from a seed of their own so the passes above stay as they were
+    rng = random.Random(3004)
+    g, h = 65535, 9
+    sxx, sxy = zip(*t_carry_bins(rng, g, h))
+    passes.append(("Tr or Ti rounds to 2^30 or -2^30 at every pt from 31 to 42, "
+                   "g = 65535, h = 9", g, h, 0, list(sxx), list(sxy)))
+
+    g, h = 1, 0
+    sxx, sxy = zip(*n_carry_bins(rng, g, h))
+    passes.append(("Ar rounds up to 2^(30 - delta), Nr and Ni round up to 2^16, Q up to 2^33, "
+                   "g = 1, h = 0", g, h, 0, list(sxx), list(sxy)))
+
+    g, h = 32768, 0
+    sxx = []
+    sxy = []
+    while len(sxx) < 512:
+        if len(sxx) == 77:
+            ratio = -1 + cmath.rect(0.25, rng.uniform(-math.pi, math.pi))
+        else:
+            ratio = -1 + cmath.rect(10 ** rng.uniform(-0.5, 0.3), rng.uniform(-math.pi, math.pi))
+        word = float_bin(rng, ratio, g, h)
+        d, _ = model.evaluate_bin(word[0], word[1], g, h)
+        if (len(sxx) == 77) == (d == -2048) and d >= -2048:
+            sxx.append(word[0])
+            sxy.append(word[1])
+    passes.append(("d_min = -2048 at bin 77, so d_min 24660 / 2^14 ends in exactly one half, "
+                   "G = 1", g, h, 0, sxx, sxy))
     return passes
 
 
