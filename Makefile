@@ -21,7 +21,7 @@ PICTURE    = $(BUILD_DIR)/place/lsm_placed.png
 
 export LANES THREADS BUILD_DIR NETLIST
 
-.PHONY: all test model-test unit-test synth floorplan place early check-floorplan picture clean
+.PHONY: all test model-test accuracy-full unit-test synth floorplan place early check-floorplan picture clean
 
 UNIT_BENCHES = lsm_fft:lsm_fft_tb lsm_averager_tb lsm_capture_tb lsm_evaluator_tb lsm_gain_ctrl_tb \
                lsm_regs_tb lsm_ahb_bridge_tb lsm_mbist_tb lsm_lane_tb
@@ -36,6 +36,11 @@ model-test:
 	python3 model/test_model.py
 	python3 model/accuracy_sweep.py > build/accuracy_sweep.txt
 	tail -n 3 build/accuracy_sweep.txt
+
+# Whole-range accuracy sweep, about two minutes of CPU, result committed
+accuracy-full:
+	python3 model/accuracy_sweep.py --full --jobs $(THREADS) --output model/accuracy_full.txt > /dev/null
+	tail -n 3 model/accuracy_full.txt
 
 unit-test:
 	mkdir -p $(UNIT_DIR)

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Margin error of the evaluator over abs(L), G and bin power."""
 
+import argparse
 import cmath
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -12,12 +14,24 @@ import lsm_model as model  # noqa: E402
 
 LIMIT_DB = 0.1
 
+# log2 S_xx of a full-scale 12-bit input, and of the input's own rounding noise in a bin
+TOP_OCTAVE = 51
+NOISE_OCTAVE = 17
+
+# The margin must be within LIMIT_DB wherever S_xx >= 2^RESOLVED_OCTAVES G
+RESOLVED_OCTAVES = 9
+
+QUICK = {"rows_per_octave": 1, "code_step": 8, "magnitude_step_db": 1.0}
+FULL = {"rows_per_octave": 2, "code_step": 1, "magnitude_step_db": 0.5}
+
+CODE_BANDS = ((0, 23), (24, 47), (48, 71), (72, 95), (96, 120))
+
 
 def words_for(power, ratio, g, h):
     """S_xx and S_xy words of a bin power and a response L, by the normalising rule."""
     # Integer stand-ins for the averaged values, then the memory formats
     exponent = max(0, math.frexp(power)[1] - 40)
-    sxx_value = int(round(power / 2.0 ** exponent))
+    sxx_value = max(1, int(round(power / 2.0 ** exponent)))
     m, e = model.normalise_unsigned(sxx_value, exponent)
 
     gain = g * 2.0 ** (h - 15)
@@ -34,42 +48,103 @@ def margin_db(sxx, sxy, g, h):
     return model.margin_of(d) / 256.0, d
 
 
-def sweep():
-    rng = random.Random(7007)
-    # Powers are S_xx values from 2^28 up. A full-load OFDM bin is near 2^34.
-    # Rows below 0 dB are printed for reference and not judged.
-    powers_db = [-20, -10, 0, 10, 20, 30, 40]
-    codes = list(range(0, 121, 4))
-    magnitudes_db = [m / 2.0 for m in range(-60, 13)]
+def band_of(code):
+    return next(n for n, (low, high) in enumerate(CODE_BANDS) if low <= code <= high)
+
+
+def sweep_row(job):
+    """Worst errors of one bin power over every gain code, abs(L) and phase."""
+    power, settings = job
+    codes = range(0, 121, settings["code_step"])
+    steps = int(round(36 / settings["magnitude_step_db"]))
+    magnitudes_db = [-30 + 36.0 * n / steps for n in range(steps + 1)]
     phases = [(k + 0.5) * 2 * math.pi / 16 for k in range(16)]
 
-    worst = (0.0, None)
-    table = {}
-    for power_db in powers_db:
-        power = 2.0 ** 28 * 10 ** (power_db / 10.0) * (1 + rng.random())
-        for code in codes:
-            g, h = model.gain_of_code(code)
-            for magnitude_db in magnitudes_db:
-                for phase in phases:
-                    ratio = cmath.rect(10 ** (magnitude_db / 20.0), phase)
-                    sxx, sxy = words_for(power, ratio, g, h)
-                    got, _ = margin_db(sxx, sxy, g, h)
-                    ideal = 20 * math.log10(abs(1 + ratio))
-                    error = abs(got - ideal)
-                    key = (power_db, min(2, code // 40))
-                    table[key] = max(table.get(key, 0.0), error)
-                    if power_db >= 0 and error > worst[0]:
-                        worst = (error, (power_db, code, magnitude_db, math.degrees(phase),
-                                         ideal, got))
-    judged = len([p for p in powers_db if p >= 0])
-    return table, worst, judged * len(codes) * len(magnitudes_db) * len(phases)
+    bands = [0.0] * len(CODE_BANDS)
+    ratios = {}
+    worst = []
+    for code in codes:
+        g, h = model.gain_of_code(code)
+        mx, ex = model.sxx_fields(words_for(power, 1, g, h)[0])
+        value = mx * 2.0 ** ex
+        octaves = math.log2(value / (g * 2.0 ** (h - 15)))
+        key = math.floor(2 * octaves) / 2.0
+        band = band_of(code)
+        for magnitude_db in magnitudes_db:
+            for phase in phases:
+                ratio = cmath.rect(10 ** (magnitude_db / 20.0), phase)
+                sxx, sxy = words_for(power, ratio, g, h)
+                got, _ = margin_db(sxx, sxy, g, h)
+                ideal = 20 * math.log10(abs(1 + ratio))
+                error = abs(got - ideal)
+
+                ratios[key] = max(ratios.get(key, 0.0), error)
+                bands[band] = max(bands[band], error)
+                worst.append((error, octaves >= settings["resolved"], value, code, magnitude_db,
+                              math.degrees(phase), ideal, got))
+    inside = max((w for w in worst if w[1]), default=None)
+    above_noise = max((w for w in worst if not w[1] and w[2] >= 2.0 ** NOISE_OCTAVE), default=None)
+    outside = max((w for w in worst if not w[1]), default=None)
+    return power, bands, ratios, inside, above_noise, outside, len(worst)
+
+
+def powers(settings, seed):
+    """Bin powers from 1 to 2^TOP_OCTAVE, at random within each step."""
+    rng = random.Random(seed)
+    rows = settings["rows_per_octave"]
+    steps = [2.0 ** ((n + rng.random()) / rows) for n in range(TOP_OCTAVE * rows)]
+    return steps + [2.0 ** TOP_OCTAVE]
+
+
+def describe(point):
+    error, _, value, code, magnitude_db, phase, ideal, got = point
+    return ("%.4f dB at S_xx 2^%.2f, F %d (G %.1f dB), abs(L) %+.1f dB, phase %.1f deg "
+            "(ideal %+.4f, margin %+.4f)" % (error, math.log2(value), code, code * 6.0206 / 8,
+                                             magnitude_db, phase, ideal, got))
+
+
+def report(results, settings):
+    lines = []
+    lines.append("worst margin error in dB by bin power (log2 S_xx) and forward gain")
+    header = "  S_xx " + "".join("  G %2.0f-%2.0f dB" % (low * 6.0206 / 8, high * 6.0206 / 8)
+                                 for low, high in CODE_BANDS)
+    lines.append(header)
+    for power, bands, _, _, _, _, _ in results:
+        lines.append("%6.2f " % math.log2(power) + "".join("%13.4f" % b for b in bands))
+
+    ratios = {}
+    for result in results:
+        for key, error in result[2].items():
+            ratios[key] = max(ratios.get(key, 0.0), error)
+    low, high = -2, settings["resolved"] + 4
+    lines.append("")
+    lines.append("worst margin error in dB by log2(S_xx / G), half-octave steps")
+    lines.append("  below %d %10.4f" % (low, max(e for k, e in ratios.items() if k < low)))
+    for key in sorted(k for k in ratios if low <= k < high):
+        mark = "" if key < settings["resolved"] else "  resolved"
+        lines.append("%8.1f %10.4f%s" % (key, ratios[key], mark))
+    top = max(e for k, e in ratios.items() if k >= high)
+    lines.append("%3d and up %8.4f  resolved" % (high, top))
+
+    inside = max(r[3] for r in results if r[3])
+    above_noise = max(r[4] for r in results if r[4])
+    outside = max(r[5] for r in results if r[5])
+    points = sum(r[6] for r in results)
+    lines.append("")
+    lines.append("%d points, S_xx 2^0 to 2^%d, F 0 to 120 in steps of %d, abs(L) -30 to +6 dB "
+                 "in %.1f dB steps, 16 phases" % (points, TOP_OCTAVE, settings["code_step"],
+                                                 settings["magnitude_step_db"]))
+    lines.append("S_xx >= 2^%d G: worst %s" % (settings["resolved"], describe(inside)))
+    lines.append("S_xx < 2^%d G: worst from S_xx 2^%d up %s; whole range %s"
+                 % (settings["resolved"], NOISE_OCTAVE, describe(above_noise), describe(outside)))
+    return lines, inside[0]
 
 
 def finding_vectors():
     """abs(1 + L) of 0.5, 1, 1.01 and 2 with G = 1, and a bin at exactly minus one."""
     g, h = 32768, 0
     failures = 0
-    print("abs(1+L)  expected dB  margin  dB")
+    lines = ["abs(1+L)  expected dB  margin  dB"]
     for value, expected in ((0.5, -6.02), (1.0, 0.0), (1.01, 0.09), (2.0, 6.02)):
         mx, ex = 1 << 24, 20
         ratio = value - 1
@@ -81,7 +156,7 @@ def finding_vectors():
         got, d = margin_db(sxx, sxy, g, h)
         flag = "" if abs(got - expected) <= LIMIT_DB else "  OFF"
         failures += bool(flag)
-        print("%8.2f  %+11.2f  %6d  %+.3f%s" % (value, expected, model.margin_of(d), got, flag))
+        lines.append("%8.2f  %+11.2f  %6d  %+.3f%s" % (value, expected, model.margin_of(d), got, flag))
 
     sxx = model.sxx_word(1 << 24, 16)
     sxy = model.sxy_word(-(1 << 27), 0, 13)
@@ -89,29 +164,44 @@ def finding_vectors():
     margin = model.margin_of(d)
     flag = "" if (steps["case"], d, margin) == ("N=0", -32768, -32768) else "  OFF"
     failures += bool(flag)
-    print("minus one: N = 0, d %d, margin %d%s" % (d, margin, flag))
-    return failures
+    lines.append("minus one: N = 0, d %d, margin %d%s" % (d, margin, flag))
+    return lines, failures
 
 
 def main():
-    table, worst, points = sweep()
-    print("worst margin error in dB, by S_xx value in dB above 2^28 and by forward gain")
-    print("power dB   G 0-29 dB  G 30-59 dB  G 60-90 dB")
-    for power_db in sorted({key[0] for key in table}):
-        row = [table.get((power_db, band), 0.0) for band in range(3)]
-        note = "  (not judged)" if power_db < 0 else ""
-        print("%8d  %10.4f  %10.4f  %10.4f%s" % tuple([power_db] + row + [note]))
-    error, where = worst
-    print("%d points, worst error %.4f dB at power %d dB, F %d, abs(L) %+.1f dB, "
-          "phase %.1f deg (ideal %+.4f, margin %+.4f)" % ((points, error) + where))
-    print()
-    failures = finding_vectors()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--full", action="store_true",
+                        help="every gain code, abs(L) in 0.5 dB steps, two powers an octave")
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--output", help="also write the report to this file")
+    parser.add_argument("--resolved-octaves", type=int, default=RESOLVED_OCTAVES,
+                        help="judge 0.1 dB from S_xx >= 2^N G")
+    options = parser.parse_args()
 
-    if error > LIMIT_DB or failures:
-        print("FAIL")
-        return 1
-    print("PASS")
-    return 0
+    settings = dict(FULL if options.full else QUICK, resolved=options.resolved_octaves)
+    jobs = [(power, settings) for power in powers(settings, 7007)]
+    if options.jobs > 1:
+        with multiprocessing.Pool(options.jobs) as pool:
+            results = pool.map(sweep_row, jobs, chunksize=1)
+    else:
+        results = [sweep_row(job) for job in jobs]
+
+    lines = []
+    if options.full:
+        lines.append("# generated by model/accuracy_sweep.py --full (make accuracy-full)")
+    vectors, failures = finding_vectors()
+    lines += vectors + [""]
+    table, worst_inside = report(results, settings)
+    lines += table
+
+    passed = worst_inside <= LIMIT_DB and not failures
+    lines.append("PASS" if passed else "FAIL")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if options.output:
+        with open(options.output, "w") as handle:
+            handle.write(text)
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
