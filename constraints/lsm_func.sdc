@@ -59,10 +59,17 @@ set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[11]}]
 set_input_delay {*}$fabric_edge -max 8.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[11]}]
 
-# Resets
-# rst_n and hresetn assert asynchronously and release through two-stage synchronizers, so each is bounded by one core period instead of a budget and has no removal check.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# Fabric reset
+# The fabric releases hresetn just after a rising edge of hclk. Three bridge registers leave reset on hresetn
+# itself, so it is timed as a fabric input at 40% of the period and their recovery and removal are checked.
+set_input_delay {*}$fabric_edge -max 8.0 [get_ports hresetn]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports hresetn]
+
+# Core reset
+# rst_n asserts asynchronously and releases through a two-stage synchronizer, so it is bounded by one core
+# period instead of a budget and has no removal check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Clock crossings
 # clk and hclk are asynchronous. Every crossing goes through a synchronizer or a held word of the bridge handshake, so the path is bounded by one core period and has no hold check.

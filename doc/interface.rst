@@ -112,8 +112,10 @@ the request and acknowledge handshake between the clocks on both sides. Both
 clocks run during a reset. The core reset clears every lane, the evaluator,
 the register file and BIST, and sets every register to its reset value.
 As AHB-Lite requires, ``hresetn`` must rise just after a rising edge of
-``hclk``: three bridge registers that accept a transfer in the first fabric
-cycle after the reset leave reset with ``hresetn`` itself.
+``hclk``, at most 8.0 ns (40% of the period) after it. Three bridge
+registers that accept a transfer in the first fabric cycle after the reset
+leave reset with ``hresetn`` itself, and their recovery and removal are timed
+against that window. ``rst_n`` may rise at any time.
 
 Register map
 ------------

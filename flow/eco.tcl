@@ -27,12 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Slew, load and setup are repaired only where they miss, as on the global routes; hold goes to its margin.
+# Slew and load go to their margins, setup is repaired only where it misses, and hold goes to its margin.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
-    repair_design
-}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[worst_slack -max] < 0} {
     repair_timing -setup
 }

@@ -26,6 +26,8 @@ proc congested_gcells {file} {
 }
 
 # Global route
+# The router writes a congestion report only where it finds congestion, so old reports go first.
+file delete -force $reports/congestion_first.rpt $reports/congestion.rpt
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -51,7 +53,10 @@ if {$limits || $setup || $hold} {
     if {$setup} { repair_timing -setup }
     if {$hold} { repair_timing -hold }
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    global_route -end_incremental
+    # The incremental route keeps the first route's congestion markers (GRT-1279), so the routes that
+    # detailed routing takes are judged on a fresh global route.
+    global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
     set congestion $reports/congestion.rpt
     estimate_parasitics -global_routing
 }

@@ -112,9 +112,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set hold_margin 0.1
 
 # Routing
-# The router's own estimate of what detailed routing can fill stayed under 100% with these margins on
-# every layer; the larger Metal2 and Metal3 cuts overflowed at the macro column gaps.
-set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05}
+# Global routing keeps no reserve. Larger Metal2 and Metal3 cuts overflowed at the macro column gaps, and
+# with 5% on every layer two to five gcell edges at macro corners ended one track over the cut capacity,
+# with tracks still free. Without the cut the global route has no overflow and detailed routing ends clean.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
@@ -132,3 +133,9 @@ foreach master $macro_masters {
 # Sign-off reads the fast corner with its least wire capacitance, so hold keeps a margin here. At 50 ps a
 # removal check inside lane 1's reset kept only 17 ps at sign-off; 80 ps gave it 52 ps.
 set eco_hold_margin 0.08
+# Every net is to end 10% inside its slew and capacitance limits at sign-off, whose slow corner extracts
+# about 11% more capacitance than the nominal rules here, so the ECO repairs to 20% on its own wires. Without
+# a margin, an SRAM output in lane 0 ended at 63.3 of its 64 fF. A margin after the tree added 150 buffers
+# at the macro corners, and global routing then overflowed five gcells there.
+set slew_margin 20
+set cap_margin 20
