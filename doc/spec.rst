@@ -54,6 +54,18 @@ control of the bridge is reset. The held address, write flag, write data and
 read data have no reset and are loaded only while the other side is idle, so
 a reset of one side cannot change what the other side is using.
 
+The fabric releases ``hresetn`` just after a rising edge of ``hclk``, and a
+transfer may start in the first fabric cycle after it. Three bridge registers
+(``early_bad``, ``early_start`` and ``hreadyout``) take that transfer, so they
+leave reset on ``hresetn`` itself and not on the synchronized reset. In
+``func`` the constraints time ``hresetn`` as a fabric input, at most 8.0 ns
+(40% of the period) and at least 0 after the ``hclk`` edge, so the recovery
+and removal of those registers are checked at the slow and fast corners like
+any other fabric input. We kept the RTL as it is because releasing them from
+the synchronizer would hold off the first transfer by two cycles, which the
+interface does not allow. ``rst_n`` has no such register and stays an
+asynchronous input, bounded by one core period.
+
 Number formats
 --------------
 
@@ -174,10 +186,83 @@ For each bin the evaluator takes the S_xx word (mx, ex), the S_xy word
 8. d = floor((lg(Q) - 2 lg(A)) / 2) + 1024 (sn + max(0, delta) - 4),
    saturated to [-32768, 32767].
 
+The roundings in steps 3, 4 and 6 can carry into the next bit, so Tr and Ti
+can reach 2^30 in magnitude, Nr and Ni 2^16 and Q 2^33. The shifts st and sn
+keep the values found before the rounding, and lg takes the leading one of Q
+where it ends up.
+
 The evaluator keeps the least d over the qualifying bins and the lowest bin
 that has it. margin = rsh(d_min 24660, 14), saturated to 16 bits, so the
 margin is 20 log10(2) d in units of 1/256 dB. If no bin qualifies, the result
 carries ``novalid`` and no margin.
+
+Margin accuracy
+---------------
+
+The margin must be resolved to 0.1 dB for abs(L) from -30 to +6 dB and G
+from 0 to 90 dB. How well the evaluator does this depends on the bin power
+S_xx, so we first derive the range of S_xx that 12-bit inputs give.
+
+A buffer sample is the input times 16, so its magnitude is at most
+16 x 2048 x sqrt(2) = 2^15.5. The block exponent only moves scale between the
+stored values and E, and P is formed at exponent 2 Ex, so apart from rounding
+the value of S_xx does not depend on how often the FFT shifted. In time, the
+window multiplies sample n by 4 sin^2(pi n / 512), whose weights add up to
+1,024. abs(Wx) is therefore at most 2^25.5 and P at most 2^51, which a
+full-scale DC input reaches (bin 0 holds -16384 (1 + j) at E = 10). The
+average is a weighted mean of the P values, so it stays within their range.
+The evaluator judges every bin from max(``POWER_FLOOR``, 1) up, and with the
+reset value 0 that is every nonzero word.
+
+==============================================  ==================
+Bin content                                     S_xx
+==============================================  ==================
+full-scale DC, or a full-scale tone on the bin  2^51
+a tone of amplitude a LSB on the bin            2^28 a^2
+rounding noise of a busy 12-bit input           2^17 (mean)
+least nonzero word                              1
+==============================================  ==================
+
+The noise row is 1/12 LSB^2 in I and in Q, times 16^2 and 512 for the
+buffer and the FFT and 6 for the window. Every bin of a busy input holds
+about that much or more, so the inputs we are rated for give S_xx from 2^17
+to 2^51. Only a nearly silent input gives less.
+
+At exponent 0 an S_xy word is an integer, as are the products C that it
+averages, so L = G S_xy / S_xx moves in steps of G / S_xx. Half a step in
+each part changes the margin by up to about 6.1 G / (S_xx abs(1 + L)) dB, on
+top of about 0.03 dB from the log table and the rounding of d and of the
+margin.
+
+The model's sweep (``model/accuracy_sweep.py``) takes abs(L) from -30 to
++6 dB at 16 phases that stay half a step (11.25 degrees) away from minus
+one, so abs(1 + L) >= 0.196 and the step term is at most 0.061 dB where
+S_xx >= 2^9 G. It covers S_xx from 1 to 2^51. In ``make test`` it takes one
+power an octave, every eighth gain code and 1 dB steps of abs(L), and it
+fails if any bin at or above 2^9 G is off by more than 0.1 dB.
+``make accuracy-full`` takes two powers an octave, every gain code F from 0
+to 120 and 0.5 dB steps, 14.6 million points in all, and writes
+``model/accuracy_full.txt``:
+
+===============================  ============  ===============================
+Bins                             Worst error   Where
+===============================  ============  ===============================
+S_xx >= 2^9 G                    0.057 dB      S_xx 2^9.7, G 3.8 dB
+2^17 <= S_xx < 2^9 G             3.9 dB        S_xx 2^17.7, G 90 dB
+S_xx < 2^17 and S_xx < 2^9 G     123 dB        S_xx 2^4, G 24 dB
+===============================  ============  ===============================
+
+The error between 2^8 G and 2^8.5 G is already 0.104 dB, so 2^9 G is where
+the resolution starts. Over the rated range it holds for every G up to 48 dB
+(2^8). Above that it misses in the weakest bins, and at G = 90 dB the bins
+from 2^17 to 2^24 (tones below a quarter LSB) can be off by up to 3.9 dB.
+The cause is the integer S_xy at exponent 0, which is part of the memory
+formats and stays as it is. The worst figure below 2^17 is a bin whose S_xy
+rounds to exactly minus S_xx / G and reads as minus one (-128 dB).
+
+To keep every judged bin within 0.1 dB, ``POWER_FLOOR`` must be at least
+2^9 times the largest G in use, for example 2^24 (``0x01000000``) for 90 dB.
+That floor still admits every bin that holds a tone of a quarter LSB or more.
 
 Gain controller
 ---------------
