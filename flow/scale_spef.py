@@ -14,7 +14,11 @@ def main():
     nets = 0
     with open(args.source) as source, open(args.target, "w") as target:
         for line in source:
-            if line.startswith("*D_NET"):
+            if line.startswith("*SPEF") and args.factor != 1.0:
+                target.write(line)
+                line = ("// Estimate: the nominal extraction with every capacitance times %g. "
+                        "Resistance is as extracted.\n" % args.factor)
+            elif line.startswith("*D_NET"):
                 fields = line.split()
                 fields[2] = "%.6g" % (float(fields[2]) * args.factor)
                 line = " ".join(fields) + "\n"

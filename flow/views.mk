@@ -10,7 +10,7 @@ VIEW_FILES    = lsm.lef $(foreach corner,$(VIEW_CORNERS),lsm_$(corner).lib lsm_$
                 $(foreach mode,$(VIEW_MODES),lsm_$(mode).sdc) lsm.v lsm_pg.v lsm.gds
 # The final stage writes its GDS last, so that file stands for all of them.
 VIEW_SOURCE   = $(FINAL_DIR)/lsm_final.gds
-VIEW_SCRIPTS  = flow/views.tcl flow/scale_spef.py flow/settings.tcl
+VIEW_SCRIPTS  = flow/views.tcl flow/port_clocks.tcl flow/scale_spef.py flow/settings.tcl
 
 # $(call view_session,FOLDER,STEP,LOG,SETTINGS): one session of flow/views.tcl
 view_session = mkdir -p $(VIEWS_RUN) && VIEWS_DIR=$(1) VIEW_STEP=$(2) $(4) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_RUN)/$(3).log
@@ -29,7 +29,7 @@ view_bad_folder = mkdir -p $(VIEWS_BAD)/$(1) && for file in $(filter-out $(2),$(
 view_check = ( cd $(1) && for file in $(VIEW_FILES) views.txt; do \
     test -s $$file || { echo "views-check: FAIL $$file missing or empty"; exit 1; }; done ) && \
     ( cd $(1) && awk 'NR > 1 { print $$3 "  " $$1 }' views.txt | sha256sum --check --quiet ) && \
-    mkdir -p $(VIEWS_RUN)/check && for step in models $(VIEW_MODES); do \
+    mkdir -p $(VIEWS_RUN)/check && for step in models parasitics $(VIEW_MODES); do \
     log=$(VIEWS_RUN)/check/$(notdir $(1))_$$step.log; \
     VIEWS_DIR=$(1) VIEW_CHECK=$$step $(PNR_RUN) flow/views_check.tcl 2>&1 | tee $$log || exit 1; \
     if grep -q '^views-check: FAIL' $$log; then exit 1; fi; done
@@ -38,9 +38,9 @@ view_check = ( cd $(1) && for file in $(VIEW_FILES) views.txt; do \
 view_must_fail = ! ( $(call view_check,$(VIEWS_BAD)/$(1)) ) > $(VIEWS_BAD)/$(1).log 2>&1 && \
     grep -e 'views-check: FAIL' -e 'is .* slow, .* fast' $(VIEWS_BAD)/$(1).log && grep -q -e '$(2)' $(VIEWS_BAD)/$(1).log
 
-.PHONY: views views-check views-bad-input
+.PHONY: views views-check views-bad-input integration-tables
 
-# Each session runs on the threads that flow/settings.tcl gives, so the sessions go one at a time.
+# Each session runs on THREADS threads, so the sessions go one at a time.
 .NOTPARALLEL: $(VIEWS_DIR)/views.txt
 
 views: $(VIEWS_DIR)/views.txt
@@ -49,7 +49,9 @@ $(VIEWS_DIR)/views.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(call view_manifest,$(VIEWS_DIR))
 	cat $@
 
-$(VIEWS_DIR)/lsm_%.lib $(VIEWS_DIR)/lsm_%.spef: $(VIEW_SOURCE) $(VIEW_SCRIPTS) constraints/lsm_func.sdc
+# A model session also writes the clock arrival at the port registers of its corner.
+$(VIEWS_DIR)/lsm_%.lib $(VIEWS_DIR)/lsm_%.spef $(VIEWS_RUN)/$(notdir $(VIEWS_DIR))/model_%/port_clocks.tsv: \
+		$(VIEW_SOURCE) $(VIEW_SCRIPTS) constraints/lsm_func.sdc
 	$(call view_session,$(VIEWS_DIR),model,model_$*,VIEW_CORNER=$*)
 	test -s $(VIEWS_DIR)/lsm_$*.lib
 
@@ -80,7 +82,8 @@ views-check:
 
 # Each run below must fail: a fast model written with the slow corner loaded too, the slow model under
 # the fast name, functional constraints that name the slow library, a model that gives the area of its
-# instances instead of the outline's, and an empty abstract.
+# instances instead of the outline's, an empty abstract, the slow SPEF under the fast name, a slow SPEF
+# that doesn't say it is an estimate, and the functional constraints under the shift name.
 views-bad-input: $(VIEWS_DIR)/views.txt
 	rm -rf $(VIEWS_BAD)
 	$(call view_bad_folder,loaded,lsm_fast.lib lsm_fast.spef)
@@ -103,4 +106,28 @@ views-bad-input: $(VIEWS_DIR)/views.txt
 	touch $(VIEWS_BAD)/empty/lsm.lef
 	$(call view_manifest,$(VIEWS_BAD)/empty)
 	$(call view_must_fail,empty,lsm.lef missing or empty)
+	$(call view_bad_folder,swapped,lsm_fast.spef)
+	ln -s $(abspath $(VIEWS_DIR))/lsm_slow.spef $(VIEWS_BAD)/swapped/lsm_fast.spef
+	$(call view_manifest,$(VIEWS_BAD)/swapped)
+	$(call view_must_fail,swapped,wire capacitance of lsm_fast.spef is 1.120 times)
+	$(call view_bad_folder,unmarked,lsm_slow.spef)
+	sed '/^\/\/ Estimate:/d' $(VIEWS_DIR)/lsm_slow.spef > $(VIEWS_BAD)/unmarked/lsm_slow.spef
+	$(call view_manifest,$(VIEWS_BAD)/unmarked)
+	$(call view_must_fail,unmarked,lsm_slow.spef is not marked as an estimate)
+	$(call view_bad_folder,mode,lsm_shift.sdc)
+	cp $(VIEWS_DIR)/lsm_func.sdc $(VIEWS_BAD)/mode/lsm_shift.sdc
+	$(call view_manifest,$(VIEWS_BAD)/mode)
+	$(call view_must_fail,mode,lsm_shift.sdc gives .* the shift constraints)
 	echo "views-bad-input: the check failed on every bad input"
+
+# Integration tables
+# The pin, tap and clock tables of the integration notes come from the views of the layout in
+# BUILD_DIR, so the target always rewrites them.
+INTEGRATION_DIR = doc/integration
+PORT_CLOCKS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN)/$(notdir $(VIEWS_DIR))/model_$(corner)/port_clocks.tsv)
+
+integration-tables: $(VIEWS_DIR)/lsm.lef $(PORT_CLOCKS) signoff/lsm.toml flow/integration_tables.py
+	mkdir -p $(INTEGRATION_DIR)
+	python3 flow/integration_tables.py --output $(INTEGRATION_DIR)/pins.rst pins $(VIEWS_DIR)/lsm.lef
+	python3 flow/integration_tables.py --output $(INTEGRATION_DIR)/taps.rst taps signoff/lsm.toml $(VIEWS_DIR)/lsm.lef
+	python3 flow/integration_tables.py --output $(INTEGRATION_DIR)/clocks.rst clocks $(PORT_CLOCKS)

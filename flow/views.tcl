@@ -35,7 +35,7 @@ proc liberty_copy {path folder} {
 
 # Corners of the session
 # A model session loads its own corner alone. With others loaded, the model takes their worst figures in
-# places (the minimum period of a fast view came out at the slow corner's 6.9 ns). VIEW_LOADED, which
+# places (the minimum period of clk in a fast view came out near the slow corner's). VIEW_LOADED, which
 # loads more, serves only the bad input of the check.
 if {$step eq "model"} {
     set corner $::env(VIEW_CORNER)
@@ -50,7 +50,7 @@ foreach name $loaded {
     }
 }
 read_db $build/final/lsm_final.odb
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
 # Wires
 # The rules hold one nominal model (DensityModel 0), and the extractor can't scale it. Sign-off takes
@@ -93,6 +93,7 @@ set_propagated_clock [all_clocks]
 # Timing model
 if {$step eq "model"} {
     report_checks -to [get_ports {code_valid[0]}] -scene $corner -digits 3 -format end
+    source flow/port_clocks.tcl
     write_timing_model -corner $corner -library_name lsm_$corner -cell_name lsm $views/lsm_$corner.lib
 
     # The model's area is the sum of its instances. The chip budgets the block by its outline, which is

@@ -19,6 +19,58 @@ proc read_text {path} {
     return $text
 }
 
+# Parasitics of each corner
+# The slow and fast files scale the nominal extraction, so the wire capacitance of the port nets must
+# stand at 1.12 and 0.88 times the typical figure, and the files must say that they are estimates. Each
+# corner is read into its own scene, so that a net missing from one file shows there with no wire.
+if {$step eq "parasitics"} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $slow_lib
+        foreach master $macro_masters {
+            read_liberty -corner $corner $macro_lib($master)
+        }
+    }
+    if {[catch {read_verilog $views/lsm.v} message]} { fail "lsm.v unreadable: $message" }
+    if {[catch {link_design lsm} message]} { fail "lsm.v does not link: $message" }
+    set nets [lsort -unique [lmap port [get_ports *] { get_full_name [get_nets -of_objects $port] }]]
+    foreach corner $corners {
+        set spef $views/lsm_$corner.spef
+        if {[catch {read_spef -corner $corner $spef} message]} { fail "lsm_$corner.spef unreadable: $message" }
+        dict set counts $corner [exec grep -c {^\*D_NET} $spef]
+        set channel [open $spef]
+        set head [read $channel 400]
+        close $channel
+        set marked [string match "*\n// Estimate:*" $head]
+        if {$marked != ($corner ne "typ")} {
+            fail "lsm_$corner.spef [expr {$marked ? {is} : {is not}}] marked as an estimate"
+        }
+        set wire 0.0
+        foreach net $nets {
+            with_output_to_variable report [list report_net -corner $corner -digits 7 $net]
+            if {![regexp {Wire capacitance: ([-0-9.eE]+)} $report -> capacitance] || $capacitance <= 0} {
+                fail "net $net has no wire in lsm_$corner.spef"
+            }
+            set wire [expr {$wire + $capacitance}]
+        }
+        dict set wires $corner $wire
+    }
+    if {[llength [lsort -unique [dict values $counts]]] != 1} { fail "the SPEF files differ in their nets: $counts" }
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    foreach {all driver} [regexp -all -inline -line {^ (\S+)$} $report] {
+        with_output_to_variable net_report [list report_net -digits 7 [get_nets -of_objects [get_pins $driver]]]
+        if {![regexp {Number of loads: 0} $net_report]} { fail "driver $driver has loads but no parasitics" }
+    }
+    foreach corner {slow fast} scale {1.12 0.88} {
+        set ratio [expr {[dict get $wires $corner] / [dict get $wires typ]}]
+        if {abs($ratio - $scale) > 0.002} {
+            fail "wire capacitance of lsm_$corner.spef is [format %.3f $ratio] times the typical, not $scale"
+        }
+    }
+    puts "views-check: [dict get $counts typ] nets in each SPEF, port wires [join [lmap corner $corners { format "%s %.4f" $corner [dict get $wires $corner] }] {, }] pF"
+    exit
+}
+
 # Netlist and constraints
 # The plain netlist goes with the functional constraints at the fast corner, and the one with supplies
 # with the shift constraints at the slow corner, so that each file is read once and no constraint
@@ -48,6 +100,22 @@ if {$step ne "models"} {
         }
     }
     if {[catch {read_sdc $views/lsm_$step.sdc} message]} { fail "lsm_$step.sdc unreadable: $message" }
+
+    # The written file must keep the clocks and case analysis of its own mode
+    foreach path [list constraints/lsm_$step.sdc $views/lsm_$step.sdc] {
+        set text [read_text $path]
+        set mode {}
+        foreach {all clock period} [regexp -all -inline {create_clock -name (\w+) -period ([0-9.]+)} $text] {
+            dict set mode $clock [expr {double($period)}]
+        }
+        foreach {all value port} [regexp -all -inline {set_case_analysis (\d) \[get_ports \{?(\w+)\}?\]} $text] {
+            dict set mode $port $value
+        }
+        lappend modes [lsort -stride 2 $mode]
+    }
+    if {[lindex $modes 0] ne [lindex $modes 1]} {
+        fail "lsm_$step.sdc gives [lindex $modes 1], the $step constraints [lindex $modes 0]"
+    }
     foreach clock {clk hclk} {
         if {![llength [get_clocks -quiet $clock]]} { fail "lsm_$step.sdc defines no clock $clock" }
     }
