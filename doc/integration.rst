@@ -1,10 +1,15 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``lsm`` between the echo
-canceller and the modulator. The block is a 5:1 strip of 4,914.72 x
-982.80 um with two lanes. Its ports, registers and timing budgets are in
-the Kitchenet-LSM interface document.
+``lsm`` is a flat block of 4,914.72 x 982.80 um with two lanes, and the chip
+places it between the echo canceller and the modulator. It runs on two
+asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
+the AHB-Lite port, and has one supply. The ports, the register map and the
+reset behaviour seen by software are in the Kitchenet-LSM interface document.
+These notes give what the chip needs to place, clock, time and feed the block.
+
+The pin, tap and clock tables below are generated from the hand-off views of
+the final layout by ``make integration-tables``, so they follow the layout.
 
 Placement and pins
 ------------------
@@ -13,56 +18,194 @@ The strip sits with its long edges north and south. The ``can_*`` and
 ``code_*`` pins of lane 0 are on the north edge above the west half and those
 of lane 1 above the east half, in the canceller's lane order. The AHB-Lite
 pins, ``irq`` and ``test_mode`` are on the south edge at the centre. The
-clocks, resets and scan pins are on the west end. Pins on the north and south
-edges are on Metal4, those on the west end on Metal3.
+clocks, resets and scan pins are on the west end. The abstract holds
+obstructions on Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 
-Clocks and resets
------------------
+.. include:: integration/pins.rst
 
-``clk`` (130 MHz) and ``hclk`` (50 MHz) are asynchronous and both must run
-during a reset. Each reset must be held for at least 100 ns. The block's port
-budgets count from the mean arrival of its own clock tree at the port
-registers, so the chip's tree must balance ``clk`` and ``hclk`` at the block's
-clock pins against the neighbours' registers, allowing for the block's
-insertion delay that its timing view gives. In scan test, ``test_mode`` and
-``scan_en`` are 1, and ``clk`` and ``hclk`` are both driven by the tester at
-25 MHz.
+Clocks
+------
+
+Both clocks must run whenever either reset is asserted. The port budgets count
+from the mean arrival of the block's own clock tree at its registers, so the
+insertion delay to a lane at the far end of the strip is not part of any
+budget. The chip balances its tree so that a neighbour's register sees its
+clock edge at the same time as the block's registers do on average. The
+block's clock pin must therefore get the edge earlier by the mean arrival in
+the table below. For example, with a mean ``clk`` arrival of 2.6 ns at the slow
+corner, the chip's ``clk`` must reach the block's pin 2.6 ns before it reaches
+the canceller's register that launches ``can_valid``.
+
+The figures are measured in the session that writes each corner's timing
+model, from an ideal edge at the clock pin. A slower edge at the pin adds to
+them, and the models give that in their ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables, which span all the clock's sinks. The port
+registers are those that an input reaches first and those that launch an
+output. The specification holds each interface's port registers within 300 ps
+of the mean, and the last column gives how far the furthest one lies from it.
+
+.. include:: integration/clocks.rst
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the chip may spend outside
+the block, counted from the clock edge at the mean arrival. For an input, the
+maximum is the latest the signal may reach the block's pin after that edge,
+and the minimum is the earliest it may change. For an output, the maximum is
+the time the chip needs from the block's pin to its capturing register, its
+setup time included. A minimum of 0 means that the block holds its outputs
+until the edge, and the chip's wiring must cover its capturing register's
+hold time.
+
+=================================================  =====  =========  ========  ========
+Ports                                              Clock  Direction  Max (ns)  Min (ns)
+=================================================  =====  =========  ========  ========
+``can_*``                                          clk    in         3.1       0.0
+``code_*``                                         clk    out        3.5       0.0
+``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,       hclk   in         10.0      0.0
+``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+``ahb_hready``
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``,  hclk   out        10.0      0.0
+``irq``
+``hresetn``                                        hclk   in         8.0       0.0
+=================================================  =====  =========  ========  ========
+
+The canceller's input budget of 3.1 ns leaves the block 4.6 ns of the
+7.692 ns period for its input paths, which end on the capture registers of
+each lane. The AHB-Lite budgets give the fabric half of the 20 ns period in
+each direction. ``rst_n`` has no budget, because it is asynchronous, and
+``test_mode`` is static. In functional operation the scan ports are idle, but
+they are still timed, at 40% of their clock's period (3.077 ns on ``clk``, and
+8.0 ns for chain 11, whose flip-flops are on ``hclk``).
+
+The budgets hold for the load and drive that the block was closed with. Every
+input is driven by an ``sg13g2_buf_4``. Outputs see 20 fF, except
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq``, which see 50 fF.
+Transitions are held to 0.75 ns. The block closes setup with an uncertainty of
+0.231 ns on ``clk`` and 0.6 ns on ``hclk``, 50 ps of hold uncertainty and 5%
+derates, and the chip must allow for its own on its side of each budget.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously at any time and must stay
+low for the time that the interface document gives. They differ in how they
+may be released.
+
+===========  ==========================================  ==================================================
+Reset        Release                                     Inside the block
+===========  ==========================================  ==================================================
+``rst_n``    at any time                                 two-stage synchronizers on ``clk``, one in each
+                                                         lane region and one in the centre
+``hresetn``  just after a rising ``hclk`` edge, within   three bridge registers directly, the rest of the
+             its budget                                  fabric side through a two-stage synchronizer on
+                                                         ``hclk``
+===========  ==========================================  ==================================================
+
+``rst_n`` needs no timing from the chip. The block bounds its own path from
+the pin to the synchronizers by one core period (7.692 ns), and the
+synchronizers release the core two ``clk`` cycles after the pin rises. The
+reset must still be free of glitches, because a glitch is an assertion. A
+further synchronizer on ``hclk`` carries the core reset to the fabric side, so
+that the bridge can answer transfers with ERROR while the core is in reset.
+
+``hresetn`` must be released as AHB-Lite requires, just after a rising edge of
+``hclk``, because three bridge registers (``u_bridge.early_bad``,
+``u_bridge.early_start`` and ``u_bridge.hreadyout``) leave reset on
+``hresetn`` itself. That lets them take a transfer in the first fabric cycle
+after the reset. We time ``hresetn`` as a fabric input with the budget in the
+table above, so the recovery and removal of these registers are checked in
+the block. The fabric should drive ``hresetn`` from a register on ``hclk`` and
+time that path to the block's pin like any other AHB-Lite input. The timing
+models carry the window as setup and hold arcs of ``hresetn`` against
+``hclk``, so the chip's timing checks it.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. TopMetal2 belongs to the
-chip. The chip must feed each rail through six taps on the block's TopMetal1
-straps at x = (2k + 1) W / 12 (k = 0 to 5, W the block's width) near the
-strip's centre line, where a VDD strap stands 7.5 um west and a VSS strap
-7.5 um east of each tap position. The block's own static drop is held to 1.6%
-of the supply at the workload's power, which is the requirement's 2% at 1.25
-times full-load power. Drops in a hierarchy add, so the chip's TopMetal2 grid
-and bumps come on top and must be budgeted by the chip.
+The block has one supply, VDD, and one ground, VSS, at 1.2 V nominal, on
+vertical TopMetal1 straps that alternate across the whole strip. The chip
+feeds each rail through six taps near the strip's centre line, at
+x = (2k + 1) W / 12 (k = 0 to 5, W the block's width), with the VDD point on
+the strap 7.5 um west of that position and the VSS point on the strap 7.5 um
+east of it. The chip's TopMetal2 reaches the straps there.
+
+.. include:: integration/taps.rst
+
+Static drop
+^^^^^^^^^^^
+
+The requirement allows a static drop of 2% of the supply on each rail at 1.25
+times full-load power. Static drop scales with current, so the block is
+signed off against 1.6% at the workload's power. Run signoff-l2-hold80 gave
+0.390% (4.68 mV), with the block fed at the six taps above. At 1.25 times
+full load that becomes 0.49% (5.9 mV), so the block takes about a quarter of
+the 2%. The remaining 1.51% (18.1 mV) on each rail is left for the chip's
+TopMetal2 grid, bumps and package up to the taps, at 1.25 times the block's
+full-load current. Drops in a hierarchy add, so the chip must show its own
+share within that figure.
+
+Power of the workloads
+^^^^^^^^^^^^^^^^^^^^^^
+
+The power of the three workloads (full load, one lane active and idle) and
+the basis on which the macros' power is counted follow the Kitchenet-LSM
+specification, section Power.
+
+Scan test
+---------
+
+In scan test, ``test_mode`` and ``scan_en`` are 1, and the tester drives
+``clk`` and ``hclk`` at 25 MHz and holds ``rst_n`` and ``hresetn`` high through
+the shift. The reset synchronizers are bypassed then. Every scan, canceller
+and AHB-Lite port has a budget of 16.0 ns of the 40 ns shift period, against
+the mean arrival of its clock (``hclk`` for ``scan_in[11]``, ``scan_out[11]``
+and the AHB-Lite port, ``clk`` for the rest).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views from the final layout into
-``build/lsm/views/``, and ``make views-check`` reads each one back:
+``build/lsm/views/``, and ``make views-check`` reads each one back. CI runs
+both.
 
-===================================================  ====================================================================
-File                                                 Contents
-===================================================  ====================================================================
-``lsm.gds``                                          the routed layout with the kit's cells and SRAMs
-``lsm.lef``                                          abstract, signal pins on Metal3 and Metal4, VDD and VSS on TopMetal1
-``lsm_slow.lib``, ``lsm_typ.lib``, ``lsm_fast.lib``  timing model of the ``func`` mode, one corner each
-``lsm_slow.spef`` and the others                     parasitics of the final layout
-``lsm_func.sdc``, ``lsm_shift.sdc``                  constraints of both modes, reference registers fixed
-``lsm.v``, ``lsm_pg.v``                              netlist without and with supplies
-``views.txt``                                        each file's corner and checksum
-===================================================  ====================================================================
+====================================================  ====================================================================
+File                                                  Contents
+====================================================  ====================================================================
+``lsm.gds``                                           the routed layout with the kit's cells and SRAMs
+``lsm.lef``                                           abstract, signal pins on Metal3 and Metal4, VDD and VSS on TopMetal1
+``lsm_slow.lib``, ``lsm_typ.lib``, ``lsm_fast.lib``   timing model of the ``func`` mode, one corner each
+``lsm_typ.spef``                                      parasitics extracted from the final layout
+``lsm_slow.spef``, ``lsm_fast.spef``                  estimates, the typical parasitics with every capacitance times 1.12
+                                                      and 0.88
+``lsm_func.sdc``, ``lsm_shift.sdc``                   constraints of both modes, with the reference registers fixed
+``lsm.v``, ``lsm_pg.v``                               netlist without and with supply pins
+``views.txt``                                         each file's corner and checksum
+====================================================  ====================================================================
 
-Each model is written from a copy of the ``func`` constraints without the
-driving-cell lines, so that no driver delay sits in its arcs. The models
-leave out the exceptions inside the block (the clock-crossing bounds). The
-extraction rules hold one nominal corner. As sign-off does, the slow and
-fast views take that extraction with every capacitance scaled by 1.12 and
-0.88, and the typical view takes it as it is. Wire resistance is not scaled. Pin names in
-the written constraints are relative to the block.
+The extraction rules hold one nominal corner, so the slow and fast SPEF are
+estimates, and each says so in a comment at its top. Sign-off takes its slow
+and fast wires the same way, and wire resistance is not scaled. The slow and
+fast models are timed on these estimates too.
 
+Each timing model is written in a session of its own, with only its corner
+loaded. With several corners loaded, the fast model took the slow corner's
+figures in places (its minimum period of ``clk`` came out at 7.08 ns instead of
+3.05 ns), which would hide hold misses at the top. Each model is written from
+a copy of the ``func`` constraints without the driving-cell lines, so that no
+driver delay sits in its arcs. The models leave out the exceptions inside the
+block (the clock-crossing bounds). Pin names in the written constraints are
+relative to the block.
+
+The views check reads the abstract and the three models together and holds
+their ports, the outline's area and the order of every clock-to-output and
+minimum period from slow over typical to fast. It reads each SPEF into a
+corner of its own against ``lsm.v`` and holds the wire capacitance of the port
+nets at 1.12 and 0.88 times the typical figure. It links ``lsm.v`` with the
+``func`` constraints at the fast corner and ``lsm_pg.v`` with the ``shift``
+constraints at the slow corner, checks that each file keeps its own mode's
+clocks and case analysis, and that VDD and VSS reach every cell of
+``lsm_pg.v``. ``make views-bad-input`` shows the check failing on eight bad
+inputs, among them a fast model written with the slow corner loaded, the slow
+SPEF under the fast name and the ``func`` constraints under the ``shift`` name.
