@@ -90,3 +90,4 @@ clean:
 -include flow/power.mk
 -include flow/scan.mk
 -include tb/checks.mk
+-include flow/signoff.mk
