@@ -340,30 +340,109 @@ check now leaves ``scan_out`` out, and the scan shift simulation covers it.
 Mutants
 -------
 
-Sign-off's mutant draw catches 25 of 30 mutants over all modules (83.3%,
+Sign-off's mutant draw catches 26 of 30 mutants over all modules (86.7%,
 the bar is 85%) and 17 of 20 in control logic (85%, the bar is 70%). At commit
-6e71ed7 it was 23 of 30. The order check now catches one cycle more per FFT
-pass in lane 0 (lane 0 asks late and lane 1 is served first), and the minus-one
-bins of tiny power catch the constant of the evaluator's T shift (the worst
-bin moves from 0 to 91).
+6e71ed7 it was 23 of 30. The order check catches one cycle more per FFT pass
+in lane 0 (lane 0 asks late and lane 1 is served first), the minus-one bins of
+tiny power catch the constant of the evaluator's T shift (the worst bin moves
+from 0 to 91), and grid F of the ``enable`` run catches mutant 5.
 
-None of the five survivors changes an output by our reading, and the prover
-could not settle them in its time:
+We gave each of the five survivors of the earlier draw a directed attempt of
+its own and ran it with that mutant on, using the command that sign-off leaves
+beside the mutant's log (``mutants/runs/N.log.cmd``, which ends in
+``+signoff_mutant=N``) with ``+test`` set to the attempt's run. All five sit
+in lane 0.
 
-========  ====================================================================
-Mutant    Why no test sees it
-========  ====================================================================
-2         bit 4 of the held S_xy word forced while ``second`` is 0; the word is
-          reloaded in every cycle with ``second`` at 1 before it is read again
-5         the gain table's first entry ORs 0x8000 into a mantissa whose bit 15
-          is always set
-10        the FFT's first group word with bit 18 inverted at its flop output;
-          the inverted value feeds the hold path, so the word toggles every
-          cycle and the butterfly takes it six cycles after the load, which is
-          the right value (a small-amplitude block does not change this)
-25        a read register's clock gate held open while the macro output holds
-29        a bit of the held first component of S_xx, whose result the
-          averager never writes (S_xx uses the second slot only)
-========  ====================================================================
+========  ============================================  ==========================================  ========
+Mutant    Change                                        Attempt                                     Outcome
+========  ============================================  ==========================================  ========
+2         bit 4 of the held first component of S_xy     grid E, sweeps A and B in the averager      survived
+          forced to 1 while ``second`` is 0
+5         the match of the gain table's entry 0 stuck   grid F                                      caught
+          at 1
+10        bit 18 of the reference FFT's first group     sweeps A and B in the FFT, sweep C          survived
+          word inverted at its flop output
+25        the test pin of the read gate of buffer       grid E, sweep C                             survived
+          REF1 held at 1
+29        bit 10 of the held first component of S_xx    grid E, sweeps A and B in the averager      survived
+          forced to 1
+========  ============================================  ==========================================  ========
 
-The miss stands in ``signoff/pending``.
+Grids E and F were added to the end of the ``enable`` run, where lane 0's
+gain state is still the reset state, because every decision it made attacked
+from 63. In grid E lane 0 is disabled in its averager (cycle 470 of 1,048,
+while it reads buffer set 1), and after the enable it decides a load and an
+update at ``AVG_SHIFT`` 3 from case ``bench_readback``. Every bin is then read
+back, since a wrong low bit of S moves no margin. In grid F lane 0 takes lane
+3's stream and registers from the same case. Its ``NOM_GAIN`` of 70 puts the
+gain code at 7 and then 15, which no other run gives lane 0. The ``enable``
+run now simulates 1,545 us instead of 702 us. The mutants group took 359 s at
+four threads (347 s before), and coverage is unchanged.
+
+The earlier reading of mutant 5, an OR of 0x8000 into a mantissa whose bit 15
+is always set, was wrong. Synthesis builds the table as a chain of selects,
+and with the first match stuck the chain takes entry 0 (32768) wherever no
+other entry matches, which is a gain code with F[2:0] = 7 (60097). Lane 0's
+nominal gains in the other runs (90, 63, 204 and 77 against an attenuation
+near 63) never give such a code. With the mutant, grid F fails on both
+blocks:
+
+.. code-block:: text
+
+   ERROR lane 0 block 18: codes atten 63 step 14, expected 63 12
+   ERROR lane 0: MARGIN 018209f3 after decision 8, expected margin 3546 bin 385
+
+The sweeps ran once, on a copy of the bench with a 40 ms watchdog, and were
+not kept in the bench because together they simulate about 7.6 ms and catch
+none of the mutants:
+
+- A: a 200 ns core reset of lane 0 at 1,300 + p cycles after the close of
+  its block (p = 0 to 7, FFT counts 241 to 248, so every cycle of a group) and
+  at 3,100 + p (p = 0 to 3, averager cycles 456 to 459). After each reset the
+  registers are written again, a load and an update decide, and eight bins are
+  read back.
+- B: the same with ``LANE_EN`` cleared instead, 16 times in the FFT (landing
+  on every cycle of a group) and 4 times in the averager (both parities of its
+  cycle).
+- C: two blocks decided, the second on set 1, the third stopped in its FFT on
+  set 0, then BIST and a read-back, then the first pass after BIST on set 1.
+
+Every attempt and every run was also repeated with a trace of each write into
+the twelve macros, with the mutant and without. For mutants 2, 10, 25 and 29
+the two traces agree write for write (127,006 writes in the ``enable`` run),
+so none of them reaches a memory. The trace does see a real change, for
+example 5,120 of the 46,080 writes of ``workload`` differ for mutant 4, which
+inverts a bit of S_xx's write data.
+
+The four survivors cannot change an output, for these reasons:
+
+- 2. The held first component is read only while ``second`` is 0, and in an
+  averager run each such cycle follows one with ``second`` at 1, which
+  reloads the word. Two cycles in a row with ``second`` at 0 occur only while
+  the averager is idle and in the first cycle of a run, whose slot belongs to
+  no bin and is never written. A disable or a core reset returns the averager
+  to idle.
+- 10. The inverted output also feeds the flop's hold path, so the word
+  toggles in every cycle after a load. Its only reader, the hold register of
+  the group, takes it exactly six cycles after each load (counts 8g + 5 and
+  8g + 11 of a pass), when it holds the loaded value again. A disable or a core
+  reset clears the load pulses with the pass count, and the next pass loads
+  the word before it holds it.
+- 25. The read gate opens in the cycle after every macro read, decoded from
+  the macro's own pins (A_MEN and A_REN, or A_BIST_MEN and A_BIST_REN during
+  BIST). Those are exactly the cycles in which the kit's model changes A_DOUT,
+  write-through included, and BIST and the read-back change it only through
+  such reads. Held open, the register takes the same value again in the other
+  cycles. The prover cuts the macro out, so its output is free there and the
+  mutant stays undecided.
+- 29. S_xx uses only the second slot of the shared update. The first slot's
+  result leaves on ``xx_unused``, which no memory port takes, and with
+  ``PAIR`` = 0 the normaliser sets the exponent from the second slot alone.
+
+The codes are already judged in every cycle, between decisions, while a lane
+is disabled and through BIST, so none of the survivors is hidden by an output
+that the bench leaves unchecked.
+
+Each new check was seen to fail once. Grid F fails with mutant 5, as above.
+The read-back of every bin in grid E reported exactly the bin whose S_xy word
+was changed in bit 4 of its real part in a copy of the case's spectrum file.

@@ -1584,9 +1584,11 @@ module lsm_tb;
     print_figures();
   endtask
 
-  // Lanes 0 and 1 disabled at four points of their work, re-enabled, then BIST right after a disable
+  // Lanes 0 and 1 disabled at five points of their work, re-enabled, then BIST right after a disable
   task automatic run_enable();
     int blocks;
+    int again;
+    int lane3_blocks;
     longint grid;
     longint seen;
     longint pending_offset;
@@ -1668,6 +1670,38 @@ module lsm_tb;
       check_spectrum(lane, 100 + 50 * lane);
       check_spectrum(lane, 400 - 50 * lane);
     end
+
+    // Every decision of lane 0 so far attacked from 63, so its gain state is
+    // still the reset state, which the cases below start from.
+
+    // Grid E: lane 0 off in its averager, then a load and an update. Every
+    // bin is read back, because a wrong low bit of S moves no margin. The
+    // samples of grids E and F go after the 11 blocks of case bench_enable.
+    load_lane("bench_readback", 0, 0, 16 * 512, again);
+    grid = cycle + 64;
+    feed(0, 16, 1, grid, RATED_PERIOD, NONE);
+    wait_until(slot_close(grid, 0) + 3100);
+    disable_lane(0);
+    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled in its averager", seen);
+    reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
+    feed(0, 16, again, cycle + 300, RATED_PERIOD, EXPECT);
+    wait_results(again * RATED_PERIOD + 8000);
+    for (int bin = 0; bin < 512; bin++)
+      check_spectrum(0, bin);
+
+    // Grid F: lane 3's stream and registers on lane 0. Its nominal gain of 70
+    // puts the gain code at 7 and 15, so lane 0 meets the last entry of the
+    // gain table, which no other run gives it.
+    apply_regs("bench_readback", 3, 0);
+    load_lane("bench_readback", 3, 0, 18 * 512, lane3_blocks);
+    disable_lane(0);
+    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled before lane 3's stream", seen);
+    reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
+    feed(0, 18, lane3_blocks, cycle + 300, RATED_PERIOD, EXPECT);
+    wait_results(lane3_blocks * RATED_PERIOD + 8000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns on lane 0 in grids E and F");
+    for (int n = 0; n < 4; n++)
+      check_spectrum(0, 60 + 113 * n);
     print_figures();
   endtask
 
