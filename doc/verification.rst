@@ -110,6 +110,10 @@ Runs
        held attenuation. Both lanes are then disabled in their FFT and BIST is
        started at once. ``LANE_EN`` written during BIST is held off and
        flagged, and applies when BIST ends, after which the lanes load S again.
+       Lane 0 is then disabled in its averager and re-enabled for a load and an
+       update with every bin read back (grid E), and takes lane 3's stream and
+       registers, whose gain codes reach the last entry of the gain table
+       (grid F).
      - review 2, 12, 14
    * - ``regs``
      - Every register's reset value and access type, unmapped addresses, W1S
@@ -226,7 +230,7 @@ simulator.
      - 4,766
    * - ``enable``
      - pass
-     - 702 us
+     - 1,545 us
      - 9.1432
      - 4,766
    * - ``regs``
