@@ -42,7 +42,7 @@ power_limits = POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) POWER_ONE_LANE_LIMIT=$(POWER
                POWER_ANNOTATION_LIMIT=$(POWER_ANNOTATION_LIMIT)
 power_activity = $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(POWER_DIR)/$(workload))
 
-.PHONY: power power-sim power-bad-input
+.PHONY: power power-sim power-bad-input power-signoff
 
 # The final stage writes the netlist ahead of the GDS.
 $(POWER_NETLIST): $(FINAL_GDS)
@@ -61,7 +61,7 @@ $(POWER_DIR)/%.saif: $(POWER_SIM_LIST) $(POWER_NETLIST) tb/lsm_tb.sv tb/lsm_tb_a
 	    > $(POWER_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
 	grep -e 'POWER WINDOW' -e '^real' $(POWER_DIR)/$*.log
 	grep -q '^POWER WINDOW PASS' $(POWER_DIR)/$*.log
-	grep '^POWER ACCESS' $(POWER_DIR)/$*.log > $(POWER_DIR)/$*.accesses
+	grep -e 'POWER WINDOW start' -e '^POWER ACCESS' $(POWER_DIR)/$*.log > $(POWER_DIR)/$*.accesses
 	mv $@.part $@
 
 # The analysis runs every time, so that a failed check never leaves a report that make takes as done. The final
@@ -70,8 +70,15 @@ power: $(POWER_SAIFS)
 	test -f $(POWER_LAYOUT)
 	$(call power_run,$(power_activity),$(POWER_REPORT),$(power_limits)) 2>&1 | tee $(POWER_DIR)/power.log
 
+# Sign-off's own figure of each workload, one run at a time, each in its own folder beside the build folder
+power-signoff: $(POWER_NETLIST)
+	for workload in $(POWER_WORKLOADS); do \
+	    $(SIGNOFF) run signoff/lsm.toml --only power -D build=$(BUILD_DIR) -D workload=$$workload -j $(THREADS) \
+	        --out $(dir $(BUILD_DIR))signoff-$$workload | tee $(dir $(BUILD_DIR))signoff-$$workload.log || exit 1; \
+	done
+
 # Each must fail: full load taken from the idle run, an idle run with every other net dropped from its SAIF,
-# and an idle limit under the measured share.
+# an idle limit under the measured share, and full-load activity with the access counts of one lane.
 power-bad-input: $(POWER_SAIFS)
 	! $(call power_run,$(subst workload=$(POWER_DIR)/workload,workload=$(POWER_DIR)/idle,$(power_activity)),$(POWER_DIR)/bad_swapped.txt,$(power_limits)) \
 	    > $(POWER_DIR)/bad_swapped.log 2>&1
@@ -84,3 +91,8 @@ power-bad-input: $(POWER_SAIFS)
 	! $(call power_run,$(power_activity),$(POWER_DIR)/bad_limit.txt,$(power_limits) POWER_IDLE_LIMIT=3) \
 	    > $(POWER_DIR)/bad_limit.log 2>&1
 	grep '^idle cells / full-load cells .*FAIL$$' $(POWER_DIR)/bad_limit.txt
+	ln -sf workload.saif $(POWER_DIR)/bad_mixed.saif
+	cp $(POWER_DIR)/one_lane.accesses $(POWER_DIR)/bad_mixed.accesses
+	! $(call power_run,$(subst workload=$(POWER_DIR)/workload,workload=$(POWER_DIR)/bad_mixed,$(power_activity)),$(POWER_DIR)/bad_mixed.txt,$(power_limits)) \
+	    > $(POWER_DIR)/bad_mixed.log 2>&1
+	grep '^macro clock edges, counted against the SAIF .*FAIL$$' $(POWER_DIR)/bad_mixed.txt

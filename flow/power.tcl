@@ -12,7 +12,7 @@ foreach master $macro_masters {
     read_liberty $typ_lib($master)
 }
 
-# Energy of an A_CLK edge in each state of {A_MEN, A_WEN, A_REN}, in pJ (pF times V squared)
+# Energy of an A_CLK edge in each state of {A_MEN, A_WEN, A_REN}, in pJ (pF times V squared), and leakage in nW
 foreach master $macro_masters {
     set channel [open $typ_lib($master)]
     set text [read $channel]
@@ -31,6 +31,9 @@ foreach master $macro_masters {
     }
     if {[lsearch $energies {}] >= 0} { error "power: $master has no A_CLK energy for every enable state" }
     set clock_energy($master) $energies
+    if {![regexp -line {^\s*cell_leakage_power\s*:\s*([-+.0-9eE]+)} $text -> leakage($master)]} {
+        error "power: $master has no leakage"
+    }
 }
 
 # Final layout
@@ -48,25 +51,37 @@ set macro_clocks {}
 foreach macro $macros {
     lappend macro_clocks [get_pins [get_full_name $macro]/A_CLK]
 }
+set period [get_property [get_clocks clk] period]
 set cell_pins [get_pins *]
 set ports [get_ports *]
 set pin_count [expr {[llength $cell_pins] + [llength $ports]}]
 
-# Every "total" of a JSON power report, in W
+# Totals of a JSON power report in mW, by group or by instance name without escapes
 proc power_totals {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
     set totals {}
-    foreach {- value} [regexp -all -inline {"total": ([-+.0-9eE]+)} $text] {
-        lappend totals $value
+    foreach {- name value} [regexp -all -inline {"name": "([^"]*)",[^{}]*"total": ([-+.0-9eE]+)} $text] {
+        dict set totals [string map {\\ {}} $name] [expr {1000.0 * $value}]
+    }
+    foreach {- name value} [regexp -all -inline {"(\w+)": \{[^{}]*"total": ([-+.0-9eE]+)} $text] {
+        dict set totals $name [expr {1000.0 * $value}]
     }
     return $totals
 }
 
+proc sum_values {values} {
+    return [tcl::mathop::+ 0.0 {*}[dict values $values]]
+}
+
 # Workloads
-# Each run gives the activity of every net (SAIF) and the states of every macro's enables at its clock edges.
+# Each run gives the activity of every net (SAIF), its window and the states of every macro's enables at its clock
+# edges.
+set workloads {}
+set by_master {}
 foreach {workload run} [string map {= " "} $::env(POWER_ACTIVITY)] {
+    lappend workloads $workload
     unset_power_activity -pins $cell_pins
     unset_power_activity -input_ports [all_inputs]
     read_saif -scope lsm_tb/dut $run.saif
@@ -107,96 +122,169 @@ foreach {workload run} [string map {= " "} $::env(POWER_ACTIVITY)] {
     report_power > $power/${workload}_groups.txt
     report_power -format json -digits 4 > $power/${workload}.json
     report_power -instances $macros -format json -digits 4 > $power/${workload}_macros_sta.json
-    set total_sta [expr {1000.0 * [lindex [power_totals $power/${workload}.json] end]}]
-    set macros_sta [expr {1000.0 * [tcl::mathop::+ {*}[power_totals $power/${workload}_macros_sta.json]]}]
+    set total_sta [dict get [power_totals $power/${workload}.json] Total]
+    set macros_sta [power_totals $power/${workload}_macros_sta.json]
 
-    # The timer weighs a macro's clock energy by the duty of each enable as if the enables were independent, but a
-    # macro is read or written only in cycles with A_MEN, so its estimate came to about a quarter of the counted
-    # energy. The clock pins are therefore taken out of the report and their energy is summed from the counts.
+    # The timer weighs a macro's clock energy by the duty of each enable as if the enables were independent. A
+    # macro is read or written only in cycles with A_MEN, so that product undercounts every access. The clock pins
+    # are therefore taken out of the report and their energy is summed from the counted edges.
     set_power_activity -pins $macro_clocks -density 0 -duty 0
     report_power -instances $macros -format json -digits 4 > $power/${workload}_macros.json
-    set macros_rest [expr {1000.0 * [tcl::mathop::+ {*}[power_totals $power/${workload}_macros.json]]}]
+    set macros_rest [power_totals $power/${workload}_macros.json]
+
     set channel [open $run.accesses]
-    set counted {}
-    foreach line [split [read $channel] \n] {
+    set access_text [read $channel]
+    close $channel
+    if {![regexp -line {^\[([0-9]+)\] POWER WINDOW start} $access_text -> from]} {
+        error "power: $workload, $run.accesses has no window start"
+    }
+    set counts {}
+    foreach line [split $access_text \n] {
         if {![regexp {^POWER ACCESS lsm_tb\.dut\.(\S+)\.power_macro (\S+) ([0-9]+) ((?:[0-9]+ ?){8})$} $line -> \
             instance master unknown states]} continue
         if {$unknown > 0} { error "power: $workload, $instance has enables at x on $unknown clock edges" }
+        dict set counts $instance [list $master $states]
+    }
+
+    # Counted edges against the clock net's toggles in the SAIF, so that both come from the same run and window
+    set edge_error 0
+    set clock_part 0.0
+    set timer_part 0.0
+    foreach macro $macros {
+        set instance [get_full_name $macro]
+        if {![dict exists $counts $instance]} { error "power: $workload, no access count of $instance" }
+        lassign [dict get $counts $instance] master states
+        set clock_net [get_full_name [get_nets -of_objects [get_pins $instance/A_CLK]]]
+        set saif_edges 0.0
+        if {[dict exists $activity $clock_net]} {
+            set saif_edges [expr {[lindex [dict get $activity $clock_net] 2] / 2.0}]
+        }
+        set edge_error [expr {max($edge_error, abs([tcl::mathop::+ {*}$states] - $saif_edges))}]
+
         set energy 0.0
         foreach count $states state_energy $clock_energy($master) {
             set energy [expr {$energy + $count * $state_energy}]
         }
-        dict set counted $instance $energy
-    }
-    close $channel
-    set clock_part 0.0
-    foreach macro $macros {
-        set instance [get_full_name $macro]
-        if {![dict exists $counted $instance]} { error "power: $workload, no access count of $instance" }
-        set clock_part [expr {$clock_part + 1000.0 * [dict get $counted $instance] / $duration}]
+        set counted [expr {1000.0 * $energy / $duration}]
+        set timer_clock [expr {[dict get $macros_sta $instance] - [dict get $macros_rest $instance]}]
+        set clock_part [expr {$clock_part + $counted}]
+        set timer_part [expr {$timer_part + $timer_clock}]
+
+        set reads [lindex $states 5]
+        set writes [lindex $states 6]
+        if {$reads + $writes == 0} continue
+        foreach {field value} [list instances 1 reads $reads writes $writes counted $counted timer $timer_clock] {
+            set key $workload,$master,$field
+            set sum [expr {[dict exists $by_master $key] ? [dict get $by_master $key] : 0}]
+            dict set by_master $key [expr {$sum + $value}]
+        }
     }
 
-    set cells [expr {$total_sta - $macros_sta}]
-    set macro_power [expr {$macros_rest + $clock_part}]
-    dict set figures $workload [dict create window [expr {$duration / 1.0e6}] cells $cells macros $macro_power \
-        total [expr {$cells + $macro_power}] macros_sta $macros_sta clock_part $clock_part \
-        annotated [expr {100.0 * $annotated / $pin_count}] unknown $unknown_nets]
+    set cells [expr {$total_sta - [sum_values $macros_sta]}]
+    set macro_power [expr {[sum_values $macros_rest] + $clock_part}]
+    dict set figures $workload [dict create from [expr {$from / 1.0e6}] window [expr {$duration / 1.0e6}] \
+        cycles [expr {round($duration / 1000.0 / $period)}] cells $cells macros $macro_power \
+        total [expr {$cells + $macro_power}] macros_sta [sum_values $macros_sta] clock_part $clock_part \
+        timer_part $timer_part annotated [expr {100.0 * $annotated / $pin_count}] unknown $unknown_nets \
+        edge_error $edge_error]
 }
 
-# Table and limits
+# Tables
 set lines {}
 lappend lines "Power of lsm at the typical corner (1.20 V, 25 C), final layout with extracted wires"
+lappend lines "Macro accesses count at the Liberty's A_CLK energy for the enable state of each counted edge."
 lappend lines ""
-lappend lines [format "%-10s %11s %11s %12s %11s %15s %15s" Workload "Window (us)" "Cells (mW)" "Macros (mW)" \
-    "Total (mW)" "Annotated pins" "Nets never 0/1"]
-set least_annotated 100.0
-foreach workload {workload one_lane idle} {
+lappend lines [format "%-10s %9s %11s %7s %11s %12s %11s %15s %15s" Workload "From (us)" "Window (us)" Cycles \
+    "Cells (mW)" "Macros (mW)" "Total (mW)" "Annotated pins" "Nets never 0/1"]
+foreach workload $workloads {
     set row [dict get $figures $workload]
-    set least_annotated [expr {min($least_annotated, [dict get $row annotated])}]
-    lappend lines [format "%-10s %11.3f %11.3f %12.3f %11.3f %14.2f%% %15d" $workload [dict get $row window] \
-        [dict get $row cells] [dict get $row macros] [dict get $row total] [dict get $row annotated] \
-        [dict get $row unknown]]
+    lappend lines [format "%-10s %9.3f %11.3f %7d %11.3f %12.3f %11.3f %14.2f%% %15d" $workload [dict get $row from] \
+        [dict get $row window] [dict get $row cycles] [dict get $row cells] [dict get $row macros] \
+        [dict get $row total] [dict get $row annotated] [dict get $row unknown]]
 }
 
 lappend lines ""
-lappend lines [format "%-10s %21s %21s %21s" Workload "Macros, timer (mW)" "Clock edges (mW)" "Macros, used (mW)"]
-foreach workload {workload one_lane idle} {
-    set row [dict get $figures $workload]
-    lappend lines [format "%-10s %21.3f %21.3f %21.3f" $workload [dict get $row macros_sta] [dict get $row clock_part] \
-        [dict get $row macros]]
+lappend lines "Liberty of the macros, typical corner"
+lappend lines [format "%-32s %10s %11s %13s" Master "Read (pJ)" "Write (pJ)" "Leakage (nW)"]
+foreach master $macro_masters {
+    lappend lines [format "%-32s %10.3f %11.3f %13.3f" $master [lindex $clock_energy($master) 5] \
+        [lindex $clock_energy($master) 6] $leakage($master)]
 }
 
+lappend lines ""
+lappend lines "Access energy of the macros: counted edges against the timer's estimate from the enables' duties"
+lappend lines [format "%-10s %-32s %9s %7s %7s %13s %11s %7s" Workload Master Instances Reads Writes \
+    "Counted (mW)" "Timer (mW)" Ratio]
+foreach workload $workloads {
+    foreach master $macro_masters {
+        set key $workload,$master
+        if {![dict exists $by_master $key,reads]} continue
+        set counted [dict get $by_master $key,counted]
+        set timer [dict get $by_master $key,timer]
+        set ratio -
+        if {$timer > 0.0005} { set ratio [format %.2f [expr {$counted / $timer}]] }
+        lappend lines [format "%-10s %-32s %9d %7d %7d %13.3f %11.3f %7s" $workload $master \
+            [dict get $by_master $key,instances] [dict get $by_master $key,reads] [dict get $by_master $key,writes] \
+            $counted $timer $ratio]
+    }
+}
+
+lappend lines ""
+lappend lines [format "%-10s %20s %20s %22s %22s" Workload "Macros, timer (mW)" "Access, timer (mW)" \
+    "Access, counted (mW)" "Macros, counted (mW)"]
+foreach workload $workloads {
+    set row [dict get $figures $workload]
+    lappend lines [format "%-10s %20.3f %20.3f %22.3f %22.3f" $workload [dict get $row macros_sta] \
+        [dict get $row timer_part] [dict get $row clock_part] [dict get $row macros]]
+}
+
+# Limits
 set idle_limit $::env(POWER_IDLE_LIMIT)
 set one_lane_limit $::env(POWER_ONE_LANE_LIMIT)
 set annotation_limit $::env(POWER_ANNOTATION_LIMIT)
 set full [dict get $figures workload]
 set idle_ratio [expr {100.0 * [dict get $figures idle cells] / [dict get $full cells]}]
 set one_lane_ratio [expr {100.0 * [dict get $figures one_lane total] / [dict get $full total]}]
+set least_annotated 100.0
+set edge_error 0
+foreach workload $workloads {
+    set least_annotated [expr {min($least_annotated, [dict get $figures $workload annotated])}]
+    set edge_error [expr {max($edge_error, [dict get $figures $workload edge_error])}]
+}
 lappend lines ""
-lappend lines [format "%-44s %8s %8s  %s" Check Value Limit Result]
+lappend lines [format "%-46s %9s %9s  %s" Check Value Limit Result]
 set failed 0
-foreach {label value limit sense} [list "idle cells / full-load cells" $idle_ratio $idle_limit at_most \
-        "one-lane cells and macros / full-load total" $one_lane_ratio $one_lane_limit at_most \
-        "annotated pins, least of the workloads" $least_annotated $annotation_limit at_least] {
+foreach {label value limit sense unit} [list \
+        "idle cells / full-load cells" $idle_ratio $idle_limit at_most % \
+        "one-lane cells and macros / full-load total" $one_lane_ratio $one_lane_limit at_most % \
+        "annotated pins, least of the workloads" $least_annotated $annotation_limit at_least % \
+        "macro clock edges, counted against the SAIF" $edge_error 1 at_most " edges"] {
     if {$sense eq "at_most"} {
         set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
-        set limit_text [format "<= %.1f%%" $limit]
+        set limit_text "<= [format %.1f $limit]"
     } else {
         set verdict [expr {$value >= $limit ? "pass" : "FAIL"}]
-        set limit_text [format ">= %.1f%%" $limit]
+        set limit_text ">= [format %.1f $limit]"
     }
     if {$verdict eq "FAIL"} { set failed 1 }
-    lappend lines [format "%-44s %7.2f%% %8s  %s" $label $value $limit_text $verdict]
+    if {$unit eq "%"} {
+        set value_text [format %.2f%% $value]
+        append limit_text %
+    } else {
+        set value_text [format %.1f $value]
+    }
+    lappend lines [format "%-46s %9s %9s  %s" $label $value_text $limit_text $verdict]
 }
 
 # Full load and one lane share what stays on with the lanes off, so one lane's own part is their difference.
 set lane_part [expr {[dict get $full total] - [dict get $figures one_lane total]}]
 set shared_part [expr {[dict get $figures one_lane total] - $lane_part}]
 lappend lines ""
-lappend lines [format "The shared part is %.3f mW and each lane adds %.3f mW. With four lanes, one active lane would draw" \
+lappend lines [format "The shared part is %.3f mW and each lane adds %.3f mW. One of two lanes draws the shared part and" \
     $shared_part $lane_part]
-lappend lines [format "%.1f%% of full load (an estimate, not checked)." \
+lappend lines [format "one lane, so it is never below half of full load. For four lanes this split gives an estimate of %.1f%%" \
     [expr {100.0 * ($shared_part + $lane_part) / ($shared_part + 4 * $lane_part)}]]
+lappend lines "for one active lane, which was not measured."
 
 set report_path $::env(POWER_REPORT)
 set channel [open $report_path w]

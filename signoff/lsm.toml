@@ -4,8 +4,10 @@ design = "signoff/design.json"
 patience = 4
 
 # The build folder of the layout under judgement: -D build=FOLDER judges another.
+# The bench run that gives the power figure: -D workload=one_lane or -D workload=idle for the budgets' other rows.
 [vars]
 build = "build/lsm"
+workload = "workload"
 
 [files]
 synth = "$build/synth/lsm_synth.v"
@@ -42,7 +44,7 @@ reason = "the scan chains are stitched after placement; scan_en is 0 in function
 # two-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
 # sources lie on the straps' centres.
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 sources.VDD = [["TopMetal1", 402.06, 491.40], ["TopMetal1", 1221.16, 491.40], ["TopMetal1", 2040.26, 491.40], ["TopMetal1", 2859.36, 491.40], ["TopMetal1", 3678.46, 491.40], ["TopMetal1", 4497.56, 491.40]]
 sources.VSS = [["TopMetal1", 417.06, 491.40], ["TopMetal1", 1236.16, 491.40], ["TopMetal1", 2055.26, 491.40], ["TopMetal1", 2874.36, 491.40], ["TopMetal1", 3693.46, 491.40], ["TopMetal1", 4512.56, 491.40]]
 
