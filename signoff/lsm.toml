@@ -53,7 +53,7 @@ sources.VSS = [["TopMetal1", 417.06, 491.40], ["TopMetal1", 1236.16, 491.40], ["
 scheme = "other"
 from = ["hresetn"]
 to = ["u_bridge.early_bad", "u_bridge.early_start", "u_bridge.hreadyout"]
-reason = "these three registers leave reset with hresetn itself so that a transfer in the first cycles after the fabric reset is stretched; the fabric releases hresetn just after a rising edge of hclk, as AHB-Lite requires, and the path from the port is bounded by one core period, so the release lands well inside the fabric cycle; on an idle bus their inputs also equal their reset values"
+reason = "these three registers leave reset with hresetn itself so that they take a transfer in the first fabric cycle after the reset; the fabric releases hresetn just after a rising edge of hclk, and in func it is timed as an input on hclk (8.0 ns at most, 0 at least), so their recovery and removal are checked at the slow and fast corners"
 
 [[crossing]]
 scheme = "synchroniser"
