@@ -20,8 +20,9 @@ margins-bad-input: $(FINAL_GDS)
 reset-check-final: $(FINAL_GDS)
 	$(MAKE) --no-print-directory reset-check RESET_CHECK_NETLIST=$(FINAL_NETLIST) RESET_CHECK_DIR=$(BUILD_DIR)/checks/final
 
-# Each step runs even where an earlier one failed; the target fails if any did. Sign-off's own verdict is OPEN
-# (exit 0) where all that failed is listed in signoff/pending.
+# Each step runs even where an earlier one failed, and the target fails if any did, also where the miss is
+# listed in signoff/pending, which the summary names. Sign-off's own verdict is OPEN (exit 0) where all that
+# failed is listed there.
 signoff:
 	mkdir -p $(dir $(SIGNOFF_DIR))
 	@failed=""; \
@@ -32,5 +33,9 @@ signoff:
 	run signoff $(SIGNOFF) run signoff/lsm.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
 	tail -n 1 $(SIGNOFF_DIR)-signoff.log; \
 	for check in $(OWN_CHECKS); do run $$check $(MAKE) --no-print-directory $$check; done; \
+	for step in $$failed; do \
+	    keys=$$(awk -v step=$$step '$$1 !~ /:/ && ($$1 == step || index($$1, step "_") == 1) { print $$1 }' signoff/pending | tr '\n' ' '); \
+	    echo "make signoff: $$step failed$${keys:+, listed open in signoff/pending as $$keys}"; \
+	done; \
 	echo "make signoff: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
