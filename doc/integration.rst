@@ -136,12 +136,12 @@ east of it. The chip's TopMetal2 reaches the straps there.
 Static drop
 ^^^^^^^^^^^
 
-The requirement allows a static drop of 2% of the supply on each rail at 1.25
+The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l2-hold80 gave
-0.390% (4.68 mV), with the block fed at the six taps above. At 1.25 times
-full load that becomes 0.49% (5.9 mV), so the block takes about a quarter of
-the 2%. The remaining 1.51% (18.1 mV) on each rail is left for the chip's
+signed off against 1.6% at the workload's power. Run signoff-l2-closure gave
+0.389% (4.66 mV), with the block fed at the six taps above. At 1.25 times
+full load that becomes 0.49% (5.8 mV), so the block takes about a quarter of
+the 2%. The remaining 1.51% (18.2 mV) on each rail is left for the chip's
 TopMetal2 grid, bumps and package up to the taps, at 1.25 times the block's
 full-load current. Drops in a hierarchy add, so the chip must show its own
 share within that figure.
@@ -149,9 +149,24 @@ share within that figure.
 Power of the workloads
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The power of the three workloads (full load, one lane active and idle) and
-the basis on which the macros' power is counted follow the Kitchenet-LSM
-specification, section Power.
+The macros' power is counted from their accesses: at every clock edge in the
+window the state of A_MEN, A_WEN and A_REN is taken, and the kit's Liberty
+gives the energy of that state. The timer's own estimate weighs each state by
+the product of the enables' duties and puts the accesses at about a quarter
+of that. The Kitchenet-LSM specification, section Power, gives the reasons.
+At the typical corner (1.20 V, 25 C), on the final layout with extracted
+wires (run power-l2-closure):
+
+==========  =========================  ========  ========  =========
+Workload    Activity                   Cells     Macros    Total
+==========  =========================  ========  ========  =========
+Full load   both lanes fed             78.62 mW  22.28 mW  100.90 mW
+One lane    lane 0 fed, lane 1 off     42.04 mW  11.15 mW  53.19 mW
+Idle        lanes off, register port   5.19 mW   0.003 mW  5.19 mW
+==========  =========================  ========  ========  =========
+
+The full-load figure is the one to plan the chip's supply with. Glitch power
+is not in these figures. Sign-off's own figure for full load is 104.9 mW.
 
 Scan test
 ---------

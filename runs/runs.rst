@@ -231,6 +231,16 @@ paths and the reasons.
      - 0
      - 0
      - 1.757
+   * - signoff-l2-closure
+     - 1267f25 (layout), 888f160 (record)
+     - 2
+     - whole sign-off, hresetn timed, 20% repair margin
+     - +0.705
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 1.748
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -256,9 +266,15 @@ Records
   and the scan shift simulation.
 - Frozen outline and the whole sign-off runs: the first whole run, the outline
   at 62% and the run that reads open only on the mutants.
+- Closure: the fabric reset timed on ``hclk``, the electrical margin, the
+  global route without reserve and the mutant score, with the run that reads
+  ``SIGNOFF PASS``.
+- Power on one basis: counted macro accesses against the timer, and sign-off's
+  figure for each workload.
 - Report excerpts: ``place-lanes4.txt``, ``floorplan-check-lanes4.txt``
   (with the check failing on a turned macro), ``place-lanes2-first.txt``,
   ``place-lanes2-final.txt``, ``early-lanes2.txt``, ``signoff-l2-frozen.txt``,
-  ``signoff-l2-hold80.txt``, ``power-l2-frozen.txt``, ``power-l2-hold80.txt``.
-- ``signoff.csv``: the figures of run signoff-l2-hold80, which later whole runs
-  are compared with.
+  ``signoff-l2-hold80.txt``, ``power-l2-frozen.txt``, ``power-l2-hold80.txt``,
+  ``signoff-l2-closure.txt``, ``power-basis.txt``, ``power-l2-closure.txt``.
+- ``signoff.csv``: the figures of run signoff-l2-closure, which later whole
+  runs are compared with.
