@@ -551,25 +551,69 @@ Power
 Full load is the testbench's sustained workload with every built lane
 active. A disabled lane draws only leakage and its share of the trunk,
 because its root gate is closed. Idle standard-cell power must stay at most
-15% of full load, and one active lane, cells and macros together, at most 35%.
+15% of the standard-cell power at full load, and one active lane, cells and
+macros together, at most 35% of the full-load total.
 
-With ``LANES`` = 2 the final layout draws 103.2 mW at full load at the typical
-corner, 22.3 mW of it in the macros, 54.5 mW with one lane active and 5.1 mW
-idle (run power-l2-frozen). Idle standard-cell power is 6.3% of full load.
-One active lane is 52.8%, which misses the 35% limit: with two lanes built,
-one lane is half of the lanes. The figures split into a shared part of
-5.7 mW and 48.8 mW a lane, so with four lanes one active lane would draw
-about 27% of full load. The miss stands open.
+The budgets are judged on one basis, that of ``make power``. The final
+netlist with extracted wires is analysed at the typical corner (1.20 V,
+25 C) with the activity of a steady-state window of the testbench's run.
+Standard cells take the timer's figure for that activity. For the macros the
+kit's Liberty gives the energy of an A_CLK rising edge in each state of
+A_MEN, A_WEN and A_REN, so we count the edges in each state during the window
+and sum their energies. A read and a write take 49.6 and 63.4 pJ in the
+256x64 macro, 68.9 and 80.0 pJ in the 512x64 and 36.0 and 42.3 pJ in the
+512x32. The timer would weigh each state by the product of the enables'
+duties, as if they were independent. Here A_WEN and A_REN are only asserted
+together with A_MEN, so that product undercounts every access about four
+times (5.0 against 20.6 mW at full load). The data, address and mask pins,
+whose Liberty energy hardly depends on A_MEN, and the leakage of 198 or
+396 nW a macro stay with the timer.
+
+With ``LANES`` = 2 the final layout gives these figures (run power-l2-closure,
+on the layout of run signoff-l2-closure):
+
+==========  ==========================================  ========  ========  =========
+Workload    Window                                      Cells     Macros    Total
+==========  ==========================================  ========  ========  =========
+Full load   21,840 cycles from 100 us, both lanes fed   78.62 mW  22.28 mW  100.90 mW
+One lane    21,840 cycles from 100 us, lane 0 fed       42.04 mW  11.15 mW  53.19 mW
+Idle        8,000 cycles from 5 us, lanes off and       5.19 mW   0.003 mW  5.19 mW
+            register traffic on the AHB-Lite port
+==========  ==========================================  ========  ========  =========
+
+The full-load and one-lane windows open once every fed lane has decided on
+its first block, which loads the averages, and span three block periods.
+Idle standard-cell power is 6.6% of full load. One active lane is 52.7%,
+which misses the 35% limit, and no two-lane build can meet it. One of two
+lanes draws the shared part plus one lane, and that is never less than half
+of full load. The figures split into a shared part of 5.5 mW and 47.7 mW a
+lane. The budget of 35% was set for the plan's four lanes, and from that
+split one of four lanes would draw about 27% of full load, which is an
+estimate from run power-l2-closure and was not measured. The miss
+stands open.
+
+Sign-off's power group takes the whole run and its timer's figures as they
+stand, giving 104.9 mW at full load, 56.6 mW with one lane and 7.7 mW idle
+(runs power-signoff-l2-closure).
+Besides the macros, its timer adds the Liberty's unconditioned clock-pin
+energy of every flip-flop to the energy of the flip-flop's state, which counts
+most register clock energy twice. Its full-load figure is therefore above
+ours, and the static-drop check below stays on the safe side. None of these
+figures contains glitch power, because the activity comes from simulation
+without cell delays.
 
 The grid has Metal1 followpin rails, horizontal Metal5 straps (also over the
 macros, where they cross the macros' Metal4 supply pins) and vertical
 TopMetal1 straps. TopMetal2 belongs to the chip, which feeds each rail through
 six taps on the block's TopMetal1 at x = (2k + 1) W / 12, k = 0 to 5, near the
-strip's centre line. These taps are the sign-off power sources. The
-requirement is a static drop under 2% per rail at 1.25 times full-load power.
-Static drop scales with current, so this is 2% / 1.25 = 1.6% at the
-workload's power, which is the limit that sign-off applies. Signals route on
-Metal2 to Metal5.
+strip's centre line. These taps are the sign-off power sources. The static
+drop must stay under 2% per rail at 1.25 times full-load power, from the
+chip's supply to every cell. Static drop scales with current, so this is
+2% / 1.25 = 1.6% at the workload's power, which is the limit that sign-off
+applies to the block alone. The block's own drop takes part of the 2%, and
+the chip's grid, bumps and package up to the taps take the rest, so the
+integration notes give the block's measured share and what it leaves for the
+chip. Signals route on Metal2 to Metal5.
 
 DFT
 ---
