@@ -130,6 +130,19 @@ by 0.36 ns for the same reason and not from any change aimed at it. The
 record check of a second whole run on the same layout, made by mistake while
 checking ``make signoff``, passed against these figures (30 groups).
 
+make signoff
+------------
+
+``make signoff`` rebuilds the layout and the views, runs the whole sign-off
+and then the own checks, each even where an earlier one failed. It ran once
+from a clean clone of commit 3a5da65 with ``build/`` linked to an empty
+folder, in 26 minutes (excerpt ``make-signoff-3a5da65.txt``). Its layout and
+power report equal those of the run above byte for byte. Sign-off read
+``SIGNOFF PASS`` with the lock group not applicable, since a clean clone has
+no locked copy beside it to compare with. Every own check passed but power,
+which fails on the one-lane budget alone, and the target names that row of
+``signoff/pending`` and exits non-zero.
+
 Not checked
 -----------
 

@@ -275,6 +275,9 @@ Records
   (with the check failing on a turned macro), ``place-lanes2-first.txt``,
   ``place-lanes2-final.txt``, ``early-lanes2.txt``, ``signoff-l2-frozen.txt``,
   ``signoff-l2-hold80.txt``, ``power-l2-frozen.txt``, ``power-l2-hold80.txt``,
-  ``signoff-l2-closure.txt``, ``power-basis.txt``, ``power-l2-closure.txt``.
+  ``signoff-l2-closure.txt``, ``power-basis.txt``, ``power-l2-closure.txt``,
+  ``make-signoff-3a5da65.txt`` (``make signoff`` from a clean clone, 26
+  minutes: sign-off passes, and every own check but the one-lane power budget,
+  which is listed open).
 - ``signoff.csv``: the figures of run signoff-l2-closure, which later whole
   runs are compared with.
