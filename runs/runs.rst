@@ -278,6 +278,7 @@ Records
   ``signoff-l2-closure.txt``, ``power-basis.txt``, ``power-l2-closure.txt``,
   ``make-signoff-3a5da65.txt`` (``make signoff`` from a clean clone, 26
   minutes: sign-off passes, and every own check but the one-lane power budget,
-  which is listed open).
+  which is listed open) and ``release-1.0.txt`` (``signoff run --release`` on
+  the final layout, ``SIGNOFF PASS``).
 - ``signoff.csv``: the figures of run signoff-l2-closure, which later whole
   runs are compared with.
