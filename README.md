@@ -24,15 +24,16 @@ logic between them and the centre.
 that layout reads `SIGNOFF PASS`: all 29 groups that have something to judge
 pass, among them slack in both modes at all three corners, DRC, LVS,
 antennas, IR, clocks, electrical, crossings, equivalence, gate-level
-simulation, coverage and mutants. One budget of the specification that
-sign-off does not judge stays open in `signoff/pending`: one lane's power,
-which two lanes can't meet (52.7% of full load against 35%).
+simulation, coverage and mutants. Two targets of the specification that
+sign-off does not judge stay open in `signoff/pending`: one lane's power,
+which two lanes can't meet (52.7% of full load against 35%), and the margin's
+0.1 dB resolution in the weakest bins at high gain.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its design files are
-those of commit 147b53f; the commits since change documents and records
-only. Two runs were made for it:
+Release 1.0 is the commit tagged `v1.0`. Its design files are those of
+commit 147b53f; the commits since change documents and records only. Two
+runs were made for it:
 
 - `make signoff` from a clean clone of commit 3a5da65 with an empty build
   folder (26 minutes, `runs/make-signoff-3a5da65.txt`): the layout rebuilt
@@ -112,14 +113,14 @@ Open, in `signoff/pending`:
   shared part (5.5 mW) plus one lane (47.7 mW), so with two lanes built it is
   never below half. The budget was set for the plan's four lanes, for which
   the measured split gives an estimate of about 27%.
+- Margin resolution: 0.1 dB is missed in the weakest bins when G is above
+  48 dB. At G = 90 dB bins from S_xx = 2^17 (the rounding noise of a busy
+  input) to 2^24 can be off by up to 3.9 dB, because S_xy is an integer at
+  exponent 0. A `POWER_FLOOR` of 2^9 times the largest G in use keeps every
+  judged bin within 0.1 dB (the specification, section Margin accuracy).
 
 Known weaknesses:
 
-- The margin misses 0.1 dB in the weakest bins when G is above 48 dB: at
-  G = 90 dB bins from S_xx = 2^17 (the rounding noise of a busy input) to 2^24
-  can be off by up to 3.9 dB, because S_xy is an integer at exponent 0. A
-  `POWER_FLOOR` of 2^9 times the largest G in use keeps every judged bin within
-  0.1 dB (the specification, section Margin accuracy).
 - The extraction rules hold no corners, so the slow and fast SPEF views are
   the nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off takes them, and are marked as estimates.
