@@ -35,6 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1
 
+# A unit breakdown (make synth-units) keeps each module apart, so that report_cell_usage counts by unit;
+# the netlist of such a run is only for the table, never for the layout.
+set units [expr {[info exists env(SYNTH_UNITS)] && $env(SYNTH_UNITS) ne ""}]
+if {$units} { set_keep_hierarchy -all }
+
 read_rtl -top lsm -parameter LANES=$lanes -language 1364-2005 {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -46,6 +51,7 @@ synthesize -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
+if {$units} { report_cell_usage > $out/cells_by_unit.txt }
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
 write_netlist $out/lsm_synth.v
