@@ -21,7 +21,7 @@ PICTURE    = $(BUILD_DIR)/place/lsm_placed.png
 
 export LANES THREADS BUILD_DIR NETLIST
 
-.PHONY: all test model-test accuracy-full unit-test synth floorplan place early check-floorplan picture clean
+.PHONY: all test model-test accuracy-full unit-test synth synth-units floorplan place early check-floorplan picture clean
 
 UNIT_BENCHES = lsm_fft:lsm_fft_tb lsm_averager_tb lsm_capture_tb lsm_evaluator_tb lsm_gain_ctrl_tb \
                lsm_regs_tb lsm_ahb_bridge_tb lsm_mbist_tb lsm_lane_tb
@@ -59,6 +59,16 @@ picture: $(PICTURE)
 $(NETLIST): $(RTL_FILES) constraints/lsm_func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTH_RUN,$(SYNTH_DIR)) $(SYNTH_DIR) constraints/lsm_func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Cells, flip-flops and area by unit, from a synthesis that keeps every module apart; its netlist serves
+# only this table, never the layout
+UNITS_DIR = $(BUILD_DIR)/units$(LANES)
+CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+synth-units:
+	mkdir -p $(UNITS_DIR)
+	SYNTH_UNITS=1 $(call SYNTH_RUN,$(UNITS_DIR)) $(UNITS_DIR) constraints/lsm_func.sdc $(RTL_FILES) > $(UNITS_DIR)/synth.log 2>&1
+	python3 flow/unit_area.py $(UNITS_DIR)/lsm_synth.v --liberty $(CELL_LIB) --title "LANES=$(LANES)" | tee $(UNITS_DIR)/units.txt
 
 $(FLOORPLAN): $(NETLIST) constraints/lsm_func.sdc flow/settings.tcl flow/read_design.tcl flow/regions.tcl \
 		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
