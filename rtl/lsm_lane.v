@@ -311,7 +311,7 @@ module lsm_lane #(
   wire        bist_wen;
   wire        bist_ren;
   wire [8:0]  bist_addr;
-  wire [63:0] bist_din;
+  wire [1:0]  bist_din;
   wire [63:0] ref0_dout;
   wire [63:0] ref1_dout;
   wire [63:0] res0_dout;
@@ -506,6 +506,7 @@ module lsm_lane #(
   );
 
   // buffers, sets 0 and 1
+  // Capture writes half-words and the FFT whole words, so bits 0 and 32 carry the whole write mask.
   lsm_sram_256x64 u_ref0 (
     .clk(gclk),
     .rst_n(lane_rst_n),
@@ -516,7 +517,7 @@ module lsm_lane #(
     .ren(ref0_ren),
     .addr(ref0_addr),
     .din(ref0_din),
-    .bm(ref0_bm),
+    .bm({ref0_bm[32], ref0_bm[0]}),
     .dout(ref0_dout),
     .bist_en(bist_en),
     .bist_men(bist_men[0]),
@@ -537,7 +538,7 @@ module lsm_lane #(
     .ren(ref1_ren),
     .addr(ref1_addr),
     .din(ref1_din),
-    .bm(ref1_bm),
+    .bm({ref1_bm[32], ref1_bm[0]}),
     .dout(ref1_dout),
     .bist_en(bist_en),
     .bist_men(bist_men[1]),
@@ -558,7 +559,7 @@ module lsm_lane #(
     .ren(res0_ren),
     .addr(res0_addr),
     .din(res0_din),
-    .bm(res0_bm),
+    .bm({res0_bm[32], res0_bm[0]}),
     .dout(res0_dout),
     .bist_en(bist_en),
     .bist_men(bist_men[2]),
@@ -579,7 +580,7 @@ module lsm_lane #(
     .ren(res1_ren),
     .addr(res1_addr),
     .din(res1_din),
-    .bm(res1_bm),
+    .bm({res1_bm[32], res1_bm[0]}),
     .dout(res1_dout),
     .bist_en(bist_en),
     .bist_men(bist_men[3]),
@@ -629,7 +630,7 @@ module lsm_lane #(
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),
     .bist_addr(bist_addr),
-    .bist_din(bist_din[31:0]),
+    .bist_din(bist_din),
     .bist_bm({32{1'b1}})
   );
 

@@ -16,7 +16,7 @@ module lsm_mbist (
   output        bist_wen,
   output        bist_ren,
   output [8:0]  bist_addr,
-  output [63:0] bist_din,
+  output [1:0]  bist_din,
   input  [63:0] ref0_dout,
   input  [63:0] ref1_dout,
   input  [63:0] res0_dout,
@@ -176,7 +176,7 @@ module lsm_mbist (
   assign bist_wen = wen_q;
   assign bist_ren = ren_q;
   assign bist_addr = addr_q;
-  assign bist_din = {32{1'b0, pattern_q}} ^ {64{value_q}};
+  assign bist_din = {value_q, pattern_q ^ value_q};
 
   // read check pipeline
   always @(posedge clk or negedge rst_n) begin

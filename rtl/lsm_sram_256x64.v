@@ -9,14 +9,14 @@ module lsm_sram_256x64 (
   input         ren,
   input  [7:0]  addr,
   input  [63:0] din,
-  input  [63:0] bm,
+  input  [1:0]  bm,            // write mask by half-word
   output [63:0] dout,
   input         bist_en,
   input         bist_men,
   input         bist_wen,
   input         bist_ren,
   input  [7:0]  bist_addr,
-  input  [63:0] bist_din,
+  input  [1:0]  bist_din,      // odd and even data bits
   input  [63:0] bist_bm
 );
 
@@ -29,9 +29,9 @@ module lsm_sram_256x64 (
   reg        bist_ren_q;
   reg [7:0]  addr_q;
   reg [63:0] din_q;
-  reg [63:0] bm_q;
+  reg [1:0]  bm_q;
   reg [7:0]  bist_addr_q;
-  reg [63:0] bist_din_q;
+  reg [1:0]  bist_din_q;
   reg        read_q;
   reg [63:0] dout_q;
 
@@ -91,14 +91,14 @@ module lsm_sram_256x64 (
     .A_DIN(din_q),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
-    .A_BM(bm_q),
+    .A_BM({{32{bm_q[1]}}, {32{bm_q[0]}}}),
     .A_BIST_CLK(clk),
     .A_BIST_EN(macro_bist_en),
     .A_BIST_MEN(macro_bist_men),
     .A_BIST_WEN(bist_wen_q),
     .A_BIST_REN(bist_ren_q),
     .A_BIST_ADDR(bist_addr_q),
-    .A_BIST_DIN(bist_din_q),
+    .A_BIST_DIN({32{bist_din_q}}),
     .A_BIST_BM(bist_bm)
   );
 

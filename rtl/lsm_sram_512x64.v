@@ -16,7 +16,7 @@ module lsm_sram_512x64 (
   input         bist_wen,
   input         bist_ren,
   input  [8:0]  bist_addr,
-  input  [63:0] bist_din,
+  input  [1:0]  bist_din,      // odd and even data bits
   input  [63:0] bist_bm
 );
 
@@ -30,7 +30,7 @@ module lsm_sram_512x64 (
   reg [8:0]  addr_q;
   reg [63:0] din_q;
   reg [8:0]  bist_addr_q;
-  reg [63:0] bist_din_q;
+  reg [1:0]  bist_din_q;
   reg        read_q;
   reg [63:0] dout_q;
 
@@ -96,7 +96,7 @@ module lsm_sram_512x64 (
     .A_BIST_WEN(bist_wen_q),
     .A_BIST_REN(bist_ren_q),
     .A_BIST_ADDR(bist_addr_q),
-    .A_BIST_DIN(bist_din_q),
+    .A_BIST_DIN({32{bist_din_q}}),
     .A_BIST_BM(bist_bm)
   );
 

@@ -52,18 +52,18 @@ module lsm_averager_tb;
   // memories
   lsm_sram_256x64 u_ref (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0),
-    .men(buf_men), .wen(1'b0), .ren(buf_ren), .addr(buf_addr), .din(64'd0), .bm(64'd0),
+    .men(buf_men), .wen(1'b0), .ren(buf_ren), .addr(buf_addr), .din(64'd0), .bm(2'd0),
     .dout(ref_rdata),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(8'd0), .bist_din(64'd0), .bist_bm(64'd0)
+    .bist_addr(8'd0), .bist_din(2'd0), .bist_bm(64'd0)
   );
 
   lsm_sram_256x64 u_res (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0),
-    .men(buf_men), .wen(1'b0), .ren(buf_ren), .addr(buf_addr), .din(64'd0), .bm(64'd0),
+    .men(buf_men), .wen(1'b0), .ren(buf_ren), .addr(buf_addr), .din(64'd0), .bm(2'd0),
     .dout(res_rdata),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(8'd0), .bist_din(64'd0), .bist_bm(64'd0)
+    .bist_addr(8'd0), .bist_din(2'd0), .bist_bm(64'd0)
   );
 
   lsm_sram_512x32 u_sxx (
@@ -71,7 +71,7 @@ module lsm_averager_tb;
     .men(sxx_men), .wen(sxx_wen), .ren(sxx_ren), .addr(sxx_addr), .din(sxx_wdata),
     .bm({32{1'b1}}), .dout(sxx_rdata),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(9'd0), .bist_din(32'd0), .bist_bm(32'd0)
+    .bist_addr(9'd0), .bist_din(2'd0), .bist_bm(32'd0)
   );
 
   lsm_sram_512x64 u_sxy (
@@ -79,7 +79,7 @@ module lsm_averager_tb;
     .men(sxy_men), .wen(sxy_wen), .ren(sxy_ren), .addr(sxy_addr), .din(sxy_wdata),
     .bm({64{1'b1}}), .dout(sxy_rdata),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(9'd0), .bist_din(64'd0), .bist_bm(64'd0)
+    .bist_addr(9'd0), .bist_din(2'd0), .bist_bm(64'd0)
   );
 
   // vectors

@@ -26,7 +26,7 @@ module lsm_mbist_tb;
   wire        bist_wen;
   wire        bist_ren;
   wire [8:0]  bist_addr;
-  wire [63:0] bist_din;
+  wire [1:0]  bist_din;
   wire [63:0] ref0_dout;
   wire [63:0] ref1_dout;
   wire [63:0] res0_dout;
@@ -46,28 +46,28 @@ module lsm_mbist_tb;
   // macros, functional ports quiet
   lsm_sram_256x64 u_ref0 (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
-    .men(port_men[0]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(ref0_dout),
+    .men(port_men[0]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm({port_bm[32], port_bm[0]}), .dout(ref0_dout),
     .bist_en(bist_en), .bist_men(bist_men[0]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_ref1 (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
-    .men(port_men[1]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(ref1_dout),
+    .men(port_men[1]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm({port_bm[32], port_bm[0]}), .dout(ref1_dout),
     .bist_en(bist_en), .bist_men(bist_men[1]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_res0 (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
-    .men(port_men[2]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(res0_dout),
+    .men(port_men[2]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm({port_bm[32], port_bm[0]}), .dout(res0_dout),
     .bist_en(bist_en), .bist_men(bist_men[2]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
 
   lsm_sram_256x64 u_res1 (
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
-    .men(port_men[3]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm(port_bm), .dout(res1_dout),
+    .men(port_men[3]), .wen(port_wen), .ren(port_ren), .addr(port_addr[7:0]), .din(port_din), .bm({port_bm[32], port_bm[0]}), .dout(res1_dout),
     .bist_en(bist_en), .bist_men(bist_men[3]), .bist_wen(bist_wen), .bist_ren(bist_ren),
     .bist_addr(bist_addr[7:0]), .bist_din(bist_din), .bist_bm({64{1'b1}})
   );
@@ -83,7 +83,7 @@ module lsm_mbist_tb;
     .clk(clk), .rst_n(rst_n), .test_mode(test_mode), .scan_en(1'b0),
     .men(port_men[5]), .wen(port_wen), .ren(port_ren), .addr(port_addr), .din(port_din[31:0]), .bm(port_bm[31:0]), .dout(sxx_dout),
     .bist_en(bist_en), .bist_men(bist_men[5]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_din(bist_din[31:0]), .bist_bm({32{1'b1}})
+    .bist_addr(bist_addr), .bist_din(bist_din), .bist_bm({32{1'b1}})
   );
 
   // macro pins
@@ -192,12 +192,12 @@ module lsm_mbist_tb;
     port_din = 64'd0;
     @(negedge clk);
 
-    // masked write lands two edges after it is asked
+    // half-word write lands two edges after it is asked
     port_men = 6'b111111;
     port_wen = 1'b1;
     port_addr = 9'd200;
     port_din = 64'h0;
-    port_bm = 64'h0000_0000_FFFF_0000;
+    port_bm = 64'h0000_0000_FFFF_FFFF;
     @(negedge clk);
     port_men = 6'd0;
     port_wen = 1'b0;
@@ -209,7 +209,7 @@ module lsm_mbist_tb;
     end
     @(posedge clk);
     #0.1;
-    if (u_ref0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[200] !== 64'hA5A5_0F0F_0000_5678) begin
+    if (u_ref0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[200] !== 64'hA5A5_0F0F_0000_0000) begin
       $error("masked write not in the macro two edges after it was asked");
       errors++;
     end
