@@ -281,6 +281,13 @@ check assumes that identical lanes take the same time, so a lane that is
 slower than its neighbour by a few cycles shows only if it is the one that
 should be served first.
 
+The margin run treats its floor case as optional. When
+``tests/cases/floor/regs.txt`` is missing, the bench runs case ``margin``
+alone, prints a note and still passes, so a lost case folder would drop the
+floor check without a failure. The bench is locked while the area is
+recovered for release 1.1, so this stays as it is. At the bench's next change
+a missing case file must fail the run.
+
 Checks on the layout
 --------------------
 
