@@ -1,4 +1,9 @@
-// Complex rotation z w / 2^15 with rounding, two register stages
+// Complex rotation z w / 2^15 with rounding, two register stages.
+// The rotation takes three real products instead of four: with
+// k1 = wr (zr + zi), k2 = zr (wi - wr) and k3 = zi (wr + wi), the real part is
+// k1 - k3 and the imaginary part k1 + k2, exactly. The first stage registers
+// z, its sum and the two twiddle sums, and the second forms the products and
+// rounds.
 module lsm_fft_cmul (
   input             clk,
   input      [15:0] z_re,
@@ -10,52 +15,34 @@ module lsm_fft_cmul (
   output reg [15:0] out_im
 );
 
-  // Each 16x16 product is split at bit 8 of the twiddle. The first stage
-  // forms the eight 16x8 partial products on their own, and the second stage
-  // adds them with the rounding constant. Summing the pairs in the first
-  // stage already missed the clock after placement.
-  reg signed [23:0] re_re_high;
-  reg signed [23:0] im_im_high;
-  reg signed [24:0] re_re_low;
-  reg signed [24:0] im_im_low;
-  reg signed [23:0] re_im_high;
-  reg signed [23:0] im_re_high;
-  reg signed [24:0] re_im_low;
-  reg signed [24:0] im_re_low;
-  reg        [15:0] held_re;
-  reg        [15:0] held_im;
+  reg signed [15:0] held_re;
+  reg signed [15:0] held_im;
+  reg signed [16:0] held_sum;
+  reg signed [15:0] twiddle_re;
+  reg signed [16:0] twiddle_sum;
+  reg signed [16:0] twiddle_diff;
   reg               held_bypass;
 
-  wire signed [15:0] a_re = z_re;
-  wire signed [15:0] a_im = z_im;
-  wire signed [7:0]  w_re_high = w_re[15:8];
-  wire signed [8:0]  w_re_low = {1'b0, w_re[7:0]};
-  wire signed [7:0]  w_im_high = w_im[15:8];
-  wire signed [8:0]  w_im_low = {1'b0, w_im[7:0]};
-
-  // partial products
+  // operands and their sums
   always @(posedge clk) begin
-    re_re_high <= a_re * w_re_high;
-    im_im_high <= a_im * w_im_high;
-    re_re_low <= a_re * w_re_low;
-    im_im_low <= a_im * w_im_low;
-    re_im_high <= a_re * w_im_high;
-    im_re_high <= a_im * w_re_high;
-    re_im_low <= a_re * w_im_low;
-    im_re_low <= a_im * w_re_low;
     held_re <= z_re;
     held_im <= z_im;
+    held_sum <= $signed(z_re) + $signed(z_im);
+    twiddle_re <= w_re;
+    twiddle_sum <= $signed(w_re) + $signed(w_im);
+    twiddle_diff <= $signed(w_im) - $signed(w_re);
     held_bypass <= bypass;
   end
 
   // Only bits 30:15 are kept, and the result is known to fit 16 bits, so
-  // the sums are formed modulo 2^31.
-  wire [30:0] sum_re = {re_re_high[22:0], 8'd0} - {im_im_high[22:0], 8'd0}
-                     + {{6{re_re_low[24]}}, re_re_low} - {{6{im_im_low[24]}}, im_im_low} + 31'd16384;
-  wire [30:0] sum_im = {re_im_high[22:0], 8'd0} + {im_re_high[22:0], 8'd0}
-                     + {{6{re_im_low[24]}}, re_im_low} + {{6{im_re_low[24]}}, im_re_low} + 31'd16384;
+  // the products and sums are formed modulo 2^31.
+  wire signed [30:0] k1 = twiddle_re * held_sum;
+  wire signed [30:0] k2 = held_re * twiddle_diff;
+  wire signed [30:0] k3 = held_im * twiddle_sum;
+  wire        [30:0] sum_re = k1 - k3 + 31'd16384;
+  wire        [30:0] sum_im = k1 + k2 + 31'd16384;
 
-  // sum and round
+  // products, sum and round
   always @(posedge clk) begin
     if (held_bypass) begin
       out_re <= held_re;

@@ -213,6 +213,70 @@ module lsm_fft_tb;
       passed++;
   endtask
 
+  // Complex multiplier on its own, against rsh(z w, 15) taken modulo 2^16,
+  // with corner operands and random ones
+  logic [15:0] rot_z_re;
+  logic [15:0] rot_z_im;
+  logic [15:0] rot_w_re;
+  logic [15:0] rot_w_im;
+  logic        rot_bypass;
+  logic [15:0] rot_re;
+  logic [15:0] rot_im;
+
+  lsm_fft_cmul rot (
+    .clk    (clk),
+    .z_re   (rot_z_re),
+    .z_im   (rot_z_im),
+    .w_re   (rot_w_re),
+    .w_im   (rot_w_im),
+    .bypass (rot_bypass),
+    .out_re (rot_re),
+    .out_im (rot_im)
+  );
+
+  task automatic check_rotation(input int count);
+    logic [15:0] corners [0:9] = '{16'h8000, 16'h8001, 16'hc000, 16'hffff, 16'h0000,
+                                   16'h0001, 16'h3fff, 16'h4000, 16'h7ffe, 16'h7fff};
+    longint      zr, zi, wr, wi;
+    logic [63:0] sum_re;
+    logic [63:0] sum_im;
+    logic [15:0] want_re;
+    logic [15:0] want_im;
+    int          bad = 0;
+    for (int n = 0; n < count; n++) begin
+      @(negedge clk);
+      if (n < 10000) begin
+        rot_z_re = corners[n % 10];
+        rot_z_im = corners[(n / 10) % 10];
+        rot_w_re = corners[(n / 100) % 10];
+        rot_w_im = corners[(n / 1000) % 10];
+      end else begin
+        rot_z_re = $urandom;
+        rot_z_im = $urandom;
+        rot_w_re = $urandom;
+        rot_w_im = $urandom;
+      end
+      rot_bypass = (n % 7 == 3);
+      zr = $signed(rot_z_re);
+      zi = $signed(rot_z_im);
+      wr = $signed(rot_w_re);
+      wi = $signed(rot_w_im);
+      sum_re = zr * wr - zi * wi + 16384;
+      sum_im = zr * wi + zi * wr + 16384;
+      want_re = rot_bypass ? rot_z_re : sum_re[30:15];
+      want_im = rot_bypass ? rot_z_im : sum_im[30:15];
+      repeat (2) @(negedge clk);
+      if ({rot_re, rot_im} !== {want_re, want_im}) begin
+        if (bad < 4)
+          fail($sformatf("rotation of %h %h by %h %h, bypass %b: %h %h, expected %h %h", rot_z_re, rot_z_im,
+                         rot_w_re, rot_w_im, rot_bypass, rot_re, rot_im, want_re, want_im));
+        bad++;
+      end
+    end
+    if (bad == 0)
+      passed++;
+  endtask
+
   // Abort at a given cycle after start: the port must go quiet in the next
   // cycle, and a fresh run of the same block must still be exact.
   task automatic abort_block(input int b, input int after);
@@ -302,6 +366,7 @@ module lsm_fft_tb;
     end
 
     check_twiddle();
+    check_rotation(30000);
 
     $display("fft: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
