@@ -108,8 +108,8 @@ reason = "no input leads to the three unused codes of the BIST phase"
 
 [[coverage.exclude]]
 module = "lsm_twiddle"
-text = ["default: quarter_cosine = 15'd0;"]
-reason = "offset and mirror lie in 0 to 128, which the table covers"
+text = ["default: octant_cosine = 15'd0;", "default: octant_sine = 15'd0;"]
+reason = "the octant address lies in 0 to 64, which both tables cover"
 
 [[coverage.exclude]]
 module = "lsm_twiddle"
