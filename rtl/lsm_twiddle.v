@@ -6,17 +6,24 @@ module lsm_twiddle (
   output reg [15:0] twiddle_im
 );
 
-  reg [8:0]  index_q;
+  reg [1:0]  index_quadrant;
+  reg        index_upper;
+  reg [6:0]  index_octant;
   reg [1:0]  quadrant;
   reg [14:0] cosine;
   reg [14:0] sine;
 
   // From 64 on, the offset r in the quadrant looks up 128 - r instead, with
-  // cosine and sine swapped.
-  wire [6:0] offset = index_q[6:0];
+  // cosine and sine swapped. The fold is made before the first register, so
+  // that only the tables lie between the two.
+  wire [6:0] offset = index[6:0];
   wire [6:0] mirror = 7'd0 - offset;
-  wire       upper = offset[6];
-  wire [6:0] octant = upper ? mirror : offset;
+
+  always @(posedge clk) begin
+    index_quadrant <= index[8:7];
+    index_upper <= offset[6];
+    index_octant <= offset[6] ? mirror : offset;
+  end
 
   // rnd(32767 cos(2 pi r / 512)) for r = 0 to 64
   function [14:0] octant_cosine;
@@ -170,10 +177,9 @@ module lsm_twiddle (
 
   // table lookup
   always @(posedge clk) begin
-    index_q <= index;
-    quadrant <= index_q[8:7];
-    cosine <= upper ? octant_sine(octant) : octant_cosine(octant);
-    sine <= upper ? octant_cosine(octant) : octant_sine(octant);
+    quadrant <= index_quadrant;
+    cosine <= index_upper ? octant_sine(index_octant) : octant_cosine(index_octant);
+    sine <= index_upper ? octant_cosine(index_octant) : octant_sine(index_octant);
   end
 
   // Quadrant signs, w = cos - j sin. The outputs are registered in each
