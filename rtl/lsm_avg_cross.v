@@ -1,4 +1,4 @@
-// Two-stage sum or difference of two 18 x 18 signed products
+// Sum or difference of two 18 x 18 signed products, registered twice
 module lsm_avg_cross (
   input             clk,
   input             rst_n,
@@ -10,32 +10,20 @@ module lsm_avg_cross (
   output reg [35:0] p
 );
 
-  reg [27:0] ab_low;
-  reg [26:0] ab_high;
-  reg [27:0] cd_low;
-  reg [26:0] cd_high;
-  reg        subtract1;
+  // Synthesis builds both products and the sum as one tree with a single
+  // carry network, so the second stage is a plain copy.
+  wire signed [35:0] ab = $signed(a) * $signed(b);
+  wire signed [35:0] cd = $signed(c) * $signed(d);
 
-  // b and d are split into a signed upper and an unsigned lower half, so the
-  // first stage holds 18 x 9 arrays and the second their sum
-  wire [35:0] ab = {ab_high, 9'd0} + {{8{ab_low[27]}}, ab_low};
-  wire [35:0] cd = {cd_high, 9'd0} + {{8{cd_low[27]}}, cd_low};
+  reg [35:0] sum;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ab_low <= 28'd0;
-      ab_high <= 27'd0;
-      cd_low <= 28'd0;
-      cd_high <= 27'd0;
-      subtract1 <= 1'b0;
+      sum <= 36'd0;
       p <= 36'd0;
     end else begin
-      ab_low <= $signed(a) * $signed({1'b0, b[8:0]});
-      ab_high <= $signed(a) * $signed(b[17:9]);
-      cd_low <= $signed(c) * $signed({1'b0, d[8:0]});
-      cd_high <= $signed(c) * $signed(d[17:9]);
-      subtract1 <= subtract;
-      p <= subtract1 ? (ab - cd) : (ab + cd);
+      sum <= subtract ? (ab - cd) : (ab + cd);
+      p <= sum;
     end
   end
 
