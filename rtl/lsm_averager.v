@@ -212,7 +212,7 @@ module lsm_averager (
   // P = Wx.re^2 + Wx.im^2, C.re = Wy.re Wx.re + Wy.im Wx.im and
   // C.im = Wy.im Wx.re - Wy.re Wx.im, the real terms entering in even cycles
   wire        real_phase = ~cycle[0];
-  wire [35:0] power;
+  wire [34:0] power;
   wire [35:0] cross_power;
 
   lsm_avg_square u_square (
@@ -243,7 +243,7 @@ module lsm_averager (
   wire [28:0] xy_re;
   wire [28:0] xy_im;
 
-  lsm_avg_update #(.WIDTH(36), .MW(26), .PAIR(0)) u_update_xx (
+  lsm_avg_update #(.WIDTH(35), .MW(26), .PAIR(0)) u_update_xx (
     .clk(clk),
     .rst_n(rst_n),
     .value(power),

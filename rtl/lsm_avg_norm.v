@@ -4,10 +4,13 @@
 // components arrive on consecutive cycles, second marking the later one. The
 // mantissas leave four cycles after their value, and the exponent is ready a
 // cycle before the first of them. With PAIR = 0 only the second one counts.
+// WIDTH and SIGNED describe the values that can arrive, so that no register
+// carries bits that are always equal to the sign.
 module lsm_avg_norm #(
-  parameter WIDTH = 36,
-  parameter MW    = 29,
-  parameter PAIR  = 1
+  parameter WIDTH  = 36,
+  parameter SIGNED = 1,
+  parameter MW     = 29,
+  parameter PAIR   = 1
 ) (
   input              clk,
   input              rst_n,
@@ -15,13 +18,13 @@ module lsm_avg_norm #(
   input              second,
   input  [6:0]       base,
   input              reload,
-  output reg [MW:0]  mant,
-  output reg [6:0]   expo
+  output [MW:0]      mant,
+  output reg [5:0]   expo
 );
 
   localparam LEAD = MW - 2;
   localparam [MW:0] CARRY = {2'b01, {(MW - 1){1'b0}}};
-  localparam [MW:0] LARGEST = {2'b00, {(MW - 1){1'b1}}};
+  localparam [MW-1:0] LARGEST = {1'b0, {(MW - 1){1'b1}}};
 
   function [5:0] leading_one;
     input [WIDTH-1:0] x;
@@ -45,11 +48,13 @@ module lsm_avg_norm #(
   reg [5:0]       shift;
   reg [5:0]       shift_next;
   reg [6:0]       expo_next;
+  reg [MW-1:0]    mant_q;
 
   // leading one of each magnitude
-  wire [WIDTH-1:0] magnitude = value[WIDTH-1] ? (~value + 1'b1) : value;
+  wire             negative = (SIGNED != 0) && value[WIDTH-1];
+  wire [WIDTH-1:0] magnitude = negative ? (~value + 1'b1) : value;
   wire [5:0]       top0 = leading_one(magnitude);
-  wire             zero0 = ~|magnitude;
+  wire             zero0 = ~|value;
 
   // larger of the two, and the exponent
   wire             first_larger = (PAIR != 0) && !zero2 && (zero1 || top2 > top1);
@@ -79,11 +84,12 @@ module lsm_avg_norm #(
   end
 
   // shift and round half up
-  wire [WIDTH:0]        doubled = {value3, 1'b0};
-  wire [4:0]            right = 5'd0 - shift[4:0];
-  wire signed [WIDTH:0] shifted = shift[5] ? ($signed(doubled) >>> right) : ($signed(doubled) <<< shift[4:0]);
-  wire [MW:0]           halved = shifted[MW+1:1];
-  wire [MW:0]           rounded = halved + shifted[0];
+  wire                     negative_held = (SIGNED != 0) && value3[WIDTH-1];
+  wire signed [WIDTH+1:0]  doubled = {negative_held, value3, 1'b0};
+  wire [4:0]               right = 5'd0 - shift[4:0];
+  wire signed [WIDTH+1:0]  shifted = shift[5] ? (doubled >>> right) : (doubled <<< shift[4:0]);
+  wire [MW:0]              halved = shifted[MW+1:1];
+  wire [MW:0]              rounded = halved + shifted[0];
 
   // A positive S_xy mantissa can round up to 2^28, which the 29-bit field
   // cannot hold, so it is clamped one below.
@@ -100,8 +106,8 @@ module lsm_avg_norm #(
       zero2 <= 1'b1;
       second1 <= 1'b0;
       shift <= 6'd0;
-      expo <= 7'd0;
-      mant <= {(MW + 1){1'b0}};
+      expo <= 6'd0;
+      mant_q <= {MW{1'b0}};
     end else begin
       value1 <= value;
       value2 <= value1;
@@ -113,10 +119,14 @@ module lsm_avg_norm #(
       second1 <= second;
       if (second1) begin
         shift <= shift_next;
-        expo <= expo_next;
+        expo <= expo_next[5:0];
       end
-      mant <= clamp ? LARGEST : rounded;
+      mant_q <= clamp ? LARGEST : rounded[MW-1:0];
     end
   end
+
+  // In every slot that reaches the memory an S_xy mantissa fits MW bits with
+  // its sign and an S_xx mantissa stays below 2^MW.
+  assign mant = {(PAIR != 0) && mant_q[MW-1], mant_q};
 
 endmodule

@@ -4,6 +4,7 @@
 // bin pass one after the other, the first while second is 0, and the new word
 // is ready twelve cycles after the first component came in. With load set the
 // stored word is ignored and the new word is the normalised power itself.
+// PAIR = 1 takes signed values (S_xy) and PAIR = 0 unsigned ones (S_xx).
 module lsm_avg_update #(
   parameter WIDTH = 36,
   parameter MW    = 29,
@@ -24,31 +25,33 @@ module lsm_avg_update #(
   output [MW-1:0]    new_second
 );
 
-  localparam AW = MW + 9;
+  // A mantissa times 2^8 stays within MW + 8 bits, signed or not, and so
+  // does every average of two such values.
+  localparam AW = MW + 8;
 
   wire [MW:0] fresh;
-  wire [6:0]  fresh_expo;
+  wire [5:0]  fresh_expo;
   wire [MW:0] result;
-  wire [6:0]  result_expo;
+  wire [5:0]  result_expo;
 
   reg [MW-1:0] held_first;
   reg [MW-1:0] held_second;
   reg          old_larger;
   reg          old_larger1;
   reg [5:0]    drop;
-  reg [6:0]    joint;
-  reg [6:0]    joint2;
-  reg [6:0]    joint3;
+  reg [5:0]    joint;
+  reg [5:0]    joint2;
+  reg [5:0]    joint3;
   reg [AW-1:0] aligned;
-  reg [MW:0]   exact;
+  reg [MW-1:0] exact;
   reg [AW-1:0] start_point;
   reg [AW:0]   step;
-  reg [AW:0]   average;
+  reg [AW-1:0] average;
   reg [MW-1:0] result_first;
   reg [5:0]    result_expo_d;
 
   // new power
-  lsm_avg_norm #(.WIDTH(WIDTH), .MW(MW), .PAIR(PAIR)) u_norm_new (
+  lsm_avg_norm #(.WIDTH(WIDTH), .SIGNED(PAIR), .MW(MW), .PAIR(PAIR)) u_norm_new (
     .clk(clk),
     .rst_n(rst_n),
     .value(value),
@@ -62,24 +65,26 @@ module lsm_avg_update #(
   // The stored word is read straight from the memory in the cycle where the
   // new exponent is ready. Only one of the two values is shifted, because
   // the one with the larger exponent keeps it.
-  wire [6:0] stored_expo = load ? 7'd0 : {1'b0, old_expo};
+  wire [5:0] stored_expo = load ? 6'd0 : old_expo;
   wire       old_wins = stored_expo >= fresh_expo;
 
   // alignment, rsh(m 2^8, drop) as round(2 m 2^8 / 2^drop) / 2
-  wire [MW-1:0] old_field = second ? held_second : held_first;
-  wire          old_sign = (PAIR != 0) & old_field[MW-1];
-  wire [MW:0]   old_mant = {old_sign, old_field};
-  wire [MW:0]   moved = old_larger ? fresh : old_mant;
-  wire [AW:0]   moved_scaled = {moved, 9'd0};
-  wire [AW:0]   moved_shifted = $signed(moved_scaled) >>> drop;
+  wire [MW-1:0]         old_field = second ? held_second : held_first;
+  wire [MW-1:0]         moved = old_larger ? fresh[MW-1:0] : old_field;
+  wire signed [AW+1:0]  moved_scaled = {(PAIR != 0) && moved[MW-1], moved, 9'd0};
+  wire signed [AW+1:0]  moved_shifted = moved_scaled >>> drop;
 
   // average, a + rsh(b - a, m)
   wire [2:0]    rate = load ? 3'd0 : avg_shift;
   wire [AW-1:0] exact_scaled = {exact, 8'd0};
   wire [AW-1:0] old_aligned = old_larger1 ? exact_scaled : aligned;
   wire [AW-1:0] new_aligned = old_larger1 ? aligned : exact_scaled;
+  wire          old_top = (PAIR != 0) && old_aligned[AW-1];
+  wire          new_top = (PAIR != 0) && new_aligned[AW-1];
   wire [AW+1:0] step_shifted = $signed({step, 1'b0}) >>> rate;
-  wire [AW:0]   start_wide = {start_point[AW-1], start_point};
+  wire          start_top = (PAIR != 0) && start_point[AW-1];
+  wire [AW:0]   start_wide = {start_top, start_point};
+  wire [AW:0]   average_wide = start_wide + step_shifted[AW+1:1] + step_shifted[0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,41 +93,41 @@ module lsm_avg_update #(
       old_larger <= 1'b0;
       old_larger1 <= 1'b0;
       drop <= 6'd0;
-      joint <= 7'd0;
-      joint2 <= 7'd0;
-      joint3 <= 7'd0;
+      joint <= 6'd0;
+      joint2 <= 6'd0;
+      joint3 <= 6'd0;
       aligned <= {AW{1'b0}};
-      exact <= {(MW + 1){1'b0}};
+      exact <= {MW{1'b0}};
       start_point <= {AW{1'b0}};
       step <= {(AW + 1){1'b0}};
-      average <= {(AW + 1){1'b0}};
+      average <= {AW{1'b0}};
     end else begin
       if (second) begin
         held_first <= load ? {MW{1'b0}} : old_first;
         held_second <= load ? {MW{1'b0}} : old_second;
         old_larger <= old_wins;
-        drop <= old_wins ? (stored_expo[5:0] - fresh_expo[5:0]) : (fresh_expo[5:0] - stored_expo[5:0]);
+        drop <= old_wins ? (stored_expo - fresh_expo) : (fresh_expo - stored_expo);
         joint <= old_wins ? stored_expo : fresh_expo;
         joint2 <= joint;
         joint3 <= joint2;
       end
       old_larger1 <= old_larger;
       aligned <= moved_shifted[AW:1] + moved_shifted[0];
-      exact <= old_larger ? old_mant : fresh;
+      exact <= old_larger ? old_field : fresh[MW-1:0];
       start_point <= old_aligned;
-      step <= {new_aligned[AW-1], new_aligned} - {old_aligned[AW-1], old_aligned};
-      average <= start_wide + step_shifted[AW+1:1] + step_shifted[0];
+      step <= {new_top, new_aligned} - {old_top, old_aligned};
+      average <= average_wide[AW-1:0];
     end
   end
 
   // The average is seven stages behind value, so its first component is in
   // while second is 1.
-  lsm_avg_norm #(.WIDTH(AW + 1), .MW(MW), .PAIR(PAIR)) u_norm_average (
+  lsm_avg_norm #(.WIDTH(AW), .SIGNED(PAIR), .MW(MW), .PAIR(PAIR)) u_norm_average (
     .clk(clk),
     .rst_n(rst_n),
     .value(average),
     .second(~second),
-    .base(joint3 - 7'd8),
+    .base({1'b0, joint3} - 7'd8),
     .reload(load),
     .mant(result),
     .expo(result_expo)
@@ -135,7 +140,7 @@ module lsm_avg_update #(
       result_expo_d <= 6'd0;
     end else if (second) begin
       result_first <= result[MW-1:0];
-      result_expo_d <= result_expo[5:0];
+      result_expo_d <= result_expo;
     end
   end
 
