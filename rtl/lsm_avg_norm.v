@@ -5,12 +5,15 @@
 // mantissas leave four cycles after their value, and the exponent is ready a
 // cycle before the first of them. With PAIR = 0 only the second one counts.
 // WIDTH and SIGNED describe the values that can arrive, so that no register
-// carries bits that are always equal to the sign.
+// carries bits that are always equal to the sign. With INTERLEAVED = 1 (and
+// PAIR = 0) two streams of single values alternate, a new one every cycle,
+// and each is shifted by its own count, which waits two cycles for it.
 module lsm_avg_norm #(
-  parameter WIDTH  = 36,
-  parameter SIGNED = 1,
-  parameter MW     = 29,
-  parameter PAIR   = 1
+  parameter WIDTH       = 36,
+  parameter SIGNED      = 1,
+  parameter MW          = 29,
+  parameter PAIR        = 1,
+  parameter INTERLEAVED = 0
 ) (
   input              clk,
   input              rst_n,
@@ -46,6 +49,7 @@ module lsm_avg_norm #(
   reg             zero2;
   reg             second1;
   reg [5:0]       shift;
+  reg [5:0]       shift2;
   reg [5:0]       shift_next;
   reg [6:0]       expo_next;
   reg [MW-1:0]    mant_q;
@@ -86,8 +90,9 @@ module lsm_avg_norm #(
   // shift and round half up
   wire                     negative_held = (SIGNED != 0) && value3[WIDTH-1];
   wire signed [WIDTH+1:0]  doubled = {negative_held, value3, 1'b0};
-  wire [4:0]               right = 5'd0 - shift[4:0];
-  wire signed [WIDTH+1:0]  shifted = shift[5] ? (doubled >>> right) : (doubled <<< shift[4:0]);
+  wire [5:0]               count = (INTERLEAVED != 0) ? shift2 : shift;
+  wire [4:0]               right = 5'd0 - count[4:0];
+  wire signed [WIDTH+1:0]  shifted = count[5] ? (doubled >>> right) : (doubled <<< count[4:0]);
   wire [MW:0]              halved = shifted[MW+1:1];
   wire [MW:0]              rounded = halved + shifted[0];
 
@@ -106,6 +111,7 @@ module lsm_avg_norm #(
       zero2 <= 1'b1;
       second1 <= 1'b0;
       shift <= 6'd0;
+      shift2 <= 6'd0;
       expo <= 6'd0;
       mant_q <= {MW{1'b0}};
     end else begin
@@ -117,10 +123,11 @@ module lsm_avg_norm #(
       zero1 <= zero0;
       zero2 <= zero1;
       second1 <= second;
-      if (second1) begin
+      if (second1 || (INTERLEAVED != 0)) begin
         shift <= shift_next;
         expo <= expo_next[5:0];
       end
+      shift2 <= shift;
       mant_q <= clamp ? LARGEST : rounded[MW-1:0];
     end
   end

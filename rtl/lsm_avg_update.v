@@ -33,6 +33,7 @@ module lsm_avg_update #(
   wire [5:0]  fresh_expo;
   wire [MW:0] result;
   wire [5:0]  result_expo;
+  wire        expo_take;
 
   reg [MW-1:0] held_first;
   reg [MW-1:0] held_second;
@@ -50,18 +51,6 @@ module lsm_avg_update #(
   reg [MW-1:0] result_first;
   reg [5:0]    result_expo_d;
 
-  // new power
-  lsm_avg_norm #(.WIDTH(WIDTH), .SIGNED(PAIR), .MW(MW), .PAIR(PAIR)) u_norm_new (
-    .clk(clk),
-    .rst_n(rst_n),
-    .value(value),
-    .second(second),
-    .base(base),
-    .reload(1'b0),
-    .mant(fresh),
-    .expo(fresh_expo)
-  );
-
   // The stored word is read straight from the memory in the cycle where the
   // new exponent is ready. Only one of the two values is shifted, because
   // the one with the larger exponent keeps it.
@@ -69,7 +58,7 @@ module lsm_avg_update #(
   wire       old_wins = stored_expo >= fresh_expo;
 
   // alignment, rsh(m 2^8, drop) as round(2 m 2^8 / 2^drop) / 2
-  wire [MW-1:0]         old_field = second ? held_second : held_first;
+  wire [MW-1:0]         old_field = (second || (PAIR == 0)) ? held_second : held_first;
   wire [MW-1:0]         moved = old_larger ? fresh[MW-1:0] : old_field;
   wire signed [AW+1:0]  moved_scaled = {(PAIR != 0) && moved[MW-1], moved, 9'd0};
   wire signed [AW+1:0]  moved_shifted = moved_scaled >>> drop;
@@ -121,26 +110,66 @@ module lsm_avg_update #(
   end
 
   // The average is seven stages behind value, so its first component is in
-  // while second is 1.
-  lsm_avg_norm #(.WIDTH(AW), .SIGNED(PAIR), .MW(MW), .PAIR(PAIR)) u_norm_average (
-    .clk(clk),
-    .rst_n(rst_n),
-    .value(average),
-    .second(~second),
-    .base({1'b0, joint3} - 7'd8),
-    .reload(load),
-    .mant(result),
-    .expo(result_expo)
-  );
+  // while second is 1. S_xx has one value a bin, so a single normaliser takes
+  // the new power in odd cycles and the average in even ones, and the average's
+  // exponent is taken in the even cycle after its count.
+  wire [6:0] average_base = {1'b0, joint3} - 7'd8;
+
+  generate
+    if (PAIR != 0) begin : g_pair
+      lsm_avg_norm #(.WIDTH(WIDTH), .SIGNED(1), .MW(MW), .PAIR(1)) u_norm_new (
+        .clk(clk),
+        .rst_n(rst_n),
+        .value(value),
+        .second(second),
+        .base(base),
+        .reload(1'b0),
+        .mant(fresh),
+        .expo(fresh_expo)
+      );
+
+      lsm_avg_norm #(.WIDTH(AW), .SIGNED(1), .MW(MW), .PAIR(1)) u_norm_average (
+        .clk(clk),
+        .rst_n(rst_n),
+        .value(average),
+        .second(~second),
+        .base(average_base),
+        .reload(load),
+        .mant(result),
+        .expo(result_expo)
+      );
+
+      assign expo_take = second;
+    end else begin : g_single
+      wire [WIDTH-1:0] either = second ? value : {{(WIDTH - AW){1'b0}}, average};
+
+      lsm_avg_norm #(.WIDTH(WIDTH), .SIGNED(0), .MW(MW), .PAIR(0), .INTERLEAVED(1)) u_norm (
+        .clk(clk),
+        .rst_n(rst_n),
+        .value(either),
+        .second(second),
+        .base(second ? average_base : base),
+        .reload(second & load),
+        .mant(fresh),
+        .expo(fresh_expo)
+      );
+
+      assign result = fresh;
+      assign result_expo = fresh_expo;
+      assign expo_take = ~second;
+    end
+  endgenerate
 
   // word
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_first <= {MW{1'b0}};
       result_expo_d <= 6'd0;
-    end else if (second) begin
-      result_first <= result[MW-1:0];
-      result_expo_d <= result_expo;
+    end else begin
+      if (second)
+        result_first <= result[MW-1:0];
+      if (expo_take)
+        result_expo_d <= result_expo;
     end
   end
 
