@@ -49,15 +49,13 @@ module lsm_averager (
   reg [10:0] cycle;
   reg        load_q;
   reg [2:0]  shift_q;
-  reg [6:0]  base_xx;
-  reg [6:0]  base_xy;
+  reg [3:0]  ref_exp_q;
+  reg [4:0]  exp_sum_q;
   reg        buf_read;
   reg [8:0]  buf_bin;
   reg        s_read;
   reg        s_write;
   reg [8:0]  s_addr;
-  reg [8:0]  read_bin;
-  reg [8:0]  write_bin;
 
   wire go = start & ~busy_q;
   wire run = go | busy_q;
@@ -93,39 +91,36 @@ module lsm_averager (
     end
   end
 
+  // The power memories are read from cycle 10 and written from cycle 23 on,
+  // every other cycle, so the bin follows from the cycle count.
+  wire [8:0] s_bin = cycle[9:1] - (cycle[0] ? 9'd11 : 9'd5);
+
   // settings of the block and memory addresses
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_q <= 1'b0;
       shift_q <= 3'd0;
-      base_xx <= 7'd0;
-      base_xy <= 7'd0;
+      ref_exp_q <= 4'd0;
+      exp_sum_q <= 5'd0;
       buf_bin <= 9'd0;
       s_addr <= 9'd0;
-      read_bin <= 9'd0;
-      write_bin <= 9'd0;
     end else begin
       if (go) begin
         load_q <= load;
         shift_q <= avg_shift;
-        base_xx <= {2'b00, exp_ref, 1'b0};
-        base_xy <= {3'b000, exp_ref} + {3'b000, exp_res};
+        ref_exp_q <= exp_ref;
+        exp_sum_q <= {1'b0, exp_ref} + {1'b0, exp_res};
         buf_bin <= 9'd511;
-        read_bin <= 9'd0;
-        write_bin <= 9'd0;
       end else if (next_buf_read) begin
         buf_bin <= buf_bin + 9'd1;
       end
-      if (next_s_read) begin
-        s_addr <= read_bin;
-        read_bin <= read_bin + 9'd1;
-      end
-      if (next_s_write) begin
-        s_addr <= write_bin;
-        write_bin <= write_bin + 9'd1;
-      end
+      if (next_s_read || next_s_write)
+        s_addr <= s_bin;
     end
   end
+
+  wire [6:0] base_xx = {2'b00, ref_exp_q, 1'b0};
+  wire [6:0] base_xy = {2'b00, exp_sum_q};
 
   // Bin k lies in word {k[1:0], k[3:2], k[5:4], k[7:6]}, half k[8]. The
   // requests come from registers, and abort masks them in its own cycle so
