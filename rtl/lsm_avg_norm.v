@@ -90,8 +90,10 @@ module lsm_avg_norm #(
   // shift and round half up
   wire                     negative_held = (SIGNED != 0) && value3[WIDTH-1];
   wire signed [WIDTH+1:0]  doubled = {negative_held, value3, 1'b0};
+  // A count is never below LEAD - WIDTH + 1 or -8, so right shifts take four
+  // bits.
   wire [5:0]               count = (INTERLEAVED != 0) ? shift2 : shift;
-  wire [4:0]               right = 5'd0 - count[4:0];
+  wire [3:0]               right = 4'd0 - count[3:0];
   wire signed [WIDTH+1:0]  shifted = count[5] ? (doubled >>> right) : (doubled <<< count[4:0]);
   wire [MW:0]              halved = shifted[MW+1:1];
   wire [MW:0]              rounded = halved + shifted[0];
