@@ -61,25 +61,21 @@ module lsm_eval_datapath (
     end
   end
 
-  // stage 1: partial products of G S_xy, leading one of mx
+  // stage 1: G S_xy, leading one of mx
   wire [5:0]  in_ex = bin_data[95:90];
   wire [25:0] in_mx = bin_data[89:64];
   wire [5:0]  in_ey = bin_data[63:58];
   wire [28:0] in_yr = bin_data[57:29];
   wire [28:0] in_yi = bin_data[28:0];
 
-  wire [30:0]        pr_lo = g_mant * in_yr[14:0];
-  wire [30:0]        pi_lo = g_mant * in_yi[14:0];
-  wire signed [30:0] pr_hi = $signed({1'b0, g_mant}) * $signed(in_yr[28:15]);
-  wire signed [30:0] pi_hi = $signed({1'b0, g_mant}) * $signed(in_yi[28:15]);
+  wire signed [45:0] tr_full = $signed({1'b0, g_mant}) * $signed(in_yr);
+  wire signed [45:0] ti_full = $signed({1'b0, g_mant}) * $signed(in_yi);
   wire [5:0]         mx_msb = lead_one({38'd0, in_mx});
 
   reg        v1;
   reg        last1;
-  reg [30:0] pr_lo1;
-  reg [30:0] pi_lo1;
-  reg [29:0] pr_hi1;
-  reg [29:0] pi_hi1;
+  reg [44:0] tr1;
+  reg [44:0] ti1;
   reg [25:0] mx1;
   reg [4:0]  sa1;
   reg [5:0]  ex1;
@@ -89,10 +85,8 @@ module lsm_eval_datapath (
     if (!rst_n) begin
       v1 <= 1'b0;
       last1 <= 1'b0;
-      pr_lo1 <= 31'd0;
-      pi_lo1 <= 31'd0;
-      pr_hi1 <= 30'd0;
-      pi_hi1 <= 30'd0;
+      tr1 <= 45'd0;
+      ti1 <= 45'd0;
       mx1 <= 26'd0;
       sa1 <= 5'd0;
       ex1 <= 6'd0;
@@ -100,10 +94,8 @@ module lsm_eval_datapath (
     end else begin
       v1 <= bin_valid;
       last1 <= bin_valid & bin_last;
-      pr_lo1 <= pr_lo;
-      pi_lo1 <= pi_lo;
-      pr_hi1 <= pr_hi[29:0];
-      pi_hi1 <= pi_hi[29:0];
+      tr1 <= tr_full[44:0];
+      ti1 <= ti_full[44:0];
       mx1 <= in_mx;
       sa1 <= 5'd25 - mx_msb[4:0];
       ex1 <= in_ex;
@@ -111,50 +103,62 @@ module lsm_eval_datapath (
     end
   end
 
-  // stage 2: tr, ti and the normalised mantissa A
-  reg        v2;
-  reg        last2;
-  reg [44:0] tr2;
-  reg [44:0] ti2;
-  reg [25:0] a2;
-  reg        mx_zero2;
-  reg [6:0]  sxx_lead2;
-  reg [4:0]  sa2;
-  reg [5:0]  ex2;
-  reg [5:0]  ey2;
+  // stage 2: leading one of max(|tr|, |ti|), normalised mantissa A
+  wire [44:0] tr_abs = tr1[44] ? (~tr1 + 45'd1) : tr1;
+  wire [44:0] ti_abs = ti1[44] ? (~ti1 + 45'd1) : ti1;
+  wire [43:0] t_mag = tr_abs[43:0] | ti_abs[43:0];
+  wire [5:0]  t_lead = lead_one({20'd0, t_mag});
+
+  reg              v2;
+  reg              last2;
+  reg              t_zero2;
+  reg [44:0]       tr2;
+  reg [44:0]       ti2;
+  reg [5:0]        pt2;
+  reg [25:0]       a2;
+  reg              mx_zero2;
+  reg [6:0]        sxx_lead2;
+  reg signed [7:0] delta_base2;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v2 <= 1'b0;
       last2 <= 1'b0;
+      t_zero2 <= 1'b0;
       tr2 <= 45'd0;
       ti2 <= 45'd0;
+      pt2 <= 6'd0;
       a2 <= 26'd0;
       mx_zero2 <= 1'b1;
       sxx_lead2 <= 7'd0;
-      sa2 <= 5'd0;
-      ex2 <= 6'd0;
-      ey2 <= 6'd0;
+      delta_base2 <= 8'sd0;
     end else begin
       v2 <= v1;
       last2 <= last1;
-      tr2 <= {pr_hi1, 15'd0} + {14'd0, pr_lo1};
-      ti2 <= {pi_hi1, 15'd0} + {14'd0, pi_lo1};
+      t_zero2 <= (t_mag == 44'd0);
+      tr2 <= tr1;
+      ti2 <= ti1;
+      pt2 <= t_lead;
       a2 <= mx1 << sa1;
       mx_zero2 <= (mx1 == 26'd0);
       sxx_lead2 <= {1'b0, ex1} + 7'd25 - {2'd0, sa1};
-      sa2 <= sa1;
-      ex2 <= ex1;
-      ey2 <= ey1;
+      delta_base2 <= $signed({2'd0, ey1}) + $signed({3'd0, sa1}) - $signed({2'd0, ex1}) - 8'sd40;
     end
   end
 
-  // stage 3: leading one of max(|tr|, |ti|), qualification, LT of A
-  wire [44:0] tr_abs = tr2[44] ? (~tr2 + 45'd1) : tr2;
-  wire [44:0] ti_abs = ti2[44] ? (~ti2 + 45'd1) : ti2;
-  wire [43:0] t_mag = tr_abs[43:0] | ti_abs[43:0];
-  wire [5:0]  t_lead = lead_one({20'd0, t_mag});
-  wire [9:0]  lt_a;
+  // stage 3: T normalised and rounded, alignment shifts, qualification, LT of A
+  // The shift keeps one extra bit below bit 0 of T for the rounding increment.
+  // G's exponent is added here, in the cycle where the earlier pipeline read it.
+  wire signed [74:0] tr_wide = {tr2, 30'd0};
+  wire signed [74:0] ti_wide = {ti2, 30'd0};
+  wire signed [74:0] tr_shift = tr_wide >>> pt2;
+  wire signed [74:0] ti_shift = ti_wide >>> pt2;
+  wire [32:0]        tr_round = {tr_shift[31], tr_shift[31:0]} + 33'd1;
+  wire [32:0]        ti_round = {ti_shift[31], ti_shift[31:0]} + 33'd1;
+  wire signed [7:0]  delta = delta_base2 + $signed({3'd0, g_exp}) + $signed({2'd0, pt2});
+  wire               delta_pos = (delta > 8'sd0);
+  wire [7:0]         delta_neg = -delta;
+  wire [9:0]         lt_a;
 
   lsm_eval_log2 u_log2_a (
     .fraction(a2[24:17]),
@@ -165,16 +169,17 @@ module lsm_eval_datapath (
                  (floor_zero || (sxx_lead2 > floor_lead) ||
                   ((sxx_lead2 == floor_lead) && (a2 >= floor_norm)));
 
-  reg              v3;
-  reg              last3;
-  reg              q3;
-  reg              t_zero3;
-  reg [44:0]       tr3;
-  reg [44:0]       ti3;
-  reg [5:0]        pt3;
-  reg signed [7:0] delta_base3;
-  reg [25:0]       a3;
-  reg [9:0]        lt_a3;
+  reg        v3;
+  reg        last3;
+  reg        q3;
+  reg        t_zero3;
+  reg [31:0] tr3;
+  reg [31:0] ti3;
+  reg [5:0]  shift_a3;
+  reg [5:0]  shift_t3;
+  reg [6:0]  delta_up3;
+  reg [25:0] a3;
+  reg [9:0]  lt_a3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,49 +187,46 @@ module lsm_eval_datapath (
       last3 <= 1'b0;
       q3 <= 1'b0;
       t_zero3 <= 1'b0;
-      tr3 <= 45'd0;
-      ti3 <= 45'd0;
-      pt3 <= 6'd0;
-      delta_base3 <= 8'sd0;
+      tr3 <= 32'd0;
+      ti3 <= 32'd0;
+      shift_a3 <= 6'd0;
+      shift_t3 <= 6'd0;
+      delta_up3 <= 7'd0;
       a3 <= 26'd0;
       lt_a3 <= 10'd0;
     end else begin
       v3 <= v2;
       last3 <= last2;
       q3 <= qualify;
-      t_zero3 <= (t_mag == 44'd0);
-      tr3 <= tr2;
-      ti3 <= ti2;
-      pt3 <= t_lead;
-      delta_base3 <= $signed({2'd0, ey2}) + $signed({3'd0, g_exp}) + $signed({3'd0, sa2})
-                     - $signed({2'd0, ex2}) - 8'sd40;
+      t_zero3 <= t_zero2;
+      tr3 <= tr_round[32:1];
+      ti3 <= ti_round[32:1];
+      shift_a3 <= !delta_pos ? 6'd0 : (delta > 8'sd63) ? 6'd63 : delta[5:0];
+      shift_t3 <= delta_pos ? 6'd0 : (delta_neg > 8'd63) ? 6'd63 : delta_neg[5:0];
+      delta_up3 <= delta_pos ? delta[6:0] : 7'd0;
       a3 <= a2;
       lt_a3 <= lt_a;
     end
   end
 
-  // stage 4: T normalised and rounded, alignment shifts
-  // The shift keeps one extra bit below bit 0 of T for the rounding increment.
-  wire signed [74:0] tr_wide = {tr3, 30'd0};
-  wire signed [74:0] ti_wide = {ti3, 30'd0};
-  wire signed [74:0] tr_shift = tr_wide >>> pt3;
-  wire signed [74:0] ti_shift = ti_wide >>> pt3;
-  wire [32:0]        tr_round = {tr_shift[31], tr_shift[31:0]} + 33'd1;
-  wire [32:0]        ti_round = {ti_shift[31], ti_shift[31:0]} + 33'd1;
-  wire signed [7:0]  delta = delta_base3 + $signed({2'd0, pt3});
-  wire               delta_pos = (delta > 8'sd0);
-  wire [7:0]         delta_neg = -delta;
+  // stage 4: N = Ar + T at the common exponent
+  // Only one of A and T is shifted, and its rounding bit goes in as the carry
+  // of the single adder.
+  wire [30:0]        a_align = {a3, 5'd0} >> shift_a3;
+  wire signed [32:0] tr_ext = {tr3, 1'b0};
+  wire signed [32:0] ti_ext = {ti3, 1'b0};
+  wire signed [32:0] tr_align = tr_ext >>> shift_t3;
+  wire signed [32:0] ti_align = ti_ext >>> shift_t3;
+  wire [31:0]        nr_sum = {2'd0, a_align[30:1]} + tr_align[32:1] + {31'd0, a_align[0] | tr_align[0]};
+  wire [31:0]        ni_sum = ti_align[32:1] + {31'd0, ti_align[0]};
 
   reg        v4;
   reg        last4;
   reg        q4;
   reg        t_zero4;
-  reg [31:0] tr4;
-  reg [31:0] ti4;
-  reg [5:0]  shift_a4;
-  reg [5:0]  shift_t4;
+  reg [31:0] nr4;
+  reg [31:0] ni4;
   reg [6:0]  delta_up4;
-  reg [25:0] a4;
   reg [9:0]  lt_a4;
 
   always @(posedge clk or negedge rst_n) begin
@@ -233,45 +235,36 @@ module lsm_eval_datapath (
       last4 <= 1'b0;
       q4 <= 1'b0;
       t_zero4 <= 1'b0;
-      tr4 <= 32'd0;
-      ti4 <= 32'd0;
-      shift_a4 <= 6'd0;
-      shift_t4 <= 6'd0;
+      nr4 <= 32'd0;
+      ni4 <= 32'd0;
       delta_up4 <= 7'd0;
-      a4 <= 26'd0;
       lt_a4 <= 10'd0;
     end else begin
       v4 <= v3;
       last4 <= last3;
       q4 <= q3;
       t_zero4 <= t_zero3;
-      tr4 <= tr_round[32:1];
-      ti4 <= ti_round[32:1];
-      shift_a4 <= !delta_pos ? 6'd0 : (delta > 8'sd63) ? 6'd63 : delta[5:0];
-      shift_t4 <= delta_pos ? 6'd0 : (delta_neg > 8'd63) ? 6'd63 : delta_neg[5:0];
-      delta_up4 <= delta_pos ? delta[6:0] : 7'd0;
-      a4 <= a3;
+      nr4 <= nr_sum;
+      ni4 <= ni_sum;
+      delta_up4 <= delta_up3;
       lt_a4 <= lt_a3;
     end
   end
 
-  // stage 5: N = Ar + T at the common exponent
-  // Only one of A and T is shifted, and its rounding bit goes in as the carry
-  // of the single adder.
-  wire [30:0]        a_align = {a4, 5'd0} >> shift_a4;
-  wire signed [32:0] tr_ext = {tr4, 1'b0};
-  wire signed [32:0] ti_ext = {ti4, 1'b0};
-  wire signed [32:0] tr_align = tr_ext >>> shift_t4;
-  wire signed [32:0] ti_align = ti_ext >>> shift_t4;
-  wire [31:0]        nr_sum = {2'd0, a_align[30:1]} + tr_align[32:1] + {31'd0, a_align[0] | tr_align[0]};
-  wire [31:0]        ni_sum = ti_align[32:1] + {31'd0, ti_align[0]};
+  // stage 5: leading one of max(|Nr|, |Ni|)
+  wire [31:0] nr_abs = nr4[31] ? (~nr4 + 32'd1) : nr4;
+  wire [31:0] ni_abs = ni4[31] ? (~ni4 + 32'd1) : ni4;
+  wire [30:0] n_mag = nr_abs[30:0] | ni_abs[30:0];
+  wire [5:0]  n_lead = lead_one({33'd0, n_mag});
 
   reg        v5;
   reg        last5;
   reg        q5;
   reg        t_zero5;
+  reg        n_zero5;
   reg [31:0] nr5;
   reg [31:0] ni5;
+  reg [4:0]  pn5;
   reg [6:0]  delta_up5;
   reg [9:0]  lt_a5;
 
@@ -281,8 +274,10 @@ module lsm_eval_datapath (
       last5 <= 1'b0;
       q5 <= 1'b0;
       t_zero5 <= 1'b0;
+      n_zero5 <= 1'b0;
       nr5 <= 32'd0;
       ni5 <= 32'd0;
+      pn5 <= 5'd0;
       delta_up5 <= 7'd0;
       lt_a5 <= 10'd0;
     end else begin
@@ -290,29 +285,32 @@ module lsm_eval_datapath (
       last5 <= last4;
       q5 <= q4;
       t_zero5 <= t_zero4;
-      nr5 <= nr_sum;
-      ni5 <= ni_sum;
+      n_zero5 <= (n_mag == 31'd0);
+      nr5 <= nr4;
+      ni5 <= ni4;
+      pn5 <= n_lead[4:0];
       delta_up5 <= delta_up4;
       lt_a5 <= lt_a4;
     end
   end
 
-  // stage 6: leading one of max(|Nr|, |Ni|)
-  wire [31:0] nr_abs = nr5[31] ? (~nr5 + 32'd1) : nr5;
-  wire [31:0] ni_abs = ni5[31] ? (~ni5 + 32'd1) : ni5;
-  wire [30:0] n_mag = nr_abs[30:0] | ni_abs[30:0];
-  wire [5:0]  n_lead = lead_one({33'd0, n_mag});
+  // stage 6: N scaled to 16 bits and rounded
+  wire signed [47:0] nr_wide = {nr5, 16'd0};
+  wire signed [47:0] ni_wide = {ni5, 16'd0};
+  wire signed [47:0] nr_shift = nr_wide >>> pn5;
+  wire signed [47:0] ni_shift = ni_wide >>> pn5;
+  wire [18:0]        nr_round = {nr_shift[17], nr_shift[17:0]} + 19'd1;
+  wire [18:0]        ni_round = {ni_shift[17], ni_shift[17:0]} + 19'd1;
 
-  reg        v6;
-  reg        last6;
-  reg        q6;
-  reg        t_zero6;
-  reg        n_zero6;
-  reg [31:0] nr6;
-  reg [31:0] ni6;
-  reg [4:0]  pn6;
-  reg [6:0]  delta_up6;
-  reg [9:0]  lt_a6;
+  reg              v6;
+  reg              last6;
+  reg              q6;
+  reg              t_zero6;
+  reg              n_zero6;
+  reg [17:0]       nr6;
+  reg [17:0]       ni6;
+  reg signed [8:0] scale6;
+  reg [9:0]        lt_a6;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,40 +319,46 @@ module lsm_eval_datapath (
       q6 <= 1'b0;
       t_zero6 <= 1'b0;
       n_zero6 <= 1'b0;
-      nr6 <= 32'd0;
-      ni6 <= 32'd0;
-      pn6 <= 5'd0;
-      delta_up6 <= 7'd0;
+      nr6 <= 18'd0;
+      ni6 <= 18'd0;
+      scale6 <= 9'sd0;
       lt_a6 <= 10'd0;
     end else begin
       v6 <= v5;
       last6 <= last5;
       q6 <= q5;
       t_zero6 <= t_zero5;
-      n_zero6 <= (n_mag == 31'd0);
-      nr6 <= nr5;
-      ni6 <= ni5;
-      pn6 <= n_lead[4:0];
-      delta_up6 <= delta_up5;
+      n_zero6 <= n_zero5;
+      nr6 <= nr_round[18:1];
+      ni6 <= ni_round[18:1];
+      scale6 <= $signed({4'd0, pn5}) + $signed({2'd0, delta_up5}) - 9'sd19;
       lt_a6 <= lt_a5;
     end
   end
 
-  // stage 7: N scaled to 16 bits and rounded
-  wire signed [47:0] nr_wide = {nr6, 16'd0};
-  wire signed [47:0] ni_wide = {ni6, 16'd0};
-  wire signed [47:0] nr_shift = nr_wide >>> pn6;
-  wire signed [47:0] ni_shift = ni_wide >>> pn6;
-  wire [18:0]        nr_round = {nr_shift[17], nr_shift[17:0]} + 19'd1;
-  wire [18:0]        ni_round = {ni_shift[17], ni_shift[17:0]} + 19'd1;
+  // stage 7: partial squares, each 18-bit value split at bit 9
+  wire signed [8:0]  nr_high = nr6[17:9];
+  wire signed [8:0]  ni_high = ni6[17:9];
+  wire signed [9:0]  nr_low = {1'b0, nr6[8:0]};
+  wire signed [9:0]  ni_low = {1'b0, ni6[8:0]};
+  wire signed [17:0] nr_hh = nr_high * nr_high;
+  wire signed [17:0] ni_hh = ni_high * ni_high;
+  wire signed [18:0] nr_hl = nr_high * nr_low;
+  wire signed [18:0] ni_hl = ni_high * ni_low;
+  wire [17:0]        nr_ll = nr6[8:0] * nr6[8:0];
+  wire [17:0]        ni_ll = ni6[8:0] * ni6[8:0];
 
   reg              v7;
   reg              last7;
   reg              q7;
   reg              t_zero7;
   reg              n_zero7;
-  reg [17:0]       nr7;
-  reg [17:0]       ni7;
+  reg [17:0]       nr_hh7;
+  reg [17:0]       ni_hh7;
+  reg [18:0]       nr_hl7;
+  reg [18:0]       ni_hl7;
+  reg [17:0]       nr_ll7;
+  reg [17:0]       ni_ll7;
   reg signed [8:0] scale7;
   reg [9:0]        lt_a7;
 
@@ -365,8 +369,12 @@ module lsm_eval_datapath (
       q7 <= 1'b0;
       t_zero7 <= 1'b0;
       n_zero7 <= 1'b0;
-      nr7 <= 18'd0;
-      ni7 <= 18'd0;
+      nr_hh7 <= 18'd0;
+      ni_hh7 <= 18'd0;
+      nr_hl7 <= 19'd0;
+      ni_hl7 <= 19'd0;
+      nr_ll7 <= 18'd0;
+      ni_ll7 <= 18'd0;
       scale7 <= 9'sd0;
       lt_a7 <= 10'd0;
     end else begin
@@ -375,36 +383,27 @@ module lsm_eval_datapath (
       q7 <= q6;
       t_zero7 <= t_zero6;
       n_zero7 <= n_zero6;
-      nr7 <= nr_round[18:1];
-      ni7 <= ni_round[18:1];
-      scale7 <= $signed({4'd0, pn6}) + $signed({2'd0, delta_up6}) - 9'sd19;
+      nr_hh7 <= nr_hh;
+      ni_hh7 <= ni_hh;
+      nr_hl7 <= nr_hl;
+      ni_hl7 <= ni_hl;
+      nr_ll7 <= nr_ll;
+      ni_ll7 <= ni_ll;
+      scale7 <= scale6;
       lt_a7 <= lt_a6;
     end
   end
 
-  // stage 8: partial squares, each 18-bit value split at bit 9
-  wire signed [8:0]  nr_high = nr7[17:9];
-  wire signed [8:0]  ni_high = ni7[17:9];
-  wire signed [9:0]  nr_low = {1'b0, nr7[8:0]};
-  wire signed [9:0]  ni_low = {1'b0, ni7[8:0]};
-  wire signed [17:0] nr_hh = nr_high * nr_high;
-  wire signed [17:0] ni_hh = ni_high * ni_high;
-  wire signed [18:0] nr_hl = nr_high * nr_low;
-  wire signed [18:0] ni_hl = ni_high * ni_low;
-  wire [17:0]        nr_ll = nr7[8:0] * nr7[8:0];
-  wire [17:0]        ni_ll = ni7[8:0] * ni7[8:0];
+  // stage 8: Q = Nr^2 + Ni^2
+  wire [35:0] q_sum = {nr_hh7, 18'd0} + {{7{nr_hl7[18]}}, nr_hl7, 10'd0} + {18'd0, nr_ll7}
+                    + {ni_hh7, 18'd0} + {{7{ni_hl7[18]}}, ni_hl7, 10'd0} + {18'd0, ni_ll7};
 
   reg              v8;
   reg              last8;
   reg              q8;
   reg              t_zero8;
   reg              n_zero8;
-  reg [17:0]       nr_hh8;
-  reg [17:0]       ni_hh8;
-  reg [18:0]       nr_hl8;
-  reg [18:0]       ni_hl8;
-  reg [17:0]       nr_ll8;
-  reg [17:0]       ni_ll8;
+  reg [33:0]       power8;
   reg signed [8:0] scale8;
   reg [9:0]        lt_a8;
 
@@ -415,12 +414,7 @@ module lsm_eval_datapath (
       q8 <= 1'b0;
       t_zero8 <= 1'b0;
       n_zero8 <= 1'b0;
-      nr_hh8 <= 18'd0;
-      ni_hh8 <= 18'd0;
-      nr_hl8 <= 19'd0;
-      ni_hl8 <= 19'd0;
-      nr_ll8 <= 18'd0;
-      ni_ll8 <= 18'd0;
+      power8 <= 34'd0;
       scale8 <= 9'sd0;
       lt_a8 <= 10'd0;
     end else begin
@@ -429,27 +423,44 @@ module lsm_eval_datapath (
       q8 <= q7;
       t_zero8 <= t_zero7;
       n_zero8 <= n_zero7;
-      nr_hh8 <= nr_hh;
-      ni_hh8 <= ni_hh;
-      nr_hl8 <= nr_hl;
-      ni_hl8 <= ni_hl;
-      nr_ll8 <= nr_ll;
-      ni_ll8 <= ni_ll;
+      power8 <= q_sum[33:0];
       scale8 <= scale7;
       lt_a8 <= lt_a7;
     end
   end
 
-  // stage 9: Q = Nr^2 + Ni^2
-  wire [35:0] q_sum = {nr_hh8, 18'd0} + {{7{nr_hl8[18]}}, nr_hl8, 10'd0} + {18'd0, nr_ll8}
-                    + {ni_hh8, 18'd0} + {{7{ni_hl8[18]}}, ni_hl8, 10'd0} + {18'd0, ni_ll8};
+  // stage 9: lg(Q), whose leading one lies at bit 30 to 33
+  reg [1:0]  q_lead;
+  reg [7:0]  q_fraction;
+  wire [9:0] lt_q;
+
+  always @(*) begin
+    if (power8[33]) begin
+      q_lead = 2'd3;
+      q_fraction = power8[32:25];
+    end else if (power8[32]) begin
+      q_lead = 2'd2;
+      q_fraction = power8[31:24];
+    end else if (power8[31]) begin
+      q_lead = 2'd1;
+      q_fraction = power8[30:23];
+    end else begin
+      q_lead = 2'd0;
+      q_fraction = power8[29:22];
+    end
+  end
+
+  lsm_eval_log2 u_log2_q (
+    .fraction(q_fraction),
+    .value(lt_q)
+  );
 
   reg              v9;
   reg              last9;
   reg              q9;
   reg              t_zero9;
   reg              n_zero9;
-  reg [33:0]       power9;
+  reg [15:0]       lg_q9;
   reg signed [8:0] scale9;
   reg [9:0]        lt_a9;
 
@@ -460,7 +471,7 @@ module lsm_eval_datapath (
       q9 <= 1'b0;
       t_zero9 <= 1'b0;
       n_zero9 <= 1'b0;
-      power9 <= 34'd0;
+      lg_q9 <= 16'd0;
       scale9 <= 9'sd0;
       lt_a9 <= 10'd0;
     end else begin
@@ -469,80 +480,23 @@ module lsm_eval_datapath (
       q9 <= q8;
       t_zero9 <= t_zero8;
       n_zero9 <= n_zero8;
-      power9 <= q_sum[33:0];
+      lg_q9 <= {6'd30 + {4'd0, q_lead}, lt_q};
       scale9 <= scale8;
       lt_a9 <= lt_a8;
     end
   end
 
-  // stage 10: lg(Q), whose leading one lies at bit 30 to 33
-  reg [1:0]  q_lead;
-  reg [7:0]  q_fraction;
-  wire [9:0] lt_q;
-
-  always @(*) begin
-    if (power9[33]) begin
-      q_lead = 2'd3;
-      q_fraction = power9[32:25];
-    end else if (power9[32]) begin
-      q_lead = 2'd2;
-      q_fraction = power9[31:24];
-    end else if (power9[31]) begin
-      q_lead = 2'd1;
-      q_fraction = power9[30:23];
-    end else begin
-      q_lead = 2'd0;
-      q_fraction = power9[29:22];
-    end
-  end
-
-  lsm_eval_log2 u_log2_q (
-    .fraction(q_fraction),
-    .value(lt_q)
-  );
-
-  reg              v10;
-  reg              last10;
-  reg              q10;
-  reg              t_zero10;
-  reg              n_zero10;
-  reg [15:0]       lg_q10;
-  reg signed [8:0] scale10;
-  reg [9:0]        lt_a10;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v10 <= 1'b0;
-      last10 <= 1'b0;
-      q10 <= 1'b0;
-      t_zero10 <= 1'b0;
-      n_zero10 <= 1'b0;
-      lg_q10 <= 16'd0;
-      scale10 <= 9'sd0;
-      lt_a10 <= 10'd0;
-    end else begin
-      v10 <= v9;
-      last10 <= last9;
-      q10 <= q9;
-      t_zero10 <= t_zero9;
-      n_zero10 <= n_zero9;
-      lg_q10 <= {6'd30 + {4'd0, q_lead}, lt_q};
-      scale10 <= scale9;
-      lt_a10 <= lt_a9;
-    end
-  end
-
-  // stage 11: d, saturated
+  // stage 10: d, saturated
   // lg(A) is 25 * 1024 + LT, since A always has its leading one at bit 25.
-  wire signed [19:0] lg_a = 20'sd25600 + $signed({10'd0, lt_a10});
-  wire signed [19:0] lg_diff = $signed({4'd0, lg_q10}) - (lg_a <<< 1);
-  wire signed [19:0] d_wide = (lg_diff >>> 1) + $signed({scale10, 10'd0});
+  wire signed [19:0] lg_a = 20'sd25600 + $signed({10'd0, lt_a9});
+  wire signed [19:0] lg_diff = $signed({4'd0, lg_q9}) - (lg_a <<< 1);
+  wire signed [19:0] d_wide = (lg_diff >>> 1) + $signed({scale9, 10'd0});
   reg  [15:0]        d_value;
 
   always @(*) begin
-    if (t_zero10)
+    if (t_zero9)
       d_value = 16'h0000;
-    else if (n_zero10)
+    else if (n_zero9)
       d_value = 16'h8000;
     else if (d_wide > 20'sd32767)
       d_value = 16'h7fff;
@@ -552,6 +506,26 @@ module lsm_eval_datapath (
       d_value = d_wide[15:0];
   end
 
+  reg        v10;
+  reg        last10;
+  reg        q10;
+  reg [15:0] d10;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v10 <= 1'b0;
+      last10 <= 1'b0;
+      q10 <= 1'b0;
+      d10 <= 16'd0;
+    end else begin
+      v10 <= v9;
+      last10 <= last9;
+      q10 <= q9;
+      d10 <= d_value;
+    end
+  end
+
+  // stage 11: the bin's d, held for the tracker
   reg        v11;
   reg        last11;
   reg        q11;
@@ -567,7 +541,7 @@ module lsm_eval_datapath (
       v11 <= v10;
       last11 <= last10;
       q11 <= q10;
-      d11 <= d_value;
+      d11 <= d10;
     end
   end
 
