@@ -175,7 +175,8 @@ module lsm_eval_datapath (
   reg        t_zero3;
   reg [31:0] tr3;
   reg [31:0] ti3;
-  reg [5:0]  shift_a3;
+  reg        a_moves3;
+  reg [5:0]  align_shift3;
   reg [5:0]  shift_t3;
   reg [6:0]  delta_up3;
   reg [25:0] a3;
@@ -189,7 +190,8 @@ module lsm_eval_datapath (
       t_zero3 <= 1'b0;
       tr3 <= 32'd0;
       ti3 <= 32'd0;
-      shift_a3 <= 6'd0;
+      a_moves3 <= 1'b0;
+      align_shift3 <= 6'd0;
       shift_t3 <= 6'd0;
       delta_up3 <= 7'd0;
       a3 <= 26'd0;
@@ -201,7 +203,8 @@ module lsm_eval_datapath (
       t_zero3 <= t_zero2;
       tr3 <= tr_round[32:1];
       ti3 <= ti_round[32:1];
-      shift_a3 <= !delta_pos ? 6'd0 : (delta > 8'sd63) ? 6'd63 : delta[5:0];
+      a_moves3 <= delta_pos;
+      align_shift3 <= delta_pos ? ((delta > 8'sd63) ? 6'd63 : delta[5:0]) : ((delta_neg > 8'd63) ? 6'd63 : delta_neg[5:0]);
       shift_t3 <= delta_pos ? 6'd0 : (delta_neg > 8'd63) ? 6'd63 : delta_neg[5:0];
       delta_up3 <= delta_pos ? delta[6:0] : 7'd0;
       a3 <= a2;
@@ -210,14 +213,16 @@ module lsm_eval_datapath (
   end
 
   // stage 4: N = Ar + T at the common exponent
-  // Only one of A and T is shifted, and its rounding bit goes in as the carry
-  // of the single adder.
-  wire [30:0]        a_align = {a3, 5'd0} >> shift_a3;
+  // Only one of A and T is shifted, so both share one shifter, and the rounding
+  // bit of the shifted one goes in as the carry of the single adder.
+  wire signed [32:0] a_ext = {2'd0, a3, 5'd0};
   wire signed [32:0] tr_ext = {tr3, 1'b0};
   wire signed [32:0] ti_ext = {ti3, 1'b0};
-  wire signed [32:0] tr_align = tr_ext >>> shift_t3;
+  wire signed [32:0] moving = a_moves3 ? a_ext : tr_ext;
+  wire signed [32:0] fixed = a_moves3 ? tr_ext : a_ext;
+  wire signed [32:0] moved = moving >>> align_shift3;
   wire signed [32:0] ti_align = ti_ext >>> shift_t3;
-  wire [31:0]        nr_sum = {2'd0, a_align[30:1]} + tr_align[32:1] + {31'd0, a_align[0] | tr_align[0]};
+  wire [31:0]        nr_sum = fixed[32:1] + moved[32:1] + {31'd0, moved[0]};
   wire [31:0]        ni_sum = ti_align[32:1] + {31'd0, ti_align[0]};
 
   reg        v4;
