@@ -358,7 +358,7 @@ The FFT of a lane (sequencer, twiddle ROM and two datapaths):
 
 .. code-block:: verilog
 
-   module lsm_fft (input clk, input rst_n,
+   module lsm_fft (input clk, input rst_n, input scan_en,
      input start, input abort, input [15:0] peak_ref, input [15:0] peak_res,
      output busy, output done, output [3:0] exp_ref, output [3:0] exp_res,
      output mem_men, output mem_wen, output mem_ren, output [7:0] mem_addr,
@@ -526,10 +526,14 @@ with a non-default rule of double width and spacing. Each lane has a root
 clock gate, enabled while the lane is enabled or not yet idle, while BIST runs
 and while a read-back is pending. The evaluator's datapath has its own gate,
 which opens on any request and stays open for a pass. Each lane port has its
-own branch, enabled while any lane of its bus is enabled or busy. Synthesis
-adds enable gating below these gates. Every clock gate takes ``scan_en`` on its
-test pin. ``hclk`` only feeds the bridge and the fabric-side synchronizers in
-the centre.
+own branch, enabled while any lane of its bus is enabled or busy. Below the
+root gate, each memory wrapper gates its read register with the macro read, and
+each FFT datapath gates its four group registers with their loads. The FFT
+read register that feeds them has a gate of its own, held open, so that in
+simulation it is clocked in the same delta as the registers it feeds.
+Synthesis adds enable gating below these gates. Every clock gate takes
+``scan_en`` on its test pin. ``hclk`` only feeds the bridge and the fabric-side
+synchronizers in the centre.
 
 The macros of a lane are clocked from its root gate through a short tree that
 arrives 0.9 to 1.2 ns before the lane's registers. At the slow corner the

@@ -2,6 +2,7 @@
 module lsm_fft (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         start,
   input         abort,
   input  [15:0] peak_ref,
@@ -70,6 +71,7 @@ module lsm_fft (
   lsm_fft_datapath u_ref (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (abort),
     .rdata       (ref_rdata),
     .load        (load),
@@ -87,6 +89,7 @@ module lsm_fft (
   lsm_fft_datapath u_res (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (abort),
     .rdata       (res_rdata),
     .load        (load),

@@ -8,6 +8,7 @@
 module lsm_fft_datapath (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         clear,
   input  [63:0] rdata,
   input  [3:0]  load,
@@ -31,21 +32,56 @@ module lsm_fft_datapath (
   reg  [63:0] hold_c;
   reg  [63:0] hold_d;
 
-  // read register and group collection
-  always @(posedge clk) begin
-    read_word <= rdata;
-    if (load[0])
-      word_a <= read_word;
-    if (load[1])
-      word_b <= read_word;
-    if (load[2])
-      word_c <= read_word;
-    if (load[3]) begin
-      hold_a <= word_a;
-      hold_b <= word_b;
-      hold_c <= word_c;
-      hold_d <= read_word;
+  // group clocks
+  // Each group register is clocked on its load alone, so that synthesis keeps
+  // no hold multiplexer on it. The read register has a gate of its own, held
+  // open, so that in simulation it takes its edge in the same delta as the
+  // registers it feeds. Its source must sit behind a gate too, as the memory
+  // wrappers' read registers do.
+  wire       read_clk;
+  wire [3:0] load_clk;
+
+  lsm_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_load
+      lsm_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (load[group]),
+        .scan_en (scan_en),
+        .gclk    (load_clk[group])
+      );
     end
+  endgenerate
+
+  // read register and group collection
+  always @(posedge read_clk) begin
+    read_word <= rdata;
+  end
+
+  always @(posedge load_clk[0]) begin
+    word_a <= read_word;
+  end
+
+  always @(posedge load_clk[1]) begin
+    word_b <= read_word;
+  end
+
+  always @(posedge load_clk[2]) begin
+    word_c <= read_word;
+  end
+
+  always @(posedge load_clk[3]) begin
+    hold_a <= word_a;
+    hold_b <= word_b;
+    hold_c <= word_c;
+    hold_d <= read_word;
   end
 
   // The shared controls and the twiddle are registered again in each

@@ -197,6 +197,7 @@ module lsm_lane #(
   lsm_fft u_fft (
     .clk(gclk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .start(fft_start),
     .abort(fft_abort),
     .peak_ref(peak_ref),

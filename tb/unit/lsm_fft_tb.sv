@@ -30,6 +30,7 @@ module lsm_fft_tb;
   lsm_fft dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (start),
     .abort     (abort),
     .peak_ref  (peak_ref),
@@ -79,10 +80,22 @@ module lsm_fft_tb;
       macro_ref_dout <= ref_mem[pin_addr];
       macro_res_dout <= res_mem[pin_addr];
     end
-    if (macro_read) begin
-      ref_rdata <= macro_ref_dout;
-      res_rdata <= macro_res_dout;
-    end
+  end
+
+  // The read register stands behind a clock gate, as in the memory wrappers,
+  // so that it reaches the datapath in the same simulation delta as there.
+  wire read_clk;
+
+  lsm_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (macro_read),
+    .scan_en (1'b0),
+    .gclk    (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    ref_rdata <= macro_ref_dout;
+    res_rdata <= macro_res_dout;
   end
 
   // vectors
