@@ -146,7 +146,7 @@ module lsm_eval_datapath (
     end
   end
 
-  // stage 3: T normalised and rounded, alignment shifts, qualification, LT of A
+  // stage 3: T normalised and rounded, alignment shifts, qualification
   // The shift keeps one extra bit below bit 0 of T for the rounding increment.
   // G's exponent is added here, in the cycle where the earlier pipeline read it.
   wire signed [74:0] tr_wide = {tr2, 30'd0};
@@ -158,12 +158,6 @@ module lsm_eval_datapath (
   wire signed [7:0]  delta = delta_base2 + $signed({3'd0, g_exp}) + $signed({2'd0, pt2});
   wire               delta_pos = (delta > 8'sd0);
   wire [7:0]         delta_neg = -delta;
-  wire [9:0]         lt_a;
-
-  lsm_eval_log2 u_log2_a (
-    .fraction(a2[24:17]),
-    .value(lt_a)
-  );
 
   wire qualify = !mx_zero2 &&
                  (floor_zero || (sxx_lead2 > floor_lead) ||
@@ -180,7 +174,6 @@ module lsm_eval_datapath (
   reg [5:0]  shift_t3;
   reg [6:0]  delta_up3;
   reg [25:0] a3;
-  reg [9:0]  lt_a3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,7 +188,6 @@ module lsm_eval_datapath (
       shift_t3 <= 6'd0;
       delta_up3 <= 7'd0;
       a3 <= 26'd0;
-      lt_a3 <= 10'd0;
     end else begin
       v3 <= v2;
       last3 <= last2;
@@ -208,7 +200,6 @@ module lsm_eval_datapath (
       shift_t3 <= delta_pos ? 6'd0 : (delta_neg > 8'd63) ? 6'd63 : delta_neg[5:0];
       delta_up3 <= delta_pos ? delta[6:0] : 7'd0;
       a3 <= a2;
-      lt_a3 <= lt_a;
     end
   end
 
@@ -232,7 +223,7 @@ module lsm_eval_datapath (
   reg [31:0] nr4;
   reg [31:0] ni4;
   reg [6:0]  delta_up4;
-  reg [9:0]  lt_a4;
+  reg [7:0]  a_fraction4;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,7 +234,7 @@ module lsm_eval_datapath (
       nr4 <= 32'd0;
       ni4 <= 32'd0;
       delta_up4 <= 7'd0;
-      lt_a4 <= 10'd0;
+      a_fraction4 <= 8'd0;
     end else begin
       v4 <= v3;
       last4 <= last3;
@@ -252,7 +243,7 @@ module lsm_eval_datapath (
       nr4 <= nr_sum;
       ni4 <= ni_sum;
       delta_up4 <= delta_up3;
-      lt_a4 <= lt_a3;
+      a_fraction4 <= a3[24:17];
     end
   end
 
@@ -271,7 +262,7 @@ module lsm_eval_datapath (
   reg [31:0] ni5;
   reg [4:0]  pn5;
   reg [6:0]  delta_up5;
-  reg [9:0]  lt_a5;
+  reg [7:0]  a_fraction5;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +275,7 @@ module lsm_eval_datapath (
       ni5 <= 32'd0;
       pn5 <= 5'd0;
       delta_up5 <= 7'd0;
-      lt_a5 <= 10'd0;
+      a_fraction5 <= 8'd0;
     end else begin
       v5 <= v4;
       last5 <= last4;
@@ -295,7 +286,7 @@ module lsm_eval_datapath (
       ni5 <= ni4;
       pn5 <= n_lead[4:0];
       delta_up5 <= delta_up4;
-      lt_a5 <= lt_a4;
+      a_fraction5 <= a_fraction4;
     end
   end
 
@@ -315,7 +306,7 @@ module lsm_eval_datapath (
   reg [17:0]       nr6;
   reg [17:0]       ni6;
   reg signed [8:0] scale6;
-  reg [9:0]        lt_a6;
+  reg [7:0]        a_fraction6;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,7 +318,7 @@ module lsm_eval_datapath (
       nr6 <= 18'd0;
       ni6 <= 18'd0;
       scale6 <= 9'sd0;
-      lt_a6 <= 10'd0;
+      a_fraction6 <= 8'd0;
     end else begin
       v6 <= v5;
       last6 <= last5;
@@ -337,7 +328,7 @@ module lsm_eval_datapath (
       nr6 <= nr_round[18:1];
       ni6 <= ni_round[18:1];
       scale6 <= $signed({4'd0, pn5}) + $signed({2'd0, delta_up5}) - 9'sd19;
-      lt_a6 <= lt_a5;
+      a_fraction6 <= a_fraction5;
     end
   end
 
@@ -360,12 +351,12 @@ module lsm_eval_datapath (
   reg              n_zero7;
   reg [17:0]       nr_hh7;
   reg [17:0]       ni_hh7;
-  reg [18:0]       nr_hl7;
-  reg [18:0]       ni_hl7;
+  reg [17:0]       nr_hl7;
+  reg [17:0]       ni_hl7;
   reg [17:0]       nr_ll7;
   reg [17:0]       ni_ll7;
   reg signed [8:0] scale7;
-  reg [9:0]        lt_a7;
+  reg [7:0]        a_fraction7;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -376,12 +367,12 @@ module lsm_eval_datapath (
       n_zero7 <= 1'b0;
       nr_hh7 <= 18'd0;
       ni_hh7 <= 18'd0;
-      nr_hl7 <= 19'd0;
-      ni_hl7 <= 19'd0;
+      nr_hl7 <= 18'd0;
+      ni_hl7 <= 18'd0;
       nr_ll7 <= 18'd0;
       ni_ll7 <= 18'd0;
       scale7 <= 9'sd0;
-      lt_a7 <= 10'd0;
+      a_fraction7 <= 8'd0;
     end else begin
       v7 <= v6;
       last7 <= last6;
@@ -390,18 +381,23 @@ module lsm_eval_datapath (
       n_zero7 <= n_zero6;
       nr_hh7 <= nr_hh;
       ni_hh7 <= ni_hh;
-      nr_hl7 <= nr_hl;
-      ni_hl7 <= ni_hl;
+      nr_hl7 <= nr_hl[17:0];
+      ni_hl7 <= ni_hl[17:0];
       nr_ll7 <= nr_ll;
       ni_ll7 <= ni_ll;
       scale7 <= scale6;
-      lt_a7 <= lt_a6;
+      a_fraction7 <= a_fraction6;
     end
   end
 
   // stage 8: Q = Nr^2 + Ni^2
-  wire [35:0] q_sum = {nr_hh7, 18'd0} + {{7{nr_hl7[18]}}, nr_hl7, 10'd0} + {18'd0, nr_ll7}
-                    + {ni_hh7, 18'd0} + {{7{ni_hl7[18]}}, ni_hl7, 10'd0} + {18'd0, ni_ll7};
+  // Bit 1 of a square is always 0, so it is not read.
+  wire [17:0] nr_hh_bits = {nr_hh7[17:2], 1'b0, nr_hh7[0]};
+  wire [17:0] ni_hh_bits = {ni_hh7[17:2], 1'b0, ni_hh7[0]};
+  wire [17:0] nr_ll_bits = {nr_ll7[17:2], 1'b0, nr_ll7[0]};
+  wire [17:0] ni_ll_bits = {ni_ll7[17:2], 1'b0, ni_ll7[0]};
+  wire [35:0] q_sum = {nr_hh_bits, 18'd0} + {{8{nr_hl7[17]}}, nr_hl7, 10'd0} + {18'd0, nr_ll_bits}
+                    + {ni_hh_bits, 18'd0} + {{8{ni_hl7[17]}}, ni_hl7, 10'd0} + {18'd0, ni_ll_bits};
 
   reg              v8;
   reg              last8;
@@ -410,7 +406,7 @@ module lsm_eval_datapath (
   reg              n_zero8;
   reg [33:0]       power8;
   reg signed [8:0] scale8;
-  reg [9:0]        lt_a8;
+  reg [7:0]        a_fraction8;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,7 +417,7 @@ module lsm_eval_datapath (
       n_zero8 <= 1'b0;
       power8 <= 34'd0;
       scale8 <= 9'sd0;
-      lt_a8 <= 10'd0;
+      a_fraction8 <= 8'd0;
     end else begin
       v8 <= v7;
       last8 <= last7;
@@ -430,11 +426,12 @@ module lsm_eval_datapath (
       n_zero8 <= n_zero7;
       power8 <= q_sum[33:0];
       scale8 <= scale7;
-      lt_a8 <= lt_a7;
+      a_fraction8 <= a_fraction7;
     end
   end
 
-  // stage 9: lg(Q), whose leading one lies at bit 30 to 33
+  // stage 9: lg(Q), whose leading one lies at bit 30 to 33, and the rest of d
+  // lg(A) is 25 * 1024 + LT, since A always has its leading one at bit 25.
   reg [1:0]  q_lead;
   reg [7:0]  q_fraction;
   wire [9:0] lt_q;
@@ -460,14 +457,21 @@ module lsm_eval_datapath (
     .value(lt_q)
   );
 
-  reg              v9;
-  reg              last9;
-  reg              q9;
-  reg              t_zero9;
-  reg              n_zero9;
-  reg [15:0]       lg_q9;
-  reg signed [8:0] scale9;
-  reg [9:0]        lt_a9;
+  wire [9:0] lt_a;
+
+  lsm_eval_log2 u_log2_a (
+    .fraction(a_fraction8),
+    .value(lt_a)
+  );
+
+  reg               v9;
+  reg               last9;
+  reg               q9;
+  reg               t_zero9;
+  reg               n_zero9;
+  reg [1:0]         q_lead9;
+  reg [8:0]         lt_q_half9;
+  reg signed [17:0] offset9;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -476,26 +480,24 @@ module lsm_eval_datapath (
       q9 <= 1'b0;
       t_zero9 <= 1'b0;
       n_zero9 <= 1'b0;
-      lg_q9 <= 16'd0;
-      scale9 <= 9'sd0;
-      lt_a9 <= 10'd0;
+      q_lead9 <= 2'd0;
+      lt_q_half9 <= 9'd0;
+      offset9 <= 18'sd0;
     end else begin
       v9 <= v8;
       last9 <= last8;
       q9 <= q8;
       t_zero9 <= t_zero8;
       n_zero9 <= n_zero8;
-      lg_q9 <= {6'd30 + {4'd0, q_lead}, lt_q};
-      scale9 <= scale8;
-      lt_a9 <= lt_a8;
+      q_lead9 <= q_lead;
+      lt_q_half9 <= lt_q[9:1];
+      offset9 <= $signed({scale8, 10'd0}) - $signed({9'd0, lt_a}) - 19'sd25600;
     end
   end
 
-  // stage 10: d, saturated
-  // lg(A) is 25 * 1024 + LT, since A always has its leading one at bit 25.
-  wire signed [19:0] lg_a = 20'sd25600 + $signed({10'd0, lt_a9});
-  wire signed [19:0] lg_diff = $signed({4'd0, lg_q9}) - (lg_a <<< 1);
-  wire signed [19:0] d_wide = (lg_diff >>> 1) + $signed({scale9, 10'd0});
+  // stage 10: d = floor(lg(Q) / 2) - lg(A) + 1024 scale, saturated
+  wire [14:0]        lg_q_half = {6'd30 + {4'd0, q_lead9}, lt_q_half9};
+  wire signed [19:0] d_wide = $signed({5'd0, lg_q_half}) + offset9;
   reg  [15:0]        d_value;
 
   always @(*) begin
@@ -592,34 +594,34 @@ module lsm_eval_datapath (
   end
 
   // stage 13: margin = rsh(d_min * 24660, 14)
-  wire signed [31:0] d_ext = {{16{d_final12[15]}}, d_final12};
+  wire signed [30:0] d_ext = {{15{d_final12[15]}}, d_final12};
 
   reg               done13;
   reg               novalid13;
   reg [8:0]         worst13;
-  reg signed [31:0] product13;
+  reg signed [30:0] product13;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done13 <= 1'b0;
       novalid13 <= 1'b0;
       worst13 <= 9'd0;
-      product13 <= 32'sd0;
+      product13 <= 31'sd0;
     end else begin
       done13 <= done12;
       novalid13 <= novalid12;
       worst13 <= worst12;
       product13 <= (d_ext <<< 14) + (d_ext <<< 13) + (d_ext <<< 6) + (d_ext <<< 4) + (d_ext <<< 2)
-                   + 32'sd8192;
+                   + 31'sd8192;
     end
   end
 
-  wire signed [17:0] margin_wide = product13[31:14];
+  wire signed [16:0] margin_wide = product13[30:14];
 
   assign result_valid = done13;
   assign result_novalid = novalid13;
   assign result_bin = worst13;
-  assign result_margin = (margin_wide > 18'sd32767) ? 16'h7fff :
-                         (margin_wide < -18'sd32768) ? 16'h8000 : margin_wide[15:0];
+  assign result_margin = (margin_wide > 17'sd32767) ? 16'h7fff :
+                         (margin_wide < -17'sd32768) ? 16'h8000 : margin_wide[15:0];
 
 endmodule
