@@ -20,9 +20,12 @@ gave 91,260. This implementation therefore builds ``LANES`` = 2, with lane 0
 west and lane 1 east of the centre. The RTL, the model and the register map
 keep the four-lane form, and ``LANES`` = 4 still elaborates.
 
-The RTL is frozen at commit 8e1f859, the last commit that changed ``rtl/``.
-A later RTL change needs a reason from a sign-off report, a review finding or
-a failing test, and is recorded in the run table.
+The RTL was frozen for release 1.0 at commit 8e1f859. The freeze was lifted
+for release 1.1 to recover area without cutting function, so that a four-lane
+build fits the sign-off machine and the two-lane block shrinks. Section
+Datapath pipelines states what changed. A later RTL change needs a reason from
+a sign-off report, a review finding or a failing test, and is recorded in the
+run table.
 
 The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the
@@ -328,6 +331,42 @@ last, and grants again only when the last beat and the result are through.
 Eval requests go first; a read-back is granted only when no pass is asked
 for. Results go back on a broadcast chain through the lane ports.
 
+Datapath pipelines
+------------------
+
+Other units see only the port timing of the next section. Inside, the
+arithmetic units are pipelined as below since release 1.1. The area recovery
+changed how the stages are cut, never a port's cycle or a result bit, and
+every product stays exact before its rounding.
+
+The FFT's complex multiplier takes three real products instead of four. Its
+first stage registers z, zr + zi and the twiddle sums wr + wi and wi - wr. The
+second forms k1 = wr (zr + zi), k2 = zr (wi - wr) and k3 = zi (wr + wi) and
+rounds re = rsh(k1 - k3, 15) and im = rsh(k1 + k2, 15). Release 1.0 registered
+eight 16 x 8 partial products in the first stage and summed them in the
+second. The twiddle ROM folds the index to an eighth of the wave before its
+first register and looks up two 65-entry tables (r = 0 to 64) in its second
+stage, swapping cosine and sine for r above 64. The four group registers of
+each FFT datapath and the hold registers are clocked through gates opened by
+their load bits, and the read register behind a gate that is always open, so
+that all of them sit at the same depth of the tree.
+
+The averager registers whole 18 x 18 products in the first stage of its cross
+and square units, where release 1.0 split them at bit 9. S_xx has one value a
+bin, so one normaliser serves both of its steps: the new power in odd cycles
+and the average in even ones. The update datapaths are as wide as a mantissa
+times 2^8 needs (MW + 8 bits), and the power memories' bin addresses come from
+the cycle count. Write data outside a write cycle is not defined.
+
+The evaluator forms G S_xy as one product a component in its first stage and
+finds the leading one of T in the second. A and T share one alignment shifter,
+since the sign of delta shifts only one of them, and d waits one stage before
+the tracker, so a bin's result comes in the same cycle as before.
+
+The SRAM wrappers register a two-bit write mask for the buffers, one bit for
+each half-word, and the two BIST data bits of the even and odd columns, in
+place of 64 copies each.
+
 Unit interfaces
 ---------------
 
@@ -341,12 +380,13 @@ A_BIST_CLK joins A_CLK.
 .. code-block:: verilog
 
    module lsm_sram_256x64 (input clk, input rst_n, input test_mode,
-     input men, input wen, input ren, input [7:0] addr, input [63:0] din,
-     input [63:0] bm, output [63:0] dout,
+     input scan_en, input men, input wen, input ren, input [7:0] addr,
+     input [63:0] din, input [1:0] bm, output [63:0] dout,
      input bist_en, input bist_men, input bist_wen, input bist_ren,
-     input [7:0] bist_addr, input [63:0] bist_din, input [63:0] bist_bm);
-   // lsm_sram_512x64: addr and bist_addr [8:0]
-   // lsm_sram_512x32: addr [8:0], data and masks [31:0]
+     input [7:0] bist_addr, input [1:0] bist_din, input [63:0] bist_bm);
+   // bm: one bit for each half-word; bist_din: {odd columns, even columns}
+   // lsm_sram_512x64: addr and bist_addr [8:0], bm [63:0]
+   // lsm_sram_512x32: addr [8:0], din, dout, bm and bist_bm [31:0]
 
    module lsm_clock_gate (input clk, input enable, input scan_en, output gclk);
    module lsm_sync #(parameter WIDTH = 1) (input clk, input rst_n,
@@ -454,7 +494,7 @@ read-back beat and drops its request.
    module lsm_mbist (input clk, input rst_n, input start,
      output busy, output done, output [5:0] fail,
      output bist_en, output [5:0] bist_men, output bist_wen, output bist_ren,
-     output [8:0] bist_addr, output [63:0] bist_din,
+     output [8:0] bist_addr, output [1:0] bist_din,
      input [63:0] ref0_dout, input [63:0] ref1_dout, input [63:0] res0_dout,
      input [63:0] res1_dout, input [63:0] sxy_dout, input [31:0] sxx_dout);
 
