@@ -391,7 +391,7 @@ the other set. Otherwise ``overrun`` pulses and the set is filled again.
 
 .. code-block:: verilog
 
-   module lsm_averager (input clk, input rst_n,
+   module lsm_averager (input clk, input rst_n, input scan_en,
      input start, input abort, input load, input [2:0] avg_shift,
      input [3:0] exp_ref, input [3:0] exp_res,
      output busy, output done,
@@ -531,6 +531,8 @@ root gate, each memory wrapper gates its read register with the macro read, and
 each FFT datapath gates its four group registers with their loads. The FFT
 read register that feeds them has a gate of its own, held open, so that in
 simulation it is clocked in the same delta as the registers it feeds.
+The averager gates its window registers and the power words it has read with
+the odd cycles of a bin.
 Synthesis adds enable gating below these gates. Every clock gate takes
 ``scan_en`` on its test pin. ``hclk`` only feeds the bridge and the fabric-side
 synchronizers in the centre.

@@ -7,6 +7,7 @@
 module lsm_averager (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         start,
   input         abort,
   input         load,
@@ -141,27 +142,40 @@ module lsm_averager (
   assign busy = busy_q;
   assign done = done_q;
 
-  // buffer samples
-  reg half1;
-  reg half2;
-  reg half3;
+  // window clock
+  // The window registers are clocked only on their load, in place of a hold
+  // multiplexer on every bit. Whatever they take in must not change on that
+  // edge, because in simulation the gated edge comes a delta after clk.
+  wire window_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  lsm_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (busy_q & cycle[0]),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  // buffer samples
+  // The half of a read word is bit 8 of its bin, taken four cycles before the
+  // load. buf_bin moves only at the end of even cycles, so it is steady on the
+  // window clock.
+  reg half_next;
+  reg half;
+
+  always @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      half1 <= 1'b0;
-      half2 <= 1'b0;
-      half3 <= 1'b0;
+      half_next <= 1'b0;
+      half <= 1'b0;
     end else begin
-      half1 <= buf_bin[8];
-      half2 <= half1;
-      half3 <= half2;
+      half_next <= buf_bin[8];
+      half <= half_next;
     end
   end
 
   // The wrapper holds a read word for two cycles, so the window takes the
   // new sample straight from it.
-  wire [31:0] ref_sample = half3 ? ref_rdata[63:32] : ref_rdata[31:0];
-  wire [31:0] res_sample = half3 ? res_rdata[63:32] : res_rdata[31:0];
+  wire [31:0] ref_sample = half ? ref_rdata[63:32] : ref_rdata[31:0];
+  wire [31:0] res_sample = half ? res_rdata[63:32] : res_rdata[31:0];
 
   // window 2 X[k] - X[k-1] - X[k+1]
   reg [31:0] ref_centre;
@@ -182,7 +196,7 @@ module lsm_averager (
     end
   endfunction
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_centre <= 32'd0;
       ref_left <= 32'd0;
@@ -192,7 +206,7 @@ module lsm_averager (
       wx_im <= 18'd0;
       wy_re <= 18'd0;
       wy_im <= 18'd0;
-    end else if (busy_q & cycle[0]) begin
+    end else begin
       ref_centre <= ref_sample;
       ref_left <= ref_centre;
       res_centre <= res_sample;
@@ -241,6 +255,7 @@ module lsm_averager (
   lsm_avg_update #(.WIDTH(35), .MW(26), .PAIR(0)) u_update_xx (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .value(power),
     .second(cycle[0]),
     .base(base_xx),
@@ -257,6 +272,7 @@ module lsm_averager (
   lsm_avg_update #(.WIDTH(36), .MW(29), .PAIR(1)) u_update_xy (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .value(cross_power),
     .second(cycle[0]),
     .base(base_xy),

@@ -12,6 +12,7 @@ module lsm_avg_update #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input  [WIDTH-1:0] value,
   input              second,
   input  [6:0]       base,
@@ -75,10 +76,32 @@ module lsm_avg_update #(
   wire [AW:0]   start_wide = {start_top, start_point};
   wire [AW:0]   average_wide = start_wide + step_shifted[AW+1:1] + step_shifted[0];
 
-  always @(posedge clk or negedge rst_n) begin
+  // stored word
+  // The stored word is clocked only in odd cycles, in place of a hold
+  // multiplexer on every bit. It comes from the memory wrapper's read
+  // register, which has a gate of its own, so in simulation both take the
+  // same delta. load changes only as a block starts, in an even cycle.
+  wire held_clk;
+
+  lsm_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (second),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_first <= {MW{1'b0}};
       held_second <= {MW{1'b0}};
+    end else begin
+      held_first <= load ? {MW{1'b0}} : old_first;
+      held_second <= load ? {MW{1'b0}} : old_second;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       old_larger <= 1'b0;
       old_larger1 <= 1'b0;
       drop <= 6'd0;
@@ -92,8 +115,6 @@ module lsm_avg_update #(
       average <= {AW{1'b0}};
     end else begin
       if (second) begin
-        held_first <= load ? {MW{1'b0}} : old_first;
-        held_second <= load ? {MW{1'b0}} : old_second;
         old_larger <= old_wins;
         drop <= old_wins ? (stored_expo - fresh_expo) : (fresh_expo - stored_expo);
         joint <= old_wins ? stored_expo : fresh_expo;

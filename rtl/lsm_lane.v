@@ -241,6 +241,7 @@ module lsm_lane #(
   lsm_averager u_averager (
     .clk(gclk),
     .rst_n(lane_rst_n),
+    .scan_en(scan_en),
     .start(avg_start),
     .abort(avg_abort),
     .load(avg_load),

@@ -38,7 +38,7 @@ module lsm_averager_tb;
   wire [63:0] sxy_rdata;
 
   lsm_averager dut (
-    .clk(clk), .rst_n(rst_n), .start(start), .abort(abort), .load(load),
+    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .start(start), .abort(abort), .load(load),
     .avg_shift(avg_shift), .exp_ref(exp_ref), .exp_res(exp_res),
     .busy(busy), .done(done),
     .buf_men(buf_men), .buf_ren(buf_ren), .buf_addr(buf_addr),
