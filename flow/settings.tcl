@@ -34,10 +34,11 @@ set aspect 5.0
 # core corner sits on the row, site and track grids.
 set margin_y 3.78
 set margin_x 19.2
-# The two-lane outline is frozen with the RTL, from the cell area after the clock tree and repair (runs,
-# route-l2-frozen). Any other lane count is sized from the plan and the growth of its own netlist.
+# The two-lane outline is frozen with the RTL, from the cell area after the clock tree and repair. Release
+# 1.1 measured 1,441,965 um2 on the release 1.0 outline (runs, area-recovery). Any other lane count is sized
+# from the plan and the growth of its own netlist.
 set frozen_lanes 2
-set frozen_cell_um2 1738300
+set frozen_cell_um2 1441965
 set lane_cells_um2 600000
 set centre_cells_um2 300000
 set scan_growth 1.15

@@ -40,13 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
-# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4914.72 um for the frozen
+# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4668.96 um for the frozen
 # two-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
 # sources lie on the straps' centres.
 [power]
 workload = "test=$workload"
-sources.VDD = [["TopMetal1", 402.06, 491.40], ["TopMetal1", 1221.16, 491.40], ["TopMetal1", 2040.26, 491.40], ["TopMetal1", 2859.36, 491.40], ["TopMetal1", 3678.46, 491.40], ["TopMetal1", 4497.56, 491.40]]
-sources.VSS = [["TopMetal1", 417.06, 491.40], ["TopMetal1", 1236.16, 491.40], ["TopMetal1", 2055.26, 491.40], ["TopMetal1", 2874.36, 491.40], ["TopMetal1", 3693.46, 491.40], ["TopMetal1", 4512.56, 491.40]]
+sources.VDD = [["TopMetal1", 381.58, 466.83], ["TopMetal1", 1159.74, 466.83], ["TopMetal1", 1937.90, 466.83], ["TopMetal1", 2716.06, 466.83], ["TopMetal1", 3494.22, 466.83], ["TopMetal1", 4272.38, 466.83]]
+sources.VSS = [["TopMetal1", 396.58, 466.83], ["TopMetal1", 1174.74, 466.83], ["TopMetal1", 1952.90, 466.83], ["TopMetal1", 2731.06, 466.83], ["TopMetal1", 3509.22, 466.83], ["TopMetal1", 4287.38, 466.83]]
 
 # Crossings
 [[crossing]]
