@@ -204,3 +204,72 @@ the same way, with the routed layout of run signoff-l2-frozen at hand.
        to 64%.
      - floorplan check, sign-off placement figures
 
+
+Review of the area recovery
+---------------------------
+
+The area recovery for release 1.1 changed how the FFT multiplier, the
+averager's products and normaliser and the evaluator's first stages are cut,
+and added clock gates on the FFT and averager registers with a load enable.
+The specification's section Datapath pipelines stated this first. The review
+took only the requirements, the specification and the RTL change from release
+1.0, and checked the arithmetic with bit-level models of the old and new RTL
+(FFT multiplier for all 16-bit z and every twiddle, 300,000 evaluator bins,
+200,000 averager updates): none differed. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The FFT multiplier's second stage now holds three 16 x 17 products and
+       their sum. A single 16 x 16 product in one stage had missed the clock
+       after placement before, so ``out_re[15]`` with z = (16384, 16384) and
+       t = 1 was expected to miss 130 MHz.
+     - high
+     - None needed: measured, the path meets the clock after routing (the
+       multiplier is not among the worst paths of the release 1.1 layout).
+       Had it failed, the twiddle sums would have come from the ROM and six
+       17 x 8 partial products would have been registered.
+     - sign-off slack of release 1.1, ``lsm_fft_tb`` multiplier check
+   * - 22
+     - The cross unit's first stage, the square unit and the evaluator's
+       first stage each hold a whole multiplier, where release 1.0 split them.
+     - medium
+     - None needed: every stage meets the clock at all corners after routing.
+     - sign-off slack of release 1.1
+   * - 23
+     - The specification's floorplan, DFT and power figures still described
+       release 1.0: at the old outline the smaller netlist would fill the core
+       to under 60%, against the 62% target.
+     - medium
+     - The outline is derived again from the new cell area at 62% and 5:1,
+       and the floorplan, chain and power figures are those of release 1.1.
+     - floorplan check, ``make power``, sign-off placement figures
+   * - 24
+     - The averager's S_xx write data differs from release 1.0 in the cycle
+       before and after each write (bin k's exponent in cycle 2k + 23), which
+       contradicted the claim that every port keeps its timing.
+     - low
+     - The specification names this as the one port difference. The memories
+       ignore data without a write, and any comparison of old and new write
+       data is qualified by the write enable.
+     - ``lsm_averager_tb``, top-level testbench
+   * - 25
+     - Wording: "four group registers" (three collection and four hold
+       registers on four gates), the cross unit's "whole products" (it
+       registers their sum and copies it), and "half-word" for a 32-bit half.
+       The review also held that the always-open gate on the FFT read register
+       answers no race, since the cell model's gated clock rises before any
+       non-blocking update.
+     - low
+     - Reworded. The open gate stays: without it the FFT unit bench failed
+       100 of 102 checks on the gated registers, so the race is real in the
+       RTL model, and the gate also keeps the read register at the tree depth
+       of the registers it feeds.
+     - ``lsm_fft_tb``

@@ -336,8 +336,10 @@ Datapath pipelines
 
 Other units see only the port timing of the next section. Inside, the
 arithmetic units are pipelined as below since release 1.1. The area recovery
-changed how the stages are cut, never a port's cycle or a result bit, and
-every product stays exact before its rounding.
+changed how the stages are cut, never a result bit, and every product stays
+exact before its rounding. Every port keeps its timing cycle for cycle with
+one exception: the averager's write data to the power memories now differs
+from release 1.0 in cycles without a write, which the memories ignore.
 
 The FFT's complex multiplier takes three real products instead of four. Its
 first stage registers z, zr + zi and the twiddle sums wr + wi and wi - wr. The
@@ -346,13 +348,15 @@ rounds re = rsh(k1 - k3, 15) and im = rsh(k1 + k2, 15). Release 1.0 registered
 eight 16 x 8 partial products in the first stage and summed them in the
 second. The twiddle ROM folds the index to an eighth of the wave before its
 first register and looks up two 65-entry tables (r = 0 to 64) in its second
-stage, swapping cosine and sine for r above 64. The four group registers of
-each FFT datapath and the hold registers are clocked through gates opened by
-their load bits, and the read register behind a gate that is always open, so
-that all of them sit at the same depth of the tree.
+stage, swapping cosine and sine for r above 64. Each FFT datapath clocks its
+three collection registers and its four hold registers through four gates
+opened by the load bits, and its read register behind a gate that is always
+open, so that all of them sit at the same depth of the tree.
 
-The averager registers whole 18 x 18 products in the first stage of its cross
-and square units, where release 1.0 split them at bit 9. S_xx has one value a
+The averager's cross unit registers the sum or difference of its two whole
+18 x 18 products in its first stage and copies it in the second, and the
+square unit registers whole squares, where release 1.0 registered partial
+products split at bit 9. S_xx has one value a
 bin, so one normaliser serves both of its steps: the new power in odd cycles
 and the average in even ones. The update datapaths are as wide as a mantissa
 times 2^8 needs (MW + 8 bits), and the power memories' bin addresses come from
@@ -364,8 +368,8 @@ since the sign of delta shifts only one of them, and d waits one stage before
 the tracker, so a bin's result comes in the same cycle as before.
 
 The SRAM wrappers register a two-bit write mask for the buffers, one bit for
-each half-word, and the two BIST data bits of the even and odd columns, in
-place of 64 copies each.
+each 32-bit half of the word, and the two BIST data bits of the even and odd
+columns, in place of 64 copies each.
 
 Unit interfaces
 ---------------
@@ -384,7 +388,7 @@ A_BIST_CLK joins A_CLK.
      input [63:0] din, input [1:0] bm, output [63:0] dout,
      input bist_en, input bist_men, input bist_wen, input bist_ren,
      input [7:0] bist_addr, input [1:0] bist_din, input [63:0] bist_bm);
-   // bm: one bit for each half-word; bist_din: {odd columns, even columns}
+   // bm: one bit for each 32-bit half; bist_din: {odd columns, even columns}
    // lsm_sram_512x64: addr and bist_addr [8:0], bm [63:0]
    // lsm_sram_512x32: addr [8:0], din, dout, bm and bist_bm [31:0]
 
@@ -568,9 +572,11 @@ and while a read-back is pending. The evaluator's datapath has its own gate,
 which opens on any request and stays open for a pass. Each lane port has its
 own branch, enabled while any lane of its bus is enabled or busy. Below the
 root gate, each memory wrapper gates its read register with the macro read, and
-each FFT datapath gates its four group registers with their loads. The FFT
-read register that feeds them has a gate of its own, held open, so that in
-simulation it is clocked in the same delta as the registers it feeds.
+each FFT datapath gates its collection and hold registers with their loads.
+The FFT read register that feeds them has a gate of its own, held open, so
+that in RTL simulation it is clocked in the same delta as the registers it
+feeds (without it the FFT unit bench saw the gated registers take the next
+word).
 The averager gates its window registers and the power words it has read with
 the odd cycles of a bin.
 Synthesis adds enable gating below these gates. Every clock gate takes
