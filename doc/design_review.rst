@@ -232,16 +232,22 @@ took only the requirements, the specification and the RTL change from release
        after placement before, so ``out_re[15]`` with z = (16384, 16384) and
        t = 1 was expected to miss 130 MHz.
      - high
-     - None needed: measured, the path meets the clock after routing (the
-       multiplier is not among the worst paths of the release 1.1 layout).
-       Had it failed, the twiddle sums would have come from the ROM and six
-       17 x 8 partial products would have been registered.
-     - sign-off slack of release 1.1, ``lsm_fft_tb`` multiplier check
+     - Measured instead of changed. The two-lane layout meets it with
+       +0.441 ns at the slow corner (run signoff-l2-r11). In the four-lane
+       placement trial it is the worst path, -0.842 ns before the tree and
+       repair, of which about 2.7 ns is two long nets of lane 2. The
+       four-lane build must watch this path, and the review's fix (twiddle
+       sums from the ROM, six 17 x 8 partial products registered) is its
+       fallback.
+     - sign-off slack of release 1.1, run place-l4-r11, ``lsm_fft_tb``
+       multiplier check
    * - 22
      - The cross unit's first stage, the square unit and the evaluator's
        first stage each hold a whole multiplier, where release 1.0 split them.
      - medium
-     - None needed: every stage meets the clock at all corners after routing.
+     - Measured instead of changed. The cross unit's first stage is the
+       worst setup path of the two-lane layout, +0.398 ns at the slow corner
+       (run signoff-l2-r11), and every stage meets the clock at all corners.
      - sign-off slack of release 1.1
    * - 23
      - The specification's floorplan, DFT and power figures still described

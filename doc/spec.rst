@@ -621,28 +621,29 @@ times (5.0 against 20.6 mW at full load). The data, address and mask pins,
 whose Liberty energy hardly depends on A_MEN, and the leakage of 198 or
 396 nW a macro stay with the timer.
 
-With ``LANES`` = 2 the final layout gives these figures (run power-l2-closure,
-on the layout of run signoff-l2-closure):
+With ``LANES`` = 2 the final layout of release 1.1 gives these figures (run
+power-l2-r11, on the layout of run signoff-l2-r11):
 
 ==========  ==========================================  ========  ========  =========
 Workload    Window                                      Cells     Macros    Total
 ==========  ==========================================  ========  ========  =========
-Full load   21,840 cycles from 100 us, both lanes fed   78.62 mW  22.28 mW  100.90 mW
-One lane    21,840 cycles from 100 us, lane 0 fed       42.04 mW  11.15 mW  53.19 mW
-Idle        8,000 cycles from 5 us, lanes off and       5.19 mW   0.003 mW  5.19 mW
+Full load   21,840 cycles from 100 us, both lanes fed   56.47 mW  22.31 mW  78.78 mW
+One lane    21,840 cycles from 100 us, lane 0 fed       30.83 mW  11.16 mW  41.99 mW
+Idle        8,000 cycles from 5 us, lanes off and       4.97 mW   0.003 mW  4.97 mW
             register traffic on the AHB-Lite port
 ==========  ==========================================  ========  ========  =========
 
 The full-load and one-lane windows open once every fed lane has decided on
 its first block, which loads the averages, and span three block periods.
-Idle standard-cell power is 6.6% of full load. One active lane is 52.7%,
+Idle standard-cell power is 8.8% of full load. One active lane is 53.3%,
 which misses the 35% limit, and no two-lane build can meet it. One of two
 lanes draws the shared part plus one lane, and that is never less than half
-of full load. The figures split into a shared part of 5.5 mW and 47.7 mW a
+of full load. The figures split into a shared part of 5.2 mW and 36.8 mW a
 lane. The budget of 35% was set for the plan's four lanes, and from that
-split one of four lanes would draw about 27% of full load, which is an
-estimate from run power-l2-closure and was not measured. The miss
-stands open.
+split one of four lanes would draw about 27.6% of full load, which is an
+estimate from run power-l2-r11 and was not measured. The miss stands open.
+Release 1.0 drew 100.90 mW at full load, 53.19 mW with one lane and 5.19 mW
+idle (run power-l2-closure).
 
 Sign-off's power group takes the whole run and its timer's figures as they
 stand, giving 104.9 mW at full load, 56.6 mW with one lane and 7.7 mW idle
@@ -673,7 +674,7 @@ DFT
 Full scan uses mux-D flip-flops (sg13g2_sdfrbpq_1). There are 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``), four in each lane region and four in
 the centre, of at most 1,400 flip-flops each. With ``LANES`` = 2 we keep the
-20 chains and give each lane region eight of them, which puts about 780
+20 chains and give each lane region eight of them, which puts about 600
 flip-flops on a lane chain. The centre keeps four, and the ``hclk`` flip-flops
 of the bridge fill one of these on their own. The chains are stitched by
 placement after the first global placement. A chain stays in one clock domain
@@ -693,14 +694,13 @@ it, and the kit has no full-adder cell), so the core is
 6,450 x 1,290 um. The outline is frozen with the RTL, from the area measured
 after the tree and repair.
 
-With ``LANES`` = 2 the cells measured 1.738 mm2 after the tree and repair,
-against 1.389 mm2 synthesized (run route-l2-frozen). With the 1.205 mm2 of
-the twelve macros the core is (1.738 + 1.205) / 0.62 = 4.747 mm2, which at
-5:1 gives 258 rows of 3.78 um, a core of 4,876.32 x 975.24 um and a die of
-4,914.72 x 982.80 um. This outline is frozen. The cell area was measured on
-the earlier outline; on the frozen one the tree, repair and ECO add a little
-more, and the final utilization is 62.2%, which we accept. The floorplan
-check holds utilization to 64%. Any lane count other than two is still sized
+With ``LANES`` = 2 the cells of release 1.1 measured 1.442 mm2 after the
+tree and repair, against 1.169 mm2 synthesized, on the outline of release 1.0
+(runs, area-recovery). With the 1.205 mm2 of the twelve macros the core is
+(1.442 + 1.205) / 0.62 = 4.270 mm2, which at 5:1 gives 245 rows of 3.78 um, a
+core of 4,630.56 x 926.10 um and a die of 4,668.96 x 933.66 um. This outline
+is frozen. Release 1.0 was frozen in the same way from 1.738 mm2, at
+4,914.72 x 982.80 um. The floorplan check holds utilization to 64%. Any lane count other than two is still sized
 from the plan (600,000 um2 a lane and 300,000 um2 for the centre) or from its
 netlist's growth, whichever is larger.
 
@@ -726,16 +726,16 @@ at its channel's mouth, one register stage away from the pin band. Macros keep
 a 20 um halo, and back-to-back macros stand 20 um apart. Every region is held
 to a placed density of at most 75%.
 
-With ``LANES`` = 2 the core is only 975 um tall, so each lane's macros stand
+With ``LANES`` = 2 the core is only 926 um tall, so each lane's macros stand
 in two columns of 785 um: REF0, REF1 and S_xy in the outer one, RES0, RES1
 and S_xx in the inner one, each stack 633 um tall from REF0's top edge to the
 power memories' bottom edge. The north band above the macros is 93 um and
-the south channel below them 249 um. The two columns stand 140 um apart: the
+the south channel below them 200 um. The two columns stand 140 um apart: the
 macros block Metal2 to Metal4, so every vertical wire between the north band,
 the two pin channels and the south channel passes between the columns or round
 them, and a 20 um gap overflowed at global routing (Runs, route-column-gap).
-A lane region is 2,228 um wide, of which the macro columns with their gap take
-1,709 um and the logic column the remaining 499 um.
+A lane region is 2,105 um wide, of which the macro columns with their gap take
+1,709 um and the logic column the remaining 396 um.
 
 ========  ==========================================================================
 Edge      Pins
