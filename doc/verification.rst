@@ -351,9 +351,38 @@ check now leaves ``scan_out`` out, and the scan shift simulation covers it.
 Mutants
 -------
 
-Sign-off's mutant draw catches 26 of 30 mutants over all modules (86.7%,
-the bar is 85%) and 17 of 20 in control logic (85%, the bar is 70%). At commit
-6e71ed7 it was 23 of 30. The order check catches one cycle more per FFT pass
+The mutant draw follows the RTL, so the area recovery of release 1.1 drew a
+new set. On the release 1.1 RTL sign-off catches 28 of 30 over all modules
+(93.3%, the bar is 85%) and 18 of 20 in control logic (90%, the bar is 70%),
+run signoff-l2-r11. The bench was locked during that job, so the four
+survivors got no new test. What each would need:
+
+========  ============================================  ===============================================
+Mutant    Change                                        Test it needs
+========  ============================================  ===============================================
+24        the test pin of the residual FFT's third      none in functional operation: the third
+          load gate stuck at 1, so ``word_c`` loads     collection register is read only in the cycle
+          every cycle                                   after its load, when it still holds that word.
+                                                        A scan test of the gate's test pin, or a check
+                                                        that the gate stays shut outside its load
+98        (control) lane 1 reads buffer REF0 while      an assertion that a buffer of the capture set
+          capturing into it                             is never read, or a power check of the read
+                                                        enables; the read word is never selected
+32        the evaluator's N = 0 flag stuck at 0         a bin at exactly minus one whose d, taken
+                                                        through the logarithm of Q = 0 instead of the
+                                                        flag, does not saturate the margin as -32768
+                                                        does; not yet worked out
+101       (control) the capture counter without its     a four-state run that reads the counter before
+          reset                                         the first block clears it, as the reset check
+                                                        does for the control outputs
+========  ============================================  ===============================================
+
+The numbers are those of sign-off's draw (``mutants/mutants.csv`` of the
+run). The rest of this section describes the draw of release 1.0.
+
+Sign-off's mutant draw of release 1.0 caught 26 of 30 mutants over all
+modules (86.7%, the bar is 85%) and 17 of 20 in control logic (85%, the bar
+is 70%). At commit 6e71ed7 it was 23 of 30. The order check catches one cycle more per FFT pass
 in lane 0 (lane 0 asks late and lane 1 is served first), the minus-one bins of
 tiny power catch the constant of the evaluator's T shift (the worst bin moves
 from 0 to 91), and grid F of the ``enable`` run catches mutant 5.

@@ -241,6 +241,46 @@ paths and the reasons.
      - 0
      - 0
      - 1.748
+   * - syn-l4-r11
+     - 3228df7
+     - 4
+     - synthesis, area recovery (138,128 cells)
+     - -1.39 (tool estimate)
+     - -1,013
+     - n/a
+     - n/a
+     - n/a
+     - 2.158
+   * - cts-l2-r11-outline
+     - 3228df7
+     - 2
+     - clock tree on the release 1.0 outline, to size the new one
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 1.442
+   * - signoff-l2-r11
+     - 1a6e52e (layout), 41fb626 (record)
+     - 2
+     - whole sign-off, release 1.1
+     - +0.398
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - 1.454
+   * - place-l4-r11
+     - 3228df7
+     - 4
+     - placement trial, floorplan for more than two lanes
+     - -0.842
+     - -14.779
+     - -0.681
+     - 16 edges
+     - not run
+     - 2.607
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -280,5 +320,11 @@ Records
   minutes: sign-off passes, and every own check but the one-lane power budget,
   which is listed open) and ``release-1.0.txt`` (``signoff run --release`` on
   the final layout, ``SIGNOFF PASS``).
-- ``signoff.csv``: the figures of run signoff-l2-closure, which later whole
-  runs are compared with.
+- Area recovery and release 1.1: the cells of each unit and their causes,
+  the changes with the cells each saved, the four-lane synthesis of 138,128
+  cells, the outline derived again, the release's sign-off and power, and the
+  four-lane placement trial. Excerpts ``signoff-l2-r11.txt``,
+  ``power-l2-r11.txt``, ``place-lanes4-r11.txt`` and
+  ``make-signoff-r11.txt``.
+- ``signoff.csv``: the figures of run signoff-l2-r11 (release 1.1), which
+  later whole runs are compared with.
