@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lsm`` is a flat block of 4,914.72 x 982.80 um with two lanes, and the chip
+``lsm`` is a flat block of 4,668.96 x 933.66 um with two lanes (release 1.1), and the chip
 places it between the echo canceller and the modulator. It runs on two
 asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
 the AHB-Lite port, and has one supply. The ports, the register map and the
@@ -138,10 +138,10 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l2-closure gave
-0.389% (4.66 mV), with the block fed at the six taps above. At 1.25 times
-full load that becomes 0.49% (5.8 mV), so the block takes about a quarter of
-the 2%. The remaining 1.51% (18.2 mV) on each rail is left for the chip's
+signed off against 1.6% at the workload's power. Run signoff-l2-r11 gave
+0.288% (3.45 mV), with the block fed at the six taps above. At 1.25 times
+full load that becomes 0.36% (4.3 mV), so the block takes under a fifth of
+the 2%. The remaining 1.64% (19.7 mV) on each rail is left for the chip's
 TopMetal2 grid, bumps and package up to the taps, at 1.25 times the block's
 full-load current. Drops in a hierarchy add, so the chip must show its own
 share within that figure.
@@ -155,18 +155,18 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l2-closure):
+wires (run power-l2-r11):
 
 ==========  =========================  ========  ========  =========
 Workload    Activity                   Cells     Macros    Total
 ==========  =========================  ========  ========  =========
-Full load   both lanes fed             78.62 mW  22.28 mW  100.90 mW
-One lane    lane 0 fed, lane 1 off     42.04 mW  11.15 mW  53.19 mW
-Idle        lanes off, register port   5.19 mW   0.003 mW  5.19 mW
+Full load   both lanes fed             56.47 mW  22.31 mW  78.78 mW
+One lane    lane 0 fed, lane 1 off     30.83 mW  11.16 mW  41.99 mW
+Idle        lanes off, register port   4.97 mW   0.003 mW  4.97 mW
 ==========  =========================  ========  ========  =========
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own figure for full load is 104.9 mW.
+is not in these figures. Sign-off's own figure for full load is 74.6 mW.
 
 Scan test
 ---------
