@@ -139,9 +139,10 @@ Static drop
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
 signed off against 1.6% at the workload's power. Run signoff-l2-r11 gave
-0.288% (3.45 mV), with the block fed at the six taps above. At 1.25 times
-full load that becomes 0.36% (4.3 mV), so the block takes under a fifth of
-the 2%. The remaining 1.64% (19.7 mV) on each rail is left for the chip's
+0.288% (3.45 mV) at sign-off's own power of 74.6 mW, with the block fed at
+the six taps above. Scaled to our full-load figure of 78.78 mW and then by
+1.25 that becomes 0.38% (4.6 mV), so the block takes under a fifth of the
+2%. The remaining 1.62% (19.4 mV) on each rail is left for the chip's
 TopMetal2 grid, bumps and package up to the taps, at 1.25 times the block's
 full-load current. Drops in a hierarchy add, so the chip must show its own
 share within that figure.

@@ -646,12 +646,15 @@ Release 1.0 drew 100.90 mW at full load, 53.19 mW with one lane and 5.19 mW
 idle (run power-l2-closure).
 
 Sign-off's power group takes the whole run and its timer's figures as they
-stand, giving 104.9 mW at full load, 56.6 mW with one lane and 7.7 mW idle
-(runs power-signoff-l2-closure).
+stand, giving 74.6 mW at full load, 41.3 mW with one lane and 7.4 mW idle
+(runs power-signoff-l2-r11).
 Besides the macros, its timer adds the Liberty's unconditioned clock-pin
 energy of every flip-flop to the energy of the flip-flop's state, which counts
-most register clock energy twice. Its full-load figure is therefore above
-ours, and the static-drop check below stays on the safe side. None of these
+most register clock energy twice. In release 1.0 its full-load figure was
+above ours. In release 1.1 the cells shrank and the macros did not, so it is
+4% below ours, and the static drop that sign-off measures at its own power
+must be scaled up by 78.78 / 74.60 to stand for our full load (0.288% becomes
+0.304%, still far inside the limit). None of these
 figures contains glitch power, because the activity comes from simulation
 without cell delays.
 
