@@ -23,7 +23,8 @@ keep the four-lane form, and ``LANES`` = 4 still elaborates.
 The RTL was frozen for release 1.0 at commit 8e1f859. The freeze was lifted
 for release 1.1 to recover area without cutting function, so that a four-lane
 build fits the sign-off machine and the two-lane block shrinks. Section
-Datapath pipelines states what changed. A later RTL change needs a reason from
+Datapath pipelines states what changed. The RTL is frozen again at commit
+3228df7, the last commit of that job to change ``rtl/``. A later RTL change needs a reason from
 a sign-off report, a review finding or a failing test, and is recorded in the
 run table.
 

@@ -7,7 +7,8 @@ the about 150,000 that the sign-off machine takes in one level. The RTL freeze
 was lifted for this job to recover area without cutting function, so that a
 four-lane build fits, and the smaller two-lane block is released as 1.1. The
 goal was a four-lane synthesis with the flow's script of at most 140,000
-cells. It gave 138,128 (run syn-l4-r11).
+cells. It gave 138,128 (run syn-l4-r11). The RTL is frozen again at commit
+3228df7, the last commit of this job to change ``rtl/``.
 
 Where the cells were
 --------------------
@@ -222,3 +223,20 @@ path are two long nets (0.14 to 0.15 pF each), so its cells were spread
 apart by placement; its logic alone takes about 5.3 ns of the 7.69 ns period.
 The flow's repair after the tree normally takes such nets, but the trial
 stops before it, so this is the path the four-lane build must watch.
+
+make signoff and what was not run
+---------------------------------
+
+``make signoff`` ran once from a clean clone of commit 05f96c2 with an empty
+build folder, in 25 minutes (excerpt ``make-signoff-r11.txt``). Its layout
+and power report equal those of the runs above byte for byte. Sign-off read
+``SIGNOFF PASS`` (the lock check has nothing to compare in a clone on its
+own), and every own check passed except power, which fails on the one-lane
+budget listed in ``signoff/pending``.
+
+Not run for release 1.1: ``signoff run --release`` (made for release 1.0),
+and the four-lane flow after placement. The equivalence checker gave no
+answer on the old and new multiplier, the averager's removed counters and
+its whole-product stages, as said above. ``duplicates --change`` on the job
+found 26 pairs of similar places, all of one shape (register blocks, case
+tables, bench loops), and none was merged.
