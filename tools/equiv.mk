@@ -8,17 +8,31 @@ EQUIV_LAYOUT ?= $(FINAL_DB)
 
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_WALL=$(EQUIV_WALL) tools/equiv_run.sh
 
-.PHONY: equiv equiv-synth equiv-layout
+.PHONY: equiv equiv-synth equiv-layout equiv-layout-rtl equiv-layout-netlist
 
 equiv: equiv-synth equiv-layout
 
 equiv-synth: synth
 	$(EQUIV_RUN) plain $(EQUIV_DIR)/synth $(EQUIV_SYNTH) $(SYNTH_DIR)/stages $(RTL_FILES)
 
+# The layout netlist is proved equal to the synthesized one, which equiv-synth proves equal to the RTL, so
+# the two proofs together cover the layout netlist against the RTL. Since release 1.1 the direct proof
+# (equiv-layout-rtl) leaves the multipliers' compare points undecided within 300 s.
+equiv-layout: equiv-synth
+	$(MAKE) --no-print-directory equiv-layout-netlist
+
 # The layout database is named late, once the stage that writes it is known, so make is asked for it here.
-equiv-layout: synth
+define layout_netlist
 	$(MAKE) --no-print-directory $(EQUIV_LAYOUT)
 	mkdir -p $(EQUIV_DIR)/layout
 	EQUIV_DB=$(EQUIV_LAYOUT) EQUIV_NETLIST=$(EQUIV_DIR)/layout/lsm_layout.v $(PNR_RUN) tools/equiv_netlist.tcl \
 	    > $(EQUIV_DIR)/layout/netlist.log 2>&1 || { cat $(EQUIV_DIR)/layout/netlist.log; exit 1; }
+endef
+
+equiv-layout-netlist: synth
+	$(layout_netlist)
+	$(EQUIV_RUN) netlist $(EQUIV_DIR)/layout-netlist $(EQUIV_DIR)/layout/lsm_layout.v - $(EQUIV_SYNTH)
+
+equiv-layout-rtl: synth
+	$(layout_netlist)
 	$(EQUIV_RUN) scan $(EQUIV_DIR)/layout $(EQUIV_DIR)/layout/lsm_layout.v $(SYNTH_DIR)/stages $(RTL_FILES)

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Prove one netlist equal to the RTL: equiv_run.sh plain|scan FOLDER NETLIST STAGES RTL..
+# or to another netlist that is proved equal to the RTL: equiv_run.sh netlist FOLDER NETLIST - GOLDEN
 set -euo pipefail
 
 kind=$1
@@ -35,23 +36,30 @@ mkdir "$folder/in"
 # are held low.
 ref_options=()
 constants='{}'
-if [ "$kind" = scan ]; then
+if [ "$kind" = scan ] || [ "$kind" = netlist ]; then
     ref_options=(--remove-port scan_out)
     constants='{scan_en: 0, test_mode: 0}'
     "$here/equiv_drop_port.sh" scan_out < "$netlist" > "$folder/in/net.v"
 else
     cp "$netlist" "$folder/in/net.v"
 fi
-"$synth" ref --top lsm -G "LANES=${LANES:-2}" --language 1364-2005 "${lib_options[@]}" \
-    "${ref_options[@]}" --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@" \
-    > "$folder/ref.log" 2>&1 || { cat "$folder/ref.log"; exit 1; }
-cp -r "$stages" "$folder/in/stages"
+template=$here/equiv_job.yaml
+if [ "$kind" = netlist ]; then
+    # The golden is the synthesized netlist, proved equal to the RTL on its own, without its scan outputs.
+    "$here/equiv_drop_port.sh" scan_out < "$1" > "$folder/in/ref.v"
+    template=$here/equiv_job_netlist.yaml
+else
+    "$synth" ref --top lsm -G "LANES=${LANES:-2}" --language 1364-2005 "${lib_options[@]}" \
+        "${ref_options[@]}" --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@" \
+        > "$folder/ref.log" 2>&1 || { cat "$folder/ref.log"; exit 1; }
+    cp -r "$stages" "$folder/in/stages"
+fi
 
 # Job
 liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CONSTANTS@|$constants|" \
     -e "s|@THREADS@|${THREADS:-4}|" -e "s|@WALL@|${EQUIV_WALL:-300}|" \
-    "$here/equiv_job.yaml" > "$folder/job.yaml"
+    "$template" > "$folder/job.yaml"
 
 # Check
 cd "$folder"
