@@ -160,7 +160,18 @@ setup path is the averager's cross unit (+0.398 ns at the slow corner), then
 the FFT multipliers (+0.441 ns), which the review had flagged (findings 21
 and 22). Sign-off's RTL check still rests 342 of 37,911 compare points on
 random cycles, now on the cross unit's sum register (860 points on its
-partial products before); ``make equiv`` proves both netlists in full.
+partial products before). ``make equiv`` proves the synthesized netlist
+equal to the RTL, and the final netlist equal to the synthesized one.
+
+The first CI dry run on a clean clone of the release failed in one step:
+the equivalence checker gave no answer on the final netlist against the RTL
+within its 300 s budget (119 compare points in the multipliers' cones open,
+exit 2), where release 1.0 had passed in 15 s. The synthesized netlist
+against the RTL passed in 21 s, and the final netlist against the
+synthesized one passes in a second, so ``make equiv`` now proves the final
+netlist in those two steps (``tools/README.rst``, section Equivalence). With
+one NAND2 of the final netlist turned into a NOR2, the second step ends with
+exit 2 and fails.
 
 ==========================================  =====================  =====================
 Figure                                      release 1.0            release 1.1

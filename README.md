@@ -110,7 +110,7 @@ another run.
 | One-lane power | at most 35% of full load | 53.3% (open, never below 50% with two lanes) | power-l2-r11 |
 | Mutants | 85% and 70% in control | 93.3% (28 of 30) and 90% | signoff-l2-r11 |
 | Coverage | 90% lines and branches | 99.61% and 99.46% | signoff-l2-r11 |
-| Equivalence to the RTL | proved | synthesized and final netlists proved in full by `make equiv`; sign-off proves the final netlist equal to the synthesized one, and the synthesized one to the RTL except 342 of 37,911 compare points, which rest on random simulation | make equiv, signoff-l2-r11 |
+| Equivalence to the RTL | proved | `make equiv` proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one, both in full; sign-off proves the final netlist equal to the synthesized one, and the synthesized one to the RTL except 342 of 37,911 compare points, which rest on random simulation | make equiv, signoff-l2-r11 |
 
 The IR limit of 1.6% is the specification's 2% at 1.25 times full-load power,
 since static drop scales with current. The sign-off run feeds each rail at the
@@ -160,8 +160,10 @@ Known weaknesses:
   sign-off takes them, and are marked as estimates.
 - Sign-off's RTL check is not a full proof: 342 of 37,911 compare points (the
   averager's cross sum, `g_lane[*].u_lane.u_averager.u_cross.sum[*]`) rest on
-  20,000 random cycles. `make equiv` proves both netlists against the RTL in
-  full.
+  20,000 random cycles. `make equiv` proves the synthesized netlist against
+  the RTL and the final netlist against the synthesized one in full. The
+  direct proof of the final netlist against the RTL gives no answer since
+  release 1.1 (`tools/README.rst`).
 - Three bridge registers leave reset on `hresetn` itself. Their recovery and
   removal are timed, and the crossing stays listed as scheme "other", whose
   structure sign-off does not verify.
@@ -199,7 +201,7 @@ on the one-lane power budget alone.
 
 Other targets: `make place`, `make early` (early sign-off on the placed
 layout), `make check-floorplan`, `make check-scan`, `make reset-check`,
-`make equiv` (synthesized and final netlists against the RTL),
+`make equiv` (synthesized netlist against the RTL, final against synthesized),
 `make power-signoff` (sign-off's power for each workload),
 `make accuracy-full` (the whole accuracy sweep, about a minute),
 `make synth-units` (cells, flip-flops and area of each unit; `LANES=4` for
