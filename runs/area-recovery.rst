@@ -166,7 +166,8 @@ equal to the RTL, and the final netlist equal to the synthesized one.
 The first CI dry run on a clean clone of the release failed in one step:
 the equivalence checker gave no answer on the final netlist against the RTL
 within its 300 s budget (119 compare points in the multipliers' cones open,
-exit 2), where release 1.0 had passed in 15 s. The synthesized netlist
+exit 2), where release 1.0 had passed in 15 s. With a budget of 1,200 s at
+eight threads 58 points stayed open. The synthesized netlist
 against the RTL passed in 21 s, and the final netlist against the
 synthesized one passes in a second, so ``make equiv`` now proves the final
 netlist in those two steps (``tools/README.rst``, section Equivalence). With
