@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include tools/equiv.mk
 
-LANES     ?= 2
+LANES     ?= 4
 THREADS   ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 BUILD_DIR ?= build/lsm

@@ -4,7 +4,7 @@
 // to the evaluator, and results return outwards along the same ports. Each
 // lane port has its own clock branch, open while any lane of its bus is active.
 module lsm #(
-  parameter LANES = 2
+  parameter LANES = 4
 ) (
   input                 clk,
   input                 hclk,

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 90,000 cells for the two-lane build (the four-lane plan gave 110,000); the ceiling is twice that
-cells = 180000
+# planned size 110,000 cells for the four-lane build; the ceiling is twice that
+cells = 220000
 
 [timing]
 # crossings and asynchronous inputs are bounded by one core period
@@ -72,12 +72,14 @@ top_supply_layer = "TopMetal1"
 figure = "bench_lane_msps"
 min = 9.142857
 
-# latency: a block's last sample at the input register to its attenuation code at the output register
+# latency, the longest in any run: a block's last sample at the input register to its attenuation code at the output register
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7000
 
-# outline: 5:1 at 62% utilization from the cell area after the tree and repair, frozen at 4,914.72 x 982.80 um
+# outline: 5:1 at 62% utilization from the cell area after the tree and repair; for four lanes
+# a ceiling from the estimate (2.16 mm2 synthesized, growth up to 1.31, 2.41 mm2 of macros),
+# replaced by the frozen four-lane outline
 [[goal]]
 figure = "die_area_um2"
-max = 4831000
+max = 8600000
