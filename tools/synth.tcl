@@ -3,7 +3,7 @@
 set out [lindex $argv 0]
 set sdc [lindex $argv 1]
 set rtl [lrange $argv 2 end]
-set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 2}]
+set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 4}]
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
