@@ -217,6 +217,7 @@ foreach lane $lane_ids {
             -buffer_name $name -net_name $name]
         lappend branch [get_full_name $node]
         lappend nodes [get_pins [get_full_name $node]/A]
+        set group_node($lane,[lindex $group 0]) [get_full_name $node]
     }
     set box [$gate getBBox]
     set root [insert_buffer -buffer_cell $branch_buffer -load_pins $nodes \
@@ -253,6 +254,40 @@ foreach lane $lane_ids {
         }
     }
 }
+# Channel delay
+# The node of the middle channel stands nearest the root and sees the clock about 0.18 ns ahead of the
+# other two. Delay cells go in ahead of a node whose macros are over the aim by more than 0.1 ns, the
+# largest first that keeps them at the aim or above it less 0.05 ns.
+proc group_advance {lane first} {
+    global macro_advance_aim
+    set roles [dict get {REF0 {REF0 REF1} RES0 {RES0 RES1} S_XY {S_XY S_XX}} $first]
+    set times {}
+    dict for {name corners} [macro_advances [list $lane]] {
+        if {[macro_role [[ord::get_db_block] findInst $name]] in $roles} { lappend times [dict get $corners slow] }
+    }
+    tcl::mathfunc::min {*}$times
+}
+foreach lane $lane_ids {
+    foreach first {REF0 RES0 S_XY} {
+        foreach cell [lreverse $branch_delays] {
+            set before [group_advance $lane $first]
+            if {$before <= $macro_advance_aim + 0.1} break
+            set node $group_node($lane,$first)
+            set box [[$block findInst $node] getBBox]
+            set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $node/A] \
+                -location [list [um [$box xMin]] [um [$box yMin]]] \
+                -buffer_name ${node}_delay -net_name ${node}_delay]
+            set after [group_advance $lane $first]
+            if {$after < $macro_advance_aim - 0.05} {
+                remove_buffers [get_cells [get_full_name $delay]]
+            } else {
+                lappend branch [get_full_name $delay]
+                puts [format "lane %d: %s ahead of the %s node, advance %.3f to %.3f ns" $lane $cell $first $before $after]
+            }
+        }
+    }
+}
+
 detailed_placement
 set_dont_touch [get_cells [concat $pads $branch]]
 

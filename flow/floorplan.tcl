@@ -20,12 +20,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Outline
-if {$lanes == $frozen_lanes} {
-    set cells $frozen_cell_um2
+if {[dict exists $frozen_cell_um2 $lanes]} {
+    set cells [dict get $frozen_cell_um2 $lanes]
 } else {
-    set planned [expr {$lane_cells_um2 * $lanes + $centre_cells_um2}]
-    set grown [expr {$cell_area * $scan_growth * $tree_growth}]
-    set cells [expr {max($planned, $grown)}]
+    set cells [expr {$cell_area * $measured_growth}]
 }
 set core_area [expr {($cells + $macro_area) / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]

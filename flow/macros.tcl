@@ -96,6 +96,17 @@ foreach inst [lsm_macros] {
         [expr {min($core_x1, [$box xMax] / double($units) + $halo)}] [expr {min($core_y1, [$box yMax] / double($units) + $halo)}]]
 }
 
+# North band over the column
+# With one column a lane the macros block Metal2 to Metal4 over the whole stack, so a cell above the column
+# reaches the channels only round the column's end. The band over the column is kept free of cells, and the
+# lane's pins and input registers stand over the logic column.
+if {$lanes > 2} {
+    foreach lane $lane_ids {
+        lassign [dict get $placed $lane REF0] x0 y0 x1 y1
+        create_blockage -region [list [expr {$x0 - $halo}] [expr {$y1 + $halo}] [expr {$x1 + $halo}] $core_y1]
+    }
+}
+
 foreach lane $lane_ids {
     dict for {role box} [dict get $placed $lane] {
         puts [format "macro lane %d %-5s %-28s %-4s at %8.2f %8.2f" $lane $role [[$macro($lane,$role) getMaster] getName] \

@@ -15,7 +15,17 @@ foreach lane $lane_ids {
         lappend names {*}[bits $port [expr {12 * $lane}] 12]
     }
     lappend names {*}[bits code_atten [expr {6 * $lane}] 6] {*}[bits code_step [expr {4 * $lane}] 4] {*}[bits code_valid $lane 1]
-    set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" [expr {$lane_x0($lane) + $halo}] [expr {$lane_x1($lane) - $halo}]]
+    set pin_x0 [expr {$lane_x0($lane) + $halo}]
+    set pin_x1 [expr {$lane_x1($lane) - $halo}]
+    if {$lanes > 2} {
+        lassign [dict get $placed $lane REF0] column_x0 - column_x1
+        if {$lane_side($lane) eq "west"} {
+            set pin_x0 [expr {$column_x1 + 2 * $halo}]
+        } else {
+            set pin_x1 [expr {$column_x0 - 2 * $halo}]
+        }
+    }
+    set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" $pin_x0 $pin_x1]
 }
 
 # South: register port, interrupt and test mode at the centre

@@ -34,15 +34,11 @@ set aspect 5.0
 # core corner sits on the row, site and track grids.
 set margin_y 3.78
 set margin_x 19.2
-# The two-lane outline is frozen with the RTL, from the cell area after the clock tree and repair. Release
-# 1.1 measured 1,441,965 um2 on the release 1.0 outline (runs, area-recovery). Any other lane count is sized
-# from the plan and the growth of its own netlist.
-set frozen_lanes 2
-set frozen_cell_um2 1441965
-set lane_cells_um2 600000
-set centre_cells_um2 300000
-set scan_growth 1.15
-set tree_growth 1.175
+# The outline is frozen with the RTL, from the cell area after the clock tree and repair, measured on an
+# earlier outline (runs, area-recovery and four-lane-floorplan). Other lane counts are sized from their own
+# synthesized area and the growth measured at four lanes.
+set frozen_cell_um2 {2 1441965 4 2662853}
+set measured_growth 1.234
 set centre_width 420.0
 set track_x_pitch 0.48
 set track_y_pitch 0.42
@@ -100,7 +96,7 @@ foreach master $macro_masters {
 # Clock tree
 set cluster_size 8
 set tree_skew 0.2
-set clock_pad sg13g2_dlygate4sd2_1
+set clock_pad sg13g2_dlygate4sd3_1
 set branch_buffer sg13g2_buf_8
 set leaf_buffer sg13g2_buf_4
 set branch_delays {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
