@@ -40,13 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
-# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 4668.96 um for the frozen
-# two-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
+# The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 6445.44 um for the frozen
+# four-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
 # sources lie on the straps' centres.
 [power]
 workload = "test=$workload"
-sources.VDD = [["TopMetal1", 381.58, 466.83], ["TopMetal1", 1159.74, 466.83], ["TopMetal1", 1937.90, 466.83], ["TopMetal1", 2716.06, 466.83], ["TopMetal1", 3494.22, 466.83], ["TopMetal1", 4272.38, 466.83]]
-sources.VSS = [["TopMetal1", 396.58, 466.83], ["TopMetal1", 1174.74, 466.83], ["TopMetal1", 1952.90, 466.83], ["TopMetal1", 2731.06, 466.83], ["TopMetal1", 3509.22, 466.83], ["TopMetal1", 4287.38, 466.83]]
+sources.VDD = [["TopMetal1", 529.62, 644.49], ["TopMetal1", 1603.86, 644.49], ["TopMetal1", 2678.10, 644.49], ["TopMetal1", 3752.34, 644.49], ["TopMetal1", 4826.58, 644.49], ["TopMetal1", 5900.82, 644.49]]
+sources.VSS = [["TopMetal1", 544.62, 644.49], ["TopMetal1", 1618.86, 644.49], ["TopMetal1", 2693.10, 644.49], ["TopMetal1", 3767.34, 644.49], ["TopMetal1", 4841.58, 644.49], ["TopMetal1", 5915.82, 644.49]]
 
 # Crossings
 [[crossing]]
