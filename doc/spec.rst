@@ -12,13 +12,12 @@ response L = G S_xy / S_xx and finds the least distance of L from minus one
 over the channel. The lane's gain controller turns that margin into an
 attenuation code and a canceller step-size code.
 
-The top parameter ``LANES`` sets the size. The plan has four lanes, and two
-(the two-multiplex variant) are accepted if synthesis runs large. The first
-synthesis of four lanes gave 168,760 cells, against a planned 110,000 and
-about 150,000 that the sign-off machine takes in one level, and two lanes
-gave 91,260. This implementation therefore builds ``LANES`` = 2, with lane 0
-west and lane 1 east of the centre. The RTL, the model and the register map
-keep the four-lane form, and ``LANES`` = 4 still elaborates.
+The top parameter ``LANES`` sets the size. The plan has four lanes, and
+this implementation builds ``LANES`` = 4 since release 2.0, with lanes 0 and
+1 west and lanes 2 and 3 east of the centre. The first synthesis of four lanes
+gave 168,760 cells, so releases 1.0 and 1.1 built the two-multiplex variant
+(``LANES`` = 2), which stays rebuildable from the commit of release 1.1. The
+area recovery of release 1.1 brought four lanes to 138,128 synthesized cells.
 
 The RTL was frozen for release 1.0 at commit 8e1f859. The freeze was lifted
 for release 1.1 to recover area without cutting function, so that a four-lane
@@ -310,8 +309,8 @@ gain controller to the output register      10
 total                                       6,024
 ==========================================  ==================
 
-The latency limit is 7,000 cycles, so 14% is left with four lanes. With the
-two lanes built here a lane waits for one other lane at most, so the total is
+The latency limit is 7,000 cycles, so 14% is left with the four lanes built
+here. With two lanes a lane waits for one other lane at most, so the total is
 4,904 cycles. A lane is busy from the close of a block until its result
 arrives, so at the rated rate no block is dropped. A block that closes while the lane is busy is
 dropped, its capture set is reused, and the overrun flag is raised.
@@ -677,9 +676,8 @@ DFT
 
 Full scan uses mux-D flip-flops (sg13g2_sdfrbpq_1). There are 20 chains
 (``scan_in[19:0]``, ``scan_out[19:0]``), four in each lane region and four in
-the centre, of at most 1,400 flip-flops each. With ``LANES`` = 2 we keep the
-20 chains and give each lane region eight of them, which puts about 600
-flip-flops on a lane chain. The centre keeps four, and the ``hclk`` flip-flops
+the centre, of at most 1,400 flip-flops each. With ``LANES`` = 2 each lane region gets
+eight of the 20 chains instead. The centre keeps four, and the ``hclk`` flip-flops
 of the bridge fill one of these on their own. The chains are stitched by
 placement after the first global placement. A chain stays in one clock domain
 and never ends on a synchronizer's first stage. In ``test_mode`` the reset
@@ -691,60 +689,58 @@ Floorplan
 ---------
 
 The die is a 5:1 strip at 62% utilization of the core by cells and macros. The
-24 macros take 2.41 mm2. The first floorplan assumes 2.7 mm2 of cells after the
-clock tree and repair (about 20,000 scan flip-flops at 63.5 um2 are 1.27 mm2 of
-it, and the kit has no full-adder cell), so the core is
-(2.7 + 2.41) / 0.62 = 8.24 mm2, about 6,420 x 1,284 um, in a die of about
-6,450 x 1,290 um. The outline is frozen with the RTL, from the area measured
-after the tree and repair.
+24 macros take 2.41 mm2. The outline is frozen with the RTL, from the cell
+area measured after the clock tree and repair on an earlier outline.
 
-With ``LANES`` = 2 the cells of release 1.1 measured 1.442 mm2 after the
-tree and repair, against 1.169 mm2 synthesized, on the outline of release 1.0
-(runs, area-recovery). With the 1.205 mm2 of the twelve macros the core is
-(1.442 + 1.205) / 0.62 = 4.270 mm2, which at 5:1 gives 245 rows of 3.78 um, a
-core of 4,630.56 x 926.10 um and a die of 4,668.96 x 933.66 um. This outline
-is frozen. Release 1.0 was frozen in the same way from 1.738 mm2, at
-4,914.72 x 982.80 um. The floorplan check holds utilization to 64%. Any lane count other than two is still sized
-from the plan (600,000 um2 a lane and 300,000 um2 for the centre) or from its
-netlist's growth, whichever is larger.
+A clock-tree run of the four-lane netlist on the trial outline of 6,596.64 x
+1,319.22 um (run cts-l4-trial, runs four-lane-floorplan) measured 2.663 mm2 of
+cells after the tree and repair, against 2.158 mm2 synthesized, a growth of
+1.234. The core is then (2.663 + 2.410) / 0.62 = 8.182 mm2, which at 5:1
+gives 339 rows of 3.78 um, a core of 6,407.04 x 1,281.42 um and a die of
+6,445.44 x 1,288.98 um (8.308 mm2). This outline is frozen. A lane count
+without a frozen outline is sized from its synthesized area times the growth
+measured at four lanes. The two-lane outline of release 1.1 was frozen in the
+same way from 1.442 mm2, at 4,668.96 x 933.66 um. The floorplan check holds
+utilization to 64%.
 
 ======================  ==============  ====================================================
 Region                  Width           Contents
 ======================  ==============  ====================================================
-lane 0, lane 1          about 1,500 um  one lane each, from the west end
+lane 0, lane 1          1,497 um        one lane each, from the west end
 centre                  420 um          evaluator, register file, bridge, BIST sequencing
-lane 2, lane 3          about 1,500 um  one lane each, to the east end
+lane 2, lane 3          1,497 um        one lane each, to the east end
 ======================  ==============  ====================================================
 
 In each lane a 784 um macro column stands on the side away from the centre,
-and a logic column of about 675 um faces it. From north to south the column
-holds a 90 um band for the input registers, capture control, gain controller
-and code registers, then REF0 (pins facing south), a 180 um channel, REF1
-(pins facing north), RES0 (pins facing south), a second 180 um channel, RES1
-(pins facing north) and S_xy. S_xx stands in the logic column beside S_xy.
-Both power memories face the south channel (about 125 um to the core edge),
-which carries the averager's memory side and the spectrum bus. The two
-datapath channels are pin bands for the macro pin flip-flops, write
-multiplexers and hold cells. Each FFT datapath is placed in the logic column
-at its channel's mouth, one register stage away from the pin band. Macros keep
-a 20 um halo, and back-to-back macros stand 20 um apart. Every region is held
-to a placed density of at most 75%.
+and a logic column of 673 um faces it. From north to south the column holds
+REF0 (pins facing south), a 184 um channel, REF1 (pins facing north), RES0
+(pins facing south), a second 184 um channel, RES1 (pins facing north) and
+S_xy. S_xx stands in the logic column beside S_xy. Both power memories face
+the south channel (113 um to the core edge), which carries the averager's
+memory side and the spectrum bus. The two datapath channels are pin bands for
+the macro pin flip-flops, write multiplexers and hold cells. Each FFT datapath
+is placed in the logic column at its channel's mouth, one register stage away
+from the pin band. Macros keep a 20 um halo, and back-to-back macros stand
+20 um apart. Every region is held to a placed density of at most 75%.
+
+A 93 um band runs above the macros along the north edge. Over the logic
+column it holds the input registers, capture control, gain controller and code
+registers, below the lane's pins. Over the macro column it is kept free of
+cells. The macros block Metal2 to Metal4 and the only signal layer above them
+runs east to west, so a cell there reaches the channels only round the
+column's end. In the first four-lane trial the placer spread lane 2's
+reference FFT multiplier over both sides of REF0, and two of its nets took
+0.14 pF each (runs, four-lane-floorplan).
 
 With ``LANES`` = 2 the core is only 926 um tall, so each lane's macros stand
 in two columns of 785 um: REF0, REF1 and S_xy in the outer one, RES0, RES1
-and S_xx in the inner one, each stack 633 um tall from REF0's top edge to the
-power memories' bottom edge. The north band above the macros is 93 um and
-the south channel below them 200 um. The two columns stand 140 um apart: the
-macros block Metal2 to Metal4, so every vertical wire between the north band,
-the two pin channels and the south channel passes between the columns or round
-them, and a 20 um gap overflowed at global routing (Runs, route-column-gap).
-A lane region is 2,105 um wide, of which the macro columns with their gap take
-1,709 um and the logic column the remaining 396 um.
+and S_xx in the inner one, 140 um apart, with a 396 um logic column
+(release 1.1).
 
 ========  ==========================================================================
 Edge      Pins
 ========  ==========================================================================
-north     ``can_*`` and ``code_*`` of lane i above lane i, lanes 0 to 3 west to east
+north     ``can_*`` and ``code_*`` of lane i above lane i's logic column, lanes 0 to 3 west to east
 south     ``ahb_*``, ``irq`` and ``test_mode``, at the centre
 west      ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``scan_in``,
           ``scan_out``
