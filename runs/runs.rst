@@ -281,6 +281,46 @@ paths and the reasons.
      - 16 edges
      - not run
      - 2.607
+   * - place-l4-band
+     - 0d4cb9f (band only)
+     - 4
+     - placement, north band over the columns kept free, trial outline
+     - -0.369
+     - -0.948
+     - -0.685
+     - 9 edges
+     - not run
+     - 2.599
+   * - cts-l4-trial
+     - 0d4cb9f (band only)
+     - 4
+     - clock tree on the trial outline, to size the frozen one
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 2.663
+   * - route-l4-first
+     - 0d4cb9f (outline only)
+     - 4
+     - frozen outline, to the ECO round and GDS
+     - +0.411
+     - 0.000
+     - +0.112
+     - not read
+     - 0
+     - not read
+   * - route-l4
+     - 0d4cb9f
+     - 4
+     - frozen outline, pads and channel delay, to the ECO round and GDS
+     - +0.624
+     - 0.000
+     - +0.117
+     - 0
+     - 0
+     - 2.685
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -326,5 +366,7 @@ Records
   four-lane placement trial. Excerpts ``signoff-l2-r11.txt``,
   ``power-l2-r11.txt``, ``place-lanes4-r11.txt`` and
   ``make-signoff-r11.txt``.
+- Four-lane floorplan: the multiplier path of the trial and the north band,
+  the frozen four-lane outline, and the macro clock advance at four lanes.
 - ``signoff.csv``: the figures of run signoff-l2-r11 (release 1.1), which
   later whole runs are compared with.
