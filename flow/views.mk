@@ -38,7 +38,7 @@ view_check = ( cd $(1) && for file in $(VIEW_FILES) views.txt; do \
 view_must_fail = ! ( $(call view_check,$(VIEWS_BAD)/$(1)) ) > $(VIEWS_BAD)/$(1).log 2>&1 && \
     grep -e 'views-check: FAIL' -e 'is .* slow, .* fast' $(VIEWS_BAD)/$(1).log && grep -q -e '$(2)' $(VIEWS_BAD)/$(1).log
 
-.PHONY: views views-check views-bad-input integration-tables
+.PHONY: views views-check views-bad-input integration-tables handoff
 
 # Each session runs on THREADS threads, so the sessions go one at a time.
 .NOTPARALLEL: $(VIEWS_DIR)/views.txt
@@ -74,6 +74,24 @@ $(VIEWS_DIR)/lsm_pg.v: $(VIEW_SOURCE)
 $(VIEWS_DIR)/lsm.gds: $(VIEW_SOURCE)
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_SOURCE) $@
+
+# Hand-off copies
+# The abstract, the models and the constraints of each mode are committed in handoff/, and sign-off's
+# rebuilt group compares them with these copies, which leave out only the header line that names the
+# writing tool.
+HANDOFF_DIR   = $(BUILD_DIR)/handoff
+HANDOFF_FILES = lsm.lef $(foreach corner,$(VIEW_CORNERS),lsm_$(corner).lib) $(foreach mode,$(VIEW_MODES),lsm_$(mode).sdc)
+
+views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+$(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	mkdir -p $(HANDOFF_DIR)
+	sed '1{/generated-by/d}' $< > $@
+
+# Renews the committed copies from this build
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	mkdir -p handoff
+	cp $^ handoff/
 
 # Checks the views as they stand and builds none, so that a missing one fails.
 views-check:

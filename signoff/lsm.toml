@@ -40,6 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
+# Hand-off views committed in handoff/ (make handoff renews them), against the copies of this build
+[[rebuilt]]
+committed = "handoff/lsm*"
+built = "$build/handoff/lsm*"
+
 # The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 6445.44 um for the frozen
 # four-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
 # sources lie on the straps' centres.
