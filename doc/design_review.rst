@@ -279,3 +279,66 @@ took only the requirements, the specification and the RTL change from release
        RTL model, and the gate also keeps the read register at the tree depth
        of the registers it feeds.
      - ``lsm_fft_tb``
+
+Review of the four-lane floorplan
+---------------------------------
+
+The four-lane floorplan of release 2.0 is a change of the architecture. The
+review took only the requirements, the specification, the floorplan scripts,
+the log of the floorplan run and the picture of the final layout (commit
+0d4cb9f), and checked the budgets by hand estimates. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The block's sign-off takes the whole static-drop budget, 1.6% at the
+       workload's power, and nothing states what it leaves the chip. A block
+       at 1.5% would pass and leave the chip's TopMetal2, bumps and package
+       0.1%. The review estimated 0.8 to 1.1% for the four-lane block.
+     - medium
+     - The limit is the locked one and stays. The integration notes give the
+       block's measured drop at our full-load power and the share of the 2%
+       that it leaves the chip.
+     - sign-off ``ir`` group of the release run, integration notes, Static
+       drop
+   * - 27
+     - The specification had no four-lane power, and the factor between
+       sign-off's power and ours was the two-lane one. With a factor of 1.08 a
+       drop that passes at sign-off's power at 1.50% would be 1.62% at ours.
+     - low
+     - The four-lane power of the three workloads is measured on the final
+       layout, and the drop is scaled with the four-lane factor in the
+       specification and the integration notes.
+     - ``make power`` and ``make power-signoff`` on the release layout
+   * - 28
+     - ``clk`` entered at the middle of the west edge, in front of lane 0's
+       RES0, with ``hclk`` inside its halo. The first 843 um of that row have
+       no site for a trunk buffer, and about 870 of the 1,281 um of the west
+       edge face a macro or its halo.
+     - low
+     - With one macro column a lane, ``clk`` and ``hclk`` enter in the middle
+       of lane 0's second channel and the other west pins in its first
+       channel (``flow/pins.tcl``). The layout closes as before.
+     - floorplan check (pins on their edges), clock-tree report, sign-off
+       ``clocks`` group
+
+The review found these budgets in order (its numbers 29 to 40): channel
+capacity (the datapath channels about 39% used at their mouths, the south
+channel up to 74% in the inner lanes with Metal5 over the power memories to
+spare), the centre's width (0.22 to 0.30 mm2 of cells in 0.538 mm2), pins per
+edge (9%, 20% and 3% of the slots), the bus stages at the slow corner (2.2 mm
+between lane ports, 2.8 ns, and 3.7 mm from an outer lane to the centre,
+4.0 ns, more than the specification's 3 mm but within the period), the taps
+(1,074 um apart, a grid estimate of 0.6 to 1.1%), the macro pin faces, the
+cell-free band over the macro columns, the south channel's 113 um, density
+(55% of the placeable area), scan chain lengths, the schedule's 6,024 cycles
+and the ``hclk`` insertion to the bridge. It also noted that the floorplan has
+no region fences, so the 75% density of a region is checked after placement
+and not enforced.

@@ -742,6 +742,6 @@ Edge      Pins
 ========  ==========================================================================
 north     ``can_*`` and ``code_*`` of lane i above lane i's logic column, lanes 0 to 3 west to east
 south     ``ahb_*``, ``irq`` and ``test_mode``, at the centre
-west      ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``scan_in``,
-          ``scan_out``
+west      ``clk`` and ``hclk`` in the middle of lane 0's second channel; ``rst_n``,
+          ``hresetn``, ``scan_en``, ``scan_in`` and ``scan_out`` in its first channel
 ========  ==========================================================================

@@ -34,12 +34,20 @@ lappend names {*}[bits ahb_haddr 0 12] {*}[bits ahb_htrans 0 2] {*}[bits ahb_hsi
 set_io_pin_constraint -pin_names $names -region [format "bottom:%.2f-%.2f" $centre_x0 $centre_x1]
 
 # West: clocks, resets and scan
-# The clocks enter at the middle of the west edge, where the core clock trunk starts along the strip.
+# The clocks enter at the middle of the west edge, where the core clock trunk starts along the strip. With
+# one macro column a lane, lane 0's column stands at the west end, so the clocks enter in its second
+# channel and the other pins in its first, where the trunk and the port buffers find rows.
 set middle [expr {($core_y0 + $core_y1) / 2}]
+set west_region left:*
+if {$lanes > 2} {
+    set west_lane [lindex $lane_ids 0]
+    set middle [expr {([lindex [dict get $placed $west_lane RES1] 3] + [lindex [dict get $placed $west_lane RES0] 1]) / 2}]
+    set west_region [format "left:%.2f-%.2f" [lindex [dict get $placed $west_lane REF1] 3] [lindex [dict get $placed $west_lane REF0] 1]]
+}
 place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $middle] -force_to_die_boundary
 place_pin -pin_name hclk -layer $pin_hor_layer -location [list 0 [expr {$middle - 20}]] -force_to_die_boundary
 set names {rst_n hresetn scan_en}
 lappend names {*}[bits scan_in 0 20] {*}[bits scan_out 0 20]
-set_io_pin_constraint -pin_names $names -region left:*
+set_io_pin_constraint -pin_names $names -region $west_region
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 20
