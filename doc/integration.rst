@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lsm`` is a flat block of 4,668.96 x 933.66 um with two lanes (release 1.1), and the chip
+``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.0), and the chip
 places it between the echo canceller and the modulator. It runs on two
 asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
 the AHB-Lite port, and has one supply. The ports, the register map and the
@@ -15,10 +15,11 @@ Placement and pins
 ------------------
 
 The strip sits with its long edges north and south. The ``can_*`` and
-``code_*`` pins of lane 0 are on the north edge above the west half and those
-of lane 1 above the east half, in the canceller's lane order. The AHB-Lite
-pins, ``irq`` and ``test_mode`` are on the south edge at the centre. The
-clocks, resets and scan pins are on the west end. The abstract holds
+``code_*`` pins of each lane are on the north edge above that lane's logic
+column, lanes 0 to 3 from west to east in the canceller's lane order. The
+AHB-Lite pins, ``irq`` and ``test_mode`` are on the south edge at the centre.
+The clocks, resets and scan pins are on the west end: ``clk`` and ``hclk``
+in the middle of lane 0's second macro channel, the others in its first. The abstract holds
 obstructions on Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
 
 .. include:: integration/pins.rst
@@ -184,7 +185,10 @@ Hand-off views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/lsm/views/``, and ``make views-check`` reads each one back. CI runs
-both.
+both. The abstract, the three timing models and the constraints of both modes
+of the released layout are also committed in ``handoff/``, and sign-off's
+``rebuilt`` group holds them equal to a fresh build (``make handoff`` renews
+them after a new layout).
 
 ====================================================  ====================================================================
 File                                                  Contents
