@@ -4,11 +4,16 @@
 module lsm_tb;
 
   // Must equal the default LANES of lsm, which the bench cannot read
-  localparam int LANES = 2;
+  localparam int LANES = 4;
   localparam int MAX_BLOCKS = 32;
   localparam int LANE_SAMPLES = MAX_BLOCKS * 512;
   localparam int RATED_PERIOD = 7280;
-  localparam int LATENCY_LIMIT = 7000;
+
+  // Latency bounds of the lane schedule: close, FFT, averager, the other
+  // lanes' passes, the own pass and the code register
+  localparam int LATENCY_MIN = 5 * 512;
+  localparam int PASS_CYCLES = 560;
+  localparam int LATENCY_LIMIT = 4 + 2700 + 1070 + (LANES - 1) * PASS_CYCLES + PASS_CYCLES + 10;
   localparam int NOVALID_CHECK_DELAY = 6400;
   localparam string CASES = "tests/cases";
 
@@ -675,7 +680,7 @@ module lsm_tb;
           end else begin
             entry = pending_q[lane].pop_front();
             latency = cycle - 1 - entry.close;
-            if (latency < 2560)
+            if (latency < LATENCY_MIN)
               error($sformatf("lane %0d block %0d: code_valid %0d cycles after its close", lane, entry.tag,
                               latency));
             if (latency > LATENCY_LIMIT)
@@ -1827,7 +1832,7 @@ module lsm_tb;
     print_figures();
   endtask
 
-  localparam longint WATCHDOG_NS = 2_000_000;
+  localparam longint WATCHDOG_NS = 4_000_000;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
