@@ -767,6 +767,22 @@ def format_db(value):
     return "%+.3f" % value
 
 
+def check_lanes_differ(name, streams, results):
+    """Any two lanes differ in every block's samples and result and in their codes.
+
+    The bench then fails when two lanes' inputs, codes or results are swapped.
+    """
+    for first in sorted(streams):
+        for second in sorted(streams):
+            if second <= first:
+                continue
+            pair = "%s: lanes %d and %d" % (name, first, second)
+            assert all(a != b for a, b in zip(streams[first], streams[second])), pair + " share a block"
+            assert all(a != b for a, b in zip(results[first], results[second])), pair + " share a result"
+            codes = [[(word >> 16) & 0x3F0F for word in results[lane]] for lane in (first, second)]
+            assert codes[0] != codes[1], pair + " have the same codes"
+
+
 def write_case(name, description, lanes, notes=None):
     """lanes maps a lane index to (settings, blocks of 512 (ref, res) samples)."""
     folder = os.path.join(ROOT, name)
@@ -774,11 +790,13 @@ def write_case(name, description, lanes, notes=None):
     assert len(counts) == 1, "every lane of a case needs the same number of blocks"
     registers = []
     info = [description, ""]
+    results = {}
     for index in sorted(lanes):
         settings, blocks = lanes[index]
         registers += model.register_writes(index, settings)
         lane = model.Lane(settings)
         records = [lane.block(block) for block in blocks]
+        results[index] = [model.expected_word(r) for r in records]
 
         samples = [sample for block in blocks for sample in block]
         write_lines(os.path.join(folder, "lane%d.smp" % index), [sample_line(s) for s in samples])
@@ -809,6 +827,7 @@ def write_case(name, description, lanes, notes=None):
             info.append(line)
         info.append("")
 
+    check_lanes_differ(name, {index: blocks for index, (_, blocks) in lanes.items()}, results)
     write_lines(os.path.join(folder, "regs.txt"),
                 ["%03x %08x" % (address, data) for address, data in registers])
     write_lines(os.path.join(folder, "info.txt"), info[:-1])

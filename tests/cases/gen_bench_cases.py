@@ -64,8 +64,27 @@ def write(folder, name, lines):
             handle.write(line + "\n")
 
 
+def check_lanes_differ(name, lanes):
+    """Any two lanes differ in every fed block and every result, and in their codes.
+
+    The bench then fails when two lanes' inputs, codes or results are swapped.
+    """
+    for first in sorted(lanes):
+        for second in sorted(lanes):
+            if second <= first:
+                continue
+            pair = "%s: lanes %d and %d" % (name, first, second)
+            blocks = [lanes[lane][1] for lane in (first, second)]
+            words = [[model.expected_word(r) for r in lanes[lane][2]] for lane in (first, second)]
+            assert all(a != b for a, b in zip(*blocks)), pair + " share a block"
+            assert all(a != b for a, b in zip(*words)), pair + " share a result"
+            codes = [[(word >> 16) & 0x3F0F for word in lane_words] for lane_words in words]
+            assert codes[0] != codes[1], pair + " have the same codes"
+
+
 def write_case(name, description, lanes):
     """lanes maps a bench lane to (settings, fed blocks, records of the decided blocks, lane model)."""
+    check_lanes_differ(name, lanes)
     folder = os.path.join(HERE, name)
     registers = []
     info = [description, ""]
@@ -170,68 +189,90 @@ def random_block(rng, ref_amplitude, res_amplitude):
             for _ in range(model.POINTS)]
 
 
-def corners_case():
-    """Small-amplitude FFTs and the edges of the evaluator's range.
-
-    Lane 0 has a reference of at most 3 LSB, so every pass of its FFT shifts
-    by 0. Its first two residuals are as small, the last two are full scale
-    against a large forward gain, so the margin saturates. Lane 1 runs at
-    G = 1: a loop at exactly minus one in bins of tiny power, a reference whose
-    first pass grows by more than four, a residual of 1 LSB against a
-    full-scale reference, and a residual of zero.
-    """
-    rng = random.Random(20261223)
-    lanes = {}
-
-    # Lane 0: the first decision releases the whole attenuation, so F = NOM_GAIN afterwards
-    settings = model.lane_settings(avg_shift=2, nom_gain=204, attack_step=8, release_step=63, release_count=1)
+def small_reference_lane(rng, settings, entry):
+    """References of at most 3 LSB, so no pass of the reference FFT shifts, and
+    residuals first as small and then at full scale against a large gain, so the
+    margin saturates. The first decision releases the whole attenuation, and the
+    later passes use the gain table's entry given."""
     blocks = [random_block(rng, 3, 1), random_block(rng, 3, 2), random_block(rng, 2, 2047),
               random_block(rng, 2, 2047)]
     lane = model.Lane(settings)
     records = [decide(lane, block) for block in blocks]
     for number, record in enumerate(records):
         ref_shifts, res_shifts = record["shifts"]
-        assert ref_shifts == [0] * 5, "lane 0 block %d: a reference pass shifts" % number
-        assert number >= 2 or res_shifts == [0] * 5, "lane 0 block %d: a residual pass shifts" % number
-    assert records[1]["margin"] < 32767 and records[3]["margin"] == 32767, "lane 0: no margin saturates"
-    assert any(r["gain_code"] % 8 == 4 for r in records) and records[3]["step"] == 0
-    lanes[0] = (settings, blocks, records, lane)
+        assert ref_shifts == [0] * 5, "block %d: a reference pass shifts" % number
+        assert number >= 2 or res_shifts == [0] * 5, "block %d: a residual pass shifts" % number
+    assert records[1]["margin"] < 32767 and records[3]["margin"] == 32767, "no margin saturates"
+    assert any(r["gain_code"] % 8 == entry for r in records) and records[3]["step"] == 0
+    return settings, blocks, records, lane
 
-    # Lane 1: NOM_GAIN 63 against the reset attenuation of 63, and no attack or release
-    settings = model.lane_settings(avg_shift=0, nom_gain=63, attack_step=0, release_step=0, release_count=1)
+
+def unity_gain_lane(rng, settings, position, sign, corners, order):
+    """G = 1 throughout, with AVG_SHIFT 0 so that each block decides alone. An
+    impulse of 1 LSB with its negative as residual, so every bin of tiny power
+    is exactly at minus one and the lowest is worst. A reference whose first pass
+    writes 23170, so the second pass shifts by 3. A 1 LSB residual against a
+    full-scale reference, and a residual of zero. order gives the sequence."""
     impulse = [(0, 0)] * model.POINTS
-    impulse[1] = (1, 0)
-    minus_one = [(ref, (-ref[0], -ref[1])) for ref in impulse]
-    corners = [(1, 1), (-1, 1), (-1, -1), (1, -1)]
+    impulse[position] = sign
     growth = [(256 * corners[n // 128][0], 256 * corners[n // 128][1]) for n in range(model.POINTS)]
-    growth_block = [(ref, (-(ref[0] // 2), -(ref[1] // 2))) for ref in growth]
-    full_scale = random_block(rng, 2047, 1)
-    silent = [(ref, (0, 0)) for ref, _ in random_block(rng, 2047, 0)]
-    blocks = [minus_one, growth_block, full_scale, silent]
+    kinds = {
+        "minus one": [(ref, (-ref[0], -ref[1])) for ref in impulse],
+        "growth": [(ref, (-(ref[0] // 2), -(ref[1] // 2))) for ref in growth],
+        "full scale": random_block(rng, 2047, 1),
+        "silent": [(ref, (0, 0)) for ref, _ in random_block(rng, 2047, 0)],
+    }
+    blocks = [kinds[kind] for kind in order]
     lane = model.Lane(settings)
     records = []
-    for number, block in enumerate(blocks):
+    for kind, block in zip(order, blocks):
         records.append(decide(lane, block))
         record = records[-1]
         worst = record["worst_bin"]
         _, steps = model.evaluate_bin(lane.sxx[worst], lane.sxy[worst], record["g"], record["h"])
-        if number == 0:
+        if kind == "minus one":
             # T is normalised up by five bits or more, so its rounding starts below bit 0
-            assert steps["case"] == "N=0" and steps["st"] >= 5, "lane 1: the tiny minus-one bin is not worst"
+            assert steps["case"] == "N=0" and steps["st"] >= 5, "the tiny minus-one bin is not worst"
             assert record["margin"] == -32768
-        if number == 1:
-            assert record["shifts"][0][1] == 3, "lane 1: the second pass does not shift by 3"
-        if number == 2:
-            assert abs(record["margin"]) < 26, "lane 1: a 1 LSB residual moves the margin by 0.1 dB"
-        if number == 3:
+        if kind == "growth":
+            assert record["shifts"][0][1] == 3, "the second pass does not shift by 3"
+        if kind == "full scale":
+            assert abs(record["margin"]) < 26, "a 1 LSB residual moves the margin by 0.1 dB"
+        if kind == "silent":
             assert steps["case"] == "T=0" and record["margin"] == 0
-    lanes[1] = (settings, blocks, records, lane)
+    return settings, blocks, records, lane
 
-    write_case("bench_corners", "Lane 0: references of at most 3 LSB, so no FFT pass shifts, with small "
-               "residuals and then full-scale ones against F = 204, where the margin saturates. Lane 1 at "
-               "G = 1: an impulse with its negative as residual (every bin of tiny power at exactly minus one), "
-               "a reference whose first pass grows past 16384, a 1 LSB residual against a full-scale "
-               "reference, and a residual of zero.", lanes)
+
+def corners_case():
+    """Small-amplitude FFTs and the edges of the evaluator's range on all four lanes.
+
+    Lanes 0 and 3 have references of at most 3 LSB and saturate the margin
+    against large gains, lane 3 with AVG_SHIFT 3. Lanes 1 and 2 run at G = 1,
+    with NOM_GAIN at most the reset attenuation and no attack or release. Lane
+    2 takes its blocks in another order, with another impulse, growth pattern
+    and step thresholds, and raises its alarm.
+    """
+    rng = random.Random(20261223)
+    lanes = {}
+    lanes[0] = small_reference_lane(rng, model.lane_settings(
+        avg_shift=2, nom_gain=204, attack_step=8, release_step=63, release_count=1), 4)
+    lanes[1] = unity_gain_lane(rng, model.lane_settings(
+        avg_shift=0, nom_gain=63, attack_step=0, release_step=0, release_count=1),
+        1, (1, 0), [(1, 1), (-1, 1), (-1, -1), (1, -1)], ["minus one", "growth", "full scale", "silent"])
+    lanes[2] = unity_gain_lane(rng, model.lane_settings(
+        avg_shift=0, nom_gain=40, margin_low=-0x7000, margin_high=0x7FFF, attack_step=0, release_step=0,
+        release_count=1), 3, (0, -1), [(-1, -1), (1, -1), (1, 1), (-1, 1)],
+        ["growth", "minus one", "silent", "full scale"])
+    lanes[3] = small_reference_lane(rng, model.lane_settings(
+        avg_shift=3, nom_gain=190, attack_step=5, release_step=40, release_count=1), 6)
+
+    write_case("bench_corners", "Lanes 0 and 3: references of at most 3 LSB, so no FFT pass shifts, with "
+               "small residuals and then full-scale ones against F = 204 and 190, where the margin saturates. "
+               "Lane 3 averages with AVG_SHIFT 3. Lanes 1 and 2 at G = 1: an impulse with its negative as "
+               "residual (every bin of tiny power at exactly minus one), a reference whose first pass grows past "
+               "16384, a 1 LSB residual against a full-scale reference, and a residual of zero. Lane 2 takes "
+               "these in another order and with other thresholds, so its results and step codes differ from "
+               "lane 1's.", lanes)
 
 
 if __name__ == "__main__":
