@@ -15,6 +15,9 @@ module lsm_tb;
   localparam int PASS_CYCLES = 560;
   localparam int LATENCY_LIMIT = 4 + 2700 + 1070 + (LANES - 1) * PASS_CYCLES + PASS_CYCLES + 10;
   localparam int NOVALID_CHECK_DELAY = 6400;
+
+  // The write of RB_CTRL, its crossing, the lane's read and the STATUS poll
+  localparam int READBACK_OVERHEAD = 200;
   localparam string CASES = "tests/cases";
 
   // common registers
@@ -182,6 +185,7 @@ module lsm_tb;
   longint      served_seen = 0;
   longint      served_unknown_until = -1;
   int          order_checks = 0;
+  bit          readback_order_known = 1'b0;
 
   always @(negedge rst_n) begin
     served_last = LANES - 1;
@@ -347,7 +351,7 @@ module lsm_tb;
       bus_lock.put(1);
       case (register_kind)
         REG_WRITE: begin
-          if (register_addr == REG_RB_CTRL)
+          if (register_addr == REG_RB_CTRL && !readback_order_known)
             served_unknown_until = cycle + 30000;
           if (status != OKAY)
             error($sformatf("write %03h = %08h: %s", register_addr, register_data, ahb.status_name(status)));
@@ -1240,6 +1244,8 @@ module lsm_tb;
     longint written;
     longint duration;
     longint seen;
+    longint first;
+    int blocks;
 
     start(200.0);
     reg_write(REG_IRQ_ENABLE, 32'h100);
@@ -1263,6 +1269,10 @@ module lsm_tb;
     reg_write(REG_BIST_CTRL, 32'h1);
     reg_expect(REG_STATUS, 32'h900, 32'hF00, "read-back held during BIST");
 
+    // Every lane runs the same march, so none may report idle before the end
+    wait_until(written + 9500);
+    reg_expect(REG_STATUS, 32'h900, 32'hF00 | STATUS_IDLE, "every lane still under test late in BIST");
+
     while (irq !== 1'b1 && cycle < written + 12000)
       @(posedge hclk);
     duration = cycle - written;
@@ -1279,6 +1289,14 @@ module lsm_tb;
     wait_hclk(5);
     if (irq !== 1'b0)
       error("BIST interrupt cleared, irq high");
+
+    // BIST must hand every memory back: the workload's first block decides as from reset
+    load_case("workload", STATUS_IDLE, blocks);
+    reg_write(REG_LANE_EN, STATUS_IDLE);
+    first = cycle + 64;
+    for (int lane = 0; lane < LANES; lane++)
+      feed(lane, 0, 1, first, RATED_PERIOD, EXPECT);
+    wait_results(RATED_PERIOD + 8000);
   endtask
 
   // Fabric reset of exactly 100 ns, then a read in the first hclk cycle
@@ -1514,6 +1532,36 @@ module lsm_tb;
     print_figures();
   endtask
 
+  // Lane 0 is served first of the lanes closing together. Its read-back,
+  // asked once it has decided, leaves the lane at once, and its beat waits
+  // behind the passes that the other lanes have asked for. The lane control
+  // relies on that wait being at most one pass of each other lane.
+  task automatic readback_behind_passes(longint close);
+    longint asked;
+    longint done;
+    logic [95:0] word;
+
+    wait_decisions(0, 1, int'(close + LATENCY_LIMIT - cycle), "read-back behind the passes");
+    for (int lane = 1; lane < LANES; lane++)
+      if (decision_count[lane] != 0)
+        error($sformatf("read-back behind the passes: lane %0d decided before lane 0", lane));
+    asked = cycle;
+    readback_order_known = 1'b1;
+    readback(0, 77, word, done);
+    readback_order_known = 1'b0;
+    note($sformatf("read-back behind the passes took %0d cycles", done - asked));
+    if (done - asked > (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD)
+      error($sformatf("read-back behind the passes took %0d cycles, limit %0d", done - asked,
+                      (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD));
+    for (int lane = 1; lane < LANES; lane++)
+      if (decision_count[lane] == 0)
+        error($sformatf("read-back behind the passes: served before lane %0d decided", lane));
+
+    // The beat was the last grant, so the round robin goes on after lane 0
+    served_last = 0;
+    served_seen = cycle;
+  endtask
+
   // Read-back against the spectra of a short run, one of them asked during averaging
   task automatic run_readback();
     int blocks;
@@ -1532,6 +1580,7 @@ module lsm_tb;
     first = cycle + 64;
     for (int lane = 0; lane < LANES; lane++)
       feed(lane, 0, blocks, first, RATED_PERIOD, EXPECT);
+    readback_behind_passes(slot_close(first, 0));
 
     // The last lane is averaging its last block
     wait_until(slot_close(first, blocks - 1) + 3100);
@@ -1786,10 +1835,9 @@ module lsm_tb;
     apply_regs("gain", 0, 1);
     check_margin_vectors(margin_blocks);
     check_gain_vectors();
-    if (case_file({CASES, "/floor/regs.txt"}))
-      load_lane("floor", 0, 0, margin_blocks * 512, floor_blocks);
-    else
-      note("no floor case");
+    load_lane("floor", 0, 0, margin_blocks * 512, floor_blocks);
+    if (floor_blocks == 0)
+      error("case floor has no block");
 
     reg_write(REG_IRQ_ENABLE, 32'h2);
     alarm_irq_lane_valid = 1'b1;
@@ -1818,15 +1866,15 @@ module lsm_tb;
     // Case bench_corners from reset, where the FFT of lane 0 never shifts
     // and the evaluator meets the ends of its range
     start(200.0);
-    load_case("bench_corners", 'h3, corner_blocks);
+    load_case("bench_corners", STATUS_IDLE, corner_blocks);
     reg_write(REG_IRQ_ENABLE, 32'h2);
-    reg_write(REG_LANE_EN, 32'h3);
+    reg_write(REG_LANE_EN, STATUS_IDLE);
     first = cycle + 64;
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < LANES; lane++)
       feed(lane, 0, corner_blocks, first, PERIOD, EXPECT);
     wait_results(corner_blocks * PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the corner blocks");
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < LANES; lane++)
       for (int n = 0; n < 12; n++)
         check_spectrum(lane, (5 + 43 * n + 19 * lane) % 512);
     print_figures();
