@@ -94,7 +94,7 @@ reason = "with Q at or above 2^30, lg(A) below 26 * 1024 and sn at least -15, d 
 [[coverage.exclude]]
 module = "lsm_lane_ctrl"
 text = ["else if (rb_free)"]
-reason = "with two lanes a read-back beat waits at most for one pass of the other lane, while the lane needs an FFT and an averager after the read before it asks for a pass"
+reason = "a read-back leaves its lane only while the lane is idle, and its beat then waits at most for one pass of each other lane, since a served lane asks again only after a new FFT and averager (at four lanes 3 x 560 = 1,680 cycles, 1,612 measured by the readback run, which asserts at most 1,880); the lane itself needs an FFT and an averager after the read, at least 5 x 512 + 1,024 = 3,584 cycles, before it can ask for a pass, so its read-back beat has always gone by then"
 
 [[coverage.exclude]]
 module = "lsm_lane_ctrl"
