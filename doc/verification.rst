@@ -31,8 +31,10 @@ Each fed block is either expected to produce the next line of its lane's
 
 - at each ``code_valid``, ``code_atten`` and ``code_step`` against the line, and
   the latency from the edge at which the last sample enters the input register
-  to the edge at which ``code_valid`` rises (at least 2,560 and at most 7,000
-  cycles),
+  to the edge at which ``code_valid`` rises. It must be at least 2,560 cycles
+  (the FFT's five passes of 512 memory cycles) and at most the total of the
+  specification's lane schedule, which the bench forms from ``LANES``
+  (6,024 cycles with four lanes, inside the 7,000 that the requirements allow),
 - soon after, ``MARGIN``, ``GAIN`` (with the gain code NOM_GAIN minus the new
   attenuation, floored at 0), ``DECISIONS`` and the lane's alarm bit in
   ``IRQ_STATUS``, which is then cleared,
@@ -58,11 +60,18 @@ decision sets it again.
 Runs that decide blocks print ``FIGURE lane_msps`` (512 samples over the
 longest close-to-close interval of two decided blocks in a row, the lowest over
 the lanes) and ``FIGURE latency_cycles`` (the longest latency seen). A watchdog
-ends any run after 2 ms of simulated time.
+ends any run after 4 ms of simulated time.
 
-The bench's ``LANES`` constant must equal the default of ``lsm`` (2), because
-the bench cannot read it. The bench was checked with both 4 and 2. Register blocks
-and bits of lanes at or above ``LANES`` are expected to read as 0.
+The bench's ``LANES`` constant must equal the default of ``lsm`` (4), because
+the bench cannot read it. Register blocks and bits of lanes at or above
+``LANES`` are expected to read as 0, and a read-back of such a lane must
+return zeros at once. With four lanes no such lane exists, so these checks
+only act in a two-lane build.
+
+Any two lanes of a case differ in every block they are fed, in every
+expected result and in their sequence of codes, and both generators refuse a
+case that breaks this. A bench or an RTL that swaps two lanes' inputs, codes
+or results therefore fails (section Four lanes shows it).
 
 Runs
 ----
@@ -75,10 +84,11 @@ Runs
      - What it does and checks
      - Covers
    * - ``workload``
-     - Case ``workload`` on every lane, all lanes closing in the same cycle at
-       the rated rate, five blocks each. Every decision, no overrun, three
-       read-back bins a lane. It is mostly traffic and gives the activity for
-       power.
+     - Case ``workload`` on all four lanes, all closing in the same cycle at
+       the rated rate, five blocks each, so the lane served last waits for
+       three passes (the schedule's worst case). Every decision, no overrun,
+       three read-back bins a lane. It is mostly traffic and gives the
+       activity for power.
      - throughput and latency goals, review 3
    * - ``one_lane``
      - Lane 0 alone with the workload's lane 0 stream, so its results must
@@ -99,8 +109,9 @@ Runs
        sample every 12 cycles. The case margin must hold blocks within 0.1 dB
        of -6.02, 0, +0.09 and +6.02 dB, a block at -32768 and one with no
        qualifying bin. The case gain must attack and release through both ends
-       of the code. Lane 1's alarm also drives ``irq``. Both resets are then
-       applied and case ``bench_corners`` runs on both lanes, with twelve
+       of the code. Lane 1's alarm also drives ``irq``. A missing file of
+       any of the three cases fails the run. Both resets are then applied
+       and case ``bench_corners`` runs on all four lanes, with twelve
        read-back bins a lane.
      - review 1, 10, 13, evaluator and FFT range
    * - ``enable``
@@ -140,17 +151,25 @@ Runs
      - lane schedule
    * - ``mbist``
      - A start refused with a lane enabled (``STATUS[10]``), then an accepted
-       start with a read-back and a second start during it. BIST must take
-       10,200 to 10,340 cycles from the start write to ``irq``, pass, and
-       release the read-back.
+       start with a read-back and a second start during it. No lane may
+       report idle 9,500 cycles after the start write, since every lane runs
+       the same march. BIST must take 10,200 to 10,340 cycles from the start
+       write to ``irq``, pass, and release the read-back. Every lane then
+       decides the workload's first block as from reset, so BIST must have
+       handed every memory back.
      - memory BIST
    * - ``readback``
-     - Two workload blocks on every lane. A read-back asked while the last lane
-       averages is served after its evaluator pass with the new averages, and a
-       second ``RB_CTRL`` write meanwhile is ignored. Six bins a lane while
-       enabled, one a lane while disabled (at once), then every bin of every
-       lane, and zeros at once for lane indices at or above ``LANES``.
-     - spectrum read-back
+     - Two workload blocks on every lane. After the first block, lane 0
+       (served first) asks for a read-back as soon as it has decided. Its beat
+       must wait behind the passes of the three other lanes and end within
+       one pass of each (3 x 560 cycles) plus 200 cycles for the register
+       write, the read and the status poll. A read-back asked while the last
+       lane averages is served after its evaluator pass with the new
+       averages, and a second ``RB_CTRL`` write meanwhile is ignored. Six bins
+       a lane while enabled, one a lane while disabled (at once), then every
+       bin of every lane, and zeros at once for lane indices at or above
+       ``LANES``.
+     - spectrum read-back, coverage exclusion of ``rb_free``
 
 Vectors
 -------
@@ -180,19 +199,95 @@ Lane      Blocks
           pass writes 23170, so the second pass shifts by 3. A 1 LSB residual
           against a full-scale reference (within 0.1 dB of 0 dB) and a residual
           of zero (d = 0 in every bin).
+2         The blocks of lane 1 in another order (growth, minus one, zero
+          residual, 1 LSB residual), with another impulse and growth pattern.
+          ``MARGIN_LOW`` is -28,672, so margins near 0 give step code 0, and
+          every margin raises the alarm.
+3         Like lane 0 with other random blocks, F = 190 (gain table entry
+          55109) and ``AVG_SHIFT`` 3, so the stored S_xx words enter every
+          update. The attenuation is released in two steps.
 ========  =====================================================================
 
 Every check was seen to fail once, on perturbed vectors, on a copy of the bench
 with wrong expectations, or on a faulty stand-in for ``lsm`` with the same
 ports.
 
+Four lanes
+----------
+
+The RTL builds four lanes by default since commit 8330e1d, so the bench now
+has ``LANES`` = 4. Every run and every check of the two-lane bench stays.
+What changed, and why:
+
+- The latency limit follows the lane schedule at four lanes (6,024 cycles)
+  instead of the requirements' 7,000, and the watchdog is 4 ms, because the
+  read-back of every bin of four lanes takes 2 ms of the ``readback`` run.
+- In the ``workload`` run all four lanes close in the same cycle, so the lane
+  served last waits for three passes. Its latency of 5,837 cycles is the
+  worst case of the plan (6,024 at most in the schedule).
+- Case ``bench_corners`` runs on all four lanes, so lanes 2 and 3 and the
+  east bus also carry the range edges. Lane 2 raises its alarm and lane 3
+  averages with ``AVG_SHIFT`` 3, which the four-lane mutant draw needed
+  (mutants 101 and 14 below).
+- The generators refuse a case in which two lanes share a block, a result or
+  their codes. The workload and read-back cases already had four different
+  lanes and come out unchanged, and lanes 0 and 1 of ``bench_corners`` too.
+- The ``margin`` run fails when a file of case ``floor`` is missing, which
+  was a known miss.
+- The ``readback`` run times a read-back behind the other lanes' passes,
+  which backs the coverage exclusion of ``rb_free`` (section Coverage).
+- The ``mbist`` run checks that no lane reports idle late in BIST and that
+  every lane decides a block after BIST (mutants 94 and 105 below).
+
+Each new check, and the swap of two lanes, was seen to fail once. The bench
+copies and the RTL copy were built in the build folder the way sign-off
+builds the bench, and were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Bad input
+     - Run
+     - First errors
+   * - bench copy in which lanes 1 and 2 are fed each other's samples
+     - ``workload``
+     - ``lane 1: MARGIN 017e0f5e after decision 1, expected margin 3930 bin 377``, 18 errors
+   * - bench copy that judges lane 0 by lane 3's codes and lane 3 by lane 0's
+     - ``workload``
+     - ``lane 3 block 0: codes atten 63 step 15, expected 63 12``, 14 errors
+   * - ``tests/cases/floor/`` moved away
+     - ``margin``
+     - ``case floor lane 0 is missing``
+   * - ``tests/cases/floor/regs.txt`` moved away
+     - ``margin``
+     - ``no floor/regs.txt``, then wrong margins
+   * - RTL copy whose arbiter grants read-backs ahead of passes
+     - ``readback``
+     - ``read-back behind the passes: served before lane 2 decided`` (after 560 cycles)
+   * - mutant 94, lane 3's BIST ends early
+     - ``mbist``
+     - ``every lane still under test late in BIST: 008 reads 00000908``
+   * - mutant 105, lane 2 keeps A_BIST_EN after BIST
+     - ``mbist``
+     - ``lane 2 block 0: codes atten 58 step 3, expected 58 12``
+   * - mutant 101, lane 2 never raises its alarm
+     - ``margin``
+     - ``lane 2: IRQ_STATUS 00000000 after a margin of -1571 with ALARM_LEVEL 768``
+   * - mutant 14, a bit of lane 3's aligned old S_xx stuck
+     - ``margin``
+     - ``lane 3 bin 62: read back 00119998029a324b26634dd2, expected 001105b8029a324b26634dd2``
+
 Results
 -------
 
-Results of the sign-off bench (Verilator) on the two-lane RTL, unchanged
-since commit 8e1f859. All eleven runs take 17 s together, the read-back of
-every bin of both lanes most of it. The same runs pass in the four-state
-simulator.
+Results of the sign-off bench (Verilator) on the four-lane RTL, run
+``bench-l4`` (``signoff run signoff/lsm.toml --only design,bench -j 4``).
+The bench check took 24 s with its build, of which the eleven runs took
+7.3 s, against the 40 s that ``design.json`` allows. The same eleven runs pass
+in the four-state simulator, with the same figures, when the bench's two files
+follow the kit's models and the RTL (``tb/checks/lsm_models.f`` and
+``tb/checks/lsm_rtl.f``) with ``+test=NAME +period_ns=7.692``.
 
 .. list-table::
    :header-rows: 1
@@ -205,64 +300,70 @@ simulator.
      - latency_cycles
    * - ``workload``
      - pass
-     - 329 us
+     - 343 us
      - 9.1432
-     - 4,766
+     - 5,837
    * - ``one_lane``
      - pass
-     - 325 us
+     - 326 us
      - 9.1432
-     - 4,232
+     - 4,234
    * - ``lanes03``
      - pass
-     - 323 us
+     - 329 us
      - 9.1432
-     - 4,232
+     - 4,769
    * - ``idle``
      - pass
-     - 73 us
+     - 76 us
      - 
      - 
    * - ``margin``
      - pass
-     - 969 us
+     - 1,001 us
      - 10.8338
-     - 4,766
+     - 5,837
    * - ``enable``
      - pass
      - 1,545 us
      - 9.1432
-     - 4,766
+     - 4,768
    * - ``regs``
      - pass
-     - 150 us
+     - 184 us
      - 
      - 
    * - ``resets``
      - pass
-     - 347 us
+     - 354 us
      - 9.1432
-     - 4,766
+     - 4,769
    * - ``overrun``
      - pass
      - 243 us
      - 9.1432
-     - 4,232
+     - 4,234
    * - ``mbist``
      - pass
-     - 82 us
+     - 190 us
      - 
      - 
    * - ``readback``
      - pass
-     - 1.0 ms
+     - 2,035 us
      - 9.1432
-     - 4,766
+     - 5,837
 
 The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
 samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,
-which is why it shows a higher rate. With two lanes the longest latency is
-4,766 cycles, since a lane waits for one other lane at most.
+which is why it shows a higher rate. With four lanes closing together the
+longest latency is 5,837 cycles, 187 below the schedule's 6,024 and 1,163
+below the 7,000 that the requirements allow. Two lanes closing together
+(``lanes03``, ``resets``) give 4,769 cycles and one lane alone 4,234, so each
+pass that a lane waits for costs about 534 cycles.
+
+The two-lane bench on the two-lane RTL took 17 s for all eleven runs and gave
+4,766 cycles for its workload.
 
 Known misses and limits
 -----------------------
@@ -281,12 +382,15 @@ check assumes that identical lanes take the same time, so a lane that is
 slower than its neighbour by a few cycles shows only if it is the one that
 should be served first.
 
-The margin run treats its floor case as optional. When
-``tests/cases/floor/regs.txt`` is missing, the bench runs case ``margin``
-alone, prints a note and still passes, so a lost case folder would drop the
-floor check without a failure. The bench is locked while the area is
-recovered for release 1.1, so this stays as it is. At the bench's next change
-a missing case file must fail the run.
+Until the bench moved to four lanes the margin run treated its floor case as
+optional, and with ``tests/cases/floor/`` missing it ran case ``margin``
+alone and passed. The floor case is now loaded like the others, and a
+missing ``.smp``, ``.exp`` or ``regs.txt`` fails the run (section Four
+lanes).
+
+With four lanes the bench has no lane index at or above ``LANES``, so the
+checks of unmapped lane blocks and of zeros read back from such lanes find
+nothing to test. They act again in a two-lane build.
 
 Checks on the layout
 --------------------
@@ -311,25 +415,52 @@ All runs together reach the figures below (sign-off coverage, Verilator).
 The first column is the bench at commit a6f911a, the second adds case
 ``bench_corners`` and the order check, and the third also leaves out code
 that no input can reach, each exclusion with its reason in ``signoff/lsm.toml``.
+These three columns are the two-lane RTL. The last column is the four-lane
+bench on the four-lane RTL (run ``cov-l4``, with the same exclusions).
 
-==========  ==========  ============  =================
-Figure      Before      New tests     With exclusions
-==========  ==========  ============  =================
-lines       98.57%      98.95%        99.61% (2068 of 2076)
-branches    97.92%      98.37%        99.45% (1085 of 1091)
-==========  ==========  ============  =================
+==========  ==========  ============  =====================  =====================
+Figure      Before      New tests     With exclusions        Four lanes
+==========  ==========  ============  =====================  =====================
+lines       98.57%      98.95%        99.61% (2068 of 2076)  99.61% (2046 of 2054)
+branches    97.92%      98.37%        99.45% (1085 of 1091)  99.46% (1096 of 1102)
+==========  ==========  ============  =====================  =====================
 
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
 that turns into a pass (a lane never holds both requests, and drops its
 request before its beat or result arrives), d below -32768 (d never falls
 below -30719), and a lane that finds its read-back beat still waiting when it
-asks for a pass (with two lanes it waits for one pass at most). Still
+asks for a pass. Still
 uncovered, though some input could reach them: the S_xy mantissa clamp (only
 the averager's unit bench reaches it), a core reset in the one cycle in
 which the bridge loads a transfer, a lane disabled in the one cycle between
 its averager and its request, an alignment distance above 63, Q of 2^33, and
 ``test_mode``, which the bench holds at 0.
+
+Every exclusion was checked again at four lanes. Only the last one rested on
+the lane count. The others follow from one lane's own control, from the
+arithmetic or from the code, and the arbiter's request drop holds all the
+more, because with four lanes a beat of the outer lane passes one more port
+register on its way to the evaluator, while a request still takes the same
+registered wire.
+
+The read-back exclusion needs the following argument at four lanes. A lane
+issues its read-back only while it is idle (``rb_issue`` requires
+``WORK_IDLE``), and the beat then waits for a grant, which the evaluator
+gives only when no pass is asked for. Each other lane can be served at most
+once while the beat waits, because a lane asks again only after a new block
+has closed after its result and gone through the FFT and the averager, and
+that takes longer than the whole wait. The wait is therefore at most one
+pass of each of the three other lanes, 3 x 560 = 1,680 cycles in the
+specification's schedule. The lane that issued the read-back cannot ask for a
+pass before it has closed a block and run its FFT and averager, at least
+5 x 512 + 1,024 = 3,584 memory cycles after the read. The beat has therefore
+always left before the lane reaches ``WORK_REQ``, and ``rb_free`` is always 1
+there. The argument holds while (``LANES`` - 1) x 560 stays below 3,584,
+that is up to seven lanes. The readback run backs it: lane 0 asks as soon as
+it has decided, while the three other lanes still wait for their passes, and
+the bench requires the read-back to end after all three have decided and
+within 3 x 560 + 200 cycles of the ask. It took 1,612 cycles.
 
 Reset check
 -----------
@@ -351,34 +482,74 @@ check now leaves ``scan_out`` out, and the scan shift simulation covers it.
 Mutants
 -------
 
-The mutant draw follows the RTL, so the area recovery of release 1.1 drew a
-new set. On the release 1.1 RTL sign-off catches 28 of 30 over all modules
-(93.3%, the bar is 85%) and 18 of 20 in control logic (90%, the bar is 70%),
-run signoff-l2-r11. The bench was locked during that job, so the four
-survivors got no new test. What each would need:
+The mutant draw follows the RTL, and with four lanes by default sign-off
+drew a new set, most of it in one lane or another. With the bench only
+moved to ``LANES`` = 4 (commit 9e33030) it caught 28 of 30 over all modules
+and 13 of 20 in control logic, 65% against the bar of 70%. Eight of the nine
+survivors sat in lanes 2 and 3, which the two-lane bench had never given an
+alarm, a nonzero ``AVG_SHIFT`` on lane 3, or any work after BIST. With the
+new tests of section Four lanes (commit 13d6f26, run ``mut-l4``, 581 s at
+four threads) it catches 29 of 30 over all modules (96.7%, the bar is 85%)
+and 16 of 20 in control logic (80%). Three mutants of the draw were proved
+equivalent and replaced.
 
-========  ============================================  ===============================================
-Mutant    Change                                        Test it needs
-========  ============================================  ===============================================
-24        the test pin of the residual FFT's third      none in functional operation: the third
-          load gate stuck at 1, so ``word_c`` loads     collection register is read only in the cycle
-          every cycle                                   after its load, when it still holds that word.
-                                                        A scan test of the gate's test pin, or a check
-                                                        that the gate stays shut outside its load
-98        (control) lane 1 reads buffer REF0 while      an assertion that a buffer of the capture set
-          capturing into it                             is never read, or a power check of the read
-                                                        enables; the read word is never selected
-32        the evaluator's N = 0 flag stuck at 0         a bin at exactly minus one whose d, taken
-                                                        through the logarithm of Q = 0 instead of the
-                                                        flag, does not saturate the margin as -32768
-                                                        does; not yet worked out
-101       (control) the capture counter without its     a four-state run that reads the counter before
-          reset                                         the first block clears it, as the reset check
-                                                        does for the control outputs
-========  ============================================  ===============================================
+==========  ==============================================  ================================  =========
+Mutant      Change                                          Test                              Outcome
+==========  ==============================================  ================================  =========
+14          bit 22 of lane 3's aligned old S_xx stuck at    lane 3 of ``bench_corners`` with  caught
+            1, which only matters when ``AVG_SHIFT`` is     ``AVG_SHIFT`` 3, read back
+            not 0 (it is 0 on the workload's lane 3)
+94 (ctrl)   lane 3's BIST end condition inverted, so its    no lane idle 9,500 cycles after   caught
+            march stops early in the second background      the BIST start write
+101 (ctrl)  lane 2's alarm compare stuck at 0               alarms of lane 2 in               caught
+                                                            ``bench_corners``
+105 (ctrl)  lane 2's A_BIST_EN left at 1 after BIST         a workload block on every lane    caught
+                                                            after BIST
+25          the test pin of lane 2's third load gate of     none in functional operation      survives
+            the residual FFT inverted, so the gate is
+            always open
+93 (ctrl)   lane 3's FFT read enable at 1 in every cycle    none in functional operation      survives
+            but an abort
+100 (ctrl)  lane 3 issues a read-back in the cycle of a     none possible                     survives
+            BIST start
+107 (ctrl)  lane 1 reads buffer REF0 while capturing into   none in functional operation      survives
+            it
+110 (ctrl)  lane 2's S_xx wrapper holds A_BIST_REN at 1     none in functional operation      survives
+==========  ==============================================  ================================  =========
 
-The numbers are those of sign-off's draw (``mutants/mutants.csv`` of the
-run). The rest of this section describes the draw of release 1.0.
+The survivors change no output of ``lsm``, and none of them is hidden by an
+output that the bench leaves unchecked. Each would need a check of the
+following kind:
+
+- 25. The third collection register is read only in the cycle after its
+  load, when it still holds that word, so an always open gate changes only
+  power. It needs an assertion that the gate's enable stays low outside the
+  load, or a scan test of the test pin.
+- 93, 107 and 110. A read enable without a read that anyone uses: the FFT's
+  ``A_REN`` outside its read cycles, a read of the buffer being captured
+  (the read word is never selected), and ``A_BIST_REN`` on BIST write cycles,
+  whose read data reaches the BIST compare only after the pipeline has
+  taken the real read. Each needs an assertion on the macro pins that a read
+  enable comes only with a read that is used, or a power check of the read
+  enables.
+- 100. BIST starts only when every lane reports idle, and a lane with a
+  read-back waiting does not, while the register file holds a read-back back
+  during BIST. The two can only meet if the BIST start write reaches the
+  register file within about three core cycles of the read-back write, and
+  the bridge delivers one access every six or more ``hclk`` cycles. No test
+  through the ports can catch it. The prover left it undecided.
+
+These checks would have to look inside the design, which sign-off's design
+check refuses in the sign-off bench (its item ``bench/inside``). They can go
+into a bench of their own, for example an extra bench of sign-off, which
+counts for the mutants but not at a release. Of the four survivors of
+release 1.1, mutant 24 (a load gate's test pin) and mutant 98 (a read of the
+capture set) are the same kind as 25 and 107 here. Mutants 32 and 101 of
+that draw are not drawn at four lanes.
+
+On the two-lane RTL of release 1.1 the draw caught 28 of 30 over all
+modules and 18 of 20 in control logic (run signoff-l2-r11). The rest of this
+section describes the draw of release 1.0.
 
 Sign-off's mutant draw of release 1.0 caught 26 of 30 mutants over all
 modules (86.7%, the bar is 85%) and 17 of 20 in control logic (85%, the bar
