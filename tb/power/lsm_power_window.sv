@@ -3,7 +3,7 @@
 
 module lsm_power_window;
 
-  localparam int LANES = 2;
+  localparam int LANES = 4;
 
   longint from_ps;
   longint window_cycles;

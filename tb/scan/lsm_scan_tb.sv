@@ -3,7 +3,7 @@
 
 module lsm_scan_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = 4;
   localparam int MACROS = 6 * LANES;
   localparam int CHAINS = 20;
   localparam int MAX_LENGTH = 1400;
