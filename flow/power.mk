@@ -19,13 +19,14 @@ POWER_ANNOTATION_LIMIT ?= 95
 
 # Activity windows: lanes fed, start in ps and length in clk cycles
 # The first block after an enable loads the averages from memories that hold nothing yet, so the window opens
-# once every lane has decided on it (about cycle 12,800) and spans three block periods of 7,280 cycles, which end
-# before the fifth and last block of the case closes (cycle 37,186). Idle traffic runs for 9,000 cycles.
-POWER_LANES_workload  = 3
-POWER_FROM_workload   = 100000000
+# once every lane has decided on it (about cycle 13,900 with four lanes closing together) and spans three block
+# periods of 7,280 cycles, which end before the fifth and last block of the case closes (cycle 37,186). Idle
+# traffic runs for 9,000 cycles.
+POWER_LANES_workload  = $(shell echo $$(( (1 << $(LANES)) - 1 )))
+POWER_FROM_workload   = 110000000
 POWER_CYCLES_workload = 21840
 POWER_LANES_one_lane  = 1
-POWER_FROM_one_lane   = 100000000
+POWER_FROM_one_lane   = 110000000
 POWER_CYCLES_one_lane = 21840
 POWER_LANES_idle      = 0
 POWER_FROM_idle       = 5000000
@@ -37,7 +38,7 @@ power_window = +test=$(1) +period_ns=$(POWER_CLK_PERIOD) +power_lanes=$(POWER_LA
 
 # $(call power_run,ACTIVITY,REPORT,LIMITS): the analysis of three runs, each given as workload=stem of its SAIF and
 # access files
-power_run = POWER_ACTIVITY="$(1)" POWER_REPORT=$(2) $(3) $(PNR_RUN) flow/power.tcl
+power_run = POWER_ACTIVITY="$(1)" POWER_REPORT=$(2) POWER_LANE_COUNT=$(LANES) $(3) $(PNR_RUN) flow/power.tcl
 power_limits = POWER_IDLE_LIMIT=$(POWER_IDLE_LIMIT) POWER_ONE_LANE_LIMIT=$(POWER_ONE_LANE_LIMIT) \
                POWER_ANNOTATION_LIMIT=$(POWER_ANNOTATION_LIMIT)
 power_activity = $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(POWER_DIR)/$(workload))

@@ -276,15 +276,15 @@ foreach {label value limit sense unit} [list \
     lappend lines [format "%-46s %9s %9s  %s" $label $value_text $limit_text $verdict]
 }
 
-# Full load and one lane share what stays on with the lanes off, so one lane's own part is their difference.
-set lane_part [expr {[dict get $full total] - [dict get $figures one_lane total]}]
-set shared_part [expr {[dict get $figures one_lane total] - $lane_part}]
-lappend lines ""
-lappend lines [format "The shared part is %.3f mW and each lane adds %.3f mW. One of two lanes draws the shared part and" \
-    $shared_part $lane_part]
-lappend lines [format "one lane, so it is never below half of full load. For four lanes this split gives an estimate of %.1f%%" \
-    [expr {100.0 * ($shared_part + $lane_part) / ($shared_part + 4 * $lane_part)}]]
-lappend lines "for one active lane, which was not measured."
+# Full load and one lane share what stays on with the lanes off, so the lanes beyond the first make up
+# their difference.
+set lanes $::env(POWER_LANE_COUNT)
+if {$lanes > 1} {
+    set lane_part [expr {([dict get $full total] - [dict get $figures one_lane total]) / ($lanes - 1)}]
+    set shared_part [expr {[dict get $figures one_lane total] - $lane_part}]
+    lappend lines ""
+    lappend lines [format "The shared part is %.3f mW and each of the %d lanes adds %.3f mW." $shared_part $lanes $lane_part]
+}
 
 set report_path $::env(POWER_REPORT)
 set channel [open $report_path w]
