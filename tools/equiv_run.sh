@@ -49,7 +49,7 @@ if [ "$kind" = netlist ]; then
     "$here/equiv_drop_port.sh" scan_out < "$1" > "$folder/in/ref.v"
     template=$here/equiv_job_netlist.yaml
 else
-    "$synth" ref --top lsm -G "LANES=${LANES:-2}" --language 1364-2005 "${lib_options[@]}" \
+    "$synth" ref --top lsm -G "LANES=${LANES:-4}" --language 1364-2005 "${lib_options[@]}" \
         "${ref_options[@]}" --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@" \
         > "$folder/ref.log" 2>&1 || { cat "$folder/ref.log"; exit 1; }
     cp -r "$stages" "$folder/in/stages"
