@@ -5,7 +5,7 @@ This is what the neighbouring blocks and software see of ``lsm``: its ports,
 the AHB-Lite register port, the register map, the interrupt, memory BIST and
 the spectrum read-back. The internal design is in the Kitchenet-LSM
 specification. Lane ``i`` of a per-lane bus is bits ``[i*W +: W]``. The
-figures below are for ``LANES`` = 2, which this implementation builds. Bits
+figures below are for ``LANES`` = 4, which this implementation builds. Bits
 and register blocks of lanes at or above ``LANES`` read as 0 and ignore writes.
 
 Ports
