@@ -621,29 +621,25 @@ times (5.0 against 20.6 mW at full load). The data, address and mask pins,
 whose Liberty energy hardly depends on A_MEN, and the leakage of 198 or
 396 nW a macro stay with the timer.
 
-With ``LANES`` = 2 the final layout of release 1.1 gives these figures (run
-power-l2-r11, on the layout of run signoff-l2-r11):
+The four-lane layout of release 2.0 gives these figures (run power-l4-r20,
+on the layout of run signoff-l4-r20):
 
-==========  ==========================================  ========  ========  =========
-Workload    Window                                      Cells     Macros    Total
-==========  ==========================================  ========  ========  =========
-Full load   21,840 cycles from 100 us, both lanes fed   56.47 mW  22.31 mW  78.78 mW
-One lane    21,840 cycles from 100 us, lane 0 fed       30.83 mW  11.16 mW  41.99 mW
-Idle        8,000 cycles from 5 us, lanes off and       4.97 mW   0.003 mW  4.97 mW
+==========  ==========================================  =========  ========  =========
+Workload    Window                                      Cells      Macros    Total
+==========  ==========================================  =========  ========  =========
+Full load   21,840 cycles from 110 us, four lanes fed   110.09 mW  44.67 mW  154.75 mW
+One lane    21,840 cycles from 110 us, lane 0 fed       33.68 mW   11.16 mW  44.83 mW
+Idle        8,000 cycles from 5 us, lanes off and       7.35 mW    0.006 mW  7.35 mW
             register traffic on the AHB-Lite port
-==========  ==========================================  ========  ========  =========
+==========  ==========================================  =========  ========  =========
 
 The full-load and one-lane windows open once every fed lane has decided on
 its first block, which loads the averages, and span three block periods.
-Idle standard-cell power is 8.8% of full load. One active lane is 53.3%,
-which misses the 35% limit, and no two-lane build can meet it. One of two
-lanes draws the shared part plus one lane, and that is never less than half
-of full load. The figures split into a shared part of 5.2 mW and 36.8 mW a
-lane. The budget of 35% was set for the plan's four lanes, and from that
-split one of four lanes would draw about 27.6% of full load, which is an
-estimate from run power-l2-r11 and was not measured. The miss stands open.
-Release 1.0 drew 100.90 mW at full load, 53.19 mW with one lane and 5.19 mW
-idle (run power-l2-closure).
+Idle standard-cell power is 6.7% of full load (limit 15%), and one active
+lane draws 29.0% of the full-load total (limit 35%). The figures split into
+a shared part of 8.2 mW and 36.6 mW a lane. With the two lanes of release
+1.1 one lane was 53.3% (run power-l2-r11), since one of two lanes is never
+below half of full load.
 
 Sign-off's power group takes the whole run and its timer's figures as they
 stand, giving 74.6 mW at full load, 41.3 mW with one lane and 7.4 mW idle
