@@ -100,3 +100,37 @@ router violations                 0                 0
 
 Setup and hold here are the flow's own, on its nominal extraction. The flow
 from floorplan to GDS takes 3.5 minutes at eight threads.
+
+Clock pins and the electrical margin
+------------------------------------
+
+The review of the four-lane floorplan (finding 28) found ``clk`` in front of
+lane 0's RES0, whose column stands at the west end. The clocks now enter in
+the middle of lane 0's second channel and the other west pins in its first
+(commit dea31cb). The layout closed as before (run route-l4-pins: setup
++0.617 ns, hold +0.107 ns, no overflow, no router violation), with the mean
+``clk`` arrival at the registers 0.07 ns later at the slow corner.
+
+``make margins`` then failed on that layout. Two input buffers of ``can_*``
+ports drove about 670 um of wire to a hold buffer at their capture register
+(0.704 ns of slew against 0.75 ns, a margin of 6.1% against 20%)::
+
+    margin slew        slow     6.1%  hold43470/A (0.7043 of 0.7500)
+    margin slew        slow     6.2%  input33943/X (0.7034 of 0.7500)
+
+The capture registers sit at the macro pins in the channel below REF0, and
+the ECO's hold repair put the hold buffers beside them after its slew repair
+had run. A second repair after the hold repair found nothing to do, since the
+new nets had no extracted wires yet, and one on placement estimates left
+15.8%. The ECO now runs two rounds, the second repairing slew and load on the
+extracted wires of the first (commit abb129d). It changed 5 cells and 10
+nets, and the least slew margin rose to 21.6%.
+
+=============================  ================  ================
+Frozen outline                 route-l4-pins     route-l4-eco2
+=============================  ================  ================
+least slew margin (slow)       6.1%              21.6%
+least load margin              38.3%             38.3%
+setup, slow, after the ECO     +0.617 ns         +0.618 ns
+hold, fast, after the ECO      +0.107 ns         +0.107 ns
+=============================  ================  ================

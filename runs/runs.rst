@@ -321,6 +321,36 @@ paths and the reasons.
      - 0
      - 0
      - 2.685
+   * - signoff-l4-layout
+     - 0d4cb9f
+     - 4
+     - sign-off, 21 layout, timing and logic groups (all pass)
+     - +0.393
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 2.685
+   * - route-l4-pins
+     - dea31cb
+     - 4
+     - clocks in lane 0's second channel, to the ECO round and GDS
+     - +0.617
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - not read
+   * - route-l4-eco2
+     - abb129d
+     - 4
+     - two ECO rounds, to GDS (layout of signoff-l4-r20)
+     - +0.618
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - not read
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
