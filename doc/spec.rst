@@ -23,9 +23,13 @@ The RTL was frozen for release 1.0 at commit 8e1f859. The freeze was lifted
 for release 1.1 to recover area without cutting function, so that a four-lane
 build fits the sign-off machine and the two-lane block shrinks. Section
 Datapath pipelines states what changed. The RTL is frozen again at commit
-3228df7, the last commit of that job to change ``rtl/``. A later RTL change needs a reason from
-a sign-off report, a review finding or a failing test, and is recorded in the
-run table.
+3228df7, the last commit of that job to change ``rtl/``. Release 2.0 changed
+only the default of ``LANES`` to 4 (commit 8330e1d), and that commit is the
+RTL freeze of release 2.0. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and is recorded in the run table.
+
+The outline of release 2.0 is frozen at 6,445.44 x 1,288.98 um (8,308,043 um2
+of die, section Floorplan), so the die area goal can be set to it.
 
 The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the
