@@ -1,16 +1,16 @@
 name,figure,value
 lsm,bench_lane_msps,9.14322
-lsm,bench_latency_cycles,4766
-lsm,cell_area_um2,1.45358e+06
-lsm,core_area_um2,4.28836e+06
-lsm,die_area_um2,4.35922e+06
-lsm,excepted_endpoints,12320
+lsm,bench_latency_cycles,5837
+lsm,cell_area_um2,2.68597e+06
+lsm,core_area_um2,8.21011e+06
+lsm,die_area_um2,8.30804e+06
+lsm,excepted_endpoints,21320
 lsm,exceptions,16
-lsm,hold_slack_ns,0.109879
+lsm,hold_slack_ns,0.089491
 lsm,max_delays_ns,7.692
 lsm,period_ns,7.692
-lsm,power_mw,74.6025
-lsm,setup_slack_ns,0.398215
-lsm,synth_cells,75138
-lsm,timed_endpoints,60660
-lsm,wire_length_um,4.90773e+06
+lsm,power_mw,143.635
+lsm,setup_slack_ns,0.532244
+lsm,synth_cells,138104
+lsm,timed_endpoints,111782
+lsm,wire_length_um,8.76497e+06
