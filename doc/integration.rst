@@ -139,14 +139,14 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l2-r11 gave
-0.288% (3.45 mV) at sign-off's own power of 74.6 mW, with the block fed at
-the six taps above. Scaled to our full-load figure of 78.78 mW and then by
-1.25 that becomes 0.38% (4.6 mV), so the block takes under a fifth of the
-2%. The remaining 1.62% (19.4 mV) on each rail is left for the chip's
-TopMetal2 grid, bumps and package up to the taps, at 1.25 times the block's
-full-load current. Drops in a hierarchy add, so the chip must show its own
-share within that figure.
+signed off against 1.6% at the workload's power. Run signoff-l4-r20 gave
+0.595% (7.14 mV) on VDD and 0.583% on VSS at sign-off's own power of
+143.6 mW, with the block fed at the six taps above. Scaled to our full-load
+figure of 154.75 mW and then by 1.25 that becomes 0.80% (9.6 mV), so the
+block takes two fifths of the 2%. The remaining 1.20% (14.4 mV) on each rail
+is left for the chip's TopMetal2 grid, bumps and package up to the taps, at
+1.25 times the block's full-load current. Drops in a hierarchy add, so the
+chip must show its own share within that figure.
 
 Power of the workloads
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -157,18 +157,18 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l2-r11):
+wires (run power-l4-r20):
 
-==========  =========================  ========  ========  =========
-Workload    Activity                   Cells     Macros    Total
-==========  =========================  ========  ========  =========
-Full load   both lanes fed             56.47 mW  22.31 mW  78.78 mW
-One lane    lane 0 fed, lane 1 off     30.83 mW  11.16 mW  41.99 mW
-Idle        lanes off, register port   4.97 mW   0.003 mW  4.97 mW
-==========  =========================  ========  ========  =========
+==========  =============================  =========  ========  =========
+Workload    Activity                       Cells      Macros    Total
+==========  =============================  =========  ========  =========
+Full load   four lanes fed                 110.09 mW  44.67 mW  154.75 mW
+One lane    lane 0 fed, lanes 1 to 3 off   33.68 mW   11.16 mW  44.83 mW
+Idle        lanes off, register port       7.35 mW    0.006 mW  7.35 mW
+==========  =============================  =========  ========  =========
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own figure for full load is 74.6 mW.
+is not in these figures. Sign-off's own figure for full load is 143.6 mW.
 
 Scan test
 ---------
