@@ -646,15 +646,14 @@ a shared part of 8.2 mW and 36.6 mW a lane. With the two lanes of release
 below half of full load.
 
 Sign-off's power group takes the whole run and its timer's figures as they
-stand, giving 74.6 mW at full load, 41.3 mW with one lane and 7.4 mW idle
-(runs power-signoff-l2-r11).
+stand, giving 143.6 mW at full load, 45.5 mW with one lane and 10.6 mW idle
+(runs power-signoff-l4-r20).
 Besides the macros, its timer adds the Liberty's unconditioned clock-pin
 energy of every flip-flop to the energy of the flip-flop's state, which counts
-most register clock energy twice. In release 1.0 its full-load figure was
-above ours. In release 1.1 the cells shrank and the macros did not, so it is
-4% below ours, and the static drop that sign-off measures at its own power
-must be scaled up by 78.78 / 74.60 to stand for our full load (0.288% becomes
-0.304%, still far inside the limit). None of these
+most register clock energy twice. At four lanes its full-load figure is 7%
+below ours, so the static drop that sign-off measures at its own power must
+be scaled up by 154.75 / 143.64 to stand for our full load (0.595% becomes
+0.641%, still well inside the limit). None of these
 figures contains glitch power, because the activity comes from simulation
 without cell delays.
 

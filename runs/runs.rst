@@ -351,6 +351,16 @@ paths and the reasons.
      - 0
      - 0
      - not read
+   * - signoff-l4-r20
+     - abb129d (layout), 719605b (record)
+     - 4
+     - whole sign-off, release 2.0
+     - +0.532
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 2.686
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -398,5 +408,8 @@ Records
   ``make-signoff-r11.txt``.
 - Four-lane floorplan: the multiplier path of the trial and the north band,
   the frozen four-lane outline, and the macro clock advance at four lanes.
-- ``signoff.csv``: the figures of run signoff-l2-r11 (release 1.1), which
+- Release 2.0: excerpts ``signoff-l4-r20.txt`` (the whole sign-off of the
+  four-lane layout) and ``power-l4-r20.txt`` (power of the three workloads,
+  ours and sign-off's).
+- ``signoff.csv``: the figures of run signoff-l4-r20 (release 2.0), which
   later whole runs are compared with.
