@@ -361,6 +361,16 @@ paths and the reasons.
      - 0
      - 0
      - 2.686
+   * - make-signoff-r20
+     - 719605b
+     - 4
+     - make signoff with the release run of sign-off, from a clean clone
+     - +0.532
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 2.686
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -409,7 +419,9 @@ Records
 - Four-lane floorplan: the multiplier path of the trial and the north band,
   the frozen four-lane outline, and the macro clock advance at four lanes.
 - Release 2.0: excerpts ``signoff-l4-r20.txt`` (the whole sign-off of the
-  four-lane layout) and ``power-l4-r20.txt`` (power of the three workloads,
-  ours and sign-off's).
+  four-lane layout), ``power-l4-r20.txt`` (power of the three workloads,
+  ours and sign-off's) and ``make-signoff-r20.txt`` (``make signoff`` with
+  the release run of sign-off from a clean clone, 33 minutes, every step
+  passing).
 - ``signoff.csv``: the figures of run signoff-l4-r20 (release 2.0), which
   later whole runs are compared with.
