@@ -77,9 +77,8 @@ min = 9.142857
 figure = "bench_max_latency_cycles"
 max = 7000
 
-# outline: 5:1 at 62% utilization from the cell area after the tree and repair; for four lanes
-# a ceiling from the estimate (2.16 mm2 synthesized, growth up to 1.31, 2.41 mm2 of macros),
-# replaced by the frozen four-lane outline
+# outline: the frozen four-lane outline, 6,445.44 x 1,288.98 um (5:1 at 62% utilization from the
+# cell area after the tree and repair); the chip's floorplan holds it, so the die does not grow
 [[goal]]
 figure = "die_area_um2"
-max = 8600000
+max = 8308100
