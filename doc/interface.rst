@@ -241,6 +241,17 @@ update. A write to ``RB_CTRL`` while ``STATUS[11]`` is 1 is ignored. A
 read-back asked for during BIST waits until BIST ends. For a lane index at or
 above ``LANES`` the read-back completes at once with zeros.
 
+The words are returned as stored, in the memory formats of the Kitchenet-LSM
+specification (section Number formats). ``RB_SXX`` is ``{e[5:0], m[25:0]}``
+with the value m 2^e. ``RB_SXY_HI[31:26]`` is the S_xy exponent field e,
+``{RB_SXY_HI[25:0], RB_SXY_LO[31:29]}`` is r and ``RB_SXY_LO[28:0]`` is i,
+and the value is (r + j i) 2^(e - 24). The bias of 24 is new in release 2.1,
+so that an average of S_xy keeps its fraction. Release 2.0 returned the
+same fields with the value (r + j i) 2^e, so software that converts a
+read-back must subtract 24 from the field from release 2.1 on. For example,
+``RB_SXY_HI`` = ``0x50000000`` (e = 20, r = 0) with ``RB_SXY_LO`` = ``0x20000000``
+(r = 1, i = 0) is 2^-4.
+
 Where requests meet
 -------------------
 

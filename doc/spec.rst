@@ -84,7 +84,7 @@ buffer sample    16-bit two's complement I and Q, the input times 16
 buffer word      ``{Q odd, I odd, Q even, I even}``, 16 bits each, LSB first
 block exponent   4-bit unsigned, E, the sum of the pass shifts (0 to 13)
 S_xx word        ``{e[5:0], m[25:0]}``, value m 2^e, m unsigned
-S_xy word        ``{e[5:0], r[28:0], i[28:0]}``, value (r + j i) 2^e, r, i signed
+S_xy word        ``{e[5:0], r[28:0], i[28:0]}``, value (r + j i) 2^(e - 24), r, i signed
 G                16-bit mantissa g, 5-bit exponent h, value g 2^(h-15)
 d                16-bit signed, log2 abs(1 + L) in units of 2^-10
 margin           16-bit signed, dB in units of 1/256 dB
@@ -153,10 +153,19 @@ formats, and the memories are updated in place. The normalising rule for an
 unsigned value v at exponent b into an S_xx word is: e = max(0, b + msb(v) -
 24), m = v 2^(b - e) (exact) if b >= e, else rsh(v, e - b); v = 0 gives e = 0,
 m = 0. For a signed pair (r, i) at b into an S_xy word, the same rule applies
-with msb(max(abs(r), abs(i))) - 27. The S_xx rule leaves one bit of
-headroom, so its rounding never carries out of the mantissa. An S_xy mantissa
-that rounds up to 2^28 does not fit in 29 bits, and is limited to 2^28 - 1,
-both on a load and on an update.
+with msb(max(abs(r), abs(i))) - 27, and b is the stored exponent, 24 above the
+value's own. C therefore enters at b = Ex + Ey + 24. The S_xx rule leaves one
+bit of headroom, so its rounding never carries out of the mantissa. An S_xy
+mantissa that rounds up to 2^28 does not fit in 29 bits, and is limited to
+2^28 - 1, both on a load and on an update.
+
+The S_xy exponent field is biased because S_xy is small where the margin
+needs it most. A weak bin at high gain has S_xy = L S_xx / G, which is 2^-3
+for S_xx = 2^17, G = 90 dB and abs(L) = -30 dB. A C of one block is an
+integer at exponent Ex + Ey, but the average of many of them is not, and with
+the field's least exponent at 0 the average lost its fraction (release 2.0).
+With the bias the least exponent is -24, so an average keeps 24 bits of
+fraction.
 
 With m_avg = ``AVG_SHIFT`` and G = 8 guard bits, an update of S_xx by P is:
 
@@ -165,9 +174,21 @@ With m_avg = ``AVG_SHIFT`` and G = 8 guard bits, an update of S_xx by P is:
 3. u = a + rsh(b - a, m_avg).
 4. The new word is normalise(u, ew - 8).
 
-S_xy is updated alike, component by component, with the shared exponents. On
-the first block after an enable (``load``), the new words are the normalised
-P and C. The largest exponent reached is 38, so no exponent saturates.
+S_xy is updated alike, component by component, with the shared exponents
+(stored exponents, so ew - 8 can be below 0 and the rule's e = max(0, ...)
+then keeps the result exact down to 2^-24). On the first block after an
+enable (``load``), the new words are the normalised P and C. A word of 0 has
+the field 0, the least exponent, so it never coarsens the alignment of an
+update.
+
+The exponents stay inside their 6-bit fields. A loaded S_xx word reaches at
+most 26 + 34 - 24 = 36 (P < 2^35 at 2 Ex <= 26), and a loaded S_xy word at
+most 26 + 24 + 34 - 27 = 57 (each part of C below 2^35). An update ends at the
+larger of its two exponents, or one above it where an S_xx average rounds up
+to 2^25. Real 12-bit inputs stay well inside both fields, since S_xx <= 2^51
+and abs(S_xy) <= 2^51 give fields of at most 27 and 48. At the S_xy field's
+lower end, a value below 2^4 is held to 2^-24 absolute instead of to 28
+significant bits.
 
 Evaluator
 ---------
@@ -181,9 +202,12 @@ For each bin the evaluator takes the S_xx word (mx, ex), the S_xy word
 3. tr = g yr, ti = g yi. If both are 0, d = 0. Otherwise pt = msb(max(abs(tr),
    abs(ti))), st = 29 - pt, and Tr = tr 2^st (exact) if st >= 0, else
    rsh(tr, -st); Ti alike.
-4. delta = (ey + h - 15 - st + 29) - (ex - sa + 25). If delta <= 0:
-   Ar = A 2^4 and (Tr, Ti) are shifted by rsh(., -delta). If delta > 0:
-   Ar = rsh(A 2^4, delta) and (Tr, Ti) stay. A shift of 40 or more gives 0.
+4. delta = (ey - 24 + h - 15 - st + 29) - (ex - sa + 25), with ey - 24 the
+   S_xy word's exponent. If delta <= 0: Ar = A 2^4 and (Tr, Ti) are shifted
+   by rsh(., -delta). If delta > 0: Ar = rsh(A 2^4, delta) and (Tr, Ti)
+   stay. A shift of 40 or more gives 0. delta lies in [-127, 99] for any
+   pair of words (ey and ex up to 63, st from -15 to 29, h up to 31), so it
+   fits 8 signed bits.
 5. Nr = Ar + Tr, Ni = Ti. If both are 0, d = -32768.
 6. pn = msb(max(abs(Nr), abs(Ni))), sn = pn - 15; Nr, Ni are shifted to
    rsh(., sn) if sn > 0, else by 2^-sn (exact). Q = Nr^2 + Ni^2.
@@ -235,41 +259,43 @@ buffer and the FFT and 6 for the window. Every bin of a busy input holds
 about that much or more, so the inputs we are rated for give S_xx from 2^17
 to 2^51. Only a nearly silent input gives less.
 
-At exponent 0 an S_xy word is an integer, as are the products C that it
-averages, so L = G S_xy / S_xx moves in steps of G / S_xx. Half a step in
-each part changes the margin by up to about 6.1 G / (S_xx abs(1 + L)) dB, on
-top of about 0.03 dB from the log table and the rounding of d and of the
-margin.
+The stored words limit the margin in two ways. S_xx has 26 bits of mantissa
+and is exact to 2^-25 of its value from 2^25 up, and an integer below. S_xy
+keeps 28 bits of magnitude down to 2^4 and resolves 2^-24 below that (section
+Averager). L = G S_xy / S_xx therefore moves in steps of about G 2^-24 / S_xx
+at worst, and half a step changes the margin by up to about
+6.1 G 2^-24 / (S_xx abs(1 + L)) dB, which is 0.0004 dB at S_xx = 2^17,
+G = 90 dB and abs(1 + L) = 0.196. The rest comes from the log table and the
+rounding of d and of the margin, about 0.03 dB.
 
 The model's sweep (``model/accuracy_sweep.py``) takes abs(L) from -30 to
 +6 dB at 16 phases that stay half a step (11.25 degrees) away from minus
-one, so abs(1 + L) >= 0.196 and the step term is at most 0.061 dB where
-S_xx >= 2^9 G. It covers S_xx from 1 to 2^51. In ``make test`` it takes one
+one, so abs(1 + L) >= 0.196. It covers S_xx from 1 to 2^51 and judges the
+rated range, every bin from 2^17 up at every G. In ``make test`` it takes one
 power an octave, every eighth gain code and 1 dB steps of abs(L), and it
-fails if any bin at or above 2^9 G is off by more than 0.1 dB.
+fails if any bin of the rated range is off by more than 0.1 dB. The same
+sweep with the release 2.0 format (``--sxy-bias 0``) must fail, and does.
 ``make accuracy-full`` takes two powers an octave, every gain code F from 0
 to 120 and 0.5 dB steps, 14.6 million points in all, and writes
 ``model/accuracy_full.txt``:
 
-===============================  ============  ===============================
-Bins                             Worst error   Where
-===============================  ============  ===============================
-S_xx >= 2^9 G                    0.057 dB      S_xx 2^9.7, G 3.8 dB
-2^17 <= S_xx < 2^9 G             3.9 dB        S_xx 2^17.7, G 90 dB
-S_xx < 2^17 and S_xx < 2^9 G     123 dB        S_xx 2^4, G 24 dB
-===============================  ============  ===============================
+=================================  ============  ================================
+Bins                               Worst error   Where
+=================================  ============  ================================
+S_xx >= 2^17 (rated), every G      0.030 dB      S_xx 2^51, G 90.3 dB
+of which S_xx < 2^9 G              0.022 dB      S_xx 2^20.3, G 90.3 dB
+S_xx < 2^17                        0.050 dB      S_xx 2^0, G 89.6 dB
+=================================  ============  ================================
 
-The error between 2^8 G and 2^8.5 G is already 0.104 dB, so 2^9 G is where
-the resolution starts. Over the rated range it holds for every G up to 48 dB
-(2^8). Above that it misses in the weakest bins, and at G = 90 dB the bins
-from 2^17 to 2^24 (tones below a quarter LSB) can be off by up to 3.9 dB.
-The cause is the integer S_xy at exponent 0, which is part of the memory
-formats and stays as it is. The worst figure below 2^17 is a bin whose S_xy
-rounds to exactly minus S_xx / G and reads as minus one (-128 dB).
+With the release 2.0 format, whose S_xy was an integer at exponent 0, the
+bins from 2^17 to 2^24 missed by up to 3.9 dB at G = 90 dB, and a bin below
+2^17 could read as minus one (-128 dB).
 
-To keep every judged bin within 0.1 dB, ``POWER_FLOOR`` must be at least
-2^9 times the largest G in use, for example 2^24 (``0x01000000``) for 90 dB.
-That floor still admits every bin that holds a tone of a quarter LSB or more.
+``POWER_FLOOR`` is no longer needed for resolution, since every nonzero
+S_xx word is judged within 0.1 dB. It keeps the evaluator off bins that hold
+too little of the reference to estimate L from, such as the bins of a nearly
+silent input. A floor of 2^17 (``0x00020000``) judges the rated range only,
+and the reset value 0 judges every nonzero word.
 
 Gain controller
 ---------------
