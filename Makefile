@@ -35,12 +35,14 @@ test: model-test unit-test
 model-test:
 	python3 model/test_model.py
 	python3 model/accuracy_sweep.py > build/accuracy_sweep.txt
-	tail -n 3 build/accuracy_sweep.txt
+	tail -n 5 build/accuracy_sweep.txt
+	! python3 model/accuracy_sweep.py --sxy-bias 0 > build/accuracy_sweep_bias0.txt
+	@echo "the S_xy format of release 2.0 (bias 0) fails the sweep, as it must"
 
 # Whole-range accuracy sweep, about two minutes of CPU, result committed
 accuracy-full:
 	python3 model/accuracy_sweep.py --full --jobs $(THREADS) --output model/accuracy_full.txt > /dev/null
-	tail -n 3 model/accuracy_full.txt
+	tail -n 5 model/accuracy_full.txt
 
 unit-test:
 	mkdir -p $(UNIT_DIR)

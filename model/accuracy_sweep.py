@@ -18,7 +18,7 @@ LIMIT_DB = 0.1
 TOP_OCTAVE = 51
 NOISE_OCTAVE = 17
 
-# The margin must be within LIMIT_DB wherever S_xx >= 2^RESOLVED_OCTAVES G
+# Split of the report by log2(S_xx / G); the release 2.0 format resolved 0.1 dB only above it
 RESOLVED_OCTAVES = 9
 
 QUICK = {"rows_per_octave": 1, "code_step": 8, "magnitude_step_db": 1.0}
@@ -37,10 +37,10 @@ def words_for(power, ratio, g, h):
     gain = g * 2.0 ** (h - 15)
     target = ratio * m * 2.0 ** e / gain
     top = max(abs(target.real), abs(target.imag))
-    scale = max(0, math.frexp(top)[1] - 40) if top else 0
+    scale = max(-model.SXY_BIAS, math.frexp(top)[1] - 40) if top else 0
     r = int(round(target.real / 2.0 ** scale))
     i = int(round(target.imag / 2.0 ** scale))
-    return model.sxx_word(m, e), model.sxy_word(*model.normalise_signed(r, i, scale))
+    return model.sxx_word(m, e), model.sxy_word(*model.normalise_signed(r, i, scale + model.SXY_BIAS))
 
 
 def margin_db(sxx, sxy, g, h):
@@ -82,10 +82,10 @@ def sweep_row(job):
                 bands[band] = max(bands[band], error)
                 worst.append((error, octaves >= settings["resolved"], value, code, magnitude_db,
                               math.degrees(phase), ideal, got))
-    inside = max((w for w in worst if w[1]), default=None)
-    above_noise = max((w for w in worst if not w[1] and w[2] >= 2.0 ** NOISE_OCTAVE), default=None)
-    outside = max((w for w in worst if not w[1]), default=None)
-    return power, bands, ratios, inside, above_noise, outside, len(worst)
+    rated = max((w for w in worst if w[2] >= 2.0 ** NOISE_OCTAVE), default=None)
+    rated_weak = max((w for w in worst if not w[1] and w[2] >= 2.0 ** NOISE_OCTAVE), default=None)
+    below = max((w for w in worst if w[2] < 2.0 ** NOISE_OCTAVE), default=None)
+    return power, bands, ratios, rated, rated_weak, below, len(worst)
 
 
 def powers(settings, seed):
@@ -121,23 +121,23 @@ def report(results, settings):
     lines.append("worst margin error in dB by log2(S_xx / G), half-octave steps")
     lines.append("  below %d %10.4f" % (low, max(e for k, e in ratios.items() if k < low)))
     for key in sorted(k for k in ratios if low <= k < high):
-        mark = "" if key < settings["resolved"] else "  resolved"
-        lines.append("%8.1f %10.4f%s" % (key, ratios[key], mark))
+        lines.append("%8.1f %10.4f" % (key, ratios[key]))
     top = max(e for k, e in ratios.items() if k >= high)
-    lines.append("%3d and up %8.4f  resolved" % (high, top))
+    lines.append("%3d and up %8.4f" % (high, top))
 
-    inside = max(r[3] for r in results if r[3])
-    above_noise = max(r[4] for r in results if r[4])
-    outside = max(r[5] for r in results if r[5])
+    rated = max(r[3] for r in results if r[3])
+    rated_weak = max(r[4] for r in results if r[4])
+    below = max(r[5] for r in results if r[5])
     points = sum(r[6] for r in results)
     lines.append("")
     lines.append("%d points, S_xx 2^0 to 2^%d, F 0 to 120 in steps of %d, abs(L) -30 to +6 dB "
-                 "in %.1f dB steps, 16 phases" % (points, TOP_OCTAVE, settings["code_step"],
-                                                 settings["magnitude_step_db"]))
-    lines.append("S_xx >= 2^%d G: worst %s" % (settings["resolved"], describe(inside)))
-    lines.append("S_xx < 2^%d G: worst from S_xx 2^%d up %s; whole range %s"
-                 % (settings["resolved"], NOISE_OCTAVE, describe(above_noise), describe(outside)))
-    return lines, inside[0]
+                 "in %.1f dB steps, 16 phases, S_xy exponent bias %d"
+                 % (points, TOP_OCTAVE, settings["code_step"], settings["magnitude_step_db"],
+                    model.SXY_BIAS))
+    lines.append("rated range, S_xx >= 2^%d at every G: worst %s" % (NOISE_OCTAVE, describe(rated)))
+    lines.append("of which S_xx < 2^%d G: worst %s" % (settings["resolved"], describe(rated_weak)))
+    lines.append("below the rated range, S_xx < 2^%d: worst %s" % (NOISE_OCTAVE, describe(below)))
+    return lines, rated[0]
 
 
 def finding_vectors():
@@ -152,14 +152,15 @@ def finding_vectors():
         if ratio == 0:
             sxy = 0
         else:
-            sxy = model.sxy_word(*model.normalise_signed(int(round(ratio * mx * 2 ** 20)), 0, ex - 20))
+            sxy = model.sxy_word(*model.normalise_signed(int(round(ratio * mx * 2 ** 20)), 0,
+                                                            ex - 20 + model.SXY_BIAS))
         got, d = margin_db(sxx, sxy, g, h)
         flag = "" if abs(got - expected) <= LIMIT_DB else "  OFF"
         failures += bool(flag)
         lines.append("%8.2f  %+11.2f  %6d  %+.3f%s" % (value, expected, model.margin_of(d), got, flag))
 
     sxx = model.sxx_word(1 << 24, 16)
-    sxy = model.sxy_word(-(1 << 27), 0, 13)
+    sxy = model.sxy_word(-(1 << 27), 0, 13 + model.SXY_BIAS)
     d, steps = model.evaluate_bin(sxx, sxy, g, h)
     margin = model.margin_of(d)
     flag = "" if (steps["case"], d, margin) == ("N=0", -32768, -32768) else "  OFF"
@@ -174,11 +175,12 @@ def main():
                         help="every gain code, abs(L) in 0.5 dB steps, two powers an octave")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--output", help="also write the report to this file")
-    parser.add_argument("--resolved-octaves", type=int, default=RESOLVED_OCTAVES,
-                        help="judge 0.1 dB from S_xx >= 2^N G")
+    parser.add_argument("--sxy-bias", type=int, default=model.SXY_BIAS,
+                        help="S_xy exponent bias of the model (0 is the format of release 2.0, which must fail)")
     options = parser.parse_args()
+    model.SXY_BIAS = options.sxy_bias
 
-    settings = dict(FULL if options.full else QUICK, resolved=options.resolved_octaves)
+    settings = dict(FULL if options.full else QUICK, resolved=RESOLVED_OCTAVES)
     jobs = [(power, settings) for power in powers(settings, 7007)]
     if options.jobs > 1:
         with multiprocessing.Pool(options.jobs) as pool:
@@ -189,6 +191,8 @@ def main():
     lines = []
     if options.full:
         lines.append("# generated by model/accuracy_sweep.py --full (make accuracy-full)")
+        lines.append("# fails if any bin of the rated range (S_xx from 2^%d up, every G) is off by more than %.1f dB"
+                     % (NOISE_OCTAVE, LIMIT_DB))
     vectors, failures = finding_vectors()
     lines += vectors + [""]
     table, worst_inside = report(results, settings)

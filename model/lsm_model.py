@@ -8,6 +8,8 @@ WORDS = 256
 SXX_MANT_BITS = 26
 SXY_MANT_BITS = 29
 SXY_MANT_MAX = (1 << (SXY_MANT_BITS - 1)) - 1
+# An S_xy word's exponent field is its exponent plus SXY_BIAS, so averages keep a fraction.
+SXY_BIAS = 24
 GUARD_BITS = 8
 
 GAIN_TABLE = (32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097)
@@ -228,7 +230,7 @@ def update_sxx(old_word, p, bp, avg_shift, load):
 
 
 def update_sxy(old_word, c, bc, avg_shift, load):
-    pr, pi, ep = normalise_signed(c[0], c[1], bc)
+    pr, pi, ep = normalise_signed(c[0], c[1], bc + SXY_BIAS)
     if load:
         return sxy_word(pr, pi, ep)
     sr, si, es = sxy_fields(old_word)
@@ -304,7 +306,7 @@ def evaluate_bin(sxx, sxy, g, h):
     else:
         tr, ti = rsh(tr, -st), rsh(ti, -st)
 
-    delta = (ey + h - 15 - st + 29) - (ex - sa + 25)
+    delta = (ey - SXY_BIAS + h - 15 - st + 29) - (ex - sa + 25)
     if delta <= 0:
         ar = a << 4
         tr, ti = rsh_limited(tr, -delta), rsh_limited(ti, -delta)
@@ -533,7 +535,7 @@ def float_ratio_margin(sxx, sxy, g, h, power_floor):
             continue
         mx, ex = sxx_fields(sxx[k])
         yr, yi, ey = sxy_fields(sxy[k])
-        value = abs(1 + gain * complex(yr, yi) * 2.0 ** ey / (mx * 2.0 ** ex))
+        value = abs(1 + gain * complex(yr, yi) * 2.0 ** (ey - SXY_BIAS) / (mx * 2.0 ** ex))
         db = -math.inf if value == 0 else 20 * math.log10(value)
         if worst is None or db < worst:
             worst = db

@@ -169,12 +169,37 @@ def update_follows_the_average():
     assert model.update_sxy(0, (0, 0), 7, 2, False) == 0
 
 
+def sxy_value(word):
+    r, i, e = model.sxy_fields(word)
+    return complex(r, i) * 2.0 ** (e - model.SXY_BIAS)
+
+
+@test
+def sxy_average_keeps_its_fraction():
+    # C of 1 loaded, then seven updates by 0 at 2^-1: the exact average 2^-7
+    word = model.update_sxy(0, (1, 0), 0, 1, True)
+    assert sxy_value(word) == 1
+    for _ in range(7):
+        word = model.update_sxy(word, (0, 0), 0, 1, False)
+    assert sxy_value(word) == 2.0 ** -7
+
+    # Least exponent: a value below 2^4 is held to 2^-24
+    assert model.normalise_signed(3, -1, 0) == (3, -1, 0)
+    word = model.update_sxy(model.sxy_word(1, 0, 0), (0, 0), 0, 1, False)
+    assert sxy_value(word) == 2.0 ** -24
+
+    # Largest C at the largest block exponents stays inside the field
+    top = (1 << 35) - 1
+    _, _, e = model.normalise_signed(top, -top, 26 + model.SXY_BIAS)
+    assert e == 26 + model.SXY_BIAS + 34 - 27 <= 63
+
+
 # Evaluator
 
 def float_d(sxx, sxy, g, h):
     mx, ex = model.sxx_fields(sxx)
     yr, yi, ey = model.sxy_fields(sxy)
-    ratio = g * 2.0 ** (h - 15) * complex(yr, yi) * 2.0 ** ey / (mx * 2.0 ** ex)
+    ratio = g * 2.0 ** (h - 15) * complex(yr, yi) * 2.0 ** (ey - model.SXY_BIAS) / (mx * 2.0 ** ex)
     return math.log2(abs(1 + ratio)) if ratio != -1 else -math.inf
 
 
@@ -189,13 +214,13 @@ def evaluator_matches_float_math():
         h = rng.randint(0, 31)
         ratio = cmath.rect(10 ** rng.uniform(-2, 1), rng.uniform(-math.pi, math.pi))
         value = ratio * mx * 2.0 ** ex / (g * 2.0 ** (h - 15))
-        ey = max(0, math.frexp(max(abs(value.real), abs(value.imag)))[1] - 28)
-        if ey > 63 or abs(1 + ratio) < 0.05:
+        ey = max(-model.SXY_BIAS, math.frexp(max(abs(value.real), abs(value.imag)))[1] - 28)
+        if ey + model.SXY_BIAS > 63 or abs(1 + ratio) < 0.05:
             continue
         r = int(round(value.real / 2.0 ** ey))
         i = int(round(value.imag / 2.0 ** ey))
         sxx = model.sxx_word(mx, ex)
-        sxy = model.sxy_word(r, i, ey)
+        sxy = model.sxy_word(r, i, ey + model.SXY_BIAS)
         ideal = float_d(sxx, sxy, g, h) * 1024
         d, _ = model.evaluate_bin(sxx, sxy, g, h)
         if -32768 < ideal < 32767:
@@ -206,7 +231,7 @@ def evaluator_matches_float_math():
 @test
 def evaluator_special_cases():
     one = (32768, 0)
-    d, steps = model.evaluate_bin(model.sxx_word(1 << 24, 16), model.sxy_word(-(1 << 27), 0, 13), *one)
+    d, steps = model.evaluate_bin(model.sxx_word(1 << 24, 16), model.sxy_word(-(1 << 27), 0, 13 + model.SXY_BIAS), *one)
     assert (d, steps["case"]) == (-32768, "N=0")
     d, steps = model.evaluate_bin(model.sxx_word(77, 3), 0, *one)
     assert (d, steps["case"]) == (0, "T=0")
@@ -236,7 +261,7 @@ def floor_compares_exact_values():
 @test
 def pass_picks_lowest_bin_on_ties():
     sxx = [model.sxx_word(1 << 24, 10)] * 512
-    sxy = [model.sxy_word(-(1 << 26), 0, 10)] * 512
+    sxy = [model.sxy_word(-(1 << 26), 0, 10 + model.SXY_BIAS)] * 512
     novalid, worst, d_min, margin, _ = model.evaluate_pass(sxx, sxy, 32768, 0, 0)
     assert not novalid and worst == 0
     novalid, _, _, _, _ = model.evaluate_pass([0] * 512, sxy, 32768, 0, 0)
