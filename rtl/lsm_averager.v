@@ -121,7 +121,9 @@ module lsm_averager (
   end
 
   wire [6:0] base_xx = {2'b00, ref_exp_q, 1'b0};
-  wire [6:0] base_xy = {2'b00, exp_sum_q};
+  // S_xy exponents are stored 24 above their value, so that an average
+  // below 1 keeps its fraction.
+  wire [6:0] base_xy = {2'b00, exp_sum_q} + 7'd24;
 
   // Bin k lies in word {k[1:0], k[3:2], k[5:4], k[7:6]}, half k[8]. The
   // requests come from registers, and abort masks them in its own cycle so

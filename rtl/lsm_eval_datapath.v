@@ -142,7 +142,8 @@ module lsm_eval_datapath (
       a2 <= mx1 << sa1;
       mx_zero2 <= (mx1 == 26'd0);
       sxx_lead2 <= {1'b0, ex1} + 7'd25 - {2'd0, sa1};
-      delta_base2 <= $signed({2'd0, ey1}) + $signed({3'd0, sa1}) - $signed({2'd0, ex1}) - 8'sd40;
+      // 40 plus the S_xy exponent bias of 24
+      delta_base2 <= $signed({2'd0, ey1}) + $signed({3'd0, sa1}) - $signed({2'd0, ex1}) - 8'sd64;
     end
   end
 
