@@ -342,3 +342,101 @@ cell-free band over the macro columns, the south channel's 113 um, density
 and the ``hclk`` insertion to the bridge. It also noted that the floorplan has
 no region fences, so the 75% density of a region is checked after placement
 and not enforced.
+
+Review of the S_xy format change
+--------------------------------
+
+The biased S_xy exponent of release 2.1 was reviewed with only the
+requirements, the specification with the change and the model. The review
+ran the model's self-test and both sweeps, and worked the cases below through
+the model. It found one fault, four risks and two wording faults, and no fault
+in the evaluator's limits, the ``POWER_FLOOR`` comparison, the margin's range
+or a lane enabled, disabled or reset partway through an average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The specification said that ``POWER_FLOOR`` was no longer needed, since
+       every nonzero S_xx word is judged within 0.1 dB. S_xx keeps no fraction
+       below 2^25 and moves only when P is 2^(m_avg - 1) away from it, and S_xy
+       now follows its average closely, so the ratio takes S_xx's whole
+       error. A bin loaded with P = 1000 and then fed P = 1063 for 2,000
+       blocks keeps S_xx at 1000 and reads 0.63 dB low (``AVG_SHIFT`` 7).
+     - high
+     - The margin is stated as resolved from S_xx = 2^17 up only, with this
+       case and the noise-like figure (4.1 dB at a mean of 2^6), and
+       ``POWER_FLOOR`` = 2^17 is the setting that keeps the evaluator to the
+       rated range (Margin accuracy).
+     - model self-test ``averaged_margin_below_the_rated_range`` (the case,
+       bit for bit)
+   * - 42
+     - The error budget of the rated range left out S_xx's averaging, which
+       the sweep cannot see because it builds its words directly: 0.027 dB
+       at S_xx = 2^17 and ``AVG_SHIFT`` 7 at the sweep's phases, 0.053 dB at
+       180 degrees.
+     - medium
+     - The budget has the third term, and the total stays below 0.1 dB. The
+       sweep's text says what it covers and what it leaves to the
+       self-test.
+     - model self-test ``averaged_margin_in_the_rated_range`` (301 blocks
+       from 2^17 at three gains, four magnitudes and four phases, within
+       0.1 dB of the exact average; with the release 2.0 format it fails by
+       113 dB)
+   * - 43
+     - The S_xy step term was given as 0.0004 dB at S_xx = 2^17, G = 90 dB,
+       where the formula gives 4.5e-7 dB, and the resolution was stated
+       without its condition on abs(1 + L).
+     - low
+     - The term is stated as below 10^-6 dB over the rated range, and the
+       resolution is stated for abs(1 + L) >= 0.196 (margin -14.2 dB or more).
+     - text
+   * - 44
+     - An S_xy update can also end one exponent up: with both mantissas of a
+       part at -2^28 the average is -2^36. C.re = -(2^31 - 1) at Ex + Ey = 0
+       loads (-2^28, field 27) and the next equal block gives (-2^27,
+       field 28). A datapath that could not hold -2^36 would misread it.
+     - medium
+     - The bound names the case. The averager's datapath is 37 bits and its
+       normaliser takes the magnitude 2^36 as unsigned, which holds it.
+     - averager unit bench vector (the block pair, RTL against the model)
+   * - 45
+     - The averager's alignment shift had no stated limit. With the bias a
+       full-scale block onto a word decayed to field 0 needs a shift of 48,
+       and a shifter that wrapped its amount or capped it below 37 would be
+       wrong.
+     - medium
+     - The specification states that any shift up to 63 is taken and that 37
+       or more leaves 0. The RTL shifts by the 6-bit amount arithmetically
+       and rounds, which gives 0 for any such shift.
+     - averager unit bench vectors (both orders, RTL against the model)
+   * - 46
+     - The specification stated ``load`` only after an enable. An update that
+       met a BIST pattern (all ones in S_xx at field 63) would wrap the
+       exponent, and the all-ones S_xy word would corrupt L for hundreds of
+       blocks.
+     - low
+     - Stated: reset and every disable set ``load``, and BIST is refused while
+       any lane is enabled, so an update never meets such a word. The RTL
+       already worked this way.
+     - ``enable`` and ``bist`` runs of the top-level testbench
+   * - 47
+     - Host code written for release 2.0 reads S_xy 2^24 too large, and the
+       specification's introduction still gave release 2.0's freeze and
+       figures.
+     - low
+     - The interface gives the read-back fields, the bias and an example.
+       The introduction and the figures are those of release 2.1's runs.
+     - ``readback`` run (words against the model), README
+
+The review's other cases confirmed the design: the exponent bounds (36 for a
+loaded S_xx word, 57 for S_xy, 27 and 48 on real inputs), delta within
+[-127, 98], a shift of 40 or more in the evaluator exact, the model against
+the specification step by step, and a pass cut short by a disable rewritten
+by the next load before any evaluation.

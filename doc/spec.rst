@@ -174,18 +174,27 @@ With m_avg = ``AVG_SHIFT`` and G = 8 guard bits, an update of S_xx by P is:
 3. u = a + rsh(b - a, m_avg).
 4. The new word is normalise(u, ew - 8).
 
-S_xy is updated alike, component by component, with the shared exponents
-(stored exponents, so ew - 8 can be below 0 and the rule's e = max(0, ...)
-then keeps the result exact down to 2^-24). On the first block after an
-enable (``load``), the new words are the normalised P and C. A word of 0 has
-the field 0, the least exponent, so it never coarsens the alignment of an
-update.
+S_xy is updated alike, component by component, with the shared exponents.
+These are stored exponents, so ew - 8 can be below 0, and the rule's
+e = max(0, ...) then rounds the result to 2^-24. The alignment shifts in
+step 2 take any amount up to 63, and a shift of 37 or more leaves 0, since
+a mantissa times 2^8 is below 2^37 in magnitude. With the bias they reach 48
+on real inputs (a full-scale block onto a word that has decayed to field 0),
+where release 2.0 needed 24. A word of 0 has the field 0, the least
+exponent, so it never coarsens the alignment of an update.
+
+On the first block after an enable (``load``), the new words are the
+normalised P and C. Reset and every disable set ``load``, and BIST is refused
+while any lane is enabled (Kitchenet-LSM interface, section Memory BIST). An update therefore never
+meets a BIST pattern, a word of an earlier enable or a word of another
+format.
 
 The exponents stay inside their 6-bit fields. A loaded S_xx word reaches at
 most 26 + 34 - 24 = 36 (P < 2^35 at 2 Ex <= 26), and a loaded S_xy word at
 most 26 + 24 + 34 - 27 = 57 (each part of C below 2^35). An update ends at the
 larger of its two exponents, or one above it where an S_xx average rounds up
-to 2^25. Real 12-bit inputs stay well inside both fields, since S_xx <= 2^51
+to 2^25 or both S_xy mantissas of a part are -2^28 (the average is then
+-2^36, which the 37-bit datapath holds). Real 12-bit inputs stay well inside both fields, since S_xx <= 2^51
 and abs(S_xy) <= 2^51 give fields of at most 27 and 48. At the S_xy field's
 lower end, a value below 2^4 is held to 2^-24 absolute instead of to 28
 significant bits.
@@ -205,8 +214,8 @@ For each bin the evaluator takes the S_xx word (mx, ex), the S_xy word
 4. delta = (ey - 24 + h - 15 - st + 29) - (ex - sa + 25), with ey - 24 the
    S_xy word's exponent. If delta <= 0: Ar = A 2^4 and (Tr, Ti) are shifted
    by rsh(., -delta). If delta > 0: Ar = rsh(A 2^4, delta) and (Tr, Ti)
-   stay. A shift of 40 or more gives 0. delta lies in [-127, 99] for any
-   pair of words (ey and ex up to 63, st from -15 to 29, h up to 31), so it
+   stay. A shift of 40 or more gives 0. delta lies in [-127, 98] for any
+   pair of words (ey and ex up to 63, st from -14 to 29, h up to 31), so it
    fits 8 signed bits.
 5. Nr = Ar + Tr, Ni = Ti. If both are 0, d = -32768.
 6. pn = msb(max(abs(Nr), abs(Ni))), sn = pn - 15; Nr, Ni are shifted to
@@ -259,19 +268,28 @@ buffer and the FFT and 6 for the window. Every bin of a busy input holds
 about that much or more, so the inputs we are rated for give S_xx from 2^17
 to 2^51. Only a nearly silent input gives less.
 
-The stored words limit the margin in two ways. S_xx has 26 bits of mantissa
-and is exact to 2^-25 of its value from 2^25 up, and an integer below. S_xy
-keeps 28 bits of magnitude down to 2^4 and resolves 2^-24 below that (section
-Averager). L = G S_xy / S_xx therefore moves in steps of about G 2^-24 / S_xx
-at worst, and half a step changes the margin by up to about
-6.1 G 2^-24 / (S_xx abs(1 + L)) dB, which is 0.0004 dB at S_xx = 2^17,
-G = 90 dB and abs(1 + L) = 0.196. The rest comes from the log table and the
-rounding of d and of the margin, about 0.03 dB.
+The margin's error has three parts. The log table and the rounding of d and
+of the margin give about 0.03 dB. S_xy's resolution (28 bits of magnitude
+down to 2^4, and 2^-24 below, section Averager) adds at most about
+6.1 G 2^-24 / (S_xx abs(1 + L)) dB, which is below 10^-6 dB over the rated
+range. The third part is S_xx's own average, which has no fraction below
+2^25. Its update moves only when P differs from it by 2^(m_avg - 1) or more,
+so it can stand that far from the exact average, which moves the margin by
+up to about 8.7 x 2^(m_avg - 1) / S_xx x abs(Re(L / (1 + L))) dB. At
+S_xx = 2^17 and ``AVG_SHIFT`` = 7 that is 0.027 dB at abs(1 + L) = 0.196 and
+0.053 dB at 180 degrees with abs(L) at -1 dB. The three together stay below
+0.1 dB from 2^17 up.
+
+We state the resolution for abs(1 + L) >= 0.196, a margin of -14.2 dB or
+more. Closer to minus one the margin falls steeply with L, and a margin that
+low attacks at every threshold the gain controller allows.
 
 The model's sweep (``model/accuracy_sweep.py``) takes abs(L) from -30 to
 +6 dB at 16 phases that stay half a step (11.25 degrees) away from minus
-one, so abs(1 + L) >= 0.196. It covers S_xx from 1 to 2^51 and judges the
-rated range, every bin from 2^17 up at every G. In ``make test`` it takes one
+one, so abs(1 + L) >= 0.196. It builds the words of each point directly,
+so it covers the first two parts but not the averaging of S_xx, which the
+model's self-test checks over block sequences. It covers S_xx from 1 to 2^51
+and judges the rated range, every bin from 2^17 up at every G. In ``make test`` it takes one
 power an octave, every eighth gain code and 1 dB steps of abs(L), and it
 fails if any bin of the rated range is off by more than 0.1 dB. The same
 sweep with the release 2.0 format (``--sxy-bias 0``) must fail, and does.
@@ -284,18 +302,22 @@ Bins                               Worst error   Where
 =================================  ============  ================================
 S_xx >= 2^17 (rated), every G      0.030 dB      S_xx 2^51, G 90.3 dB
 of which S_xx < 2^9 G              0.022 dB      S_xx 2^20.3, G 90.3 dB
-S_xx < 2^17                        0.050 dB      S_xx 2^0, G 89.6 dB
+S_xx < 2^17, words built directly  0.050 dB      S_xx 2^0, G 89.6 dB
 =================================  ============  ================================
 
 With the release 2.0 format, whose S_xy was an integer at exponent 0, the
 bins from 2^17 to 2^24 missed by up to 3.9 dB at G = 90 dB, and a bin below
 2^17 could read as minus one (-128 dB).
 
-``POWER_FLOOR`` is no longer needed for resolution, since every nonzero
-S_xx word is judged within 0.1 dB. It keeps the evaluator off bins that hold
-too little of the reference to estimate L from, such as the bins of a nearly
-silent input. A floor of 2^17 (``0x00020000``) judges the rated range only,
-and the reset value 0 judges every nonzero word.
+Below 2^17 the margin is not resolved to 0.1 dB, even where the words
+alone would allow it, because S_xx's average stands up to 2^(m_avg - 1) from
+the exact one. A bin that steps from P = 1000 to 1063 with L = 0.9 at 168.75
+degrees keeps S_xx at 1000 and reads 0.63 dB low at ``AVG_SHIFT`` = 7, and
+noise-like blocks at a mean S_xx of 2^6 read up to 4.1 dB off. Such bins
+hold the rounding noise of a nearly silent input. ``POWER_FLOOR`` = 2^17
+(``0x00020000``) keeps the evaluator to the rated range, where every bin is
+resolved. The reset value 0 judges every nonzero word, and the floor that
+release 2.0 needed, 2^9 G, is no longer required.
 
 Gain controller
 ---------------

@@ -243,6 +243,57 @@ def evaluator_special_cases():
     assert model.margin_of(1024) == 1541 and model.margin_of(-1024) == -1541
 
 
+def averaged_margin(blocks, avg_shift, code):
+    """Margin in dB of one bin after averaging (P, C) blocks, and the exact average's margin."""
+    g, h = model.gain_of_code(code)
+    sxx = sxy = 0
+    exact_p, exact_c = 0.0, 0j
+    for n, (p, c) in enumerate(blocks):
+        sxx = model.update_sxx(sxx, p, 0, avg_shift, n == 0)
+        sxy = model.update_sxy(sxy, (int(c.real), int(c.imag)), 0, avg_shift, n == 0)
+        weight = 1.0 if n == 0 else 2.0 ** -avg_shift
+        exact_p += weight * (p - exact_p)
+        exact_c += weight * (c - exact_c)
+    d, _ = model.evaluate_bin(sxx, sxy, g, h)
+    exact = 20 * math.log10(abs(1 + g * 2.0 ** (h - 15) * exact_c / exact_p))
+    return model.margin_of(d) / 256.0, exact, sxx
+
+
+@test
+def averaged_margin_in_the_rated_range():
+    # S_xx stands up to 2^(m_avg - 1) from its exact average, which the rated range absorbs. C of a
+    # block is an integer, dithered so that its mean is L P / G.
+    rng = random.Random(21)
+    worst = 0.0
+    for code in (0, 64, 120):
+        g, h = model.gain_of_code(code)
+        gain = g * 2.0 ** (h - 15)
+        for magnitude_db in (-30, -1, 0, 6):
+            for degrees in (0, 90, 168.75, 180):
+                ratio = cmath.rect(10 ** (magnitude_db / 20.0), math.radians(degrees))
+                if abs(1 + ratio) < 0.196:
+                    continue
+                blocks = []
+                for p in [1 << 17] + [(1 << 17) + 63] * 300:
+                    target = ratio * p / gain
+                    blocks.append((p, complex(math.floor(target.real + rng.random()),
+                                              math.floor(target.imag + rng.random()))))
+                got, exact, _ = averaged_margin(blocks, 7, code)
+                worst = max(worst, abs(got - exact))
+    assert worst <= 0.1, worst
+
+
+@test
+def averaged_margin_below_the_rated_range():
+    # The specification's case: S_xx keeps 1000 while its average is 1063, 0.63 dB low
+    ratio = cmath.rect(0.9, math.radians(168.75))
+    blocks = [(1000, complex(-883, 176))] + [(1063, complex(-938, 187))] * 2000
+    got, exact, sxx = averaged_margin(blocks, 7, 0)
+    assert model.sxx_fields(sxx) == (1000, 0)
+    assert 0.6 <= exact - got <= 0.66, (got, exact)
+    assert abs(exact - 20 * math.log10(abs(1 + ratio))) < 0.02
+
+
 @test
 def log_table_matches_log2():
     for x in list(range(1, 5000)) + [(1 << 33) - 1, 1 << 26, 3 << 30]:
