@@ -36,6 +36,23 @@ module lsm_power_window;
         end
       end
 
+  int closed_in_window [LANES];
+
+  // One figure a lane, lane 0 first
+  function automatic string per_lane(int values [LANES]);
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d", values[lane])};
+    return text;
+  endfunction
+
+  function automatic string per_lane_long(longint values [LANES]);
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, $sformatf(" %0d", values[lane])};
+    return text;
+  endfunction
+
   task automatic fail(string message);
     failures++;
     $display("[%0t] POWER WINDOW FAIL %s", $time, message);
@@ -60,8 +77,8 @@ module lsm_power_window;
     end
     transfers_at_start = lsm_tb.ahb.transfers;
     decisions_at_start = lsm_tb.decisions_total;
-    $display("[%0t] POWER WINDOW start, cycle %0d, blocks closed %0d %0d, first closes at cycles %0d %0d", $time,
-             lsm_tb.cycle, closed[0], closed[1], first_close[0], first_close[1]);
+    $display("[%0t] POWER WINDOW start, cycle %0d, blocks closed%s, first closes at cycles%s", $time,
+             lsm_tb.cycle, per_lane(closed), per_lane_long(first_close));
 
     // End
     #(real'(window_cycles) * lsm_tb.period_ns);
@@ -75,8 +92,10 @@ module lsm_power_window;
       fail("no register transfer in the window");
     if (lsm_tb.errors + lsm_tb.ahb.errors != 0)
       fail($sformatf("the testbench counts %0d errors", lsm_tb.errors + lsm_tb.ahb.errors));
-    $display("[%0t] POWER WINDOW end, cycle %0d, %0d cycles, blocks closed %0d %0d, %0d decisions, %0d transfers",
-             $time, lsm_tb.cycle, window_cycles, closed[0] - closed_at_start[0], closed[1] - closed_at_start[1],
+    for (int lane = 0; lane < LANES; lane++)
+      closed_in_window[lane] = closed[lane] - closed_at_start[lane];
+    $display("[%0t] POWER WINDOW end, cycle %0d, %0d cycles, blocks closed%s, %0d decisions, %0d transfers",
+             $time, lsm_tb.cycle, window_cycles, per_lane(closed_in_window),
              lsm_tb.decisions_total - decisions_at_start, lsm_tb.ahb.transfers - transfers_at_start);
     if (failures != 0)
       $fatal(1, "POWER WINDOW FAIL");
