@@ -1,4 +1,4 @@
-# ECO round on the routed layout: repair on extracted wires, then a local reroute of what changed
+# ECO round on the routed layout: repair on the wires as sign-off reads them, then a local reroute of what changed
 
 source flow/settings.tcl
 set layout $build/route/lsm_routed.odb
@@ -16,9 +16,9 @@ file mkdir $eco
 # and the new wires are only known once routed. A second round repairs slew and load on the extracted
 # wires of the first.
 foreach eco_round {1 2} {
-    # Timing on extracted wires
+    # Timing on sign-off's wires
     set_extraction_rules_file $extraction_rules
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    read_signoff_wires $eco/wires
     report_wns -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
@@ -101,5 +101,5 @@ write_db $eco/lsm_eco.odb
 write_def $eco/lsm_eco.def
 write_verilog -remove_cells $fill_cells $eco/lsm_eco.v
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_signoff_wires $eco/wires
 stage_reports $eco/reports

@@ -1,4 +1,4 @@
-# Electrical margins of the final layout on extracted wires
+# Electrical margins of the final layout on sign-off's wires
 
 source flow/settings.tcl
 set layout $build/final/lsm_final.odb
@@ -6,11 +6,11 @@ source flow/read_layout.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_signoff_wires $build/final/wires
 
 # Closest pins
-# Slew and load must keep the margins that the ECO's repair aims at, on these nominal wires; MARGIN_PCT
-# overrides both. The fanout limit is reported only.
+# Slew and load must keep the margins that the ECO's repair aims at, on the wires of each corner as
+# sign-off reads them; MARGIN_PCT overrides both. The fanout limit is reported only.
 set required [dict create slew $slew_margin capacitance $cap_margin]
 if {[info exists ::env(MARGIN_PCT)]} { set required [dict create slew $::env(MARGIN_PCT) capacitance $::env(MARGIN_PCT)] }
 set closest 5

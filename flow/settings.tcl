@@ -127,12 +127,17 @@ foreach master $macro_masters {
 }
 
 # ECO
-# Sign-off reads the fast corner with its least wire capacitance, so hold keeps a margin here. At 50 ps a
-# removal check inside lane 1's reset kept only 17 ps at sign-off; 80 ps gave it 52 ps.
+# The hold margin was found while the ECO still read nominal wires at the fast corner, where sign-off reads its
+# least capacitance. At 50 ps a removal check inside lane 1's reset kept only 17 ps at sign-off; 80 ps gave it 52 ps.
 set eco_hold_margin 0.08
-# Every net is to end 10% inside its slew and capacitance limits at sign-off, whose slow corner extracts
-# about 11% more capacitance than the nominal rules here, so the ECO repairs to 20% on its own wires. Without
-# a margin, an SRAM output in lane 0 ended at 63.3 of its 64 fF. A margin after the tree added 150 buffers
-# at the macro corners, and global routing then overflowed five gcells there.
+# Every net is to end 10% inside its slew and capacitance limits at sign-off. The ECO and make margins read
+# the wires as sign-off does, and repair and check to 20% there. On the nominal wires and the database's cut
+# resistance the release 2.0 layout read 21.6% where sign-off read 10.1%. Without a margin, an SRAM output
+# in lane 0 ended at 63.3 of its 64 fF. A margin after the tree added 150 buffers at the macro corners, and
+# global routing then overflowed five gcells there.
 set slew_margin 20
 set cap_margin 20
+# Sign-off's wire capacitance at its slow and fast corners, on the nominal extraction
+set corner_cap_scale {slow 1.12 fast 0.88}
+# Cut resistance in ohms, as in the kit's technology LEF
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
