@@ -343,9 +343,9 @@ def sxy_for(sxx, ratio, g, h):
     top = max(abs(value.real), abs(value.imag))
     if top == 0:
         return 0
-    ey = max(0, min(63, math.frexp(top)[1] - 28))
-    limit = lambda x: max(-(1 << 28), min(model.SXY_MANT_MAX, int(round(x / 2.0 ** ey))))
-    return model.sxy_word(limit(value.real), limit(value.imag), ey)
+    exponent = max(-model.SXY_BIAS, min(63 - model.SXY_BIAS, math.frexp(top)[1] - 28))
+    limit = lambda x: max(-(1 << 28), min(model.SXY_MANT_MAX, int(round(x / 2.0 ** exponent))))
+    return model.sxy_word(limit(value.real), limit(value.imag), exponent + model.SXY_BIAS)
 
 
 def float_bin(rng, ratio, g, h, ex=None):
@@ -380,8 +380,8 @@ def bin_with_delta(rng, target, g, h):
 def exact_minus_one(rng, h):
     """Words at exactly L = -1 for g = 32768 (G = 2^h)."""
     mx = rng.randint(1 << 24, (1 << 25) - 1)
-    ex = rng.randint(h + 3, 60)
-    return model.sxx_word(mx, ex), model.sxy_word(-mx * 8, 0, ex - h - 3)
+    ex = rng.randint(h + 3, min(60, h + 66 - model.SXY_BIAS))
+    return model.sxx_word(mx, ex), model.sxy_word(-mx * 8, 0, ex - h - 3 + model.SXY_BIAS)
 
 
 def realistic_memories(rng, shift):
@@ -396,7 +396,7 @@ def realistic_memories(rng, shift):
 def words_at_delta(rng, mx, yr, yi, g, h, delta):
     """S_xx and S_xy words with these mantissas whose alignment distance is delta."""
     pt = model.msb(max(abs(g * yr), abs(g * yi)))
-    base = h + pt + 25 - model.msb(mx) - 40 - delta
+    base = h + pt + 25 - model.msb(mx) - 40 - delta - model.SXY_BIAS
     ex = rng.randint(max(0, base), min(63, 63 + base))
     return model.sxx_word(mx, ex), model.sxy_word(yr, yi, ex - base)
 
@@ -429,7 +429,7 @@ def t_carry_bins(rng, g, h):
 
 
 def n_carry_bins(rng, g, h):
-    """Bins for g = 1, h = 0 whose Ar, Nr or Ni round up into the next bit.
+    """Bins for g = 1 whose Ar, Nr or Ni round up into the next bit.
 
     With g = 1 and the larger S_xy mantissa in [2^27, 2^28), Tr is exactly 4 yr, so
     Nr = 16 A + 4 yr can be placed just below a power of two.
@@ -479,6 +479,57 @@ def n_carry_bins(rng, g, h):
     return bins
 
 
+def field_end_bins(rng, g, h):
+    """Bins with the S_xy field at 0 or 63. Every fourth bin puts delta at its least
+    (field 0, ex = 63, A from 2^25, S_xy of 1) and the next at its largest (field 63,
+    ex = 0, mx = 1, S_xy of -2^28), each a few steps away at random."""
+    sxx = []
+    sxy = []
+    top = 1 << 28
+    for k in range(512):
+        kind = k % 4
+        if kind == 0:
+            mx = rng.randint(1 << 25, (1 << 26) - 1)
+            ex = 63 - rng.choice((0, 0, rng.randint(1, 3)))
+            yr = rng.choice((1, -1))
+            yi = rng.randint(-1, 1)
+            ey = 0
+        elif kind == 1:
+            mx = rng.choice((1, 1, rng.randint(2, 7)))
+            ex = rng.choice((0, 0, rng.randint(1, 3)))
+            yr = rng.choice((-top, -top, model.SXY_MANT_MAX, -rng.randint(top // 2, top)))
+            yi = rng.randint(-top, model.SXY_MANT_MAX) >> rng.randint(0, 28)
+            ey = 63
+        else:
+            mx = rng.randint(1, (1 << 26) - 1)
+            ex = rng.randint(0, 63)
+            yr = rng.randint(-top, model.SXY_MANT_MAX) >> rng.randint(0, 28)
+            yi = rng.randint(-top, model.SXY_MANT_MAX) >> rng.randint(0, 28)
+            ey = 0 if kind == 2 else 63
+        if k % 8 >= 4:
+            yr, yi = yi, yr
+        sxx.append(model.sxx_word(mx, ex))
+        sxy.append(model.sxy_word(yr, yi, ey))
+    return sxx, sxy
+
+
+def weak_bins(rng, g, h):
+    """Rated bins of least power (S_xx from 2^17 to 2^18, an integer at exponent 0)
+    at high gain, where S_xy = L S_xx / G stays below 2^4 and is held in the
+    field's least exponent. Three bins in four are near minus one."""
+    sxx = []
+    sxy = []
+    for k in range(512):
+        word = model.sxx_word(rng.randint(1 << 17, (1 << 18) - 1), 0)
+        if k % 4:
+            ratio = -1 + cmath.rect(10 ** rng.uniform(-2, -0.1), rng.uniform(-math.pi, math.pi))
+        else:
+            ratio = cmath.rect(10 ** rng.uniform(-1.5, 0), rng.uniform(-math.pi, math.pi))
+        sxx.append(word)
+        sxy.append(sxy_for(word, ratio, g, h))
+        assert model.sxy_fields(sxy[-1])[2] == 0
+    return sxx, sxy
+
 def evaluator_passes():
     rng = random.Random(3003)
     passes = []
@@ -496,20 +547,22 @@ def evaluator_passes():
         word = float_bin(rng, random_ratio(rng), g, h)
         sxx.append(word[0])
         sxy.append(word[1])
+    bias = model.SXY_BIAS
     edge = {
-        3: (model.sxx_word(0, 5), model.sxy_word(1000, -1000, 9)),
+        3: (model.sxx_word(0, 5), model.sxy_word(1000, -1000, 9 + bias)),
         4: (model.sxx_word(0, 0), 0),
         10: (model.sxx_word(1 << 24, 20), 0),
         11: (model.sxx_word(1 << 24, 20), model.sxy_word(0, 0, 40)),
-        12: (model.sxx_word(1, 0), model.sxy_word(1, 0, 0)),
+        12: (model.sxx_word(1, 0), model.sxy_word(1, 0, bias)),
         13: (model.sxx_word(1 << 25, 63), model.sxy_word(-(1 << 28), -(1 << 28), 63)),
-        14: (model.sxx_word((1 << 25), 0), model.sxy_word(0, -1, 0)),
-        15: (model.sxx_word(12345, 0), model.sxy_word(0, 77777, 3)),
-        16: (model.sxx_word(1 << 24, 10), model.sxy_word(-(1 << 27) + 1, 5, 10)),
-        17: (model.sxx_word(1 << 24, 10), model.sxy_word(-(1 << 27), 1, 10)),
+        14: (model.sxx_word((1 << 25), 0), model.sxy_word(0, -1, bias)),
+        15: (model.sxx_word(12345, 0), model.sxy_word(0, 77777, 3 + bias)),
+        16: (model.sxx_word(1 << 24, 10), model.sxy_word(-(1 << 27) + 1, 5, 10 + bias)),
+        17: (model.sxx_word(1 << 24, 10), model.sxy_word(-(1 << 27), 1, 10 + bias)),
         18: (model.sxx_word(1, 63), model.sxy_word(1, 1, 0)),
         19: (model.sxx_word(1, 0), model.sxy_word(model.SXY_MANT_MAX, model.SXY_MANT_MAX, 63)),
-        20: (model.sxx_word((1 << 25) - 1, 7), model.sxy_word(-(1 << 28) + 3, 1 << 27, 4)),
+        20: (model.sxx_word((1 << 25) - 1, 7), model.sxy_word(-(1 << 28) + 3, 1 << 27, 4 + bias)),
+        21: (model.sxx_word(1 << 25, 63 - bias), model.sxy_word(-(1 << 28), -(1 << 28), 63)),
     }
     for k, words in edge.items():
         sxx[k], sxy[k] = words
@@ -619,10 +672,11 @@ def evaluator_passes():
     passes.append(("Tr or Ti rounds to 2^30 or -2^30 at every pt from 31 to 42, "
                    "g = 65535, h = 9", g, h, 0, list(sxx), list(sxy)))
 
-    g, h = 1, 0
+    # h equal to the bias gives every bin the alignment it had with h = 0 and no bias
+    g, h = 1, model.SXY_BIAS
     sxx, sxy = zip(*n_carry_bins(rng, g, h))
     passes.append(("Ar rounds up to 2^(30 - delta), Nr and Ni round up to 2^16, Q up to 2^33, "
-                   "g = 1, h = 0", g, h, 0, list(sxx), list(sxy)))
+                   "g = 1, h = %d" % h, g, h, 0, list(sxx), list(sxy)))
 
     g, h = 32768, 0
     sxx = []
@@ -639,6 +693,21 @@ def evaluator_passes():
             sxy.append(word[1])
     passes.append(("d_min = -2048 at bin 77, so d_min 24660 / 2^14 ends in exactly one half, "
                    "G = 1", g, h, 0, sxx, sxy))
+
+    # Ends of the S_xy exponent field, from a seed of their own
+    rng = random.Random(3005)
+    for g, h, end in ((1, 0, -127), (65535, 31, 98)):
+        sxx, sxy = field_end_bins(rng, g, h)
+        deltas = [model.evaluate_bin(x, y, g, h)[1].get("delta") for x, y in zip(sxx, sxy)]
+        assert end in deltas, "delta %d not reached" % end
+        passes.append(("S_xy fields 0 and 63, delta from %d to %d, g = %d, h = %d" % (
+            min(d for d in deltas if d is not None), max(d for d in deltas if d is not None), g, h),
+            g, h, 0, sxx, sxy))
+
+    g, h = model.gain_of_code(120)
+    sxx, sxy = weak_bins(rng, g, h)
+    passes.append(("S_xx from 2^17 to 2^18 and S_xy below 2^4, L near minus one and down to -30 dB, "
+                   "F = 120", g, h, 0, sxx, sxy))
     return passes
 
 

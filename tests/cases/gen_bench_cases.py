@@ -231,8 +231,9 @@ def unity_gain_lane(rng, settings, position, sign, corners, order):
         worst = record["worst_bin"]
         _, steps = model.evaluate_bin(lane.sxx[worst], lane.sxy[worst], record["g"], record["h"])
         if kind == "minus one":
-            # T is normalised up by five bits or more, so its rounding starts below bit 0
-            assert steps["case"] == "N=0" and steps["st"] >= 5, "the tiny minus-one bin is not worst"
+            # S_xy below 2^4 is held at the least exponent of its field
+            assert steps["case"] == "N=0" and model.sxy_fields(lane.sxy[worst])[2] == 0, \
+                "the tiny minus-one bin is not worst"
             assert record["margin"] == -32768
         if kind == "growth":
             assert record["shifts"][0][1] == 3, "the second pass does not shift by 3"
