@@ -1085,6 +1085,127 @@ def write_workload_case():
                "path after block 2, to bring L close to minus one.", streams)
 
 
+# Weak rated bins at high gain
+
+def lane_with_bias(settings, blocks, bias):
+    """Records and final lane of a lane run with another S_xy bias (0 is release 2.0)."""
+    saved = model.SXY_BIAS
+    model.SXY_BIAS = bias
+    try:
+        lane = model.Lane(settings)
+        records = [lane.block(block) for block in blocks]
+    finally:
+        model.SXY_BIAS = saved
+    return records, lane
+
+
+def exact_average_margins(settings, blocks, records):
+    """Margin of each block in dB from the block products averaged in floating
+    point, with the gains and the floor of the lane's run."""
+    sxx = [0.0] * model.POINTS
+    sxy = [0j] * model.POINTS
+    mf, ef = model.sxx_fields(settings["power_floor"])
+    weight = 2.0 ** -settings["avg_shift"]
+    margins = []
+    for number, (block, record) in enumerate(zip(blocks, records)):
+        ref_buffer, ref_peak = model.capture([sample[0] for sample in block])
+        res_buffer, res_peak = model.capture([sample[1] for sample in block])
+        ref_out, exp_ref, _, _ = model.fft(ref_buffer, ref_peak)
+        res_out, exp_res, _, _ = model.fft(res_buffer, res_peak)
+        ref_spectrum = model.natural_order(ref_out)
+        res_spectrum = model.natural_order(res_out)
+        for k in range(model.POINTS):
+            _, _, p, c = model.bin_products(ref_spectrum, res_spectrum, k)
+            p = p * 2.0 ** (2 * exp_ref)
+            c = complex(*c) * 2.0 ** (exp_ref + exp_res)
+            if number == 0:
+                sxx[k], sxy[k] = p, c
+            else:
+                sxx[k] += (p - sxx[k]) * weight
+                sxy[k] += (c - sxy[k]) * weight
+        gain = record["g"] * 2.0 ** (record["h"] - 15)
+        worst = None
+        for k in range(model.POINTS):
+            if sxx[k] == 0 or sxx[k] < mf * 2.0 ** ef:
+                continue
+            value = abs(1 + gain * sxy[k] / sxx[k])
+            db = -math.inf if value == 0 else 20 * math.log10(value)
+            worst = db if worst is None else min(worst, db)
+        margins.append(worst)
+    return margins
+
+
+def weak_bin_stream(seed, position, value, count):
+    """The same reference block of noise within 1 LSB in every block, a residual
+    of zero in the first block and a single 1 LSB sample at position in the others."""
+    rng = random.Random(seed)
+    reference = [(rng.randint(-1, 1), rng.randint(-1, 1)) for _ in range(model.POINTS)]
+    residual = [(0, 0)] * model.POINTS
+    residual[position] = value
+    silent = [(0, 0)] * model.POINTS
+    return [list(zip(reference, silent))] + [list(zip(reference, residual)) for _ in range(count - 1)]
+
+
+def weak_bin_notes(settings, blocks, lane_index):
+    """Per-block notes with the release 2.0 result and the exact average, and the
+    records of both formats."""
+    new, lane = lane_with_bias(settings, blocks, model.SXY_BIAS)
+    old, _ = lane_with_bias(settings, blocks, 0)
+    exact = exact_average_margins(settings, blocks, new)
+    notes = {}
+    for number, (record, before, ideal) in enumerate(zip(new, old, exact)):
+        notes[(lane_index, number)] = ("release 2.0 format: margin %d (%+.3f dB), worst bin %d, atten %d, "
+                                       "step %d; exact average %s dB" % (
+                                           before["margin"], before["margin"] / 256.0, before["worst_bin"],
+                                           before["atten"], before["step"], format_db(ideal)))
+    return new, old, exact, lane, notes
+
+
+def sxx_value(word):
+    mantissa, exponent = model.sxx_fields(word)
+    return mantissa << exponent
+
+
+def write_weak_bin_cases():
+    # F = 120 (G = 2^15, 90.3 dB) from the reset attenuation of 63, floor at the rated 2^17
+    gain_settings = dict(avg_shift=7, nom_gain=183, power_floor=1 << 17)
+
+    settings = model.lane_settings(attack_step=0, release_step=0, release_count=1, **gain_settings)
+    blocks = weak_bin_stream(1, 22, (1, -1), 5)
+    new, old, exact, lane, notes = weak_bin_notes(settings, blocks, 0)
+    last = new[-1]
+    worst_sxx = sxx_value(lane.sxx[last["worst_bin"]])
+    assert last["gain_code"] == 120 and (1 << 17) <= worst_sxx < (1 << 20)
+    assert abs(last["margin"] / 256.0 - exact[-1]) < 0.1
+    assert abs(last["margin"] - old[-1]["margin"]) > 0.5 * 256
+    write_case("sxy_fraction", "A weak rated bin near minus one at G = 90.3 dB (F = 120), from real samples. "
+               "The reference is the same block of noise within 1 LSB every time, so S_xx is about 2^21 a bin "
+               "and the weakest qualifying bins hold 2^17 to 2^20 (POWER_FLOOR 2^17). The residual is zero in "
+               "block 0, which loads S_xy = 0, and then one sample of 1 - j LSB at sample 22, where the window "
+               "weighs it by 0.068, so one block alone gives L of about 64 in a weak bin. With AVG_SHIFT 7 each "
+               "update adds 1/128 of it, and the averages bring L near minus one with S_xy below 2^5 and a "
+               "fraction. The release 2.0 format rounded that S_xy to an integer in every update.",
+               {0: (settings, blocks)}, notes)
+
+    # MARGIN_HIGH at -3 dB releases after the first block; the later margins decide the attack
+    settings = model.lane_settings(margin_low=-24 * 256, margin_high=-3 * 256, attack_step=4, release_step=8,
+                                   release_count=1, **gain_settings)
+    blocks = weak_bin_stream(4, 18, (1, 0), 5)
+    new, old, exact, lane, notes = weak_bin_notes(settings, blocks, 3)
+    first = next(n for n in range(len(new)) if new[n]["atten"] != old[n]["atten"])
+    assert first > 0 and all(new[n]["atten"] == 55 for n in range(first))
+    assert new[first]["margin"] >= settings["margin_low"] + 128 and old[first]["margin"] <= settings["margin_low"] - 128
+    assert any(new[n]["step"] != old[n]["step"] for n in range(first))
+    assert abs(new[first]["margin"] / 256.0 - exact[first]) < 0.1
+    notes[(3, first)] += "; here the release 2.0 format attacks and this one holds"
+    write_case("sxy_decision", "The stream of case sxy_fraction with another reference and residual sample, "
+               "where the attack decision depends on the S_xy fraction. MARGIN_HIGH is -3 dB, so the 0 dB "
+               "margin of block 0 (S_xy = 0) releases the attenuation to 55, and MARGIN_LOW is -24 dB. The step "
+               "codes of the two formats differ from block 1 on, and in block %d the margin stays above "
+               "MARGIN_LOW, while the release 2.0 format reads it below and attacks, so the attenuation "
+               "differs from then on." % first, {3: (settings, blocks)}, notes)
+
+
 if __name__ == "__main__":
     write_fft_unit()
     write_averager_unit()
@@ -1094,3 +1215,4 @@ if __name__ == "__main__":
     write_gain_case()
     write_floor_case()
     write_workload_case()
+    write_weak_bin_cases()

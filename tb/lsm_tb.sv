@@ -1817,6 +1817,25 @@ module lsm_tb;
       error("case gain: attack, release, both ends of the code or a block without a qualifying bin missing");
   endtask
 
+  // The worst bins of the last blocks and of the block that decides otherwise in release 2.0, then others
+  localparam int WEAK_BINS [12] = '{46, 494, 57, 211, 0, 300, 414, 96, 424, 493, 1, 257};
+
+  // Both weak-bin cases must judge bins near minus one, and case sxy_decision
+  // must release and then hold its attenuation while the step code moves
+  task automatic check_weak_bin_vectors(int fraction_blocks, int decision_blocks);
+    bit steps_move = 1'b0;
+    for (int b = 1; b < fraction_blocks; b++)
+      if (exp_q[0][b][63] || $signed(exp_q[0][b][47:32]) > -16'sd2560)
+        error($sformatf("case sxy_fraction block %0d: no bin within 10 dB of minus one", b));
+    for (int b = 0; b < decision_blocks; b++) begin
+      if (exp_q[3][b][63] || exp_q[3][b][29:24] != 6'd55)
+        error($sformatf("case sxy_decision block %0d: attenuation not held at 55", b));
+      steps_move |= b > 0 && exp_q[3][b][19:16] != exp_q[3][b - 1][19:16];
+    end
+    if (!steps_move)
+      error("case sxy_decision: the step code never moves");
+  endtask
+
   // Case margin and then case floor on lane 0, case gain on lane 1, one sample every 12 cycles
   task automatic run_margin();
     localparam int PERIOD = 6144;
@@ -1824,6 +1843,8 @@ module lsm_tb;
     int gain_blocks;
     int floor_blocks = 0;
     int corner_blocks;
+    int fraction_blocks;
+    int decision_blocks;
     longint first;
     longint seen;
     longint floor_start;
@@ -1877,6 +1898,25 @@ module lsm_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int n = 0; n < 12; n++)
         check_spectrum(lane, (5 + 43 * n + 19 * lane) % 512);
+
+    // Cases sxy_fraction on lane 0 and sxy_decision on lane 3 from reset, weak
+    // bins near minus one at F = 120
+    start(200.0);
+    load_lane("sxy_fraction", 0, 0, 0, fraction_blocks);
+    load_lane("sxy_decision", 3, 3, 0, decision_blocks);
+    apply_regs("sxy_fraction", -1, -1);
+    apply_regs("sxy_decision", -1, -1);
+    check_weak_bin_vectors(fraction_blocks, decision_blocks);
+    reg_write(REG_LANE_EN, 32'h9);
+    first = cycle + 64;
+    feed(0, 0, fraction_blocks, first, PERIOD, EXPECT);
+    feed(3, 0, decision_blocks, first, PERIOD, EXPECT);
+    wait_results((fraction_blocks > decision_blocks ? fraction_blocks : decision_blocks) * PERIOD + 8000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the weak-bin blocks");
+    for (int n = 0; n < 6; n++) begin
+      check_spectrum(0, WEAK_BINS[n]);
+      check_spectrum(3, WEAK_BINS[n + 6]);
+    end
     print_figures();
   endtask
 
