@@ -112,8 +112,11 @@ Runs
        of the code. Lane 1's alarm also drives ``irq``. A missing file of
        any of the three cases fails the run. Both resets are then applied
        and case ``bench_corners`` runs on all four lanes, with twelve
-       read-back bins a lane.
-     - review 1, 10, 13, evaluator and FFT range
+       read-back bins a lane. After both resets again, cases
+       ``sxy_fraction`` (lane 0) and ``sxy_decision`` (lane 3) run five
+       blocks each at F = 120, and six weak bins a lane are read back.
+     - review 1, 10, 13, evaluator and FFT range, S_xy format of
+       release 2.1
    * - ``enable``
      - Lane 0 disabled in its FFT and later in capture, lane 1 with its pass
        pending and later in its averager, each while the other lane keeps
@@ -174,8 +177,8 @@ Runs
 Vectors
 -------
 
-Cases ``workload``, ``margin``, ``gain`` and ``floor`` come from the model's
-vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
+Cases ``workload``, ``margin``, ``gain``, ``floor``, ``sxy_fraction`` and
+``sxy_decision`` come from the model's vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
 expectations for streams that are interrupted or cut short, so
 ``tests/cases/gen_bench_cases.py`` builds the cases ``bench_enable``,
 ``bench_overrun`` and ``bench_readback`` from the workload streams with the
@@ -194,11 +197,11 @@ Lane      Blocks
           code is 0. The first decision releases the whole attenuation, so the
           later passes use the gain table entry 46341.
 1         G = 1 throughout. An impulse of 1 LSB with its negative as residual,
-          so every bin of tiny power (S_xy mantissa below 2^10 at exponent 0)
-          is exactly at minus one and bin 0 is worst. A reference whose first
-          pass writes 23170, so the second pass shifts by 3. A 1 LSB residual
-          against a full-scale reference (within 0.1 dB of 0 dB) and a residual
-          of zero (d = 0 in every bin).
+          so every bin of tiny power (S_xy below 2^4, at the field's least
+          exponent) is exactly at minus one and bin 0 is worst. A reference
+          whose first pass writes 23170, so the second pass shifts by 3. A
+          1 LSB residual against a full-scale reference (within 0.1 dB of
+          0 dB) and a residual of zero (d = 0 in every bin).
 2         The blocks of lane 1 in another order (growth, minus one, zero
           residual, 1 LSB residual), with another impulse and growth pattern.
           ``MARGIN_LOW`` is -28,672, so margins near 0 give step code 0, and
@@ -278,6 +281,75 @@ builds the bench, and were not kept.
      - ``margin``
      - ``lane 3 bin 62: read back 00119998029a324b26634dd2, expected 001105b8029a324b26634dd2``
 
+S_xy format of release 2.1
+--------------------------
+
+Release 2.1 stores the S_xy exponent 24 above the value's own, so that an
+average keeps 24 bits of fraction. The existing cases decide exactly as
+before, because their judged bins are strong, and only their read-back words
+change. On the RTL of release 2.0 the bench therefore failed only on read-back
+words, never on a margin or a code. We added two cases that need the
+fraction, both from real samples through capture, FFT and averager, with
+``AVG_SHIFT`` 7, ``NOM_GAIN`` 183 (F = 120, G = 90.3 dB from the reset
+attenuation) and ``POWER_FLOOR`` 2^17, so only rated bins are judged. In
+every block the reference is the same block of noise within 1 LSB, and the
+residual is one 1 LSB sample near the window's edge after a silent first
+block (``tests/cases/README.rst`` explains why). The weak bins then sit near
+minus one with S_xy of about 30 and S_xx of 2^19.7 to 2^19.9.
+
+The release 2.0 figures come from the model with ``SXY_BIAS`` = 0, and the
+ideal is the margin of the block products averaged exactly in floating point.
+
+=================================  ============  ==============  ==========
+Block                              New           Release 2.0     Ideal
+=================================  ============  ==============  ==========
+``sxy_fraction`` 1 (bin 211)       -18.590 dB    -19.074 dB      -18.583 dB
+``sxy_fraction`` 2                 -21.652 dB    -24.527 dB      -21.655 dB
+``sxy_fraction`` 3 (bin 494)       -20.441 dB    -15.691 dB      -20.431 dB
+``sxy_fraction`` 4 (bin 46)        -14.793 dB    -16.973 dB      -14.780 dB
+``sxy_decision`` 1, step code      -19.391, 13   -17.840, 12     -19.395 dB
+``sxy_decision`` 2, atten, step    -19.984,      -24.793,        -19.985 dB
+                                   55, 13        59, 15
+=================================  ============  ==============  ==========
+
+In ``sxy_decision`` ``MARGIN_HIGH`` is -3 dB, so the 0 dB margin of the
+silent first block releases the attenuation from 63 to 55, and
+``MARGIN_LOW`` is -24 dB. In block 2 the old format reads the margin
+0.8 dB below ``MARGIN_LOW`` and attacks, where the new one stays 4.0 dB
+above it. The step codes already differ in block 1.
+
+We built the sign-off bench the way sign-off does, with the 29 RTL files taken
+from commit 5ebce9a into the build folder, and ran every run. The runs
+``idle``, ``regs``, ``resets``, ``overrun`` and ``mbist`` pass. ``workload``,
+``one_lane``, ``lanes03``, ``enable`` and ``readback`` fail on read-back words
+only (the exponent field is 24 lower). ``margin`` fails with 65 errors, 16 of
+them on margins and codes, all in the new cases, with exactly the values that
+the model predicts for the old format:
+
+.. code-block:: text
+
+   ERROR lane 0: MARGIN 00d3eced after decision 2, expected margin -4759 bin 211
+   ERROR lane 3 block 1: codes atten 55 step 12, expected 55 13
+   ERROR lane 3: MARGIN 01edee29 after decision 2, expected margin -4964 bin 493
+   ERROR lane 0: MARGIN 01cce779 after decision 3, expected margin -5543 bin 57
+   ERROR lane 3 block 2: codes atten 59 step 15, expected 55 13
+   ERROR lane 0: MARGIN 01eef04f after decision 4, expected margin -5233 bin 494
+   ERROR lane 3 block 3: codes atten 59 step 13, expected 55 14
+   ERROR lane 0: MARGIN 002eef07 after decision 5, expected margin -3787 bin 46
+   ERROR lane 3 block 4: codes atten 59 step 14, expected 55 11
+   ERROR lane 0 bin 46: read back 000e709503fffffc9ffffffc, expected 000e709506269587dd63e175
+
+The last line shows the old S_xy of bin 46 as the integers -1 and -4 at
+exponent 0 (with the fraction of the new word it is -29.6 - 5.2 j).
+
+The directed words of the unit vectors now give their S_xy field as the
+value's exponent plus 24, so that each keeps its case (exactly minus one,
+N = 0, a given alignment distance, the rounding carries), which the
+generators check. Three evaluator passes were added at the ends of the
+biased field: S_xy fields 0 and 63 with delta from -127 to +98, and S_xx of
+2^17 to 2^18 at F = 120 with every S_xy below 2^4. The evaluator unit bench
+fails all three with the evaluator of release 2.0 (22,478 errors).
+
 Results
 -------
 
@@ -288,6 +360,11 @@ The bench check took 24 s with its build, of which the eleven runs took
 in the four-state simulator, with the same figures, when the bench's two files
 follow the kit's models and the RTL (``tb/checks/lsm_models.f`` and
 ``tb/checks/lsm_rtl.f``) with ``+test=NAME +period_ns=7.692``.
+With the cases of release 2.1 (run ``signoff-bench``) the check takes 30 s
+with its build, and the eleven runs 9.8 s, of which ``margin`` takes 1.6 s
+for 1,290 us simulated. Under the mutant and coverage run the same check
+took 54 s, since the other groups build at the same time. The four-state
+simulator was not rerun for release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +397,7 @@ follow the kit's models and the RTL (``tb/checks/lsm_models.f`` and
      - 
    * - ``margin``
      - pass
-     - 1,001 us
+     - 1,290 us
      - 10.8338
      - 5,837
    * - ``enable``
@@ -425,6 +502,11 @@ lines       98.57%      98.95%        99.61% (2068 of 2076)  99.61% (2046 of 205
 branches    97.92%      98.37%        99.45% (1085 of 1091)  99.46% (1096 of 1102)
 ==========  ==========  ============  =====================  =====================
 
+With the cases of release 2.1 (run ``signoff-mutants``) the figures stay at
+99.61% of lines and 99.46% of branches, with the same six points uncovered.
+The evaluator's alignment cap above 63 is among them, since only the unit
+vectors (passes 16 and 17) reach a delta beyond it.
+
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
 that turns into a pass (a lane never holds both requests, and drops its
@@ -492,6 +574,14 @@ new tests of section Four lanes (commit 13d6f26, run ``mut-l4``, 581 s at
 four threads) it catches 29 of 30 over all modules (96.7%, the bar is 85%)
 and 16 of 20 in control logic (80%). Three mutants of the draw were proved
 equivalent and replaced.
+
+The RTL of release 2.1 changed only two constants, and the draw did not
+move: with the bench of release 2.1 (run ``signoff-mutants``, 573 s at four
+threads) it catches the same 29 of 30 and 16 of 20, mutants 3, 18 and 95 are
+again proved equivalent, and the same five survive. No mutant of the draw
+sits on the two changed lines. Their constants are still checked, because
+any change of the S_xy bias shows in every read-back word and in the margins
+of the ``sxy_`` cases.
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
