@@ -405,7 +405,10 @@ or a lane enabled, disabled or reset partway through an average.
      - medium
      - The bound names the case. The averager's datapath is 37 bits and its
        normaliser takes the magnitude 2^36 as unsigned, which holds it.
-     - averager unit bench vector (the block pair, RTL against the model)
+     - model self-test ``sxy_update_ends_of_the_exponent`` (the block
+       pair). The averager's unit bench has no vector for it yet, so the
+       RTL is not compared with the model on this case (verification plan,
+       weaknesses).
    * - 45
      - The averager's alignment shift had no stated limit. With the bias a
        full-scale block onto a word decayed to field 0 needs a shift of 48,
@@ -415,7 +418,8 @@ or a lane enabled, disabled or reset partway through an average.
      - The specification states that any shift up to 63 is taken and that 37
        or more leaves 0. The RTL shifts by the 6-bit amount arithmetically
        and rounds, which gives 0 for any such shift.
-     - averager unit bench vectors (both orders, RTL against the model)
+     - model self-test ``sxy_update_ends_of_the_exponent`` (both orders).
+       As for 44, no averager unit-bench vector compares the RTL on it yet.
    * - 46
      - The specification stated ``load`` only after an enable. An update that
        met a BIST pattern (all ones in S_xx at field 63) would wrap the

@@ -469,6 +469,15 @@ With four lanes the bench has no lane index at or above ``LANES``, so the
 checks of unmapped lane blocks and of zeros read back from such lanes find
 nothing to test. They act again in a two-lane build.
 
+Two averager cases of the S_xy format review (design review 44 and 45) are
+checked only in the model's self-test: an update whose two S_xy mantissas
+are both -2^28, which steps the exponent up by one, and alignment shifts of
+48 or more in either order. The averager's unit bench has no vector for
+them, so the RTL is not compared with the model there. Its vectors come from
+FFT buffers, and the block pair needs Wx = (46340, 1) with a matching Wy.
+The evaluator's alignment cap (delta above 63) is reached only by the
+evaluator's unit vectors, not at the top level.
+
 Checks on the layout
 --------------------
 

@@ -260,6 +260,26 @@ def averaged_margin(blocks, avg_shift, code):
 
 
 @test
+def sxy_update_ends_of_the_exponent():
+    # Both mantissas of a part at -2^28: the average is -2^36 and the word steps one exponent up
+    c = (-(1 << 31) + 1, 0)
+    word = model.update_sxy(0, c, 0, 3, True)
+    assert model.sxy_fields(word) == (-(1 << 28), 0, 27)
+    assert model.sxy_fields(model.update_sxy(word, c, 0, 3, False)) == (-(1 << 27), 0, 28)
+
+    # A full-scale block onto a word at field 0, and the reverse: shifts of 48 leave 0
+    small = model.sxy_word(model.SXY_MANT_MAX, -(1 << 28), 0)
+    top = (1 << 34) + 12345, -(1 << 34)
+    word = model.update_sxy(small, top, 26, 0, False)
+    assert word == model.update_sxy(0, top, 26, 0, True)
+    r, i, e = model.sxy_fields(model.update_sxy(0, top, 26, 0, True))
+    assert e - 0 >= 48
+    # at AVG_SHIFT 0 the word becomes the new C, which the shift of 57 leaves at 0
+    word = model.update_sxy(model.sxy_word(r, i, e), (1, -1), 0, 0, False)
+    assert word == 0
+
+
+@test
 def averaged_margin_in_the_rated_range():
     # S_xx stands up to 2^(m_avg - 1) from its exact average, which the rated range absorbs. C of a
     # block is an integer, dithered so that its mean is L P / G.
