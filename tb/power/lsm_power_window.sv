@@ -10,9 +10,9 @@ module lsm_power_window;
   int active_lanes;
 
   longint samples [LANES];
-  int closed [LANES];
+  longint closed [LANES];
   longint first_close [LANES];
-  int closed_at_start [LANES];
+  longint closed_at_start [LANES];
   int transfers_at_start;
   int decisions_at_start;
   int failures = 0;
@@ -36,17 +36,10 @@ module lsm_power_window;
         end
       end
 
-  int closed_in_window [LANES];
+  longint closed_in_window [LANES];
 
   // One figure a lane, lane 0 first
-  function automatic string per_lane(int values [LANES]);
-    string text = "";
-    for (int lane = 0; lane < LANES; lane++)
-      text = {text, $sformatf(" %0d", values[lane])};
-    return text;
-  endfunction
-
-  function automatic string per_lane_long(longint values [LANES]);
+  function automatic string per_lane(longint values [LANES]);
     string text = "";
     for (int lane = 0; lane < LANES; lane++)
       text = {text, $sformatf(" %0d", values[lane])};
@@ -78,7 +71,7 @@ module lsm_power_window;
     transfers_at_start = lsm_tb.ahb.transfers;
     decisions_at_start = lsm_tb.decisions_total;
     $display("[%0t] POWER WINDOW start, cycle %0d, blocks closed%s, first closes at cycles%s", $time,
-             lsm_tb.cycle, per_lane(closed), per_lane_long(first_close));
+             lsm_tb.cycle, per_lane(closed), per_lane(first_close));
 
     // End
     #(real'(window_cycles) * lsm_tb.period_ns);
