@@ -28,8 +28,15 @@ only the default of ``LANES`` to 4 (commit 8330e1d), and that commit is the
 RTL freeze of release 2.0. A later RTL change needs a reason from a sign-off
 report, a review finding or a failing test, and is recorded in the run table.
 
+Release 2.1 changes the S_xy format, because the integer S_xy of release 2.0
+missed the margin's 0.1 dB resolution by up to 3.9 dB in weak bins at high
+gain (sections Number formats and Margin accuracy). The RTL changed in two
+constants, the bias of the averager's S_xy normaliser and the evaluator's
+alignment, at commit 1ebf25c, which is the RTL freeze of release 2.1.
+
 The outline of release 2.0 is frozen at 6,445.44 x 1,288.98 um (8,308,043 um2
-of die, section Floorplan), so the die area goal can be set to it.
+of die, section Floorplan), and the die area goal is set to it. Release 2.1
+keeps it.
 
 The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the

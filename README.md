@@ -148,16 +148,25 @@ held by sign-off's `rebuilt` group), the power reports with both budgets met,
 the integration notes and the whole sign-off run. Flat timing is sign-off's
 own timing for this flat design, so there is no hierarchy script.
 
-Open, in `signoff/pending`:
-
-- Margin resolution: 0.1 dB is missed in the weakest bins when G is above
-  48 dB. At G = 90 dB bins from S_xx = 2^17 (the rounding noise of a busy
-  input) to 2^24 can be off by up to 3.9 dB, because S_xy is an integer at
-  exponent 0. A `POWER_FLOOR` of 2^9 times the largest G in use keeps every
-  judged bin within 0.1 dB (the specification, section Margin accuracy).
+Open, in `signoff/pending`: nothing. The margin's 0.1 dB resolution, open
+through release 2.0, is met over the rated range at every gain since the S_xy
+format of release 2.1 (`make accuracy-full`).
 
 Known weaknesses:
 
+- Below the rated range (S_xx under 2^17, a nearly silent input) the margin
+  is not resolved to 0.1 dB, because S_xx's own average keeps no fraction
+  there (0.63 dB in the specification's example, up to 4.1 dB for noise-like
+  bins at 2^6). `POWER_FLOOR` = 2^17 keeps the evaluator to the rated range;
+  the reset value 0 judges every bin.
+- Two averager cases of the S_xy review (the update that steps the exponent
+  up from two mantissas of -2^28, and alignment shifts of 48 and more) are
+  checked in the model's self-test only; no averager unit-bench vector
+  compares the RTL on them yet.
+- The flow's electrical check reads sign-off's wires (capacitance scaled as
+  sign-off scales it, the kit's cut resistance) but its slew stays about
+  3 points above sign-off's (`runs/slew-margin.rst`), so the ECO's 20% gives
+  about 18% at sign-off.
 - The extraction rules hold no corners, so the slow and fast SPEF views are
   the nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off takes them, and are marked as estimates.
