@@ -45,10 +45,60 @@ the placed layout (ideal clocks, placement parasitics), sign-off figures from
 ==========================  =============  =============  =============  =============
 Unit                        Placed, 2.0    Placed, 2.1    Sign-off, 2.0  Sign-off, 2.1
 ==========================  =============  =============  =============  =============
-averager                    +0.441         +0.615         +0.784         {AVG}
-averager, S_xy update       +0.625         +0.622         +0.895         {XY}
-averager, S_xx update       +1.086         +1.036         +1.029         {XX}
-evaluator datapath          +0.542         +0.521         +0.933         {EV}
+averager                    +0.441         +0.615         +0.784         +0.599
+averager, S_xy update       +0.625         +0.622         +0.895         +1.059
+averager, S_xx update       +1.086         +1.036         +1.029         +1.125
+evaluator datapath          +0.542         +0.521         +0.933         +0.476
 ==========================  =============  =============  =============  =============
 
-The two constants move no path by more than placement's own spread. {UNITNOTE}
+The two constants move no path by more than placement's own spread.The evaluator's
+datapath is the worst path of release 2.1 at sign-off (``g_mant[3]`` to
+``tr1[43]``, the product G S_xy ahead of the changed alignment). Its start and
+end are not touched by the change; in release 2.0 the same register had
++0.933 ns. The path has the same slack, +0.476 ns, on this layout with the
+ECO of release 2.0 (sign-off's slack and electrical groups, run r21-slack), so
+the difference lies in placement and routing of the multiplier's cells and
+not in the ECO.
+
+Layout and sign-off
+-------------------
+
+The flow ran on the frozen outline with the ECO of ``runs/slew-margin.rst``,
+which reads the wires as sign-off does. Global routing left no overflow and
+the router no violation. ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of c674e3f beside the lock rebuilt the same layout (DEF and netlist
+identical to the development build) and ran the whole sign-off with
+``--record`` (run signoff-l4-r21, excerpt ``signoff-l4-r21.txt``)::
+
+   SIGNOFF PASS lsm: 30 passed; not applicable: frozen, levels, faults, record
+   figures: ... synth_cells=1.3806e+05 die_area_um2=8.308e+06 cell_area_um2=2.6834e+06
+   wire_length_um=8.7646e+06 power_mw=143.22 setup_slack_ns=0.39368 hold_slack_ns=0.098899
+
+========================================  ==============  ==============
+Figure                                    Release 2.0     Release 2.1
+========================================  ==============  ==============
+synthesized cells (sign-off count)        138,104         138,060
+cell area after the ECO                   2.686 mm2       2.683 mm2
+utilization                               62.1%           62.0%
+setup, ``func``, slow                     +0.532 ns       +0.476 ns
+setup, ``shift``, slow                    +0.562 ns       +0.394 ns
+hold, fast                                +0.089 ns       +0.099 ns
+slew margin at sign-off, slow             10.1%           20.7%
+load margin at sign-off, slow             31.7%           34.2%
+wire length                               8.765 m         8.765 m
+IR drop (sign-off's power)                0.595%          0.606%
+sign-off's full-load power                143.6 mW        143.2 mW
+RTL check, compare points on random runs  662 of 70,957   661 of 70,957
+========================================  ==============  ==============
+
+The ``shift`` setup figure is a fabric-reset path (``hresetn`` to the
+bridge's ``early_bad``), which the change does not touch. The die area goal
+(at most 8,308,100 um2) passes with 8,308,043 um2.
+
+What was not run
+----------------
+
+No averager unit-bench vector compares the RTL with the model on the S_xy
+carry and the long alignment shifts (design review 44 and 45); the model's
+self-test covers them. The top-level bench was not run in the four-state
+simulator on the new cases, only in the sign-off bench.

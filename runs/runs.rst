@@ -371,6 +371,51 @@ paths and the reasons.
      - 0
      - 0
      - 2.686
+   * - rtl-r21
+     - 1ebf25c
+     - 4
+     - RTL change of release 2.1 and its RTL freeze: the S_xy exponent biased
+       by 24 in the averager's normaliser and the evaluator's alignment, since
+       the integer S_xy missed the margin's 0.1 dB by up to 3.9 dB in weak
+       bins at G = 90 dB (design review 41 to 47, ``release-2.1.rst``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-l4-r21
+     - 1ebf25c
+     - 4
+     - placement, release 2.1
+     - 0.000
+     - 0.000
+     - -0.681
+     - not read
+     - n/a
+     - n/a
+   * - r21-slack
+     - 1ebf25c
+     - 4
+     - to GDS with the ECO of release 2.0; sign-off's slack and electrical
+       groups
+     - +0.476
+     - 0.000
+     - +0.101
+     - 0
+     - 0
+     - n/a
+   * - signoff-l4-r21
+     - c674e3f
+     - 4
+     - make signoff SIGNOFF_ARGS=--record from a clean clone: the whole
+       sign-off of release 2.1, with the ECO on sign-off's wires
+     - +0.476
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 2.683
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -423,5 +468,11 @@ Records
   ours and sign-off's) and ``make-signoff-r20.txt`` (``make signoff`` with
   the release run of sign-off from a clean clone, 33 minutes, every step
   passing).
-- ``signoff.csv``: the figures of run signoff-l4-r20 (release 2.0), which
+- Slew margin (``slew-margin.rst``): why the flow read twice sign-off's slew
+  margin (nominal capacitance and a via resistance of 0.002 ohm), and the
+  ECO and ``make margins`` on sign-off's wires.
+- Release 2.1 (``release-2.1.rst``): the biased S_xy format, its accuracy,
+  the changed units' slack before and after, and the release's sign-off.
+  Excerpts ``signoff-l4-r21.txt`` and ``make-signoff-r21.txt``.
+- ``signoff.csv``: the figures of run signoff-l4-r21 (release 2.1), which
   later whole runs are compared with.
