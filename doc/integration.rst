@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.0), and the chip
+``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.1), and the chip
 places it between the echo canceller and the modulator. It runs on two
 asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
 the AHB-Lite port, and has one supply. The ports, the register map and the
@@ -139,11 +139,12 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l4-r20 gave
-0.595% (7.14 mV) on VDD and 0.583% on VSS at sign-off's own power of
-143.6 mW, with the block fed at the six taps above. Scaled to our full-load
-figure of 154.75 mW and then by 1.25 that becomes 0.80% (9.6 mV), so the
-block takes two fifths of the 2%. The remaining 1.20% (14.4 mV) on each rail
+signed off against 1.6% at the workload's power. Run signoff-l4-r21 gave
+0.601% (7.21 mV) on VDD and 0.606% (7.27 mV) on VSS at sign-off's own power
+of 143.2 mW, with the block fed at the six taps above. Scaled to our
+full-load figure of 154.41 mW and then by 1.25 that becomes 0.82% (9.8 mV),
+so the block takes about two fifths of the 2%. The remaining 1.18% (14.2 mV)
+on each rail
 is left for the chip's TopMetal2 grid, bumps and package up to the taps, at
 1.25 times the block's full-load current. Drops in a hierarchy add, so the
 chip must show its own share within that figure.
@@ -157,18 +158,18 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l4-r20):
+wires (run power-l4-r21):
 
 ==========  =============================  =========  ========  =========
 Workload    Activity                       Cells      Macros    Total
 ==========  =============================  =========  ========  =========
-Full load   four lanes fed                 110.09 mW  44.67 mW  154.75 mW
-One lane    lane 0 fed, lanes 1 to 3 off   33.68 mW   11.16 mW  44.83 mW
-Idle        lanes off, register port       7.35 mW    0.006 mW  7.35 mW
+Full load   four lanes fed                 109.75 mW  44.66 mW  154.41 mW
+One lane    lane 0 fed, lanes 1 to 3 off   33.36 mW   11.16 mW  44.51 mW
+Idle        lanes off, register port       7.13 mW    0.006 mW  7.14 mW
 ==========  =============================  =========  ========  =========
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own figure for full load is 143.6 mW.
+is not in these figures. Sign-off's own figure for full load is 143.2 mW.
 
 Scan test
 ---------

@@ -9,25 +9,27 @@ shared evaluator forms the open-loop response from the lane's forward gain
 and finds its least distance to minus one, and the lane's gain controller
 turns that margin into an attenuation code and a canceller step-size code. An
 AHB-Lite slave on the fabric clock holds the configuration and reads back the
-results. Release 2.0 builds the plan's four lanes with six SRAM macros a
-lane, 24 in all. Releases 1.0 and 1.1 built the accepted two-lane variant.
+results. Releases 2.0 and 2.1 build the plan's four lanes with six SRAM
+macros a lane, 24 in all, and 2.1 stores S_xy with a biased exponent so that
+the margin is resolved to 0.1 dB over the whole rated range. Releases 1.0 and
+1.1 built the accepted two-lane variant.
 
-![Final layout of release 2.0, run signoff-l4-r20](doc/layout.png)
+![Final layout of release 2.1, run signoff-l4-r21](doc/layout.png)
 
-The picture is the routed layout of run signoff-l4-r20 (release 2.0), drawn
+The picture is the routed layout of run signoff-l4-r21 (release 2.1), drawn
 as cell density: the 5:1 strip of 6,445.44 x 1,288.98 um, each lane's macro
 column on its side away from the centre with its logic column beside it,
 lanes 0 and 1 west and lanes 2 and 3 east of the 420 um centre.
 
-**Release 2.0 is signed off.** The whole sign-off run signoff-l4-r20 on the
-four-lane layout reads `SIGNOFF PASS`: all 30 groups that have something to
-judge pass, among them the lock, the committed hand-off views, slack in both
-modes at all three corners, DRC, LVS, antennas, IR, clocks, electrical,
-crossings, equivalence, gate-level simulation, coverage and mutants. Both
-power budgets are met (one lane 29.0% of full load, idle cells 6.7%). One
-target of the specification that sign-off does not judge stays open in
-`signoff/pending`: the margin's 0.1 dB resolution in the weakest bins at high
-gain.
+**Release 2.1 is signed off.** The whole sign-off run signoff-l4-r21
+(`make signoff SIGNOFF_ARGS=--record` in a clean clone of c674e3f beside the
+lock) reads `SIGNOFF PASS`: all 30 groups that have something to judge pass,
+among them the lock, the committed hand-off views, the die area goal of the
+frozen outline, slack in both modes at all three corners, DRC, LVS, antennas,
+IR, clocks, electrical, crossings, equivalence, gate-level simulation,
+coverage and mutants. `make accuracy-full` passes: the margin is within
+0.030 dB over the rated range at every gain. Nothing is left in
+`signoff/pending`. Power: see the table below (run make-signoff-r21).
 
 ## Releases
 
@@ -35,10 +37,18 @@ No release is tagged; each is named by its commit. A release is rebuilt and
 judged by checking out its commit and running `make signoff` with an empty
 `build/` folder and the lock of its time beside the checkout.
 
-- Release 2.0 is the landed commit that carries this README. Its design files
-  (RTL, constraints, flow, synthesis script and sign-off configuration) have
-  not changed since commit abb129d, whose layout the figures below come from.
-  It builds `LANES` = 4. The RTL is unchanged since the freeze at commit
+- Release 2.1 is the landed commit that carries this README. Its design files
+  (RTL, constraints, flow, synthesis script, hand-off views and sign-off
+  configuration) are those of commit c674e3f, whose layout the figures below
+  come from; later commits change documents, records and the run-record
+  helpers only. The RTL freeze of release 2.1 is commit 1ebf25c, which biases
+  the S_xy exponent by 24 (`runs/release-2.1.rst`). The ECO and the flow's
+  electrical check read the wires as sign-off does since commit 068a069
+  (`runs/slew-margin.rst`).
+- Release 2.0 is commit 5ebce9a, with design files as at abb129d. It is
+  rebuilt with `make signoff` in a clean checkout of 5ebce9a beside the lock;
+  the present lock's die goal (at most 8,308,100 um2) is its own outline, so
+  it still passes there. It builds `LANES` = 4. The RTL is unchanged since the freeze at commit
   3228df7 but for the default of `LANES` (commit 8330e1d), which is the RTL
   freeze of release 2.0. The four-lane outline is frozen at
   6,445.44 x 1,288.98 um (8.308 mm2), derived at 62% and 5:1 from the cell
@@ -53,6 +63,21 @@ judged by checking out its commit and running `make signoff` with an empty
   of 05f96c2 without the lock). That rebuild was not repeated here.
 - Release 1.0 (two lanes) is commit 9612bb9 (design files as at 147b53f). Its
   record is `runs/closure-l2.rst`.
+
+Runs made for release 2.1:
+
+- `make signoff SIGNOFF_ARGS=--record` in a clean clone of c674e3f beside the
+  lock, with an empty `build/` folder (run make-signoff-r21): the layout
+  (DEF and netlist identical to the development build), the whole sign-off
+  `signoff run signoff/lsm.toml -j 8 --record` (run signoff-l4-r21, 33
+  minutes, `runs/signoff-l4-r21.txt`) reading `SIGNOFF PASS` with 30 groups,
+  and the own checks (`runs/make-signoff-r21.txt`);
+- power for the three workloads on the basis of release 2.0 (run
+  power-l4-r21, the power step of make-signoff-r21, `runs/power-l4-r21.txt`)
+  and sign-off's own (runs power-signoff-l4-r21);
+- `make accuracy-full` (`model/accuracy_full.txt`) and the review of the
+  format change (`doc/design_review.rst` findings 41 to 47);
+- the slew margin of the flow against sign-off's (`runs/slew-margin.rst`).
 
 Runs made for release 2.0:
 
@@ -70,54 +95,60 @@ Runs made for release 2.0:
 - the four-lane floorplan, its review and the layout runs
   (`runs/four-lane-floorplan.rst`, `doc/design_review.rst` findings 26 to 28).
 
-| Figure | Release 1.1 (two lanes) | Release 2.0 (four lanes) |
-|---|---|---|
-| Lanes, SRAM macros | 2, 12 | 4, 24 |
-| Synthesized cells (sign-off count) | 75,138 | 138,104 |
-| Flip-flops | 11,572 | 21,534 |
-| Cells placed | 88,518 | 161,679 |
-| Cell area after the ECO | 1.454 mm2 | 2.686 mm2 |
-| Die | 4,668.96 x 933.66 um (4.359 mm2) | 6,445.44 x 1,288.98 um (8.308 mm2) |
-| Utilization | 62.0% | 62.1% |
-| Setup slack, `func`, slow | +0.398 ns | +0.532 ns |
-| Setup slack, `shift`, slow | +0.573 ns | +0.562 ns |
-| Hold slack, fast | +0.110 ns | +0.089 ns |
-| Wire length | 4.908 m | 8.765 m |
-| IR drop at the taps (sign-off's power) | 0.288% | 0.595% |
-| Full-load power (own, sign-off) | 78.78 mW, 74.60 mW | 154.75 mW, 143.64 mW |
-| One lane, power and share of full load | 41.99 mW, 53.3% | 44.83 mW, 29.0% |
-| Idle, power and cells' share of full-load cells | 4.97 mW, 8.8% | 7.35 mW, 6.7% |
-| Worst latency | 4,766 cycles | 5,837 cycles |
-| Mutants caught, all and control | 28 of 30, 18 of 20 | 29 of 30, 16 of 20 |
+| Figure | Release 1.1 (two lanes) | Release 2.0 | Release 2.1 |
+|---|---|---|---|
+| Lanes, SRAM macros | 2, 12 | 4, 24 | 4, 24 |
+| Synthesized cells (sign-off count) | 75,138 | 138,104 | 138,060 |
+| Flip-flops | 11,572 | 21,534 | 21,534 |
+| Cells in the final layout without fill, taps and decaps | | 161,700 | 161,242 |
+| Cell area after the ECO | 1.454 mm2 | 2.686 mm2 | 2.683 mm2 |
+| Die | 4,668.96 x 933.66 um (4.359 mm2) | 6,445.44 x 1,288.98 um (8.308 mm2) | the same |
+| Utilization | 62.0% | 62.1% | 62.0% |
+| Setup slack, `func`, slow | +0.398 ns | +0.532 ns | +0.476 ns |
+| Setup slack, `shift`, slow | +0.573 ns | +0.562 ns | +0.394 ns |
+| Hold slack, fast | +0.110 ns | +0.089 ns | +0.099 ns |
+| Slew margin at sign-off, slow | | 10.1% | 20.7% |
+| Wire length | 4.908 m | 8.765 m | 8.765 m |
+| IR drop at the taps (sign-off's power) | 0.288% | 0.595% | 0.606% |
+| Full-load power (own, sign-off) | 78.78 mW, 74.60 mW | 154.75 mW, 143.64 mW | 154.41 mW, 143.22 mW |
+| One lane, power and share of full load | 41.99 mW, 53.3% | 44.83 mW, 29.0% | 44.51 mW, 28.8% |
+| Idle, power and cells' share of full-load cells | 4.97 mW, 8.8% | 7.35 mW, 6.7% | 7.14 mW, 6.5% |
+| Margin error over the rated range | 3.9 dB | 3.9 dB | 0.030 dB |
+| Worst latency | 4,766 cycles | 5,837 cycles | 5,837 cycles |
+| Mutants caught, all and control | 28 of 30, 18 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+
+The cell count of the final layout is taken the same way for both four-lane
+releases (components of the final DEF other than fill, tap, decap and antenna
+cells); release 2.0's README gave 161,679 by another count.
 
 ## Targets and results
 
-Every figure below comes from the layout of release 2.0 that the committed
-files rebuild (runs signoff-l4-r20 and power-l4-r20), unless the row names
-another run.
+Every figure below comes from the layout of release 2.1 that the committed
+files rebuild (runs signoff-l4-r21 and make-signoff-r21), unless the row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lanes | 4, or 2 if synthesis runs large | 4 | signoff-l4-r20 |
-| Cells | 110,000 planned, at most 220,000 | 138,104 synthesized, 161,679 placed | signoff-l4-r20 |
-| Outline | 5:1, 62% after tree and repair, die at most 8,600,000 um2 | 6,445.44 x 1,288.98 um (8.308 mm2), 62.1% | signoff-l4-r20 |
+| Lanes | 4, or 2 if synthesis runs large | 4 | signoff-l4-r21 |
+| Cells | 110,000 planned, at most 220,000 | 138,060 synthesized, 161,242 in the layout | signoff-l4-r21 |
+| Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 (the frozen outline) | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.0% | signoff-l4-r21 |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload |
 | Latency, last sample to code | at most 7,000 cycles | 5,837 cycles, all four lanes closing together (6,024 by the schedule) | bench workload |
-| Margin resolution | 0.1 dB, abs(L) -30 to +6 dB, G 0 to 90 dB | 0.057 dB worst where S_xx is at least 2^9 G; up to 3.9 dB below that for G above 48 dB (open) | model sweep, make accuracy-full |
-| Setup, `func` | met at slow, typical and fast | +0.532 ns (slow) | signoff-l4-r20 |
-| Hold, `func` and `shift` | met at every corner | +0.089 ns (fast) | signoff-l4-r20 |
-| Setup, `shift` | met | +0.562 ns (slow) | signoff-l4-r20 |
-| Recovery and removal, `hresetn` among them | met | recovery +0.562 ns (`shift`, slow), removal +0.190 ns (fast), worst of all resets | signoff-l4-r20 |
-| Port register skew | within 300 ps of the mean | 0.144 ns | signoff-l4-r20 |
-| Electrical margin | 10% inside slew and load limits | 10.1% slew, 31.7% load (sign-off, slow); 21.6% and 38.3% on the flow's wires (make margins) | signoff-l4-r20 |
-| DRC, LVS, antennas | clean | clean (router: 0 violations) | signoff-l4-r20 |
-| IR drop | 1.6% at the workload's power | 0.595% (7.14 mV) at sign-off's 143.6 mW, 0.64% at our 154.75 mW | signoff-l4-r20 |
-| Full-load power | none | 154.75 mW (own), 143.64 mW (sign-off) | power-l4-r20, signoff-l4-r20 |
-| Idle cell power | at most 15% of full-load cell power | 6.67% | power-l4-r20 |
-| One-lane power | at most 35% of full load | 28.97% | power-l4-r20 |
-| Mutants | 85% and 70% in control | 96.7% (29 of 30) and 80% (16 of 20) | signoff-l4-r20 |
-| Coverage | 90% lines and branches | 99.61% and 99.46% | signoff-l4-r20 |
-| Equivalence to the RTL | proved | `make equiv` proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one, both in full; sign-off proves the final netlist equal to the synthesized one, and to the RTL except 662 of 70,957 compare points, which rest on random simulation | make equiv, signoff-l4-r20 |
+| Margin resolution | 0.1 dB, abs(L) -30 to +6 dB, G 0 to 90 dB | 0.030 dB worst over the rated range (S_xx from 2^17 up) at every gain code, with abs(1 + L) at least 0.196; S_xx's averaging adds up to 0.053 dB at 2^17 (model self-test) | make accuracy-full, make test |
+| Setup, `func` | met at slow, typical and fast | +0.476 ns (slow, evaluator's product register) | signoff-l4-r21 |
+| Hold, `func` and `shift` | met at every corner | +0.099 ns (fast) | signoff-l4-r21 |
+| Setup, `shift` | met | +0.394 ns (slow, `hresetn` to the bridge) | signoff-l4-r21 |
+| Recovery and removal, `hresetn` among them | met | recovery +0.526 ns (`shift`, slow), removal +0.213 ns (fast), worst of all resets | signoff-l4-r21 |
+| Port register skew | within 300 ps of the mean | 0.083 ns | signoff-l4-r21 |
+| Electrical margin | 10% inside slew and load limits | 20.7% slew, 34.2% load (sign-off, slow); 20.7% and 34.8% on sign-off's wires in the flow (make margins) | signoff-l4-r21 |
+| DRC, LVS, antennas | clean | clean (router: 0 violations) | signoff-l4-r21 |
+| IR drop | 1.6% at the workload's power | 0.606% (7.27 mV) at sign-off's 143.2 mW, 0.65% at our 154.41 mW | signoff-l4-r21 |
+| Full-load power | none | 154.41 mW (own), 143.22 mW (sign-off) | power-l4-r21, signoff-l4-r21 |
+| Idle cell power | at most 15% of full-load cell power | 6.50% (sign-off's figures: idle 7.3% of full load) | power-l4-r21, power-signoff-l4-r21 |
+| One-lane power | at most 35% of full load | 28.83% (sign-off's figures: 31.5%) | power-l4-r21, power-signoff-l4-r21 |
+| Mutants | 85% and 70% in control | 96.7% (29 of 30) and 80% (16 of 20) | signoff-l4-r21 |
+| Coverage | 90% lines and branches | 99.61% and 99.46% | signoff-l4-r21 |
+| Equivalence to the RTL | proved | `make equiv` proves the synthesized netlist equal to the RTL and the final netlist equal to the synthesized one, both in full; sign-off proves the final netlist equal to the synthesized one, and to the RTL except 661 of 70,957 compare points, which rest on random simulation | make equiv (CI dry run of release 2.1), signoff-l4-r21 |
 
 The IR limit of 1.6% is the specification's 2% at 1.25 times full-load power,
 since static drop scales with current. The sign-off run feeds each rail at the
@@ -130,15 +161,17 @@ timer's figure for the standard cells, and for each macro access the
 Liberty's energy of the enable state at that clock edge (44.7 mW of macros at
 full load). Sign-off takes the whole run and its own timer's figures, which
 put the macro accesses at about a quarter and count most flip-flop clock
-energy twice, and it gives 143.6, 45.5 and 10.6 mW where we give 154.75,
-44.83 and 7.35 mW (`make power-signoff`, one run for each workload, runs
-power-signoff-l4-r20). Neither counts glitch power. The run record
+energy twice, and it gives 143.2, 45.1 and 10.4 mW where we give 154.41,
+44.51 and 7.14 mW (`runs/power-l4-r21.txt`; sign-off's one-lane and idle
+figures from its power group run once for each workload, as
+`make power-signoff` does, runs power-signoff-l4-r21). Neither counts glitch power. The run record
 "Power on one basis" gives the split.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its sweep, the RTL (frozen
-at commit 3228df7, four lanes by default since release 2.0), the testbench at
+Closed: the specification, the reference model and its sweep (the margin's
+0.1 dB over the rated range since release 2.1), the RTL (frozen at commit
+1ebf25c for release 2.1), the testbench at
 four lanes (eleven runs, passing on the RTL and on the synthesized and final
 netlists), the constraints of both modes, synthesis, the four-lane floorplan
 and its review, macro and pin placement, the power grid, 20 stitched scan
@@ -164,13 +197,13 @@ Known weaknesses:
   checked in the model's self-test only; no averager unit-bench vector
   compares the RTL on them yet.
 - The flow's electrical check reads sign-off's wires (capacitance scaled as
-  sign-off scales it, the kit's cut resistance) but its slew stays about
-  3 points above sign-off's (`runs/slew-margin.rst`), so the ECO's 20% gives
-  about 18% at sign-off.
+  sign-off scales it, the kit's cut resistance), but its extraction is not
+  sign-off's own: on the release 2.0 layout its slew read up to 3 points
+  above sign-off's (`runs/slew-margin.rst`). On release 2.1 both read 20.7%.
 - The extraction rules hold no corners, so the slow and fast SPEF views are
   the nominal extraction with its capacitance scaled by 1.12 and 0.88, as
   sign-off takes them, and are marked as estimates.
-- Sign-off's RTL check is not a full proof: 662 of 70,957 compare points
+- Sign-off's RTL check is not a full proof: 661 of 70,957 compare points
   (the averager's cross sum, `g_lane[*].u_lane.u_averager.u_cross.sum[*]`)
   rest on 20,000 random cycles (342 of 37,911 with two lanes). `make equiv`
   proves the synthesized netlist against the RTL and the final netlist
@@ -215,8 +248,9 @@ checks, scan shift on the final netlist (`make scan-sim`), the four-state
 reset check on the RTL and the final netlist, and power for the three
 workloads with both budgets (`make power`). Each step runs even where an
 earlier one failed, and the target fails if any did; it names the row of
-`signoff/pending` that lists a miss. From a clean clone of release 2.0 it passes
-every step in 33 minutes (run make-signoff-r20).
+`signoff/pending` that lists a miss. From a clean clone it passes
+every step in 51 minutes on a shared machine (release 2.1, run
+make-signoff-r21; release 2.0 took 33 minutes alone, run make-signoff-r20).
 
 Other targets: `make place`, `make early` (early sign-off on the placed
 layout), `make check-floorplan`, `make check-scan`, `make reset-check`,
