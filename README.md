@@ -40,8 +40,9 @@ judged by checking out its commit and running `make signoff` with an empty
 - Release 2.1 is the landed commit that carries this README. Its design files
   (RTL, constraints, flow, synthesis script, hand-off views and sign-off
   configuration) are those of commit c674e3f, whose layout the figures below
-  come from; later commits change documents, records and the run-record
-  helpers only. The RTL freeze of release 2.1 is commit 1ebf25c, which biases
+  come from; later commits change documents, records, generated integration
+  tables, the placed-slack helper and the power bench's print function
+  (one function for every lane, checked on the idle window) only. The RTL freeze of release 2.1 is commit 1ebf25c, which biases
   the S_xy exponent by 24 (`runs/release-2.1.rst`). The ECO and the flow's
   electrical check read the wires as sign-off does since commit 068a069
   (`runs/slew-margin.rst`).
