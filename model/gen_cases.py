@@ -272,6 +272,138 @@ def random_old_memories(rng, low_exponent, high_exponent):
     return sxx, sxy
 
 
+# S_xy words at the ends of their exponent
+
+CARRY_TARGETS = (-(1 << 31) + 1, -(1 << 31) + 2, -(1 << 31) + 3)
+ORDER_PAIRS = ((model.SXY_MANT_MAX, -(1 << 28)), (-(1 << 28), model.SXY_MANT_MAX),
+               (model.SXY_MANT_MAX, model.SXY_MANT_MAX), (-(1 << 28), -(1 << 28)))
+
+
+def windows_at(cases):
+    """Natural-order spectra in which bin k has the windows (wx, wy) of cases[k].
+
+    Bin k takes X[k - 1] and X[k] and leaves X[k + 1] at 0, so the bins of
+    cases lie at least three apart.
+    """
+    ref = [(0, 0)] * 512
+    res = [(0, 0)] * 512
+    for k, (wx, wy) in cases.items():
+        ref[k], ref[k - 1] = zip(split_window(wx[0]), split_window(wx[1]))
+        res[k], res[k - 1] = zip(split_window(wy[0]), split_window(wy[1]))
+    for k, (wx, wy) in cases.items():
+        assert model.bin_products(ref, res, k)[:2] == (wx, wy), k
+    return ref, res
+
+
+def turn(w, quarter):
+    for _ in range(quarter):
+        w = (-w[1], w[0])
+    return w
+
+
+def carry_windows(rng, part):
+    """Wx and Wy whose C has part "re", "im" or "both" in -2^31 + 1 to -2^31 + 3.
+
+    At exponents 0 such a part normalises to -2^28 at field 27, and the other part
+    stays below 2^31 in magnitude. For both parts the only such C is
+    -(2^31 - 2)(1 + j), because 2^30 - 1 has no prime factor 1 mod 4, so Wx
+    lies on an axis there.
+    """
+    top = 98302
+    while True:
+        if part == "both":
+            whole = (1 << 31) - 2
+            a = rng.randint(whole // top + 1, top)
+            if whole % a or whole // a > top:
+                continue
+            wx, wy = (a, 0), (-(whole // a), -(whole // a))
+        else:
+            a = rng.randint(30000, top)
+            sign = rng.choice((1, -1))
+            target = rng.choice(CARRY_TARGETS)
+            near = (target + a // 2) // a + rng.randint(-1, 1)
+            if part == "re":
+                wx, wy = (a, sign), (near, sign * (target - a * near))
+            else:
+                wx, wy = (a, sign), (sign * (a * near - target), near)
+        quarter = rng.randint(0, 3)
+        wx, wy = turn(wx, quarter), turn(wy, quarter)
+        if max(abs(v) for v in wx + wy) > top:
+            continue
+        c = (wy[0] * wx[0] + wy[1] * wx[1], wy[1] * wx[0] - wy[0] * wx[1])
+        fields = model.sxy_fields(model.update_sxy(0, c, 0, 0, True))
+        carried = [index for index in (0, 1) if fields[index] == -(1 << 28)]
+        if fields[2] == 27 and carried == {"re": [0], "im": [1], "both": [0, 1]}[part]:
+            return wx, wy
+
+
+def full_scale_windows(rng):
+    top = 98302
+    part = lambda: rng.choice((1, -1)) * rng.randint(top // 2, top)
+    return (part(), part()), (part(), part())
+
+
+def small_windows(rng):
+    """Wx of magnitude 1 and C with parts below 16, mostly with one part of 8 or more."""
+    while True:
+        c = (rng.randint(-15, 15), rng.randint(-15, 15))
+        if max(abs(c[0]), abs(c[1])) >= 8 or rng.random() < 0.2:
+            break
+    quarter = rng.randint(0, 3)
+    return turn((1, 0), quarter), turn(c, quarter)
+
+
+def carry_cases(rng):
+    parts = ("re", "im", "both")
+    return {k: carry_windows(rng, parts[k // 3 % 3]) for k in range(1, 510, 3)}
+
+
+def stored_with_carry(rng, ref_out, res_out, exp_ref, exp_res, bins, old_sxy):
+    """Old S_xy words equal to each listed bin's new part where it is -2^28, at the same field."""
+    _, fresh = model.average(ref_out, res_out, exp_ref, exp_res, [0] * 512, [0] * 512, 0, True)
+    other = lambda: rng.randint(-(1 << 28), model.SXY_MANT_MAX) >> rng.randint(0, 8)
+    sxy = list(old_sxy)
+    for k in bins:
+        r, i, e = model.sxy_fields(fresh[k])
+        sxy[k] = model.sxy_word(r if r == -(1 << 28) else other(), i if i == -(1 << 28) else other(), e)
+    return sxy
+
+
+def stored_far(rng, fresh_fields, shifts, old_sxy, above):
+    """Old S_xy words whose fields lie shifts[n] below the new word's field, or above it, taking
+    the shifts in turn and stopping at field 0."""
+    sxy = list(old_sxy)
+    for number, (k, field) in enumerate(sorted(fresh_fields.items())):
+        shift = shifts[number % len(shifts)]
+        stored = field + shift if above else max(0, field - shift)
+        if rng.random() < 0.5:
+            r, i = rng.choice(ORDER_PAIRS)
+        else:
+            r = rng.choice((1, -1)) * rng.randint(1 << 27, model.SXY_MANT_MAX)
+            i = rng.randint(-(1 << 28), model.SXY_MANT_MAX)
+            if rng.random() < 0.5:
+                r, i = i, r
+        sxy[k] = model.sxy_word(r, i, stored)
+    return sxy
+
+
+def check_carry(block, bins, field):
+    """Every -2^28 part of the listed bins' old words ends at -2^27, at the given field."""
+    ref_out, res_out, exp_ref, exp_res, old_xx, old_xy, shift, load, _ = block
+    _, new_xy = model.average(ref_out, res_out, exp_ref, exp_res, old_xx, old_xy, shift, load)
+    for k in bins:
+        old = model.sxy_fields(old_xy[k])
+        new = model.sxy_fields(new_xy[k])
+        assert new[2] == field and -(1 << 28) in old[:2], k
+        assert all(new[index] == -(1 << 27) for index in (0, 1) if old[index] == -(1 << 28)), k
+
+
+def alignment_shifts(ref_out, res_out, exp_ref, exp_res, old_sxy, bins):
+    """The shift of the smaller word in each listed bin."""
+    _, fresh = model.average(ref_out, res_out, exp_ref, exp_res, [0] * 512, [0] * 512, 0, True)
+    return {k: abs(model.sxy_fields(old_sxy[k])[2] - model.sxy_fields(fresh[k])[2]) for k in bins}
+
+
 def write_averager_unit():
     folder = os.path.join(ROOT, "units", "averager")
     rng = random.Random(2002)
@@ -302,6 +434,53 @@ def write_averager_unit():
     blocks.append((buffer_from_natural(ref_natural), buffer_from_natural(res_natural), 0, 0,
                    old_sxx, old_sxy, 2, False,
                    "small new powers against old words of exponents 30 to 50, shift 2"))
+
+    # The -2^36 carry and alignment shifts of 36 to 63, from a seed of their own
+    rng = random.Random(2003)
+    cases = carry_cases(rng)
+    ref_out, res_out = (buffer_from_natural(spectrum) for spectrum in windows_at(cases))
+    blocks.append((ref_out, res_out, 0, 0, garbage_sxx, garbage_sxy, 3, True,
+                   "load with exponents 0, C.re, C.im or both of -2^31 + 1 to -2^31 + 3 in bins 1 mod 3 "
+                   "give -2^28 at field 27"))
+    loaded_sxx, loaded_sxy = model.average(ref_out, res_out, 0, 0, garbage_sxx, garbage_sxy, 3, True)
+    blocks.append((ref_out, res_out, 0, 0, loaded_sxx, loaded_sxy, 3, False,
+                   "block 7 again onto its own words, shift 3, the -2^36 averages go to -2^27 at field 28"))
+    check_carry(blocks[-1], cases, 28)
+    old_sxx, old_sxy = random_old_memories(rng, 0, 45)
+    old_sxy = stored_with_carry(rng, ref_out, res_out, 13, 13, cases, old_sxy)
+    blocks.append((ref_out, res_out, 13, 13, old_sxx, old_sxy, 7, False,
+                   "block 7 at exponents 13 onto words with the same -2^28 parts at field 53, shift 7, "
+                   "the -2^36 averages go to -2^27 at field 54"))
+    check_carry(blocks[-1], cases, 54)
+
+    cases = {k: full_scale_windows(rng) for k in range(1, 510, 3)}
+    ref_out, res_out = (buffer_from_natural(spectrum) for spectrum in windows_at(cases))
+    _, fresh = model.average(ref_out, res_out, 13, 13, [0] * 512, [0] * 512, 0, True)
+    fields = {k: model.sxy_fields(fresh[k])[2] for k in cases}
+    old_sxx, old_sxy = random_old_memories(rng, 0, 45)
+    old_sxy = stored_far(rng, fields, range(36, 64), old_sxy, False)
+    shifts = alignment_shifts(ref_out, res_out, 13, 13, old_sxy, cases)
+    assert set(range(36, 57)) <= set(shifts.values())
+    stored = [model.sxy_fields(old_sxy[k])[2] for k in cases]
+    blocks.append((ref_out, res_out, 13, 13, old_sxx, old_sxy, 7, False,
+                   "full-scale bins at exponents 13 onto words at fields %d to %d, alignment shifts of the "
+                   "old words %d to %d, shift 7" % (min(stored), max(stored), min(shifts.values()),
+                                                    max(shifts.values()))))
+
+    cases = {k: small_windows(rng) for k in range(1, 510, 3)}
+    ref_out, res_out = (buffer_from_natural(spectrum) for spectrum in windows_at(cases))
+    fields = {k: 0 for k in cases}
+    # S_xx is the block's own load. A zero S_xx updated with P = 1 at shift 7 averages to a
+    # mantissa of 0, which the model's normaliser refuses.
+    loaded_sxx, _ = model.average(ref_out, res_out, 0, 0, [0] * 512, [0] * 512, 0, True)
+    for shift in (0, 7):
+        _, old_sxy = random_old_memories(rng, 0, 45)
+        old_sxy = stored_far(rng, fields, range(36, 64), old_sxy, True)
+        shifts = alignment_shifts(ref_out, res_out, 0, 0, old_sxy, cases)
+        assert set(shifts.values()) == set(range(36, 64))
+        blocks.append((ref_out, res_out, 0, 0, loaded_sxx, old_sxy, shift, False,
+                       "C below 16 at field 0 onto words at fields 36 to 63, alignment shifts of the new "
+                       "words 36 to 63, shift %d" % shift))
 
     files = {name: [] for name in ("buffer_ref", "buffer_res", "sxx_old", "sxy_old",
                                    "sxx_new", "sxy_new")}
