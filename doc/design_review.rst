@@ -406,9 +406,10 @@ or a lane enabled, disabled or reset partway through an average.
      - The bound names the case. The averager's datapath is 37 bits and its
        normaliser takes the magnitude 2^36 as unsigned, which holds it.
      - model self-test ``sxy_update_ends_of_the_exponent`` (the block
-       pair). The averager's unit bench has no vector for it yet, so the
-       RTL is not compared with the model on this case (verification plan,
-       weaknesses).
+       pair), averager unit-bench blocks 7 to 9 (the load at field 27 and
+       the carry to fields 28 and 54, in C.re, C.im and both parts).
+       Blocks 8 and 9 fail with a normaliser that drops the carry to -2^36,
+       and all three with a clamp that also takes -2^28.
    * - 45
      - The averager's alignment shift had no stated limit. With the bias a
        full-scale block onto a word decayed to field 0 needs a shift of 48,
@@ -418,8 +419,10 @@ or a lane enabled, disabled or reset partway through an average.
      - The specification states that any shift up to 63 is taken and that 37
        or more leaves 0. The RTL shifts by the 6-bit amount arithmetically
        and rounds, which gives 0 for any such shift.
-     - model self-test ``sxy_update_ends_of_the_exponent`` (both orders).
-       As for 44, no averager unit-bench vector compares the RTL on it yet.
+     - model self-test ``sxy_update_ends_of_the_exponent`` (both orders),
+       averager unit-bench blocks 10 to 12 (the old word shifted by 36 to
+       56, the new word by 36 to 63). Blocks 10 and 11 fail with a shifter
+       capped at 36, and all three with one that wraps at 32.
    * - 46
      - The specification stated ``load`` only after an enable. An update that
        met a BIST pattern (all ones in S_xx at field 63) would wrap the

@@ -350,6 +350,114 @@ biased field: S_xy fields 0 and 63 with delta from -127 to +98, and S_xx of
 2^17 to 2^18 at F = 120 with every S_xy below 2^4. The evaluator unit bench
 fails all three with the evaluator of release 2.0 (22,478 errors).
 
+Averager vectors at the ends of the S_xy exponent
+-------------------------------------------------
+
+The averager's unit bench (``make unit-test``) compares every S_xx and S_xy
+word of a block with the model, bit for bit. Its blocks 7 to 12 cover the
+two averager cases of the S_xy format review (design review 44 and 45),
+which the model's self-test ``sxy_update_ends_of_the_exponent`` checks as
+well. Their buffers are written bin by bin. In bins 1, 4, ..., 508 the
+generator sets X[k - 1] and X[k] so that the window gives a chosen Wx and
+Wy, and leaves X[k + 1] at 0. The bins in between are compared too, with
+whatever their neighbours give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Block
+     - Exponents, ``AVG_SHIFT``
+     - Chosen bins
+   * - 7
+     - 0 and 0, load
+     - C.re, C.im or both (in turn) from -2^31 + 1 to -2^31 + 3, which load
+       -2^28 at field 27
+   * - 8
+     - 0 and 0, 3
+     - the buffers of block 7 on its own new words. Each -2^28 part averages
+       to -2^36, and the word ends at -2^27 at field 28.
+   * - 9
+     - 13 and 13, 7
+     - the same buffers on words that hold -2^28 in the same parts at field
+       53, ending at -2^27 at field 54
+   * - 10
+     - 13 and 13, 7
+     - full-scale windows (new words at fields 55 and 56) on old words at
+       fields 0 to 20, so the old word is shifted by 36 to 56
+   * - 11
+     - 0 and 0, 0
+     - C below 16 (new words at field 0, mantissas up to 15 x 2^24) on old
+       words at fields 36 to 63, so the new word is shifted by 36 to 63
+   * - 12
+     - 0 and 0, 7
+     - the buffers of block 11 on other old words at fields 36 to 63
+
+A C with both parts in the carry range exists only as -(2^31 - 2)(1 + j),
+because 2^30 - 1 has no prime factor of the form 4n + 1, so the bins that
+carry in both parts have Wx on an axis. The generator checks that every
+carry ends as listed and that the shifts cover 36 to 56 and 36 to 63. Half
+of the old words of blocks 10 to 12 hold 2^28 - 1 or -2^28 in both parts.
+The shift settings of blocks 10 and 11 are the ones at which a shifted word
+that wrongly keeps a 1 changes the result: at 0 the result is the aligned
+new word alone, and at 7 the stray 1 of an old word is not rounded away.
+Block 12 repeats block 11 at 7. The averager's bench now takes 0.43 s for
+its 13 blocks instead of 0.33 s for 7.
+
+Each new block was seen to fail on a bad RTL. Four edits of the averager
+were simulated one at a time, on copies of its files in the build folder
+with the bench's file list pointing at them, and none was kept. Blocks 0 to
+6 pass with the first three, so before these vectors the bench caught only
+the shifter that wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Edit
+     - Failing blocks (words)
+     - First error
+   * - normaliser forms the magnitude of a negative value without the carry
+       into its top bit, so -2^36 reads as 0
+     - 8 (176), 9 (170)
+     - ``block 8 bin 1: sxx 19de16a6 sxy 6800000016ae7b1c, expected
+       19de16a6 730000001dab9ec7``
+   * - clamp compares only the low 29 bits of the rounded mantissa, so
+       -2^28 becomes 2^28 - 1
+     - 7, 8 and 9 (176 each)
+     - ``block 7 bin 1: sxx 19de16a6 sxy 6dfffffffb573d8e, expected
+       19de16a6 6e0000001b573d8e``
+   * - alignment shift capped at 36
+     - 9 (51), 10 (200), 11 (176)
+     - ``block 9 bin 2: sxx 757377ee sxy b20000775b571880, expected
+       757377ee b20000773b571880``
+   * - alignment shift taken modulo 32
+     - 4 (151), 6 (3), 9 (142), 10 (341), 11 (263), 12 (201)
+     - ``block 4 bin 2: sxx 7df3ce90 sxy a99f06dd3b8c6252, expected
+       7df3ce90 a9d979601b80f900``
+
+In block 8 bin 1 the model's word is (-2^27, -39,084,345) at field 28.
+Without the carry the real part's magnitude reads as 0, so the normaliser
+takes the exponent from the imaginary part alone (field 26) and the real
+part is lost. The clamp edit loads 2^28 - 1 in place of -2^28. With the cap
+a word shifted by 37 or more keeps a 1 where the model leaves 0. Block 10
+bin 4 is one unit off in its imaginary part, and block 11 bin 4 should be 0
+and is 2^27 at field 2:
+
+.. code-block:: text
+
+   block 10 bin 4: sxx 713c3337 sxy c6d1005c7cf62714, expected 713c3337 c6d1005c7cf62713
+   block 10: FAIL, 200 words differ
+   block 11 bin 4: sxx 00000001 sxy 0800000008000000, expected 00000001 0000000000000000
+   block 11: FAIL, 176 words differ
+
+Block 12 fails only with the shifter that wraps:
+
+.. code-block:: text
+
+   block 12 bin 1: sxx 00000001 sxy 90e7f8e78ef85f1a, expected 00000001 90e7d0e78ef9bf1a
+   block 12: FAIL, 201 words differ
+
 Results
 -------
 
@@ -469,12 +577,6 @@ With four lanes the bench has no lane index at or above ``LANES``, so the
 checks of unmapped lane blocks and of zeros read back from such lanes find
 nothing to test. They act again in a two-lane build.
 
-Two averager cases of the S_xy format review (design review 44 and 45) are
-checked only in the model's self-test: an update whose two S_xy mantissas
-are both -2^28, which steps the exponent up by one, and alignment shifts of
-48 or more in either order. The averager's unit bench has no vector for
-them, so the RTL is not compared with the model there. Its vectors come from
-FFT buffers, and the block pair needs Wx = (46340, 1) with a matching Wy.
 The evaluator's alignment cap (delta above 63) is reached only by the
 evaluator's unit vectors, not at the top level.
 

@@ -193,10 +193,6 @@ Known weaknesses:
   there (0.63 dB in the specification's example, up to 4.1 dB for noise-like
   bins at 2^6). `POWER_FLOOR` = 2^17 keeps the evaluator to the rated range;
   the reset value 0 judges every bin.
-- Two averager cases of the S_xy review (the update that steps the exponent
-  up from two mantissas of -2^28, and alignment shifts of 48 and more) are
-  checked in the model's self-test only; no averager unit-bench vector
-  compares the RTL on them yet.
 - The flow's electrical check reads sign-off's wires (capacitance scaled as
   sign-off scales it, the kit's cut resistance), but its extraction is not
   sign-off's own: on the release 2.0 layout its slew read up to 3 points
