@@ -129,7 +129,8 @@ Common registers
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
-0x000   ``ID``              RO      0x4C534D01  identification, ``LSM`` and version 1
+0x000   ``ID``              RO      0x4C534D02  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
+                                                [3:0] interface version
 0x004   ``LANE_EN``         RW      0           [LANES-1:0] lane enables
 0x008   ``STATUS``          RO      0x0000000F  [3:0] lane idle, [8] BIST pending or running,
                                                 [9] BIST done since reset, [10] BIST start refused,
@@ -147,6 +148,28 @@ Offset  Name                Access  Reset       Fields
 
 The macro index ``m`` in ``BIST_RESULT`` is 0 for REF0, 1 REF1, 2 RES0,
 3 RES1, 4 S_xy and 5 S_xx.
+
+``ID`` tells host software which block it talks to. The interface version
+counts changes of what the registers mean, and the metal revision counts
+metal-only fixes of one layout.
+
+==============  =========  =========  ===============================================
+Release         Interface  Metal      ``ID``
+==============  =========  =========  ===============================================
+1.0 to 2.0      1          0          0x4C534D01
+2.1             1          0          0x4C534D01, although ``RB_SXY_LO`` and
+                                      ``RB_SXY_HI`` changed format
+2.2             2          0          0x4C534D02
+==============  =========  =========  ===============================================
+
+Interface version 2 is the S_xy read-back format with the exponent bias of
+24, which release 2.1 introduced without a new ``ID`` (section Spectrum
+read-back). Host software that finds interface version 1 cannot tell release
+2.1 from earlier ones by ``ID`` and must know the release by other means.
+Each metal revision bit is driven by a tie cell of its own, so a metal-only
+fix sets it by moving the bit's net to a tie-high cell (integration notes,
+section Metal-only fixes). No register holds the metal revision, so it reads
+the same before, during and after every reset.
 
 Lane registers
 ~~~~~~~~~~~~~~
