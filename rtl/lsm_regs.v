@@ -47,6 +47,9 @@ module lsm_regs #(
   input  [6*LANES-1:0]  bist_fail
 );
 
+  // ID fields: the interface version changed with the S_xy format of release 2.1
+  localparam [3:0] INTERFACE_VERSION = 4'd2;
+
   // address decode
   wire       common_block = (reg_addr[11:6] == 6'b000000);
   wire       lane_block = (reg_addr[11:8] == 4'b0001);
@@ -297,14 +300,19 @@ module lsm_regs #(
   endgenerate
 
   // common registers
+  wire [3:0]        metal_revision;
   wire [LANES+31:0] lane_en_word = {32'd0, lane_en};
   wire [LANES+3:0]  idle_bits = {4'd0, st_idle};
   wire [6*LANES+23:0] result_bits = {24'd0, bist_result};
   reg  [31:0]       common_rdata;
 
+  lsm_revision u_revision (
+    .revision(metal_revision)
+  );
+
   always @(*) begin
     case (word)
-      4'h0: common_rdata = 32'h4C534D01;
+      4'h0: common_rdata = {24'h4C534D, metal_revision, INTERFACE_VERSION};
       4'h1: common_rdata = lane_en_word[31:0];
       4'h2: common_rdata = {20'd0, rb_busy, bist_refused, bist_seen, bist_active, 4'd0, idle_bits[3:0]};
       4'h3: common_rdata = {22'd0, irq_status};

@@ -25,6 +25,7 @@
   "rtl/lsm_mbist.v",
   "rtl/lsm_regs.v",
   "rtl/lsm_reset_sync.v",
+  "rtl/lsm_revision.v",
   "rtl/lsm_sram_256x64.v",
   "rtl/lsm_sram_512x32.v",
   "rtl/lsm_sram_512x64.v",

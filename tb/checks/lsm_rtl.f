@@ -22,6 +22,7 @@ rtl/lsm_lane_port.v
 rtl/lsm_mbist.v
 rtl/lsm_regs.v
 rtl/lsm_reset_sync.v
+rtl/lsm_revision.v
 rtl/lsm_sram_256x64.v
 rtl/lsm_sram_512x32.v
 rtl/lsm_sram_512x64.v
