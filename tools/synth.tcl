@@ -43,6 +43,9 @@ if {$units} { set_keep_hierarchy -all }
 read_rtl -top lsm -parameter LANES=$lanes -language 1364-2005 {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
+# The metal revision's tie cells keep their own nets, so that a metal-only fix can change each bit.
+set_dont_touch [get_cells u_regs.u_revision]
+
 # Synthesis keeps back 0.8 ns of the core period for wires, the clock tree and scan, which its estimate
 # does not see; without it the complex multipliers came out 0.48 ns short after placement.
 set_clock_uncertainty -setup [expr {0.231 + 0.8}] [get_clocks clk]
