@@ -736,7 +736,8 @@ the centre, of at most 1,400 flip-flops each. With ``LANES`` = 2 each lane regio
 eight of the 20 chains instead. The centre keeps four, and the ``hclk`` flip-flops
 of the bridge fill one of these on their own. The chains are stitched by
 placement after the first global placement. A chain stays in one clock domain
-and never ends on a synchronizer's first stage. In ``test_mode`` the reset
+and never ends on a synchronizer's first stage. The spare flip-flops (section
+Spare cells) are plain and stay off the chains. In ``test_mode`` the reset
 synchronizers pass the reset pins straight through, and the SRAM wrappers hold
 A_MEN, A_BIST_EN and A_BIST_MEN low, because the macro selects its BIST port
 whenever A_BIST_EN is 1 and those pins come from scan flip-flops.
@@ -801,3 +802,69 @@ south     ``ahb_*``, ``irq`` and ``test_mode``, at the centre
 west      ``clk`` and ``hclk`` in the middle of lane 0's second channel; ``rst_n``,
           ``hresetn``, ``scan_en``, ``scan_in`` and ``scan_out`` in its first channel
 ========  ==========================================================================
+
+Spare cells
+~~~~~~~~~~~
+
+After tape-out a fix of the block's function is made in the metal masks
+only, so the layout carries spare cells for it. A typical fix adds a few
+registers with a few dozen gates of fan-in, in any lane's logic or in the
+centre. The spares stand in groups of 17 cells, each with five tie-low cells
+of its own:
+
+=================  =====  ======================================================
+Cell               Count  Use in a fix
+=================  =====  ======================================================
+sg13g2_dfrbpq_1    2      register with asynchronous reset
+sg13g2_nand2_1     3      gate
+sg13g2_nor2_1      3      gate
+sg13g2_inv_1       3      inverter
+sg13g2_mux2_1      2      2:1 multiplexer, hold or select
+sg13g2_a21oi_1     1      AND-OR
+sg13g2_o21ai_1     1      OR-AND
+sg13g2_buf_2       1      buffer for a longer net
+sg13g2_tiehi       1      constant 1
+sg13g2_tielo       5      ties the group's inputs, at most 7 each
+=================  =====  ======================================================
+
+A group covers 21.1 x 11.3 um in three rows and has 264.9 um2 of cells.
+The groups stand on a grid of 33 by 7 places (194.2 x 183.1 um, the 200 um
+pitch stretched to span the core) wherever a group does not touch a macro,
+its halo or the band over a macro column. Cells in the pin channels and the
+south channel are further from those places, so more groups go where a logic
+cell of the legal placement would be more than 190 um from every group, at
+the middle of the cells out of reach. Each logic cell then has a group within
+200 um of Manhattan distance (the 10 um allow for legalization), so a fix
+finds two to four groups, four to eight registers and 40 to 80 gates, within
+a few hundred microns of wire.
+
+At placement (run place-l4-r22) this gave 115 groups on the grid and 61
+more, 176 in all: 41, 37, 35 and 43 in lanes 0 to 3 and 20 in the centre.
+They hold 3,872 cells and 46,620 um2, 1.8% of the cell area, and raise the
+core's utilization by 0.6 points. The final figures are in the run record
+of release 2.2 and the README. The four tie-low cells of the metal revision
+in ``ID`` (interface, Common registers) each get a tie-high cell beside
+them.
+
+Spares are held as follows. Every input is tied low by a tie-low cell of its
+own group, so tie nets stay inside the group's 21 um. Outputs are left open.
+The flip-flops' D, CLK and RESET_B are tied low, so they sit in reset with Q
+at 0 and no clock, and they are neither clock-tree sinks nor scan flip-flops.
+Spares are created after legalization, with the flag that keeps repair from
+sizing, buffering or removing a cell or its nets, and they are fixed in
+place, so the clock tree, timing repair, the ECO rounds and every later
+legalization leave them as placed. The revision's tie cells are held the same
+way from the start of placement.
+
+A fix that needs a register takes a spare flip-flop and connects its CLK to
+a leaf net of the wanted clock that has fewer than the Liberty fanout limit
+of 8 loads. The generated group table (integration notes, section
+Metal-only fixes) names the nearest such net of ``clk`` and of ``hclk`` for
+each group, since the bridge's ``hclk`` flip-flops stand in the centre and a
+fix there needs a centre group. One more clock pin on a leaf adds a few
+picoseconds to that leaf's arrival, which the fix's sign-off judges. The
+floorplan check fails if a grid place has no group, a group is incomplete or
+not fixed, an input is off its group's ties or an output drives a net, or a
+logic cell is more than 200 um from every group. The scan check fails if a
+spare is on a chain or is a scan flip-flop, and if any other flip-flop is
+left plain.
