@@ -474,6 +474,12 @@ for 1,290 us simulated. Under the mutant and coverage run the same check
 took 54 s, since the other groups build at the same time. The four-state
 simulator was not rerun for release 2.1.
 
+With the ID register of release 2.2 (run ``signoff-fn``, commit c2da852,
+sign-off's bench, coverage and mutants groups at four threads on a shared
+machine) every run passes with the same figures. The check took 98 s with
+its build, the eleven runs 10.7 s, and the longest run, ``margin``, 2.3 s of
+the 40 s allowed.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 12 16 18 18
@@ -618,6 +624,11 @@ With the cases of release 2.1 (run ``signoff-mutants``) the figures stay at
 The evaluator's alignment cap above 63 is among them, since only the unit
 vectors (passes 16 and 17) reach a delta beyond it.
 
+Run ``signoff-fn`` (commit c2da852, with the ID register of release 2.2)
+gives the same 99.61% of lines (2046 of 2054) and 99.46% of branches (1096
+of 1102), with the same six points uncovered. Sign-off gives no toggle
+figure.
+
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
 that turns into a pass (a lane never holds both requests, and drops its
@@ -693,6 +704,15 @@ again proved equivalent, and the same five survive. No mutant of the draw
 sits on the two changed lines. Their constants are still checked, because
 any change of the S_xy bias shows in every read-back word and in the margins
 of the ``sxy_`` cases.
+
+The ID register of release 2.2 adds a module of four tie cells
+(``lsm_revision``) and moves the later lines of ``lsm_regs`` down by three.
+The draw of run ``signoff-fn`` (commit c2da852, 623 s at four threads) is
+the same 30 mutants, five of them in ``lsm_regs`` on their moved lines, and
+none in the ID logic. It catches the same 29 of 30 (96.7%) and 16 of 20 in
+control logic (80%), proves mutants 3, 18 and 95 equivalent again, and the
+same five survive (25, 93, 100, 107 and 110). The ID value is checked by the
+``regs`` run.
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
