@@ -78,7 +78,7 @@ $(FLOORPLAN): $(NETLIST) constraints/lsm_func.sdc flow/settings.tcl flow/read_de
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(dir $@)/floorplan.log
 	test -f $@
 
-$(PLACED): $(FLOORPLAN) flow/place.tcl flow/report.tcl
+$(PLACED): $(FLOORPLAN) flow/place.tcl flow/spares.tcl flow/spare_plan.tcl flow/report.tcl
 	mkdir -p $(dir $@)
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(dir $@)/place.log
 	test -f $@
@@ -90,7 +90,7 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 early: $(PLACED)
 	$(SIGNOFF) run -j $(THREADS) signoff/lsm.toml --early $(PLACED_DEF)
 
-check-floorplan: $(PLACED)
+check-floorplan: $(PLACED) flow/spare_plan.tcl flow/spare_check.tcl
 	$(PNR_RUN) flow/check_floorplan.tcl
 
 clean:
@@ -101,5 +101,6 @@ clean:
 -include flow/views.mk
 -include flow/power.mk
 -include flow/scan.mk
+-include flow/spares.mk
 -include tb/checks.mk
 -include flow/signoff.mk

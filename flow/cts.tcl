@@ -25,10 +25,12 @@ proc root_gate {lane} {
 # Placement buffered the tie nets (unused resets, tied selects) like any other, and timing repair then
 # shrinks those buffers freely, since the router's timer reads no edge on a constant. Sign-off still holds
 # them to the slew limit. Each buffer or inverter with a constant input becomes a tie cell of its output
-# value, and the repairs below share and place the ties.
+# value, and the repairs below share and place the ties. Spares and the metal revision's ties are kept as
+# they are.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set constants {}
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
     set lib [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0]
@@ -55,6 +57,7 @@ foreach {inst level} $constants {
     [$cell findITerm $pin] connect $output
 }
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     if {[[$inst getMaster] getName] ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} continue
     foreach term [$inst getITerms] {
         set net [$term getNet]

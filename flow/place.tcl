@@ -12,6 +12,16 @@ set_dont_use $dont_use
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Metal revision
+# Repair would share or rebuild tie cells, so each revision bit's cell and net are held from the start.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $revision_cells [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
+    }
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
@@ -30,7 +40,18 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Legalization
 detailed_placement
+
+# Spares
+# The groups go in among legal cells, so that their reach is judged from where the logic stays.
+source flow/spares.tcl
+detailed_placement
 check_placement
+
+# Spares and the metal revision's cells stay where they are from here on
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] || [string match $revision_cells $name]} { $inst setPlacementStatus FIRM }
+}
 
 # Save
 file mkdir $build/place
