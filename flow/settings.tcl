@@ -83,6 +83,28 @@ set place_density 0.75
 set layer_adjustment 0.3
 set paths_reported 20
 
+# Spares
+# Groups of spare cells for metal-only fixes stand on a grid of about spare_pitch over every place that
+# takes cells, and another group goes in wherever a logic cell would be further than spare_distance from
+# every group. Each group holds these cells; their inputs are tied low by tie cells of the group, at most
+# spare_tie_fanout loads each, and the tie-high cell is a spare constant.
+set spare_pitch 200.0
+set spare_distance 220.0
+set spare_rows 3
+set spare_tie_fanout 7
+set spare_group {
+    flop sg13g2_sdfrbpq_1 2
+    nand sg13g2_nand2_1 3
+    nor sg13g2_nor2_1 3
+    inv sg13g2_inv_1 3
+    mux sg13g2_mux2_1 2
+    aoi sg13g2_a21oi_1 1
+    oai sg13g2_o21ai_1 1
+    buf sg13g2_buf_2 1
+    high sg13g2_tiehi 1
+}
+set revision_cells {u_regs.u_revision.u_bit*}
+
 # Corners
 # Timing repair after the tree works on both corners at once. The kit has the 512x32 macro's views only,
 # so its fast view comes from there.
@@ -94,7 +116,7 @@ foreach master $macro_masters {
 }
 
 # Clock tree
-set cluster_size 8
+set cluster_size 7
 set tree_skew 0.2
 set clock_pad sg13g2_dlygate4sd3_1
 set branch_buffer sg13g2_buf_8
