@@ -230,6 +230,11 @@ foreach inst [lsm_macros] {
 }
 puts "supply pins: $unreached macro supply stripes without a strap"
 
+# Spares
+source flow/spare_plan.tcl
+set held_flags 0
+source flow/spare_check.tcl
+
 if {$failures} {
     puts "floorplan check: $failures failures in $def"
     exit 1

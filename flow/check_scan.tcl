@@ -84,7 +84,7 @@ set gates 0
 set enables 0
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
-    if {$sce eq "NULL"} continue
+    if {$sce eq "NULL" || [string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL"} { lappend flops $inst } else { incr gates }
     lassign [source_of [$sce getNet]] kind object inversions
     if {$kind ne "port" || $object ne "scan_en" || $inversions % 2} {
@@ -199,6 +199,23 @@ foreach inst $flops {
 }
 if {[llength $missed]} { fail "[llength $missed] scan flops on no chain, such as [lrange $missed 0 2]" }
 puts "chains: $complete whole, [array size on_chain] of [llength $flops] scan flops on them"
+
+# Spares
+# Spare flops are scan flops with their scan pins tied low, on no chain; no flop is left plain.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { fail "[$inst getName] is a plain flop" }
+    if {![string match spare_* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+    incr spares
+    if {[info exists on_chain($inst)]} { fail "spare [$inst getName] is on chain $on_chain($inst)" }
+    foreach pin {SCE SCD} {
+        lassign [source_of [[$inst findITerm $pin] getNet]] kind object
+        if {$kind ne "cell" || ![string match spare_* [$object getName]]} {
+            fail "$pin of spare [$inst getName] comes from [describe [list $kind $object]]"
+        }
+    }
+}
+puts "spares: $spares spare scan flops, none on a chain"
 
 if {$failures} {
     puts "scan check: $failures failures in $def"

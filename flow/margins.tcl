@@ -10,7 +10,8 @@ read_signoff_wires $build/final/wires
 
 # Closest pins
 # Slew and load must keep the margins that the ECO's repair aims at, on the wires of each corner as
-# sign-off reads them; MARGIN_PCT overrides both. The fanout limit is reported only.
+# sign-off reads them; MARGIN_PCT overrides both. The fanout limit is reported only. The spares' tie nets
+# count like any other net.
 set required [dict create slew $slew_margin capacitance $cap_margin]
 if {[info exists ::env(MARGIN_PCT)]} { set required [dict create slew $::env(MARGIN_PCT) capacitance $::env(MARGIN_PCT)] }
 set closest 5

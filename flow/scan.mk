@@ -27,12 +27,16 @@ scan-sim: check-scan $(SCAN_NETLIST)
 	$(call scan_list,$(SCAN_CHAINS),,$(SCAN_DIR)/scan_sim.f)
 	$(call SIM_UNIT,$(SCAN_DIR)/scan_sim.f,lsm_scan_tb) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
-# Every run below must fail: a chain cut at one SCD, a chain table one flop long, and a shift without
-# test_mode, where the wrappers no longer hold the macros off.
+# Every run below must fail: a chain cut at one SCD, a chain flop renamed as a spare, a chain table one flop
+# long, and a shift without test_mode, where the wrappers no longer hold the macros off.
 scan-bad-inputs: check-scan $(SCAN_NETLIST)
 	sed '0,/ SCD )/s/ ( [^()]* SCD )//' $(PLACED_DEF) > $(SCAN_DIR)/lsm_cut.def
 	! CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
 	grep -e FAIL -e 'scan check' $(SCAN_DIR)/check_cut.log
+	flop=$$(awk '$$1 == "-" && $$3 == "sg13g2_sdfrbpq_1" { print $$2; exit }' $(PLACED_DEF)); \
+	    FLOP="$$flop" perl -pe 's/(?<=[ (])\Q$$ENV{FLOP}\E(?= )/spare_g999_flop0/g' $(PLACED_DEF) > $(SCAN_DIR)/lsm_spare_on_chain.def
+	! CHECK_DEF=$(SCAN_DIR)/lsm_spare_on_chain.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_spare.log 2>&1
+	grep -e 'FAIL spare' -e 'scan check' $(SCAN_DIR)/check_spare.log
 	awk '$$1 == 5 { $$2++ } 1' $(SCAN_CHAINS) > $(SCAN_DIR)/long_by_one.chains
 	$(call scan_list,$(SCAN_DIR)/long_by_one.chains,,$(SCAN_DIR)/long_by_one.f)
 	! $(call SIM_UNIT,$(SCAN_DIR)/long_by_one.f,lsm_scan_tb) > $(SCAN_DIR)/long_by_one.log 2>&1

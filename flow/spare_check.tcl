@@ -1,0 +1,170 @@
+# Spare groups, the metal revision's cells and the reach of the groups
+# A database keeps the flags that hold the spares; a DEF shows only that they are fixed.
+
+proc centre_of {inst} {
+    global units
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc region_of {x} {
+    global lane_ids lane_x0 lane_x1 centre_x0 centre_x1
+    if {$x >= $centre_x0 && $x < $centre_x1} { return centre }
+    foreach lane $lane_ids {
+        if {$x >= $lane_x0($lane) && $x <= $lane_x1($lane)} { return lane$lane }
+    }
+    return centre
+}
+
+# Spares by group
+set logic {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_g\d+)_([a-z]+\d+)$} $name -> group member]} {
+        dict set groups $group $member $inst
+    } elseif {![string match spare_* $name] && ![[$inst getMaster] isBlock]} {
+        set signal 0
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getMTerm] getSigType] ni {POWER GROUND}} { set signal 1; break }
+        }
+        if {$signal} { lappend logic $inst }
+    }
+}
+if {![info exists groups]} { set groups {} }
+
+# Each group as planned and held
+# Every input is on a tie-low net of its own group, every output but the ties' is open, and the cells are
+# kept from repair and placement.
+set members_planned [expr {[llength $slots] / 4}]
+set inputs_planned 0
+foreach {member master x row} $slots {
+    foreach mterm [[$db findMaster $master] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs_planned }
+    }
+}
+set ties_planned [expr {($inputs_planned + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set centroids {}
+dict for {group members} $groups {
+    foreach {member master x row} $slots {
+        if {![dict exists $members $member]} {
+            fail "$group has no $member"
+        } elseif {[[[dict get $members $member] getMaster] getName] ne $master} {
+            fail "$group $member is [[[dict get $members $member] getMaster] getName], not $master"
+        }
+    }
+    set ties 0
+    set sx 0.0
+    set sy 0.0
+    dict for {member inst} $members {
+        lassign [centre_of $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        if {$held_flags && ![$inst isDoNotTouch]} { fail "[$inst getName] is not kept from repair" }
+        if {$held_flags && [$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is [$inst getPlacementStatus], not FIRM" }
+        if {!$held_flags && [$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "[$inst getName] is not fixed" }
+        if {[string match low* $member]} {
+            incr ties
+            if {[[$inst getMaster] getName] ne [lindex $tie_low 0]} { fail "[$inst getName] is no tie-low cell" }
+            set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+            if {$net eq "NULL"} { fail "[$inst getName] drives nothing"; continue }
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            if {$loads > $spare_tie_fanout} { fail "[$inst getName] has $loads loads" }
+            if {[llength [$net getBTerms]]} { fail "[$inst getName] reaches a port" }
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set type [[$term getMTerm] getSigType]
+            if {$type in {POWER GROUND}} continue
+            set net [$term getNet]
+            if {[$term isOutputSignal]} {
+                if {$net ne "NULL"} { fail "[$inst getName]/[[$term getMTerm] getName] drives [$net getName]" }
+                continue
+            }
+            if {$net eq "NULL"} { fail "[$inst getName]/[[$term getMTerm] getName] is open"; continue }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match ${group}_low* [[$driver getInst] getName]]} {
+                fail "[$inst getName]/[[$term getMTerm] getName] is on [$net getName], no tie of $group"
+            }
+        }
+    }
+    if {$ties != $ties_planned} { fail "$group has $ties tie-low cells, not $ties_planned" }
+    set count [dict size $members]
+    lappend centroids [list [expr {$sx / $count}] [expr {$sy / $count}] $group]
+}
+puts "groups: [dict size $groups] of $members_planned cells and $ties_planned ties each"
+
+# Metal revision
+# Each bit keeps its own tie-low cell and net, with a tie-high cell beside it.
+set revision_bits 0
+foreach inst [$block getInsts] {
+    if {![string match $revision_cells [$inst getName]]} continue
+    incr revision_bits
+    set bit [regsub {^.*?(\d+)$} [$inst getName] {\1}]
+    set net [[$inst findITerm [lindex $tie_low 1]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} { fail "revision bit $bit drives nothing" }
+    if {$held_flags && ![$inst isDoNotTouch]} { fail "revision bit $bit's tie cell is not kept from repair" }
+    set high [$block findInst spare_revision$bit]
+    if {$high eq "NULL"} { fail "revision bit $bit has no tie-high cell"; continue }
+    if {[[$high findITerm [lindex $tie_high 1]] getNet] ne "NULL"} { fail "spare_revision$bit drives a net" }
+    lassign [centre_of $inst] x0 y0
+    lassign [centre_of $high] x1 y1
+    set apart [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$apart > 20.0} { fail [format "spare_revision%s is %.1f um from its bit" $bit $apart] }
+}
+if {$revision_bits != 4} { fail "$revision_bits metal revision tie cells, not 4" }
+puts "revision: $revision_bits bits, each with a tie-high cell beside it"
+
+# Grid places
+# Each place of the plan's grid holds a group.
+set missing 0
+foreach centre [lrange $centres 0 [expr {$grid_groups - 1}]] {
+    lassign $centre x y
+    set found 0
+    foreach centroid $centroids {
+        lassign $centroid cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $group_width + $group_height} { set found 1; break }
+    }
+    if {!$found} {
+        fail [format "no group at the grid place %.1f %.1f um (%s)" $x $y [region_of $x]]
+        incr missing
+    }
+}
+puts "grid: $grid_groups places, $missing without a group"
+
+# Reach
+# Manhattan distance from each logic cell to the centre of its nearest group
+set worst 0.0
+set worst_cell ""
+set far 0
+set step $spare_distance
+foreach centroid $centroids {
+    lassign $centroid cx cy
+    lappend bucket([expr {int($cx / $step)}],[expr {int($cy / $step)}]) $centroid
+}
+foreach inst $logic {
+    lassign [centre_of $inst] x y
+    set bx [expr {int($x / $step)}]
+    set by [expr {int($y / $step)}]
+    set best 1e9
+    for {set i -2} {$i <= 2} {incr i} {
+        for {set j -2} {$j <= 2} {incr j} {
+            if {![info exists bucket([expr {$bx + $i}],[expr {$by + $j}])]} continue
+            foreach centroid $bucket([expr {$bx + $i}],[expr {$by + $j}]) {
+                lassign $centroid cx cy
+                set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+            }
+        }
+    }
+    if {$best > $worst} {
+        set worst $best
+        set worst_cell [$inst getName]
+    }
+    if {$best > $spare_distance} {
+        incr far
+        if {$far <= 5} { fail [format "%s is %s um from the nearest group" [$inst getName] \
+            [expr {$best >= 1e9 ? "more than [expr {2 * $step}]" : [format %.1f $best]}]] }
+    }
+}
+if {$far > 5} { fail "$far logic cells are further than $spare_distance um from every group" }
+puts [format "reach: %d logic cells, the furthest %.1f um from a group (%s), limit %.0f um" \
+    [llength $logic] $worst $worst_cell $spare_distance]
