@@ -57,8 +57,11 @@ if {$step eq "parasitics"} {
     }
     if {[llength [lsort -unique [dict values $counts]]] != 1} { fail "the SPEF files differ in their nets: $counts" }
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    # Spare outputs are open and have no net to annotate.
     foreach {all driver} [regexp -all -inline -line {^ (\S+)$} $report] {
-        with_output_to_variable net_report [list report_net -digits 7 [get_nets -of_objects [get_pins $driver]]]
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+        if {$net in {"" NULL}} continue
+        with_output_to_variable net_report [list report_net -digits 7 $net]
         if {![regexp {Number of loads: 0} $net_report]} { fail "driver $driver has loads but no parasitics" }
     }
     foreach corner {slow fast} scale {1.12 0.88} {
