@@ -13,8 +13,11 @@ ITEMS = ("recovery/func/slow", "setup/func/slow", "removal/func/fast", "hold/fun
 
 
 def relative(text, checkout):
-    # Build folders are links into a cache; name them as the checkout sees them
-    text = re.sub(r"/var/cache/[^/\s]+/", "build/", text)
+    # The checkout's build folder may be a link; its target is named as the checkout sees it
+    build = os.path.join(checkout, "build")
+    target = os.path.realpath(build)
+    if target != build:
+        text = text.replace(target.rstrip("/") + "/", "build/")
     return text.replace(checkout.rstrip("/") + "/", "")
 
 
@@ -41,10 +44,14 @@ def main():
             if item["name"].startswith(ITEMS):
                 selected.append("%-10s %s: %s" % (group, item["name"], item.get("text", "")[:200]))
 
+    figures = ["%-28s %s" % (name, value) for name, value in report.get("figures", {}).items()]
+    if not figures:
+        sys.exit("signoff_excerpt: no figures in " + options.report)
+
     out = []
     if options.header:
         out += [options.header, ""]
-    out += verdicts + ["", "Selected items (report.json):"] + selected
+    out += verdicts + ["", "Figures (report.json):"] + figures + ["", "Selected items (report.json):"] + selected
     sys.stdout.write(relative("\n".join(out), checkout) + "\n")
 
 
