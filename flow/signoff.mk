@@ -5,7 +5,7 @@ SIGNOFF_DIR     ?= $(dir $(BUILD_DIR))signoff/make
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS    ?=
 FINAL_NETLIST    = $(BUILD_DIR)/final/lsm_final.v
-OWN_CHECKS       = margins check-floorplan check-scan scan-sim reset-check reset-check-final power
+OWN_CHECKS       = margins check-floorplan check-scan spare-check scan-sim reset-check reset-check-final power
 
 .PHONY: signoff margins margins-bad-input reset-check-final
 
