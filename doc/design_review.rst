@@ -447,3 +447,167 @@ loaded S_xx word, 57 for S_xy, 27 and 48 on real inputs), delta within
 [-127, 98], a shift of 40 or more in the evaluator exact, the model against
 the specification step by step, and a pass cut short by a disable rewritten
 by the next load before any evaluation.
+
+Review of the spare cells and the revision register
+---------------------------------------------------
+
+The spare-cell plan and the ``ID`` fields of release 2.2 were reviewed with
+only the requirements, the specification and interface with the change, and
+the kit's Liberty and LEF. The reviewer worked fixes that need a flip-flop in
+lane 3's FFT, in the evaluator and in the ``hclk`` domain, the spares' pins at
+LVS, antennas and the electrical check, the tree and scan with spare flops,
+and the revision bits through reset. It found that the kit's cells, pins and
+fanout limit of 8 are as assumed, the group's 34 tie loads fit five tie cells,
+open outputs and flops held in reset are harmless, and the totals and grid
+arithmetic hold. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The clock rule picked the nearest leaf with room, whatever its gate or
+       arrival. In lane 3's FFT that may be a macro clock net, 0.9 to 1.2 ns
+       early, which leaves a short path out of the new flop -0.23 ns of hold
+       at the fast corner. The tree filled 2,176 of 2,838 leaves to the limit
+       of 8, so most leaves had no room at all.
+     - high
+     - The tree's leaf clusters hold at most 7 sinks, so every leaf has room.
+       A fix's flop takes a leaf of the same gate as its partners (or the
+       root gate's with a holding multiplexer), never a macro clock net.
+     - spare check (group table), run of release 2.2
+   * - 49
+     - "A few picoseconds" for one more clock pin left out the wire: 200 um
+       on a leaf driven by a clock gate add 0.14 ns slow and 0.06 ns fast to
+       every sink, more than the 50 ps hold uncertainty.
+     - high
+     - The figures are stated. The fix takes the group nearest the leaf's
+       driver, and its sign-off judges hold on every sink of the leaf.
+     - text (rule for a fix)
+   * - 50
+     - Bits 7:4 of ``ID`` could be folded to constants by synthesis, leaving
+       no net for a metal fix to move.
+     - high
+     - The bits come from four tie cells instantiated in the RTL
+       (``lsm_revision``), which synthesis keeps apart with their nets.
+     - spare check (each revision cell drives its own loaded net);
+       register unit bench (fails with a bit set)
+   * - 51
+     - A fix's flip-flop had no reset rule. A bridge register that must take a
+       transfer in the first fabric cycle, put on the synchronized
+       ``hresetn``, drops that transfer.
+     - medium
+     - The rule names the reset by region, domain and the first-cycle case.
+     - text
+   * - 52
+     - A fix adding a ``clk``/``hclk`` crossing could not build a recognized
+       synchronizer.
+     - medium
+     - The two flops of one group form it, and the fix's crossing entries name
+       them.
+     - text; not tried on a layout
+   * - 53
+     - Used spares are plain flops, so the fixed block loses full scan.
+     - medium
+     - Spare flops are now scan flops with SCE and SCD tied, so a fix can join
+       them to a chain in metal.
+     - scan check (spare scan pins on their ties, no spare on a chain)
+   * - 54
+     - The floorplan and scan checks fail on any fixed layout, since used
+       spares look like broken groups.
+     - medium
+     - Stated: the checks judge the base; a fix's flow adds its list of used
+       spares.
+     - open, listed as a weakness
+   * - 55
+     - Nothing stated what a metal-only fix may change. Ordinary repair
+       resizes an inverter and changes Activ and GatPoly.
+     - medium
+     - The rules for a fix forbid any cell change, and sign-off of a fix
+       freezes the base layers against this release's layout.
+     - text (sign-off's ``[frozen]`` base layers at the fix)
+   * - 56
+     - A spare gate 128 um away costs 0.35 to 0.45 ns in the FFT's tightest
+       path, and no slack was given.
+     - medium
+     - The run record gives each unit's worst setup slack.
+     - run record of release 2.2
+   * - 57
+     - The revision cells' pins are on Metal1, so a revision bump alone needs
+       Metal1 and Via1, and counting from 1 to 2 clears a bit.
+     - medium
+     - Stated: every fix changes Metal1 and Via1 anyway, since spare pins are
+       there; the revision counts fixes in binary and each bit goes to the tie
+       its value needs. Via stacks per bit were not built.
+     - text
+   * - 58
+     - "Reads the same before, during and after every reset" contradicted the
+       bridge: a read during a core reset gets ERROR and 0.
+     - medium
+     - The interface states that every OKAY read returns the same ``ID``.
+     - ``reset`` runs of the testbench (reads after each reset)
+   * - 59
+     - The group's arithmetic was wrong: 14 gates a group (28 to 56 for two to
+       four groups), 17 spares plus tie cells, and an outline too small for
+       the cells.
+     - medium
+     - The figures are those of the group as built and measured.
+     - spare check (share), text
+   * - 60
+     - After a metal fix the netlist reads a new ``ID`` while the frozen RTL
+       and bench expect the old one.
+     - low
+     - The fix's RTL patch sets the same bits in ``lsm_revision``.
+     - text
+   * - 61
+     - The interface version cannot follow a metal fix.
+     - low
+     - Stated: a metal fix never changes what a register means.
+     - text
+   * - 62
+     - "Two to four groups within a few hundred microns" was not derived, and
+       channels depend on the extra groups alone.
+     - low
+     - Replaced by the reach in open logic and along the channels.
+     - spare check (reach)
+   * - 63
+     - Wording: the pitch was shrunk, not stretched; the reach's cell set was
+       undefined, and repair buffers may land beyond it.
+     - low
+     - Reworded. The reach counts every cell with a signal, clock and repair
+       buffers too, and the plan keeps 20 um inside the limit.
+     - spare check (reach)
+   * - 64
+     - A fix net may collect only about 100 um of lower metal before its
+       driver joins, and no diode can be added in metal.
+     - low
+     - Stated as a rule for fixes; no spare diodes were added.
+     - text
+   * - 65
+     - Unclocked spare flops might read as unconstrained endpoints.
+     - low
+     - Sign-off's constrained check passes with them (run r22-try1).
+     - sign-off ``constrained``
+   * - 66
+     - The hand-off netlist must keep the spares, and equivalence must accept
+       extra flops.
+     - low
+     - The final netlist holds every spare, and sign-off's equiv and rtl
+       checks pass with them.
+     - sign-off ``equiv``, ``rtl``, ``lvs``
+   * - 67
+     - Release 2.2 was missing from the specification's release history.
+     - low
+     - Added with its reason and RTL freeze.
+     - text
+   * - 68
+     - Extra groups in channel mouths could push a region over the 75%
+       density limit.
+     - low
+     - The floorplan check holds every region to 75% with the spares placed.
+     - floorplan check

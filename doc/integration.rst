@@ -230,3 +230,57 @@ clocks and case analysis, and that VDD and VSS reach every cell of
 ``lsm_pg.v``. ``make views-bad-input`` shows the check failing on eight bad
 inputs, among them a fast model written with the slow corner loaded, the slow
 SPEF under the fast name and the ``func`` constraints under the ``shift`` name.
+
+Metal-only fixes
+----------------
+
+Release 2.2 is the base on which a fix of the block's function after
+tape-out is made in the metal masks only. The base is identified by its
+commit and by the digest of its GDS:
+
+==========================  =============================================================
+Item                        Value
+==========================  =============================================================
+Commit                      BASE_COMMIT
+GDS (``lsm_final.gds``)     sha256 BASE_DIGEST
+``ID``                      0x4C534D02 (interface version 2, metal revision 0)
+==========================  =============================================================
+
+The fix's flow rebuilds this layout from the commit with ``make final`` (or
+``make signoff``), which gives the same GDS byte for byte, and checks the
+digest before it starts. Once the RTL has moved on, the fix does not take the
+new RTL's netlist. It works on the database of the base, as an ECO script of
+its own with the RTL and testbench change as a patch in ``eco/`` applied to a
+copy, as the project's rules for ECOs require, and its sign-off has a
+``[frozen]`` table whose start is the base's final layout and which keeps
+``base_layers``.
+
+The spare cells are listed in two generated files, ``make spare-list``
+writes them from the final layout (``flow/spare_list.tcl``):
+
+- ``integration/lsm_spares.tsv``: every spare cell with its cell, group,
+  region, lower-left corner in um and orientation.
+- ``integration/lsm_spare_groups.tsv``: every group's centre, and the nearest
+  leaf net of ``clk`` and of ``hclk`` that has room for one more clock pin,
+  with its loads and distance.
+
+A fix proceeds as follows:
+
+1. Write the change in the RTL and the testbench and pass the bench, as a
+   patch in ``eco/``. Set the metal revision to the count of metal fixes on
+   this layout in ``lsm_revision``.
+2. Synthesize the patched RTL and find the changed registers' fan-in cones.
+3. Map each new gate and register onto spare cells of the groups nearest the
+   logic that it joins, following the rules of the specification (section
+   Spare cells): clock leaf of the same gate, reset of the same region and
+   domain, no cell added, moved or resized.
+4. Move each changed revision bit's loads from its tie-low cell to the
+   tie-high cell beside it (``spare_revision0`` to ``spare_revision3``, bits
+   4 to 7 of ``ID``).
+5. Route the changed nets incrementally on the base database, refill metal,
+   and run sign-off with the ``[frozen]`` table, which fails on any change of
+   the base layers.
+
+The spare checks of this project judge the base layout. They take no list of
+used spares yet, so the first fix must add one before they can judge its
+layout.

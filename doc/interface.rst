@@ -168,8 +168,9 @@ read-back). Host software that finds interface version 1 cannot tell release
 2.1 from earlier ones by ``ID`` and must know the release by other means.
 Each metal revision bit is driven by a tie cell of its own, so a metal-only
 fix sets it by moving the bit's net to a tie-high cell (integration notes,
-section Metal-only fixes). No register holds the metal revision, so it reads
-the same before, during and after every reset.
+section Metal-only fixes). The metal revision has no storage and no reset, so
+every read of ``ID`` that gets OKAY returns the same value. A read during a
+core reset gets ERROR and 0, as for every register.
 
 Lane registers
 ~~~~~~~~~~~~~~

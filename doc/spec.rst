@@ -34,9 +34,16 @@ gain (sections Number formats and Margin accuracy). The RTL changed in two
 constants, the bias of the averager's S_xy normaliser and the evaluator's
 alignment, at commit 1ebf25c, which is the RTL freeze of release 2.1.
 
+Release 2.2 is the base for metal-only fixes after tape-out. Its RTL changes
+only the ``ID`` register, because host software could not tell release 2.1's
+S_xy read-back format from earlier ones (interface, Common registers). ``ID``
+gains an interface version and a metal revision driven by four tie cells,
+at commit e425ed1, which is the RTL freeze of release 2.2. The layout gains
+spare cells (section Spare cells).
+
 The outline of release 2.0 is frozen at 6,445.44 x 1,288.98 um (8,308,043 um2
-of die, section Floorplan), and the die area goal is set to it. Release 2.1
-keeps it.
+of die, section Floorplan), and the die area goal is set to it. Releases 2.1
+and 2.2 keep it.
 
 The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the
@@ -737,7 +744,7 @@ eight of the 20 chains instead. The centre keeps four, and the ``hclk`` flip-flo
 of the bridge fill one of these on their own. The chains are stitched by
 placement after the first global placement. A chain stays in one clock domain
 and never ends on a synchronizer's first stage. The spare flip-flops (section
-Spare cells) are plain and stay off the chains. In ``test_mode`` the reset
+Spare cells) are scan flip-flops with their scan pins tied, on no chain. In ``test_mode`` the reset
 synchronizers pass the reset pins straight through, and the SRAM wrappers hold
 A_MEN, A_BIST_EN and A_BIST_MEN low, because the macro selects its BIST port
 whenever A_BIST_EN is 1 and those pins come from scan flip-flops.
@@ -809,62 +816,115 @@ Spare cells
 After tape-out a fix of the block's function is made in the metal masks
 only, so the layout carries spare cells for it. A typical fix adds a few
 registers with a few dozen gates of fan-in, in any lane's logic or in the
-centre. The spares stand in groups of 17 cells, each with five tie-low cells
-of its own:
+centre. The spares stand in groups of 17 cells, with six tie-low cells of
+their own beside them, 23 cells in all:
 
 =================  =====  ======================================================
 Cell               Count  Use in a fix
 =================  =====  ======================================================
-sg13g2_dfrbpq_1    2      register with asynchronous reset
+sg13g2_sdfrbpq_1   2      register with asynchronous reset; its scan pins let a
+                          fix join it to a chain
 sg13g2_nand2_1     3      gate
 sg13g2_nor2_1      3      gate
 sg13g2_inv_1       3      inverter
 sg13g2_mux2_1      2      2:1 multiplexer, hold or select
 sg13g2_a21oi_1     1      AND-OR
 sg13g2_o21ai_1     1      OR-AND
-sg13g2_buf_2       1      buffer for a longer net
+sg13g2_buf_2       1      buffer for a longer net or a hold delay
 sg13g2_tiehi       1      constant 1
-sg13g2_tielo       5      ties the group's inputs, at most 7 each
+sg13g2_tielo       6      tie the group's 38 inputs, at most 7 each
 =================  =====  ======================================================
 
-A group covers 21.1 x 11.3 um in three rows and has 264.9 um2 of cells.
-The groups stand on a grid of 33 by 7 places (194.2 x 183.1 um, the 200 um
-pitch stretched to span the core) wherever a group does not touch a macro,
-its halo or the band over a macro column. Cells in the pin channels and the
-south channel are further from those places, so more groups go where a logic
-cell of the legal placement would be more than 190 um from every group, at
-the middle of the cells out of reach. Each logic cell then has a group within
-200 um of Manhattan distance (the 10 um allow for legalization), so a fix
-finds two to four groups, four to eight registers and 40 to 80 gates, within
-a few hundred microns of wire.
+The 17 cells fill three rows of up to 23.5 um, with the tie-low cells beside
+them, and have 301.2 um2 of cells with the ties. The groups stand on a grid of 33 by
+7 places, the 200 um pitch shrunk to 194.2 x 183.1 um so that whole places
+span the core, wherever a group does not touch a macro, its halo or the band
+over a macro column. Cells in the pin channels and the south channel are
+further from those places. So after legalization one more group goes in for
+each cluster of logic cells that are more than 200 um from every group, at the
+middle of the cluster's cells within 200 um of its first cell. The 20 um below
+the limit allow for legalization and for the clock and repair buffers placed
+later. Every standard cell with a signal connection, clock and repair
+buffers included, then has a group within 220 um of Manhattan distance.
 
-At placement (run place-l4-r22) this gave 115 groups on the grid and 61
-more, 176 in all: 41, 37, 35 and 43 in lanes 0 to 3 and 20 in the centre.
-They hold 3,872 cells and 46,620 um2, 1.8% of the cell area, and raise the
-core's utilization by 0.6 points. The final figures are in the run record
-of release 2.2 and the README. The four tie-low cells of the metal revision
-in ``ID`` (interface, Common registers) each get a tie-high cell beside
-them.
+A group gives two registers and 14 gates, so a fix with three registers and
+30 gates takes two or three groups. In open logic a cell has up to four
+groups within 220 um. In the channels the extra groups stand about 200 um
+apart along the channel, so a fix there takes the next group along, at up to
+about 420 um.
+
+The figures of the final layout are in the run record of release 2.2 and the
+README. The four tie-low cells of the metal revision in ``ID`` (interface,
+Common registers) each get a tie-high cell beside them.
 
 Spares are held as follows. Every input is tied low by a tie-low cell of its
-own group, so tie nets stay inside the group's 21 um. Outputs are left open.
-The flip-flops' D, CLK and RESET_B are tied low, so they sit in reset with Q
-at 0 and no clock, and they are neither clock-tree sinks nor scan flip-flops.
-Spares are created after legalization, with the flag that keeps repair from
-sizing, buffering or removing a cell or its nets, and they are fixed in
-place, so the clock tree, timing repair, the ECO rounds and every later
-legalization leave them as placed. The revision's tie cells are held the same
-way from the start of placement.
+own group, so tie nets stay inside the group. Outputs are left open. The
+flip-flops' D, CLK, RESET_B, SCD and SCE are tied low, so they sit in reset
+with Q at 0 and no clock, and they are neither clock-tree sinks nor on a scan
+chain. Spares are created after legalization, with the flag that keeps
+repair from sizing, buffering or removing a cell or its nets, and they are
+fixed in place, so the clock tree, timing repair, the ECO rounds and every
+later legalization leave them as placed. Synthesis keeps each revision bit's
+tie cell and net apart, and placement holds them the same way.
 
-A fix that needs a register takes a spare flip-flop and connects its CLK to
-a leaf net of the wanted clock that has fewer than the Liberty fanout limit
-of 8 loads. The generated group table (integration notes, section
-Metal-only fixes) names the nearest such net of ``clk`` and of ``hclk`` for
-each group, since the bridge's ``hclk`` flip-flops stand in the centre and a
-fix there needs a centre group. One more clock pin on a leaf adds a few
-picoseconds to that leaf's arrival, which the fix's sign-off judges. The
-floorplan check fails if a grid place has no group, a group is incomplete or
-not fixed, an input is off its group's ties or an output drives a net, or a
-logic cell is more than 200 um from every group. The scan check fails if a
-spare is on a chain or is a scan flip-flop, and if any other flip-flop is
-left plain.
+Rules for a fix
+~~~~~~~~~~~~~~~
+
+A metal-only fix adds, removes, moves, resizes or swaps no cell. Only spare
+cells, the tie cells and the nets between cells take new connections, and
+fill is redone on the metal layers only. Sign-off of a fix freezes the base
+layers against this release's final layout (its ``[frozen]`` table keeps
+``base_layers``). Spare pins are on Metal1, so a fix changes Metal1 and Via1
+at least.
+
+Clock. The clock tree's leaf clusters hold at most 7 sinks, one below the
+Liberty fanout limit of 8, so every leaf net has room for one more clock pin.
+A fix's flip-flop takes a leaf of the same clock gate as the registers that
+it exchanges data with, or a leaf of the lane's root gate with a spare
+multiplexer to hold it, never a macro's clock net, which arrives 0.9 to
+1.2 ns early. The wire to the spare loads the leaf: 200 um add about 32 fF,
+up to 0.14 ns at the slow corner and 0.06 ns at the fast corner on a leaf
+driven by a clock gate, and about 0.02 ns on a buffer of drive 8. So the fix
+takes the group nearest the leaf's driver, and its sign-off judges hold on
+every sink of the changed leaf. The bridge's ``hclk`` flip-flops stand in the
+centre, and a fix there takes a centre group. The group table in the
+integration notes gives each group's nearest leaf net of ``clk`` and of
+``hclk`` with room, as a start.
+
+Reset. The flip-flop's RESET_B moves to the synchronized reset of its own
+region and clock domain, raw ``hresetn`` only for a bridge register that must
+accept a transfer in the first fabric cycle after reset, or to the group's
+tie-high where the function has no reset.
+
+Crossings and scan. A fix that adds a crossing between ``clk`` and ``hclk``
+builds a two-stage synchronizer from the two flip-flops of one group, whose
+names the fix's crossing entries list. A spare flip-flop can join the nearest
+chain of its clock through its SCD and SCE pins. Without that, a fix's
+registers are not scanned and the fix's test program masks them.
+
+Antennas. A spare input allows about 100 um of minimum-width wire on lower
+metal before its driver joins, and a metal-only fix cannot add a diode. A
+fix's long nets therefore join the driver on their lowest layer and rise
+next to the spare's input.
+
+Timing. A spare gate 130 um from the path it joins adds about 0.35 to
+0.45 ns at the slow corner. The release's worst setup slack of each unit
+(run record of release 2.2) says which paths have that to spare. A fix in
+the FFT's buffer, butterfly and write-back path that needs more asks for new
+base layers.
+
+Revision. Each fix sets the metal revision to the count of metal fixes made on
+this layout, in binary, and connects every revision bit to the tie cell that
+its new value needs. The fix's RTL patch sets the same bits in
+``lsm_revision``, so that the patched RTL, the model and the fixed netlist
+agree on ``ID``. A metal fix never changes what a register means, so the
+interface version stays.
+
+Checks. The floorplan check fails if a grid place has no group, a group is
+incomplete or not fixed, an input is off its group's ties or an output drives
+a net, or a logic cell is more than 220 um from every group. The scan check
+fails if a spare is on a chain or has a scan pin off its ties, and if any
+flip-flop is left plain. The spare check on the final layout adds the flags
+that hold each spare and the revision's cells. These checks judge this
+release's layout. They take no list of used spares yet, so a fix's flow must
+add one before they can judge a fixed layout.

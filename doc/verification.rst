@@ -586,6 +586,13 @@ nothing to test. They act again in a two-lane build.
 The evaluator's alignment cap (delta above 63) is reached only by the
 evaluator's unit vectors, not at the top level.
 
+The reference model stops where the RTL does not: an S_xx of 0 updated with
+P = 1 at an averaging shift of 2 or more rounds to a mantissa of 0, which the
+model's normaliser rejects, while the RTL writes the word 0. The averager's
+new vectors avoid that input, and a lane stream with a silent bin at load and
+a one-LSB reference after it would stop the vector generators. The model is
+not yet changed for it.
+
 Checks on the layout
 --------------------
 
@@ -601,6 +608,25 @@ input at the three corners.
 ``make scan-sim`` shifts every chain of the final netlist and asserts that
 no macro is enabled on any shift cycle (review 8). On the frozen outline it
 passes with 20 chains and 10,020 macro samples.
+
+The spare cells of release 2.2 (specification, section Spare cells) have
+checks of their own. The floorplan check on the placed layout holds a group
+at each grid place, each group complete, tied low by its own tie cells and
+fixed, and every logic cell within 220 um of a group. The spare check
+(``make spare-check``) adds, on the final layout, the flags that keep repair
+off the spares and the four revision tie cells, and writes the spare list and
+the group table of the integration notes. The scan check holds every spare
+flip-flop off the chains with its scan pins on its group's ties, and no
+flip-flop plain. ``make spare-bad-inputs`` takes lane 1's first group out of
+the placed and the final layout, and both checks then fail (no group at its
+grid place, and 415 cells beyond the reach). ``make scan-bad-inputs`` renames
+a chain flip-flop as a spare, and the scan check fails (the spare is on chain
+9). The ``ID`` value is checked by the register unit bench and by the
+top-level bench's reset runs, and the register bench fails when a metal
+revision bit is set (read 000 is 4c534d42, expected 4c534d02). No check
+traces each revision tie cell through the read multiplexer to
+``reg_rdata``. The spare check holds only that each drives a loaded net of
+its own.
 
 Coverage
 --------
