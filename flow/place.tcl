@@ -42,9 +42,12 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # Spares
-# The groups go in among legal cells, so that their reach is judged from where the logic stays.
-source flow/spares.tcl
-detailed_placement
+# The groups go in among legal cells, so that their reach is judged from where the logic stays. NO_SPARES
+# leaves them out, for a layout that shows what they cost.
+if {![info exists ::env(NO_SPARES)]} {
+    source flow/spares.tcl
+    detailed_placement
+}
 check_placement
 
 # Spares and the metal revision's cells stay where they are from here on
