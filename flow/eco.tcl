@@ -39,7 +39,9 @@ foreach eco_round {1 2} {
     if {[worst_slack -max] < 0} {
         repair_timing -setup
     }
-    if {$eco_round == 1} {
+    # The second round's slew repair can speed up a short path again (an input register in lane 1 went from
+    # +0.112 to -0.016 ns at sign-off), so hold is repaired again wherever it fell below its margin.
+    if {$eco_round == 1 || [worst_slack -min] < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     set_case_analysis 0 [get_ports {test_mode scan_en}]
