@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Worst setup slack of the changed units in a sign-off timing table (sta.tsv)."""
+"""Worst setup slack of each unit in a sign-off timing table (sta.tsv)."""
 
 import sys
 
-UNITS = ("u_averager.", "u_averager.u_update_xy.", "u_averager.u_update_xx.", "u_evaluator.u_datapath.")
+UNITS = ("u_capture.", "u_fft.u_ref.", "u_fft.u_res.", "u_fft.u_seq.", "u_averager.", "u_averager.u_update_xy.",
+         "u_averager.u_update_xx.", "u_gain.", "u_ctrl.", "u_evaluator.", "u_evaluator.u_datapath.", "u_regs.",
+         "u_bridge.")
 
 
 def main(path):
