@@ -1,16 +1,16 @@
 name,figure,value
 lsm,bench_lane_msps,9.14322
 lsm,bench_latency_cycles,5837
-lsm,cell_area_um2,2.68337e+06
+lsm,cell_area_um2,2.74614e+06
 lsm,core_area_um2,8.21011e+06
 lsm,die_area_um2,8.30804e+06
 lsm,excepted_endpoints,21320
 lsm,exceptions,16
-lsm,hold_slack_ns,0.098899
+lsm,hold_slack_ns,0.105463
 lsm,max_delays_ns,7.692
 lsm,period_ns,7.692
-lsm,power_mw,143.224
-lsm,setup_slack_ns,0.393683
-lsm,synth_cells,138057
+lsm,power_mw,145.158
+lsm,setup_slack_ns,0.349438
+lsm,synth_cells,137709
 lsm,timed_endpoints,111782
-lsm,wire_length_um,8.76458e+06
+lsm,wire_length_um,8.65427e+06
