@@ -60,7 +60,10 @@ for index in layout.layer_indexes():
     if info.datatype == 2:
         shapes += top.shapes(index).size()
 
-layout.write(args.out)
+# Without timestamps the same DEF gives the same GDS byte for byte, so that its digest names the layout.
+save_options = kdb.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 missing = sorted(name for name in used if name in masters and name not in defined)
 print(f"merge: top {top.name}, {len(used & defined)} cells from GDS, {shapes} port shapes, {labels} port labels")
 if missing:
