@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.1), and the chip
+``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.2), and the chip
 places it between the echo canceller and the modulator. It runs on two
 asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
 the AHB-Lite port, and has one supply. The ports, the register map and the
@@ -241,14 +241,14 @@ commit and by the digest of its GDS:
 ==========================  =============================================================
 Item                        Value
 ==========================  =============================================================
-Commit                      BASE_COMMIT
-GDS (``lsm_final.gds``)     sha256 BASE_DIGEST
+Commit                      1bf1cb7 (design files; later commits change documents only)
+GDS (``lsm_final.gds``)     sha256 d02436e10bd6a02cd9bc0a96a9c9ee8f3d532859ce3a9ed7564abfe13f7a1f3f
 ``ID``                      0x4C534D02 (interface version 2, metal revision 0)
 ==========================  =============================================================
 
 The fix's flow rebuilds this layout from the commit with ``make final`` (or
-``make signoff``), which gives the same GDS byte for byte, and checks the
-digest before it starts. Once the RTL has moved on, the fix does not take the
+``make signoff``), which gives the same GDS byte for byte since the GDS is
+written without timestamps, and checks the digest before it starts. Once the RTL has moved on, the fix does not take the
 new RTL's netlist. It works on the database of the base, as an ECO script of
 its own with the RTL and testbench change as a patch in ``eco/`` applied to a
 copy, as the project's rules for ECOs require, and its sign-off has a

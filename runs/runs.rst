@@ -416,6 +416,75 @@ paths and the reasons.
      - 0
      - 0
      - 2.683
+   * - rtl-r22
+     - e425ed1
+     - 4
+     - RTL change of release 2.2 and its RTL freeze: ``ID`` reads
+       0x4C534D02 with an interface version and a metal revision from four
+       tie cells, since host software could not tell release 2.1's S_xy
+       format by ``ID`` (design review 47 and 48 to 68, ``release-2.2.rst``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-fn
+     - c2da852
+     - 4
+     - sign-off's bench, coverage and mutants groups on the RTL of release
+       2.2 with the new averager vectors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-l4-r22
+     - 2906413
+     - 4
+     - placement with 157 spare groups, release 2.2
+     - 0.000
+     - 0.000
+     - n/a
+     - 10 edges over by one track, all with free tracks
+     - n/a
+     - n/a
+   * - r22-try1
+     - uncommitted, before 3fc07a1
+     - 4
+     - first whole sign-off with spares (176 groups of plain flip-flops,
+       leaf clusters of 8): tie nets named like their cells stopped the
+       netlist readers; DRC and LVS passed
+     - +0.115
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 2.737
+   * - signoff-l4-r22
+     - 03b4ec5
+     - 4
+     - whole sign-off of release 2.2 with --record, after the ECO's second
+       hold repair (the run before it failed hold by 0.016 ns at one input
+       register)
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - nospare-r22
+     - db38883
+     - 4
+     - the same flow with ``NO_SPARES=1``, sign-off's slack, electrical and
+       placement groups
+     - +0.145
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 2.683
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -474,5 +543,10 @@ Records
 - Release 2.1 (``release-2.1.rst``): the biased S_xy format, its accuracy,
   the changed units' slack before and after, and the release's sign-off.
   Excerpts ``signoff-l4-r21.txt`` and ``make-signoff-r21.txt``.
-- ``signoff.csv``: the figures of run signoff-l4-r21 (release 2.1), which
+- Release 2.2 (``release-2.2.rst``): the ``ID`` fields, the spare groups,
+  leaf clusters of seven, the ECO's second hold repair, release 2.1 against
+  2.2 with and without the spares, each unit's slack, and the base for a
+  metal-only fix. Excerpts ``signoff-l4-r22.txt``, ``power-l4-r22.txt`` and
+  ``make-signoff-r22.txt``.
+- ``signoff.csv``: the figures of run signoff-l4-r22 (release 2.2), which
   later whole runs are compared with.
