@@ -8,7 +8,7 @@ foreach master $macro_masters {
     read_lef $macro_lef($master)
 }
 read_def $def
-set block [ord::get_db_block]
+source flow/regions.tcl
 
 set chain_count 20
 set chain_limit 1400
@@ -46,27 +46,6 @@ proc source_of {net} {
         if {[string match *_inv* $master]} { incr inversions }
         set net [[lindex $inputs 0] getNet]
     }
-}
-
-proc clock_port {term} {
-    global clock_of
-    set nets {}
-    while {1} {
-        set net [$term getNet]
-        if {$net eq "NULL"} { set port ""; break }
-        if {[info exists clock_of($net)]} { set port $clock_of($net); break }
-        lappend nets $net
-        set ports [$net getBTerms]
-        if {[llength $ports]} { set port [[lindex $ports 0] getName]; break }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { set port ""; break }
-        set cell [$driver getInst]
-        set term [$cell findITerm CLK]
-        if {$term eq "NULL"} { set term [$cell findITerm A] }
-        if {$term eq "NULL"} { set port ""; break }
-    }
-    foreach net $nets { set clock_of($net) $port }
-    return $port
 }
 
 proc describe {source} {

@@ -57,3 +57,36 @@ foreach lane $lane_ids {
     }
     set lane_x1($lane) [expr {$lane_x0($lane) + $lane_width}]
 }
+
+# Region of a place
+proc region_of {x} {
+    global lane_ids lane_x0 lane_x1 centre_x0 centre_x1
+    if {$x >= $centre_x0 && $x < $centre_x1} { return centre }
+    foreach lane $lane_ids {
+        if {$x >= $lane_x0($lane) && $x <= $lane_x1($lane)} { return lane$lane }
+    }
+    return centre
+}
+
+# Clock port behind a pin
+# The clock nets are traced back through clock gates and buffers.
+proc clock_port {term} {
+    global clock_of
+    set nets {}
+    while {1} {
+        set net [$term getNet]
+        if {$net eq "NULL"} { set port ""; break }
+        if {[info exists clock_of($net)]} { set port $clock_of($net); break }
+        lappend nets $net
+        set ports [$net getBTerms]
+        if {[llength $ports]} { set port [[lindex $ports 0] getName]; break }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { set port ""; break }
+        set cell [$driver getInst]
+        set term [$cell findITerm CLK]
+        if {$term eq "NULL"} { set term [$cell findITerm A] }
+        if {$term eq "NULL"} { set port ""; break }
+    }
+    foreach net $nets { set clock_of($net) $port }
+    return $port
+}

@@ -7,15 +7,6 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-proc region_of {x} {
-    global lane_ids lane_x0 lane_x1 centre_x0 centre_x1
-    if {$x >= $centre_x0 && $x < $centre_x1} { return centre }
-    foreach lane $lane_ids {
-        if {$x >= $lane_x0($lane) && $x <= $lane_x1($lane)} { return lane$lane }
-    }
-    return centre
-}
-
 # Spares by group
 set logic {}
 foreach inst [$block getInsts] {

@@ -5,15 +5,6 @@ read_db $::env(SPARE_SOURCE)
 source flow/regions.tcl
 set region $::env(SPARE_DROP_REGION)
 
-proc region_of {x} {
-    global lane_ids lane_x0 lane_x1 centre_x0 centre_x1
-    if {$x >= $centre_x0 && $x < $centre_x1} { return centre }
-    foreach lane $lane_ids {
-        if {$x >= $lane_x0($lane) && $x <= $lane_x1($lane)} { return lane$lane }
-    }
-    return centre
-}
-
 set chosen ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![regexp {^(spare_g\d+)_flop0$} [$inst getName] -> group]} continue

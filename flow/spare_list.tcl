@@ -19,26 +19,6 @@ source flow/spare_check.tcl
 # Clock leaves with room for a spare flip-flop
 # A leaf net is the clock net of a flip-flop; the Liberty fanout limit of 8 leaves room on nets with
 # fewer loads.
-proc clock_port {term} {
-    global clock_of
-    set nets {}
-    while {1} {
-        set net [$term getNet]
-        if {$net eq "NULL"} { set port ""; break }
-        if {[info exists clock_of($net)]} { set port $clock_of($net); break }
-        lappend nets $net
-        set ports [$net getBTerms]
-        if {[llength $ports]} { set port [[lindex $ports 0] getName]; break }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { set port ""; break }
-        set cell [$driver getInst]
-        set term [$cell findITerm CLK]
-        if {$term eq "NULL"} { set term [$cell findITerm A] }
-        if {$term eq "NULL"} { set port ""; break }
-    }
-    foreach net $nets { set clock_of($net) $port }
-    return $port
-}
 set leaves {}
 foreach inst $logic {
     if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
