@@ -139,11 +139,11 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l4-r21 gave
-0.601% (7.21 mV) on VDD and 0.606% (7.27 mV) on VSS at sign-off's own power
-of 143.2 mW, with the block fed at the six taps above. Scaled to our
-full-load figure of 154.41 mW and then by 1.25 that becomes 0.82% (9.8 mV),
-so the block takes about two fifths of the 2%. The remaining 1.18% (14.2 mV)
+signed off against 1.6% at the workload's power. Run signoff-l4-r22 gave
+0.617% (7.41 mV) on VDD and 0.609% (7.31 mV) on VSS at sign-off's own power
+of 145.2 mW, with the block fed at the six taps above. Scaled to our
+full-load figure of 156.38 mW and then by 1.25 that becomes 0.83% (10.0 mV),
+so the block takes about two fifths of the 2%. The remaining 1.17% (14.0 mV)
 on each rail
 is left for the chip's TopMetal2 grid, bumps and package up to the taps, at
 1.25 times the block's full-load current. Drops in a hierarchy add, so the
@@ -158,18 +158,19 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l4-r21):
+wires (run power-l4-r22):
 
 ==========  =============================  =========  ========  =========
 Workload    Activity                       Cells      Macros    Total
 ==========  =============================  =========  ========  =========
-Full load   four lanes fed                 109.75 mW  44.66 mW  154.41 mW
-One lane    lane 0 fed, lanes 1 to 3 off   33.36 mW   11.16 mW  44.51 mW
-Idle        lanes off, register port       7.13 mW    0.006 mW  7.14 mW
+Full load   four lanes fed                 111.72 mW  44.67 mW  156.38 mW
+One lane    lane 0 fed, lanes 1 to 3 off   34.70 mW   11.16 mW  45.86 mW
+Idle        lanes off, register port       7.40 mW    0.006 mW  7.40 mW
 ==========  =============================  =========  ========  =========
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own figure for full load is 143.2 mW.
+is not in these figures. Sign-off's own figures are 145.2, 46.4 and 10.7 mW
+(runs signoff-l4-r22 and power-signoff-l4-r22).
 
 Scan test
 ---------

@@ -687,37 +687,39 @@ times (5.0 against 20.6 mW at full load). The data, address and mask pins,
 whose Liberty energy hardly depends on A_MEN, and the leakage of 198 or
 396 nW a macro stay with the timer.
 
-The four-lane layout of release 2.1 gives these figures (run power-l4-r21,
-on the layout of run signoff-l4-r21):
+The four-lane layout of release 2.2 gives these figures (run power-l4-r22,
+on the layout of run signoff-l4-r22):
 
 ==========  ==========================================  =========  ========  =========
 Workload    Window                                      Cells      Macros    Total
 ==========  ==========================================  =========  ========  =========
-Full load   21,840 cycles from 110 us, four lanes fed   109.75 mW  44.66 mW  154.41 mW
-One lane    21,840 cycles from 110 us, lane 0 fed       33.36 mW   11.16 mW  44.51 mW
-Idle        8,000 cycles from 5 us, lanes off and       7.13 mW    0.006 mW  7.14 mW
+Full load   21,840 cycles from 110 us, four lanes fed   111.72 mW  44.67 mW  156.38 mW
+One lane    21,840 cycles from 110 us, lane 0 fed       34.70 mW   11.16 mW  45.86 mW
+Idle        8,000 cycles from 5 us, lanes off and       7.40 mW    0.006 mW  7.40 mW
             register traffic on the AHB-Lite port
 ==========  ==========================================  =========  ========  =========
 
 The full-load and one-lane windows open once every fed lane has decided on
 its first block, which loads the averages, and span three block periods.
-Idle standard-cell power is 6.5% of full load (limit 15%), and one active
-lane draws 28.8% of the full-load total (limit 35%). The figures split into
-a shared part of 7.9 mW and 36.6 mW a lane. Release 2.0 gave 154.75, 44.83
-and 7.35 mW (run power-l4-r20). With the two lanes of release
+Idle standard-cell power is 6.6% of full load (limit 15%), and one active
+lane draws 29.3% of the full-load total (limit 35%). The figures split into
+a shared part of 9.0 mW and 36.8 mW a lane. Release 2.1 gave 154.41, 44.51
+and 7.14 mW (run power-l4-r21), and release 2.0 154.75, 44.83 and 7.35 mW
+(run power-l4-r20). The spares of release 2.2 draw only leakage, so the
+increase comes from its added clock and hold buffers. With the two lanes of release
 1.1 one lane was 53.3% (run power-l2-r11), since one of two lanes is never
 below half of full load.
 
 Sign-off's power group takes the whole run and its timer's figures as they
-stand, giving 143.2 mW at full load, 45.1 mW with one lane and 10.4 mW idle
-(runs signoff-l4-r21 and power-signoff-l4-r21). On its figures one lane is
-31.5% of full load and idle 7.3%, both inside the budgets.
+stand, giving 145.2 mW at full load, 46.4 mW with one lane and 10.7 mW idle
+(runs signoff-l4-r22 and power-signoff-l4-r22). On its figures one lane is
+32.0% of full load and idle 7.4%, both inside the budgets.
 Besides the macros, its timer adds the Liberty's unconditioned clock-pin
 energy of every flip-flop to the energy of the flip-flop's state, which counts
 most register clock energy twice. At four lanes its full-load figure is 7%
 below ours, so the static drop that sign-off measures at its own power must
-be scaled up by 154.41 / 143.22 to stand for our full load (0.606% becomes
-0.653%, still well inside the limit). None of these
+be scaled up by 156.38 / 145.16 to stand for our full load (0.617% becomes
+0.665%, still well inside the limit). None of these
 figures contains glitch power, because the activity comes from simulation
 without cell delays.
 
