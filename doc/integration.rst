@@ -242,7 +242,7 @@ commit and by the digest of its GDS:
 ==========================  =============================================================
 Item                        Value
 ==========================  =============================================================
-Commit                      1bf1cb7 (design files; later commits change documents only)
+Commit                      8398d4c (design files; later commits change documents only)
 GDS (``lsm_final.gds``)     sha256 d02436e10bd6a02cd9bc0a96a9c9ee8f3d532859ce3a9ed7564abfe13f7a1f3f
 ``ID``                      0x4C534D02 (interface version 2, metal revision 0)
 ==========================  =============================================================

@@ -173,7 +173,7 @@ tied, so the increase comes from the added clock and hold buffers.
 The base for a metal-only fix
 -----------------------------
 
-The commit of the design files is 1bf1cb7, and the GDS's sha256 digest is in
+The commit of the design files is 8398d4c, and the GDS's sha256 digest is in
 the integration notes (section Metal-only fixes), with the spare list, the
 group table and the procedure. A fix rebuilds the base with ``make final``
 from that commit and compares the digest before it starts, then works on the
@@ -184,4 +184,6 @@ The first ``make signoff`` from a clean clone (eab82f6, run make-signoff-r22,
 routed DEF byte for byte, but its GDS differed from the development build's
 in 956 bytes, the record dates of the GDS writer. Commit 1bf1cb7 writes the
 GDS without them, and the same DEF now gives the same GDS (two merges a
-minute apart gave the digest d02436e1...).
+minute apart gave the digest d02436e1...). Commit 8398d4c moved two
+procedures that five flow scripts repeated into ``regions.tcl``; a rebuild
+from synthesis at that commit gave the same DEF and the same digest.

@@ -43,11 +43,13 @@ judged by checking out its commit and running `make signoff` with an empty
 
 - Release 2.2 is the landed commit that carries this README. Its design files
   (RTL, constraints, flow, synthesis script, hand-off views and sign-off
-  configuration) are those of commit 1bf1cb7, whose layout the figures below
+  configuration) are those of commit 8398d4c, whose layout the figures below
   come from; later commits change documents and records only. Run
   signoff-l4-r22 judged the same routed layout built at 03b4ec5, whose GDS
-  still carried record dates; 1bf1cb7 writes the GDS without them, and
-  nothing else changed. Its RTL freeze is commit e425ed1 (the
+  still carried record dates. Commit 1bf1cb7 writes the GDS without them,
+  and 8398d4c shares two procedures of the flow scripts; a rebuild from
+  synthesis at 8398d4c gives the same DEF and the GDS digest of the
+  integration notes. Its RTL freeze is commit e425ed1 (the
   `ID` fields), and its GDS has the sha256 digest given in the integration
   notes, which a later metal-only fix starts from (`runs/release-2.2.rst`).
 - Release 2.1 is commit a994ad3, with design files as at c674e3f. It is
