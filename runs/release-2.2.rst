@@ -187,3 +187,7 @@ GDS without them, and the same DEF now gives the same GDS (two merges a
 minute apart gave the digest d02436e1...). Commit 8398d4c moved two
 procedures that five flow scripts repeated into ``regions.tcl``; a rebuild
 from synthesis at that commit gave the same DEF and the same digest.
+A second ``make signoff`` from a clean clone (8e5b34e, run make-signoff-r22b,
+``make-signoff-r22b.txt``) read ``SIGNOFF PASS`` with 31 groups and passed
+every own check in 48 minutes, and its GDS, like CI's build of 1d4052e, has
+the same digest.

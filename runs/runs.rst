@@ -474,6 +474,28 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - make-signoff-r22
+     - eab82f6
+     - 4
+     - make signoff from a clean clone beside the lock: every step passing,
+       the DEF byte for byte, the GDS apart only in record dates
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - make-signoff-r22b
+     - 8e5b34e
+     - 4
+     - make signoff from a clean clone beside the lock with the GDS written
+       without timestamps: every step passing, GDS digest d02436e1...
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
    * - nospare-r22
      - db38883
      - 4
@@ -546,7 +568,7 @@ Records
 - Release 2.2 (``release-2.2.rst``): the ``ID`` fields, the spare groups,
   leaf clusters of seven, the ECO's second hold repair, release 2.1 against
   2.2 with and without the spares, each unit's slack, and the base for a
-  metal-only fix. Excerpts ``signoff-l4-r22.txt``, ``power-l4-r22.txt`` and
-  ``make-signoff-r22.txt``.
+  metal-only fix. Excerpts ``signoff-l4-r22.txt``, ``power-l4-r22.txt``,
+  ``make-signoff-r22.txt`` and ``make-signoff-r22b.txt``.
 - ``signoff.csv``: the figures of run signoff-l4-r22 (release 2.2), which
   later whole runs are compared with.

@@ -91,6 +91,11 @@ Runs made for release 2.2:
   groups (the lock and the record among them), and every own check passing;
   its GDS differed from the development build's only in record dates, which
   led to 1bf1cb7;
+- `make signoff` again in a clean clone of 8e5b34e (run make-signoff-r22b,
+  48 minutes with CI's dry run beside it, `runs/make-signoff-r22b.txt`):
+  `SIGNOFF PASS` with 31 groups, every own check passing, and the GDS digest
+  of the integration notes, which the development build and CI's build of
+  1d4052e also gave;
 - power for the three workloads (run power-l4-r22, `runs/power-l4-r22.txt`)
   and sign-off's own (runs power-signoff-l4-r22);
 - the layout without spares for comparison (`NO_SPARES=1`, run nospare-r22,
@@ -304,8 +309,8 @@ reset check on the RTL and the final netlist, and power for the three
 workloads with both budgets (`make power`). Each step runs even where an
 earlier one failed, and the target fails if any did; it names the row of
 `signoff/pending` that lists a miss. From a clean clone it passes
-every step in 47 minutes with CI's dry run beside it (release 2.2, run
-make-signoff-r22; release 2.0 took 33 minutes alone, run make-signoff-r20).
+every step in 48 minutes with CI's dry run beside it (release 2.2, runs
+make-signoff-r22 and make-signoff-r22b; release 2.0 took 33 minutes alone, run make-signoff-r20).
 
 Other targets: `make place`, `make early` (early sign-off on the placed
 layout), `make check-floorplan`, `make check-scan`, `make reset-check`,
@@ -322,11 +327,13 @@ failing on a bad input. `signoff run signoff/lsm.toml -D build=FOLDER` judges
 a layout in another build folder, and `make ... LANES=2` builds the two-lane
 variant.
 
-CI (`.ci/run`, about 25 to 35 minutes; 14 steps passed in 2,014 s on a clean clone of 1740086, beside the make signoff run) runs the test command, the source
+CI (`.ci/run`, about 25 to 35 minutes; 15 steps passed in 1,998 s on a clean
+clone of eab82f6, beside a make signoff run) runs the test command, the source
 groups of sign-off with mutants and coverage, the flow to the GDS, the layout
 groups of sign-off (placement, macros, grid, routing, antenna, constrained,
 exceptions, slack), the views with sign-off's `rebuilt` group, the
-electrical margins, equivalence, the early run and the own checks.
+electrical margins, equivalence, the early run and the own checks, the spare
+check among them.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis tool, router and simulator named in `tools/`, whose
