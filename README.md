@@ -327,8 +327,8 @@ failing on a bad input. `signoff run signoff/lsm.toml -D build=FOLDER` judges
 a layout in another build folder, and `make ... LANES=2` builds the two-lane
 variant.
 
-CI (`.ci/run`, about 25 to 35 minutes; 15 steps passed in 1,998 s on a clean
-clone of eab82f6, beside a make signoff run) runs the test command, the source
+CI (`.ci/run`, about 25 to 35 minutes; 15 steps passed in 2,045 s on a clean
+clone of 1d4052e, beside a make signoff run) runs the test command, the source
 groups of sign-off with mutants and coverage, the flow to the GDS, the layout
 groups of sign-off (placement, macros, grid, routing, antenna, constrained,
 exceptions, slack), the views with sign-off's `rebuilt` group, the
