@@ -129,7 +129,7 @@ Common registers
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
-0x000   ``ID``              RO      0x4C534D02  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
+0x000   ``ID``              RO      0x4C534D12  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
                                                 [3:0] interface version
 0x004   ``LANE_EN``         RW      0           [LANES-1:0] lane enables
 0x008   ``STATUS``          RO      0x0000000F  [3:0] lane idle, [8] BIST pending or running,
@@ -160,6 +160,8 @@ Release         Interface  Metal      ``ID``
 2.1             1          0          0x4C534D01, although ``RB_SXY_LO`` and
                                       ``RB_SXY_HI`` changed format
 2.2             2          0          0x4C534D02
+2.3             2          1          0x4C534D12, a metal-only fix of release 2.2
+                                      (no margin alarm from the load block)
 ==============  =========  =========  ===============================================
 
 Interface version 2 is the S_xy read-back format with the exponent bias of
@@ -219,7 +221,8 @@ cycles.
 =========  ====================================================================
 Bit        Event
 =========  ====================================================================
-[3:0]      a decision of lane i with a margin below its ``ALARM_LEVEL``
+[3:0]      a decision of lane i with a margin below its ``ALARM_LEVEL``, except
+           the decision of the block that loaded the averages
 [7:4]      a block of lane i dropped because the previous one was still in work
 [8]        BIST finished
 [9]        ``LANE_EN`` was written while BIST was pending or running
@@ -230,6 +233,16 @@ Lane enable
 
 Setting a lane's enable starts its capture at the next valid sample. The first
 block after an enable loads the averages (S = P) instead of updating them.
+
+The decision of that load block sets ``MARGIN``, counts in ``DECISIONS`` and
+attacks or releases as every decision does, but it raises no margin alarm.
+With one block in the averages, S_xy / S_xx is the ratio of the two spectra
+in each bin. It carries the part of the residual that is not correlated with
+the reference at full weight, and the least distance to minus one over all
+bins is then biased low, so a stable lane would raise its alarm at each
+enable. The next decision, the first on averaged spectra, raises the alarm as
+before. Release 2.3 brings this rule; releases up to 2.2 raise the alarm on
+the load block's decision too.
 Clearing an enable aborts the block in capture, in the FFT and in the
 averager. If the lane has already asked for the evaluator, the pass still
 runs to its end and its result is discarded, so the codes do not change. The
@@ -292,4 +305,15 @@ BIST start with a lane enabled          refused, ``STATUS[10]`` set
 block closes while the lane is busy     block dropped, ``IRQ_STATUS[4+i]`` set
 status event and its W1C write          the bit stays set
 AHB transfer during a core reset        ERROR response
+lane disabled during its load block     the block makes no decision; the first block after the
+and enabled again                       next enable loads again, and its decision raises no alarm
+load block with no qualifying bin       no decision and no alarm; the next block updates the
+                                        averages, and its decision can raise the alarm
+load block whose pass is discarded      no decision; the next enable starts with a load block
+block dropped by an overrun after the   the dropped block is never averaged; the next block
+load block                              that completes updates the averages and can raise the alarm
+BIST between two enables                the enable after BIST starts with a load block, whose
+                                        decision raises no alarm
+core reset                              the first block after reset and enable is a load block,
+                                        whose decision raises no alarm
 ======================================  ========================================================

@@ -344,7 +344,8 @@ the margin M:
   atten = max(0, atten - release step) and count = 0.
 - otherwise count = 0.
 - step = 15 - clamp(floor((M - ``MARGIN_LOW``) / 512), 0, 15).
-- M < ``ALARM_LEVEL`` raises the lane's alarm.
+- M < ``ALARM_LEVEL`` raises the lane's alarm, unless the result is that of
+  the block that loaded the averages.
 - gain code F = max(0, ``NOM_GAIN`` - atten), h = F[7:3], g = GT[F[2:0]],
   GT = 32768, 35734, 38968, 42495, 46341, 50535, 55109, 60097
   (rnd(32768 2^(k/8))).
@@ -504,7 +505,7 @@ the other set. Otherwise ``overrun`` pulses and the set is filled again.
    module lsm_averager (input clk, input rst_n, input scan_en,
      input start, input abort, input load, input [2:0] avg_shift,
      input [3:0] exp_ref, input [3:0] exp_res,
-     output busy, output done,
+     output busy, output done, output loaded,
      output buf_men, output buf_ren, output [7:0] buf_addr,
      input [63:0] ref_rdata, input [63:0] res_rdata,
      output sxx_men, output sxx_wen, output sxx_ren, output [8:0] sxx_addr,
@@ -596,6 +597,14 @@ status outputs are registered inside the lane, since they cross up to 3 mm.
      input bist_start, output bist_busy, output bist_done,
      output [5:0] bist_fail,
      output port_active);
+
+The lane control drops the gain controller's alarm pulse while the averager's
+``loaded`` output is 1. It is the load setting that the averager took at the
+start of its last pass and keeps until its next start, so it still names the
+block whose result reaches the gain controller two cycles before the pulse,
+and the next pass cannot start sooner than an FFT later. Release 2.3 brings
+this rule as a metal-only fix of release 2.2, and the interface's section
+Lane enable gives its reason.
 
 ``st_overrun``, ``st_alarm``, ``st_decision`` and ``bist_done`` are one-cycle
 pulses; ``st_novalid`` is a level that follows the last result. ``rb_start``
