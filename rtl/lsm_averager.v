@@ -16,6 +16,7 @@ module lsm_averager (
   input  [3:0]  exp_res,
   output        busy,
   output        done,
+  output        loaded,
   output        buf_men,
   output        buf_ren,
   output [7:0]  buf_addr,
@@ -119,6 +120,10 @@ module lsm_averager (
         s_addr <= s_bin;
     end
   end
+
+  // The load setting stays from one start to the next, so it still names the
+  // pass whose result the lane hands to the gain controller.
+  assign loaded = load_q;
 
   wire [6:0] base_xx = {2'b00, ref_exp_q, 1'b0};
   // S_xy exponents are stored 24 above their value, so that an average

@@ -220,6 +220,7 @@ module lsm_lane #(
   wire        avg_start;
   wire        avg_abort;
   wire        avg_load;
+  wire        avg_loaded;
   wire        avg_busy;
   wire        avg_done;
   wire        buf_men;
@@ -250,6 +251,7 @@ module lsm_lane #(
     .exp_res(exp_res),
     .busy(avg_busy),
     .done(avg_done),
+    .loaded(avg_loaded),
     .buf_men(buf_men),
     .buf_ren(buf_ren),
     .buf_addr(buf_addr),
@@ -410,6 +412,7 @@ module lsm_lane #(
     .avg_start(avg_start),
     .avg_abort(avg_abort),
     .avg_load(avg_load),
+    .avg_loaded(avg_loaded),
     .avg_busy(avg_busy),
     .avg_done(avg_done),
     .buf_men(buf_men),
