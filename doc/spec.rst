@@ -517,7 +517,7 @@ the other set. Otherwise ``overrun`` pulses and the set is filled again.
 
    module lsm_gain_ctrl (input clk, input rst_n,
      input res_valid, input res_discard, input [15:0] res_margin,
-     input res_novalid,
+     input res_novalid, input res_load,
      input [7:0] nom_gain, input [15:0] margin_low, input [15:0] margin_high,
      input [15:0] alarm_level, input [5:0] attack_step,
      input [5:0] release_step, input [7:0] release_count,
@@ -598,11 +598,11 @@ status outputs are registered inside the lane, since they cross up to 3 mm.
      output [5:0] bist_fail,
      output port_active);
 
-The lane control drops the gain controller's alarm pulse while the averager's
-``loaded`` output is 1. It is the load setting that the averager took at the
-start of its last pass and keeps until its next start, so it still names the
-block whose result reaches the gain controller two cycles before the pulse,
-and the next pass cannot start sooner than an FFT later. Release 2.3 brings
+The gain controller raises no alarm for a result while its ``res_load`` input
+is 1. That input is the averager's ``loaded`` output, the load setting that
+the averager took at the start of its last pass and keeps until its next
+start, so it still names the block whose result reaches the gain controller.
+The next pass cannot start sooner than an FFT later. Release 2.3 brings
 this rule as a metal-only fix of release 2.2, and the interface's section
 Lane enable gives its reason.
 

@@ -10,6 +10,7 @@ module lsm_gain_ctrl (
   input         res_discard,
   input  [15:0] res_margin,
   input         res_novalid,
+  input         res_load,
   input  [7:0]  nom_gain,
   input  [15:0] margin_low,
   input  [15:0] margin_high,
@@ -85,7 +86,9 @@ module lsm_gain_ctrl (
       alarm_pulse <= 1'b0;
     end else begin
       valid <= take;
-      alarm_pulse <= take & below_alarm;
+      // A load block's margin rests on one block's spectra and is biased low,
+      // so its decision raises no alarm.
+      alarm_pulse <= take & below_alarm & ~res_load;
       if (take) begin
         step <= step_next;
         if (below_low) begin

@@ -42,7 +42,6 @@ module lsm_lane_ctrl (
   output        avg_start,
   output        avg_abort,
   output        avg_load,
-  input         avg_loaded,
   input         avg_busy,
   input         avg_done,
   input         buf_men,
@@ -491,8 +490,6 @@ module lsm_lane_ctrl (
   end
 
   // status registers
-  // The decision of a load block rests on one block's spectra, whose margin is
-  // biased low, so its alarm is dropped here.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_overrun_q <= 1'b0;
@@ -509,7 +506,7 @@ module lsm_lane_ctrl (
       st_bist_fail_q <= 6'd0;
     end else begin
       st_overrun_q <= overrun;
-      st_alarm_q <= alarm & ~avg_loaded;
+      st_alarm_q <= alarm;
       st_decision_q <= decision;
       if (result_in && !gain_res_discard) begin
         st_novalid_q <= res_novalid_q;

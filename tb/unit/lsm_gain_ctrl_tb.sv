@@ -15,6 +15,7 @@ module lsm_gain_ctrl_tb;
   logic        res_discard = 1'b0;
   logic [15:0] res_margin = 16'd0;
   logic        res_novalid = 1'b0;
+  logic        res_load = 1'b0;
   logic [7:0]  nom_gain = 8'd0;
   logic [15:0] margin_low = 16'h0600;
   logic [15:0] margin_high = 16'h0C00;
@@ -35,7 +36,7 @@ module lsm_gain_ctrl_tb;
   lsm_gain_ctrl dut (
     .clk(clk), .rst_n(rst_n),
     .res_valid(res_valid), .res_discard(res_discard), .res_margin(res_margin),
-    .res_novalid(res_novalid),
+    .res_novalid(res_novalid), .res_load(res_load),
     .nom_gain(nom_gain), .margin_low(margin_low), .margin_high(margin_high),
     .alarm_level(alarm_level), .attack_step(attack_step),
     .release_step(release_step), .release_count(release_count),
