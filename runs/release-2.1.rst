@@ -81,7 +81,7 @@ synthesized cells (sign-off count)        138,104         138,060
 cell area after the ECO                   2.686 mm2       2.683 mm2
 utilization                               62.1%           62.0%
 setup, ``func``, slow                     +0.532 ns       +0.476 ns
-setup, ``shift``, slow                    +0.562 ns       +0.394 ns
+``shift``, slow, setup and recovery       +0.562 ns       +0.394 ns
 hold, fast                                +0.089 ns       +0.099 ns
 slew margin at sign-off, slow             10.1%           20.7%
 load margin at sign-off, slow             31.7%           34.2%
@@ -91,9 +91,12 @@ sign-off's full-load power                143.6 mW        143.2 mW
 RTL check, compare points on random runs  662 of 70,957   661 of 70,957
 ========================================  ==============  ==============
 
-The ``shift`` setup figure is a fabric-reset path (``hresetn`` to the
-bridge's ``early_bad``), which the change does not touch. The die area goal
-(at most 8,308,100 um2) passes with 8,308,043 um2.
+The ``shift`` row is sign-off's figure ``setup_slack_shift_slow_1p08V_125C_ns``,
+the worst of setup and recovery. In release 2.1 it is a setup path from the
+fabric reset (``hresetn`` to the bridge's ``early_bad``), which the change
+does not touch. In release 2.0 it was a recovery, and setup alone read
++0.824 ns there (``signoff-l4-r20.txt``). The die area goal (at most
+8,308,100 um2) passes with 8,308,043 um2.
 
 What was not run
 ----------------

@@ -93,8 +93,8 @@ Sign-off's figures of the whole runs signoff-l4-r21 and signoff-l4-r22
 (``report.json``). "Without the spares" takes the spare check's 3,615 cells
 and 47,316 um2 off the release 2.2 layout. The layout built with
 ``NO_SPARES=1`` (run nospare-r22, sign-off's slack, electrical and placement
-groups, with the ECO before its second hold repair) shows the spread of
-placement itself.
+groups) went through another ECO, the one before its second hold repair. So
+its column shows another placement, not what the spares cost.
 
 ================================  ==============  ==============  ==============  ==============
 Figure                            2.1             2.2             2.2 without     ``NO_SPARES``
@@ -112,8 +112,9 @@ The release 2.2 layout also has leaf clusters of seven and the ECO's second
 hold repair, which add clock and hold buffers: 1,692 more cells than
 release 2.1 besides the spares. Its worst setup path moved from the
 evaluator's product register (+0.476 ns) to lane 0's reference FFT
-multiplier. Without spares the same flow put lane 0's residual multiplier at
-+0.145 ns, so the multipliers' slack follows placement more than the spares.
+multiplier. The ``NO_SPARES`` layout put lane 0's residual multiplier at
++0.145 ns. Since it had another ECO, the two layouts show two placements,
+not what the spares cost.
 
 Worst setup slack of each unit at the slow corner (``flow/unit_slack.py`` on
 sign-off's timing table of each whole run):

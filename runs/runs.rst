@@ -499,8 +499,8 @@ paths and the reasons.
    * - nospare-r22
      - db38883
      - 4
-     - the same flow with ``NO_SPARES=1``, sign-off's slack, electrical and
-       placement groups
+     - the flow with ``NO_SPARES=1`` and the ECO before its second hold
+       repair, sign-off's slack, electrical and placement groups
      - +0.145
      - 0.000
      - +0.046
@@ -567,8 +567,12 @@ Records
   Excerpts ``signoff-l4-r21.txt`` and ``make-signoff-r21.txt``.
 - Release 2.2 (``release-2.2.rst``): the ``ID`` fields, the spare groups,
   leaf clusters of seven, the ECO's second hold repair, release 2.1 against
-  2.2 with and without the spares, each unit's slack, and the base for a
-  metal-only fix. Excerpts ``signoff-l4-r22.txt``, ``power-l4-r22.txt``,
-  ``make-signoff-r22.txt`` and ``make-signoff-r22b.txt``.
+  2.2 with the spares' share and the ``NO_SPARES`` layout, each unit's slack,
+  and the base for a metal-only fix. Excerpts ``signoff-l4-r22.txt``,
+  ``power-l4-r22.txt``, ``make-signoff-r22.txt`` and
+  ``make-signoff-r22b.txt``.
+- Releases (``releases.rst``): the commit of each release and how it is
+  rebuilt, the runs made for each, and the figures of release against
+  release.
 - ``signoff.csv``: the figures of run signoff-l4-r22 (release 2.2), which
   later whole runs are compared with.
