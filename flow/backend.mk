@@ -7,8 +7,9 @@ FINAL_GDS = $(BUILD_DIR)/final/lsm_final.gds
 FINAL_DB  = $(BUILD_DIR)/final/lsm_final.odb
 ECO_DB    = $(BUILD_DIR)/eco/lsm_eco.odb
 
-# The final files come from the ECO round; FINAL_LAYOUT=$(ROUTED_DB) takes the routed layout as it is.
-FINAL_LAYOUT ?= $(ECO_DB)
+# The final files of release 2.3 come from the metal fix on the base layout. FINAL_LAYOUT=$(ECO_DB) takes
+# the ECO round of a layout built from this RTL, and FINAL_LAYOUT=$(ROUTED_DB) its routed layout as it is.
+FINAL_LAYOUT ?= $(FIX_DB)
 export FINAL_LAYOUT
 
 BACKEND_COMMON = flow/settings.tcl flow/read_layout.tcl flow/regions.tcl flow/stage_report.tcl
@@ -36,8 +37,8 @@ $(FINAL_GDS): $(FINAL_LAYOUT) flow/finish.tcl flow/merge_gds.py flow/picture.tcl
 	PICTURE_STAGE=final $(VIEWER_RUN) flow/picture.tcl 2>&1 | tee $(dir $@)/picture.log
 	test -f $@
 
-# The final stage writes its database ahead of the GDS.
-$(FINAL_DB): $(FINAL_GDS)
+# The final stage writes its database and DEF ahead of the GDS.
+$(FINAL_DB) $(FINAL_DEF): $(FINAL_GDS)
 	test -f $@
 
 $(ECO_DB): $(ROUTED_DB) flow/eco.tcl $(BACKEND_COMMON)

@@ -7,6 +7,34 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
+# Spares that a fix uses, from its list: each listed pin on its listed net, - for an open pin
+set used_pins {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set channel [open $::env(SPARE_USED)]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string match instance\t* $line] || $line eq ""} continue
+        lassign [split $line \t] name cell pin net
+        dict set used_pins $name $pin $net
+        dict set used_cells $name $cell
+    }
+    close $channel
+    puts "used spares: [dict size $used_pins] listed in [file tail $::env(SPARE_USED)]"
+}
+
+# A listed spare's cell and every signal pin as the list gives them
+proc check_used {inst} {
+    global used_pins used_cells
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne [dict get $used_cells $name]} { fail "$name is [[$inst getMaster] getName], not as listed" }
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [[$term getMTerm] getName]
+        set net [expr {[$term getNet] eq "NULL" ? "-" : [[$term getNet] getName]}]
+        if {![dict exists $used_pins $name $pin]} { fail "$name/$pin is not listed"; continue }
+        if {$net ne [dict get $used_pins $name $pin]} { fail "$name/$pin is on $net, listed on [dict get $used_pins $name $pin]" }
+    }
+}
+
 # Spares by group
 set logic {}
 foreach inst [$block getInsts] {
@@ -53,6 +81,10 @@ dict for {group members} $groups {
         if {$held_flags && ![$inst isDoNotTouch]} { fail "[$inst getName] is not kept from repair" }
         if {$held_flags && [$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is [$inst getPlacementStatus], not FIRM" }
         if {!$held_flags && [$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "[$inst getName] is not fixed" }
+        if {[dict exists $used_pins [$inst getName]]} {
+            check_used $inst
+            continue
+        }
         if {[string match low* $member]} {
             incr ties
             if {[[$inst getMaster] getName] ne [lindex $tie_low 0]} { fail "[$inst getName] is no tie-low cell" }
@@ -92,18 +124,25 @@ foreach inst [$block getInsts] {
     incr revision_bits
     set bit [regsub {^.*?(\d+)$} [$inst getName] {\1}]
     set net [[$inst findITerm [lindex $tie_low 1]] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] < 2} { fail "revision bit $bit drives nothing" }
     if {$held_flags && ![$inst isDoNotTouch]} { fail "revision bit $bit's tie cell is not kept from repair" }
     set high [$block findInst spare_revision$bit]
     if {$high eq "NULL"} { fail "revision bit $bit has no tie-high cell"; continue }
-    if {[[$high findITerm [lindex $tie_high 1]] getNet] ne "NULL"} { fail "spare_revision$bit drives a net" }
+    # A bit that a fix has set is driven by its tie-high cell, as listed, and its tie-low cell drives nothing.
+    if {[dict exists $used_pins spare_revision$bit]} {
+        check_used $high
+        set net [[$high findITerm [lindex $tie_high 1]] getNet]
+        if {[[$inst findITerm [lindex $tie_low 1]] getNet] ne "NULL"} { fail "revision bit $bit's tie-low cell still drives a net" }
+    } elseif {[[$high findITerm [lindex $tie_high 1]] getNet] ne "NULL"} {
+        fail "spare_revision$bit drives a net"
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} { fail "revision bit $bit drives nothing" }
     lassign [centre_of $inst] x0 y0
     lassign [centre_of $high] x1 y1
     set apart [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$apart > 20.0} { fail [format "spare_revision%s is %.1f um from its bit" $bit $apart] }
 }
 if {$revision_bits != 4} { fail "$revision_bits metal revision tie cells, not 4" }
-puts "revision: $revision_bits bits, each with a tie-high cell beside it"
+puts "revision: $revision_bits bits, each with a tie-high cell beside it, [llength [lsearch -all [dict keys $used_pins] spare_revision*]] set by the fix"
 
 # Grid places
 # Each place of the plan's grid holds a group.

@@ -1,17 +1,20 @@
 # Spare cells: list and check on the final layout, the committed lists, and the bad inputs of the checks
 
-SPARE_DIR = $(BUILD_DIR)/spares
-BAD_SPARE = $(BUILD_DIR)/bad_spares
+SPARE_DIR  = $(BUILD_DIR)/spares
+BAD_SPARE  = $(BUILD_DIR)/bad_spares
+# The committed list of the spares that the release's metal fix uses
+SPARE_USED = $(INTEGRATION_DIR)/lsm_spares_used.tsv
 
 .PHONY: spare-check spare-list spare-bad-inputs
 
 spare-check: $(FINAL_DB)
 	mkdir -p $(SPARE_DIR)
-	$(PNR_RUN) flow/spare_list.tcl 2>&1 | tee $(SPARE_DIR)/spare_check.log
+	SPARE_USED=$(SPARE_USED) $(PNR_RUN) flow/spare_list.tcl 2>&1 | tee $(SPARE_DIR)/spare_check.log
 
 # The lists in the integration notes
 spare-list: spare-check
 	for list in lsm_spares lsm_spare_groups; do cp $(SPARE_DIR)/$$list.tsv $(INTEGRATION_DIR)/$$list.tsv; done
+	cp $(FIX_DIR)/lsm_spares_used.tsv $(SPARE_USED)
 
 # Each check below must fail: the placed layout and the final one, each without the first spare group of lane 1
 spare-bad-inputs: $(FINAL_DB)
@@ -25,3 +28,11 @@ spare-bad-inputs: $(FINAL_DB)
 	    $(PNR_RUN) flow/spare_drop.tcl > $(BAD_SPARE)/drop_final.log 2>&1
 	! SPARE_DB=$(BAD_SPARE)/final.odb SPARE_DIR=$(BAD_SPARE) $(PNR_RUN) flow/spare_list.tcl > $(BAD_SPARE)/spare_check.log 2>&1
 	grep -e 'FAIL no group' -e 'spare check' $(BAD_SPARE)/spare_check.log
+	# The fixed layout with a used spare missing from the list, and the base layout with the list, whose
+	# listed spares are still tied there
+	first=$$(awk -F'\t' '$$1 ~ /^spare_g/ { print $$1; exit }' $(SPARE_USED)) && \
+	    grep -v "^$$first	" $(SPARE_USED) > $(BAD_SPARE)/used_missing.tsv && \
+	    ! SPARE_USED=$(BAD_SPARE)/used_missing.tsv SPARE_DIR=$(BAD_SPARE) $(PNR_RUN) flow/spare_list.tcl > $(BAD_SPARE)/used_missing.log 2>&1 && \
+	    grep -e "$$first" -e 'spare check' $(BAD_SPARE)/used_missing.log | head -n 3
+	! SPARE_USED=$(SPARE_USED) SPARE_DB=$(BASE_DB) SPARE_DIR=$(BAD_SPARE) $(PNR_RUN) flow/spare_list.tcl > $(BAD_SPARE)/used_tied.log 2>&1
+	grep -e 'listed on' -e 'spare check' $(BAD_SPARE)/used_tied.log | head -n 3

@@ -1,0 +1,28 @@
+# Release 2.3: the metal-only fix on the base's routed layout, and the lists of the spares it uses
+
+FIX_DIR   = $(BUILD_DIR)/fix
+BASE_PLACED_DEF = $(BASE_SRC)/build/lsm/place/lsm_placed.def
+FIX_DB    = $(FIX_DIR)/lsm_fix.odb
+FIX_FILES = flow/fix.tcl flow/fix_splice.py flow/fix_flags.tcl flow/fix_db.tcl flow/settings.tcl
+
+.PHONY: fix
+
+fix: $(FIX_DB)
+
+# The synthesized netlist of the fixed RTL is what sign-off proves the fixed layout against.
+final: $(NETLIST)
+
+$(FIX_DB): $(BASE_STAMP) $(FIX_FILES)
+	mkdir -p $(FIX_DIR)
+	rm -f $(FIX_DIR)/excluded.txt
+	for try in 1 2 3 4; do \
+	    if $(PNR_RUN) flow/fix.tcl > $(FIX_DIR)/fix-$$try.log 2>&1; then cp $(FIX_DIR)/fix-$$try.log $(FIX_DIR)/fix.log; break; fi; \
+	    grep -e '^fix:' -e 'Error' $(FIX_DIR)/fix-$$try.log | tail -n 5; \
+	    grep -q 'gives way$$' $(FIX_DIR)/fix-$$try.log && [ $$try -lt 4 ] || exit 1; \
+	done
+	grep '^fix:' $(FIX_DIR)/fix.log
+	python3 flow/fix_splice.py --base $(BASE_DEF) --routed $(FIX_DIR)/scratch.def \
+	    --changed $(FIX_DIR)/changed_nets.txt --out $(FIX_DIR)/lsm_fix.def
+	$(PNR_RUN) flow/fix_flags.tcl 2>&1 | tee $(FIX_DIR)/flags.log
+	$(PNR_RUN) flow/fix_db.tcl 2>&1 | tee $(FIX_DIR)/db.log
+	test -f $@

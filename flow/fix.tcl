@@ -1,0 +1,393 @@
+# Metal-only fix of release 2.2: the decision of the block that loaded the averages raises no margin alarm
+#
+# The base's cells stay as placed. Spare cells and tie cells take new connections, only the changed nets are
+# routed again, and every other wire is held as it was by making it a special wire for the route.
+
+source flow/settings.tcl
+set fix $build/fix
+file mkdir $fix
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+    read_lef $macro_lef($master)
+}
+read_def $::env(BASE_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+
+# Layers that the fix leaves as they are
+set held_metals {Metal4 Metal5 TopMetal1 TopMetal2}
+set fix_layers Metal1-Metal3
+# A spare buffer drives at most this far (Manhattan), so long nets get repeaters from the spare groups.
+set repeater_reach 600.0
+
+
+proc centre {inst} {
+    global units
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Layers that a net's wire touches: metals by name, vias by their upper metal
+proc wire_layers {net} {
+    set wire [$net getWire]
+    set layers {}
+    if {$wire eq "NULL"} { return $layers }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            dict set layers [[$via getTopLayer] getName] 1
+        } else {
+            dict set layers [[$shape getTechLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
+proc on_held_layers {net} {
+    global held_metals
+    foreach layer [wire_layers $net] {
+        if {$layer in $held_metals} { return 1 }
+    }
+    return 0
+}
+
+proc mark {net} {
+    global changed
+    if {$net ne "NULL" && [lsearch -exact $changed [$net getName]] < 0} { lappend changed [$net getName] }
+}
+
+proc attach {inst pin net} {
+    set term [$inst findITerm $pin]
+    if {$term eq "NULL"} { error "fix: [$inst getName] has no pin $pin" }
+    mark [$term getNet]
+    $term disconnect
+    $term connect $net
+    mark $net
+}
+
+proc new_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} { error "fix: net $name exists" }
+    return $net
+}
+
+# Wires over the spares
+# The base's router ran wires over the spares, whose pins were then tied or open. A spare pin is taken only
+# where some place on it leaves room for a Via1 and its Metal2 pad beside the other nets' wires. The ties
+# of the spare's own group are routed anew, so they do not count.
+set bin_um 20.0
+set spare_boxes {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    for {set i [expr {int([$box xMin] / $units / $bin_um)}]} {$i <= int([$box xMax] / $units / $bin_um)} {incr i} {
+        for {set j [expr {int([$box yMin] / $units / $bin_um)}]} {$j <= int([$box yMax] / $units / $bin_um)} {incr j} {
+            lappend spare_bin($i,$j) $inst
+        }
+    }
+}
+set blocking_layers {Metal1 Metal2 Via1}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(spare_g\d+)_low\d+$} [[$driver getInst] getName] -> group] &&
+        ![on_held_layers $net]} {
+        set tie_of([$net getName]) $group
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+            set layer Via1
+        } else {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $blocking_layers} continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set i [expr {int([$shape xMin] / $units / $bin_um)}]} {$i <= int([$shape xMax] / $units / $bin_um)} {incr i} {
+            for {set j [expr {int([$shape yMin] / $units / $bin_um)}]} {$j <= int([$shape yMax] / $units / $bin_um)} {incr j} {
+                if {[info exists spare_bin($i,$j)]} { lappend wire_bin($i,$j) [list [$net getName] $layer $box] }
+            }
+        }
+    }
+}
+
+# Room for a Via1 on a pin: a point of the pin whose pads keep spacing from the other wires. The ties of
+# the spare's own group do not count, since a used group's ties are routed anew. The distances are the
+# pad's half width and the layer's spacing in um.
+set pad_clearance [expr {int(0.36 * $units)}]
+set cut_clearance [expr {int(0.33 * $units)}]
+proc pin_has_room {term} {
+    global wire_bin bin_um units pad_clearance cut_clearance tie_of
+    set group [regsub {_[a-z]+\d+$} [[$term getInst] getName] {}]
+    set box [$term getBBox]
+    set near {}
+    for {set i [expr {int([$box xMin] / $units / $bin_um) - 1}]} {$i <= int([$box xMax] / $units / $bin_um) + 1} {incr i} {
+        for {set j [expr {int([$box yMin] / $units / $bin_um) - 1}]} {$j <= int([$box yMax] / $units / $bin_um) + 1} {incr j} {
+            if {[info exists wire_bin($i,$j)]} { lappend near {*}$wire_bin($i,$j) }
+        }
+    }
+    set step [expr {int(0.05 * $units)}]
+    foreach geometry [$term getGeometries] {
+        lassign $geometry pin_layer shape
+        for {set x [$shape xMin]} {$x <= [$shape xMax]} {incr x $step} {
+            for {set y [$shape yMin]} {$y <= [$shape yMax]} {incr y $step} {
+                set free 1
+                foreach item $near {
+                    lassign $item name layer rect
+                    if {[info exists tie_of($name)] && $tie_of($name) eq $group} continue
+                    set gap [expr {$layer eq "Via1" ? $cut_clearance : $pad_clearance}]
+                    lassign $rect x0 y0 x1 y1
+                    if {$x > $x0 - $gap && $x < $x1 + $gap && $y > $y0 - $gap && $y < $y1 + $gap} { set free 0; break }
+                }
+                if {$free} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+proc has_room {inst pins} {
+    foreach pin $pins {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [on_held_layers $net]} { return 0 }
+        if {![pin_has_room [$inst findITerm $pin]]} { return 0 }
+    }
+    return 1
+}
+
+# A used spare's group has its ties routed anew.
+proc use {inst} {
+    global used block tie_of
+    lappend used [$inst getName]
+    set group [regsub {_[a-z]+\d+$} [$inst getName] {}]
+    foreach name [array names tie_of] {
+        if {$tie_of($name) eq $group} { mark [$block findNet $name] }
+    }
+}
+
+# The free spare of a kind (mux, buf, ...) nearest a point, with room at the pins that the fix joins; a
+# spare is free while its output is open.
+proc take_spare {kind point pins} {
+    global block used
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^spare_g\\d+_${kind}\\d+\$" $name] || $name in $used} continue
+        set open 1
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set open 0 }
+        }
+        if {$open} { lappend candidates [list $inst [distance [centre $inst] $point]] }
+    }
+    foreach candidate [lsort -real -index 1 $candidates] {
+        set inst [lindex $candidate 0]
+        if {[has_room $inst $pins]} {
+            use $inst
+            return $inst
+        }
+        puts "fix: [$inst getName] has no room for a via at [join $pins {, }]"
+    }
+    error "fix: no free spare $kind with room"
+}
+
+# Drive a sink pin from a net, through spare buffers wherever the way is longer than their reach. Each
+# buffer is the free one that gets nearest the sink while within reach of the last driver.
+proc drive_from {net sink pin tag} {
+    global block used repeater_reach
+    set here [centre [[$net getFirstOutput] getInst]]
+    set target [centre $sink]
+    set count 0
+    while {[distance $here $target] > $repeater_reach} {
+        set candidates {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used} continue
+            if {[[$inst findITerm X] getNet] ne "NULL"} continue
+            set point [centre $inst]
+            if {[distance $here $point] > $repeater_reach} continue
+            set left [distance $point $target]
+            if {$left < [distance $here $target]} { lappend candidates [list $inst $left] }
+        }
+        set best ""
+        foreach candidate [lsort -real -index 1 $candidates] {
+            if {[has_room [lindex $candidate 0] {A X}]} { set best $candidate; break }
+            puts "fix: [[lindex $candidate 0] getName] has no room for a via at A, X"
+        }
+        if {$best eq ""} { error [format "fix: no spare buffer within %.0f um of %.1f %.1f towards %s" $repeater_reach {*}$here [$sink getName]] }
+        set buffer [lindex $best 0]
+        use $buffer
+        attach $buffer A $net
+        set net [new_net fix_${tag}_[incr count]]
+        attach $buffer X $net
+        set here [centre $buffer]
+        puts [format "fix: %s repeats %s at %.1f %.1f um" [$buffer getName] $tag {*}$here]
+    }
+    attach $sink $pin $net
+}
+
+# Spares at which an earlier try of the route could not close
+set excluded {}
+if {[file exists $fix/excluded.txt]} {
+    set channel [open $fix/excluded.txt]
+    set excluded [split [string trim [read $channel]] \n]
+    close $channel
+    puts "fix: [llength $excluded] spares give way: [join $excluded {, }]"
+}
+
+# The fix
+proc make_fix {} {
+    global block changed used excluded units
+    set changed {}
+    set used $excluded
+    # Alarm register of each lane
+    # alarm_pulse takes take & below_alarm & !load, where load is the averager's load setting of the block. A
+    # spare multiplexer with its A1 on its tie-low gives X = S ? 0 : A0, and joins the alarm register's D pin
+    # or, where that net runs on held layers, an input of the AND gate that drives it. Either way the new
+    # term is ANDed in.
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set alarm_net [$block findNet "g_lane\[$lane\].u_lane.u_gain.alarm_pulse"]
+        set load_net [$block findNet "g_lane\[$lane\].u_lane.u_averager.load_q"]
+        if {$alarm_net eq "NULL" || $load_net eq "NULL"} { error "fix: lane $lane has no alarm or load register" }
+        set register [[$alarm_net getFirstOutput] getInst]
+        set joins [list $register D]
+        set gate [[[$register findITerm D] getNet] getFirstOutput]
+        if {$gate ne "NULL" && [string match sg13g2_and2_* [[[$gate getInst] getMaster] getName]]} {
+            lappend joins [$gate getInst] A [$gate getInst] B
+        }
+        set join ""
+        foreach {inst pin} $joins {
+            set net [[$inst findITerm $pin] getNet]
+            if {![on_held_layers $net]} { set join [list $inst $pin $net]; break }
+        }
+        if {$join eq ""} { error "fix: every net into lane $lane's alarm register runs on held layers" }
+        lassign $join inst pin net
+        if {[on_held_layers $load_net]} { error "fix: lane $lane's load setting runs on held layers" }
+
+        set mux [take_spare mux [centre $inst] {A0 S X}]
+        set gated [new_net fix_alarm_$lane]
+        attach $inst $pin $gated
+        attach $mux A0 $net
+        attach $mux X $gated
+        drive_from $load_net $mux S load_$lane
+        puts [format "fix: lane %d, %s joins %s/%s (%s), %.1f um away" $lane [$mux getName] [$inst getName] $pin \
+            [$net getName] [distance [centre $mux] [centre $inst]]]
+    }
+
+    # Metal revision 1
+    # Bit 0's loads move from its tie-low cell to the tie-high cell beside it.
+    set low [$block findInst u_regs.u_revision.u_bit0]
+    set high [$block findInst spare_revision0]
+    set bit_net [[$low findITerm L_LO] getNet]
+    if {[on_held_layers $bit_net]} { error "fix: revision bit 0 runs on held layers" }
+    mark $bit_net
+    [$low findITerm L_LO] disconnect
+    attach $high L_HI $bit_net
+    lappend used spare_revision0
+
+    # Every net that changed must lie below the held layers, and is routed anew.
+    foreach name $changed {
+        set net [$block findNet $name]
+        if {[on_held_layers $net]} { error "fix: changed net $name runs on held layers" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "fix: [llength $used] spares used, [llength $changed] nets changed"
+
+    # Hold every other wire
+    # Each routed net becomes special for this route, with its shapes as special wires, so that neither router
+    # moves it. Only the changed nets' routes leave this session.
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set shape [odb::dbShape]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    puts "fix: $held nets held"
+
+    set used [lrange $used [llength $excluded] end]
+}
+
+# Route the changed nets
+# Metal1 is open to the route, because the base's wires over a spare can leave a pin no way up. Where the
+# route cannot close at a spare, that spare is listed to give way, and make runs the fix again without it.
+# The router's own options come from the tools' settings.
+make_fix
+set_routing_layers -signal $fix_layers
+global_route -critical_nets_percentage 0 -congestion_report_file $fix/congestion.rpt -verbose
+set route_options [expr {[info exists ::env(FIX_ROUTE_OPTIONS)] ? $::env(FIX_ROUTE_OPTIONS) : ""}]
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal3 -output_drc $fix/drc_scratch.rpt \
+    -verbose 1 {*}$route_options
+set channel [open $fix/drc_scratch.rpt]
+set boxes [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $channel]]
+close $channel
+if {[llength $boxes]} {
+    set before [llength $excluded]
+    foreach {match x0 y0 x1 y1} $boxes {
+        foreach name $used {
+            set box [[$block findInst $name] getBBox]
+            if {[$box xMin] / double($units) < $x1 + 2.0 && [$box xMax] / double($units) > $x0 - 2.0 &&
+                [$box yMin] / double($units) < $y1 + 2.0 && [$box yMax] / double($units) > $y0 - 2.0 &&
+                [string match spare_g* $name] && [lsearch -exact $excluded $name] < 0} {
+                lappend excluded $name
+                puts "fix: $name gives way"
+            }
+        }
+    }
+    if {[llength $excluded] == $before} { error "fix: violations away from the spares, see $fix/drc_scratch.rpt" }
+    set channel [open $fix/excluded.txt w]
+    puts $channel [join $excluded \n]
+    close $channel
+    error "fix: the route leaves violations at [expr {[llength $excluded] - $before}] spares, see $fix/drc_scratch.rpt"
+}
+
+# Only the changed nets' routes leave this session, so the held wires go before the DEF is written.
+foreach net [$block getNets] {
+    if {![$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $net clearSpecial
+}
+write_def $fix/scratch.def
+
+# Lists for the splice and the records
+set channel [open $fix/changed_nets.txt w]
+puts $channel [join $changed \n]
+close $channel
+set channel [open $fix/used_spares.txt w]
+puts $channel [join $used \n]
+close $channel
