@@ -36,3 +36,9 @@ equiv-layout-netlist: synth
 equiv-layout-rtl: synth
 	$(layout_netlist)
 	$(EQUIV_RUN) scan $(EQUIV_DIR)/layout $(EQUIV_DIR)/layout/lsm_layout.v $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# Must fail: the netlist of the base layout, without the metal fix, against the fixed RTL's synthesized one
+.PHONY: equiv-bad-input
+equiv-bad-input: synth $(BASE_STAMP)
+	! $(MAKE) --no-print-directory equiv-layout-netlist EQUIV_LAYOUT=$(BASE_DB) EQUIV_DIR=$(EQUIV_DIR)-base
+	grep -h -o 'Verdict: [A-Z_]*[^:]*' $(EQUIV_DIR)-base/layout-netlist/*.log | head -n 2
