@@ -403,6 +403,11 @@ class GainController:
         return True, margin < settings["alarm_level"]
 
 
+def lane_alarm(alarm, load):
+    """The decision of the block that loaded the averages raises no alarm (release 2.3)."""
+    return alarm and not load
+
+
 # Lane registers
 
 LANE_BASE = 0x100
@@ -476,13 +481,15 @@ class Lane:
         res_buffer, res_peak = capture([sample[1] for sample in samples])
         ref_out, exp_ref, ref_shifts, _ = fft(ref_buffer, ref_peak)
         res_out, exp_res, res_shifts, _ = fft(res_buffer, res_peak)
+        load = self.load
         self.sxx, self.sxy = average(ref_out, res_out, exp_ref, exp_res, self.sxx, self.sxy,
-                                     settings["avg_shift"], self.load)
+                                     settings["avg_shift"], load)
         self.load = False
 
         novalid, worst, d_min, margin, bins = evaluate_pass(
             self.sxx, self.sxy, g, h, settings["power_floor"])
         decision, alarm = self.controller.result(settings, margin, novalid)
+        alarm = lane_alarm(alarm, load)
         if decision:
             self.last_margin = margin
             self.last_bin = worst
@@ -498,6 +505,7 @@ class Lane:
             "g": g,
             "h": h,
             "alarm": alarm,
+            "load": load,
             "exp_ref": exp_ref,
             "exp_res": exp_res,
             "peaks": (ref_peak, res_peak),

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Self-test of the reference model against floating-point arithmetic.
 
-With --break NAME the model is damaged on purpose first (twiddle, log, window
-or round), and some tests must then fail.
+With --break NAME the model is damaged on purpose first (twiddle, log, window,
+round or load_alarm), and some tests must then fail.
 """
 
 import argparse
@@ -377,6 +377,29 @@ def lane_margin_vectors():
     assert record["novalid"] and record["atten"] == 63
 
 
+@test
+def load_block_raises_no_alarm():
+    settings = model.lane_settings(avg_shift=1, nom_gain=63, attack_step=0, release_step=0)
+    ref = (2000, -1200)
+    low = [(ref, (-1000, 600))] * 512
+    silent = [((0, 0), (0, 0))] * 512
+    lane = model.Lane(settings)
+
+    # -6 dB against an ALARM_LEVEL of 3 dB: the load block keeps quiet, the update alarms
+    records = [lane.block(low), lane.block(low)]
+    assert all(r["margin"] < settings["alarm_level"] and not r["novalid"] for r in records)
+    assert [(r["load"], r["alarm"]) for r in records] == [(True, False), (False, True)]
+
+    # A load block with no qualifying bin uses up the load
+    lane.enable()
+    records = [lane.block(silent), lane.block(low)]
+    assert records[0]["novalid"] and [(r["load"], r["alarm"]) for r in records] == [(True, False), (False, True)]
+
+    lane.enable()
+    record = lane.block(low)
+    assert record["load"] and not record["alarm"] and record["margin"] < settings["alarm_level"]
+
+
 def damage(name):
     if name == "twiddle":
         model.TWIDDLE[37] = (model.TWIDDLE[37][0] + 40, model.TWIDDLE[37][1])
@@ -386,6 +409,8 @@ def damage(name):
         model.window = lambda spectrum, k: (2 * spectrum[k][0], 2 * spectrum[k][1])
     elif name == "round":
         model.rsh = lambda x, s: x >> s if s > 0 else x
+    elif name == "load_alarm":
+        model.lane_alarm = lambda alarm, load: alarm
     else:
         raise SystemExit("unknown damage %s" % name)
 
