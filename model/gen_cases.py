@@ -1264,6 +1264,50 @@ def write_workload_case():
                "path after block 2, to bring L close to minus one.", streams)
 
 
+def write_load_alarm_case():
+    # Echo paths of blocks 0 to 3, then of blocks 4 and 5, with the lane's reference RMS and noise
+    plans = {
+        0: (model.lane_settings(avg_shift=1, nom_gain=63, margin_low=-12 * 256, margin_high=12 * 256),
+            [(0, 0.5), (1, 0.08j), (3, -0.05)], [(0, -1.5), (1, 0.1j), (2, 0.05)], 150, 30),
+        1: (model.lane_settings(avg_shift=1, nom_gain=66, margin_low=-15 * 256, margin_high=-8 * 256,
+                                attack_step=6, release_step=2, release_count=1),
+            [(0, 0.4j), (2, 0.1), (5, -0.04j)], [(0, -1.6 - 0.2j), (2, 0.1)], 170, 35),
+        2: (model.lane_settings(avg_shift=1, nom_gain=63, margin_low=-10 * 256, margin_high=12 * 256,
+                                attack_step=3),
+            [(0, 0.6), (1, -0.1), (4, 0.05j)], [(0, -1.7), (1, 0.05), (3, -0.1j)], 130, 28),
+        3: (model.lane_settings(avg_shift=1, nom_gain=60, margin_low=-18 * 256, margin_high=12 * 256,
+                                attack_step=5),
+            [(0, 0.3 + 0.3j), (3, 0.06), (6, -0.03)], [(0, -1.4 + 0.1j), (1, -0.1)], 160, 40),
+    }
+    rng = random.Random(2306)
+    streams = {}
+    notes = {}
+    for index, (settings, steady, changed, rms, noise) in plans.items():
+        blocks = echo_stream(rng, 6, [steady] * 4 + [changed] * 2, rms, noise)
+        settings["power_floor"] = floor_below_carriers(settings, blocks[0], 30)
+
+        # ALARM_LEVEL halfway between the load block and the lowest later margin of the steady channel
+        probe = model.Lane(settings)
+        margins = [probe.block(block)["margin"] for block in blocks]
+        settings["alarm_level"] = (margins[0] + min(margins[1:4])) // 2
+        level = settings["alarm_level"]
+        assert margins[0] < level - 256 < level + 256 < min(margins[1:4]), (index, margins)
+        assert max(margins[4:]) < level - 256, (index, margins)
+
+        lane = model.Lane(settings)
+        records = [lane.block(block) for block in blocks]
+        assert [(r["load"], r["alarm"]) for r in records] == [(True, False)] + [(False, False)] * 3 \
+            + [(False, True)] * 2
+        streams[index] = (settings, blocks)
+        notes[(index, 0)] = "load block below ALARM_LEVEL, no alarm"
+        notes[(index, 4)] = "echo path changed"
+    write_case("load_alarm", "Four lanes of OFDM-like references through a steady echo path with strong "
+               "noise in the residual, then a changed path near minus one in blocks 4 and 5, AVG_SHIFT 1. "
+               "The load block's S_xy / S_xx carries the noise at full weight, so its margin lies several dB "
+               "below those of the averaged blocks 1 to 3. ALARM_LEVEL lies halfway between, so only the "
+               "changed path raises the alarm, and release 2.2 raised it on the load block too.", streams, notes)
+
+
 # Weak rated bins at high gain
 
 def lane_with_bias(settings, blocks, bias):
@@ -1395,3 +1439,4 @@ if __name__ == "__main__":
     write_floor_case()
     write_workload_case()
     write_weak_bin_cases()
+    write_load_alarm_case()
