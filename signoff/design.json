@@ -80,7 +80,8 @@
    "+test=resets",
    "+test=overrun",
    "+test=mbist",
-   "+test=readback"
+   "+test=readback",
+   "+test=load_alarm"
   ]
  },
  "spec": "doc/spec.rst",

@@ -45,7 +45,7 @@ module lsm_tb;
   localparam logic [11:0] GAIN = 12'h24;
   localparam logic [11:0] DECISIONS = 12'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C534D02;
+  localparam logic [31:0] ID_VALUE = 32'h4C534D12;
   localparam logic [31:0] GAIN_RESET = 32'h00000F3F;
   localparam logic [31:0] STATUS_IDLE = 32'(2 ** LANES - 1);
 
@@ -200,6 +200,11 @@ module lsm_tb;
   int nom_gain [LANES];
   int alarm_level [LANES];
 
+  // The first block to reach the averager after an enable loads S and
+  // raises no alarm. A block that is dropped or aborted never takes the
+  // load, and an abort comes only from a disable, which loads again.
+  bit load_next [LANES];
+
   function automatic logic [31:0] rw_mask(logic [11:0] addr);
     if (addr == REG_LANE_EN)
       return STATUS_IDLE;
@@ -260,6 +265,10 @@ module lsm_tb;
   endtask
 
   function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == REG_LANE_EN)
+      for (int lane = 0; lane < LANES; lane++)
+        if (data[lane] && !shadow[REG_LANE_EN][lane])
+          load_next[lane] = 1'b1;
     if (addr != REG_RB_CTRL && rw_mask(addr) != 0) begin
       shadow[addr] = data & rw_mask(addr);
       if (addr >= 12'h100) begin
@@ -479,6 +488,7 @@ module lsm_tb;
     longint      close;
     logic [63:0] expected;
     int          tag;
+    bit          load;
   } pending_t;
 
   typedef struct {
@@ -487,6 +497,7 @@ module lsm_tb;
     logic [63:0] expected;
     int          decision;
     longint      due;
+    bit          load;
   } job_t;
 
   logic [47:0] samples [LANES][LANE_SAMPLES];
@@ -581,6 +592,7 @@ module lsm_tb;
   task automatic close_block(int lane, longint close);
     block_t block = feed_block[lane];
     logic [63:0] expected;
+    bit load;
 
     if (block.outcome != EXPECT) begin
       chain_close[lane] = -1;
@@ -595,11 +607,13 @@ module lsm_tb;
       return;
     end
     expected = exp_q[lane].pop_front();
+    load = load_next[lane];
+    load_next[lane] = 1'b0;
     if (expected[63]) begin
       served_unknown_until = close + LATENCY_LIMIT;
-      job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY});
+      job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY, load});
     end else begin
-      pending_q[lane].push_back('{close, expected, block.tag});
+      pending_q[lane].push_back('{close, expected, block.tag, load});
     end
   endtask
 
@@ -696,7 +710,7 @@ module lsm_tb;
                               entry.tag, atten, step, entry.expected[29:24], entry.expected[19:16]));
             check_order(lane, entry.close);
             last_margin_field[lane] = {entry.expected[56:48], entry.expected[47:32]};
-            job_q.push_back('{1'b0, lane, entry.expected, decision_count[lane], cycle + 16});
+            job_q.push_back('{1'b0, lane, entry.expected, decision_count[lane], cycle + 16, entry.load});
           end
         end else if (code_valid[lane] !== 1'b0) begin
           error($sformatf("lane %0d: code_valid %b", lane, code_valid[lane]));
@@ -758,7 +772,7 @@ module lsm_tb;
     logic [15:0] margin = job.expected[47:32];
     logic [5:0] atten = job.expected[29:24];
     int gain_code = nom_gain[lane] > int'(atten) ? nom_gain[lane] - int'(atten) : 0;
-    bit alarm = $signed(margin) < alarm_level[lane];
+    bit alarm = $signed(margin) < alarm_level[lane] && !job.load;
 
     if (decision_count[lane] != job.decision) begin
       alarm_unknown[lane] = 1'b1;
@@ -778,12 +792,12 @@ module lsm_tb;
       error($sformatf("lane %0d: DECISIONS %0d, expected %0d", lane, value, job.decision));
     reg_read(REG_IRQ_STATUS, value);
     if (!alarm_unknown[lane] && value[lane] !== alarm)
-      error($sformatf("lane %0d: IRQ_STATUS %08h after a margin of %0d with ALARM_LEVEL %0d", lane, value,
-                      $signed(margin), alarm_level[lane]));
-    if (alarm_irq_lane_valid && alarm_irq_lane == lane && value[lane]) begin
+      error($sformatf("lane %0d: IRQ_STATUS %08h after a margin of %0d with ALARM_LEVEL %0d%s", lane, value,
+                      $signed(margin), alarm_level[lane], job.load ? " on the load block" : ""));
+    if (alarm_irq_lane_valid && alarm_irq_lane == lane) begin
       wait_hclk(5);
-      if (irq !== 1'b1)
-        error($sformatf("lane %0d: alarm set and enabled, irq %b", lane, irq));
+      if (irq !== value[lane])
+        error($sformatf("lane %0d: alarm %b and enabled, irq %b", lane, value[lane], irq));
     end
     if (value[lane] || alarm_unknown[lane])
       reg_write(REG_IRQ_STATUS, 32'(1) << lane);
@@ -954,6 +968,14 @@ module lsm_tb;
   task automatic disable_lane(int lane);
     reg_write(REG_LANE_EN, shadow[REG_LANE_EN] & ~(32'(1) << lane));
     chain_close[lane] = -1;
+  endtask
+
+  // Every margin but a saturated one is then below ALARM_LEVEL, so only the
+  // load rule keeps a decision from raising the alarm
+  task automatic alarm_on_every_decision(int mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane])
+        reg_write(lane_reg(lane, ALARM_LEVEL), 32'h7FFF);
   endtask
 
   task automatic wait_decisions(int lane, int count, int limit_cycles, string what);
@@ -1292,6 +1314,7 @@ module lsm_tb;
 
     // BIST must hand every memory back: the workload's first block decides as from reset
     load_case("workload", STATUS_IDLE, blocks);
+    alarm_on_every_decision(STATUS_IDLE);
     reg_write(REG_LANE_EN, STATUS_IDLE);
     first = cycle + 64;
     for (int lane = 0; lane < LANES; lane++)
@@ -1446,6 +1469,7 @@ module lsm_tb;
   task automatic restart_lanes(string name, int mask, output int blocks);
     clear_expectations();
     load_case(name, mask, blocks);
+    alarm_on_every_decision(mask);
     reg_write(REG_IRQ_ENABLE, 32'h0FF);
     reg_write(REG_LANE_EN, 32'(mask));
   endtask
@@ -1504,6 +1528,7 @@ module lsm_tb;
     logic [31:0] value;
     start(200.0);
     load_case("bench_overrun", 'h1, blocks);
+    alarm_on_every_decision('h1);
     reg_write(REG_IRQ_ENABLE, 32'h010);
     reg_write(REG_LANE_EN, 32'h1);
     first = cycle + 64;
@@ -1920,6 +1945,71 @@ module lsm_tb;
     print_figures();
   endtask
 
+  // Each lane's load block must decide below ALARM_LEVEL and blocks 1 to 3
+  // above it, and the change of path must alarm. The last decision must
+  // leave the gain state as a reset does, so that the case can run again
+  // after an enable.
+  task automatic check_load_alarm_vectors(int blocks);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [63:0] last = exp_q[lane][blocks - 1];
+      int level = alarm_level[lane];
+      if (blocks != 6) begin
+        error($sformatf("case load_alarm lane %0d: %0d blocks, expected 6", lane, blocks));
+        continue;
+      end
+      for (int b = 0; b < blocks; b++)
+        if (exp_q[lane][b][63] || ($signed(exp_q[lane][b][47:32]) < level) != (b == 0 || b >= 4))
+          error($sformatf("case load_alarm lane %0d block %0d: margin %0d against ALARM_LEVEL %0d", lane, b,
+                          $signed(exp_q[lane][b][47:32]), level));
+      if (last[29:24] != 6'd63 || last[19:16] != 4'd15
+          || $signed(last[47:32]) > $signed(shadow[lane_reg(lane, MARGIN_HIGH)][15:0]))
+        error($sformatf("case load_alarm lane %0d does not end in the reset state of the gain controller", lane));
+    end
+  endtask
+
+  // Case load_alarm on every lane, then again after an enable. In the
+  // second round lane 0 is first disabled in the averager of its load block.
+  task automatic run_load_alarm();
+    int blocks;
+    int count;
+    longint grid;
+    longint seen;
+
+    start(200.0);
+    load_case("load_alarm", STATUS_IDLE, blocks);
+    check_load_alarm_vectors(blocks);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    alarm_irq_lane_valid = 1'b1;
+    alarm_irq_lane = 2;
+    reg_write(REG_LANE_EN, STATUS_IDLE);
+    grid = cycle + 64;
+    for (int lane = 0; lane < LANES; lane++)
+      feed(lane, 0, blocks, grid, RATED_PERIOD, EXPECT);
+    wait_results(blocks * RATED_PERIOD + 8000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the first round");
+
+    reg_write(REG_LANE_EN, 32'h0);
+    wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "lanes disabled between the rounds", seen);
+    for (int lane = 0; lane < LANES; lane++)
+      load_lane("load_alarm", lane, lane, 0, count);
+    reg_write(REG_LANE_EN, STATUS_IDLE);
+    grid = cycle + 300;
+    feed(0, 0, 1, grid, RATED_PERIOD, NONE);
+    for (int lane = 1; lane < LANES; lane++)
+      feed(lane, 0, blocks, grid, RATED_PERIOD, EXPECT);
+    wait_until(slot_close(grid, 0) + 3100);
+    disable_lane(0);
+    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled in the averager of its load block", seen);
+    reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
+    feed(0, 0, blocks, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
+    wait_results((blocks + 2) * RATED_PERIOD + 8000);
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the second round");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 3; n++)
+        check_spectrum(lane, (48 + 151 * n + 37 * lane) % 512);
+    print_figures();
+  endtask
+
   localparam longint WATCHDOG_NS = 4_000_000;
 
   initial begin
@@ -1948,6 +2038,7 @@ module lsm_tb;
       "overrun": run_overrun();
       "mbist": run_mbist();
       "readback": run_readback();
+      "load_alarm": run_load_alarm();
       default: error($sformatf("unknown test %s", test));
     endcase
 

@@ -302,6 +302,15 @@ module lsm_lane_tb;
   logic        expect_decision = 1'b0;
   int          margin_offset = 0;
 
+  // The load block, the first to start the averager after an enable or a
+  // reset, decides without an alarm
+  logic        load_pending = 1'b1;
+  logic        pass_load = 1'b0;
+  logic        expect_alarm = 1'b0;
+  logic        alarm_seen = 1'b0;
+  int          alarm_window = 0;
+  int          alarms_dropped = 0;
+
   always @(negedge clk) begin
     if (checking) begin
       if (dut.fft_start)
@@ -316,10 +325,24 @@ module lsm_lane_tb;
       if (pass_open && !dut.enable_q)
         disabled_in_pass = 1'b1;
 
+      if (!dut.enable_q)
+        load_pending = 1'b1;
+      if (dut.avg_start) begin
+        pass_load = load_pending;
+        load_pending = 1'b0;
+      end
+
       if (res_valid) begin
         pass_open = 1'b0;
         expect_decision = !disabled_in_pass && dut.enable_q && !res_novalid;
         expect_window = 12;
+        expect_alarm = expect_decision && $signed(res_margin) < $signed(cfg_alarm_level);
+        if (expect_alarm && pass_load) begin
+          expect_alarm = 1'b0;
+          alarms_dropped++;
+        end
+        alarm_seen = 1'b0;
+        alarm_window = 12;
         if (expect_decision) begin
           if ($signed(res_margin) < $signed(cfg_margin_low))
             model_atten = (model_atten + cfg_attack_step > 63) ? 6'd63 : model_atten + cfg_attack_step;
@@ -339,6 +362,17 @@ module lsm_lane_tb;
           fail_check("no code_valid after a result that should decide");
       end
 
+      if (st_alarm) begin
+        if (!expect_alarm || alarm_window == 0 || alarm_seen)
+          fail_check($sformatf("alarm without a result below ALARM_LEVEL%s", pass_load ? ", on the load block" : ""));
+        alarm_seen = 1'b1;
+      end
+      if (alarm_window > 0 && !res_valid) begin
+        alarm_window--;
+        if (alarm_window == 0 && expect_alarm && !alarm_seen)
+          fail_check("no alarm after a result below ALARM_LEVEL");
+      end
+
       if (code_valid) begin
         decisions++;
         if (!(expect_decision && expect_window > 0))
@@ -348,6 +382,27 @@ module lsm_lane_tb;
           fail_check($sformatf("codes %0d/%0d, expected %0d/%0d", code_atten, code_step, model_atten, model_step));
         if (cycle - eval_close > longest_latency)
           longest_latency = cycle - eval_close;
+      end
+    end
+  end
+
+  // The averager holds its load setting from one start to the next, and the
+  // lane control takes it as the name of the block whose result the gain
+  // controller has. It must not move from that result to the alarm's status
+  // register, three edges later.
+  logic load_held = 1'b0;
+  int   load_hold = 0;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      if (load_hold > 0) begin
+        if (dut.u_averager.loaded !== load_held)
+          fail_check("averager's load setting moved between a result and its alarm status");
+        load_hold--;
+      end
+      if (dut.gain_res_valid) begin
+        load_held = dut.u_averager.loaded;
+        load_hold = 3;
       end
     end
   end
@@ -826,6 +881,123 @@ module lsm_lane_tb;
     wait_for_idle(100, "end");
     end_scenario("read-back during BIST");
 
+    // Every result from here on lies below ALARM_LEVEL
+    result_margin = 16'h0100;
+
+    begin_scenario();
+    set_enable(1'b1);
+    start_stream(7280);
+    load_then_update("load alarm", 15000);
+    end_scenario("alarm dropped on the load block, raised on the next");
+
+    begin_scenario();
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "before a disable in the load block");
+    reenable_and_close();
+    while (!dut.avg_busy)
+      @(negedge clk);
+    if (!dut.avg_load)
+      fail_check("block after re-enable does not load");
+    wait_cycles(300);
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(200, "disable in the load block");
+    set_enable(1'b1);
+    start_stream(7280);
+    load_then_update("load block aborted", 15000);
+    end_scenario("lane disabled in its load block and enabled again");
+
+    begin_scenario();
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "before a load block with no qualifying bin");
+    result_novalid = 1'b1;
+    count_before = decisions;
+    value = alarms;
+    set_enable(1'b1);
+    start_stream(7280);
+    wait_result(15000, "load block with no qualifying bin");
+    result_novalid = 1'b0;
+    wait_result(9000, "update after a load block with no qualifying bin");
+    wait_cycles(20);
+    if (decisions != count_before + 1 || alarms != value + 1)
+      fail_check($sformatf("%0d decisions and %0d alarms after a load block with no qualifying bin",
+                           decisions - count_before, alarms - value));
+    end_scenario("load block with no qualifying bin, then an alarm");
+
+    begin_scenario();
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "before a discarded load pass");
+    grant_delay = 600;
+    reenable_and_close();
+    while (!eval_req)
+      @(negedge clk);
+    wait_cycles(100);
+    count_before = decisions;
+    set_enable(1'b0);
+    stop_stream();
+    wait_result(3000, "discarded load pass");
+    wait_for_idle(200, "after a discarded load pass");
+    if (decisions != count_before)
+      fail_check("a discarded load pass decided");
+    grant_delay = 1680;
+    set_enable(1'b1);
+    start_stream(7280);
+    load_then_update("after a discarded load pass", 15000);
+    end_scenario("discarded load pass");
+
+    begin_scenario();
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "before an overrun after the load block");
+    count_before = overruns;
+    set_enable(1'b1);
+    start_stream(512 * 9);
+    load_then_update("overrun after the load block", 15000);
+    if (overruns == count_before)
+      fail_check("no block dropped between the load block and the next decision");
+    end_scenario("block dropped by an overrun after the load block");
+
+    begin_scenario();
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "before BIST between enables");
+    run_bist("bist between enables");
+    wait_for_idle(40, "after BIST between enables");
+    set_enable(1'b1);
+    start_stream(7280);
+    load_then_update("after BIST", 15000);
+    end_scenario("BIST between enables");
+
+    // core reset in the FFT of an update block, with the lane left enabled
+    begin_scenario();
+    wait_block_close(1);
+    wait_cycles(1000);
+    if (!dut.fft_busy || dut.avg_load)
+      fail_check("no update block in its FFT before the core reset");
+    checking = 1'b0;
+    stop_stream();
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    model_atten = 6'd63;
+    model_step = 4'd15;
+    load_pending = 1'b1;
+    pass_open = 1'b0;
+    expect_decision = 1'b0;
+    expect_window = 0;
+    alarm_window = 0;
+    wait_cycles(8);
+    checking = 1'b1;
+    start_stream(7280);
+    load_then_update("after a core reset", 15000);
+    set_enable(1'b0);
+    stop_stream();
+    wait_for_idle(8000, "after the core reset");
+    end_scenario("core reset");
+
     if (code_changes > decisions)
       fail_check($sformatf("%0d code changes for %0d decisions", code_changes, decisions));
     if (st_decisions != decisions)
@@ -839,6 +1011,25 @@ module lsm_lane_tb;
     $finish;
   end
 
+  // The next result is the load block's, whose alarm is dropped, and the one
+  // after it raises the alarm
+  task automatic load_then_update(input string label, input int limit);
+    int alarms_before;
+    int dropped_before;
+    alarms_before = alarms;
+    dropped_before = alarms_dropped;
+    wait_result(limit, {label, ": load block"});
+    wait_cycles(20);
+    if (!pass_load || alarms_dropped != dropped_before + 1 || alarms != alarms_before)
+      fail_check($sformatf("%s: load %b, %0d alarms dropped, %0d raised", label, pass_load,
+                           alarms_dropped - dropped_before, alarms - alarms_before));
+    wait_result(limit, {label, ": next block"});
+    wait_cycles(20);
+    if (pass_load || alarms != alarms_before + 1)
+      fail_check($sformatf("%s: load %b, %0d alarms after the next block", label, pass_load,
+                           alarms - alarms_before));
+  endtask
+
   // re-enable and wait for the next block
   task automatic reenable_and_close();
     set_enable(1'b1);
@@ -849,7 +1040,7 @@ module lsm_lane_tb;
 
   // watchdog
   initial begin
-    #(7.692 * 400000);
+    #(7.692 * 600000);
     $error("watchdog");
     $finish;
   end
