@@ -1988,7 +1988,8 @@ module lsm_tb;
     wait_results(blocks * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the first round");
 
-    reg_write(REG_LANE_EN, 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      disable_lane(lane);
     wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "lanes disabled between the rounds", seen);
     for (int lane = 0; lane < LANES; lane++)
       load_lane("load_alarm", lane, lane, 0, count);
