@@ -891,6 +891,14 @@ module lsm_tb;
     word = {sxx, high, low};
   endtask
 
+  // count bins of every lane in the mask, spread by a step and a lane offset
+  task automatic check_spectra(int mask, int count, int first, int step, int lane_step);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane])
+        for (int n = 0; n < count; n++)
+          check_spectrum(lane, (first + step * n + lane_step * lane) % 512);
+  endtask
+
   task automatic check_spectrum(int lane, int bin);
     logic [95:0] word;
     longint done;
@@ -970,6 +978,16 @@ module lsm_tb;
     chain_close[lane] = -1;
   endtask
 
+  // Every lane on one grid, so that all blocks of the case close together
+  task automatic feed_every_lane(int blocks, int period);
+    longint first;
+    reg_write(REG_LANE_EN, STATUS_IDLE);
+    first = cycle + 64;
+    for (int lane = 0; lane < LANES; lane++)
+      feed(lane, 0, blocks, first, period, EXPECT);
+    wait_results(blocks * period + 8000);
+  endtask
+
   // Every margin but a saturated one is then below ALARM_LEVEL, so only the
   // load rule keeps a decision from raising the alarm
   task automatic alarm_on_every_decision(int mask);
@@ -1018,9 +1036,7 @@ module lsm_tb;
     reg_expect(REG_STATUS, 32'h0, 32'hF00 | STATUS_IDLE, "every lane running");
     wait_results(blocks * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the workload");
-    for (int lane = 0; lane < LANES; lane++)
-      for (int n = 0; n < 3; n++)
-        check_spectrum(lane, (37 + 160 * n + 53 * lane) % 512);
+    check_spectra(STATUS_IDLE, 3, 37, 160, 53);
     print_figures();
   endtask
 
@@ -1914,11 +1930,7 @@ module lsm_tb;
     start(200.0);
     load_case("bench_corners", STATUS_IDLE, corner_blocks);
     reg_write(REG_IRQ_ENABLE, 32'h2);
-    reg_write(REG_LANE_EN, STATUS_IDLE);
-    first = cycle + 64;
-    for (int lane = 0; lane < LANES; lane++)
-      feed(lane, 0, corner_blocks, first, PERIOD, EXPECT);
-    wait_results(corner_blocks * PERIOD + 8000);
+    feed_every_lane(corner_blocks, PERIOD);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the corner blocks");
     for (int lane = 0; lane < LANES; lane++)
       for (int n = 0; n < 12; n++)
@@ -1981,11 +1993,7 @@ module lsm_tb;
     reg_write(REG_IRQ_ENABLE, 32'h4);
     alarm_irq_lane_valid = 1'b1;
     alarm_irq_lane = 2;
-    reg_write(REG_LANE_EN, STATUS_IDLE);
-    grid = cycle + 64;
-    for (int lane = 0; lane < LANES; lane++)
-      feed(lane, 0, blocks, grid, RATED_PERIOD, EXPECT);
-    wait_results(blocks * RATED_PERIOD + 8000);
+    feed_every_lane(blocks, RATED_PERIOD);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the first round");
 
     for (int lane = 0; lane < LANES; lane++)
@@ -2005,9 +2013,7 @@ module lsm_tb;
     feed(0, 0, blocks, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
     wait_results((blocks + 2) * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the second round");
-    for (int lane = 0; lane < LANES; lane++)
-      for (int n = 0; n < 3; n++)
-        check_spectrum(lane, (48 + 151 * n + 37 * lane) % 512);
+    check_spectra(STATUS_IDLE, 3, 48, 151, 37);
     print_figures();
   endtask
 

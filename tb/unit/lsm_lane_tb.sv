@@ -772,12 +772,7 @@ module lsm_lane_tb;
 
     // disable in mid-average
     begin_scenario();
-    reenable_and_close();
-    while (!dut.avg_busy)
-      @(negedge clk);
-    if (!dut.avg_load)
-      fail_check("block after re-enable does not load");
-    wait_cycles(300);
+    reenable_to_averager();
     count_before = grants;
     set_enable(1'b0);
     stop_stream();
@@ -791,11 +786,7 @@ module lsm_lane_tb;
 
     // disable with the request pending: pass served, result discarded
     begin_scenario();
-    grant_delay = 600;
-    reenable_and_close();
-    while (!eval_req)
-      @(negedge clk);
-    wait_cycles(100);
+    reenable_to_request();
     count_before = decisions;
     value = grants;
     set_enable(1'b0);
@@ -894,12 +885,7 @@ module lsm_lane_tb;
     set_enable(1'b0);
     stop_stream();
     wait_for_idle(8000, "before a disable in the load block");
-    reenable_and_close();
-    while (!dut.avg_busy)
-      @(negedge clk);
-    if (!dut.avg_load)
-      fail_check("block after re-enable does not load");
-    wait_cycles(300);
+    reenable_to_averager();
     set_enable(1'b0);
     stop_stream();
     wait_for_idle(200, "disable in the load block");
@@ -930,11 +916,7 @@ module lsm_lane_tb;
     set_enable(1'b0);
     stop_stream();
     wait_for_idle(8000, "before a discarded load pass");
-    grant_delay = 600;
-    reenable_and_close();
-    while (!eval_req)
-      @(negedge clk);
-    wait_cycles(100);
+    reenable_to_request();
     count_before = decisions;
     set_enable(1'b0);
     stop_stream();
@@ -1028,6 +1010,25 @@ module lsm_lane_tb;
     if (pass_load || alarms != alarms_before + 1)
       fail_check($sformatf("%s: load %b, %0d alarms after the next block", label, pass_load,
                            alarms - alarms_before));
+  endtask
+
+  // re-enable and run 300 cycles into the averager of the block that loads
+  task automatic reenable_to_averager();
+    reenable_and_close();
+    while (!dut.avg_busy)
+      @(negedge clk);
+    if (!dut.avg_load)
+      fail_check("block after re-enable does not load");
+    wait_cycles(300);
+  endtask
+
+  // re-enable with a short grant delay and run 100 cycles into the request
+  task automatic reenable_to_request();
+    grant_delay = 600;
+    reenable_and_close();
+    while (!eval_req)
+      @(negedge clk);
+    wait_cycles(100);
   endtask
 
   // re-enable and wait for the next block
