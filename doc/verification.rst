@@ -37,7 +37,10 @@ Each fed block is either expected to produce the next line of its lane's
   (6,024 cycles with four lanes, inside the 7,000 that the requirements allow),
 - soon after, ``MARGIN``, ``GAIN`` (with the gain code NOM_GAIN minus the new
   attenuation, floored at 0), ``DECISIONS`` and the lane's alarm bit in
-  ``IRQ_STATUS``, which is then cleared,
+  ``IRQ_STATUS``, which is then cleared. The alarm bit must be set exactly
+  when the margin is below ``ALARM_LEVEL`` and the block is not the load
+  block, and where a run routes one lane's alarm to ``irq``, ``irq`` must
+  follow the bit,
 - for a line with no qualifying bin, no ``code_valid`` and, 6,400 cycles after
   the close, ``MARGIN[31]`` set with ``MARGIN[24:0]`` unchanged,
 - codes that change without ``code_valid``, a ``code_valid`` that no block
@@ -56,6 +59,16 @@ bench predicts the order only while it knows every pass since the last
 decision. A block that is dropped, aborted or has no qualifying bin, and any
 read-back, leaves the order open until that work is surely over, and the next
 decision sets it again.
+
+The load block is the first block to reach the averager after an enable or
+a reset, and from release 2.3 on its decision raises no alarm. The bench
+marks the first block with an expected line that closes after a write that
+sets the lane's bit of ``LANE_EN``. A reset clears ``LANE_EN``, so every run
+enables its lanes by such a write, and a write held off during BIST counts
+as well. A dropped, aborted or ignored block never takes the mark, since it
+either never reaches the averager or is discarded by a disable, and the next
+enable marks again. A load block with no qualifying bin takes the mark, so
+the decision after it alarms as usual.
 
 Runs that decide blocks print ``FIGURE lane_msps`` (512 samples over the
 longest close-to-close interval of two decided blocks in a row, the lowest over
@@ -127,8 +140,10 @@ Runs
        Lane 0 is then disabled in its averager and re-enabled for a load and an
        update with every bin read back (grid E), and takes lane 3's stream and
        registers, whose gain codes reach the last entry of the gain table
-       (grid F).
-     - review 2, 12, 14
+       (grid F). Lane 0's margins lie below ``ALARM_LEVEL``, so its load
+       after each enable and after BIST must stay quiet and its updates must
+       alarm.
+     - review 2, 12, 14, release 2.3 alarm rule
    * - ``regs``
      - Every register's reset value and access type, unmapped addresses, W1S
        and W1C (with BIST as the source), ERROR for ``ahb_hsize`` other than 2
@@ -145,13 +160,17 @@ Runs
        old or the new value. Core resets of 300 ns and 100 ns in mid-FFT, each
        with ERROR for the transfer in progress and a read in the first cycle
        after. The next block must decide as from reset. A core reset swept in
-       7.3 ns steps over a write.
-     - resets, review 14, 15
+       7.3 ns steps over a write. ``ALARM_LEVEL`` is at 0x7FFF after each
+       restart, so the load block after the core reset must stay quiet and
+       the second block beside the fabric resets must alarm.
+     - resets, review 14, 15, release 2.3 alarm rule
    * - ``overrun``
      - Workload lane 2's stream on lane 0. Three blocks at one sample every 8
        cycles, so the second is dropped and flagged on ``irq``, then two at the
-       rated rate with no further overrun.
-     - lane schedule
+       rated rate with no further overrun. ``ALARM_LEVEL`` is at 0x7FFF, so
+       the load block must stay quiet and the first block after the dropped
+       one must alarm.
+     - lane schedule, release 2.3 alarm rule
    * - ``mbist``
      - A start refused with a lane enabled (``STATUS[10]``), then an accepted
        start with a read-back and a second start during it. No lane may
@@ -159,8 +178,9 @@ Runs
        the same march. BIST must take 10,200 to 10,340 cycles from the start
        write to ``irq``, pass, and release the read-back. Every lane then
        decides the workload's first block as from reset, so BIST must have
-       handed every memory back.
-     - memory BIST
+       handed every memory back. With ``ALARM_LEVEL`` at 0x7FFF none of
+       these load blocks may alarm.
+     - memory BIST, release 2.3 alarm rule
    * - ``readback``
      - Two workload blocks on every lane. After the first block, lane 0
        (served first) asks for a read-back as soon as it has decided. Its beat
@@ -173,12 +193,23 @@ Runs
        bin of every lane, and zeros at once for lane indices at or above
        ``LANES``.
      - spectrum read-back, coverage exclusion of ``rb_free``
+   * - ``load_alarm``
+     - Case ``load_alarm`` on all four lanes at the rated rate, six blocks
+       each. Each load block decides below the lane's ``ALARM_LEVEL`` and
+       must stay quiet, blocks 1 to 3 decide above it, and blocks 4 and 5,
+       after the change of echo path, must alarm. Lane 2's alarm drives
+       ``irq``. The last decision leaves every gain controller as a reset
+       does, so the lanes are disabled, enabled again and run the case a
+       second time. Lane 0 is first disabled in the averager of its load
+       block and enabled again, and its next block loads. Three read-back
+       bins a lane.
+     - release 2.3 alarm rule
 
 Vectors
 -------
 
-Cases ``workload``, ``margin``, ``gain``, ``floor``, ``sxy_fraction`` and
-``sxy_decision`` come from the model's vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
+Cases ``workload``, ``margin``, ``gain``, ``floor``, ``sxy_fraction``,
+``sxy_decision`` and ``load_alarm`` come from the model's vector generator. The runs ``enable``, ``overrun`` and ``readback`` need
 expectations for streams that are interrupted or cut short, so
 ``tests/cases/gen_bench_cases.py`` builds the cases ``bench_enable``,
 ``bench_overrun`` and ``bench_readback`` from the workload streams with the
@@ -458,6 +489,97 @@ Block 12 fails only with the shifter that wraps:
    block 12 bin 1: sxx 00000001 sxy 90e7f8e78ef85f1a, expected 00000001 90e7d0e78ef9bf1a
    block 12: FAIL, 201 words differ
 
+Alarm of the load block
+-----------------------
+
+Release 2.3 drops the margin alarm of the load block's decision, and the
+next decision alarms as before (interface, section Lane enable). The model
+knows the rule (``lane_alarm``), and its self-test
+``load_block_raises_no_alarm`` checks a load block below ``ALARM_LEVEL``
+without an alarm, the update after it with one, and a load block with no
+qualifying bin followed by an alarm. It fails with ``--break load_alarm``,
+which takes the rule out. The generated cases change only in the alarm notes
+of their ``info.txt``, because ``.exp`` lines carry no alarm. The bench
+derives the alarm from the margin and its own mark of the load block
+(section How the bench works), so every decision of every run checks the
+rule.
+
+The interface lists where the rule meets other requests. Each case has a
+test in the top-level bench, in the lane unit bench (``tb/unit/lsm_lane_tb.sv``,
+whose evaluator is modelled, so it sets every margin and can answer with no
+qualifying bin), or in both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Top-level run
+     - Lane unit bench scenario
+   * - load block, then an update below ``ALARM_LEVEL``
+     - every run, ``load_alarm`` on four lanes
+     - alarm dropped on the load block, raised on the next
+   * - lane disabled during its load block and enabled again
+     - ``load_alarm``, lane 0 in its second round
+     - lane disabled in its load block and enabled again
+   * - load block with no qualifying bin
+     - none
+     - load block with no qualifying bin, then an alarm
+   * - load block whose pass is discarded
+     - none
+     - discarded load pass
+   * - block dropped by an overrun after the load block
+     - ``overrun``
+     - block dropped by an overrun after the load block
+   * - BIST between two enables
+     - ``enable`` (lane 0, grids C and D), ``mbist``
+     - BIST between enables
+   * - core reset
+     - ``resets``
+     - core reset in the FFT of an update block
+
+The lane unit bench models the rule apart from the design. A pass takes the
+load when it is the first to start the averager since the lane's enable was
+low or the lane was reset, and the bench then expects ``st_alarm`` within
+12 cycles of a deciding result below ``ALARM_LEVEL``, and never otherwise.
+Each new scenario ends with a load block and an update, both below
+``ALARM_LEVEL``, and counts one dropped alarm and one raised. The bench also
+asserts the design's own argument: the averager's ``loaded`` output, which
+the lane control takes as the name of the block whose result the gain
+controller has, must not move from the cycle in which the result reaches the
+gain controller to the edge that writes the alarm's status register, three
+edges later. The bench now has 19 scenarios and takes about 11 s in the
+four-state simulator (``make unit-test``).
+
+Each new check was seen to fail once, on copies in the build folder that
+were not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - First error
+   * - model with ``--break load_alarm``
+     - ``FAIL load_block_raises_no_alarm``
+   * - lane unit bench on the lane of release 2.2 (``load_q`` in place of
+       ``loaded``), six scenarios fail
+     - ``alarm without a result below ALARM_LEVEL, on the load block``
+   * - averager copy whose ``loaded`` follows the live ``load`` input
+     - ``averager's load setting moved between a result and its alarm status``
+       (scenario disable after a result), then the alarm errors
+   * - register file copy whose ``irq`` is high whenever an event is enabled,
+       run ``load_alarm``
+     - ``lane 2: alarm 0 and enabled, irq 1``
+   * - the RTL of release 2.2, every run
+     - ``lane 0: IRQ_STATUS 00000001 after a margin of -5200 with
+       ALARM_LEVEL -2902 on the load block`` (run ``load_alarm``, 8 errors)
+
+On the RTL of release 2.2 every run but ``idle`` fails, each on a load block
+or on the ``ID`` of 0x4C534D02, and on the present RTL every run passes.
+``runs/load-alarm.rst`` records the commands, the failing lines and the
+run-by-run comparison.
+
 Results
 -------
 
@@ -479,6 +601,14 @@ sign-off's bench, coverage and mutants groups at four threads on a shared
 machine) every run passes with the same figures. The check took 98 s with
 its build, the eleven runs 10.7 s, and the longest run, ``margin``, 2.3 s of
 the 40 s allowed.
+
+With the alarm rule of release 2.3 (run ``signoff-fn-r23``, commit 073226c,
+the same three groups at four threads) the eleven runs give the same
+figures, and the new run ``load_alarm`` passes as in the last row. The check
+took 102 s with its build, the twelve runs 12.2 s, and the longest run,
+``enable``, 2.7 s of the 40 s allowed. After the bench's shared steps were
+gathered into tasks, sign-off's bench group alone passed again in 37 s with
+its build.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +674,11 @@ the 40 s allowed.
      - 2,035 us
      - 9.1432
      - 5,837
+   * - ``load_alarm``
+     - pass
+     - 884 us
+     - 9.1432
+     - 5,837
 
 The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
 samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,
@@ -585,6 +720,23 @@ nothing to test. They act again in a two-lane build.
 
 The evaluator's alignment cap (delta above 63) is reached only by the
 evaluator's unit vectors, not at the top level.
+
+No top-level run has a load block without a qualifying bin or a load block
+whose pass is discarded. The lane unit bench covers both (section Alarm of
+the load block). The ``enable`` run keeps lane 1's ``ALARM_LEVEL`` from its
+case, where every margin of lane 1 lies above it, because the capture fault
+below shows when one more register write moves the run.
+
+A disable can let a lane's clock gate close in the cycle after a valid
+sample. The capture's input register then keeps that sample while the gate
+is shut, and the next enable writes it as the first sample of the new block,
+which closes one sample early. A copy of the ``enable`` run with one more
+register write before grid A meets it in grid B, where lane 0 is disabled in
+capture, and lane 0's block C0 then decides -5333 instead of -5119 (bin 229,
+``ERROR lane 0: MARGIN 00e5eb2b after decision 4``). The committed run passes
+only because its disable falls on another cycle. The fault sits in the
+capture of releases 2.2 and 2.3, is reported and not fixed, and no run
+checks the first sample after an enable in every phase.
 
 The reference model stops where the RTL does not: an S_xx of 0 updated with
 P = 1 at an averaging shift of 2 or more rounds to a mantissa of 0, which the
@@ -654,6 +806,11 @@ Run ``signoff-fn`` (commit c2da852, with the ID register of release 2.2)
 gives the same 99.61% of lines (2046 of 2054) and 99.46% of branches (1096
 of 1102), with the same six points uncovered. Sign-off gives no toggle
 figure.
+
+Run ``signoff-fn-r23`` (commit 073226c, release 2.3 with run ``load_alarm``)
+gives 99.61% of lines (2046 of 2054) and 99.46% of branches (1096 of 1102)
+again, against the bar of 90%, with the same six points uncovered. The new
+line of the lane control is not among them.
 
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
@@ -739,6 +896,18 @@ none in the ID logic. It catches the same 29 of 30 (96.7%) and 16 of 20 in
 control logic (80%), proves mutants 3, 18 and 95 equivalent again, and the
 same five survive (25, 93, 100, 107 and 110). The ID value is checked by the
 ``regs`` run.
+
+The RTL of release 2.3 adds the averager's ``loaded`` output and one term in
+the lane control, which moves the lane control's later lines down by one.
+The draw of run ``signoff-fn-r23`` (commit 073226c, 634 s at four threads)
+is the same 30 mutants, mutant 100 now on line 298 of ``lsm_lane_ctrl``, and
+none sits on the new lines. It catches the same 29 of 30 (96.7%, the bar is
+85%) and 16 of 20 in control logic (80%, the bar is 70%), proves mutants 3,
+18 and 95 equivalent again, and the same five survive (25, 93, 100, 107 and
+110). Mutant 14 is now first caught by the ``load_alarm`` run, whose lane 3
+also averages with stored S_xx words. The new term is still judged by every
+decision, since the RTL of release 2.2, which lacks it, fails every run that
+decides (section Alarm of the load block).
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
