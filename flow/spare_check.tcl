@@ -18,7 +18,7 @@ if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
         dict set used_cells $name $cell
     }
     close $channel
-    puts "used spares: [dict size $used_pins] listed in [file tail $::env(SPARE_USED)]"
+    puts "used list: [dict size $used_pins] cells in [file tail $::env(SPARE_USED)]"
 }
 
 # A listed spare's cell and every signal pin as the list gives them
@@ -142,6 +142,21 @@ foreach inst [$block getInsts] {
     if {$apart > 20.0} { fail [format "spare_revision%s is %.1f um from its bit" $bit $apart] }
 }
 if {$revision_bits != 4} { fail "$revision_bits metal revision tie cells, not 4" }
+
+# Pins of base cells that the fix moved
+set moved_pins 0
+dict for {name pins} $used_pins {
+    if {[string match spare_* $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fail "$name of the used list is missing"; continue }
+    dict for {pin listed} $pins {
+        set term [$inst findITerm $pin]
+        set net [expr {$term eq "NULL" || [$term getNet] eq "NULL" ? "-" : [[$term getNet] getName]}]
+        if {$net ne $listed} { fail "$name/$pin is on $net, listed on $listed" }
+        incr moved_pins
+    }
+}
+if {[dict size $used_pins]} { puts "moved pins: $moved_pins of base cells as listed" }
 puts "revision: $revision_bits bits, each with a tie-high cell beside it, [llength [lsearch -all [dict keys $used_pins] spare_revision*]] set by the fix"
 
 # Grid places

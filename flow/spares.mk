@@ -4,6 +4,8 @@ SPARE_DIR  = $(BUILD_DIR)/spares
 BAD_SPARE  = $(BUILD_DIR)/bad_spares
 # The committed list of the spares that the release's metal fix uses
 SPARE_USED = $(INTEGRATION_DIR)/lsm_spares_used.tsv
+# Release 2.3 is placed as its base
+SPARE_PLACED = $(BASE_SRC)/build/lsm/place/lsm_placed.odb
 
 .PHONY: spare-check spare-list spare-bad-inputs
 
@@ -17,9 +19,9 @@ spare-list: spare-check
 	cp $(FIX_DIR)/lsm_spares_used.tsv $(SPARE_USED)
 
 # Each check below must fail: the placed layout and the final one, each without the first spare group of lane 1
-spare-bad-inputs: $(FINAL_DB)
+spare-bad-inputs: $(FINAL_DB) $(BASE_STAMP)
 	mkdir -p $(BAD_SPARE)
-	SPARE_SOURCE=$(PLACED) SPARE_DROP_REGION=lane1 SPARE_BAD_DB=$(BAD_SPARE)/placed.odb SPARE_BAD_DEF=$(BAD_SPARE)/placed.def \
+	SPARE_SOURCE=$(SPARE_PLACED) SPARE_DROP_REGION=lane1 SPARE_BAD_DB=$(BAD_SPARE)/placed.odb SPARE_BAD_DEF=$(BAD_SPARE)/placed.def \
 	    $(PNR_RUN) flow/spare_drop.tcl > $(BAD_SPARE)/drop_placed.log 2>&1
 	! CHECK_DEF=$(BAD_SPARE)/placed.def $(PNR_RUN) flow/check_floorplan.tcl > $(BAD_SPARE)/check_floorplan.log 2>&1
 	grep -e 'bad input' $(BAD_SPARE)/drop_placed.log

@@ -14,11 +14,13 @@ synth = "$build/synth/lsm_synth.v"
 def = "$build/final/lsm_final.def"
 gds = "$build/final/lsm_final.gds"
 
-# Release 2.3 is a metal-only fix of release 2.2, whose layout make rebuilds from its design commit.
+# Release 2.3 is a metal-only fix of release 2.2, whose layout make rebuilds from its design commit. The
+# check holds what the table names, so layers lists the masks that the fix leaves as they are: every one
+# above Metal3. The fix changes Metal1, Via1, Metal2, Via2 and Metal3.
 [frozen]
 start = "build/base/src/build/lsm/final/lsm_final.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the fix connects spare cells and a revision tie cell and routes only the changed nets on Metal1 to Metal3"
 
 [[mode]]
