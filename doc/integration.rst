@@ -247,14 +247,15 @@ GDS (``lsm_final.gds``)     sha256 d02436e10bd6a02cd9bc0a96a9c9ee8f3d532859ce3a9
 ``ID``                      0x4C534D02 (interface version 2, metal revision 0)
 ==========================  =============================================================
 
-The fix's flow rebuilds this layout from the commit with ``make final`` (or
-``make signoff``), which gives the same GDS byte for byte since the GDS is
-written without timestamps, and checks the digest before it starts. Once the RTL has moved on, the fix does not take the
-new RTL's netlist. It works on the database of the base, as an ECO script of
-its own with the RTL and testbench change as a patch in ``eco/`` applied to a
-copy, as the project's rules for ECOs require, and its sign-off has a
-``[frozen]`` table whose start is the base's final layout and which keeps
-``base_layers``.
+``make final`` rebuilds this layout from the commit's design files, which it
+takes from the repository's history (``git archive``) into ``build/base/``,
+with the flow of their time and their own synthesis. The GDS comes out byte
+for byte the same, since it is written without timestamps, and the build stops
+if its digest differs from the one above. That takes about seven minutes at
+four threads. The fix then works on the base's routed database, never on a
+layout of the new RTL, and its sign-off has a ``[frozen]`` table whose start
+is the base's final DEF and which keeps ``base_layers``, ``pins`` and
+``outline``.
 
 The spare cells are listed in two generated files, ``make spare-list``
 writes them from the final layout (``flow/spare_list.tcl``):
@@ -267,10 +268,11 @@ writes them from the final layout (``flow/spare_list.tcl``):
 
 A fix proceeds as follows:
 
-1. Write the change in the RTL and the testbench and pass the bench, as a
-   patch in ``eco/``. Set the metal revision to the count of metal fixes on
-   this layout in ``lsm_revision``.
-2. Synthesize the patched RTL and find the changed registers' fan-in cones.
+1. Write the change in the RTL and the testbench and pass the bench. Set the
+   metal revision to the count of metal fixes on this layout in
+   ``lsm_revision``.
+2. Synthesize the changed RTL. Its netlist is what sign-off proves the fixed
+   layout against.
 3. Map each new gate and register onto spare cells of the groups nearest the
    logic that it joins, following the rules of the specification (section
    Spare cells): clock leaf of the same gate, reset of the same region and
@@ -278,10 +280,66 @@ A fix proceeds as follows:
 4. Move each changed revision bit's loads from its tie-low cell to the
    tie-high cell beside it (``spare_revision0`` to ``spare_revision3``, bits
    4 to 7 of ``ID``).
-5. Route the changed nets incrementally on the base database, refill metal,
+5. Route the changed nets on the base database with every other wire held,
    and run sign-off with the ``[frozen]`` table, which fails on any change of
    the base layers.
 
-The spare checks of this project judge the base layout. They take no list of
-used spares yet, so the first fix must add one before they can judge its
-layout.
+The spare check takes the list of the spares that a fix uses
+(``integration/lsm_spares_used.tsv``, each used pin with its net) and judges
+the fixed layout: listed spares as listed, every other spare still tied and
+open as in the base.
+
+Fix of release 2.3
+^^^^^^^^^^^^^^^^^^
+
+Release 2.3 makes the decision of a lane's load block raise no margin alarm
+(interface, section Lane enable). The gain controller's alarm register takes
+``take & below_alarm & !load``, where ``load`` is the averager's register
+``load_q``, the load setting of the block in flight. No register is added,
+so no clock leaf, reset or scan chain changes, and the hold of every clock
+leaf's sinks stays as in the base. The capture of the four alarm registers
+changes, so the test program's capture patterns are generated again from the
+fixed netlist; those of release 2.2 fail on good 2.3 parts.
+
+In each lane one spare multiplexer gives X = S ? 0 : A0, with A1 left on its
+group's tie-low and S on the lane's ``load_q``. It joins the alarm register's
+D pin, or, where that net runs on Metal4 in the base, one input of the AND
+gate that drives D. The placer put the four alarm registers near the
+interrupt logic, at x = 3,087 to 3,516 um, while each ``load_q`` stands in
+its lane's averager, up to 1.9 mm away, so the load setting reaches the
+multiplexer through spare buffers at most 600 um apart. Bit 0 of the metal
+revision moves to ``spare_revision0``, so ``ID`` reads 0x4C534D12.
+
+=====  ======================  ==============================  ===================  ===============================
+Lane   Alarm register (um)     Multiplexer (um)                Joins                Buffers on ``load_q`` (from um)
+=====  ======================  ==============================  ===================  ===============================
+0      3,086.6, 697.4          ``spare_g052_mux1`` 3,037.4,    AND input ``take``   g024, g028, g034, g045
+                                814.6                                               (1,414.8, 444.1)
+1      3,109.2, 716.3          ``spare_g059_mux1`` 3,232.3,    AND input            g051 (2,717.8, 519.8)
+                                822.1                          ``below_alarm``
+2      3,516.2, 705.0          ``spare_g065_mux0`` 3,423.4,    AND input            none (3,721.2, 478.2)
+                                648.3                          ``below_alarm``
+3      3,481.2, 500.9          ``spare_g064_mux0`` 3,424.8,    alarm register D     g146, g143, g081
+                                470.6                                               (5,118.0, 398.8)
+=====  ======================  ==============================  ===================  ===============================
+
+The fix's script (``flow/fix.tcl``) finds each cell by query. A multiplexer
+is the free one nearest the pin it joins, and each buffer the free one within
+600 um of the last driver that gets nearest the multiplexer. A spare is taken
+only where its pins leave room for a via beside the base's wires. Where the
+route still cannot close at a spare, that spare gives way and the fix runs
+again (``spare_g127_buf0`` in the lane 0 chain did). The changed nets are the
+joined nets, the load settings, the new nets and the tie nets of the used
+groups, and none of them ran above Metal3 in the base. They are routed on
+Metal1 to Metal3 while every other net is held as fixed wiring, and their
+routes are spliced into the base's DEF (``flow/fix_splice.py``). The router's
+antenna cure is off, since it could add cells, and the final layout's
+antenna check finds no violation. Sign-off's ``[frozen]`` table allows
+changes on Metal1, Via1, Metal2, Via2 and Metal3 only and holds every other
+layer, cells and filler cells included.
+
+The script writes the list of used spares and of the base cells' pins that
+it moved, with their nets, as it makes the connections
+(``integration/lsm_spares_used.tsv``), and the spare check holds the fixed
+layout to it.
+

@@ -170,7 +170,11 @@ read-back). Host software that finds interface version 1 cannot tell release
 2.1 from earlier ones by ``ID`` and must know the release by other means.
 Each metal revision bit is driven by a tie cell of its own, so a metal-only
 fix sets it by moving the bit's net to a tie-high cell (integration notes,
-section Metal-only fixes). The metal revision has no storage and no reset, so
+section Metal-only fixes). A metal fix can change when an event is raised
+while every register keeps its fields, as release 2.3 does, so software keys
+behaviour to the pair of interface version and metal revision in the table
+above. A later layout made from new base layers that keeps such a change
+takes the next interface version. The metal revision has no storage and no reset, so
 every read of ``ID`` that gets OKAY returns the same value. A read during a
 core reset gets ERROR and 0, as for every register.
 
@@ -242,7 +246,14 @@ the reference at full weight, and the least distance to minus one over all
 bins is then biased low, so a stable lane would raise its alarm at each
 enable. The next decision, the first on averaged spectra, raises the alarm as
 before. Release 2.3 brings this rule; releases up to 2.2 raise the alarm on
-the load block's decision too.
+the load block's decision too. On those releases software can read
+``DECISIONS`` when it sets a lane's enable and treat an alarm whose decision
+is the first one after that as the load block's.
+
+The rule covers the load block only. With ``AVG_SHIFT`` at 0 every update
+replaces the averages (S = P), so every decision rests on one block and can
+raise the alarm from the second decision on. Averaging over 2^3 blocks or
+more is assumed for a meaningful alarm.
 Clearing an enable aborts the block in capture, in the FFT and in the
 averager. If the lane has already asked for the evaluator, the pass still
 runs to its end and its result is discarded, so the codes do not change. The
@@ -310,6 +321,11 @@ and enabled again                       next enable loads again, and its decisio
 load block with no qualifying bin       no decision and no alarm; the next block updates the
                                         averages, and its decision can raise the alarm
 load block whose pass is discarded      no decision; the next enable starts with a load block
+lane disabled and enabled again before  the result is still discarded, since the lane returns to
+its discarded pass returns              idle first; the next block loads
+lane disabled after the result reached  the decision completes, so codes, ``DECISIONS`` and the
+the gain controller                     alarm all take it; disabled in the result's own cycle, the
+                                        result is discarded and none of them changes
 block dropped by an overrun after the   the dropped block is never averaged; the next block
 load block                              that completes updates the averages and can raise the alarm
 BIST between two enables                the enable after BIST starts with a load block, whose

@@ -41,9 +41,17 @@ gains an interface version and a metal revision driven by four tie cells,
 at commit e425ed1, which is the RTL freeze of release 2.2. The layout gains
 spare cells (section Spare cells).
 
+Release 2.3 is the first metal-only fix of release 2.2. The decision of a
+lane's load block raised the margin alarm at each enable, because that
+block's margin rests on one block's spectra (interface, Lane enable). The
+gain controller now drops that alarm, and bit 0 of the metal revision is
+set, at commit 79638c4, which is the RTL freeze of release 2.3. The base's
+cells, places and upper metal layers stay as they are (section Rules for a
+fix).
+
 The outline of release 2.0 is frozen at 6,445.44 x 1,288.98 um (8,308,043 um2
 of die, section Floorplan), and the die area goal is set to it. Releases 2.1
-and 2.2 keep it.
+to 2.3 keep it.
 
 The ports and registers are in the Kitchenet-LSM interface document. This document fixes the
 number formats, the schedule and the unit boundaries, exactly enough for the
@@ -599,10 +607,13 @@ status outputs are registered inside the lane, since they cross up to 3 mm.
      output port_active);
 
 The gain controller raises no alarm for a result while its ``res_load`` input
-is 1. That input is the averager's ``loaded`` output, the load setting that
-the averager took at the start of its last pass and keeps until its next
-start, so it still names the block whose result reaches the gain controller.
-The next pass cannot start sooner than an FFT later. Release 2.3 brings
+is 1. That input is the averager's ``loaded`` output, its register ``load_q``,
+which takes the lane's load setting at the start of each pass and keeps it
+until the next start. Abort, disable and the lane's own load setting leave it
+alone in between, so it still names the block whose result reaches the gain
+controller. The result arrives within 2,250 cycles of the averager's done,
+and the next pass cannot start before a new block has gone through the FFT,
+at least 5 x 512 = 2,560 cycles. Release 2.3 brings
 this rule as a metal-only fix of release 2.2, and the interface's section
 Lane enable gives its reason.
 
@@ -882,8 +893,8 @@ Rules for a fix
 ~~~~~~~~~~~~~~~
 
 A metal-only fix adds, removes, moves, resizes or swaps no cell. Only spare
-cells, the tie cells and the nets between cells take new connections, and
-fill is redone on the metal layers only. Sign-off of a fix freezes the base
+cells, the tie cells and the nets between cells take new connections. The
+layout has filler cells and no metal fill, so a fix redoes no fill. Sign-off of a fix freezes the base
 layers against this release's final layout (its ``[frozen]`` table keeps
 ``base_layers``). Spare pins are on Metal1, so a fix changes Metal1 and Via1
 at least.
@@ -926,16 +937,18 @@ base layers.
 
 Revision. Each fix sets the metal revision to the count of metal fixes made on
 this layout, in binary, and connects every revision bit to the tie cell that
-its new value needs. The fix's RTL patch sets the same bits in
-``lsm_revision``, so that the patched RTL, the model and the fixed netlist
-agree on ``ID``. A metal fix never changes what a register means, so the
-interface version stays.
+its new value needs. The fix's RTL change sets the same bits in
+``lsm_revision``, so that the changed RTL, the model and the fixed netlist
+agree on ``ID``. A metal fix keeps every register's fields, so the interface
+version stays, although it may change when an event is raised (interface,
+section Common registers).
 
 Checks. The floorplan check fails if a grid place has no group, a group is
 incomplete or not fixed, an input is off its group's ties or an output drives
 a net, or a logic cell is more than 220 um from every group. The scan check
 fails if a spare is on a chain or has a scan pin off its ties, and if any
 flip-flop is left plain. The spare check on the final layout adds the flags
-that hold each spare and the revision's cells. These checks judge this
-release's layout. They take no list of used spares yet, so a fix's flow must
-add one before they can judge a fixed layout.
+that hold each spare and the revision's cells. On a fixed layout the spare
+check takes the fix's list of used spares and moved pins, which the fix
+writes as it makes its connections. Each listed pin must be on its listed net,
+and every other spare must still be tied and open.
