@@ -611,3 +611,131 @@ arithmetic hold. Its findings:
      - low
      - The floorplan check holds every region to 75% with the spares placed.
      - floorplan check
+
+Review of the metal fix of release 2.3
+--------------------------------------
+
+The fix of release 2.3 was reviewed with only the requirements, the
+specification and interface with the change, and the fix's plan with its list
+of used spares. The reviewer worked every case of the interface's table of
+where requests meet, a disable in the cycles between a result and its alarm,
+the ordering of the held load setting against the next averager pass, the
+clock, reset and scan chains, antennas and timing of the long load-setting
+nets, the revision bit, the spare check and sign-off of the fix. It found the
+held setting names the right block (the next pass needs at least 2,560 cycles,
+the result comes within 2,250), every listed case holds, no leaf, reset or
+chain changes, and ``ID`` reads 0x4C534D12. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - A capture pattern of release 2.2 with the load setting, ``take`` and
+       ``below_alarm`` all 1 expects 1 in the alarm register, and a good 2.3
+       part captures 0, so the old test program rejects good parts.
+     - high
+     - The integration notes say that the capture patterns are generated
+       again from the fixed netlist. The project has no pattern generator, so
+       this stays with the test program (listed as a weakness).
+     - text; ``make scan-sim`` checks shift only
+   * - 70
+     - The interface version counts changes of meaning, yet 2.3 changes the
+       alarm event and keeps version 2, and a later layout with the rule would
+       read 0x4C534D02 like release 2.2.
+     - medium
+     - Behaviour is keyed to the pair of interface version and metal revision.
+       A layout from new base layers that keeps such a change takes the next
+       interface version. The specification's Revision rule says a fix keeps
+       every register's fields.
+     - text; register bench reads 0x4C534D12
+   * - 71
+     - A lane disabled and enabled again before its discarded pass returns: it
+       was not said whether the late result is still discarded.
+     - medium
+     - Row added: the result is still discarded, since the lane returns to
+       idle first, and the next block loads.
+     - lane unit bench ("disable in burst and re-enable")
+   * - 72
+     - A disable between the result and the alarm was not specified, and the
+       plan's ``load_q`` was not shown to be the held ``loaded``. If a disable
+       set it, an ordinary block's alarm could be dropped.
+     - medium
+     - The specification names ``load_q`` as the register behind ``loaded``,
+       taken only at a pass's start. A row gives the disable after the result
+       (the decision completes) and in the result's cycle (discarded).
+     - lane unit bench assertion that the load setting holds from result to
+       alarm; no sweep of the disable cycle (weakness)
+   * - 73
+     - The used-spare list was written from the fixed layout that it judges,
+       so a stray connection would be listed as intended, and it left out the
+       freed revision tie and the moved sink pins.
+     - medium
+     - The fix writes the list as it makes its connections, before the route
+       and the splice, with the base cells' moved pins and the freed tie. The
+       spare check holds every listed pin to its net.
+     - ``make spare-check``; ``make spare-bad-inputs`` (used spare missing,
+       listed spares left tied)
+   * - 74
+     - Segments of up to 600 um end on spare inputs, no diode can be added,
+       and the router's antenna cure would add cells.
+     - medium
+     - The fix's route runs without the antenna cure, and the final layout's
+       antenna check is clean.
+     - final stage (0 antenna violations); sign-off ``antenna``
+   * - 75
+     - No load, slew or slack was shown for the load-setting nets, which now
+       also drive the fix, or for the joined alarm paths.
+     - medium
+     - The run record gives the slack into each alarm register and from each
+       load setting, base against fix, on sign-off's wires
+       (``flow/fix_report.tcl``). No timing exception is added.
+     - sign-off ``slack``, ``electrical``; run record of release 2.3
+   * - 76
+     - The frozen layers and the fill were not defined, and fill redone on
+       the upper layers would change their masks.
+     - medium
+     - The layout has no metal fill, so the fix redoes none. The frozen
+       table holds base layers, pins, outline and every mask from Via3 up.
+     - sign-off ``frozen``
+   * - 77
+     - The fixed netlist was proved against a netlist synthesized from the
+       changed RTL, not against the RTL, and no failing case was shown.
+     - low
+     - ``make equiv`` proves the synthesized netlist against the RTL and the
+       fixed layout against it, and sign-off's ``rtl`` check judges the fixed
+       netlist against the RTL. The base layout's netlist against the fixed
+       synthesis does not pass (``make equiv-bad-input``).
+     - ``make equiv``; ``make equiv-bad-input``; sign-off ``equiv``, ``rtl``
+   * - 78
+     - The plan put the alarm registers in the centre, while the floorplan
+       puts each gain controller over its lane's logic column.
+     - low
+     - The placer put the four alarm registers near the interrupt logic, at
+       x = 3,087 to 3,516 um. The plan's table gives every place.
+     - text
+   * - 79
+     - The plan did not say where the RTL change lives.
+     - low
+     - The change is in ``rtl/`` with its own freeze (commit 79638c4), and the
+       base's design files come from its commit in the history.
+     - text
+   * - 80
+     - With ``AVG_SHIFT`` at 0 every decision rests on one block, so a stable
+       lane still alarms from its second decision on.
+     - low
+     - The interface says the rule covers the load block only, and assumes
+       averaging over 2^3 blocks or more for a meaningful alarm.
+     - text
+   * - 81
+     - Host software on release 2.2 had no way to recognise the load block's
+       alarm.
+     - low
+     - The interface gives one: the first decision after an enable, by
+       ``DECISIONS``.
+     - text

@@ -26,3 +26,11 @@ $(FIX_DB): $(BASE_STAMP) $(FIX_FILES)
 	$(PNR_RUN) flow/fix_flags.tcl 2>&1 | tee $(FIX_DIR)/flags.log
 	$(PNR_RUN) flow/fix_db.tcl 2>&1 | tee $(FIX_DIR)/db.log
 	test -f $@
+
+# Slack into the alarm registers and from the load settings, base against fix, on sign-off's wires
+.PHONY: fix-report
+fix-report: $(FINAL_DB) $(BASE_STAMP)
+	mkdir -p $(FIX_DIR)/report_base $(FIX_DIR)/report_fix
+	FIX_REPORT_LAYOUT=$(BASE_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_base $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_base/report.log 2>&1
+	FIX_REPORT_LAYOUT=$(FINAL_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_fix $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_fix/report.log 2>&1
+	for side in base fix; do echo "$$side:"; grep -A4 '^lane  alarm' $(FIX_DIR)/report_$$side/report.log; done
