@@ -6,9 +6,10 @@ ratio of one block's spectra. The part of the residual that is not
 correlated with the reference enters every bin at full weight, and the least
 distance to minus one over the bins comes out low. Release 2.2 raised the
 margin alarm on that decision, so a stable lane could alarm at every enable.
-Release 2.3 drops the alarm of the load block's decision in the lane control
-(``alarm & ~avg_loaded``, where ``avg_loaded`` is the load setting that the
-averager takes at each start and holds to the next). The decision itself is
+Release 2.3 drops the alarm of the load block's decision in the gain
+controller's alarm register (``take & below_alarm & ~res_load``, where
+``res_load`` is the load setting that the averager takes at each start and
+holds to the next). The decision itself is
 unchanged: ``MARGIN``, ``DECISIONS`` and the codes move as before.
 
 Case ``load_alarm`` shows the cause with real samples. Each lane runs a steady

@@ -387,9 +387,9 @@ module lsm_lane_tb;
   end
 
   // The averager holds its load setting from one start to the next, and the
-  // lane control takes it as the name of the block whose result the gain
-  // controller has. It must not move from that result to the alarm's status
-  // register, three edges later.
+  // gain controller takes it as the name of the block whose result it has. It
+  // must not move from that result to the alarm's status register, three
+  // edges later.
   logic load_held = 1'b0;
   int   load_hold = 0;
 
