@@ -36,3 +36,12 @@ fix-report: $(FINAL_DB) $(BASE_STAMP)
 	FIX_REPORT_LAYOUT=$(BASE_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_base $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_base/report.log 2>&1
 	FIX_REPORT_LAYOUT=$(FINAL_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_fix $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_fix/report.log 2>&1
 	for side in base fix; do echo "$$side:"; grep -A4 '^lane  alarm' $(FIX_DIR)/report_$$side/report.log; done
+
+# Picture of the fix's routes and cells (doc/layout-fix.png)
+.PHONY: fix-picture
+fix-picture: $(FINAL_DEF)
+	$(PYTHON_EXE) flow/fix_picture.py --def $(FINAL_DEF) --changed $(FIX_DIR)/changed_nets.txt --used $(SPARE_USED) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	    --out $(FIX_DIR)/lsm_fix.png
