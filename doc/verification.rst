@@ -545,8 +545,8 @@ low or the lane was reset, and the bench then expects ``st_alarm`` within
 Each new scenario ends with a load block and an update, both below
 ``ALARM_LEVEL``, and counts one dropped alarm and one raised. The bench also
 asserts the design's own argument: the averager's ``loaded`` output, which
-the lane control takes as the name of the block whose result the gain
-controller has, must not move from the cycle in which the result reaches the
+the gain controller takes as the name of the block whose result it has, must
+not move from the cycle in which the result reaches the
 gain controller to the edge that writes the alarm's status register, three
 edges later. The bench now has 19 scenarios and takes about 11 s in the
 four-state simulator (``make unit-test``).
@@ -602,7 +602,14 @@ machine) every run passes with the same figures. The check took 98 s with
 its build, the eleven runs 10.7 s, and the longest run, ``margin``, 2.3 s of
 the 40 s allowed.
 
-With the alarm rule of release 2.3 (run ``signoff-fn-r23``, commit 073226c,
+The RTL freeze of release 2.3 (commit 79638c4) drops the alarm in the gain
+controller's alarm register rather than in the lane control, with the same
+port behaviour. On it, CI's source groups (run ci-r23, commit b9f25de) pass
+the bench with all twelve runs (12.3 s of simulation, 51 s with the build),
+99.61% of lines and 99.46% of branches, and the same mutant figures and
+survivors as below.
+
+With the first RTL of release 2.3 (run ``signoff-fn-r23``, commit 073226c,
 the same three groups at four threads) the eleven runs give the same
 figures, and the new run ``load_alarm`` passes as in the last row. The check
 took 102 s with its build, the twelve runs 12.2 s, and the longest run,
@@ -810,7 +817,8 @@ figure.
 Run ``signoff-fn-r23`` (commit 073226c, release 2.3 with run ``load_alarm``)
 gives 99.61% of lines (2046 of 2054) and 99.46% of branches (1096 of 1102)
 again, against the bar of 90%, with the same six points uncovered. The new
-line of the lane control is not among them.
+line of the lane control is not among them. CI's run ci-r23 on the RTL
+freeze (the term in the gain controller) gives the same figures.
 
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
@@ -897,9 +905,9 @@ control logic (80%), proves mutants 3, 18 and 95 equivalent again, and the
 same five survive (25, 93, 100, 107 and 110). The ID value is checked by the
 ``regs`` run.
 
-The RTL of release 2.3 adds the averager's ``loaded`` output and one term in
-the lane control, which moves the lane control's later lines down by one.
-The draw of run ``signoff-fn-r23`` (commit 073226c, 634 s at four threads)
+The first RTL of release 2.3 added the averager's ``loaded`` output and one
+term in the lane control, which moved the lane control's later lines down by
+one. The draw of run ``signoff-fn-r23`` (commit 073226c, 634 s at four threads)
 is the same 30 mutants, mutant 100 now on line 298 of ``lsm_lane_ctrl``, and
 none sits on the new lines. It catches the same 29 of 30 (96.7%, the bar is
 85%) and 16 of 20 in control logic (80%, the bar is 70%), proves mutants 3,
@@ -907,7 +915,12 @@ none sits on the new lines. It catches the same 29 of 30 (96.7%, the bar is
 110). Mutant 14 is now first caught by the ``load_alarm`` run, whose lane 3
 also averages with stored S_xx words. The new term is still judged by every
 decision, since the RTL of release 2.2, which lacks it, fails every run that
-decides (section Alarm of the load block).
+decides (section Alarm of the load block). The RTL freeze moved the term to
+the gain controller and left the lane control as in release 2.2. CI's draw
+on it (run ci-r23, commit b9f25de, 562 s at six threads) is again the same
+30 mutants, mutant 100 back on line 297, none on the new term. It catches 29
+of 30 and 16 of 20, proves 3, 18 and 95 equivalent, and the same five
+survive.
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
