@@ -3,9 +3,7 @@
 FIX_DIR   = $(BUILD_DIR)/fix
 BASE_PLACED_DEF = $(BASE_SRC)/build/lsm/place/lsm_placed.def
 FIX_DB    = $(FIX_DIR)/lsm_fix.odb
-# Spares at which the route could not close in an earlier build (spare_g127_buf0: another net's Metal2 and
-# Via2 at its input) start excluded, which saves a try of the route.
-FIX_FILES = flow/fix.tcl flow/fix_splice.py flow/fix_flags.tcl flow/fix_db.tcl flow/fix_excluded.txt flow/settings.tcl
+FIX_FILES = flow/fix.tcl flow/fix_splice.py flow/fix_flags.tcl flow/fix_db.tcl flow/settings.tcl
 
 .PHONY: fix
 
@@ -16,7 +14,7 @@ final: $(NETLIST)
 
 $(FIX_DB): $(BASE_STAMP) $(FIX_FILES)
 	mkdir -p $(FIX_DIR)
-	cp flow/fix_excluded.txt $(FIX_DIR)/excluded.txt
+	rm -f $(FIX_DIR)/excluded.txt
 	for try in 1 2 3 4; do \
 	    if $(PNR_RUN) flow/fix.tcl > $(FIX_DIR)/fix-$$try.log 2>&1; then cp $(FIX_DIR)/fix-$$try.log $(FIX_DIR)/fix.log; break; fi; \
 	    grep -e '^fix:' -e 'Error' $(FIX_DIR)/fix-$$try.log | tail -n 5; \

@@ -19,8 +19,11 @@ set units [$tech getDbUnitsPerMicron]
 # Layers that the fix leaves as they are
 set held_metals {Metal4 Metal5 TopMetal1 TopMetal2}
 set fix_layers Metal1-Metal3
-# A spare buffer drives at most this far (Manhattan), so long nets get repeaters from the spare groups.
+# A spare buffer drives at most this far (Manhattan), so long nets get repeaters from the spare groups. The
+# register whose output a fix taps drives only its own loads and the nearest spare buffer, since a long wire
+# on a small flip-flop's output breaks the slew margin (12.4% on lane 3's load setting at 428 um).
 set repeater_reach 600.0
+set register_reach 100.0
 
 
 proc centre {inst} {
@@ -211,13 +214,35 @@ proc take_spare {kind point pins} {
     error "fix: no free spare $kind with room"
 }
 
-# Drive a sink pin from a net, through spare buffers wherever the way is longer than their reach. Each
-# buffer is the free one that gets nearest the sink while within reach of the last driver.
+# Drive a sink pin from a net, through spare buffers wherever the way is longer than their reach. The first
+# buffer is the free one nearest the net's driver, and each later one the free one that gets nearest the sink
+# while within reach of the last driver.
 proc drive_from {net sink pin tag} {
-    global block used repeater_reach
+    global block used repeater_reach register_reach
     set here [centre [[$net getFirstOutput] getInst]]
     set target [centre $sink]
     set count 0
+    if {[distance $here $target] > $register_reach} {
+        set candidates {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used} continue
+            if {[[$inst findITerm X] getNet] ne "NULL"} continue
+            lappend candidates [list $inst [distance $here [centre $inst]]]
+        }
+        set buffer ""
+        foreach candidate [lsort -real -index 1 $candidates] {
+            if {[has_room [lindex $candidate 0] {A X}]} { set buffer [lindex $candidate 0]; break }
+            puts "fix: [[lindex $candidate 0] getName] has no room for a via at A, X"
+        }
+        if {$buffer eq ""} { error "fix: no spare buffer with room for $tag" }
+        use $buffer
+        attach $buffer A $net
+        set net [new_net fix_${tag}_[incr count]]
+        attach $buffer X $net
+        set here [centre $buffer]
+        puts [format "fix: %s takes %s from its register at %.1f %.1f um" [$buffer getName] $tag {*}$here]
+    }
     while {[distance $here $target] > $repeater_reach} {
         set candidates {}
         foreach inst [$block getInsts] {
@@ -252,8 +277,8 @@ if {[file exists $fix/excluded.txt]} {
     set channel [open $fix/excluded.txt]
     set excluded [split [string trim [read $channel]] \n]
     close $channel
-    puts "fix: [llength $excluded] spares give way: [join $excluded {, }]"
 }
+if {[llength $excluded]} { puts "fix: [llength $excluded] spares give way: [join $excluded {, }]" }
 
 # The fix
 proc make_fix {} {
