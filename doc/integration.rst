@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.2), and the chip
+``lsm`` is a flat block of 6,445.44 x 1,288.98 um with four lanes (release 2.3), and the chip
 places it between the echo canceller and the modulator. It runs on two
 asynchronous clocks, ``clk`` at 130 MHz for the lanes and ``hclk`` at 50 MHz for
 the AHB-Lite port, and has one supply. The ports, the register map and the
@@ -158,15 +158,18 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l4-r22):
+wires (run power-l4-r23):
 
 ==========  =============================  =========  ========  =========
 Workload    Activity                       Cells      Macros    Total
 ==========  =============================  =========  ========  =========
-Full load   four lanes fed                 111.72 mW  44.67 mW  156.38 mW
+Full load   four lanes fed                 111.73 mW  44.67 mW  156.39 mW
 One lane    lane 0 fed, lanes 1 to 3 off   34.70 mW   11.16 mW  45.86 mW
 Idle        lanes off, register port       7.40 mW    0.006 mW  7.40 mW
 ==========  =============================  =========  ========  =========
+
+The metal fix of release 2.3 changed these figures by 0.01 mW at most against
+release 2.2 (run power-l4-r22).
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
 is not in these figures. Sign-off's own figures are 145.2, 46.4 and 10.7 mW
@@ -306,40 +309,53 @@ group's tie-low and S on the lane's ``load_q``. It joins the alarm register's
 D pin, or, where that net runs on Metal4 in the base, one input of the AND
 gate that drives D. The placer put the four alarm registers near the
 interrupt logic, at x = 3,087 to 3,516 um, while each ``load_q`` stands in
-its lane's averager, up to 1.9 mm away, so the load setting reaches the
-multiplexer through spare buffers at most 600 um apart. Bit 0 of the metal
-revision moves to ``spare_revision0``, so ``ID`` reads 0x4C534D12.
+its lane's averager, up to 1.9 mm away. So the load setting reaches the
+multiplexer through spare buffers: the first stands next to the register,
+whose small flip-flop drives only its own loads and that buffer, and the
+others at most 600 um apart. Bit 0 of the metal revision moves to
+``spare_revision0``, so ``ID`` reads 0x4C534D12.
 
-=====  ======================  ==============================  ===================  ===============================
-Lane   Alarm register (um)     Multiplexer (um)                Joins                Buffers on ``load_q`` (from um)
-=====  ======================  ==============================  ===================  ===============================
-0      3,086.6, 697.4          ``spare_g052_mux1`` 3,037.4,    AND input ``take``   g024, g028, g034, g045
-                                814.6                                               (1,414.8, 444.1)
-1      3,109.2, 716.3          ``spare_g059_mux1`` 3,232.3,    AND input            g051 (2,717.8, 519.8)
-                                822.1                          ``below_alarm``
-2      3,516.2, 705.0          ``spare_g065_mux0`` 3,423.4,    AND input            none (3,721.2, 478.2)
-                                648.3                          ``below_alarm``
-3      3,481.2, 500.9          ``spare_g064_mux0`` 3,424.8,    alarm register D     g146, g143, g081
-                                470.6                                               (5,118.0, 398.8)
-=====  ======================  ==============================  ===================  ===============================
+=====  ===================  ===================  ===================  ==================================
+Lane   ``load_q`` (um)      Alarm register (um)  Multiplexer (um)     Joins, and buffers from ``load_q``
+=====  ===================  ===================  ===================  ==================================
+0      1,414.8, 444.1       3,086.6, 697.4       ``g052_mux1``        AND input ``take``; g022, g129,
+                                                 3,037.4, 814.6       g031, g050
+1      2,717.8, 519.8       3,109.2, 716.3       ``g059_mux1``        AND input ``below_alarm``; g036,
+                                                 3,232.3, 822.1       g051
+2      3,721.2, 478.2       3,516.2, 705.0       ``g065_mux0``        AND input ``below_alarm``; g071
+                                                 3,423.4, 648.3
+3      5,118.0, 398.8       3,481.2, 500.9       ``g064_mux0``        alarm register D; g097, g146,
+                                                 3,424.8, 470.6       g143, g081
+=====  ===================  ===================  ===================  ==================================
 
-The fix's script (``flow/fix.tcl``) finds each cell by query. A multiplexer
-is the free one nearest the pin it joins, and each buffer the free one within
-600 um of the last driver that gets nearest the multiplexer. A spare is taken
-only where its pins leave room for a via beside the base's wires. Where the
-route still cannot close at a spare, that spare gives way and the fix runs
-again (``spare_g127_buf0`` in the lane 0 chain did). The changed nets are the
-joined nets, the load settings, the new nets and the tie nets of the used
-groups, and none of them ran above Metal3 in the base. They are routed on
-Metal1 to Metal3 while every other net is held as fixed wiring, and their
-routes are spliced into the base's DEF (``flow/fix_splice.py``). The router's
-antenna cure is off, since it could add cells, and the final layout's
-antenna check finds no violation. Sign-off's ``[frozen]`` table allows
-changes on Metal1, Via1, Metal2, Via2 and Metal3 only and holds every other
-layer, cells and filler cells included.
+The spares are named without their ``spare_`` prefix, and each buffer is the
+group's ``buf0``. The fix's script (``flow/fix.tcl``) finds each cell by
+query. A multiplexer is the free one nearest the pin it joins. The first
+buffer is the free one nearest the register, and each later one the free one
+within 600 um of the last driver that gets nearest the multiplexer. A spare
+is taken only where its pins leave room for a via beside the base's wires,
+and where the route still cannot close at a spare, that spare gives way and
+the fix runs again. The changed nets are the joined nets, the load settings,
+the new nets and the tie nets of the used groups, and none of them ran above
+Metal3 in the base. They are routed on Metal1 to Metal3 while every other net
+is held as fixed wiring, and their routes are spliced into the base's DEF
+(``flow/fix_splice.py``). The router's antenna cure is off, since it could
+add cells, and the final layout's antenna check finds no violation.
+Sign-off's ``[frozen]`` table holds the base layers, pins and outline and
+every mask from Via3 up, so the fix changes Metal1, Via1, Metal2, Via2 and
+Metal3 only.
 
 The script writes the list of used spares and of the base cells' pins that
 it moved, with their nets, as it makes the connections
 (``integration/lsm_spares_used.tsv``), and the spare check holds the fixed
-layout to it.
+layout to it. The layout of release 2.3 is identified as follows:
+
+==========================  =============================================================
+Item                        Value
+==========================  =============================================================
+Design files                commit 90ba92f (the fix of commit 6777a28, its hand-off views)
+GDS (``lsm_final.gds``)     sha256 f921146af3734f54da272839d6e799987507b5a9c20d3d4fa3fe289042b41fd6
+``ID``                      0x4C534D12 (interface version 2, metal revision 1)
+Masks changed               Metal1, Via1, Metal2, Via2, Metal3
+==========================  =============================================================
 
