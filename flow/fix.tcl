@@ -38,22 +38,35 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Shapes of a net's wire, in database units: {via VIA X Y X0 Y0 X1 Y1} with the via's origin and box, or
+# {wire LAYER X0 Y0 X1 Y1}
+proc wire_shapes {wire} {
+    set found {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend found [list via $via {*}[$shape getViaXY] {*}$box]
+        } else {
+            lappend found [list wire [$shape getTechLayer] {*}$box]
+        }
+    }
+    return $found
+}
+
 # Layers that a net's wire touches: metals by name, vias by their upper metal
 proc wire_layers {net} {
     set wire [$net getWire]
     set layers {}
     if {$wire eq "NULL"} { return $layers }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            dict set layers [[$via getTopLayer] getName] 1
-        } else {
-            dict set layers [[$shape getTechLayer] getName] 1
-        }
+    foreach item [wire_shapes $wire] {
+        lassign $item kind object
+        set layer [expr {$kind eq "via" ? [$object getTopLayer] : $object}]
+        dict set layers [$layer getName] 1
     }
     return [dict keys $layers]
 }
@@ -113,22 +126,20 @@ foreach net [$block getNets] {
         ![on_held_layers $net]} {
         set tie_of([$net getName]) $group
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+    foreach item [wire_shapes $wire] {
+        lassign $item kind object
+        if {$kind eq "via"} {
+            if {[[$object getBottomLayer] getName] ne "Metal1"} continue
             set layer Via1
+            set box [lrange $item 4 7]
         } else {
-            set layer [[$shape getTechLayer] getName]
+            set layer [$object getName]
             if {$layer ni $blocking_layers} continue
+            set box [lrange $item 2 5]
         }
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        for {set i [expr {int([$shape xMin] / $units / $bin_um)}]} {$i <= int([$shape xMax] / $units / $bin_um)} {incr i} {
-            for {set j [expr {int([$shape yMin] / $units / $bin_um)}]} {$j <= int([$shape yMax] / $units / $bin_um)} {incr j} {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {int($x0 / $units / $bin_um)}]} {$i <= int($x1 / $units / $bin_um)} {incr i} {
+            for {set j [expr {int($y0 / $units / $bin_um)}]} {$j <= int($y1 / $units / $bin_um)} {incr j} {
                 if {[info exists spare_bin($i,$j)]} { lappend wire_bin($i,$j) [list [$net getName] $layer $box] }
             }
         }
@@ -222,51 +233,31 @@ proc drive_from {net sink pin tag} {
     set here [centre [[$net getFirstOutput] getInst]]
     set target [centre $sink]
     set count 0
-    if {[distance $here $target] > $register_reach} {
-        set candidates {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used} continue
-            if {[[$inst findITerm X] getNet] ne "NULL"} continue
-            lappend candidates [list $inst [distance $here [centre $inst]]]
-        }
-        set buffer ""
-        foreach candidate [lsort -real -index 1 $candidates] {
-            if {[has_room [lindex $candidate 0] {A X}]} { set buffer [lindex $candidate 0]; break }
-            puts "fix: [[lindex $candidate 0] getName] has no room for a via at A, X"
-        }
-        if {$buffer eq ""} { error "fix: no spare buffer with room for $tag" }
-        use $buffer
-        attach $buffer A $net
-        set net [new_net fix_${tag}_[incr count]]
-        attach $buffer X $net
-        set here [centre $buffer]
-        puts [format "fix: %s takes %s from its register at %.1f %.1f um" [$buffer getName] $tag {*}$here]
-    }
-    while {[distance $here $target] > $repeater_reach} {
+    while {[distance $here $target] > ($count ? $repeater_reach : $register_reach)} {
         set candidates {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
             if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used} continue
             if {[[$inst findITerm X] getNet] ne "NULL"} continue
             set point [centre $inst]
-            if {[distance $here $point] > $repeater_reach} continue
-            set left [distance $point $target]
-            if {$left < [distance $here $target]} { lappend candidates [list $inst $left] }
+            if {$count == 0} {
+                lappend candidates [list $inst [distance $here $point]]
+            } elseif {[distance $here $point] <= $repeater_reach && [distance $point $target] < [distance $here $target]} {
+                lappend candidates [list $inst [distance $point $target]]
+            }
         }
-        set best ""
+        set buffer ""
         foreach candidate [lsort -real -index 1 $candidates] {
-            if {[has_room [lindex $candidate 0] {A X}]} { set best $candidate; break }
+            if {[has_room [lindex $candidate 0] {A X}]} { set buffer [lindex $candidate 0]; break }
             puts "fix: [[lindex $candidate 0] getName] has no room for a via at A, X"
         }
-        if {$best eq ""} { error [format "fix: no spare buffer within %.0f um of %.1f %.1f towards %s" $repeater_reach {*}$here [$sink getName]] }
-        set buffer [lindex $best 0]
+        if {$buffer eq ""} { error [format "fix: no spare buffer for %s from %.1f %.1f um" $tag {*}$here] }
         use $buffer
         attach $buffer A $net
         set net [new_net fix_${tag}_[incr count]]
         attach $buffer X $net
         set here [centre $buffer]
-        puts [format "fix: %s repeats %s at %.1f %.1f um" [$buffer getName] $tag {*}$here]
+        puts [format "fix: %s drives %s at %.1f %.1f um" [$buffer getName] $tag {*}$here]
     }
     attach $sink $pin $net
 }
@@ -349,17 +340,12 @@ proc make_fix {} {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set special [odb::dbSWire_create $net ROUTED]
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        set shape [odb::dbShape]
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                odb::dbSBox_create $special $via $x $y NONE
+        foreach item [wire_shapes $wire] {
+            lassign $item kind object
+            if {$kind eq "via"} {
+                odb::dbSBox_create $special $object {*}[lrange $item 2 3] NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                odb::dbSBox_create $special $object {*}[lrange $item 2 5] NONE
             }
         }
         odb::dbWire_destroy $wire
