@@ -7,17 +7,45 @@ build the plan's four lanes with six SRAM macros a lane, 24 in all. Release
 over the whole rated range. That resolution was open through release 2.0 and
 is met at every gain since (``make accuracy-full``). Release 2.2 is the base
 for tape-out. It carries spare cells for metal-only fixes and an ``ID``
-register with an interface version and a metal revision.
+register with an interface version and a metal revision. Release 2.3 is the
+first metal-only fix on its layout.
 
 No release is tagged, so each is named by its commit. A release is rebuilt and
 judged by checking out its commit and running ``make signoff`` with an empty
 ``build/`` folder and the lock of its time beside the checkout.
 
+Release 2.3
+-----------
+
+Release 2.3 is the first metal-only fix of release 2.2: the decision of the
+block that loaded a lane's averages no longer raises the margin alarm, and
+``ID`` reads 0x4C534D12. Its design files are those of commit 0a9f386, and
+later commits change documents and records only. Its RTL freeze is commit
+79638c4. ``make final`` rebuilds the base from commit 8398d4c (below), checks
+its GDS digest and makes the fix on it, so release 2.3 is rebuilt, with its
+base, by ``make signoff`` in a clean checkout beside the lock. The record is
+``release-2.3.rst``; the bench runs are in ``load-alarm.rst``.
+
+Runs made for release 2.3:
+
+- The bench of the new run ``load_alarm`` on the RTL of release 2.2 (fails,
+  8 errors) and on the new RTL (passes), and sign-off's bench, coverage and
+  mutants groups on the first RTL (run signoff-fn-r23) and on the RTL freeze
+  (CI's run ci-r23), verification plan.
+- The base rebuilt from its commit with the digest matched (run base-r23), the
+  fix's routes (``release-2.3.rst``), sign-off's ``frozen`` group holding
+  Metal1 to Metal3 (run fix-a, failing on exactly those five layers) and
+  holding every mask from Via3 up (runs fix-frozen and fix-b, passing).
+- ``make signoff SIGNOFF_ARGS=--record`` in a clean clone beside the lock
+  (run make-signoff-r23, ``make-signoff-r23.txt``, ``signoff-l4-r23.txt``).
+- Power for the three workloads (run power-l4-r23, ``power-l4-r23.txt``).
+- The review of the fix (design review findings 69 to 81).
+
 Release 2.2
 -----------
 
 Release 2.2 is commit a0a2d95, the last landed commit whose README is that of
-release 2.2. Its design files (RTL, constraints, flow, synthesis script,
+release 2.2, and the base of release 2.3. Its design files (RTL, constraints, flow, synthesis script,
 hand-off views and sign-off configuration) are those of commit 8398d4c, whose
 layout the figures of the README and of the table below come from. The
 commits from 8398d4c to a0a2d95 change documents and records only. Run
