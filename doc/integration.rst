@@ -139,10 +139,11 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run signoff-l4-r22 gave
-0.617% (7.41 mV) on VDD and 0.609% (7.31 mV) on VSS at sign-off's own power
-of 145.2 mW, with the block fed at the six taps above. Scaled to our
-full-load figure of 156.38 mW and then by 1.25 that becomes 0.83% (10.0 mV),
+signed off against 1.6% at the workload's power. Run make-signoff-r23
+(release 2.3) gave 0.617% (7.41 mV) on VDD and 0.609% (7.31 mV) on VSS at
+sign-off's own power of 145.2 mW, with the block fed at the six taps above,
+as release 2.2 did. Scaled to our full-load figure of 156.39 mW and then by
+1.25 that becomes 0.83% (10.0 mV),
 so the block takes about two fifths of the 2%. The remaining 1.17% (14.0 mV)
 on each rail
 is left for the chip's TopMetal2 grid, bumps and package up to the taps, at
@@ -172,8 +173,9 @@ The metal fix of release 2.3 changed these figures by 0.01 mW at most against
 release 2.2 (run power-l4-r22).
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own figures are 145.2, 46.4 and 10.7 mW
-(runs signoff-l4-r22 and power-signoff-l4-r22).
+is not in these figures. Sign-off's own full-load figure is 145.2 mW (run
+make-signoff-r23); its one-lane and idle figures, 46.4 and 10.7 mW, are those
+of release 2.2 (run power-signoff-l4-r22).
 
 Scan test
 ---------

@@ -9,8 +9,8 @@ lsm,exceptions,16
 lsm,hold_slack_ns,0.105463
 lsm,max_delays_ns,7.692
 lsm,period_ns,7.692
-lsm,power_mw,145.158
+lsm,power_mw,145.163
 lsm,setup_slack_ns,0.349438
-lsm,synth_cells,137709
+lsm,synth_cells,138100
 lsm,timed_endpoints,111782
-lsm,wire_length_um,8.65427e+06
+lsm,wire_length_um,8.661e+06
