@@ -507,6 +507,93 @@ paths and the reasons.
      - 0
      - 0
      - 2.683
+   * - rtl-r23
+     - 79638c4
+     - 4
+     - RTL change of release 2.3 and its RTL freeze: the gain controller's
+       alarm register takes !load, the averager's load setting held from
+       one start to the next, so the load block's decision raises no alarm;
+       ID 0x4C534D12. Reason: a stable lane alarmed at each enable, since
+       the load block's margin rests on one block's spectra (design review
+       69 to 81, release-2.3.rst, load-alarm.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-fn-r23
+     - 073226c
+     - 4
+     - sign-off's bench, coverage and mutants groups on the first RTL of
+       release 2.3 (the term in the lane control), with run load_alarm; the
+       same run fails on release 2.2's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - base-r23
+     - 8398d4c, built at b9f25de
+     - 4
+     - release 2.2 rebuilt from its design commit by make base, GDS digest
+       d02436e1... matched
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - fix-a
+     - 52c6c8a
+     - 4
+     - metal fix at its second try, with the frozen table holding Metal1 to
+       Metal3: frozen fails on exactly those five layers; slack,
+       electrical, antenna pass
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - fix-frozen
+     - 0da2dbd
+     - 4
+     - the same layout with the frozen table holding every mask from Via3
+       up: frozen passes 11 of 11; CI's margins step later failed on it at
+       12.4% of slew margin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fix-b
+     - 6777a28
+     - 4
+     - metal fix with each chain's first buffer next to its register:
+       frozen, slack, electrical, clocks, antenna, placement, routing and
+       structure pass; margins 20.9%
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - make-signoff-r23
+     - a1cd477
+     - 4
+     - make signoff SIGNOFF_ARGS=--record from a clean clone beside the
+       lock: the base rebuilt with its digest checked, the fix, SIGNOFF
+       PASS with 31 groups (frozen and the lock among them), every own
+       check passing
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -574,5 +661,10 @@ Records
 - Releases (``releases.rst``): the commit of each release and how it is
   rebuilt, the runs made for each, and the figures of release against
   release.
-- ``signoff.csv``: the figures of run signoff-l4-r22 (release 2.2), which
+- Release 2.3 (``release-2.3.rst``): the metal fix on the release 2.2
+  layout, its tries, the masks it changed, the changed paths base against
+  fix, equivalence, checks and power, with ``load-alarm.rst`` for the bench.
+  Excerpts ``signoff-l4-r23.txt`` (the sign-off step of make-signoff-r23),
+  ``make-signoff-r23.txt`` and ``power-l4-r23.txt``.
+- ``signoff.csv``: the figures of run make-signoff-r23 (release 2.3), which
   later whole runs are compared with.
