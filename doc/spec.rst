@@ -930,7 +930,10 @@ fix's long nets therefore join the driver on their lowest layer and rise
 next to the spare's input.
 
 Timing. A spare gate 130 um from the path it joins adds about 0.35 to
-0.45 ns at the slow corner. The release's worst setup slack of each unit
+0.45 ns at the slow corner. A register whose output a fix takes far away
+drives only its own loads and the nearest spare buffer, because a long wire
+on a small flip-flop's output breaks the slew margin (12.4% at 428 um in the
+first build of release 2.3). The release's worst setup slack of each unit
 (run record of release 2.2) says which paths have that to spare. A fix in
 the FFT's buffer, butterfly and write-back path that needs more asks for new
 base layers.

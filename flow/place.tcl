@@ -43,7 +43,7 @@ detailed_placement
 
 # Spares
 # The groups go in among legal cells, so that their reach is judged from where the logic stays. NO_SPARES
-# leaves them out, for a layout that shows what they cost.
+# leaves them out, for a layout to compare with.
 if {![info exists ::env(NO_SPARES)]} {
     source flow/spares.tcl
     detailed_placement
