@@ -355,7 +355,7 @@ layout to it. The layout of release 2.3 is identified as follows:
 ==========================  =============================================================
 Item                        Value
 ==========================  =============================================================
-Design files                commit 0a9f386 (later commits change documents and records only)
+Design files                commit 0a9f386 (later commits change documents, records and a comment)
 GDS (``lsm_final.gds``)     sha256 f921146af3734f54da272839d6e799987507b5a9c20d3d4fa3fe289042b41fd6
 ``ID``                      0x4C534D12 (interface version 2, metal revision 1)
 Masks changed               Metal1, Via1, Metal2, Via2, Metal3

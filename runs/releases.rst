@@ -20,7 +20,8 @@ Release 2.3
 Release 2.3 is the first metal-only fix of release 2.2: the decision of the
 block that loaded a lane's averages no longer raises the margin alarm, and
 ``ID`` reads 0x4C534D12. Its design files are those of commit 0a9f386, and
-later commits change documents and records only. Its RTL freeze is commit
+later commits change documents, records and one comment of the placement
+script. Its RTL freeze is commit
 79638c4. ``make final`` rebuilds the base from commit 8398d4c (below), checks
 its GDS digest and makes the fix on it, so release 2.3 is rebuilt, with its
 base, by ``make signoff`` in a clean checkout beside the lock. The record is
@@ -176,8 +177,10 @@ Release against release
      - 2.0
      - 2.1
      - 2.2
+     - 2.3
    * - Lanes, SRAM macros
      - 2, 12
+     - 4, 24
      - 4, 24
      - 4, 24
      - 4, 24
@@ -186,24 +189,29 @@ Release against release
      - 138,104
      - 138,057
      - 137,709
+     - 138,100 (the layout keeps 2.2's cells)
    * - Flip-flops
      - 11,572
      - 21,534
      - 21,534
+     - 21,534, and 314 spares
      - 21,534, and 314 spares
    * - Cells placed (sign-off's ``placed_cells``)
      -
      -
      - 161,219
      - 166,526, of them 3,615 spares
+     - 166,526, of them 3,615 spares (16 used)
    * - Cell area after the ECO
      - 1.454 mm2
      - 2.686 mm2
      - 2.683 mm2
      - 2.746 mm2, 2.699 mm2 without the spares
+     - 2.746 mm2
    * - Die
      - 4,668.96 x 933.66 um (4.359 mm2)
      - 6,445.44 x 1,288.98 um (8.308 mm2)
+     - the same
      - the same
      - the same
    * - Utilization
@@ -211,10 +219,12 @@ Release against release
      - 62.1%
      - 62.0%
      - 62.8%, 62.2% without the spares
+     - 62.8%
    * - Setup slack, ``func``, slow
      - +0.398 ns
      - +0.532 ns
      - +0.476 ns
+     - +0.349 ns
      - +0.349 ns
    * - ``shift`` at slow, setup and recovery together (sign-off's figure
        ``setup_slack_shift_slow_1p08V_125C_ns``)
@@ -222,54 +232,65 @@ Release against release
      - +0.562 ns
      - +0.394 ns
      - +0.406 ns
+     - +0.406 ns
    * - ``shift`` at slow, setup alone (sign-off's item
        ``setup/shift/slow_1p08V_125C``)
      - not recorded apart (see below)
      - +0.824 ns
      - +0.394 ns
      - +0.975 ns
+     - +0.975 ns
    * - Hold slack, fast
      - +0.110 ns
      - +0.089 ns
      - +0.099 ns
+     - +0.105 ns
      - +0.105 ns
    * - Slew margin at sign-off, slow
      -
      - 10.1%
      - 20.7%
      - 20.1%
+     - 20.1%
    * - Wire length
      - 4.908 m
      - 8.765 m
      - 8.765 m
      - 8.654 m
+     - 8.661 m
    * - IR drop at the taps (sign-off's power)
      - 0.288%
      - 0.595%
      - 0.606%
+     - 0.617%
      - 0.617%
    * - Full-load power (own, sign-off)
      - 78.78 mW, 74.60 mW
      - 154.75 mW, 143.64 mW
      - 154.41 mW, 143.22 mW
      - 156.38 mW, 145.16 mW
+     - 156.39 mW, 145.16 mW
    * - One lane, power and share of full load
      - 41.99 mW, 53.3%
      - 44.83 mW, 29.0%
      - 44.51 mW, 28.8%
+     - 45.86 mW, 29.3%
      - 45.86 mW, 29.3%
    * - Idle, power and cells' share of full-load cells
      - 4.97 mW, 8.8%
      - 7.35 mW, 6.7%
      - 7.14 mW, 6.5%
      - 7.40 mW, 6.6%
+     - 7.40 mW, 6.6%
    * - Margin error over the rated range
      - 3.9 dB
      - 3.9 dB
      - 0.030 dB
      - 0.030 dB
+     - 0.030 dB
    * - Worst latency
      - 4,766 cycles
+     - 5,837 cycles
      - 5,837 cycles
      - 5,837 cycles
      - 5,837 cycles
@@ -278,14 +299,16 @@ Release against release
      - 29 of 30, 16 of 20
      - 29 of 30, 16 of 20
      - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
    * - ``ID``
      - 0x4C534D01
      - 0x4C534D01
      - 0x4C534D01
      - 0x4C534D02
+     - 0x4C534D12
 
-Figures of releases 2.1 and 2.2 are sign-off's own (``report.json`` of runs
-signoff-l4-r21 and signoff-l4-r22). The README of release 2.1 gave 138,060
+Figures of releases 2.1 to 2.3 are sign-off's own (``report.json`` of runs
+signoff-l4-r21, signoff-l4-r22 and make-signoff-r23). The README of release 2.1 gave 138,060
 synthesized cells and 161,242 cells from rounded prints and another count.
 The figures without the spares take the spare check's cells and area off the
 same layout.
