@@ -85,6 +85,32 @@ cell without connections in the base and the tie-low cell without
 connections in the fix, while the instance lists of both layouts are the
 same.
 
+Base against fix
+----------------
+
+Sign-off's figures of the base (run signoff-l4-r22) and of the fix (run
+make-signoff-r23):
+
+===============================  ==============  ==============
+Figure                           Release 2.2     Release 2.3
+===============================  ==============  ==============
+Setup slack, ``func``, slow      +0.349 ns       +0.349 ns
+Hold slack, fast                 +0.105 ns       +0.105 ns
+``shift``, setup and recovery    +0.406 ns       +0.406 ns
+Slew margin, slow                20.1%           20.1%
+Load margin, slow                27.4%           27.4%
+Flow's slew margin (margins)     20.9%           20.9%
+IR drop at sign-off's power      0.617%          0.617%
+Wire length                      8.654 m         8.661 m
+Nets routed anew                 -               113 (15 new)
+Spares used                      -               16
+Masks changed                    -               Metal1, Via1, Metal2, Via2, Metal3
+===============================  ==============  ==============
+
+The worst paths are the base's, away from the fix. No clock leaf changed,
+since the fix adds no flip-flop; the hold into the four alarm registers, the
+only registers whose inputs changed, is in the next table.
+
 Changed paths
 -------------
 
@@ -143,3 +169,21 @@ Idle cells  6.62%           6.62%
 
 Both budgets are met (one lane at most 35% of full load, idle cells at most
 15% of full-load cell power).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of a1cd477 beside the
+lock, with an empty ``build/`` folder and an empty ``HOME`` (run
+make-signoff-r23, ``make-signoff-r23.txt``), took 53 minutes alone on the
+machine. It rebuilt the base from commit 8398d4c and matched its digest,
+made the fix (GDS sha256 f921146a..., as in the development builds), and
+its sign-off step read ``SIGNOFF PASS`` with 31 groups, among them
+``frozen``, the lock, ``rebuilt``, ``equiv``, ``rtl``, ``gatesim`` with run
+``load_alarm`` on the fixed netlist, DRC, LVS and the die area goal
+(``signoff-l4-r23.txt``). Every own check passed: margins, floorplan, scan,
+spares, scan shift, reset checks and power.
+
+A first whole run of the layout from the second try, with CI's dry run
+beside it, was ended by the machine's memory limit during DRC and LVS (the
+sign-off process held 17 GB). Whole runs are therefore made alone.
