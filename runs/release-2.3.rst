@@ -187,3 +187,7 @@ spares, scan shift, reset checks and power.
 A first whole run of the layout from the second try, with CI's dry run
 beside it, was ended by the machine's memory limit during DRC and LVS (the
 sign-off process held 17 GB). Whole runs are therefore made alone.
+
+CI's dry run on a clean clone of efffe82 (run ci-r23b, whose fix script is
+the restructured one of 0a9f386) passed all 15 steps in 1,802 s alone on the
+machine, and its GDS has the same digest, f921146a....
