@@ -173,9 +173,9 @@ The metal fix of release 2.3 changed these figures by 0.01 mW at most against
 release 2.2 (run power-l4-r22).
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
-is not in these figures. Sign-off's own full-load figure is 145.2 mW (run
-make-signoff-r23); its one-lane and idle figures, 46.4 and 10.7 mW, are those
-of release 2.2 (run power-signoff-l4-r22).
+is not in these figures. Sign-off's own figures on the fixed layout are
+145.2 mW at full load, 46.4 mW for one lane and 10.7 mW idle (run
+power-signoff-l4-r23), as for release 2.2.
 
 Scan test
 ---------

@@ -170,6 +170,12 @@ Idle cells  6.62%           6.62%
 Both budgets are met (one lane at most 35% of full load, idle cells at most
 15% of full-load cell power).
 
+Sign-off's own figures of the three workloads on the fixed layout (run
+power-signoff-l4-r23, ``power-signoff-l4-r23.txt``; one ``signoff run --only
+power`` a workload, as ``make power-signoff`` runs them) are 145.16, 46.44
+and 10.68 mW, the same to 0.01 mW as the base's (runs signoff-l4-r22 and
+power-signoff-l4-r22).
+
 Sign-off
 --------
 

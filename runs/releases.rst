@@ -39,7 +39,8 @@ Runs made for release 2.3:
   holding every mask from Via3 up (runs fix-frozen and fix-b, passing).
 - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone beside the lock
   (run make-signoff-r23, ``make-signoff-r23.txt``, ``signoff-l4-r23.txt``).
-- Power for the three workloads (run power-l4-r23, ``power-l4-r23.txt``).
+- Power for the three workloads (run power-l4-r23, ``power-l4-r23.txt``) and
+  sign-off's own (run power-signoff-l4-r23, ``power-signoff-l4-r23.txt``).
 - The review of the fix (design review findings 69 to 81).
 
 Release 2.2

@@ -665,6 +665,7 @@ Records
   layout, its tries, the masks it changed, the changed paths base against
   fix, equivalence, checks and power, with ``load-alarm.rst`` for the bench.
   Excerpts ``signoff-l4-r23.txt`` (the sign-off step of make-signoff-r23),
-  ``make-signoff-r23.txt`` and ``power-l4-r23.txt``.
+  ``make-signoff-r23.txt``, ``power-l4-r23.txt`` and
+  ``power-signoff-l4-r23.txt`` (sign-off's power of each workload).
 - ``signoff.csv``: the figures of run make-signoff-r23 (release 2.3), which
   later whole runs are compared with.
