@@ -197,3 +197,10 @@ sign-off process held 17 GB). Whole runs are therefore made alone.
 CI's dry run on a clean clone of efffe82 (run ci-r23b, whose fix script is
 the restructured one of 0a9f386) passed all 15 steps in 1,802 s alone on the
 machine, and its GDS has the same digest, f921146a....
+
+The CI run of that submission failed 13 of its 15 steps with "No space left
+on device": build folders of earlier runs had filled the machine's disk. They
+were removed, and CI now prints the free disk before and after its steps
+(d8c74e6). CI's dry run on a clean clone of d8c74e6 (run ci-r23c) passed all
+15 steps in 1,750 s alone on the machine, with the GDS digest f921146a...; the
+free disk fell from 98.5 to 88.1 GB during the run.

@@ -170,7 +170,7 @@ accuracy sweep and every unit testbench.
 | `make spare-list`, `make integration-tables`, `make handoff` | the generated lists and tables of the integration notes, and the committed hand-off views renewed from the build |
 | `make synth-units`, `make picture` | cells, flip-flops and area of each unit, and the layout picture |
 | `make ... LANES=2` | the two-lane variant |
-| `.ci/run` | CI, about 30 minutes (15 steps passed in 1,802 s on a clean clone of efffe82, alone on the machine): the test command, sign-off's source groups with mutants and coverage beside the base's rebuild, the flow to the GDS, sign-off's layout groups (placement, macros, grid, routing, antenna, constrained, exceptions, slack, frozen), the views with the `rebuilt` group, the electrical margins, equivalence and the own checks; the early run is left out, since the release's placement is the base's |
+| `.ci/run` | CI, about 30 minutes (15 steps passed in 1,750 s on a clean clone of d8c74e6, alone on the machine, run ci-r23c; a run writes about 10 GB under `build/`, and it prints the free disk first): the test command, sign-off's source groups with mutants and coverage beside the base's rebuild, the flow to the GDS, sign-off's layout groups (placement, macros, grid, routing, antenna, constrained, exceptions, slack, frozen), the views with the `rebuilt` group, the electrical margins, equivalence and the own checks; the early run is left out, since the release's placement is the base's |
 
 ## Tools
 
