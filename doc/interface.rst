@@ -162,6 +162,8 @@ Release         Interface  Metal      ``ID``
 2.2             2          0          0x4C534D02
 2.3             2          1          0x4C534D12, a metal-only fix of release 2.2
                                       (no margin alarm from the load block)
+2.4             2          2          0x4C534D22, a metal-only fix of release 2.3
+                                      (no stale first sample after an enable)
 ==============  =========  =========  ===============================================
 
 Interface version 2 is the S_xy read-back format with the exponent bias of
@@ -237,6 +239,33 @@ Lane enable
 
 Setting a lane's enable starts its capture at the next valid sample. The first
 block after an enable loads the averages (S = P) instead of updating them.
+
+A write to ``LANE_EN`` crosses into the core as every register write does.
+The bridge raises its request at the second rising edge of ``hclk`` in the
+write's data phase, when the handshake of the previous transfer has finished,
+and the core's register takes the write at the fourth rising edge of ``clk``
+after that. The lane acts on the new enable at the next ``clk`` edge, the
+fifth after the request's ``hclk`` edge, which we call edge E. A ``clk`` edge
+at the same instant as that ``hclk`` edge does not count. The synchronizer can add one
+``clk`` cycle when the two edges come close together, so software must not
+count on the exact cycle. A simulation without delays always gives the fifth.
+
+After an enable, the first block starts with the first sample whose
+``can_valid`` is 1 in the cycle that begins at edge E or in a later cycle. A
+sample in an earlier cycle is never taken, even when the lane was still
+running its last pass with its clock on. After a disable, the block in
+capture is dropped whole, no sample from the cycle that begins at edge E on
+is taken, and a sample whose ``can_valid`` is 1 in the cycle before edge E,
+still in the input register at edge E, is dropped with it. Nothing captured
+before a disable is written into a block after it.
+
+Releases 2.2 and 2.3 break the last rule. A lane's clock stops when the lane
+goes idle after a disable, and if a valid sample arrived in the last cycle
+before that, the input register kept it. The next enable wrote it as sample 0
+of the first block, which then closed one sample early with a stale first
+sample. While the clock was still running at the enable, the sample of the
+cycle before edge E became the first. Release 2.4 clears the input register's
+valid bit while the lane is disabled.
 
 The decision of that load block sets ``MARGIN``, counts in ``DECISIONS`` and
 attacks or releases as every decision does, but it raises no margin alarm.
@@ -329,7 +358,24 @@ the gain controller                     alarm all take it; disabled in the resul
 block dropped by an overrun after the   the dropped block is never averaged; the next block
 load block                              that completes updates the averages and can raise the alarm
 BIST between two enables                the enable after BIST starts with a load block, whose
-                                        decision raises no alarm
+                                        decision raises no alarm; its first sample is the first
+                                        valid one from edge E on
+disable with a valid sample in the      the sample is not taken, the block in capture is
+cycle before edge E                     dropped, and the sample is never written later
+disable with a valid sample in the      as above; the sample lies in the cycle that begins at
+cycle that begins at edge E             edge E, so it is not taken either
+enable while ``can_valid`` is 1         a sample in the cycle that begins at edge E is the first
+                                        of the first block; one in the cycle before is not taken
+disable and enable within one block     the partial block is dropped at the disable, and the
+period                                  first block after the enable starts from edge E of the
+                                        enable, whether or not the lane's clock stopped between
+disable between a result and its alarm  as for a disable after the result reached the gain
+                                        controller; the first block after the next enable
+                                        loads, and its decision raises no alarm
+core reset while a lane is disabled     the lane's input registers are cleared, and the first
+                                        block after the next enable starts from its edge E
+fabric reset while a lane is disabled   no effect on the lane; an enable written after the reset
+                                        behaves as any other
 core reset                              the first block after reset and enable is a load block,
                                         whose decision raises no alarm
 ======================================  ========================================================
