@@ -264,8 +264,8 @@ goes idle after a disable, and if a valid sample arrived in the last cycle
 before that, the input register kept it. The next enable wrote it as sample 0
 of the first block, which then closed one sample early with a stale first
 sample. While the clock was still running at the enable, the sample of the
-cycle before edge E became the first. Release 2.4 clears the input register's
-valid bit while the lane is disabled.
+cycle before edge E became the first. Release 2.4 takes a sample only if the
+lane was enabled at the edge at which the input registers loaded it.
 
 The decision of that load block sets ``MARGIN``, counts in ``DECISIONS`` and
 attacks or releases as every decision does, but it raises no margin alarm.

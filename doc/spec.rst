@@ -501,9 +501,11 @@ further memory access. Writes use the whole word.
      output mem_men, output mem_wen, output [7:0] mem_addr,
      output [63:0] ref_wdata, output [63:0] res_wdata, output [63:0] mem_bm);
 
-The input registers are in ``lsm_capture`` and load every cycle. The valid
-bit loads as ``can_valid & enable``, so while the lane is disabled it is 0 and
-no sample can wait in it while the lane's clock is stopped. With
+The input registers are in ``lsm_capture`` and load every cycle. Beside the
+valid bit, ``in_enabled`` loads ``enable``, and a sample is written only if
+both are 1 and the lane is still enabled. A valid bit left in the register
+when the lane's clock stopped therefore never counts after the next enable,
+because ``in_enabled`` was 0 at that last edge. With
 ``enable`` 0 the unit forgets its partial block. After the 512th sample of a
 block is written, ``block_start`` pulses if ``working_busy`` is 0, together
 with ``block_set`` (the set just filled) and the peaks, and the unit swaps to
