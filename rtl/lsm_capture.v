@@ -3,6 +3,9 @@
 // word n >> 1. The largest magnitude of each stream is kept alongside. Two
 // cycles after the 512th write is asked for, when it has reached the macro,
 // the block is handed on, or dropped if the working set is still busy.
+// A sample counts only if the lane was enabled when the pin registers took
+// it, so one held while the lane's clock is stopped is never written after
+// the next enable.
 module lsm_capture (
   input         clk,
   input         rst_n,
@@ -29,6 +32,7 @@ module lsm_capture (
 
   // pin registers
   reg        in_valid;
+  reg        in_enabled;
   reg [11:0] in_ref_i;
   reg [11:0] in_ref_q;
   reg [11:0] in_res_i;
@@ -37,12 +41,14 @@ module lsm_capture (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_enabled <= 1'b0;
       in_ref_i <= 12'd0;
       in_ref_q <= 12'd0;
       in_res_i <= 12'd0;
       in_res_q <= 12'd0;
     end else begin
       in_valid <= can_valid;
+      in_enabled <= enable;
       in_ref_i <= can_ref_i;
       in_ref_q <= can_ref_q;
       in_res_i <= can_res_i;
@@ -53,7 +59,7 @@ module lsm_capture (
   // sample write, times 16, into half n[0] of word n >> 1
   reg [8:0] count;
 
-  wire sample = in_valid & enable;
+  wire sample = in_valid & in_enabled & enable;
 
   assign mem_men = sample;
   assign mem_wen = sample;

@@ -6,12 +6,12 @@ module lsm_revision (
   output [3:0] revision
 );
 
-  sg13g2_tiehi u_bit0 (
-    .L_HI(revision[0])
+  sg13g2_tielo u_bit0 (
+    .L_LO(revision[0])
   );
 
-  sg13g2_tielo u_bit1 (
-    .L_LO(revision[1])
+  sg13g2_tiehi u_bit1 (
+    .L_HI(revision[1])
   );
 
   sg13g2_tielo u_bit2 (
