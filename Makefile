@@ -99,6 +99,7 @@ clean:
 
 # Later stages, each in its own include
 -include flow/base.mk
+-include flow/release23.mk
 -include flow/fix.mk
 -include flow/backend.mk
 -include flow/views.mk

@@ -1,6 +1,6 @@
-# Metal-only fix of release 2.2: the decision of the block that loaded the averages raises no margin alarm
+# Metal-only fix of release 2.3: the capture's valid pin register takes a sample only while its lane is enabled
 #
-# The base's cells stay as placed. Spare cells and tie cells take new connections, only the changed nets are
+# Release 2.3's cells stay as placed. Spare cells and tie cells take new connections, only the changed nets are
 # routed again, and every other wire is held as it was by making it a special wire for the route.
 
 source flow/settings.tcl
@@ -11,7 +11,7 @@ read_lef $cell_lef
 foreach master $macro_masters {
     read_lef $macro_lef($master)
 }
-read_def $::env(BASE_DEF)
+read_def $::env(FIX_START_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
@@ -24,7 +24,18 @@ set fix_layers Metal1-Metal3
 # on a small flip-flop's output breaks the slew margin (12.4% on lane 3's load setting at 428 um).
 set repeater_reach 600.0
 set register_reach 100.0
+# A branch of a buffer tree (enable, reset, scan enable) may be joined this far from the new pin.
+set tree_reach 250.0
 
+
+# Spares that an earlier fix used, from its used-spare list; none of them is taken again
+set earlier {}
+set channel [open $::env(FIX_START_USED)]
+while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || [string match instance\t* $line] || $line eq ""} continue
+    dict set earlier [lindex [split $line \t] 0] 1
+}
+close $channel
 
 proc centre {inst} {
     global units
@@ -203,11 +214,11 @@ proc use {inst} {
 # The free spare of a kind (mux, buf, ...) nearest a point, with room at the pins that the fix joins; a
 # spare is free while its output is open.
 proc take_spare {kind point pins} {
-    global block used
+    global block used earlier
     set candidates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![regexp "^spare_g\\d+_${kind}\\d+\$" $name] || $name in $used} continue
+        if {![regexp "^spare_g\\d+_${kind}\\d+\$" $name] || $name in $used || [dict exists $earlier $name]} continue
         set open 1
         foreach term [$inst getITerms] {
             if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set open 0 }
@@ -229,7 +240,7 @@ proc take_spare {kind point pins} {
 # buffer is the free one nearest the net's driver, and each later one the free one that gets nearest the sink
 # while within reach of the last driver.
 proc drive_from {net sink pin tag} {
-    global block used repeater_reach register_reach
+    global block used earlier repeater_reach register_reach
     set here [centre [[$net getFirstOutput] getInst]]
     set target [centre $sink]
     set count 0
@@ -237,7 +248,7 @@ proc drive_from {net sink pin tag} {
         set candidates {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used} continue
+            if {![regexp {^spare_g\d+_buf\d+$} $name] || $name in $used || [dict exists $earlier $name]} continue
             if {[[$inst findITerm X] getNet] ne "NULL"} continue
             set point [centre $inst]
             if {$count == 0} {
@@ -262,6 +273,75 @@ proc drive_from {net sink pin tag} {
     attach $sink $pin $net
 }
 
+# The net of a register's output tree, through buffers, inverters and delay cells, that carries the register's
+# own value (an even number of inversions, or an odd one with want 1) below the held layers with a pin nearest a point, and that distance
+proc nearest_in_tree {net point {want 0}} {
+    set tree [list [list $net 0]]
+    set best ""
+    for {set i 0} {$i < [llength $tree]} {incr i} {
+        lassign [lindex $tree $i] net inverted
+        set reach 1e9
+        foreach term [$net getITerms] {
+            set reach [expr {min($reach, [distance [centre [$term getInst]] $point])}]
+            if {[$term isOutputSignal]} continue
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$term getInst] getMaster] getName] -> kind]} {
+                set output [[$term getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                if {[$output getNet] ne "NULL"} { lappend tree [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]] }
+            }
+        }
+        if {$inverted == $want && ![on_held_layers $net] && ($best eq "" || $reach < [lindex $best 1])} { set best [list $net $reach] }
+    }
+    return $best
+}
+
+# The first net up a tree of buffers and inverters from a net, and the number of inversions between them
+proc tree_root {net} {
+    set inverted 0
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+    }
+    return [list $net $inverted]
+}
+
+# The clock gate cell that a clock net comes from through the tree's buffers, or none
+proc clock_gate_of {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The leaf of a clock gate nearest a point, below the held layers, whose driver has room for one more sink
+# within the Liberty fanout limit
+set leaf_fanout 8
+proc leaf_with_room {gate point} {
+    global block leaf_fanout
+    set best ""
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} continue
+        set sinks [expr {[llength [$net getITerms]] - 1}]
+        if {$sinks + 1 > $leaf_fanout || [on_held_layers $net]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set reach [distance [centre [$driver getInst]] $point]
+        if {$best ne "" && $reach >= [lindex $best 1]} continue
+        if {[clock_gate_of $net] ne $gate} continue
+        set best [list $net $reach]
+    }
+    return [lindex $best 0]
+}
+
 # Spares at which an earlier try of the route could not close
 set excluded {}
 if {[file exists $fix/excluded.txt]} {
@@ -273,60 +353,109 @@ if {[llength $excluded]} { puts "fix: [llength $excluded] spares give way: [join
 
 # The fix
 proc make_fix {} {
-    global block changed used excluded units moved
+    global block changed used excluded units moved released tree_reach lifted fix_layers
     set changed {}
+    set lifted {}
     set moved {}
+    set released {}
     set used $excluded
-    # Alarm register of each lane
-    # alarm_pulse takes take & below_alarm & !load, where load is the averager's load setting of the block. A
-    # spare multiplexer with its A1 on its tie-low gives X = S ? 0 : A0, and joins the alarm register's D pin
-    # or, where that net runs on held layers, an input of the AND gate that drives it. Either way the new
-    # term is ANDed in.
+    # Valid pin register of each lane
+    # A sample counts only if in_enabled, a new register beside in_valid that loads the lane's enable, is set
+    # too. A spare flip-flop takes the enable from the nearest net of the lane's enable tree (buffers from
+    # enable_q, never an inverted one, since the register resets to 0), a leaf of in_valid's clock gate with
+    # room for one more sink, in_valid's reset and scan enable, and joins the scan chain right after
+    # in_valid. A spare multiplexer with A0 on its tie-low gives X = in_enabled ? in_valid : 0 to every
+    # functional load of in_valid, whose scan successor stays on the register itself.
     for {set lane 0} {$lane < 4} {incr lane} {
-        set alarm_net [$block findNet "g_lane\[$lane\].u_lane.u_gain.alarm_pulse"]
-        set load_net [$block findNet "g_lane\[$lane\].u_lane.u_averager.load_q"]
-        if {$alarm_net eq "NULL" || $load_net eq "NULL"} { error "fix: lane $lane has no alarm or load register" }
-        set register [[$alarm_net getFirstOutput] getInst]
-        set joins [list $register D]
-        set gate [[[$register findITerm D] getNet] getFirstOutput]
-        if {$gate ne "NULL" && [string match sg13g2_and2_* [[[$gate getInst] getMaster] getName]]} {
-            lappend joins [$gate getInst] A [$gate getInst] B
+        set valid_net [$block findNet "g_lane\[$lane\].u_lane.u_capture.in_valid"]
+        set enable_net [$block findNet "g_lane\[$lane\].u_lane.enable_q"]
+        if {$valid_net eq "NULL" || $enable_net eq "NULL"} { error "fix: lane $lane has no valid or enable register" }
+        set register [[$valid_net getFirstOutput] getInst]
+        set here [centre $register]
+        set loads {}
+        set successor ""
+        foreach term [$valid_net getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[[$term getMTerm] getName] eq "SCD"} {
+                set successor [$term getInst]
+            } else {
+                lappend loads $term
+            }
         }
-        set join ""
-        foreach {inst pin} $joins {
-            set net [[$inst findITerm $pin] getNet]
-            if {![on_held_layers $net]} { set join [list $inst $pin $net]; break }
+        if {$successor eq ""} { error "fix: lane $lane's valid register has no scan successor" }
+        # The reset and scan enable come from the nets of in_valid's trees nearest it below the held layers.
+        foreach name {CLK RESET_B SCE} {
+            set pin_net($name) [[$register findITerm $name] getNet]
+            if {$name eq "CLK"} continue
+            lassign [tree_root $pin_net($name)] root inverted
+            set branch [nearest_in_tree $root $here $inverted]
+            if {$branch eq "" || [lindex $branch 1] > $tree_reach} { error "fix: lane $lane has no $name net near its valid register below the held layers" }
+            set pin_net($name) [lindex $branch 0]
         }
-        if {$join eq ""} { error "fix: every net into lane $lane's alarm register runs on held layers" }
-        lassign $join inst pin net
-        if {[on_held_layers $load_net]} { error "fix: lane $lane's load setting runs on held layers" }
+        # Lane 1's valid register drives only an inverter and its scan successor, but on Metal4, and every net
+        # into or out of it below the held layers is out of reach. That one net is routed anew on Metal1 to
+        # Metal3, so its Via3 and Metal4 shapes go.
+        if {[on_held_layers $valid_net]} {
+            lappend lifted [$valid_net getName]
+            puts "fix: lane $lane's valid register output runs on [join [lsort [wire_layers $valid_net]] {, }] and is routed anew on $fix_layers"
+        }
 
-        set mux [take_spare mux [centre $inst] {A0 S X}]
-        set gated [new_net fix_alarm_$lane]
-        attach $inst $pin $gated
-        attach $mux A0 $net
-        attach $mux X $gated
-        drive_from $load_net $mux S load_$lane
-        puts [format "fix: lane %d, %s joins %s/%s (%s), %.1f um away" $lane [$mux getName] [$inst getName] $pin \
-            [$net getName] [distance [centre $mux] [centre $inst]]]
+        set select [nearest_in_tree $enable_net $here]
+        if {$select eq ""} { error "fix: lane $lane's enable tree has no net below the held layers" }
+        lassign $select enable_branch reach
+        if {$reach > $tree_reach} { error [format "fix: lane %d's enable tree comes no nearer than %.1f um" $lane $reach] }
+        set gate [clock_gate_of $pin_net(CLK)]
+        if {$gate eq ""} { error "fix: lane $lane's valid register is on no clock gate" }
+        set leaf [leaf_with_room $gate $here]
+        if {$leaf eq ""} { error "fix: no leaf of $gate near lane $lane's valid register has room" }
+
+        set flop [take_spare flop $here {D SCD SCE CLK RESET_B Q}]
+        set mux [take_spare mux $here {A1 S X}]
+        set enabled [new_net fix_enabled_$lane]
+        set sample [new_net fix_sample_$lane]
+        attach $flop CLK $leaf
+        attach $flop RESET_B $pin_net(RESET_B)
+        attach $flop SCE $pin_net(SCE)
+        attach $flop D $enable_branch
+        attach $flop SCD $valid_net
+        attach $flop Q $enabled
+        attach $successor SCD $enabled
+        attach $mux S $enabled
+        attach $mux A1 $valid_net
+        attach $mux X $sample
+        foreach term $loads {
+            attach [$term getInst] [[$term getMTerm] getName] $sample
+        }
+        puts [format "fix: lane %d, %s beside %s (%.1f um) on %s of %s, D on %s (%.1f um), scan before %s; %s drives %d loads" \
+            $lane [$flop getName] [$register getName] [distance [centre $flop] $here] [$leaf getName] [$gate getName] \
+            [$enable_branch getName] $reach [$successor getName] [$mux getName] [llength $loads]]
     }
 
-    # Metal revision 1
-    # Bit 0's loads move from its tie-low cell to the tie-high cell beside it.
-    set low [$block findInst u_regs.u_revision.u_bit0]
+    # Metal revision 2
+    # Bit 0 goes back to its tie-low cell, which release 2.3 left open, and bit 1's loads move from its
+    # tie-low cell to the tie-high cell beside it.
     set high [$block findInst spare_revision0]
+    set bit_net [[$high findITerm L_HI] getNet]
+    if {$bit_net eq "NULL" || [on_held_layers $bit_net]} { error "fix: revision bit 0 is not on its tie-high cell below the held layers" }
+    mark $bit_net
+    [$high findITerm L_HI] disconnect
+    lappend released spare_revision0
+    attach [$block findInst u_regs.u_revision.u_bit0] L_LO $bit_net
+
+    set low [$block findInst u_regs.u_revision.u_bit1]
+    set high [$block findInst spare_revision1]
     set bit_net [[$low findITerm L_LO] getNet]
-    if {[on_held_layers $bit_net]} { error "fix: revision bit 0 runs on held layers" }
+    if {[on_held_layers $bit_net]} { error "fix: revision bit 1 runs on held layers" }
     mark $bit_net
     [$low findITerm L_LO] disconnect
     lappend moved [list $low L_LO]
     attach $high L_HI $bit_net
-    lappend used spare_revision0
+    lappend used spare_revision1
 
     # Every net that changed must lie below the held layers, and is routed anew.
     foreach name $changed {
         set net [$block findNet $name]
-        if {[on_held_layers $net]} { error "fix: changed net $name runs on held layers" }
+        if {[on_held_layers $net] && $name ni $lifted} { error "fix: changed net $name runs on held layers" }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "fix: [llength $used] spares used, [llength $changed] nets changed"
@@ -371,15 +500,15 @@ proc pin_rows {inst pins} {
 }
 
 proc write_used {path} {
-    global block used moved
+    global block used moved released
     set rows {}
-    foreach name [lsort $used] { lappend rows {*}[pin_rows [$block findInst $name] *] }
+    foreach name [lsort [concat $used $released]] { lappend rows {*}[pin_rows [$block findInst $name] *] }
     foreach item [lsort -unique -command {apply {{a b} {string compare "[[lindex $a 0] getName]/[lindex $a 1]" "[[lindex $b 0] getName]/[lindex $b 1]"}}} $moved] {
         lassign $item inst pin
         lappend rows {*}[pin_rows $inst [list $pin]]
     }
     set channel [open $path w]
-    puts $channel "# Spare cells used by the metal fix of release 2.3, and the base cells' pins that it moved, generated by flow/fix.tcl; - marks an open pin"
+    puts $channel "# Spare cells used or released by the metal fix of release 2.4, and the pins of other cells that it moved, generated by flow/fix.tcl; - marks an open pin"
     puts $channel "instance\tcell\tpin\tnet"
     puts $channel [join $rows \n]
     close $channel

@@ -1,4 +1,4 @@
-# Database of the fixed layout: the spliced DEF with the base's flags
+# Database of the fixed layout: the spliced DEF with the flags of the layout it starts from
 
 source flow/settings.tcl
 set fix $build/fix
@@ -17,16 +17,16 @@ while {[gets $channel line] >= 0} {
     if {[lindex $fields 0] eq "inst"} {
         lassign $fields kind name keep status
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "fix: cell $name of the base is missing" }
+        if {$inst eq "NULL"} { error "fix: cell $name of the starting layout is missing" }
         $inst setDoNotTouch $keep
         $inst setPlacementStatus $status
     } else {
         set net [$block findNet [lindex $fields 1]]
-        if {$net eq "NULL"} { error "fix: net [lindex $fields 1] of the base is missing" }
+        if {$net eq "NULL"} { error "fix: net [lindex $fields 1] of the starting layout is missing" }
         $net setDoNotTouch 1
     }
     incr count
 }
 close $channel
-puts "fix: $count flags of the base set"
+puts "fix: $count flags of the starting layout set"
 write_db $fix/lsm_fix.odb
