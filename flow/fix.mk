@@ -37,13 +37,18 @@ $(FIX_DB): $(R23_STAMP) $(FIX_FILES)
 	$(PNR_RUN) flow/fix_db.tcl 2>&1 | tee $(FIX_DIR)/db.log
 	test -f $@
 
-# Slack into the alarm registers and from the load settings, base against fix, on sign-off's wires
+# The capture's changed paths and every sink of the clock leaves that the fix joined, release 2.3 against the
+# fix, on sign-off's wires
+FIX_LEAVES = $(shell awk -F'\t' '$$1 == "2.4" && $$2 ~ /_flop/ && $$4 == "CLK" { print $$5 }' $(FIX_USED_ALL) 2>/dev/null)
+
 .PHONY: fix-report
-fix-report: $(FINAL_DB) $(BASE_STAMP)
+fix-report: $(FINAL_DB) $(R23_STAMP)
 	mkdir -p $(FIX_DIR)/report_base $(FIX_DIR)/report_fix
-	FIX_REPORT_LAYOUT=$(BASE_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_base $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_base/report.log 2>&1
-	FIX_REPORT_LAYOUT=$(FINAL_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_fix $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_fix/report.log 2>&1
-	for side in base fix; do echo "$$side:"; grep -A4 '^lane  alarm' $(FIX_DIR)/report_$$side/report.log; done
+	FIX_REPORT_LEAVES="$(FIX_LEAVES)" FIX_REPORT_LAYOUT=$(R23_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_base \
+	    $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_base/report.log 2>&1
+	FIX_REPORT_LEAVES="$(FIX_LEAVES)" FIX_REPORT_LAYOUT=$(FINAL_DB) FIX_REPORT_DIR=$(FIX_DIR)/report_fix \
+	    $(PNR_RUN) flow/fix_report.tcl > $(FIX_DIR)/report_fix/report.log 2>&1
+	for side in base fix; do echo "$$side:"; sed -n '/^lane  valid/,$$p' $(FIX_DIR)/report_$$side/report.log; done
 
 # Picture of the fix's routes and cells (doc/layout-fix.png)
 .PHONY: fix-picture

@@ -7,18 +7,31 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# Spares that a fix uses, from its list: each listed pin on its listed net, - for an open pin
+# Spares that the fixes use, from their list: each listed pin on its listed net, - for an open pin, as the
+# last release that lists it leaves it. A spare that one fix used may be released by a later one, every pin
+# left open, but never used again.
 set used_pins {}
+set used_release {}
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
     set channel [open $::env(SPARE_USED)]
+    set last_release ""
     while {[gets $channel line] >= 0} {
-        if {[string match #* $line] || [string match instance\t* $line] || $line eq ""} continue
-        lassign [split $line \t] name cell pin net
+        if {[string match #* $line] || [string match release\t* $line] || $line eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 5} { fail "used list: a line without release, instance, cell, pin and net: $line"; continue }
+        lassign $fields release name cell pin net
+        if {$last_release ne "" && [package vcompare $release $last_release] < 0} { fail "used list: release $release after $last_release" }
+        set last_release $release
+        if {[string match spare_* $name] && [dict exists $used_release $name] && [dict get $used_release $name] ne $release &&
+            $net ne "-"} {
+            fail "$name of release [dict get $used_release $name] is used again by release $release ($pin on $net)"
+        }
+        if {![dict exists $used_release $name]} { dict set used_release $name $release }
         dict set used_pins $name $pin $net
         dict set used_cells $name $cell
     }
     close $channel
-    puts "used list: [dict size $used_pins] cells in [file tail $::env(SPARE_USED)]"
+    puts "used list: [dict size $used_pins] cells in [file tail $::env(SPARE_USED)], the last of release $last_release"
 }
 
 # A listed spare's cell and every signal pin as the list gives them
@@ -119,6 +132,7 @@ puts "groups: [dict size $groups] of $members_planned cells and $ties_planned ti
 # Metal revision
 # Each bit keeps its own tie-low cell and net, with a tie-high cell beside it.
 set revision_bits 0
+set revision_set 0
 foreach inst [$block getInsts] {
     if {![string match $revision_cells [$inst getName]]} continue
     incr revision_bits
@@ -128,10 +142,13 @@ foreach inst [$block getInsts] {
     set high [$block findInst spare_revision$bit]
     if {$high eq "NULL"} { fail "revision bit $bit has no tie-high cell"; continue }
     # A bit that a fix has set is driven by its tie-high cell, as listed, and its tie-low cell drives nothing.
-    if {[dict exists $used_pins spare_revision$bit]} {
-        check_used $high
+    # A bit that a later fix cleared again is back on its tie-low cell, with the tie-high cell listed open.
+    if {[dict exists $used_pins spare_revision$bit]} { check_used $high }
+    if {[dict exists $used_pins spare_revision$bit [lindex $tie_high 1]] &&
+        [dict get $used_pins spare_revision$bit [lindex $tie_high 1]] ne "-"} {
         set net [[$high findITerm [lindex $tie_high 1]] getNet]
         if {[[$inst findITerm [lindex $tie_low 1]] getNet] ne "NULL"} { fail "revision bit $bit's tie-low cell still drives a net" }
+        incr revision_set
     } elseif {[[$high findITerm [lindex $tie_high 1]] getNet] ne "NULL"} {
         fail "spare_revision$bit drives a net"
     }
@@ -157,7 +174,7 @@ dict for {name pins} $used_pins {
     }
 }
 if {[dict size $used_pins]} { puts "moved pins: $moved_pins of base cells as listed" }
-puts "revision: $revision_bits bits, each with a tie-high cell beside it, [llength [lsearch -all [dict keys $used_pins] spare_revision*]] set by the fix"
+puts "revision: $revision_bits bits, each with a tie-high cell beside it, $revision_set set by the fixes"
 
 # Grid places
 # Each place of the plan's grid holds a group.
