@@ -953,9 +953,12 @@ section Common registers).
 Checks. The floorplan check fails if a grid place has no group, a group is
 incomplete or not fixed, an input is off its group's ties or an output drives
 a net, or a logic cell is more than 220 um from every group. The scan check
-fails if a spare is on a chain or has a scan pin off its ties, and if any
-flip-flop is left plain. The spare check on the final layout adds the flags
+fails if a spare is on a chain or has a scan pin off its ties, unless the
+fixes' list of used spares puts it on a chain, and if any flip-flop is left
+plain. The spare check on the final layout adds the flags
 that hold each spare and the revision's cells. On a fixed layout the spare
-check takes the fix's list of used spares and moved pins, which the fix
-writes as it makes its connections. Each listed pin must be on its listed net,
-and every other spare must still be tied and open.
+check takes the fixes' list of used spares and moved pins, which each fix
+writes as it makes its connections, with each row's release. Each listed pin
+must be on the net that the last release listing it gives, and every other
+spare must still be tied and open. A spare that one fix used may be released
+by a later one, all its pins left open, but never used again.

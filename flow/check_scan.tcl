@@ -57,13 +57,30 @@ proc describe {source} {
     }
 }
 
+# Spare flops that the metal fixes put on a chain, from the used-spare list: those whose SCD is listed on a
+# net as the last release leaves it
+set fix_flops {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set channel [open $::env(SPARE_USED)]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] release name cell pin net
+        if {[string match spare_* $name] && $pin eq "SCD"} { dict set fix_flops $name [expr {$net ne "-"}] }
+    }
+    close $channel
+}
+proc fix_flop {inst} {
+    global fix_flops
+    set name [$inst getName]
+    return [expr {[dict exists $fix_flops $name] && [dict get $fix_flops $name]}]
+}
+
 # Scan enables
 set flops {}
 set gates 0
 set enables 0
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
-    if {$sce eq "NULL" || [string match spare_* [$inst getName]]} continue
+    if {$sce eq "NULL" || ([string match spare_* [$inst getName]] && ![fix_flop $inst])} continue
     if {[$inst findITerm SCD] ne "NULL"} { lappend flops $inst } else { incr gates }
     lassign [source_of [$sce getNet]] kind object inversions
     if {$kind ne "port" || $object ne "scan_en" || $inversions % 2} {
@@ -180,11 +197,12 @@ if {[llength $missed]} { fail "[llength $missed] scan flops on no chain, such as
 puts "chains: $complete whole, [array size on_chain] of [llength $flops] scan flops on them"
 
 # Spares
-# Spare flops are scan flops with their scan pins tied low, on no chain; no flop is left plain.
+# Spare flops are scan flops with their scan pins tied low, on no chain, but for those that a fix lists on a
+# chain, which were checked above as every other scan flop; no flop is left plain.
 set spares 0
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { fail "[$inst getName] is a plain flop" }
-    if {![string match spare_* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+    if {![string match spare_* [$inst getName]] || [$inst findITerm SCD] eq "NULL" || [fix_flop $inst]} continue
     incr spares
     if {[info exists on_chain($inst)]} { fail "spare [$inst getName] is on chain $on_chain($inst)" }
     foreach pin {SCE SCD} {
@@ -194,7 +212,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "spares: $spares spare scan flops, none on a chain"
+puts "spares: $spares spare scan flops, none on a chain, and [llength [lsearch -all [dict values $fix_flops] 1]] on chains by the fixes"
 
 if {$failures} {
     puts "scan check: $failures failures in $def"

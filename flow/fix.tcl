@@ -26,6 +26,8 @@ set repeater_reach 600.0
 set register_reach 100.0
 # A branch of a buffer tree (enable, reset, scan enable) may be joined this far from the new pin.
 set tree_reach 250.0
+# The Liberty fanout limit, which every net that the fix joins keeps
+set fanout_limit 8
 
 
 # Spares that an earlier fix used, from its used-spare list; none of them is taken again
@@ -274,8 +276,10 @@ proc drive_from {net sink pin tag} {
 }
 
 # The net of a register's output tree, through buffers, inverters and delay cells, that carries the register's
-# own value (an even number of inversions, or an odd one with want 1) below the held layers with a pin nearest a point, and that distance
+# own value (an even number of inversions, or an odd one with want 1) below the held layers, with room for one
+# more load within the Liberty fanout limit, with a pin nearest a point, and that distance
 proc nearest_in_tree {net point {want 0}} {
+    global fanout_limit
     set tree [list [list $net 0]]
     set best ""
     for {set i 0} {$i < [llength $tree]} {incr i} {
@@ -289,7 +293,8 @@ proc nearest_in_tree {net point {want 0}} {
                 if {[$output getNet] ne "NULL"} { lappend tree [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]] }
             }
         }
-        if {$inverted == $want && ![on_held_layers $net] && ($best eq "" || $reach < [lindex $best 1])} { set best [list $net $reach] }
+        set room [expr {[llength [$net getITerms]] <= $fanout_limit}]
+        if {$inverted == $want && $room && ![on_held_layers $net] && ($best eq "" || $reach < [lindex $best 1])} { set best [list $net $reach] }
     }
     return $best
 }
@@ -324,14 +329,13 @@ proc clock_gate_of {net} {
 
 # The leaf of a clock gate nearest a point, below the held layers, whose driver has room for one more sink
 # within the Liberty fanout limit
-set leaf_fanout 8
 proc leaf_with_room {gate point} {
-    global block leaf_fanout
+    global block fanout_limit
     set best ""
     foreach net [$block getNets] {
         if {![string match clknet_leaf_* [$net getName]]} continue
         set sinks [expr {[llength [$net getITerms]] - 1}]
-        if {$sinks + 1 > $leaf_fanout || [on_held_layers $net]} continue
+        if {$sinks + 1 > $fanout_limit || [on_held_layers $net]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set reach [distance [centre [$driver getInst]] $point]
@@ -361,10 +365,10 @@ proc make_fix {} {
     set used $excluded
     # Valid pin register of each lane
     # A sample counts only if in_enabled, a new register beside in_valid that loads the lane's enable, is set
-    # too. A spare flip-flop takes the enable from the nearest net of the lane's enable tree (buffers from
-    # enable_q, never an inverted one, since the register resets to 0), a leaf of in_valid's clock gate with
-    # room for one more sink, in_valid's reset and scan enable, and joins the scan chain right after
-    # in_valid. A spare multiplexer with A0 on its tie-low gives X = in_enabled ? in_valid : 0 to every
+    # too. The spare flip-flop nearest the driver of the leaf of in_valid's clock gate that has room for one
+    # more sink nearest in_valid takes that leaf, the enable from the nearest net of the lane's enable tree
+    # (through buffers and inverter pairs from enable_q, since the register resets to 0), in_valid's reset
+    # and scan enable, and joins the scan chain right after in_valid. A spare multiplexer with A0 on its tie-low gives X = in_enabled ? in_valid : 0 to every
     # functional load of in_valid, whose scan successor stays on the register itself.
     for {set lane 0} {$lane < 4} {incr lane} {
         set valid_net [$block findNet "g_lane\[$lane\].u_lane.u_capture.in_valid"]
@@ -409,7 +413,7 @@ proc make_fix {} {
         set leaf [leaf_with_room $gate $here]
         if {$leaf eq ""} { error "fix: no leaf of $gate near lane $lane's valid register has room" }
 
-        set flop [take_spare flop $here {D SCD SCE CLK RESET_B Q}]
+        set flop [take_spare flop [centre [[$leaf getFirstOutput] getInst]] {D SCD SCE CLK RESET_B Q}]
         set mux [take_spare mux $here {A1 S X}]
         set enabled [new_net fix_enabled_$lane]
         set sample [new_net fix_sample_$lane]

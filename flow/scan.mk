@@ -5,7 +5,8 @@ SCAN_DIR     = $(BUILD_DIR)/scan
 # SCAN_DB=$(PLACED) takes the placed one.
 SCAN_DB     ?= $(FINAL_DB)
 SCAN_NETLIST = $(SCAN_DIR)/lsm_scan.v
-# Release 2.3's chains are those of its base; the check traces them on the fixed layout.
+# The chains of releases 2.3 and 2.4 are those of their base, with the flip-flops of the fix of release 2.4; the
+# check traces them on the fixed layout.
 SCAN_CHECK_DEF ?= $(FINAL_DEF)
 SCAN_CHAINS  = $(SCAN_DIR)/$(basename $(notdir $(SCAN_CHECK_DEF))).chains
 
@@ -19,7 +20,7 @@ $(PLACED): flow/scan_stitch.tcl flow/regions.tcl
 
 check-scan: $(SCAN_CHECK_DEF)
 	mkdir -p $(SCAN_DIR)
-	CHECK_DEF=$(SCAN_CHECK_DEF) $(PNR_RUN) flow/check_scan.tcl 2>&1 | tee $(SCAN_DIR)/check_scan.log
+	SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_CHECK_DEF) $(PNR_RUN) flow/check_scan.tcl 2>&1 | tee $(SCAN_DIR)/check_scan.log
 
 $(SCAN_NETLIST): $(SCAN_DB) tb/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
@@ -33,11 +34,11 @@ scan-sim: check-scan $(SCAN_NETLIST)
 # long, and a shift without test_mode, where the wrappers no longer hold the macros off.
 scan-bad-inputs: check-scan $(SCAN_NETLIST)
 	sed '0,/ SCD )/s/ ( [^()]* SCD )//' $(SCAN_CHECK_DEF) > $(SCAN_DIR)/lsm_cut.def
-	! CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
+	! SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
 	grep -e FAIL -e 'scan check' $(SCAN_DIR)/check_cut.log
 	flop=$$(awk '$$1 == "-" && $$3 == "sg13g2_sdfrbpq_1" { print $$2; exit }' $(SCAN_CHECK_DEF)); \
 	    FLOP="$$flop" perl -pe 's/(?<=[ (])\Q$$ENV{FLOP}\E(?= )/spare_g999_flop0/g' $(SCAN_CHECK_DEF) > $(SCAN_DIR)/lsm_spare_on_chain.def
-	! CHECK_DEF=$(SCAN_DIR)/lsm_spare_on_chain.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_spare.log 2>&1
+	! SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_DIR)/lsm_spare_on_chain.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_spare.log 2>&1
 	grep -e 'FAIL spare' -e 'scan check' $(SCAN_DIR)/check_spare.log
 	awk '$$1 == 5 { $$2++ } 1' $(SCAN_CHAINS) > $(SCAN_DIR)/long_by_one.chains
 	$(call scan_list,$(SCAN_DIR)/long_by_one.chains,,$(SCAN_DIR)/long_by_one.f)
