@@ -361,3 +361,81 @@ GDS (``lsm_final.gds``)     sha256 f921146af3734f54da272839d6e799987507b5a9c20d3
 Masks changed               Metal1, Via1, Metal2, Via2, Metal3
 ==========================  =============================================================
 
+Fix of release 2.4
+^^^^^^^^^^^^^^^^^^
+
+Release 2.4 is the second fix, made on the routed layout of release 2.3. A
+lane no longer writes a stale sample as the first of a block after an enable
+(interface, section Lane enable). The capture gets a register, ``in_enabled``,
+which loads the lane's enable beside the valid pin register ``in_valid``, and a
+sample is written only while both are set and the lane is enabled. ``make
+final`` rebuilds release 2.3 from its commit on the base of release 2.2
+(``build/r23/``), checks both digests, and makes the fix on release 2.3's
+final database.
+
+The fix needs a register because the simpler change, loading ``in_valid``
+with ``can_valid & enable``, cannot be made in lane 0. There the valid input
+comes straight from the port's delay cell, about 670 um away, over Metal4 and
+Metal5. ``in_valid``'s output is within reach in lanes 0, 2 and 3. In lane 1
+it drives only an inverter and its scan successor, over Metal2 to Metal4, and
+no other net of that register lies below Metal4. That one net is routed anew
+on Metal1 to Metal3, so one Via3 and its Metal4 pad go, and Via3 and Metal4
+change with that shape alone.
+
+In each lane the fix uses two spares of the nearest groups:
+
+- a flip-flop (sg13g2_sdfrbpq_1) as ``in_enabled``. Its D joins the net of
+  the lane's enable tree (buffers and inverter pairs from ``enable_q``) nearest
+  ``in_valid`` that has room for one more load within the Liberty fanout limit
+  of 8. Its clock is the leaf of the lane's root gate nearest ``in_valid``
+  that has room for one more sink, and the flip-flop is the free one nearest
+  that leaf's driver. Its RESET_B joins the lane's synchronized reset, and its
+  SCE the scan enable, each at the net of ``in_valid``'s tree nearest it with
+  room for one more load.
+- a multiplexer with A0 left on its group's tie-low, A1 on ``in_valid`` and S
+  on ``in_enabled``, whose output X = ``in_valid & in_enabled`` takes every
+  functional load of ``in_valid``.
+
+The flip-flop joins the scan chain right after ``in_valid``: ``in_valid``
+drives its SCD, and its Q drives the SCD of ``in_valid``'s old successor. Four
+chains grow by one flip-flop each.
+
+=====  ===================  ====================  ====================  ==========================================
+Lane   ``in_valid`` (um)    Flip-flop (um)        Multiplexer (um)      Leaf, reset, enable join
+=====  ===================  ====================  ====================  ==========================================
+0      468.7, 1,011.1       ``g003_flop0``        ``g003_mux0``         ``clknet_leaf_329``; enable 52.7 um away
+                            499.0, 1,007.4        508.3, 1,018.7
+1      2,352.2, 1,064.1     ``g030_flop1``        ``g034_mux0``         ``clknet_leaf_393``; enable 128.5 um away
+                            2,245.7, 1,011.1      2,452.8, 1,018.7
+2      4,486.3, 1,018.7     ``g088_flop0``        ``g087_mux0``         ``clknet_leaf_306``; enable 121.7 um away
+                            4,578.5, 1,007.4      4,396.8, 1,018.7
+3      5,768.4, 984.7       ``g112_flop0``        ``g112_mux1``         ``clknet_leaf_113``; enable 18.1 um away
+                            5,743.4, 1,007.4      5,754.7, 1,003.6
+=====  ===================  ====================  ====================  ==========================================
+
+Each leaf had 7 sinks and has 8. Hold is timed on every sink of the four
+leaves, release 2.3 against the fix, at both corners (``make fix-report``),
+and no flip-flop needs a spare buffer as a hold delay. The route keeps the
+router's antenna cure off, and every new net is short, so the final stage's
+antenna check finds no violation. Bit 0 of the metal revision goes back to its
+own tie-low cell, which release 2.3 left open, releasing ``spare_revision0``,
+and bit 1 moves to ``spare_revision1``, so ``ID`` reads 0x4C534D22.
+
+The scan chains change, so the test program takes the new lengths below, and
+its capture patterns are generated again from the fixed netlist.
+
+=====  ===========  ===========
+Chain  Release 2.3  Release 2.4
+=====  ===========  ===========
+3      1,103        1,104
+7      1,309        1,310
+15     1,263        1,264
+19     1,110        1,111
+=====  ===========  ===========
+
+The other 16 chains keep their lengths, and the longest is 1,310.
+
+``integration/lsm_spares_used.tsv`` lists both fixes, each row with its
+release. A spare that release 2.3 used is never used again, and
+``spare_revision0`` appears under release 2.4 with its pin open.
+
