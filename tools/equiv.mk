@@ -37,8 +37,17 @@ equiv-layout-rtl: synth
 	$(layout_netlist)
 	$(EQUIV_RUN) scan $(EQUIV_DIR)/layout $(EQUIV_DIR)/layout/lsm_layout.v $(SYNTH_DIR)/stages $(RTL_FILES)
 
-# Must fail: the netlist of the base layout, without the metal fix, against the fixed RTL's synthesized one
+# Must end with a counterexample: release 2.3's layout, which lacks the fix, against the fixed RTL's netlist.
+# Only the failing verdict (exit 1) passes. No answer (exit 2) fails the target too, since it also comes
+# from a spent budget or a guessed register pairing and so shows nothing about the layout.
+EQUIV_BAD_LAYOUT ?= $(R23_DB)
+EQUIV_BAD_DIR    ?= $(EQUIV_DIR)-r23
+
 .PHONY: equiv-bad-input
-equiv-bad-input: synth $(BASE_STAMP)
-	! $(MAKE) --no-print-directory equiv-layout-netlist EQUIV_LAYOUT=$(BASE_DB) EQUIV_DIR=$(EQUIV_DIR)-base
-	grep -h -o 'Verdict: [A-Z_]*[^:]*' $(EQUIV_DIR)-base/layout-netlist/*.log | head -n 2
+equiv-bad-input: synth $(R23_STAMP)
+	rm -rf $(EQUIV_BAD_DIR)
+	$(MAKE) --no-print-directory equiv-layout-netlist EQUIV_LAYOUT=$(EQUIV_BAD_LAYOUT) EQUIV_DIR=$(EQUIV_BAD_DIR) || true
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_BAD_DIR)/layout-netlist/eqcheck.log || \
+	    { echo "equiv-bad-input: no counterexample for $(EQUIV_BAD_LAYOUT)"; exit 1; }
+	grep -h -o -e 'Found difference.*' -e 'without partner (none found).*' $(EQUIV_BAD_DIR)/layout-netlist/eqcheck.log
+	grep -h -o '"why": *"[^"]*"' $(EQUIV_BAD_DIR)/layout-netlist/report.json
