@@ -129,7 +129,7 @@ Common registers
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
-0x000   ``ID``              RO      0x4C534D12  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
+0x000   ``ID``              RO      0x4C534D22  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
                                                 [3:0] interface version
 0x004   ``LANE_EN``         RW      0           [LANES-1:0] lane enables
 0x008   ``STATUS``          RO      0x0000000F  [3:0] lane idle, [8] BIST pending or running,
@@ -171,8 +171,9 @@ Interface version 2 is the S_xy read-back format with the exponent bias of
 read-back). Host software that finds interface version 1 cannot tell release
 2.1 from earlier ones by ``ID`` and must know the release by other means.
 Each metal revision bit is driven by a tie cell of its own, so a metal-only
-fix sets it by moving the bit's net to a tie-high cell (integration notes,
-section Metal-only fixes). A metal fix can change when an event is raised
+fix sets it by moving the bit's net to the tie-high cell beside it, and
+clears it by moving the net back (integration notes, section Metal-only
+fixes). A metal fix can change when an event is raised
 while every register keeps its fields, as release 2.3 does, so software keys
 behaviour to the pair of interface version and metal revision in the table
 above. A later layout made from new base layers that keeps such a change
@@ -249,6 +250,11 @@ fifth after the request's ``hclk`` edge, which we call edge E. A ``clk`` edge
 at the same instant as that ``hclk`` edge does not count. The synchronizer can add one
 ``clk`` cycle when the two edges come close together, so software must not
 count on the exact cycle. A simulation without delays always gives the fifth.
+An enable written during BIST is stored and applied when BIST ends, and its
+edge E is the ``clk`` edge after the one at which BIST's running flag clears
+(``STATUS[8]``). A write that waits in its data phase for the end of a core
+reset raises its request once the bridge sees the core ready, and its edge E
+follows from that request as above.
 
 After an enable, the first block starts with the first sample whose
 ``can_valid`` is 1 in the cycle that begins at edge E or in a later cycle. A
@@ -256,16 +262,21 @@ sample in an earlier cycle is never taken, even when the lane was still
 running its last pass with its clock on. After a disable, the block in
 capture is dropped whole, no sample from the cycle that begins at edge E on
 is taken, and a sample whose ``can_valid`` is 1 in the cycle before edge E,
-still in the input register at edge E, is dropped with it. Nothing captured
+still in the input register at edge E, is dropped with it. A block whose
+last sample is written at edge E is dropped without a trace. One whose last
+sample was written at the edge before closes at edge E, and the lane, now
+disabled, drops it. It sets the overrun flag if the lane was still busy with
+the block before, as any closing block does. Nothing captured
 before a disable is written into a block after it.
 
-Releases 2.2 and 2.3 break the last rule. A lane's clock stops when the lane
+Releases up to 2.3 break the first and the last of these rules. A lane's clock stops when the lane
 goes idle after a disable, and if a valid sample arrived in the last cycle
 before that, the input register kept it. The next enable wrote it as sample 0
 of the first block, which then closed one sample early with a stale first
 sample. While the clock was still running at the enable, the sample of the
-cycle before edge E became the first. Release 2.4 takes a sample only if the
-lane was enabled at the edge at which the input registers loaded it.
+cycle before edge E became the first. Release 2.4 takes a sample only if its
+``can_valid`` cycle began at or after edge E of the latest enable and before
+edge E of the next disable.
 
 The decision of that load block sets ``MARGIN``, counts in ``DECISIONS`` and
 attacks or releases as every decision does, but it raises no margin alarm.
@@ -350,8 +361,10 @@ and enabled again                       next enable loads again, and its decisio
 load block with no qualifying bin       no decision and no alarm; the next block updates the
                                         averages, and its decision can raise the alarm
 load block whose pass is discarded      no decision; the next enable starts with a load block
-lane disabled and enabled again before  the result is still discarded, since the lane returns to
-its discarded pass returns              idle first; the next block loads
+lane disabled and enabled again before  the result is still discarded, since the lane's work
+its discarded pass returns              returns to its start first (``STATUS`` need not show
+                                        idle); capture starts from edge E of the enable, and the
+                                        first block that completes loads
 lane disabled after the result reached  the decision completes, so codes, ``DECISIONS`` and the
 the gain controller                     alarm all take it; disabled in the result's own cycle, the
                                         result is discarded and none of them changes
@@ -359,7 +372,8 @@ block dropped by an overrun after the   the dropped block is never averaged; the
 load block                              that completes updates the averages and can raise the alarm
 BIST between two enables                the enable after BIST starts with a load block, whose
                                         decision raises no alarm; its first sample is the first
-                                        valid one from edge E on
+                                        valid one from edge E on, also for an enable written
+                                        during BIST, whose edge E follows BIST's end
 disable with a valid sample in the      the sample is not taken, the block in capture is
 cycle before edge E                     dropped, and the sample is never written later
 disable with a valid sample in the      as above; the sample lies in the cycle that begins at
@@ -369,9 +383,12 @@ enable while ``can_valid`` is 1         a sample in the cycle that begins at edg
 disable and enable within one block     the partial block is dropped at the disable, and the
 period                                  first block after the enable starts from edge E of the
                                         enable, whether or not the lane's clock stopped between
-disable between a result and its alarm  as for a disable after the result reached the gain
-                                        controller; the first block after the next enable
-                                        loads, and its decision raises no alarm
+disable between a result and its alarm  a result that reaches the gain controller before the
+                                        cycle that begins at edge E completes its decision
+                                        (codes, ``DECISIONS`` and the alarm); one that reaches it
+                                        in that cycle or later is discarded whole; the first
+                                        block after the next enable loads, and its decision
+                                        raises no alarm
 core reset while a lane is disabled     the lane's input registers are cleared, and the first
                                         block after the next enable starts from its edge E
 fabric reset while a lane is disabled   no effect on the lane; an enable written after the reset

@@ -501,11 +501,17 @@ further memory access. Writes use the whole word.
      output mem_men, output mem_wen, output [7:0] mem_addr,
      output [63:0] ref_wdata, output [63:0] res_wdata, output [63:0] mem_bm);
 
-The input registers are in ``lsm_capture`` and load every cycle. Beside the
-valid bit, ``in_enabled`` loads ``enable``, and a sample is written only if
-both are 1 and the lane is still enabled. A valid bit left in the register
-when the lane's clock stopped therefore never counts after the next enable,
-because ``in_enabled`` was 0 at that last edge. With
+The input registers are in ``lsm_capture`` and load every cycle. The unit's
+``enable`` is the lane's registered enable, which runs on the free-running
+``clk`` and follows ``LANE_EN`` (held low during BIST) one edge later. Beside
+the valid bit, ``in_enabled`` loads ``enable``, and a sample is written only
+if both are 1 and the lane is still enabled. The write is the valid bit's
+only use: the sample count, the write enables and the peaks' pipeline all
+follow it. After a disable the lane's root gate passes at least one more
+edge, because the idle flag that closes it is registered from a cycle with
+the enable low, and at that edge ``in_enabled`` loads 0. A valid bit left in
+the register when the lane's clock stopped therefore never counts after the
+next enable. With
 ``enable`` 0 the unit forgets its partial block. After the 512th sample of a
 block is written, ``block_start`` pulses if ``working_busy`` is 0, together
 with ``block_set`` (the set just filled) and the peaks, and the unit swaps to
@@ -905,6 +911,8 @@ at least.
 
 Clock. The clock tree's leaf clusters hold at most 7 sinks, one below the
 Liberty fanout limit of 8, so every leaf net has room for one more clock pin.
+The fix of release 2.4 filled four leaves to 8, and the group table of its
+layout names none of them.
 A fix's flip-flop takes a leaf of the same clock gate as the registers that
 it exchanges data with, or a leaf of the lane's root gate with a spare
 multiplexer to hold it, never a macro's clock net, which arrives 0.9 to
@@ -946,7 +954,10 @@ Revision. Each fix sets the metal revision to the count of metal fixes made on
 this layout, in binary, and connects every revision bit to the tie cell that
 its new value needs. The fix's RTL change sets the same bits in
 ``lsm_revision``, so that the changed RTL, the model and the fixed netlist
-agree on ``ID``. A metal fix keeps every register's fields, so the interface
+agree on ``ID``. A bit that goes back to 0 returns to its own tie-low cell,
+as bit 0 does in release 2.4. The revision's tie-high cells drive constants
+and hold no state, so a later fix may take one again that an earlier fix
+released. A metal fix keeps every register's fields, so the interface
 version stays, although it may change when an event is raised (interface,
 section Common registers).
 
@@ -960,5 +971,5 @@ that hold each spare and the revision's cells. On a fixed layout the spare
 check takes the fixes' list of used spares and moved pins, which each fix
 writes as it makes its connections, with each row's release. Each listed pin
 must be on the net that the last release listing it gives, and every other
-spare must still be tied and open. A spare that one fix used may be released
-by a later one, all its pins left open, but never used again.
+spare must still be tied and open. A spare of a group that one fix used may
+be released by a later one, all its pins left open, but never used again.

@@ -414,7 +414,16 @@ proc make_fix {} {
         if {$leaf eq ""} { error "fix: no leaf of $gate near lane $lane's valid register has room" }
 
         set flop [take_spare flop [centre [[$leaf getFirstOutput] getInst]] {D SCD SCE CLK RESET_B Q}]
-        set mux [take_spare mux $here {A1 S X}]
+        # The multiplexer takes the free one nearest the middle of in_valid, the new flip-flop and in_valid's
+        # functional loads, so that no output of a small flip-flop runs far on its own.
+        set points [list $here [centre $flop]]
+        foreach term $loads { lappend points [centre [$term getInst]] }
+        set middle [list 0.0 0.0]
+        foreach point $points {
+            lset middle 0 [expr {[lindex $middle 0] + [lindex $point 0] / [llength $points]}]
+            lset middle 1 [expr {[lindex $middle 1] + [lindex $point 1] / [llength $points]}]
+        }
+        set mux [take_spare mux $middle {A1 S X}]
         set enabled [new_net fix_enabled_$lane]
         set sample [new_net fix_sample_$lane]
         attach $flop CLK $leaf

@@ -8,8 +8,9 @@ proc centre_of {inst} {
 }
 
 # Spares that the fixes use, from their list: each listed pin on its listed net, - for an open pin, as the
-# last release that lists it leaves it. A spare that one fix used may be released by a later one, every pin
-# left open, but never used again.
+# last release that lists it leaves it. A group's spare that one fix used may be released by a later one,
+# every pin left open, but never used again. The revision's tie-high cells hold no state and may be taken
+# again.
 set used_pins {}
 set used_release {}
 if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
@@ -22,7 +23,7 @@ if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
         lassign $fields release name cell pin net
         if {$last_release ne "" && [package vcompare $release $last_release] < 0} { fail "used list: release $release after $last_release" }
         set last_release $release
-        if {[string match spare_* $name] && [dict exists $used_release $name] && [dict get $used_release $name] ne $release &&
+        if {[string match spare_g* $name] && [dict exists $used_release $name] && [dict get $used_release $name] ne $release &&
             $net ne "-"} {
             fail "$name of release [dict get $used_release $name] is used again by release $release ($pin on $net)"
         }

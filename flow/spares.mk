@@ -13,10 +13,11 @@ spare-check: $(FINAL_DB)
 	mkdir -p $(SPARE_DIR)
 	SPARE_USED=$(SPARE_USED) $(PNR_RUN) flow/spare_list.tcl 2>&1 | tee $(SPARE_DIR)/spare_check.log
 
-# The lists in the integration notes
-spare-list: spare-check
-	for list in lsm_spares lsm_spare_groups; do cp $(SPARE_DIR)/$$list.tsv $(INTEGRATION_DIR)/$$list.tsv; done
+# The lists in the integration notes, the used spares first, since the check judges the layout against them
+spare-list: $(FINAL_DB)
 	cp $(FIX_USED_ALL) $(SPARE_USED)
+	$(MAKE) --no-print-directory spare-check
+	for list in lsm_spares lsm_spare_groups; do cp $(SPARE_DIR)/$$list.tsv $(INTEGRATION_DIR)/$$list.tsv; done
 
 # Each check below must fail: the placed layout and the final one, each without the first spare group of lane 1
 spare-bad-inputs: $(FINAL_DB) $(BASE_STAMP) $(R23_STAMP)
