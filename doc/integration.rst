@@ -282,17 +282,18 @@ A fix proceeds as follows:
    logic that it joins, following the rules of the specification (section
    Spare cells): clock leaf of the same gate, reset of the same region and
    domain, no cell added, moved or resized.
-4. Move each changed revision bit's loads from its tie-low cell to the
-   tie-high cell beside it (``spare_revision0`` to ``spare_revision3``, bits
-   4 to 7 of ``ID``).
+4. Move each revision bit that changes to the tie cell of its new value: from
+   its tie-low cell to the tie-high cell beside it (``spare_revision0`` to
+   ``spare_revision3``, bits 4 to 7 of ``ID``), or back.
 5. Route the changed nets on the base database with every other wire held,
    and run sign-off with the ``[frozen]`` table, which fails on any change of
    the base layers.
 
-The spare check takes the list of the spares that a fix uses
-(``integration/lsm_spares_used.tsv``, each used pin with its net) and judges
-the fixed layout: listed spares as listed, every other spare still tied and
-open as in the base.
+The spare check takes the list of the spares that the fixes use
+(``integration/lsm_spares_used.tsv``, each used pin with its net and the
+release that made the connection) and judges the fixed layout: listed spares
+as the last release listing them leaves them, every other spare still tied
+and open as in the base.
 
 Fix of release 2.3
 ^^^^^^^^^^^^^^^^^^
@@ -367,75 +368,95 @@ Fix of release 2.4
 Release 2.4 is the second fix, made on the routed layout of release 2.3. A
 lane no longer writes a stale sample as the first of a block after an enable
 (interface, section Lane enable). The capture gets a register, ``in_enabled``,
-which loads the lane's enable beside the valid pin register ``in_valid``, and a
-sample is written only while both are set and the lane is enabled. ``make
+which loads the lane's enable beside the valid pin register ``in_valid``, and
+a sample is written only while both are set and the lane is enabled. ``make
 final`` rebuilds release 2.3 from its commit on the base of release 2.2
 (``build/r23/``), checks both digests, and makes the fix on release 2.3's
-final database.
+final database. Both rebuilds take the commits from the clone's history, so
+a shallow clone stops at once with a message naming the missing commit.
 
 The fix needs a register because the simpler change, loading ``in_valid``
-with ``can_valid & enable``, cannot be made in lane 0. There the valid input
-comes straight from the port's delay cell, about 670 um away, over Metal4 and
-Metal5. ``in_valid``'s output is within reach in lanes 0, 2 and 3. In lane 1
-it drives only an inverter and its scan successor, over Metal2 to Metal4, and
-no other net of that register lies below Metal4. That one net is routed anew
-on Metal1 to Metal3, so one Via3 and its Metal4 pad go, and Via3 and Metal4
-change with that shape alone.
+with ``can_valid & enable``, cannot be routed in lane 0. There the valid
+input comes straight from the port's delay cell, about 670 um away, over
+Metal4 and Metal5, and the fix routes a changed net whole. ``in_valid``'s
+output can be reached in lanes 0, 2 and 3. In lane 1 it drives only an
+inverter and its scan successor, over 84 um of Metal4 between two Via3
+cuts, and no other net of that register lies below Metal4. That one net is
+routed anew on Metal1 to Metal3, so its two Via3 cuts and its Metal4 wire go.
+Sign-off's ``[frozen]`` table holds Via3 and Metal4 with every mask above
+them and excepts only that net, so the fix changes Metal1 to Metal3 with
+Via1 and Via2, and one net's shapes on Via3 and Metal4. Keeping that wire
+and cutting only the Via1 on the inverter's pin would spare the two masks,
+but the router cannot join new pins to a wire that it keeps, so this was
+not done.
 
-In each lane the fix uses two spares of the nearest groups:
+In each lane the fix uses two spares of one group:
 
-- a flip-flop (sg13g2_sdfrbpq_1) as ``in_enabled``. Its D joins the net of
-  the lane's enable tree (buffers and inverter pairs from ``enable_q``) nearest
-  ``in_valid`` that has room for one more load within the Liberty fanout limit
-  of 8. Its clock is the leaf of the lane's root gate nearest ``in_valid``
-  that has room for one more sink, and the flip-flop is the free one nearest
-  that leaf's driver. Its RESET_B joins the lane's synchronized reset, and its
-  SCE the scan enable, each at the net of ``in_valid``'s tree nearest it with
-  room for one more load.
+- a flip-flop (sg13g2_sdfrbpq_1) as ``in_enabled``. Its clock is the leaf of
+  the lane's root gate nearest ``in_valid`` that has room for one more sink,
+  with no other gate between the leaf and the root gate, and the flip-flop
+  is the free one nearest that leaf's driver. Its D joins the net nearest
+  ``in_valid``, with room for one more load within the Liberty fanout limit
+  of 8, among the nets that carry the enable itself: ``enable_q``'s output
+  and every net after an even number of inverters in its buffer tree. Its
+  RESET_B joins the lane's synchronized reset and its SCE the scan enable,
+  each at the net of ``in_valid``'s own tree nearest it with room.
 - a multiplexer with A0 left on its group's tie-low, A1 on ``in_valid`` and S
   on ``in_enabled``, whose output X = ``in_valid & in_enabled`` takes every
-  functional load of ``in_valid``.
+  functional load of ``in_valid``. It is the free one nearest the middle of
+  ``in_valid``, the flip-flop and those loads.
 
 The flip-flop joins the scan chain right after ``in_valid``: ``in_valid``
-drives its SCD, and its Q drives the SCD of ``in_valid``'s old successor. Four
-chains grow by one flip-flop each.
+drives its SCD, and its Q drives the SCD of ``in_valid``'s old successor, so
+four chains grow by one flip-flop each.
 
-=====  ===================  ====================  ====================  ==========================================
-Lane   ``in_valid`` (um)    Flip-flop (um)        Multiplexer (um)      Leaf, reset, enable join
-=====  ===================  ====================  ====================  ==========================================
-0      468.7, 1,011.1       ``g003_flop0``        ``g003_mux0``         ``clknet_leaf_329``; enable 52.7 um away
-                            499.0, 1,007.4        508.3, 1,018.7
-1      2,352.2, 1,064.1     ``g030_flop1``        ``g034_mux0``         ``clknet_leaf_393``; enable 128.5 um away
-                            2,245.7, 1,011.1      2,452.8, 1,018.7
-2      4,486.3, 1,018.7     ``g088_flop0``        ``g087_mux0``         ``clknet_leaf_306``; enable 121.7 um away
-                            4,578.5, 1,007.4      4,396.8, 1,018.7
-3      5,768.4, 984.7       ``g112_flop0``        ``g112_mux1``         ``clknet_leaf_113``; enable 18.1 um away
-                            5,743.4, 1,007.4      5,754.7, 1,003.6
-=====  ===================  ====================  ====================  ==========================================
+=====  ===================  ====================  ====================  ===================================
+Lane   ``in_valid`` (um)    Flip-flop (um)        Multiplexer (um)      Leaf, and the enable net joined
+=====  ===================  ====================  ====================  ===================================
+0      468.7, 1,011.1       ``g003_flop0``        ``g003_mux1``         ``clknet_leaf_329``; ``net35860``
+                            499.0, 1,007.4        512.2, 1,003.6        (``rebuffer37520``), 52.7 um
+1      2,352.2, 1,064.1     ``g030_flop1``        ``g030_mux1``         ``clknet_leaf_393``; ``net7467``
+                            2,245.7, 1,011.1      2,252.6, 999.8        (``rebuffer7467``), 128.5 um
+2      4,486.3, 1,018.7     ``g088_flop0``        ``g088_mux1``         ``clknet_leaf_306``; ``net7500``
+                            4,578.5, 1,007.4      4,591.2, 1,007.4      (``rebuffer7500``), 121.7 um
+3      5,768.4, 984.7       ``g112_flop0``        ``g112_mux1``         ``clknet_leaf_113``; ``net32591``
+                            5,743.4, 1,007.4      5,754.7, 1,003.6      (``fanout32591``), 18.1 um
+=====  ===================  ====================  ====================  ===================================
 
-Each leaf had 7 sinks and has 8. Hold is timed on every sink of the four
-leaves, release 2.3 against the fix, at both corners (``make fix-report``),
-and no flip-flop needs a spare buffer as a hold delay. The route keeps the
-router's antenna cure off, and every new net is short, so the final stage's
-antenna check finds no violation. Bit 0 of the metal revision goes back to its
-own tie-low cell, which release 2.3 left open, releasing ``spare_revision0``,
-and bit 1 moves to ``spare_revision1``, so ``ID`` reads 0x4C534D22.
+Each leaf is driven by a clock buffer of drive 4 and had 7 sinks, and now has
+8. The changed nets are 51 to 350 um long after the route (the longest is
+lane 2's enable net, which had 7 loads before). Hold on every sink of the four
+leaves, release 2.3 against the fix, is in the run record of release 2.4, and
+sign-off times every endpoint of both modes at all three corners. No
+flip-flop needed a spare buffer as a hold delay. The route keeps the router's
+antenna cure off, and the final stage's antenna check and sign-off's antenna
+group find no violation on the fixed layout. Bit 0 of the metal revision
+goes back to its own tie-low cell, which release 2.3 left open, releasing
+``spare_revision0``, and bit 1 moves to ``spare_revision1``, so ``ID`` reads
+0x4C534D22.
 
-The scan chains change, so the test program takes the new lengths below, and
-its capture patterns are generated again from the fixed netlist.
+The scan chains change, so the test program takes the new lengths below and
+the place of each new flip-flop in its chain. Its capture patterns are
+generated again from the fixed netlist, and it reads ``ID`` to tell a
+release 2.4 part from a release 2.3 one, since both come from the same base
+wafers.
 
-=====  ===========  ===========
-Chain  Release 2.3  Release 2.4
-=====  ===========  ===========
-3      1,103        1,104
-7      1,309        1,310
-15     1,263        1,264
-19     1,110        1,111
-=====  ===========  ===========
+=====  ====  ===========  ===========  ==========================================
+Chain  Lane  Release 2.3  Release 2.4  ``in_enabled``, counted from ``scan_in``
+=====  ====  ===========  ===========  ==========================================
+3      0     1,103        1,104        633rd (``g003_flop0``)
+7      1     1,309        1,310        1,013th (``g030_flop1``)
+15     2     1,263        1,264        612th (``g088_flop0``)
+19     3     1,110        1,111        289th (``g112_flop0``)
+=====  ====  ===========  ===========  ==========================================
 
 The other 16 chains keep their lengths, and the longest is 1,310.
 
 ``integration/lsm_spares_used.tsv`` lists both fixes, each row with its
-release. A spare that release 2.3 used is never used again, and
-``spare_revision0`` appears under release 2.4 with its pin open.
+release: every pin of each used spare and every pin of another cell that a
+fix moved (``in_valid``'s functional loads, its old scan successor and the
+revision's tie cells), with its net. No spare of a group that release 2.3
+used is used again, and ``spare_revision0`` appears under release 2.4 with
+its pin open. The layout of release 2.4 is identified by its GDS digest,
+which the run record of release 2.4 gives with its masks.
 

@@ -31,8 +31,9 @@ scan-sim: check-scan $(SCAN_NETLIST)
 	$(call SIM_UNIT,$(SCAN_DIR)/scan_sim.f,lsm_scan_tb) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
 # Every run below must fail: a chain cut at one SCD, a chain flop renamed as a spare, a chain table one flop
-# long, and a shift without test_mode, where the wrappers no longer hold the macros off.
-scan-bad-inputs: check-scan $(SCAN_NETLIST)
+# long, the chain table of release 2.3, whose four chains are one flop shorter than the fixed layout's, and a
+# shift without test_mode, where the wrappers no longer hold the macros off.
+scan-bad-inputs: check-scan $(SCAN_NETLIST) $(R23_STAMP)
 	sed '0,/ SCD )/s/ ( [^()]* SCD )//' $(SCAN_CHECK_DEF) > $(SCAN_DIR)/lsm_cut.def
 	! SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
 	grep -e FAIL -e 'scan check' $(SCAN_DIR)/check_cut.log
@@ -44,6 +45,11 @@ scan-bad-inputs: check-scan $(SCAN_NETLIST)
 	$(call scan_list,$(SCAN_DIR)/long_by_one.chains,,$(SCAN_DIR)/long_by_one.f)
 	! $(call SIM_UNIT,$(SCAN_DIR)/long_by_one.f,lsm_scan_tb) > $(SCAN_DIR)/long_by_one.log 2>&1
 	grep -m 3 -e 'chain 5' $(SCAN_DIR)/long_by_one.log
+	ln -sfn $(abspath $(R23_DEF)) $(SCAN_DIR)/lsm_r23.def
+	CHECK_DEF=$(SCAN_DIR)/lsm_r23.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_r23.log 2>&1
+	$(call scan_list,$(SCAN_DIR)/lsm_r23.chains,,$(SCAN_DIR)/r23_chains.f)
+	! $(call SIM_UNIT,$(SCAN_DIR)/r23_chains.f,lsm_scan_tb) > $(SCAN_DIR)/r23_chains.log 2>&1
+	grep -m 3 -e 'chain 3' -e 'scan shift' $(SCAN_DIR)/r23_chains.log
 	$(call scan_list,$(SCAN_CHAINS),+test_mode=0,$(SCAN_DIR)/no_test_mode.f)
 	! $(call SIM_UNIT,$(SCAN_DIR)/no_test_mode.f,lsm_scan_tb) > $(SCAN_DIR)/no_test_mode.log 2>&1
 	grep -m 3 -e 'during shift' $(SCAN_DIR)/no_test_mode.log

@@ -14,14 +14,15 @@ synth = "$build/synth/lsm_synth.v"
 def = "$build/final/lsm_final.def"
 gds = "$build/final/lsm_final.gds"
 
-# Release 2.3 is a metal-only fix of release 2.2, whose layout make rebuilds from its design commit. The
-# check holds what the table names, so layers lists the masks that the fix leaves as they are: every one
-# above Metal3. The fix changes Metal1, Via1, Metal2, Via2 and Metal3.
+# Release 2.4 is a metal-only fix of release 2.3, whose layout make rebuilds from its commit on the base of
+# release 2.2. The check holds what the table names, so layers lists the masks that the fix leaves as they are:
+# every one from Via3 up, but for the shapes of the one net that leaves Via3 and Metal4.
 [frozen]
-start = "build/base/src/build/lsm/final/lsm_final.def"
+start = "build/r23/src/build/lsm/final/lsm_final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the fix connects spare cells and a revision tie cell and routes only the changed nets on Metal1 to Metal3"
+except = ["g_lane[1].u_lane.u_capture.in_valid"]
+reason = "the fix connects spare cells and revision tie cells and routes only the changed nets on Metal1 to Metal3; lane 1's valid register output, which must take new loads and ran over Metal4, is routed anew below it, so its two Via3 cuts and 84 um of Metal4 go and every other shape of Via3 and Metal4 is held"
 
 [[mode]]
 name = "func"
