@@ -739,3 +739,197 @@ chain changes, and ``ID`` reads 0x4C534D12. Its findings:
      - The interface gives one: the first decision after an enable, by
        ``DECISIONS``.
      - text
+
+Review of the metal fix of release 2.4
+--------------------------------------
+
+The fix of release 2.4 was reviewed with only the requirements, the
+specification and interface with the change, and the fix's plan (the
+integration notes, section Metal-only fixes, as first written). The reviewer
+worked the first sample after an enable with the lane's clock running and
+stopped, a valid sample in the cycle before edge E and in the cycle that
+begins at it, BIST without a held enable, a core reset and a fabric reset
+while a lane is disabled, the spares of both fixes, the longest chain and the
+leaves' fanout, and found them correct. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 82
+     - The interface's register table gave ``ID`` a reset value of
+       0x4C534D12, while its release table and the plan gave 0x4C534D22. A
+       bench written from the register table fails on a good 2.4 part.
+     - high
+     - The register table reads 0x4C534D22.
+     - register unit bench and the top-level bench read 0x4C534D22 on the
+       RTL and both netlists (sign-off ``bench``, ``gatesim``)
+   * - 83
+     - The revision counts in binary, and a released spare may never be used
+       again. Revision 3 needs ``spare_revision0`` again, which release 2.4
+       released. Step 4 of the plan only moved bits to 1.
+     - medium
+     - The revision's tie-high cells hold no state and are exempt from the
+       rule, which now covers the groups' cells. Step 4 and the interface
+       move a bit to the tie cell of its new value, either way.
+     - ``make spare-bad-inputs`` (a group's spare of 2.3 used again fails)
+   * - 84
+     - The plan's list named only the spares, so the check would hold bit 0's
+       and ``in_valid``'s moved pins to their old nets.
+     - medium
+     - The list holds every moved pin of another cell (``in_valid``'s loads,
+       its old scan successor, both revision tie cells) with its release,
+       and the plan says so.
+     - ``make spare-check``; ``make spare-bad-inputs`` (a spare of 2.4
+       missing fails)
+   * - 85
+     - "Buffers and inverter pairs" let the D pin join the net between the
+       two inverters of a pair, which carries the inverse enable, and no
+       sample would ever be written.
+     - medium
+     - The script takes only nets after an even number of inverters from
+       ``enable_q``, and the plan names each net joined.
+     - ``make equiv`` (the fixed layout against the 2.4 netlist); sign-off
+       ``equiv``, ``gatesim``
+   * - 86
+     - The documents did not say that the capture's enable is ``enable_q``
+       or that the write is ``in_valid``'s only use, nor how the spares
+       match ``in_enabled`` in equivalence.
+     - medium
+     - The specification states both. Equivalence pairs the registers by
+       behaviour, and a copy with one spare's D moved is seen to fail
+       (``tools/README.rst``).
+     - ``make equiv``; sign-off ``equiv``, ``rtl``
+   * - 87
+     - A leaf under a second gate (a macro read gate) would leave
+       ``in_enabled`` at 0 while the working set is idle, so the lane never
+       captures after an enable.
+     - medium
+     - The script takes only a leaf whose first gate up the tree is the
+       lane's root gate, as ``in_valid``'s, and the plan gives each leaf and
+       its driver.
+     - ``make fix-report``; the sweep on the fixed netlist (sign-off
+       ``gatesim``)
+   * - 88
+     - The fix report timed only the leaves' sinks in ``func``; the new scan
+       path ends at the old successor, maybe on another leaf, in ``shift``.
+     - medium
+     - Sign-off times every endpoint in both modes at three corners, and its
+       worst hold is unchanged. The report is kept for the leaves.
+     - sign-off ``slack``
+   * - 89
+     - In lanes 1 and 2 the flip-flop and the multiplexer stood on opposite
+       sides of ``in_valid``, with 190 to 260 um on small flip-flops'
+       outputs.
+     - medium
+     - The multiplexer is now the free one nearest the middle of
+       ``in_valid``, the flip-flop and the loads, which is the flip-flop's
+       own group in every lane; the changed nets' lengths are in the plan.
+     - sign-off ``electrical``, ``slack``; ``make margins``
+   * - 90
+     - Several new nets exceed 100 um of lower metal on a spare input, and the
+       plan stated the antenna result before a run.
+     - medium
+     - The plan gives the results of the final stage's antenna check and of
+       sign-off's antenna group on the fixed layout.
+     - final stage's antenna check; sign-off ``antenna``
+   * - 91
+     - The Via3 and Metal4 change was described as one via, while the net
+       had two Via3 cuts and 84 um of Metal4. Freeing both layers leaves
+       their other shapes unguarded. Cutting only the Via1 at the inverter
+       would keep both masks.
+     - medium
+     - The plan gives the exact shapes. The ``[frozen]`` table holds Via3 and
+       Metal4 and excepts only that net. The Via1 cut was not made, since
+       the router cannot join new pins to a wire that it keeps; it is listed
+       as open.
+     - sign-off ``frozen`` (run frozen-all-r24 with every mask named)
+   * - 92
+     - The plan's reason for a register was not shown; a gate on
+       ``in_valid``'s D in lane 0 looked possible with a wire edit.
+     - low
+     - The plan gives the reason: lane 0's D net runs over Metal4 and
+       Metal5 from the port's delay cell, and the fix routes a changed net
+       whole. The wire edit is the one of row 91.
+     - text
+   * - 93
+     - The argument that ``in_enabled`` is 0 at the last edge needs one more
+       root-gate edge after a disable.
+     - medium
+     - The specification states it: the idle flag that closes the gate is
+       registered from a cycle with the enable low, so edge E+1 passes.
+     - the sweep run (disables in every cycle of a sample spacing)
+   * - 94
+     - An enable written during BIST had no defined edge E.
+     - medium
+     - Its edge E is the ``clk`` edge after BIST's running flag clears; the
+       BIST row of the table says so.
+     - text; the ``mbist`` run
+   * - 95
+     - The rows "disable and enable within one block period" and "disabled
+       and enabled again before its discarded pass returns" seemed to give
+       two outcomes.
+     - medium
+     - The second row now says that the lane's work returns to its start
+       (not ``STATUS`` idle), capture starts from edge E and the first block
+       that completes loads.
+     - text; the sweep run
+   * - 96
+     - A block whose last sample is in flight at a disable had no stated
+       outcome.
+     - low
+     - The interface states both cases (written at edge E: dropped without a
+       trace; at the edge before: closes at E, dropped, overrun as usual).
+     - text
+   * - 97
+     - The edge E of an enable that waits for the end of a core reset was not
+       defined, and the reset and scan-enable joins had no lengths.
+     - low
+     - The interface defines it from the request, and the run record gives
+       every changed net's length. Sign-off times the new flip-flops'
+       recovery and removal.
+     - sign-off ``slack``; the ``resets`` run
+   * - 98
+     - "Disabled in the result's own cycle" was not tied to edge E.
+     - low
+     - The row now says that a result reaching the gain controller in the
+       cycle that begins at edge E, or later, is discarded whole.
+     - the sweep run (disables between a result and its alarm)
+   * - 99
+     - The rule's wording could be read against the row "enable while
+       ``can_valid`` is 1", and "releases 2.2 and 2.3" is too narrow.
+     - low
+     - The interface gives the rule by the ``can_valid`` cycle against edge
+       E and names releases up to 2.3.
+     - text
+   * - 100
+     - The specification said every leaf has room, which is false after 2.4.
+     - low
+     - It names the four full leaves' fix; the group table of the fixed
+       layout names none of them.
+     - ``make spare-list``
+   * - 101
+     - The requirements want an ECO's RTL change as a patch in eco/ applied
+       to a copy; ``make final`` needs the history.
+     - medium
+     - As in release 2.3 (row 79), the frozen releases' design files stay as
+       they are in their commits, which make rebuilds from the history, and
+       the change has its own RTL freeze. A depth-1 clone stops at once with
+       the missing commit named. The model holds no ``ID``.
+     - ``make signoff`` from a clean clone; a depth-1 clone's ``make r23``
+       (run record of release 2.4)
+   * - 102
+     - The test program lacked each changed chain's lane and the new
+       flip-flop's place, and the shift was not shown to fail with release
+       2.3's lengths.
+     - low
+     - The plan gives chain, lane and place. ``make scan-bad-inputs`` runs
+       the shift on the fixed netlist with release 2.3's chain table, which
+       fails. BIST and the four-state reset check run on the fixed netlist.
+     - ``make scan-sim``, ``make scan-bad-inputs``; sign-off ``gatesim``
+       (``mbist``); ``make reset-check-final``
