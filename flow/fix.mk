@@ -53,7 +53,7 @@ fix-report: $(FINAL_DB) $(R23_STAMP)
 # Picture of the fix's routes and cells (doc/layout-fix.png)
 .PHONY: fix-picture
 fix-picture: $(FINAL_DEF)
-	$(PYTHON_EXE) flow/fix_picture.py --def $(FINAL_DEF) --changed $(FIX_DIR)/changed_nets.txt --used $(SPARE_USED) \
+	$(PYTHON_EXE) flow/fix_picture.py --def $(FINAL_DEF) --changed $(FIX_DIR)/changed_nets.txt --used $(SPARE_USED) --release 2.4 \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--used", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -37,9 +38,9 @@ def main():
     marked = {}
     for line in open(args.used):
         fields = line.rstrip("\n").split("\t")
-        if line.startswith("#") or fields[0] == "instance" or len(fields) < 4:
+        if line.startswith("#") or fields[0] != args.release or len(fields) < 5:
             continue
-        marked[fields[0]] = "spare" if fields[0].startswith("spare_") else "base"
+        marked[fields[1]] = "spare" if fields[1].startswith("spare_") else "base"
     sizes = macro_sizes(args.lef)
 
     text = open(args.def_path).read()
