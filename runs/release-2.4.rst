@@ -126,11 +126,11 @@ Masks changed                    Metal1, Via1,   Metal1, Via1, Metal2,
 ===============================  ==============  ==============
 
 The worst paths are the base's, away from the fix. Sign-off's ``frozen``
-figures read two cells added and two removed: the netlist that it compares
-lists the revision's tie cells without connections on the side where they
-drive nothing (``spare_revision1`` and ``u_bit0`` in release 2.3,
-``spare_revision0`` and ``u_bit1`` in release 2.4), while the instance lists
-of both layouts are the same.
+figures read two cells added and two removed. They are the revision's tie
+cells whose output went from open to connected (``u_bit0`` and
+``spare_revision1``) and back (``u_bit1`` and ``spare_revision0``), as the
+netlists that the check writes show, while the instance lists of both
+layouts are the same.
 
 Changed paths
 -------------
