@@ -8,11 +8,38 @@ over the whole rated range. That resolution was open through release 2.0 and
 is met at every gain since (``make accuracy-full``). Release 2.2 is the base
 for tape-out. It carries spare cells for metal-only fixes and an ``ID``
 register with an interface version and a metal revision. Release 2.3 is the
-first metal-only fix on its layout.
+first metal-only fix on its layout, and release 2.4 the second, on the layout
+of release 2.3.
 
 No release is tagged, so each is named by its commit. A release is rebuilt and
 judged by checking out its commit and running ``make signoff`` with an empty
 ``build/`` folder and the lock of its time beside the checkout.
+
+Release 2.4
+-----------
+
+Release 2.4 is the second metal-only fix: a lane no longer writes a stale
+sample as the first of a block after an enable, and ``ID`` reads 0x4C534D22.
+Its RTL freeze is commit 33321d1 and its design files are those of commit
+115cd24. ``make final`` rebuilds the base from commit 8398d4c and release 2.3
+from commit 27701ef on it, checks both GDS digests and makes the fix on
+release 2.3's layout, so release 2.4 is rebuilt, with the whole chain, by
+``make signoff`` in a clean checkout beside the lock. The record is
+``release-2.4.rst``.
+
+Runs made for release 2.4:
+
+- The bench's new sweep run on the RTL of release 2.3 (fails) and on the new
+  RTL (passes), and sign-off's bench, coverage and mutants groups
+  (verification plan).
+- Release 2.3 rebuilt on the base with its digest matched, the fix's tries
+  (``release-2.4.rst``), sign-off's layout groups on the fixed layout (run
+  layout-r24, ``layout-r24.txt``) and ``frozen`` with every mask named (run
+  frozen-all-r24, ``frozen-all-r24.txt``).
+- Equivalence and its bad input (runs equiv-r24 and equiv-bad-r24,
+  ``release-2.4-equiv.txt``).
+- Power for the three workloads (run power-l4-r24, ``power-l4-r24.txt``).
+- The review of the fix (design review findings 82 to 102).
 
 Release 2.3
 -----------

@@ -594,6 +594,57 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - rtl-r24
+     - 33321d1
+     - 4
+     - RTL change of release 2.4 and its RTL freeze: the capture keeps the
+       enable beside its valid pin register (in_enabled) and writes a sample
+       only when both were set; ID 0x4C534D22. Reason: a sample held while a
+       lane's clock was stopped became the first of the next block
+       (release-2.4.rst, design review 82 to 102)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fix-r24a
+     - b74cf48
+     - 4
+     - first complete fix on release 2.3: slack passes, electrical fails on
+       fanout (two reset nets at 9 loads), the scan check on a scan-enable
+       net at 9 loads; frozen with every mask named fails on Metal1 to
+       Metal4 with Via1 to Via3
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
+   * - frozen-all-r24
+     - 115cd24
+     - 4
+     - the final fix with every mask named in the frozen table: fails on
+       exactly Metal1, Via1, Metal2, Via2, Metal3, and on Via3 and Metal4
+       with lane 1's valid output alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - layout-r24
+     - 115cd24
+     - 4
+     - the final fix (joins with room, each multiplexer from its flip-flop's
+       group): placement, structure, antenna, frozen, electrical, slack,
+       clocks and routing pass; margins 20.7%
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -667,5 +718,10 @@ Records
   Excerpts ``signoff-l4-r23.txt`` (the sign-off step of make-signoff-r23),
   ``make-signoff-r23.txt``, ``power-l4-r23.txt`` and
   ``power-signoff-l4-r23.txt`` (sign-off's power of each workload).
+- Release 2.4 (``release-2.4.rst``): the second metal fix, on the release
+  2.3 layout, its chain of rebuilds, tries, masks, the changed paths and the
+  four leaves, equivalence (``release-2.4-equiv.txt``), checks and power.
+  Excerpts ``layout-r24.txt``, ``frozen-all-r24.txt`` and
+  ``power-l4-r24.txt``.
 - ``signoff.csv``: the figures of run make-signoff-r23 (release 2.3), which
   later whole runs are compared with.
