@@ -110,20 +110,18 @@ Release 2.3 against 2.4
 Sign-off's figures of release 2.3 (run make-signoff-r23) and of the fixed
 layout (run layout-r24, ``signoff run --only`` of the layout groups):
 
-===============================  ==============  ==============
-Figure                           Release 2.3     Release 2.4
-===============================  ==============  ==============
-Setup slack, ``func``, slow      +0.349 ns       +0.349 ns
-Hold slack, fast                 +0.105 ns       +0.105 ns
-Slew margin (flow, make margins) 20.9%           20.7%
-Load margin (flow, make margins) 28.1%           28.1%
-Wire length                      8.661 m         8.663 m
-Nets routed anew                 113 (15 new)    54 (8 new)
-Spares used                      16              8 and ``spare_revision1``
-Masks changed                    Metal1, Via1,   Metal1, Via1, Metal2,
-                                 Metal2, Via2,   Via2, Metal3; Via3 and
-                                 Metal3          Metal4 on one net
-===============================  ==============  ==============
+==================================  ==============================  ==========================================================
+Figure                              Release 2.3                     Release 2.4
+==================================  ==============================  ==========================================================
+Setup slack, ``func``, slow         +0.349 ns                       +0.349 ns
+Hold slack, fast                    +0.105 ns                       +0.105 ns
+Slew margin (flow, make margins)    20.9%                           20.7%
+Load margin (flow, make margins)    28.1%                           28.1%
+Wire length                         8.661 m                         8.663 m
+Nets routed anew                    113 (15 new)                    54 (8 new)
+Spares used                         16                              8 and ``spare_revision1``
+Masks changed                       Metal1 to Metal3, Via1, Via2    Metal1 to Metal3, Via1, Via2; Via3 and Metal4 on one net
+==================================  ==============================  ==========================================================
 
 The worst paths are the base's, away from the fix. Sign-off's ``frozen``
 figures read two cells added and two removed. They are the revision's tie
