@@ -139,10 +139,10 @@ Static drop
 
 The specification allows a static drop of 2% of the supply on each rail at 1.25
 times full-load power. Static drop scales with current, so the block is
-signed off against 1.6% at the workload's power. Run make-signoff-r23
-(release 2.3) gave 0.617% (7.41 mV) on VDD and 0.609% (7.31 mV) on VSS at
+signed off against 1.6% at the workload's power. Run rest-r24
+(release 2.4) gave 0.617% (7.41 mV) on VDD and 0.609% (7.31 mV) on VSS at
 sign-off's own power of 145.2 mW, with the block fed at the six taps above,
-as release 2.2 did. Scaled to our full-load figure of 156.39 mW and then by
+as releases 2.2 and 2.3 did. Scaled to our full-load figure of 156.41 mW and then by
 1.25 that becomes 0.83% (10.0 mV),
 so the block takes about two fifths of the 2%. The remaining 1.17% (14.0 mV)
 on each rail
@@ -159,23 +159,23 @@ gives the energy of that state. The timer's own estimate weighs each state by
 the product of the enables' duties and puts the accesses at about a quarter
 of that. The Kitchenet-LSM specification, section Power, gives the reasons.
 At the typical corner (1.20 V, 25 C), on the final layout with extracted
-wires (run power-l4-r23):
+wires (run power-l4-r24):
 
 ==========  =============================  =========  ========  =========
 Workload    Activity                       Cells      Macros    Total
 ==========  =============================  =========  ========  =========
-Full load   four lanes fed                 111.73 mW  44.67 mW  156.39 mW
-One lane    lane 0 fed, lanes 1 to 3 off   34.70 mW   11.16 mW  45.86 mW
+Full load   four lanes fed                 111.75 mW  44.67 mW  156.41 mW
+One lane    lane 0 fed, lanes 1 to 3 off   34.71 mW   11.16 mW  45.87 mW
 Idle        lanes off, register port       7.40 mW    0.006 mW  7.40 mW
 ==========  =============================  =========  ========  =========
 
-The metal fix of release 2.3 changed these figures by 0.01 mW at most against
-release 2.2 (run power-l4-r22).
+The metal fixes of releases 2.3 and 2.4 changed these figures by 0.03 mW at
+most against release 2.2 (runs power-l4-r22 and power-l4-r23).
 
 The full-load figure is the one to plan the chip's supply with. Glitch power
 is not in these figures. Sign-off's own figures on the fixed layout are
-145.2 mW at full load, 46.4 mW for one lane and 10.7 mW idle (run
-power-signoff-l4-r23), as for release 2.2.
+145.2 mW at full load, 46.5 mW for one lane and 10.7 mW idle (runs rest-r24
+and power-signoff-l4-r24), as for releases 2.2 and 2.3.
 
 Scan test
 ---------

@@ -217,3 +217,22 @@ Idle cells  6.62%           6.62%
 
 Both budgets are met (one lane at most 35% of full load, idle cells at most
 15% of full-load cell power).
+
+Sign-off's own power on the fixed layout is 145.20 mW at full load (run
+rest-r24), 46.45 mW for one lane and 10.68 mW idle (run power-signoff-l4-r24,
+``power-signoff-l4-r24.txt``), against 145.16, 46.44 and 10.68 mW for
+release 2.3. The static drop is 0.617% (7.41 mV) on VDD and 0.609% on VSS at
+145.20 mW, as in release 2.3, which is 0.83% at 1.25 times our full load.
+
+Sign-off of the layout
+----------------------
+
+Before the whole run, the groups not in run layout-r24 ran on the same
+layout (run rest-r24, ``rest-r24.txt``): the lock, design, size, equivalence
+with the synthesized netlist of the fixed RTL (21,542 of 21,542 registers
+proved), the RTL check (20,881 of 21,542 registers proved, the rest on 64
+random runs with no difference), crossings, macros, grid, power, IR, DRC,
+LVS, corners, parasitics, constraints, exceptions and ``rebuilt`` all pass.
+``goals`` fails there only because that selection leaves out the groups that
+measure its figures.
+

@@ -645,6 +645,30 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - rest-r24
+     - 115cd24
+     - 4
+     - every other group of sign-off on the same layout: lock, design,
+       equiv, rtl, crossings, power, ir, drc, lvs and the rest pass (goals
+       has nothing to judge in that selection); IR 0.617% at 145.20 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2.746
+   * - power-l4-r24
+     - 115cd24
+     - 4
+     - make power on the fixed layout: 156.41 / 45.87 / 7.40 mW, one lane
+       29.32%, idle cells 6.62%; sign-off's own 145.20 / 46.45 / 10.68 mW
+       (power-signoff-l4-r24)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -721,7 +745,7 @@ Records
 - Release 2.4 (``release-2.4.rst``): the second metal fix, on the release
   2.3 layout, its chain of rebuilds, tries, masks, the changed paths and the
   four leaves, equivalence (``release-2.4-equiv.txt``), checks and power.
-  Excerpts ``layout-r24.txt``, ``frozen-all-r24.txt`` and
-  ``power-l4-r24.txt``.
+  Excerpts ``layout-r24.txt``, ``frozen-all-r24.txt``, ``rest-r24.txt``,
+  ``power-l4-r24.txt`` and ``power-signoff-l4-r24.txt``.
 - ``signoff.csv``: the figures of run make-signoff-r23 (release 2.3), which
   later whole runs are compared with.
