@@ -15,6 +15,14 @@ module lsm_capture_tb;
 
   always #3.846 clk = ~clk;
 
+  // The lane's root gate: the capture's clock stops while clock_on is 0
+  logic clock_on = 1'b1;
+  logic clock_open = 1'b1;
+  always @(clk or clock_on)
+    if (!clk)
+      clock_open = clock_on;
+  wire gclk = clk & clock_open;
+
   wire        block_start;
   wire        block_set;
   wire        overrun;
@@ -29,7 +37,7 @@ module lsm_capture_tb;
   wire [63:0] mem_bm;
 
   lsm_capture dut (
-    .clk(clk), .rst_n(rst_n), .enable(enable),
+    .clk(gclk), .rst_n(rst_n), .enable(enable),
     .can_valid(can_valid), .can_ref_i(can_ref_i), .can_ref_q(can_ref_q),
     .can_res_i(can_res_i), .can_res_q(can_res_q),
     .working_busy(working_busy),
@@ -268,6 +276,33 @@ module lsm_capture_tb;
       send(next_sample(), $urandom_range(8, 16));
   endtask
 
+  // The block written after an enable must be exactly the samples sent from the enable on
+  logic [47:0] sent [0:511];
+
+  task automatic send_recorded();
+    for (int n = 0; n < 512; n++) begin
+      sent[n] = random_sample();
+      send(sent[n], $urandom_range(8, 16));
+    end
+  endtask
+
+  task automatic check_sent(input string label);
+    int bad = 0;
+    for (int n = 0; n < 512; n++)
+      if (block[n] !== sent[n]) begin
+        if (bad < 2)
+          $display("%s: sample %0d written as %h, sent %h", label, n, block[n], sent[n]);
+        bad++;
+      end
+    if (bad == 0) begin
+      passed++;
+      $display("%s: ok, the block holds the samples sent after the enable", label);
+    end else begin
+      failed++;
+      $display("%s: FAIL, %0d samples differ", label, bad);
+    end
+  endtask
+
   string smp;
 
   initial begin
@@ -338,6 +373,38 @@ module lsm_capture_tb;
     enable = 1'b1;
     send_block(0, 512);
     check_block("block after disable at the close", 1'b1);
+
+    // Enable in the cycle after a valid sample, with the clock running: the sample is not taken
+    send_block(0, 100);
+    @(negedge clk);
+    enable = 1'b0;
+    filled = 0;
+    repeat (20) @(negedge clk);
+    can_valid = 1'b1;
+    {can_ref_i, can_ref_q, can_res_i, can_res_q} = random_sample();
+    @(negedge clk);
+    can_valid = 1'b0;
+    enable = 1'b1;
+    send_recorded();
+    check_block("block after an enable next to a sample", 1'b1);
+    check_sent("block after an enable next to a sample");
+
+    // A valid sample in the last cycle before the clock stops, after a disable: it is never written
+    send_block(0, 100);
+    @(negedge clk);
+    enable = 1'b0;
+    can_valid = 1'b1;
+    {can_ref_i, can_ref_q, can_res_i, can_res_q} = random_sample();
+    @(negedge clk);
+    can_valid = 1'b0;
+    clock_on = 1'b0;
+    filled = 0;
+    repeat (20) @(negedge clk);
+    enable = 1'b1;
+    clock_on = 1'b1;
+    send_recorded();
+    check_block("block after the clock stopped on a sample", 1'b1);
+    check_sent("block after the clock stopped on a sample");
 
     $display("capture: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
