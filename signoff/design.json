@@ -79,7 +79,7 @@
    "+test=regs",
    "+test=resets",
    "+test=overrun",
-   "+test=mbist",
+   "+test=enable_sweep",
    "+test=readback",
    "+test=load_alarm"
   ]

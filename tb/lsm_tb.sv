@@ -95,9 +95,12 @@ module lsm_tb;
   end
 
   // hclk is 19.988 ns with an odd offset, so its edges drift across clk
+  localparam real HCLK_OFFSET_NS = 2.345;
+  localparam real HCLK_HALF_NS = 9.994;
+
   initial begin
-    #2.345;
-    forever #9.994 hclk = ~hclk;
+    #(HCLK_OFFSET_NS);
+    forever #(HCLK_HALF_NS) hclk = ~hclk;
   end
 
   always @(posedge clk)
@@ -473,8 +476,10 @@ module lsm_tb;
 
   // Vectors
 
-  // A fed block either has the next expected result of its lane or none
-  typedef enum int {EXPECT, NONE} outcome_t;
+  // A fed block either has the next expected result of its lane or none. A block whose pass is discarded
+  // by a disable still takes its line (DISCARD), and one that a disable may or may not reach in time
+  // takes it if it decides (EITHER). Filler samples close no block.
+  typedef enum int {EXPECT, NONE, DISCARD, EITHER, FILLER} outcome_t;
 
   typedef struct {
     int       base;
@@ -482,6 +487,8 @@ module lsm_tb;
     longint   start;
     outcome_t outcome;
     int       tag;
+    int       count;
+    string    label;
   } block_t;
 
   typedef struct {
@@ -489,6 +496,8 @@ module lsm_tb;
     logic [63:0] expected;
     int          tag;
     bit          load;
+    bit          optional;
+    string       label;
   } pending_t;
 
   typedef struct {
@@ -498,7 +507,12 @@ module lsm_tb;
     int          decision;
     longint      due;
     bit          load;
+    string       label;
   } job_t;
+
+  function automatic string context_of(string label);
+    return label == "" ? "" : {" (", label, ")"};
+  endfunction
 
   logic [47:0] samples [LANES][LANE_SAMPLES];
   logic [95:0] spectra [LANES][512];
@@ -570,6 +584,7 @@ module lsm_tb;
   logic [24:0] last_margin_field [LANES];
   longint      worst_latency = 0;
   int          decisions_total = 0;
+  bit          optional_decided [LANES];
 
   // Stream drivers
 
@@ -594,9 +609,16 @@ module lsm_tb;
     logic [63:0] expected;
     bit load;
 
-    if (block.outcome != EXPECT) begin
+    if (block.outcome == NONE) begin
       chain_close[lane] = -1;
       served_unknown_until = close + LATENCY_LIMIT;
+      return;
+    end
+    if (block.outcome == DISCARD) begin
+      chain_close[lane] = -1;
+      served_unknown_until = close + LATENCY_LIMIT;
+      if (exp_q[lane].size() > 0)
+        void'(exp_q[lane].pop_front());
       return;
     end
     if (chain_close[lane] >= 0 && close - chain_close[lane] > longest_interval[lane])
@@ -611,9 +633,9 @@ module lsm_tb;
     load_next[lane] = 1'b0;
     if (expected[63]) begin
       served_unknown_until = close + LATENCY_LIMIT;
-      job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY, load});
+      job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY, load, block.label});
     end else begin
-      pending_q[lane].push_back('{close, expected, block.tag, load});
+      pending_q[lane].push_back('{close, expected, block.tag, load, block.outcome == EITHER, block.label});
     end
   endtask
 
@@ -639,9 +661,10 @@ module lsm_tb;
         can_res_i[12*lane +: 12] = word[23:12];
         can_res_q[12*lane +: 12] = word[11:0];
         feed_index[lane]++;
-        if (feed_index[lane] == 512) begin
+        if (feed_index[lane] == feed_block[lane].count) begin
           feed_busy[lane] = 1'b0;
-          close_block(lane, cycle);
+          if (feed_block[lane].outcome != FILLER)
+            close_block(lane, cycle);
         end
       end else begin
         can_valid[lane] = 1'b0;
@@ -653,7 +676,7 @@ module lsm_tb;
   task automatic feed(int lane, int first_block, int count, longint start, int period, outcome_t outcome);
     for (int n = 0; n < count; n++)
       feed_q[lane].push_back('{(first_block + n) * 512, period, start + longint'(n) * period, outcome,
-                              first_block + n});
+                              first_block + n, 512, ""});
   endtask
 
   task automatic stop_feeds();
@@ -697,6 +720,8 @@ module lsm_tb;
             error($sformatf("lane %0d: code_valid with no decision expected", lane));
           end else begin
             entry = pending_q[lane].pop_front();
+            if (entry.optional)
+              optional_decided[lane] = 1'b1;
             latency = cycle - 1 - entry.close;
             if (latency < LATENCY_MIN)
               error($sformatf("lane %0d block %0d: code_valid %0d cycles after its close", lane, entry.tag,
@@ -706,11 +731,13 @@ module lsm_tb;
             if (latency > worst_latency)
               worst_latency = latency;
             if (atten !== entry.expected[29:24] || step !== entry.expected[19:16])
-              error($sformatf("lane %0d block %0d: codes atten %0d step %0d, expected %0d %0d", lane,
-                              entry.tag, atten, step, entry.expected[29:24], entry.expected[19:16]));
+              error($sformatf("lane %0d block %0d: codes atten %0d step %0d, expected %0d %0d%s", lane,
+                              entry.tag, atten, step, entry.expected[29:24], entry.expected[19:16],
+                              context_of(entry.label)));
             check_order(lane, entry.close);
             last_margin_field[lane] = {entry.expected[56:48], entry.expected[47:32]};
-            job_q.push_back('{1'b0, lane, entry.expected, decision_count[lane], cycle + 16, entry.load});
+            job_q.push_back('{1'b0, lane, entry.expected, decision_count[lane], cycle + 16, entry.load,
+                              entry.label});
           end
         end else if (code_valid[lane] !== 1'b0) begin
           error($sformatf("lane %0d: code_valid %b", lane, code_valid[lane]));
@@ -755,6 +782,7 @@ module lsm_tb;
       pending_q[lane].delete();
       decision_count[lane] = 0;
       last_margin_field[lane] = 25'h0;
+      optional_decided[lane] = 1'b0;
     end
     job_q.delete();
   endtask
@@ -780,20 +808,21 @@ module lsm_tb;
     end
     reg_read(lane_reg(lane, MARGIN), value);
     if (decision_count[lane] == job.decision && value !== {7'b0, job.expected[56:48], margin})
-      error($sformatf("lane %0d: MARGIN %08h after decision %0d, expected margin %0d bin %0d", lane, value,
-                      job.decision, $signed(margin), job.expected[56:48]));
+      error($sformatf("lane %0d: MARGIN %08h after decision %0d, expected margin %0d bin %0d%s", lane, value,
+                      job.decision, $signed(margin), job.expected[56:48], context_of(job.label)));
     reg_read(lane_reg(lane, GAIN), value);
     if (decision_count[lane] == job.decision
         && value !== {8'b0, 8'(gain_code), 4'b0, job.expected[19:16], 2'b0, atten})
-      error($sformatf("lane %0d: GAIN %08h after decision %0d, expected code %0d step %0d atten %0d", lane,
-                      value, job.decision, gain_code, job.expected[19:16], atten));
+      error($sformatf("lane %0d: GAIN %08h after decision %0d, expected code %0d step %0d atten %0d%s", lane,
+                      value, job.decision, gain_code, job.expected[19:16], atten, context_of(job.label)));
     reg_read(lane_reg(lane, DECISIONS), value);
     if (decision_count[lane] == job.decision && value !== 32'(job.decision % 65536))
-      error($sformatf("lane %0d: DECISIONS %0d, expected %0d", lane, value, job.decision));
+      error($sformatf("lane %0d: DECISIONS %0d, expected %0d%s", lane, value, job.decision, context_of(job.label)));
     reg_read(REG_IRQ_STATUS, value);
     if (!alarm_unknown[lane] && value[lane] !== alarm)
-      error($sformatf("lane %0d: IRQ_STATUS %08h after a margin of %0d with ALARM_LEVEL %0d%s", lane, value,
-                      $signed(margin), alarm_level[lane], job.load ? " on the load block" : ""));
+      error($sformatf("lane %0d: IRQ_STATUS %08h after a margin of %0d with ALARM_LEVEL %0d%s%s", lane, value,
+                      $signed(margin), alarm_level[lane], job.load ? " on the load block" : "",
+                      context_of(job.label)));
     if (alarm_irq_lane_valid && alarm_irq_lane == lane) begin
       wait_hclk(5);
       if (irq !== value[lane])
@@ -1276,9 +1305,14 @@ module lsm_tb;
     shadow_write(lane_reg(LANES - 1, AVG_SHIFT), 32'h6);
     reg_expect(lane_reg(LANES - 1, NOM_GAIN), saved, 32'hFFFF_FFFF, "address phase withdrawn while hready was low");
     check_config("after the hready and idle tests");
+
+    // BIST from both resets again
+    bist_checks();
   endtask
 
-  task automatic run_mbist();
+  // BIST refused with a lane enabled, then accepted with a read-back and a second start during it. Every
+  // lane then decides the workload's first block as from reset, so BIST must have handed the memories back.
+  task automatic bist_checks();
     longint written;
     longint duration;
     longint seen;
@@ -2017,6 +2051,307 @@ module lsm_tb;
     print_figures();
   endtask
 
+  // Enable sweep
+
+  localparam int SWEEP_SPACING = 8;
+  localparam int SWEEP_PERIOD = 512 * SWEEP_SPACING;
+  localparam int SWEEP_ENABLES = 9;
+  localparam int SWEEP_FILLER = 64;
+  localparam int SWEEP_LEAD = 8;
+  localparam int SWEEP_FIRST_DELTA = -5;
+
+  // Times in whole picoseconds, as the simulator keeps them
+  function automatic longint hclk_rise_ps(longint number);
+    return longint'(HCLK_OFFSET_NS * 1000.0) + longint'(HCLK_HALF_NS * 1000.0) * (2 * number + 1);
+  endfunction
+
+  function automatic longint clk_half_ps();
+    return longint'(period_ns * 500.0);
+  endfunction
+
+  // clk rising edges at or before a time, as cycle counts them
+  function automatic longint clk_edges_by(longint time_ps);
+    return (time_ps + clk_half_ps()) / (2 * clk_half_ps());
+  endfunction
+
+  function automatic longint hclk_edges_by(longint time_ps);
+    if (time_ps < hclk_rise_ps(0))
+      return 0;
+    return (time_ps - hclk_rise_ps(0)) / (2 * longint'(HCLK_HALF_NS * 1000.0)) + 1;
+  endfunction
+
+  function automatic longint hclk_edges_now();
+    return hclk_edges_by(longint'($realtime * 1000.0));
+  endfunction
+
+  // A write driven from hclk edge S has its address taken at S + 1, and the bridge raises its request at
+  // the second edge of the data phase, S + 3. The lane acts at the fifth clk edge after that, edge E. A clk
+  // edge at the same instant does not count, and clk_edges_by counts it.
+  function automatic longint write_edge(longint start);
+    return clk_edges_by(hclk_rise_ps(start + 3)) + 5;
+  endfunction
+
+  // Where the request's hclk edge falls in the clk period before it, from 0 to 1
+  function automatic real write_phase(longint start);
+    longint request = hclk_rise_ps(start + 3);
+    longint last = (2 * clk_edges_by(request) - 1) * clk_half_ps();
+    return real'(request - last) / real'(2 * clk_half_ps());
+  endfunction
+
+  function automatic int quarter_of(longint start);
+    return $rtoi(write_phase(start) * 4.0);
+  endfunction
+
+  function automatic int spacing_residue(longint value);
+    return int'(((value % SWEEP_SPACING) + SWEEP_SPACING) % SWEEP_SPACING);
+  endfunction
+
+  // The first hclk edge from `from` on whose write acts at or after cycle `earliest`, and in the given
+  // residue modulo the sample spacing unless it is negative. A request in the given quarter of the clk
+  // period is preferred if one comes within 200 edges.
+  function automatic longint pick_write(longint from, longint earliest, int residue, int quarter);
+    longint first = -1;
+    longint near = hclk_edges_by((2 * (earliest - 20) - 1) * clk_half_ps());
+    if (near > from)
+      from = near;
+    for (longint start = from; start < from + 1000; start++) begin
+      longint acting = write_edge(start);
+      if (acting < earliest || (residue >= 0 && spacing_residue(acting) != residue))
+        continue;
+      if (quarter_of(start) == quarter)
+        return start;
+      if (first < 0)
+        first = start;
+      else if (start > first + 200)
+        break;
+    end
+    return first;
+  endfunction
+
+  // LANE_EN written from hclk edge start, on the bus that the caller holds
+  task automatic sweep_write(longint start, logic [31:0] value, string what);
+    logic [31:0] unused;
+    int status;
+    realtime due = real'(hclk_rise_ps(start)) / 1000.0;
+    if ($realtime > due - 3.0)
+      error($sformatf("%s: hclk edge %0d has passed", what, start));
+    else
+      #(due - 3.0 - $realtime);
+    @(posedge hclk);
+    bus_operation(BUS_FROM_EDGE, 1'b1, REG_LANE_EN, value, 3'd2, 0, unused, status);
+    if (status != OKAY)
+      error($sformatf("%s: LANE_EN write ended %s", what, ahb.status_name(status)));
+    else
+      shadow_write(REG_LANE_EN, value);
+  endtask
+
+  task automatic sweep_feed(int lane, int base, longint start, outcome_t outcome, int tag, int count, string label);
+    feed_q[lane].push_back('{base, SWEEP_PERIOD, start, outcome, tag, count, label});
+  endtask
+
+  // Nine enables and eight disables of every lane, samples every 8 cycles. At disable t, lane i's last
+  // sample entered the input register t + 2i cycles (mod 8) before edge E, and after enable t its first
+  // sample lies 3t - 2i cycles (mod 8) after edge E, so one write meets four offsets and every lane meets
+  // all eight. Filler samples run up to each enable, and the case's load block starts at the first sample
+  // from edge E on.
+  //
+  // An update block follows each load block, on grids 2i cycles apart, so lane 0 asks for the evaluator
+  // first and the lanes are served in order. Disable 1 comes after every update's result and gives each
+  // lane's result time. Disable t of 2 to 8 then has edge E t - 7 cycles from the edge at which lane
+  // (t - 2) mod 4 raises code_valid: the lanes before it have decided, it may or may not decide, and the
+  // lanes after it still run their discarded passes, so their clocks run through the enable.
+  task automatic run_enable_sweep();
+    int blocks;
+    int filler_base = (2 * SWEEP_ENABLES - 1) * 512;
+    longint enable_start;
+    longint enable_edge;
+    longint disable_start;
+    longint disable_edge;
+    longint update_start;
+    longint closed;
+    longint load_start [LANES];
+    longint filler_start [LANES];
+    longint result_offset [LANES];
+    bit decided [SWEEP_ENABLES];
+    int quarters = 0;
+    logic [31:0] value;
+    int status;
+
+    start(200.0);
+    load_case("bench_sweep", STATUS_IDLE, blocks);
+    if (blocks != 2 * SWEEP_ENABLES - 1) begin
+      error($sformatf("case bench_sweep has %0d blocks, expected %0d", blocks, 2 * SWEEP_ENABLES - 1));
+      return;
+    end
+
+    // Enable 0, from reset
+    enable_start = pick_write(hclk_edges_now() + 60, 0, -1, 0);
+    enable_edge = write_edge(enable_start);
+    quarters |= 1 << quarter_of(enable_start);
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_start[lane] = enable_edge + spacing_residue(-2 * lane);
+      sweep_feed(lane, filler_base, load_start[lane] - SWEEP_LEAD * SWEEP_SPACING, FILLER, -1, SWEEP_LEAD, "");
+      sweep_feed(lane, 0, load_start[lane], EXPECT, 0, 512,
+                 $sformatf("enable 0, first sample %0d cycles after edge E", load_start[lane] - enable_edge));
+    end
+    note($sformatf("sweep enable 0: hclk edge %0d, request at %0.2f of the clk period, edge E %0d", enable_start,
+                   write_phase(enable_start), enable_edge));
+    bus_lock.get(1);
+    sweep_write(enable_start, STATUS_IDLE, "enable 0");
+    bus_lock.put(1);
+
+    for (int trial = 1; trial < SWEEP_ENABLES; trial++) begin
+      int target = (trial - 2) % LANES;
+      int delta = SWEEP_FIRST_DELTA + trial - 2;
+
+      // Update blocks, closing after every result of the load blocks
+      closed = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (load_start[lane] + SWEEP_PERIOD - SWEEP_SPACING > closed)
+          closed = load_start[lane] + SWEEP_PERIOD - SWEEP_SPACING;
+      update_start = closed + LATENCY_LIMIT - (SWEEP_PERIOD - SWEEP_SPACING) + 16;
+      if (trial == 1) begin
+        disable_start = pick_write(hclk_edges_now() + 1, update_start + SWEEP_PERIOD + LATENCY_LIMIT + 300, -1,
+                                   trial % 4);
+        disable_edge = write_edge(disable_start);
+      end else begin
+        disable_start = pick_write(hclk_edges_now() + 1, update_start + result_offset[target] + delta, -1,
+                                   trial % 4);
+        disable_edge = write_edge(disable_start);
+        update_start = disable_edge - delta - result_offset[target];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        outcome_t outcome = EXPECT;
+        string label = $sformatf("update before disable %0d", trial);
+        if (trial > 1 && lane == target) begin
+          outcome = EITHER;
+          label = $sformatf("update before disable %0d, edge E %0d cycles from code_valid", trial, delta);
+        end else if (trial > 1 && lane > target) begin
+          outcome = DISCARD;
+        end
+        sweep_feed(lane, (2 * trial - 1) * 512, update_start + 2 * lane, outcome, 2 * trial - 1, 512, label);
+      end
+
+      // Filler from before the disable, then the enable and the load blocks
+      enable_start = pick_write(disable_start + 36, 0, spacing_residue(disable_edge - 1 - 4 * trial),
+                                (trial + 2) % 4);
+      enable_edge = write_edge(enable_start);
+      quarters |= (1 << quarter_of(disable_start)) | (1 << quarter_of(enable_start));
+      note($sformatf("sweep disable %0d: hclk edge %0d, request at %0.2f of the clk period, edge E %0d%s",
+                     trial, disable_start, write_phase(disable_start), disable_edge,
+                     trial > 1 ? $sformatf(", %0d cycles from lane %0d's code_valid", delta, target) : ""));
+      note($sformatf("sweep enable %0d: hclk edge %0d, request at %0.2f of the clk period, edge E %0d", trial,
+                     enable_start, write_phase(enable_start), enable_edge));
+      for (int lane = 0; lane < LANES; lane++) begin
+        int after_sample = spacing_residue(trial + 2 * lane);
+        int first;
+        int count;
+        string clock = "stopped";
+        if (trial > 1 && lane > target)
+          clock = "running";
+        filler_start[lane] = disable_edge - 1 - after_sample - (SWEEP_LEAD - 1) * SWEEP_SPACING;
+        first = spacing_residue(filler_start[lane] - enable_edge);
+        if (first != spacing_residue(3 * trial - 2 * lane))
+          error($sformatf("enable %0d: lane %0d's first sample %0d cycles after edge E, planned %0d", trial, lane,
+                          first, spacing_residue(3 * trial - 2 * lane)));
+        load_start[lane] = enable_edge + first;
+        count = int'((load_start[lane] - filler_start[lane]) / SWEEP_SPACING);
+        if (count > SWEEP_FILLER)
+          error($sformatf("enable %0d: lane %0d needs %0d filler samples", trial, lane, count));
+        sweep_feed(lane, filler_base + SWEEP_FILLER * trial, filler_start[lane], FILLER, -1, count, "");
+        sweep_feed(lane, 2 * trial * 512, load_start[lane], EXPECT, 2 * trial, 512,
+                   $sformatf("enable %0d, first sample %0d cycles after edge E, clock %s", trial, first, clock));
+        note($sformatf("sweep lane %0d: disable %0d cycles after a sample entered, enable %0d cycles before the first, clock %s",
+                       lane, after_sample, first, clock));
+      end
+
+      // Disable, STATUS and enable with nothing else on the bus
+      wait_until(disable_edge - 300);
+      bus_lock.get(1);
+      sweep_write(disable_start, 32'h0, $sformatf("disable %0d", trial));
+      for (int lane = 0; lane < LANES; lane++)
+        chain_close[lane] = -1;
+      bus_operation(BUS_TRANSFER, 1'b0, REG_STATUS, 32'h0, 3'd2, 0, value, status);
+      for (int lane = 0; lane < LANES; lane++)
+        if (status != OKAY || ((trial == 1 || lane < target) && value[lane] !== 1'b1))
+          error($sformatf("disable %0d: STATUS %08h (%s), lane %0d not idle", trial, value, ahb.status_name(status),
+                          lane));
+        else if (trial > 1 && lane > target && value[lane] !== 1'b0)
+          error($sformatf("disable %0d: STATUS %08h, lane %0d idle with its pass pending", trial, value, lane));
+      sweep_write(enable_start, STATUS_IDLE, $sformatf("enable %0d", trial));
+      bus_lock.put(1);
+
+      // Result times, from the updates that all decided before disable 1
+      if (trial == 1) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          result_offset[lane] = decision_cycle[lane] + 1 - update_start;
+          if (decision_count[lane] != 2 || result_offset[lane] < SWEEP_PERIOD) begin
+            error($sformatf("lane %0d: %0d decisions before the first disable, expected 2", lane,
+                            decision_count[lane]));
+            return;
+          end
+        end
+        note($sformatf("sweep: code_valid %0d, %0d, %0d and %0d cycles after the update grid's start",
+                       result_offset[0], result_offset[1], result_offset[2], result_offset[LANES - 1]));
+      end else begin
+        wait_until(update_start + result_offset[target] + 40);
+        if (pending_q[target].size() > 0 && pending_q[target][0].optional) begin
+          void'(pending_q[target].pop_front());
+          decided[trial] = 1'b0;
+        end else begin
+          decided[trial] = optional_decided[target];
+        end
+        optional_decided[target] = 1'b0;
+      end
+
+      // Once every pass is back, DECISIONS, MARGIN and the alarms show exactly the decisions seen
+      wait_until(disable_edge + LANES * PASS_CYCLES + 200);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(lane_reg(lane, DECISIONS), value);
+        if (value !== 32'(decision_count[lane] % 65536))
+          error($sformatf("disable %0d: lane %0d DECISIONS %0d, expected %0d", trial, lane, value,
+                          decision_count[lane]));
+        reg_read(lane_reg(lane, MARGIN), value);
+        if (value !== {7'b0, last_margin_field[lane]})
+          error($sformatf("disable %0d: lane %0d MARGIN %08h, expected %08h", trial, lane, value,
+                          {7'b0, last_margin_field[lane]}));
+        if (trial > 1 && (lane < target || (lane == target && decided[trial]))
+            && decision_cycle[lane] + 1 - update_start != result_offset[lane])
+          error($sformatf("disable %0d: lane %0d's code_valid %0d cycles after the update grid's start, first %0d",
+                          trial, lane, decision_cycle[lane] + 1 - update_start, result_offset[lane]));
+      end
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, $sformatf("alarms and overruns after disable %0d", trial));
+      if (trial > 1 && decided[trial])
+        note($sformatf("sweep disable %0d: lane %0d's update decided", trial, target));
+      else if (trial > 1)
+        note($sformatf("sweep disable %0d: lane %0d's update discarded", trial, target));
+    end
+    wait_results(SWEEP_PERIOD + 8000);
+
+    // Taken whole or not at all, switching once as edge E passes the result. At and after the edge of
+    // code_valid the decision has been made.
+    begin
+      int switches = 0;
+      int first = -1;
+      for (int trial = 2; trial < SWEEP_ENABLES; trial++) begin
+        if (trial > 2 && decided[trial] != decided[trial - 1])
+          switches++;
+        if (decided[trial] && first < 0)
+          first = trial;
+      end
+      if (decided[2] || !decided[SWEEP_ENABLES - 2] || !decided[SWEEP_ENABLES - 1] || switches != 1)
+        error($sformatf("sweep: the results of lanes disabled near code_valid switch %0d times", switches));
+      else
+        note($sformatf("sweep: with edge E %0d cycles from code_valid the result is discarded, from %0d on decided",
+                       SWEEP_FIRST_DELTA + first - 3, SWEEP_FIRST_DELTA + first - 2));
+    end
+    if (quarters != 'hF)
+      error($sformatf("sweep: requests met only the quarters %04b of the clk period", 4'(quarters)));
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the enable sweep");
+    check_spectra(STATUS_IDLE, 3, 41, 157, 29);
+    print_figures();
+  endtask
+
   localparam longint WATCHDOG_NS = 4_000_000;
 
   initial begin
@@ -2043,7 +2378,7 @@ module lsm_tb;
       "regs": run_regs();
       "resets": run_resets();
       "overrun": run_overrun();
-      "mbist": run_mbist();
+      "enable_sweep": run_enable_sweep();
       "readback": run_readback();
       "load_alarm": run_load_alarm();
       default: error($sformatf("unknown test %s", test));
