@@ -2128,11 +2128,13 @@ module lsm_tb;
     return first;
   endfunction
 
-  // LANE_EN written from hclk edge start, on the bus that the caller holds
+  // LANE_EN written from hclk edge start, on the bus that the caller holds since the last transfer
   task automatic sweep_write(longint start, logic [31:0] value, string what);
     logic [31:0] unused;
     int status;
     realtime due = real'(hclk_rise_ps(start)) / 1000.0;
+    if (start < hclk_edges_now() + 6)
+      error($sformatf("%s: hclk edge %0d within 6 cycles of the last transfer", what, start));
     if ($realtime > due - 3.0)
       error($sformatf("%s: hclk edge %0d has passed", what, start));
     else
@@ -2149,17 +2151,9 @@ module lsm_tb;
     feed_q[lane].push_back('{base, SWEEP_PERIOD, start, outcome, tag, count, label});
   endtask
 
-  // Nine enables and eight disables of every lane, samples every 8 cycles. At disable t, lane i's last
-  // sample entered the input register t + 2i cycles (mod 8) before edge E, and after enable t its first
-  // sample lies 3t - 2i cycles (mod 8) after edge E, so one write meets four offsets and every lane meets
-  // all eight. Filler samples run up to each enable, and the case's load block starts at the first sample
-  // from edge E on.
-  //
-  // An update block follows each load block, on grids 2i cycles apart, so lane 0 asks for the evaluator
-  // first and the lanes are served in order. Disable 1 comes after every update's result and gives each
-  // lane's result time. Disable t of 2 to 8 then has edge E t - 7 cycles from the edge at which lane
-  // (t - 2) mod 4 raises code_valid: the lanes before it have decided, it may or may not decide, and the
-  // lanes after it still run their discarded passes, so their clocks run through the enable.
+  // Eight disables and nine enables of every lane with a sample every 8 cycles. Lane i meets offset
+  // t + 2i (mod 8) at disable t and 3t - 2i at enable t. Disables 2 to 8 fall t - 7 cycles from the
+  // code_valid of lane (t - 2) mod 4, placed by the result times that disable 1 saw.
   task automatic run_enable_sweep();
     int blocks;
     int filler_base = (2 * SWEEP_ENABLES - 1) * 512;
