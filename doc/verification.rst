@@ -27,7 +27,10 @@ leaves a flip-flop, this gives the same cycle-exact behaviour in any simulator,
 whatever order it runs processes at an edge.
 
 Each fed block is either expected to produce the next line of its lane's
-``.exp`` file or nothing (a dropped, aborted or ignored block). The checks are:
+``.exp`` file or nothing (a dropped, aborted or ignored block). The
+``enable_sweep`` run adds blocks whose line is skipped because a disable
+discards their pass, a block whose line is taken only if it decides, and
+filler samples that close no block. The checks are:
 
 - at each ``code_valid``, ``code_atten`` and ``code_step`` against the line, and
   the latency from the edge at which the last sample enters the input register
@@ -150,8 +153,15 @@ Runs
        and for unaligned addresses, pipelined and burst transfers,
        ``ahb_hready`` held low by the interconnect (the address is not taken,
        or taken once when it rises), and IDLE and BUSY cycles with the slave
-       selected.
-     - AHB-Lite register port, register map
+       selected. Then, from both resets again, the BIST checks of the former
+       ``mbist`` run: a start refused with a lane enabled (``STATUS[10]``),
+       an accepted start with a read-back and a second start during it, no
+       lane idle 9,500 cycles after the start write, 10,200 to 10,340 cycles
+       from the start write to ``irq``, a pass, the read-back released, and
+       every lane deciding the workload's first block as from reset, none of
+       these load blocks alarming at ``ALARM_LEVEL`` 0x7FFF.
+     - AHB-Lite register port, register map, memory BIST, release 2.3 alarm
+       rule
    * - ``resets``
      - Both resets at 100 ns from power-up. A 100 ns fabric reset during
        traffic with a read in its first ``hclk`` cycle after, the lane still
@@ -171,16 +181,16 @@ Runs
        the load block must stay quiet and the first block after the dropped
        one must alarm.
      - lane schedule, release 2.3 alarm rule
-   * - ``mbist``
-     - A start refused with a lane enabled (``STATUS[10]``), then an accepted
-       start with a read-back and a second start during it. No lane may
-       report idle 9,500 cycles after the start write, since every lane runs
-       the same march. BIST must take 10,200 to 10,340 cycles from the start
-       write to ``irq``, pass, and release the read-back. Every lane then
-       decides the workload's first block as from reset, so BIST must have
-       handed every memory back. With ``ALARM_LEVEL`` at 0x7FFF none of
-       these load blocks may alarm.
-     - memory BIST, release 2.3 alarm rule
+   * - ``enable_sweep``
+     - Case ``bench_sweep`` on all four lanes, one sample every 8 cycles.
+       Eight disables and nine enables, each ``LANE_EN`` write placed so that
+       every lane meets each of the eight sample offsets at a disable and at
+       an enable, over all four quarters of the ``clk`` period. Every load
+       block after an enable is judged against the model. Seven disables
+       step edge E from 5 cycles before a lane's ``code_valid`` to 1 after
+       it, and the result must be taken whole or not at all, switching once
+       (section Enable sweep).
+     - lane enable of release 2.4, disable between a result and its alarm
    * - ``readback``
      - Two workload blocks on every lane. After the first block, lane 0
        (served first) asks for a read-back as soon as it has decided. Its beat
@@ -213,9 +223,10 @@ Cases ``workload``, ``margin``, ``gain``, ``floor``, ``sxy_fraction``,
 expectations for streams that are interrupted or cut short, so
 ``tests/cases/gen_bench_cases.py`` builds the cases ``bench_enable``,
 ``bench_overrun`` and ``bench_readback`` from the workload streams with the
-model's own lane, and the case ``bench_corners`` from streams of its own. The
-generator refuses a case in which the tested effect would not show, for example
-a load after an enable that decides the same as an update.
+model's own lane, and the cases ``bench_corners`` and ``bench_sweep`` from
+streams of their own. The generator refuses a case in which the tested
+effect would not show, for example a load after an enable that decides the
+same as an update.
 
 Case ``bench_corners`` covers the edges of the number range:
 
@@ -532,7 +543,7 @@ qualifying bin), or in both:
      - ``overrun``
      - block dropped by an overrun after the load block
    * - BIST between two enables
-     - ``enable`` (lane 0, grids C and D), ``mbist``
+     - ``enable`` (lane 0, grids C and D), ``regs`` (its BIST part)
      - BIST between enables
    * - core reset
      - ``resets``
@@ -580,6 +591,160 @@ or on the ``ID`` of 0x4C534D02, and on the present RTL every run passes.
 ``runs/load-alarm.rst`` records the commands, the failing lines and the
 run-by-run comparison.
 
+Enable sweep
+------------
+
+Release 2.4 fixes the first sample of a block after an enable (interface,
+section Lane enable). A ``LANE_EN`` write acts at edge E, the fifth ``clk``
+edge after the ``hclk`` edge at which the bridge raises its request. The
+first block then starts with the first valid sample in the cycle that begins
+at edge E or later, and nothing captured before a disable is written after
+it. Releases 2.2 and 2.3 wrote a sample held in the input register while the
+lane's clock was stopped, or the sample of the cycle before edge E while the
+clock still ran, as sample 0 of the first block (run record "First sample
+after an enable"). The ``enable_sweep`` run moves the disable and the enable
+after it over every cycle of one sample spacing on all four lanes, and over
+the cycles around a result.
+
+Where the writes fall
+~~~~~~~~~~~~~~~~~~~~~
+
+Samples come every 8 cycles, the shortest spacing allowed, so eight offsets
+make up one spacing. The bench places each write from its own bus timing.
+It drives the address from ``hclk`` edge S, the bridge takes it at S + 1
+and raises the request at S + 3, the second edge of the data phase, and edge
+E is the fifth ``clk`` edge after that. A ``clk`` edge at the same instant
+as S + 3 would not count. The bench holds the bus for both writes and starts
+each at least 6 ``hclk`` cycles after the last transfer ended, so the
+previous handshake has finished. It picks the edge S whose edge E falls
+where it wants, preferring a request in a given quarter of the ``clk``
+period, and a run in which the requests did not meet all four quarters
+fails.
+
+Each lane's samples lie on its own grid. At disable t (1 to 8) lane i's
+last sample entered its input register (t + 2i) mod 8 cycles before edge E,
+and after enable t its first sample lies in the cycle that begins
+(3t - 2i) mod 8 cycles after edge E. One write thus meets four offsets, and
+each lane meets all eight at a disable and at an enable. Offset 0 at a
+disable is the sample still in the input register at edge E, and offset 7
+the sample in the cycle that begins at edge E. Offset 0 at an enable is a
+sample in the cycle that begins at edge E, which must be the first, and
+offset 7 one in the cycle before, which must not be taken.
+
+=======  ===============  ==================  ==============================
+Write    Request (clk     Disable offsets,    Enable offsets, lanes 0 to 3
+         period)          lanes 0 to 3
+=======  ===============  ==================  ==============================
+0        0.03                                 0, 6, 4, 2
+1        0.39, 0.90       1, 3, 5, 7          3, 1, 7, 5
+2        0.65, 0.16       2, 4, 6, 0          6, 4 (r), 2 (r), 0 (r)
+3        0.81, 0.35       3, 5, 7, 1          1, 7, 5 (r), 3 (r)
+4        0.09, 0.63       4, 6, 0, 2          4, 2, 0, 6 (r)
+5        0.28, 0.99       5, 7, 1, 3          7, 5, 3, 1
+6        0.53, 0.25       6, 0, 2, 4          2, 0 (r), 6 (r), 4 (r)
+7        0.90, 0.44       7, 1, 3, 5          5, 3, 1 (r), 7 (r)
+8        0.18, 0.72       0, 2, 4, 6          0, 6, 4, 2 (r)
+=======  ===============  ==================  ==============================
+
+The request column gives where the request's ``hclk`` edge falls after the
+last ``clk`` edge, for the disable and then the enable. An (r) marks a lane
+whose clock still runs at the enable because its discarded pass is under
+way, and the other lanes are idle with their clock stopped. The enable's
+edge E comes 107 to 171 cycles after the disable's.
+
+The blocks
+~~~~~~~~~~
+
+Case ``bench_sweep`` gives every lane nine load blocks (A0 to A8), eight
+update blocks (B0 to B7) and filler samples. Filler runs from 8 samples
+before each disable up to the enable, and load block At starts with the
+first sample from edge E on, so a stale sample, a sample taken one cycle
+early or a missed first sample each changes the block. The generator shows
+with the model that each of them changes the decision of every load block
+in margin or worst bin, and refuses the case otherwise. ``info.txt`` gives
+those margins. ``MARGIN_LOW`` lies below every margin and ``MARGIN_HIGH``
+and ``ALARM_LEVEL`` at 0x7FFF, so the attenuation stays at 63, every update
+raises the alarm and no load does. Every expected line then holds whichever
+updates are discarded, and each update's step code differs from its load
+block's by at least 2.
+
+Update block Bt starts on a grid 2i cycles later on lane i, late enough to
+close after every result of At, so lane 0 asks for the evaluator first and
+the lanes are served 0 to 3 in every round. Disable 1 comes after all four
+results of B0, and their times place the later disables. Disable t of 2 to 8
+has edge E t - 7 cycles from the edge at which lane (t - 2) mod 4 raises
+``code_valid`` for its update. The lanes served before that lane have
+decided, the lane itself may decide or not, and the lanes after it still run
+their passes, which the disable discards. A ``STATUS`` read between the
+disable and the enable checks that the lanes served before are idle and the
+lanes after are not.
+
+Checks
+~~~~~~
+
+- Every load block's codes, latency, ``MARGIN``, ``GAIN`` and ``DECISIONS``
+  against the model, with no alarm.
+- After each disable, once every pass is back, ``DECISIONS`` equal to the
+  ``code_valid`` pulses seen, ``MARGIN`` holding the last decided result,
+  ``IRQ_STATUS`` clear of alarms and overruns (each decided update's alarm
+  was read and cleared), and each decided update's ``code_valid`` at the
+  cycle of the first round.
+- The codes between decisions, as in every run, so a discarded result that
+  changed a code fails.
+- Over disables 2 to 8, each result taken whole or not at all, discarded at
+  5 cycles before ``code_valid`` and decided at and after its edge, with one
+  switch in between. The interface does not give the result's own cycle
+  against ``code_valid``, so the bench checks only that the switch is
+  single. It lies between 2 and 1 cycle before ``code_valid``.
+- Three read-back bins a lane after A8.
+
+The run covers these rows of the interface's table of where requests meet:
+disable with a valid sample in the cycle before edge E and in the cycle
+that begins at it, enable while ``can_valid`` is 1, disable and enable
+within one block period with the clock stopped and running between, lane
+disabled and enabled again before its discarded pass returns, lane disabled
+after the result reached the gain controller, and disable between a result
+and its alarm.
+
+It simulates 1,041 us (135,350 cycles) and took 1.3 s in sign-off's bench.
+The capture unit bench has two directed cases of the same behaviour: an
+enable in the cycle after a valid sample with the clock running, and a
+clock stopped on a valid sample after a disable. Each block must hold
+exactly the samples sent after the enable.
+
+Twelve runs
+~~~~~~~~~~~
+
+Sign-off allows twelve runs, so the ``mbist`` run was folded into ``regs``,
+which now ends with both resets and the former run's BIST checks. Both judge
+the register file and BIST through the bus, ``regs`` already used BIST as
+the source of its W1S and W1C checks, and together they simulate 374 us.
+Every check of both stays. The ``enable``, ``workload``, ``one_lane`` and
+``idle`` runs are as before.
+
+On release 2.3
+~~~~~~~~~~~~~~
+
+On the RTL of release 2.3 the sweep fails with 78 errors and every other run
+passes. The first failing lines are load blocks that decide exactly as the
+model gives for the block with a filler sample first:
+
+.. code-block:: text
+
+   ERROR lane 3: MARGIN 008aeec7 after decision 3, expected margin -4490 bin 138 (enable 1, first sample 5 cycles after edge E, clock stopped)
+   ERROR lane 1: MARGIN 00b3e6a7 after decision 5, expected margin -6063 bin 179 (enable 3, first sample 7 cycles after edge E, clock stopped)
+   ERROR lane 1: MARGIN 0008f173 after decision 9, expected margin -3608 bin 8 (enable 5, first sample 5 cycles after edge E, clock stopped)
+   ERROR lane 3: MARGIN 0160f21a after decision 10, expected margin -3483 bin 352 (enable 7, first sample 7 cycles after edge E, clock running)
+
+Lane 3 at enable 1 and lane 1 at enable 5 were disabled with a sample in the
+cycle that begins at edge E (offset 7), which the input register kept once
+the clock stopped. Lane 1 at enable 3 kept a sample when its clock stopped
+after its discarded result. Lane 3 at enable 7 ran its clock through the
+enable and took the sample of the cycle before edge E. A lane that took a
+stale sample stays one sample out of step, so the other errors are these
+blocks' codes and ``GAIN`` or follow from them. With the patch of release
+2.4 every run passes. The run record gives the whole comparison.
+
 Results
 -------
 
@@ -616,6 +781,16 @@ took 102 s with its build, the twelve runs 12.2 s, and the longest run,
 ``enable``, 2.7 s of the 40 s allowed. After the bench's shared steps were
 gathered into tasks, sign-off's bench group alone passed again in 37 s with
 its build.
+
+Release 2.4 adds the ``enable_sweep`` run and folds ``mbist`` into ``regs``
+(section Enable sweep). With the patch of release 2.4 applied to the RTL and
+to the bench's ``ID`` (run ``bench24``, sign-off's design, bench, coverage and
+mutants groups at four threads on a shared machine) all twelve runs pass
+with the figures below. The check took 79 s with its build, beside the other
+groups, and the twelve runs 9.7 s, of which ``readback`` took 2.2 s,
+``enable`` 1.5 s and ``enable_sweep`` 1.3 s, of the 40 s allowed. The
+figures of the other runs did not move. ``enable_sweep`` and ``regs`` also
+pass in the four-state simulator, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +833,7 @@ its build.
      - 4,768
    * - ``regs``
      - pass
-     - 184 us
+     - 374 us
      - 
      - 
    * - ``resets``
@@ -671,11 +846,11 @@ its build.
      - 243 us
      - 9.1432
      - 4,234
-   * - ``mbist``
+   * - ``enable_sweep``
      - pass
-     - 190 us
-     - 
-     - 
+     - 1,041 us
+     - 10.9876
+     - 5,835
    * - ``readback``
      - pass
      - 2,035 us
@@ -735,15 +910,19 @@ case, where every margin of lane 1 lies above it, because the capture fault
 below shows when one more register write moves the run.
 
 A disable can let a lane's clock gate close in the cycle after a valid
-sample. The capture's input register then keeps that sample while the gate
-is shut, and the next enable writes it as the first sample of the new block,
-which closes one sample early. A copy of the ``enable`` run with one more
-register write before grid A meets it in grid B, where lane 0 is disabled in
-capture, and lane 0's block C0 then decides -5333 instead of -5119 (bin 229,
-``ERROR lane 0: MARGIN 00e5eb2b after decision 4``). The committed run passes
-only because its disable falls on another cycle. The fault sits in the
-capture of releases 2.2 and 2.3, is reported and not fixed, and no run
-checks the first sample after an enable in every phase.
+sample. The capture's input register of releases 2.2 and 2.3 then keeps
+that sample while the gate is shut, and the next enable writes it as the
+first sample of the new block, which closes one sample early. A copy of the
+``enable`` run with one more register write before grid A met it in grid B
+(lane 0's block C0 decided -5333 instead of -5119). Release 2.4 fixes it,
+and the ``enable_sweep`` run checks the first sample after an enable at
+every offset (section Enable sweep). The ``enable`` run keeps its timing.
+The sweep covers only the fifth ``clk`` edge after the request, which is
+what a simulation without delays gives. The synchronizer of a part can add
+a cycle when the request's ``hclk`` edge comes close to a ``clk`` edge, and
+no run can show that. Lane 0 is served first in every round of the sweep,
+so its clock never runs at an enable, and only lane 3 meets a running clock
+with a sample in the cycle before edge E.
 
 The reference model stops where the RTL does not: an S_xx of 0 updated with
 P = 1 at an averaging shift of 2 or more rounds to a mantissa of 0, which the
@@ -819,6 +998,13 @@ gives 99.61% of lines (2046 of 2054) and 99.46% of branches (1096 of 1102)
 again, against the bar of 90%, with the same six points uncovered. The new
 line of the lane control is not among them. CI's run ci-r23 on the RTL
 freeze (the term in the gain controller) gives the same figures.
+
+Run ``bench24`` (the patch of release 2.4, with ``enable_sweep`` and
+``mbist`` folded into ``regs``) gives 99.61% of lines (2048 of 2056) and
+99.46% of branches (1096 of 1102), with the same six points uncovered. The
+capture's two new lines are covered. A lane disabled in the one cycle
+between its averager and its request is still not met, since the sweep's
+disables come after every lane has asked for the evaluator.
 
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
@@ -921,6 +1107,13 @@ on it (run ci-r23, commit b9f25de, 562 s at six threads) is again the same
 30 mutants, mutant 100 back on line 297, none on the new term. It catches 29
 of 30 and 16 of 20, proves 3, 18 and 95 equivalent, and the same five
 survive.
+
+With the patch of release 2.4 and the twelve runs of release 2.4 (run
+``bench24``, 574 s at four threads) the draw is again the same 30 mutants,
+none on the capture's new lines. It catches 29 of 30 (96.7%, the bar is 85%)
+and 16 of 20 in control logic (80%, the bar is 70%), proves 3, 18 and 95
+equivalent, and the same five survive (25, 93, 100, 107 and 110). Mutants 94
+and 105, which the ``mbist`` run caught, are now caught by ``regs``.
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
