@@ -96,6 +96,19 @@ every other run   pass                                           pass
 The other runs use the ``ID`` of their release. The sweep takes 1.3 s in
 sign-off's bench for 1,041 us of simulated time (135,350 cycles).
 
+The capture unit bench fails both of its new cases on release 2.3, each
+block holding the held or early sample first and every later sample one
+place on, and passes all 16 cases with the patch (``make unit-test`` passes
+whole):
+
+.. code-block:: text
+
+   block after an enable next to a sample: sample 0 written as 985ea80007ff, sent cc5b2a35ce37
+   block after an enable next to a sample: FAIL, 512 samples differ
+   block after the clock stopped on a sample: sample 0 written as e4374262a64c, sent 4485db3fa800
+   block after the clock stopped on a sample: FAIL, 512 samples differ
+   capture: 12 passed, 4 failed
+
 Disable between a result and its alarm
 --------------------------------------
 
