@@ -813,7 +813,7 @@ leaves' fanout, and found them correct. Its findings:
      - The script takes only a leaf whose first gate up the tree is the
        lane's root gate, as ``in_valid``'s, and the plan gives each leaf and
        its driver.
-     - ``make fix-report``; the sweep on the fixed netlist (sign-off
+     - ``make fix-report``; run ``enable_sweep`` on the fixed netlist (sign-off
        ``gatesim``)
    * - 88
      - The fix report timed only the leaves' sinks in ``func``; the new scan
@@ -863,13 +863,13 @@ leaves' fanout, and found them correct. Its findings:
      - medium
      - The specification states it: the idle flag that closes the gate is
        registered from a cycle with the enable low, so edge E+1 passes.
-     - the sweep run (disables in every cycle of a sample spacing)
+     - run ``enable_sweep`` (disables at every offset of a sample spacing)
    * - 94
      - An enable written during BIST had no defined edge E.
      - medium
      - Its edge E is the ``clk`` edge after BIST's running flag clears; the
        BIST row of the table says so.
-     - text; the ``mbist`` run
+     - text; the ``regs`` run (BIST)
    * - 95
      - The rows "disable and enable within one block period" and "disabled
        and enabled again before its discarded pass returns" seemed to give
@@ -878,7 +878,7 @@ leaves' fanout, and found them correct. Its findings:
      - The second row now says that the lane's work returns to its start
        (not ``STATUS`` idle), capture starts from edge E and the first block
        that completes loads.
-     - text; the sweep run
+     - text; run ``enable_sweep``
    * - 96
      - A block whose last sample is in flight at a disable had no stated
        outcome.
@@ -899,7 +899,7 @@ leaves' fanout, and found them correct. Its findings:
      - low
      - The row now says that a result reaching the gain controller in the
        cycle that begins at edge E, or later, is discarded whole.
-     - the sweep run (disables between a result and its alarm)
+     - run ``enable_sweep`` (disables between a result and its alarm)
    * - 99
      - The rule's wording could be read against the row "enable while
        ``can_valid`` is 1", and "releases 2.2 and 2.3" is too narrow.
@@ -932,4 +932,4 @@ leaves' fanout, and found them correct. Its findings:
        the shift on the fixed netlist with release 2.3's chain table, which
        fails. BIST and the four-state reset check run on the fixed netlist.
      - ``make scan-sim``, ``make scan-bad-inputs``; sign-off ``gatesim``
-       (``mbist``); ``make reset-check-final``
+       (``regs``, with BIST); ``make reset-check-final``

@@ -243,9 +243,11 @@ block after an enable loads the averages (S = P) instead of updating them.
 
 A write to ``LANE_EN`` crosses into the core as every register write does.
 The bridge raises its request at the second rising edge of ``hclk`` in the
-write's data phase, when the handshake of the previous transfer has finished,
-and the core's register takes the write at the fourth rising edge of ``clk``
-after that. The lane acts on the new enable at the next ``clk`` edge, the
+write's data phase, when the handshake of the previous transfer has finished.
+That is so when the write's address phase starts at least 6 ``hclk`` cycles
+after the previous transfer's data phase ended; closer, the request can come
+one or two ``hclk`` edges later. The core's register then takes the write at
+the fourth rising edge of ``clk`` after the request. The lane acts on the new enable at the next ``clk`` edge, the
 fifth after the request's ``hclk`` edge, which we call edge E. A ``clk`` edge
 at the same instant as that ``hclk`` edge does not count. The synchronizer can add one
 ``clk`` cycle when the two edges come close together, so software must not
@@ -386,9 +388,12 @@ period                                  first block after the enable starts from
 disable between a result and its alarm  a result that reaches the gain controller before the
                                         cycle that begins at edge E completes its decision
                                         (codes, ``DECISIONS`` and the alarm); one that reaches it
-                                        in that cycle or later is discarded whole; the first
-                                        block after the next enable loads, and its decision
-                                        raises no alarm
+                                        in that cycle or later is discarded whole; at the
+                                        ports, edge E 2 or more ``clk`` cycles before the
+                                        ``code_valid`` that the result would give discards it,
+                                        and edge E 1 cycle before or later lets it complete;
+                                        the first block after the next enable loads, and its
+                                        decision raises no alarm
 core reset while a lane is disabled     the lane's input registers are cleared, and the first
                                         block after the next enable starts from its edge E
 fabric reset while a lane is disabled   no effect on the lane; an enable written after the reset

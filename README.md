@@ -86,6 +86,9 @@ record:
   that crossing on its reason (`signoff/lsm.toml`).
 - Mutant survivors that change no port output (verification plan, section
   Mutants).
+- The enable sweep sees only the simulated edge E, not a synchronizer's extra
+  cycle, and only lane 3 meets a running clock with a sample just before
+  edge E (verification plan, known misses).
 - No region fences (`runs/four-lane-floorplan.rst`).
 - The capture's input registers sit up to about 700 um from their pins, so
   the input ports carry hold buffers and long wires
