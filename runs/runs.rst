@@ -608,6 +608,31 @@ paths and the reasons.
      - n/a
      - n/a
      - n/a
+   * - signoff-fn-r24
+     - 56a99e9 with the RTL of 33321d1
+     - 4
+     - sign-off's design, bench, coverage and mutants groups with run
+       enable_sweep (mbist folded into regs): twelve runs in 9.7 s, lines
+       99.61%, branches 99.46%, mutants 29 of 30 and 16 of 20, the same five
+       survivors; enable_sweep fails on release 2.3's RTL (78 errors)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - equiv-r24
+     - 38f3a2d
+     - 4
+     - make equiv on the fixed layout (both proofs in full, 36 s and 9 s)
+       and make equiv-bad-input on release 2.3's layout (a counterexample,
+       exit 1, 75 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - fix-r24a
      - b74cf48
      - 4
@@ -663,6 +688,18 @@ paths and the reasons.
      - make power on the fixed layout: 156.41 / 45.87 / 7.40 mW, one lane
        29.32%, idle cells 6.62%; sign-off's own 145.20 / 46.45 / 10.68 mW
        (power-signoff-l4-r24)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - gatesim-r24
+     - f7cd9f0
+     - 4
+     - sign-off's bench and gatesim groups after the merge of the sweep:
+       every run, enable_sweep among them, on the synthesized and the fixed
+       netlist from four starts (24 of 24)
      - n/a
      - n/a
      - n/a
