@@ -4,13 +4,13 @@ lsm,bench_latency_cycles,5837
 lsm,cell_area_um2,2.74614e+06
 lsm,core_area_um2,8.21011e+06
 lsm,die_area_um2,8.30804e+06
-lsm,excepted_endpoints,21320
+lsm,excepted_endpoints,21328
 lsm,exceptions,16
 lsm,hold_slack_ns,0.105463
 lsm,max_delays_ns,7.692
 lsm,period_ns,7.692
-lsm,power_mw,145.163
+lsm,power_mw,145.2
 lsm,setup_slack_ns,0.349438
-lsm,synth_cells,138100
-lsm,timed_endpoints,111782
-lsm,wire_length_um,8.661e+06
+lsm,synth_cells,137901
+lsm,timed_endpoints,111806
+lsm,wire_length_um,8.66312e+06
