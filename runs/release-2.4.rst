@@ -108,7 +108,8 @@ Release 2.3 against 2.4
 -----------------------
 
 Sign-off's figures of release 2.3 (run make-signoff-r23) and of the fixed
-layout (run layout-r24, ``signoff run --only`` of the layout groups):
+layout (run layout-r24, ``signoff run --only`` of the layout groups; the
+whole run make-signoff-r24 gave the same figures):
 
 ==================================  ==============================  ==========================================================
 Figure                              Release 2.3                     Release 2.4
@@ -236,3 +237,30 @@ LVS, corners, parasitics, constraints, exceptions and ``rebuilt`` all pass.
 ``goals`` fails there only because that selection leaves out the groups that
 measure its figures.
 
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of 85b449d
+beside the lock, with an empty ``build/`` folder, an empty home and the
+machine to itself (run make-signoff-r24, ``make-signoff-r24.txt``, and its
+sign-off step ``signoff-l4-r24.txt``). It took 2,523 s (42 minutes) in all:
+the base rebuilt from commit 8398d4c in 4 minutes with its digest matched,
+release 2.3 on it from commit 27701ef in 1.5 minutes with its digest
+matched, the fix and the final stage in 1.1 minutes, the hand-off views and
+their check in 1.7 minutes, sign-off at eight threads in 30 minutes and the
+own checks in the rest. The fixed GDS has the digest 054424fc..., as the
+development build's.
+
+Sign-off read ``SIGNOFF PASS`` with 31 groups passing, among them the lock,
+``frozen`` (12 of 12 items, Via3 and Metal4 with their one excepted net),
+``goals`` with the die area, ``equiv`` (21,542 of 21,542 registers proved
+against the synthesized netlist of the release 2.4 RTL), ``rtl`` (20,966 of
+21,542 registers proved, the rest on 64 random runs of 20,000 cycles with no
+difference), ``gatesim`` (24 of 24, the sweep among them), DRC, LVS,
+antennas and IR (0.617%). ``levels``, ``faults`` and ``record`` have nothing
+to judge. Every own check passed: margins (20.7% slew, 28.1% load),
+floorplan, scan (20 whole chains, 21,538 scan flip-flops), the spare check,
+``scan-sim`` (longest chain 1,310, 0 wrong of 5,942 bits), both reset checks
+and power (156.41 / 45.87 / 7.40 mW, one lane 29.32%, idle cells 6.62%). The
+recorded figures are in ``signoff.csv``: 137,901 synthesized cells, setup
++0.349 ns, hold +0.105 ns, wire length 8.663 m and 145.20 mW.

@@ -39,6 +39,10 @@ Runs made for release 2.4:
 - Equivalence and its bad input (runs equiv-r24 and equiv-bad-r24,
   ``release-2.4-equiv.txt``).
 - Power for the three workloads (run power-l4-r24, ``power-l4-r24.txt``).
+- ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 85b449d beside
+  the lock (run make-signoff-r24, 42 minutes, ``make-signoff-r24.txt``,
+  ``signoff-l4-r24.txt``): both digests matched, ``SIGNOFF PASS`` with 31
+  groups, every own check passing.
 - The review of the fix (design review findings 82 to 102).
 
 Release 2.3
@@ -206,8 +210,10 @@ Release against release
      - 2.1
      - 2.2
      - 2.3
+     - 2.4
    * - Lanes, SRAM macros
      - 2, 12
+     - 4, 24
      - 4, 24
      - 4, 24
      - 4, 24
@@ -218,27 +224,32 @@ Release against release
      - 138,057
      - 137,709
      - 138,100 (the layout keeps 2.2's cells)
+     - 137,901 (the layout keeps 2.2's cells)
    * - Flip-flops
      - 11,572
      - 21,534
      - 21,534
      - 21,534, and 314 spares
      - 21,534, and 314 spares
+     - 21,538 synthesized; in the layout 21,534 and 4 of the 314 spares
    * - Cells placed (sign-off's ``placed_cells``)
      -
      -
      - 161,219
      - 166,526, of them 3,615 spares
      - 166,526, of them 3,615 spares (16 used)
+     - 166,526, of them 3,615 spares (25 used, 9 by release 2.4)
    * - Cell area after the ECO
      - 1.454 mm2
      - 2.686 mm2
      - 2.683 mm2
      - 2.746 mm2, 2.699 mm2 without the spares
      - 2.746 mm2
+     - 2.746 mm2
    * - Die
      - 4,668.96 x 933.66 um (4.359 mm2)
      - 6,445.44 x 1,288.98 um (8.308 mm2)
+     - the same
      - the same
      - the same
      - the same
@@ -248,10 +259,12 @@ Release against release
      - 62.0%
      - 62.8%, 62.2% without the spares
      - 62.8%
+     - 62.8%
    * - Setup slack, ``func``, slow
      - +0.398 ns
      - +0.532 ns
      - +0.476 ns
+     - +0.349 ns
      - +0.349 ns
      - +0.349 ns
    * - ``shift`` at slow, setup and recovery together (sign-off's figure
@@ -261,11 +274,13 @@ Release against release
      - +0.394 ns
      - +0.406 ns
      - +0.406 ns
+     - +0.406 ns
    * - ``shift`` at slow, setup alone (sign-off's item
        ``setup/shift/slow_1p08V_125C``)
      - not recorded apart (see below)
      - +0.824 ns
      - +0.394 ns
+     - +0.975 ns
      - +0.975 ns
      - +0.975 ns
    * - Hold slack, fast
@@ -274,10 +289,12 @@ Release against release
      - +0.099 ns
      - +0.105 ns
      - +0.105 ns
+     - +0.105 ns
    * - Slew margin at sign-off, slow
      -
      - 10.1%
      - 20.7%
+     - 20.1%
      - 20.1%
      - 20.1%
    * - Wire length
@@ -286,10 +303,12 @@ Release against release
      - 8.765 m
      - 8.654 m
      - 8.661 m
+     - 8.663 m
    * - IR drop at the taps (sign-off's power)
      - 0.288%
      - 0.595%
      - 0.606%
+     - 0.617%
      - 0.617%
      - 0.617%
    * - Full-load power (own, sign-off)
@@ -298,16 +317,19 @@ Release against release
      - 154.41 mW, 143.22 mW
      - 156.38 mW, 145.16 mW
      - 156.39 mW, 145.16 mW
+     - 156.41 mW, 145.20 mW
    * - One lane, power and share of full load
      - 41.99 mW, 53.3%
      - 44.83 mW, 29.0%
      - 44.51 mW, 28.8%
      - 45.86 mW, 29.3%
      - 45.86 mW, 29.3%
+     - 45.87 mW, 29.3%
    * - Idle, power and cells' share of full-load cells
      - 4.97 mW, 8.8%
      - 7.35 mW, 6.7%
      - 7.14 mW, 6.5%
+     - 7.40 mW, 6.6%
      - 7.40 mW, 6.6%
      - 7.40 mW, 6.6%
    * - Margin error over the rated range
@@ -316,8 +338,10 @@ Release against release
      - 0.030 dB
      - 0.030 dB
      - 0.030 dB
+     - 0.030 dB
    * - Worst latency
      - 4,766 cycles
+     - 5,837 cycles
      - 5,837 cycles
      - 5,837 cycles
      - 5,837 cycles
@@ -328,15 +352,17 @@ Release against release
      - 29 of 30, 16 of 20
      - 29 of 30, 16 of 20
      - 29 of 30, 16 of 20
+     - 29 of 30, 16 of 20
    * - ``ID``
      - 0x4C534D01
      - 0x4C534D01
      - 0x4C534D01
      - 0x4C534D02
      - 0x4C534D12
+     - 0x4C534D22
 
-Figures of releases 2.1 to 2.3 are sign-off's own (``report.json`` of runs
-signoff-l4-r21, signoff-l4-r22 and make-signoff-r23). The README of release 2.1 gave 138,060
+Figures of releases 2.1 to 2.4 are sign-off's own (``report.json`` of runs
+signoff-l4-r21, signoff-l4-r22, make-signoff-r23 and make-signoff-r24). The README of release 2.1 gave 138,060
 synthesized cells and 161,242 cells from rounded prints and another count.
 The figures without the spares take the spare check's cells and area off the
 same layout.

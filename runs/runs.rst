@@ -706,6 +706,19 @@ paths and the reasons.
      - n/a
      - n/a
      - n/a
+   * - make-signoff-r24
+     - 85b449d
+     - 4
+     - make signoff SIGNOFF_ARGS=--record from a clean clone beside the
+       lock, 42 minutes: the base and release 2.3 rebuilt with both digests
+       matched, the fix of release 2.4, SIGNOFF PASS with 31 groups (frozen
+       and the lock among them), every own check passing
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -783,6 +796,7 @@ Records
   2.3 layout, its chain of rebuilds, tries, masks, the changed paths and the
   four leaves, equivalence (``release-2.4-equiv.txt``), checks and power.
   Excerpts ``layout-r24.txt``, ``frozen-all-r24.txt``, ``rest-r24.txt``,
-  ``power-l4-r24.txt`` and ``power-signoff-l4-r24.txt``.
-- ``signoff.csv``: the figures of run make-signoff-r23 (release 2.3), which
+  ``power-l4-r24.txt``, ``power-signoff-l4-r24.txt``, ``signoff-l4-r24.txt``
+  (the sign-off step of make-signoff-r24) and ``make-signoff-r24.txt``.
+- ``signoff.csv``: the figures of run make-signoff-r24 (release 2.4), which
   later whole runs are compared with.

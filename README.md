@@ -30,26 +30,30 @@ pins it moved (purple), over the macros (grey).
 ## Targets and results
 
 Figures are from release 2.4, whose design files are those of commit
-115cd24. They come from runs layout-r24 and power-l4-r24 on the fixed layout
-unless a row names another run.
+115cd24 (later commits change documents and records only). They come from
+run make-signoff-r24, `make signoff` with `--record` in a clean clone of
+85b449d, which rebuilt the base and release 2.3 with both digests matched,
+made the fix and read `SIGNOFF PASS` with 31 groups and every own check
+passing in 42 minutes (`runs/make-signoff-r24.txt`), unless a row names
+another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lanes | 4, or 2 if synthesis runs large | 4 | layout-r24 |
-| Cells | 110,000 planned, at most 220,000 | 138,100 synthesized; the layout is release 2.2's, 166,526 placed (3,615 of them spares, 16 used by release 2.3 and 9 by release 2.4) | layout-r24 |
-| Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.8% with the spares | layout-r24 |
-| Metal-only fix | base cells and places unchanged, as few masks as the routing allows | `frozen` passes on base layers, pins, outline and every mask from Via3 up but one net's shapes on Via3 and Metal4; Metal1 to Metal3 with Via1 and Via2 changed | layout-r24, frozen-all-r24 |
+| Lanes | 4, or 2 if synthesis runs large | 4 | make-signoff-r24 |
+| Cells | 110,000 planned, at most 220,000 | 137,901 synthesized; the layout is release 2.2's, 166,526 placed (3,615 of them spares, 16 used by release 2.3 and 9 by release 2.4) | make-signoff-r24 |
+| Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.8% with the spares | make-signoff-r24 |
+| Metal-only fix | base cells and places unchanged, as few masks as the routing allows | `frozen` passes on base layers, pins, outline and every mask from Via3 up but one net's shapes on Via3 and Metal4; Metal1 to Metal3 with Via1 and Via2 changed | make-signoff-r24, frozen-all-r24 |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload |
 | Latency, last sample to code | at most 7,000 cycles | 5,837 cycles, all four lanes closing together | bench workload |
 | Margin resolution | 0.1 dB over the rated range | 0.030 dB worst at every gain code | make accuracy-full |
-| Setup, `func` | met at every corner | +0.349 ns (slow, lane 0's reference FFT multiplier) | layout-r24 |
-| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | layout-r24 |
-| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow, on sign-off's wires) | make margins |
-| DRC, LVS, antennas | clean | router 0 violations, antenna check 0 | layout-r24 |
-| Full-load power | none | 156.41 mW | power-l4-r24 |
-| Idle cell power | at most 15% of full-load cell power | 6.62% | power-l4-r24 |
-| One-lane power | at most 35% of full load | 29.32% | power-l4-r24 |
-| Equivalence to the RTL | proved | synthesized netlist against the RTL and the fixed layout against it, both in full; the bad input (release 2.3's layout) ends with a counterexample | make equiv |
+| Setup, `func` | met at every corner | +0.349 ns (slow, lane 0's reference FFT multiplier) | make-signoff-r24 |
+| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | make-signoff-r24 |
+| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow, on sign-off's wires) | make-signoff-r24 (margins step) |
+| DRC, LVS, antennas | clean | DRC 0, LVS clean, antenna check 0, router 0 violations | make-signoff-r24 |
+| Full-load power | none | 156.41 mW | make-signoff-r24 (own power step) |
+| Idle cell power | at most 15% of full-load cell power | 6.62% | make-signoff-r24 (own power step) |
+| One-lane power | at most 35% of full load | 29.32% | make-signoff-r24 (own power step) |
+| Equivalence to the RTL | proved | synthesized netlist against the RTL and the fixed layout against it, both in full; the bad input (release 2.3's layout) ends with a counterexample | equiv-r24 (make equiv); sign-off's equiv in make-signoff-r24 |
 
 The power budgets are judged on our own basis (`make power`), which counts
 every macro access at its Liberty energy. The specification (section Power)
