@@ -264,3 +264,9 @@ floorplan, scan (20 whole chains, 21,538 scan flip-flops), the spare check,
 and power (156.41 / 45.87 / 7.40 mW, one lane 29.32%, idle cells 6.62%). The
 recorded figures are in ``signoff.csv``: 137,901 synthesized cells, setup
 +0.349 ns, hold +0.105 ns, wire length 8.663 m and 145.20 mW.
+
+CI's script (``.ci/run``) then ran in a clean clone of 77c8f1e with an empty
+home, no lock beside it and the machine to itself (run ci-r24): the test
+command, sign-off's groups that need only sources, the chain rebuilt to the
+fixed GDS, the layout groups with ``frozen``, ``rebuilt``, the hand-off views,
+equivalence and the own checks, all 15 steps passing in 1,491 s.

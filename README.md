@@ -110,8 +110,9 @@ release 2.3 on it (`make r23`), the fix of release 2.4 and the final files
 (`make final`), the whole sign-off (`signoff run signoff/lsm.toml`) and the
 project's own checks. CI (`.ci/run`) runs the test command, the sign-off
 groups that need only sources, the flow to the GDS with the layout groups,
-equivalence and the own checks. `build/` holds every product and is never
-committed.
+equivalence and the own checks; its dry run in a clean clone of 77c8f1e, with
+an empty home and no lock beside it, passed all 15 steps in 25 minutes (run
+ci-r24). `build/` holds every product and is never committed.
 
 Release 2.3 is rebuilt by `make r23`, or as a release by checking out
 27701ef and running `make signoff`. Release 2.2, the base of the metal
