@@ -719,6 +719,19 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - ci-r24
+     - 77c8f1e
+     - 4
+     - CI's script in a clean clone, empty home, no lock beside it: the test
+       command, source groups, the chain to the fixed GDS, the layout groups
+       with frozen, rebuilt, views, equivalence and the own checks; 15 of 15
+       steps pass in 1,491 s
+     - +0.349
+     - 0.000
+     - +0.105
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
