@@ -129,7 +129,7 @@ Common registers
 ======  ==================  ======  ==========  ===================================================
 Offset  Name                Access  Reset       Fields
 ======  ==================  ======  ==========  ===================================================
-0x000   ``ID``              RO      0x4C534D22  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
+0x000   ``ID``              RO      0x4C534D03  [31:8] ``LSM`` in ASCII, [7:4] metal revision,
                                                 [3:0] interface version
 0x004   ``LANE_EN``         RW      0           [LANES-1:0] lane enables
 0x008   ``STATUS``          RO      0x0000000F  [3:0] lane idle, [8] BIST pending or running,
@@ -164,12 +164,19 @@ Release         Interface  Metal      ``ID``
                                       (no margin alarm from the load block)
 2.4             2          2          0x4C534D22, a metal-only fix of release 2.3
                                       (no stale first sample after an enable)
+3.0             3          0          0x4C534D03, new base layers that keep the
+                                      changes of releases 2.3 and 2.4
 ==============  =========  =========  ===============================================
 
 Interface version 2 is the S_xy read-back format with the exponent bias of
 24, which release 2.1 introduced without a new ``ID`` (section Spectrum
 read-back). Host software that finds interface version 1 cannot tell release
 2.1 from earlier ones by ``ID`` and must know the release by other means.
+Interface version 3 has the registers and fields of version 2 with the
+rules of the metal fixes of releases 2.3 and 2.4 built in: the load block
+raises no margin alarm, and no sample captured before a disable is written
+after the next enable. Metal revision 0 of interface version 3 is the first
+layout made from new base layers after those fixes.
 Each metal revision bit is driven by a tie cell of its own, so a metal-only
 fix sets it by moving the bit's net to the tie-high cell beside it, and
 clears it by moving the net back (integration notes, section Metal-only
@@ -276,7 +283,7 @@ goes idle after a disable, and if a valid sample arrived in the last cycle
 before that, the input register kept it. The next enable wrote it as sample 0
 of the first block, which then closed one sample early with a stale first
 sample. While the clock was still running at the enable, the sample of the
-cycle before edge E became the first. Release 2.4 takes a sample only if its
+cycle before edge E became the first. Release 2.4 and later take a sample only if its
 ``can_valid`` cycle began at or after edge E of the latest enable and before
 edge E of the next disable.
 

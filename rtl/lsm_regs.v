@@ -47,8 +47,9 @@ module lsm_regs #(
   input  [6*LANES-1:0]  bist_fail
 );
 
-  // ID fields: the interface version changed with the S_xy format of release 2.1
-  localparam [3:0] INTERFACE_VERSION = 4'd2;
+  // ID fields: interface version 2 came with the S_xy format of release 2.1, and version 3 with the layout of
+  // release 3.0, made from new base layers, which keeps the changes of the metal fixes of releases 2.3 and 2.4
+  localparam [3:0] INTERFACE_VERSION = 4'd3;
 
   // address decode
   wire       common_block = (reg_addr[11:6] == 6'b000000);

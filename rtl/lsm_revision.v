@@ -10,8 +10,8 @@ module lsm_revision (
     .L_LO(revision[0])
   );
 
-  sg13g2_tiehi u_bit1 (
-    .L_HI(revision[1])
+  sg13g2_tielo u_bit1 (
+    .L_LO(revision[1])
   );
 
   sg13g2_tielo u_bit2 (

@@ -45,7 +45,7 @@ module lsm_tb;
   localparam logic [11:0] GAIN = 12'h24;
   localparam logic [11:0] DECISIONS = 12'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C534D22;
+  localparam logic [31:0] ID_VALUE = 32'h4C534D03;
   localparam logic [31:0] GAIN_RESET = 32'h00000F3F;
   localparam logic [31:0] STATUS_IDLE = 32'(2 ** LANES - 1);
 

@@ -148,7 +148,7 @@ module lsm_regs_tb;
   register_t map [$];
 
   task automatic build_map();
-    map.push_back('{12'h000, 32'h4C534D22, 32'h0, 1'b1});
+    map.push_back('{12'h000, 32'h4C534D03, 32'h0, 1'b1});
     map.push_back('{12'h004, 32'h0, 32'h0000000F, 1'b0});
     map.push_back('{12'h008, 32'h0000000F, 32'h0, 1'b1});
     map.push_back('{12'h010, 32'h0, 32'h000003FF, 1'b0});
