@@ -90,17 +90,14 @@ $(PICTURE): $(PLACED) flow/picture.tcl
 early: $(PLACED)
 	$(SIGNOFF) run -j $(THREADS) signoff/lsm.toml --early $(PLACED_DEF)
 
-# Release 2.3 keeps the floorplan of its base, so the check reads the base's placed layout.
-check-floorplan: $(BASE_STAMP) flow/spare_plan.tcl flow/spare_check.tcl
-	CHECK_DEF=$(BASE_PLACED_DEF) $(PNR_RUN) flow/check_floorplan.tcl
+check-floorplan: $(PLACED) flow/spare_plan.tcl flow/spare_check.tcl
+	$(PNR_RUN) flow/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 # Later stages, each in its own include
--include flow/base.mk
--include flow/release23.mk
--include flow/fix.mk
+-include flow/release24.mk
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/power.mk

@@ -7,9 +7,8 @@ FINAL_GDS = $(BUILD_DIR)/final/lsm_final.gds
 FINAL_DB  = $(BUILD_DIR)/final/lsm_final.odb
 ECO_DB    = $(BUILD_DIR)/eco/lsm_eco.odb
 
-# The final files of release 2.3 come from the metal fix on the base layout. FINAL_LAYOUT=$(ECO_DB) takes
-# the ECO round of a layout built from this RTL, and FINAL_LAYOUT=$(ROUTED_DB) its routed layout as it is.
-FINAL_LAYOUT ?= $(FIX_DB)
+# The final files come from the ECO round; FINAL_LAYOUT=$(ROUTED_DB) takes the routed layout as it is.
+FINAL_LAYOUT ?= $(ECO_DB)
 export FINAL_LAYOUT
 
 BACKEND_COMMON = flow/settings.tcl flow/read_layout.tcl flow/regions.tcl flow/stage_report.tcl

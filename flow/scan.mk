@@ -5,8 +5,7 @@ SCAN_DIR     = $(BUILD_DIR)/scan
 # SCAN_DB=$(PLACED) takes the placed one.
 SCAN_DB     ?= $(FINAL_DB)
 SCAN_NETLIST = $(SCAN_DIR)/lsm_scan.v
-# The chains of releases 2.3 and 2.4 are those of their base, with the flip-flops of the fix of release 2.4; the
-# check traces them on the fixed layout.
+# The check traces the chains on the final layout.
 SCAN_CHECK_DEF ?= $(FINAL_DEF)
 SCAN_CHAINS  = $(SCAN_DIR)/$(basename $(notdir $(SCAN_CHECK_DEF))).chains
 
@@ -20,7 +19,7 @@ $(PLACED): flow/scan_stitch.tcl flow/regions.tcl
 
 check-scan: $(SCAN_CHECK_DEF)
 	mkdir -p $(SCAN_DIR)
-	SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_CHECK_DEF) $(PNR_RUN) flow/check_scan.tcl 2>&1 | tee $(SCAN_DIR)/check_scan.log
+	CHECK_DEF=$(SCAN_CHECK_DEF) $(PNR_RUN) flow/check_scan.tcl 2>&1 | tee $(SCAN_DIR)/check_scan.log
 
 $(SCAN_NETLIST): $(SCAN_DB) tb/scan/netlist.tcl
 	mkdir -p $(SCAN_DIR)
@@ -31,25 +30,19 @@ scan-sim: check-scan $(SCAN_NETLIST)
 	$(call SIM_UNIT,$(SCAN_DIR)/scan_sim.f,lsm_scan_tb) 2>&1 | tee $(SCAN_DIR)/scan_sim.log
 
 # Every run below must fail: a chain cut at one SCD, a chain flop renamed as a spare, a chain table one flop
-# long, the chain table of release 2.3, whose four chains are one flop shorter than the fixed layout's, and a
-# shift without test_mode, where the wrappers no longer hold the macros off.
-scan-bad-inputs: check-scan $(SCAN_NETLIST) $(R23_STAMP)
+# long, and a shift without test_mode, where the wrappers no longer hold the macros off.
+scan-bad-inputs: check-scan $(SCAN_NETLIST)
 	sed '0,/ SCD )/s/ ( [^()]* SCD )//' $(SCAN_CHECK_DEF) > $(SCAN_DIR)/lsm_cut.def
-	! SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
+	! CHECK_DEF=$(SCAN_DIR)/lsm_cut.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_cut.log 2>&1
 	grep -e FAIL -e 'scan check' $(SCAN_DIR)/check_cut.log
 	flop=$$(awk '$$1 == "-" && $$3 == "sg13g2_sdfrbpq_1" { print $$2; exit }' $(SCAN_CHECK_DEF)); \
 	    FLOP="$$flop" perl -pe 's/(?<=[ (])\Q$$ENV{FLOP}\E(?= )/spare_g999_flop0/g' $(SCAN_CHECK_DEF) > $(SCAN_DIR)/lsm_spare_on_chain.def
-	! SPARE_USED=$(SPARE_USED) CHECK_DEF=$(SCAN_DIR)/lsm_spare_on_chain.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_spare.log 2>&1
+	! CHECK_DEF=$(SCAN_DIR)/lsm_spare_on_chain.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_spare.log 2>&1
 	grep -e 'FAIL spare' -e 'scan check' $(SCAN_DIR)/check_spare.log
 	awk '$$1 == 5 { $$2++ } 1' $(SCAN_CHAINS) > $(SCAN_DIR)/long_by_one.chains
 	$(call scan_list,$(SCAN_DIR)/long_by_one.chains,,$(SCAN_DIR)/long_by_one.f)
 	! $(call SIM_UNIT,$(SCAN_DIR)/long_by_one.f,lsm_scan_tb) > $(SCAN_DIR)/long_by_one.log 2>&1
 	grep -m 3 -e 'chain 5' $(SCAN_DIR)/long_by_one.log
-	ln -sfn $(abspath $(R23_DEF)) $(SCAN_DIR)/lsm_r23.def
-	CHECK_DEF=$(SCAN_DIR)/lsm_r23.def $(PNR_RUN) flow/check_scan.tcl > $(SCAN_DIR)/check_r23.log 2>&1
-	$(call scan_list,$(SCAN_DIR)/lsm_r23.chains,,$(SCAN_DIR)/r23_chains.f)
-	! $(call SIM_UNIT,$(SCAN_DIR)/r23_chains.f,lsm_scan_tb) > $(SCAN_DIR)/r23_chains.log 2>&1
-	grep -m 3 -e 'chain 3' -e 'scan shift' $(SCAN_DIR)/r23_chains.log
 	$(call scan_list,$(SCAN_CHAINS),+test_mode=0,$(SCAN_DIR)/no_test_mode.f)
 	! $(call SIM_UNIT,$(SCAN_DIR)/no_test_mode.f,lsm_scan_tb) > $(SCAN_DIR)/no_test_mode.log 2>&1
 	grep -m 3 -e 'during shift' $(SCAN_DIR)/no_test_mode.log

@@ -102,6 +102,7 @@ set spare_group {
     oai sg13g2_o21ai_1 1
     buf sg13g2_buf_2 1
     high sg13g2_tiehi 1
+    diode sg13g2_antennanp 1
 }
 set revision_cells {u_regs.u_revision.u_bit*}
 

@@ -29,7 +29,7 @@ signoff:
 	run() { local name=$$1; shift; echo "=== $$name"; \
 	    if "$$@" > $(SIGNOFF_DIR)-$$name.log 2>&1; then echo "=== $$name: pass"; \
 	    else echo "=== $$name: FAIL, see $(SIGNOFF_DIR)-$$name.log"; tail -n 5 $(SIGNOFF_DIR)-$$name.log; failed="$$failed $$name"; fi; }; \
-	run layout $(MAKE) --no-print-directory final views views-check; \
+	run layout $(MAKE) --no-print-directory r24 final views views-check; \
 	run signoff $(SIGNOFF) run signoff/lsm.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD_DIR) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
 	tail -n 1 $(SIGNOFF_DIR)-signoff.log; \
 	for check in $(OWN_CHECKS); do run $$check $(MAKE) --no-print-directory $$check; done; \

@@ -14,15 +14,11 @@ synth = "$build/synth/lsm_synth.v"
 def = "$build/final/lsm_final.def"
 gds = "$build/final/lsm_final.gds"
 
-# Release 2.4 is a metal-only fix of release 2.3, whose layout make rebuilds from its commit on the base of
-# release 2.2. The check holds what the table names, so layers lists the masks that the fix leaves as they are:
-# every one from Via3 up, but for the shapes of the one net that leaves Via3 and Metal4.
+# The layout is new from its base layers up and must drop into the chip's floorplan as release 2.4 does, so
+# the check holds its pins and outline against release 2.4's final layout, which make rebuilds from its commit.
 [frozen]
-start = "build/r23/src/build/lsm/final/lsm_final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["g_lane[1].u_lane.u_capture.in_valid"]
-reason = "the fix connects spare cells and revision tie cells and routes only the changed nets on Metal1 to Metal3; lane 1's valid register output, which must take new loads and ran over Metal4, is routed anew below it, so its two Via3 cuts and 84 um of Metal4 go and every other shape of Via3 and Metal4 is held"
+start = "build/r24/src/build/lsm/final/lsm_final.def"
+keep = ["pins", "outline"]
 
 [[mode]]
 name = "func"
@@ -50,10 +46,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; scan_en is 0 in functional operation"
 
-# Hand-off views committed in handoff/ (make handoff renews them), against the copies of this build
+# The committed hand-off views are release 2.4's, the latest release, against the copies of its rebuild
 [[rebuilt]]
 committed = "handoff/lsm*"
-built = "$build/handoff/lsm*"
+built = "build/r24/src/build/lsm/handoff/lsm*"
 
 # The chip's six taps a rail at x = (2k+1) W/12 on the strip's centre line, W = 6445.44 um for the frozen
 # four-lane outline; a VDD and a VSS strap of TopMetal1 stand 7.5 um to either side of each tap, and the
