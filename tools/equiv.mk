@@ -37,14 +37,15 @@ equiv-layout-rtl: synth
 	$(layout_netlist)
 	$(EQUIV_RUN) scan $(EQUIV_DIR)/layout $(EQUIV_DIR)/layout/lsm_layout.v $(SYNTH_DIR)/stages $(RTL_FILES)
 
-# Must end with a counterexample: release 2.3's layout, which lacks the fix, against the fixed RTL's netlist.
-# Only the failing verdict (exit 1) passes. No answer (exit 2) fails the target too, since it also comes
-# from a spent budget or a guessed register pairing and so shows nothing about the layout.
-EQUIV_BAD_LAYOUT ?= $(R23_DB)
-EQUIV_BAD_DIR    ?= $(EQUIV_DIR)-r23
+# Must end with a counterexample: release 2.4's layout, whose ID reads interface version 2 and metal
+# revision 2, against this RTL's netlist. Only the failing verdict (exit 1) passes. No answer (exit 2) fails
+# the target too, since it also comes from a spent budget or a guessed register pairing and so shows nothing
+# about the layout.
+EQUIV_BAD_LAYOUT ?= $(R24_DB)
+EQUIV_BAD_DIR    ?= $(EQUIV_DIR)-r24
 
 .PHONY: equiv-bad-input
-equiv-bad-input: synth $(R23_STAMP)
+equiv-bad-input: synth $(R24_STAMP)
 	rm -rf $(EQUIV_BAD_DIR)
 	$(MAKE) --no-print-directory equiv-layout-netlist EQUIV_LAYOUT=$(EQUIV_BAD_LAYOUT) EQUIV_DIR=$(EQUIV_BAD_DIR) || true
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_BAD_DIR)/layout-netlist/eqcheck.log || \

@@ -13,8 +13,3 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit
 
 # $(call SIM_UNIT,FILE_LIST,TOP): one unit bench in the four-state simulator
 SIM_UNIT   = $(SIM) sim -f $(1) --top $(2) --seed 1
-
-# The router's own options for the metal fix's route: no antenna cure, which would add cells, and no timing,
-# since the route holds every other wire and times nothing
-FIX_ROUTE_OPTIONS = -skip_antennas -no_timing
-export FIX_ROUTE_OPTIONS
