@@ -73,7 +73,7 @@ synth-units:
 	python3 flow/unit_area.py $(UNITS_DIR)/lsm_synth.v --liberty $(CELL_LIB) --title "LANES=$(LANES)" | tee $(UNITS_DIR)/units.txt
 
 $(FLOORPLAN): $(NETLIST) constraints/lsm_func.sdc flow/settings.tcl flow/read_design.tcl flow/regions.tcl \
-		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl handoff/lsm.lef
 	mkdir -p $(dir $@)
 	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(dir $@)/floorplan.log
 	test -f $@

@@ -848,8 +848,8 @@ Spare cells
 After tape-out a fix of the block's function is made in the metal masks
 only, so the layout carries spare cells for it. A typical fix adds a few
 registers with a few dozen gates of fan-in, in any lane's logic or in the
-centre. The spares stand in groups of 17 cells, with six tie-low cells of
-their own beside them, 23 cells in all:
+centre. The spares stand in groups of 18 cells, with six tie-low cells of
+their own beside them, 24 cells in all:
 
 =================  =====  ======================================================
 Cell               Count  Use in a fix
@@ -864,11 +864,12 @@ sg13g2_a21oi_1     1      AND-OR
 sg13g2_o21ai_1     1      OR-AND
 sg13g2_buf_2       1      buffer for a longer net or a hold delay
 sg13g2_tiehi       1      constant 1
-sg13g2_tielo       6      tie the group's 38 inputs, at most 7 each
+sg13g2_antennanp   1      antenna diode for a long new net
+sg13g2_tielo       6      tie the group's 39 inputs, at most 7 each
 =================  =====  ======================================================
 
-The 17 cells fill three rows of up to 23.5 um, with the tie-low cells beside
-them, and have 301.2 um2 of cells with the ties. The groups stand on a grid of 33 by
+The 18 cells fill three rows of up to 23.5 um, with the tie-low cells beside
+them, and have 306.6 um2 of cells with the ties. The groups stand on a grid of 33 by
 7 places, the 200 um pitch shrunk to 194.2 x 183.1 um so that whole places
 span the core, wherever a group does not touch a macro, its halo or the band
 over a macro column. Cells in the pin channels and the south channel are
@@ -939,7 +940,9 @@ registers are not scanned and the fix's test program masks them.
 Antennas. A spare input allows about 100 um of minimum-width wire on lower
 metal before its driver joins, and a metal-only fix cannot add a diode. A
 fix's long nets therefore join the driver on their lowest layer and rise
-next to the spare's input.
+next to the spare's input. Where that is not enough, the fix moves the
+group's diode from its tie net to the long net, next to the input that it
+protects. Layouts up to release 2.4 have no diode in their groups.
 
 Timing. A spare gate 130 um from the path it joins adds about 0.35 to
 0.45 ns at the slow corner. A register whose output a fix takes far away

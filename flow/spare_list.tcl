@@ -77,7 +77,7 @@ set cell_count 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_ANTENNACELL}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
