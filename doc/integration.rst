@@ -21,6 +21,11 @@ AHB-Lite pins, ``irq`` and ``test_mode`` are on the south edge at the centre.
 The clocks, resets and scan pins are on the west end: ``clk`` and ``hclk``
 in the middle of lane 0's second macro channel, the others in its first. The abstract holds
 obstructions on Metal1 to TopMetal1, and TopMetal2 belongs to the chip.
+From the base of release 3.0 on, the floorplan places every signal pin on the
+layer, at the place and with the shape that the committed abstract of release
+2.4 gives it, so a new layout drops into the chip's floorplan unchanged.
+Sign-off's frozen check holds pins and outline against release 2.4's final
+layout, which ``make r24`` rebuilds from its commit.
 
 .. include:: integration/pins.rst
 
@@ -252,15 +257,22 @@ GDS (``lsm_final.gds``)     sha256 d02436e10bd6a02cd9bc0a96a9c9ee8f3d532859ce3a9
 ``ID``                      0x4C534D02 (interface version 2, metal revision 0)
 ==========================  =============================================================
 
-``make final`` rebuilds this layout from the commit's design files, which it
-takes from the repository's history (``git archive``) into ``build/base/``,
-with the flow of their time and their own synthesis. The GDS comes out byte
+Release 2.4's build (``make r24``, from its commit d27f359) rebuilds this
+layout from the base commit's design files, which it takes from the
+repository's history (``git archive``) into a folder of its own, with the flow
+of their time and their own synthesis. The GDS comes out byte
 for byte the same, since it is written without timestamps, and the build stops
 if its digest differs from the one above. That takes about seven minutes at
 four threads. The fix then works on the base's routed database, never on a
 layout of the new RTL, and its sign-off has a ``[frozen]`` table whose start
 is the base's final DEF and which keeps ``base_layers``, ``pins`` and
 ``outline``.
+
+The base of release 3.0 is a new layout of the RTL with interface version 3,
+which holds the changes of both fixes, so its own final layout will be the
+start of any metal fix to it. The fix stages of releases 2.3 and 2.4 are in
+release 2.4's commit. The lists below and the used-spare list describe
+release 2.4's layout until release 3.0 is handed off.
 
 The spare cells are listed in two generated files, ``make spare-list``
 writes them from the final layout (``flow/spare_list.tcl``):
