@@ -732,6 +732,53 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - base30-1
+     - 650b930
+     - 4
+     - base of release 3.0, ID 0x4C534D03: the whole layout from the RTL
+       with release 2.2's flow and a diode in each spare group, to the ECO
+       round; the pin placer moved 174 pins and frozen fails on them
+     - +0.397
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 2.751
+   * - base30-2
+     - e447faa
+     - 4
+     - the same with every signal pin placed from release 2.4's abstract;
+       frozen passes on pins and outline
+     - +0.320
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 2.747
+   * - power-l4-base30
+     - e447faa
+     - 4
+     - make power on base30-2: 155.18 / 45.06 / 7.22 mW, one lane 29.03%,
+       idle cells 6.53%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-pre30
+     - 4e7dce0
+     - 4
+     - whole sign-off of base30-2 without --record, 37 minutes at eight
+       threads: SIGNOFF PASS with 32 groups, frozen and rebuilt against
+       release 2.4 among them; own checks and equivalence (equiv-base30)
+       passing
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 2.747
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -811,5 +858,8 @@ Records
   Excerpts ``layout-r24.txt``, ``frozen-all-r24.txt``, ``rest-r24.txt``,
   ``power-l4-r24.txt``, ``power-signoff-l4-r24.txt``, ``signoff-l4-r24.txt``
   (the sign-off step of make-signoff-r24) and ``make-signoff-r24.txt``.
+- Base of release 3.0 (``base30.rst``): the whole new layout at interface
+  version 3, its pins held to release 2.4's, the spare groups' diode, and
+  the sign-off. Excerpt ``power-l4-base30.txt``.
 - ``signoff.csv``: the figures of run make-signoff-r24 (release 2.4), which
   later whole runs are compared with.
