@@ -32,7 +32,12 @@ r24:
 	fi
 
 # The release builds with an environment of its own, so that no setting of this checkout reaches it: its final
-# files and its hand-off views, which sign-off's rebuilt group compares with the committed ones.
+# files and its hand-off views, which sign-off's rebuilt group compares with the committed ones. Its own
+# rebuilds of releases 2.2 and 2.3 take their commits from this repository's history, so git is told where
+# that lies. Run from the release's folder, git would otherwise find no repository, or archive only that
+# folder of this checkout.
+R24_GIT_DIR = $(shell git rev-parse --absolute-git-dir)
+
 r24-rebuild:
 	rm -rf $(R24_ROOT)
 	mkdir -p $(R24_SRC)
@@ -40,7 +45,7 @@ r24-rebuild:
 	git archive $(R24_COMMIT) | tar -x -C $(R24_SRC)
 	mkdir -p $(R24_SRC)/build
 	cd $(R24_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u NETLIST -u LANES -u FINAL_LAYOUT \
-	    $(MAKE) final views THREADS=$(R24_THREADS) > $(abspath $(R24_ROOT))/r24.log 2>&1 || \
+	    GIT_DIR=$(R24_GIT_DIR) $(MAKE) final views THREADS=$(R24_THREADS) > $(abspath $(R24_ROOT))/r24.log 2>&1 || \
 	    { tail -n 20 $(abspath $(R24_ROOT))/r24.log; exit 1; }
 	$(MAKE) --no-print-directory r24-digest
 	echo "$(R24_COMMIT) $(R24_GDS_SHA256)" > $(R24_STAMP)
