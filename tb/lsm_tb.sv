@@ -9,15 +9,29 @@ module lsm_tb;
   localparam int LANE_SAMPLES = MAX_BLOCKS * 512;
   localparam int RATED_PERIOD = 7280;
 
-  // Latency bounds of the lane schedule: close, FFT, averager, the other
-  // lanes' passes, the own pass and the code register
+  // A result needs at least the FFT's five passes of 512 memory cycles and
+  // comes within the latency limit of its block's close. The lane schedule
+  // spends 6,024 of the 7,000 cycles, and a power change may spend more.
   localparam int LATENCY_MIN = 5 * 512;
+  localparam int LATENCY_LIMIT = 7000;
   localparam int PASS_CYCLES = 560;
-  localparam int LATENCY_LIMIT = 4 + 2700 + 1070 + (LANES - 1) * PASS_CYCLES + PASS_CYCLES + 10;
   localparam int NOVALID_CHECK_DELAY = 6400;
+
+  // A lane's registers must show a result before its next result can come,
+  // which is at least one FFT later
+  localparam int REGISTER_LIMIT = LATENCY_MIN;
+
+  // A disabled lane reports idle once its pending pass is back: the other
+  // lanes' passes, its own and the code register, plus the write's crossing
+  // and the STATUS read
+  localparam int IDLE_LIMIT = LANES * PASS_CYCLES + 10 + 200;
 
   // The write of RB_CTRL, its crossing, the lane's read and the STATUS poll
   localparam int READBACK_OVERHEAD = 200;
+
+  // March C- over both backgrounds, and the irq delay of 4 hclk cycles in clk cycles, rounded up
+  localparam int BIST_CYCLES = 10240;
+  localparam int IRQ_DELAY_CYCLES = 11;
   localparam string CASES = "tests/cases";
 
   // common registers
@@ -181,20 +195,13 @@ module lsm_tb;
     repeat (count) @(posedge hclk);
   endtask
 
-  // Evaluator round robin. Blocks that close together ask together, since
-  // the lanes take fixed times. A block without a decision, or a read-back,
-  // leaves the order open until its work is surely over.
-  int          served_last = LANES - 1;
-  longint      served_seen = 0;
-  longint      served_unknown_until = -1;
+  // Evaluator round robin among lanes whose blocks closed in the same cycle.
+  // The FFT and the averager may differ by up to 186 cycles between lanes
+  // (2,560 + 1,024 memory cycles at least, 2,700 + 1,070 at most), so the
+  // first of them to ask is free, but all have asked before its pass of 513
+  // beats ends, and the rest follow round robin from it.
   int          order_checks = 0;
-  bit          readback_order_known = 1'b0;
-
-  always @(negedge rst_n) begin
-    served_last = LANES - 1;
-    served_seen = cycle;
-    served_unknown_until = -1;
-  end
+  int          group_last [longint];
 
   // Register access
 
@@ -363,8 +370,6 @@ module lsm_tb;
       bus_lock.put(1);
       case (register_kind)
         REG_WRITE: begin
-          if (register_addr == REG_RB_CTRL && !readback_order_known)
-            served_unknown_until = cycle + 30000;
           if (status != OKAY)
             error($sformatf("write %03h = %08h: %s", register_addr, register_data, ahb.status_name(status)));
           else
@@ -611,12 +616,10 @@ module lsm_tb;
 
     if (block.outcome == NONE) begin
       chain_close[lane] = -1;
-      served_unknown_until = close + LATENCY_LIMIT;
       return;
     end
     if (block.outcome == DISCARD) begin
       chain_close[lane] = -1;
-      served_unknown_until = close + LATENCY_LIMIT;
       if (exp_q[lane].size() > 0)
         void'(exp_q[lane].pop_front());
       return;
@@ -632,7 +635,6 @@ module lsm_tb;
     load = load_next[lane];
     load_next[lane] = 1'b0;
     if (expected[63]) begin
-      served_unknown_until = close + LATENCY_LIMIT;
       job_q.push_back('{1'b1, lane, expected, decision_count[lane], close + NOVALID_CHECK_DELAY, load, block.label});
     end else begin
       pending_q[lane].push_back('{close, expected, block.tag, load, block.outcome == EITHER, block.label});
@@ -705,7 +707,7 @@ module lsm_tb;
       atten = code_atten[6*lane +: 6];
       step = code_step[4*lane +: 4];
 
-      if (reset_cycles >= 2) begin
+      if (reset_cycles >= 1) begin
         if (atten !== 6'd63 || step !== 4'd15 || code_valid[lane] !== 1'b0)
           error($sformatf("lane %0d in core reset: atten %0d step %0d code_valid %b", lane, atten, step,
                           code_valid[lane]));
@@ -750,30 +752,22 @@ module lsm_tb;
     end
   end
 
-  // Of the lanes whose blocks closed together, the first served is the next
-  // after the lane served last
+  // Of the lanes whose blocks closed together and still wait, the next
+  // served after the group's last is the next in round robin
   task automatic check_order(int lane, longint close);
-    int first = -1;
-    bit together = 1'b0;
-    if (served_unknown_until < served_seen) begin
-      for (int step = 1; step <= LANES && first < 0; step++) begin
-        int other = (served_last + step) % LANES;
-        if (other == lane)
-          first = lane;
-        else if (pending_q[other].size() > 0 && pending_q[other][0].close == close)
-          first = other;
+    int expected = -1;
+    if (group_last.exists(close)) begin
+      for (int step = 1; step <= LANES && expected < 0; step++) begin
+        int other = (group_last[close] + step) % LANES;
+        if (other == lane || (pending_q[other].size() > 0 && pending_q[other][0].close == close))
+          expected = other;
       end
-      for (int other = 0; other < LANES; other++)
-        together |= other != lane && pending_q[other].size() > 0 && pending_q[other][0].close == close;
-      if (together) begin
-        order_checks++;
-        if (first != lane)
-          error($sformatf("lane %0d decided first of the lanes closing at %0d, expected lane %0d after lane %0d",
-                          lane, close, first, served_last));
-      end
+      order_checks++;
+      if (expected != lane)
+        error($sformatf("lane %0d decided before lane %0d of the lanes closing at %0d, after lane %0d", lane,
+                        expected, close, group_last[close]));
     end
-    served_last = lane;
-    served_seen = cycle;
+    group_last[close] = lane;
   endtask
 
   task automatic clear_expectations();
@@ -785,6 +779,7 @@ module lsm_tb;
       optional_decided[lane] = 1'b0;
     end
     job_q.delete();
+    group_last.delete();
   endtask
 
   // Register checks after each result
@@ -794,6 +789,34 @@ module lsm_tb;
   bit alarm_unknown [LANES];
   bit job_active = 1'b0;
 
+  // Reads a register until it holds the value, the lane decides again or
+  // the deadline passes. The interface does not say how soon after
+  // code_valid a lane's registers show the decision.
+  task automatic read_until(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, int lane, int decision,
+                            longint deadline, output logic [31:0] value);
+    do
+      reg_read(addr, value);
+    while ((value & mask) !== (expected & mask) && decision_count[lane] == decision && cycle < deadline);
+  endtask
+
+  // The latest instant at which the core took the last write: its request at the second hclk edge of the
+  // data phase, or up to two edges later after a close transfer, and then the fourth clk edge
+  function automatic realtime write_taken();
+    longint request = longint'(ahb.address_taken * 1000.0) + (ahb.spaced ? 2 : 4) * 2 * longint'(HCLK_HALF_NS * 1000.0);
+    return real'((2 * (clk_edges_by(request) + 4) - 1) * clk_half_ps()) / 1000.0;
+  endfunction
+
+  // irq must follow a status change within 4 hclk cycles. A set bit that a
+  // read returned was set by the end of that read at the latest.
+  task automatic expect_irq(realtime changed, logic expected, string what);
+    realtime due = changed + 8.0 * HCLK_HALF_NS;
+    if ($realtime < due)
+      #(due - $realtime);
+    #0.001;
+    if (irq !== expected)
+      error($sformatf("%s: irq %b %0.1f ns after the status changed", what, irq, 8.0 * HCLK_HALF_NS));
+  endtask
+
   task automatic decision_job(job_t job);
     logic [31:0] value;
     int lane = job.lane;
@@ -801,52 +824,57 @@ module lsm_tb;
     logic [5:0] atten = job.expected[29:24];
     int gain_code = nom_gain[lane] > int'(atten) ? nom_gain[lane] - int'(atten) : 0;
     bit alarm = $signed(margin) < alarm_level[lane] && !job.load;
+    logic [31:0] expected_margin = {7'b0, job.expected[56:48], margin};
+    logic [31:0] expected_gain = {8'b0, 8'(gain_code), 4'b0, job.expected[19:16], 2'b0, atten};
+    longint deadline = job.due - 16 + REGISTER_LIMIT;
 
     if (decision_count[lane] != job.decision) begin
       alarm_unknown[lane] = 1'b1;
       return;
     end
-    reg_read(lane_reg(lane, MARGIN), value);
-    if (decision_count[lane] == job.decision && value !== {7'b0, job.expected[56:48], margin})
+    read_until(lane_reg(lane, MARGIN), expected_margin, 32'hFFFF_FFFF, lane, job.decision, deadline, value);
+    if (decision_count[lane] == job.decision && value !== expected_margin)
       error($sformatf("lane %0d: MARGIN %08h after decision %0d, expected margin %0d bin %0d%s", lane, value,
                       job.decision, $signed(margin), job.expected[56:48], context_of(job.label)));
-    reg_read(lane_reg(lane, GAIN), value);
-    if (decision_count[lane] == job.decision
-        && value !== {8'b0, 8'(gain_code), 4'b0, job.expected[19:16], 2'b0, atten})
+    read_until(lane_reg(lane, GAIN), expected_gain, 32'hFFFF_FFFF, lane, job.decision, deadline, value);
+    if (decision_count[lane] == job.decision && value !== expected_gain)
       error($sformatf("lane %0d: GAIN %08h after decision %0d, expected code %0d step %0d atten %0d%s", lane,
                       value, job.decision, gain_code, job.expected[19:16], atten, context_of(job.label)));
-    reg_read(lane_reg(lane, DECISIONS), value);
+    read_until(lane_reg(lane, DECISIONS), 32'(job.decision % 65536), 32'hFFFF_FFFF, lane, job.decision, deadline,
+               value);
     if (decision_count[lane] == job.decision && value !== 32'(job.decision % 65536))
       error($sformatf("lane %0d: DECISIONS %0d, expected %0d%s", lane, value, job.decision, context_of(job.label)));
-    reg_read(REG_IRQ_STATUS, value);
-    if (!alarm_unknown[lane] && value[lane] !== alarm)
+
+    // An alarm is awaited, its absence is read once the other registers show the decision
+    if (alarm && !alarm_unknown[lane])
+      read_until(REG_IRQ_STATUS, 32'(1) << lane, 32'(1) << lane, lane, job.decision, deadline, value);
+    else
+      reg_read(REG_IRQ_STATUS, value);
+    if (!alarm_unknown[lane] && decision_count[lane] == job.decision && value[lane] !== alarm)
       error($sformatf("lane %0d: IRQ_STATUS %08h after a margin of %0d with ALARM_LEVEL %0d%s%s", lane, value,
                       $signed(margin), alarm_level[lane], job.load ? " on the load block" : "",
                       context_of(job.label)));
-    if (alarm_irq_lane_valid && alarm_irq_lane == lane) begin
-      wait_hclk(5);
-      if (irq !== value[lane])
-        error($sformatf("lane %0d: alarm %b and enabled, irq %b", lane, value[lane], irq));
-    end
+    if (alarm_irq_lane_valid && alarm_irq_lane == lane)
+      expect_irq(ahb.last_end, value[lane], $sformatf("lane %0d: alarm %b and enabled", lane, value[lane]));
     if (value[lane] || alarm_unknown[lane])
       reg_write(REG_IRQ_STATUS, 32'(1) << lane);
-    if (alarm_irq_lane_valid && alarm_irq_lane == lane && value[lane]) begin
-      wait_hclk(6);
-      if (irq !== 1'b0)
-        error($sformatf("lane %0d: alarm cleared, irq %b", lane, irq));
-    end
+    if (alarm_irq_lane_valid && alarm_irq_lane == lane && value[lane])
+      expect_irq(write_taken(), 1'b0, $sformatf("lane %0d: alarm cleared", lane));
     alarm_unknown[lane] = 1'b0;
   endtask
 
+  // MARGIN[31] comes with the block's result, within the latency limit
   task automatic novalid_job(job_t job);
     logic [31:0] value;
     int lane = job.lane;
-    reg_read(lane_reg(lane, MARGIN), value);
+    logic [31:0] expected = {1'b1, 6'b0, last_margin_field[lane]};
+    read_until(lane_reg(lane, MARGIN), expected, 32'hFFFF_FFFF, lane, job.decision,
+               job.due - NOVALID_CHECK_DELAY + LATENCY_LIMIT + REGISTER_LIMIT, value);
     if (decision_count[lane] != job.decision)
       error($sformatf("lane %0d: a decision followed a block with no qualifying bin", lane));
-    else if (value !== {1'b1, 6'b0, last_margin_field[lane]})
+    else if (value !== expected)
       error($sformatf("lane %0d: MARGIN %08h after a block with no qualifying bin, expected %08h", lane,
-                      value, {1'b1, 6'b0, last_margin_field[lane]}));
+                      value, expected));
     reg_read(lane_reg(lane, DECISIONS), value);
     if (value !== 32'(job.decision % 65536))
       error($sformatf("lane %0d: DECISIONS %0d after a block with no qualifying bin, expected %0d", lane,
@@ -1153,6 +1181,7 @@ module lsm_tb;
     logic [1:0] trans[$];
     logic [31:0] rdata[$];
     longint seen;
+    realtime cleared;
     int status;
 
     start(200.0);
@@ -1194,7 +1223,7 @@ module lsm_tb;
     reg_expect(REG_LANE_EN, STATUS_IDLE, 32'hFFFF_FFFF, "LANE_EN field");
     wait_status(STATUS_IDLE, 32'h0, 300, "every lane enabled", seen);
     reg_write(REG_LANE_EN, 32'h0);
-    wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "every lane disabled", seen);
+    wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "every lane disabled", seen);
     reg_write(REG_RB_CTRL, 32'hFFFF_FFFF);
     reg_expect(REG_RB_CTRL, 32'h31FF, 32'hFFFF_FFFF, "RB_CTRL field");
     wait_status(32'h800, 32'h0, 300, "read-back of an idle lane", seen);
@@ -1228,18 +1257,15 @@ module lsm_tb;
     reg_write(REG_LANE_EN, 32'h6 & STATUS_IDLE);
     reg_expect(REG_LANE_EN, 32'h6 & STATUS_IDLE, 32'hFFFF_FFFF, "LANE_EN written during BIST");
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, "LANE_EN written during BIST");
-    wait_hclk(5);
-    if (irq !== 1'b1)
-      error("IRQ_STATUS[9] set and enabled, irq low");
+    expect_irq(ahb.last_end, 1'b1, "IRQ_STATUS[9] set and enabled");
     reg_write(REG_IRQ_STATUS, 32'h0);
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FDFF);
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, "IRQ_STATUS after writing 1 to the other bits");
     reg_write(REG_IRQ_STATUS, 32'h200);
+    cleared = write_taken();
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing bit 9");
-    wait_hclk(5);
-    if (irq !== 1'b0)
-      error("IRQ_STATUS cleared, irq high");
+    expect_irq(cleared, 1'b0, "IRQ_STATUS cleared");
     reg_write(REG_LANE_EN, 32'h0);
     reg_write(REG_BIST_CTRL, 32'h1);
     wait_status(32'h100, 32'h0, 12000, "end of BIST", seen);
@@ -1329,12 +1355,12 @@ module lsm_tb;
     reg_expect(REG_LANE_EN, 32'h2, 32'hFFFF_FFFF, "BIST start with lane 1 enabled");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST start with lane 1 enabled");
     reg_write(REG_LANE_EN, 32'h0);
-    wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "lane 1 disabled", seen);
+    wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "lane 1 disabled", seen);
     reg_expect(REG_STATUS, 32'h400, 32'hF00, "refused flag kept until a start is accepted");
 
     // Accepted start, then a read-back and a second start during it
     reg_write(REG_BIST_CTRL, 32'h1);
-    written = cycle;
+    written = clk_edges_by(longint'(write_taken() * 1000.0));
     reg_expect(REG_STATUS, 32'h100, 32'hF00, "BIST running");
     reg_write(REG_RB_CTRL, (32'(LANES - 1) << 12) | 32'h5);
     wait_cycles(2000);
@@ -1345,22 +1371,23 @@ module lsm_tb;
     wait_until(written + 9500);
     reg_expect(REG_STATUS, 32'h900, 32'hF00 | STATUS_IDLE, "every lane still under test late in BIST");
 
+    // 10,240 to 10,280 cycles from the write in the core to the end, and irq
+    // up to 4 hclk cycles after it
     while (irq !== 1'b1 && cycle < written + 12000)
-      @(posedge hclk);
+      @(negedge clk);
     duration = cycle - written;
-    note($sformatf("BIST took %0d cycles from its start write to irq", duration));
+    note($sformatf("BIST took %0d cycles from its start write in the core to irq", duration));
     if (irq !== 1'b1)
       error("no BIST interrupt");
-    else if (duration < 10200 || duration > 10340)
-      error($sformatf("BIST took %0d cycles", duration));
+    else if (duration < BIST_CYCLES || duration > BIST_CYCLES + 40 + IRQ_DELAY_CYCLES)
+      error($sformatf("BIST took %0d cycles from its start write in the core to irq, expected %0d to %0d", duration,
+                      BIST_CYCLES, BIST_CYCLES + 40 + IRQ_DELAY_CYCLES));
     reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
     reg_expect(REG_IRQ_STATUS, 32'h100, 32'hFFFF_FFFF, "IRQ_STATUS after BIST");
     wait_status(32'h800, 32'h0, 500, "read-back after BIST", seen);
     reg_expect(REG_STATUS, 32'h200 | STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after BIST");
     reg_write(REG_IRQ_STATUS, 32'h100);
-    wait_hclk(5);
-    if (irq !== 1'b0)
-      error("BIST interrupt cleared, irq high");
+    expect_irq(write_taken(), 1'b0, "BIST interrupt cleared");
 
     // BIST must hand every memory back: the workload's first block decides as from reset
     load_case("workload", STATUS_IDLE, blocks);
@@ -1382,9 +1409,7 @@ module lsm_tb;
     hresetn = 1'b0;
     repeat (5) @(posedge hclk);
     hresetn <= #1 1'b1;
-    ahb.check_waits = 1'b0;
     bus_operation(BUS_FROM_EDGE, 1'b0, addr, 32'h0, 3'd2, 0, value, status);
-    ahb.check_waits = 1'b1;
     bus_lock.put(1);
     if (status != OKAY || value !== shadow[addr])
       error($sformatf("%s: first read after the fabric reset %s %08h, expected %08h", what,
@@ -1542,7 +1567,7 @@ module lsm_tb;
     check_config("after a fabric reset");
     fabric_reset_sweep();
     check_config("after the fabric reset sweep");
-    wait_decisions(0, 1, int'(slot_close(first, 0) + 6500 - cycle), "decisions through fabric resets");
+    wait_decisions(0, 1, int'(slot_close(first, 0) + LATENCY_LIMIT + 16 - cycle), "decisions through fabric resets");
 
     // Core reset alone in mid-FFT
     wait_until(slot_close(first, 1) + 1300);
@@ -1588,16 +1613,12 @@ module lsm_tb;
     feed(0, 3, 2, first + 12288, RATED_PERIOD, EXPECT);
 
     wait_until(first + 8192 + 300);
-    reg_read(REG_IRQ_STATUS, value);
+    read_until(REG_IRQ_STATUS, 32'h010, 32'hFFFF_FFFF, 0, decision_count[0], first + 8191 + REGISTER_LIMIT, value);
     if (value !== 32'h010)
       error($sformatf("IRQ_STATUS %08h after a block closed in a busy lane", value));
-    wait_hclk(2);
-    if (irq !== 1'b1)
-      error("overrun set and enabled, irq low");
+    expect_irq(ahb.last_end, 1'b1, "overrun set and enabled");
     reg_write(REG_IRQ_STATUS, 32'h010);
-    wait_hclk(5);
-    if (irq !== 1'b0)
-      error("overrun cleared, irq high");
+    expect_irq(write_taken(), 1'b0, "overrun cleared");
 
     wait_results(3 * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns after the return to the rated rate");
@@ -1621,9 +1642,7 @@ module lsm_tb;
       if (decision_count[lane] != 0)
         error($sformatf("read-back behind the passes: lane %0d decided before lane 0", lane));
     asked = cycle;
-    readback_order_known = 1'b1;
     readback(0, 77, word, done);
-    readback_order_known = 1'b0;
     note($sformatf("read-back behind the passes took %0d cycles", done - asked));
     if (done - asked > (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD)
       error($sformatf("read-back behind the passes took %0d cycles, limit %0d", done - asked,
@@ -1631,10 +1650,6 @@ module lsm_tb;
     for (int lane = 1; lane < LANES; lane++)
       if (decision_count[lane] == 0)
         error($sformatf("read-back behind the passes: served before lane %0d decided", lane));
-
-    // The beat was the last grant, so the round robin goes on after lane 0
-    served_last = 0;
-    served_seen = cycle;
   endtask
 
   // Read-back against the spectra of a short run, one of them asked during averaging
@@ -1672,7 +1687,8 @@ module lsm_tb;
       error($sformatf("read-back asked during averaging: %024h, expected %024h", word, spectra[probe][bin]));
     if (decision_count[probe] < blocks - 1)
       error("read-back asked during averaging: asked after the evaluator pass");
-    wait_cycles(50);
+    // The pass's code_valid follows its result within the 10 cycles of the gain controller
+    wait_cycles(10);
     if (decision_count[probe] < blocks)
       error($sformatf("read-back asked during averaging: served %0d cycles after the ask, ahead of the pass",
                       done - asked));
@@ -1686,7 +1702,7 @@ module lsm_tb;
         check_spectrum(lane, (17 + 113 * n + 31 * lane) % 512);
     end
     reg_write(REG_LANE_EN, 32'h0);
-    wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "lanes disabled", done);
+    wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "lanes disabled", done);
     for (int lane = 0; lane < LANES; lane++) begin
       asked = cycle;
       readback(lane, 256 + lane, word, done);
@@ -1735,8 +1751,8 @@ module lsm_tb;
     feed(1, 2, 2, grid + 2 * RATED_PERIOD, RATED_PERIOD, NONE);
     wait_until(slot_close(grid, 1) + 1300);
     disable_lane(0);
-    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled in its FFT", seen);
-    wait_decisions(1, 2, int'(slot_close(grid, 1) + 6500 - cycle), "lane 1 beside a disabled lane");
+    wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 disabled in its FFT", seen);
+    wait_decisions(1, 2, int'(slot_close(grid, 1) + LATENCY_LIMIT + 16 - cycle), "lane 1 beside a disabled lane");
     pending_offset = decision_cycle[1] - slot_close(grid, 1) - 350;
     note($sformatf("lane 1 alone decides %0d cycles after its close; disabled at %0d", pending_offset + 350,
                    pending_offset));
@@ -1744,7 +1760,7 @@ module lsm_tb;
       note("lane 1 may not have asked for the evaluator yet when it is disabled");
     wait_until(slot_close(grid, 2) + pending_offset);
     disable_lane(1);
-    wait_status(32'h3, 32'h3, 3000, "lane 1 disabled with its pass pending", seen);
+    wait_status(32'h3, 32'h3, IDLE_LIMIT, "lane 1 disabled with its pass pending", seen);
 
     // Grid B: both load S, then lane 1 off in its averager and lane 0 off in capture
     wait_until(slot_close(grid, 3) + 50);
@@ -1756,11 +1772,11 @@ module lsm_tb;
     feed(1, 5, 2, grid + RATED_PERIOD, RATED_PERIOD, NONE);
     wait_until(slot_close(grid, 1) + 3100);
     disable_lane(1);
-    wait_status(32'h2, 32'h2, 2000, "lane 1 disabled in its averager", seen);
-    wait_decisions(0, 3, int'(slot_close(grid, 1) + 6500 - cycle), "lane 0 beside a disabled lane");
+    wait_status(32'h2, 32'h2, IDLE_LIMIT, "lane 1 disabled in its averager", seen);
+    wait_decisions(0, 3, int'(slot_close(grid, 1) + LATENCY_LIMIT + 16 - cycle), "lane 0 beside a disabled lane");
     wait_until(slot_close(grid, 1) + 6000);
     disable_lane(0);
-    wait_status(32'h3, 32'h3, 2000, "lane 0 disabled in capture", seen);
+    wait_status(32'h3, 32'h3, IDLE_LIMIT, "lane 0 disabled in capture", seen);
 
     // Grid C: both load S again, then both off in the FFT and BIST at once
     wait_until(slot_close(grid, 2) + 50);
@@ -1811,7 +1827,7 @@ module lsm_tb;
     feed(0, 16, 1, grid, RATED_PERIOD, NONE);
     wait_until(slot_close(grid, 0) + 3100);
     disable_lane(0);
-    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled in its averager", seen);
+    wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 disabled in its averager", seen);
     reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
     feed(0, 16, again, cycle + 300, RATED_PERIOD, EXPECT);
     wait_results(again * RATED_PERIOD + 8000);
@@ -1824,7 +1840,7 @@ module lsm_tb;
     apply_regs("bench_readback", 3, 0);
     load_lane("bench_readback", 3, 0, 18 * 512, lane3_blocks);
     disable_lane(0);
-    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled before lane 3's stream", seen);
+    wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 disabled before lane 3's stream", seen);
     reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
     feed(0, 18, lane3_blocks, cycle + 300, RATED_PERIOD, EXPECT);
     wait_results(lane3_blocks * RATED_PERIOD + 8000);
@@ -1948,7 +1964,7 @@ module lsm_tb;
       while (pending_q[0].size() > 0 || job_active)
         wait_cycles(16);
       disable_lane(0);
-      wait_status(32'h1, 32'h1, 2000, "lane 0 between cases margin and floor", seen);
+      wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 between cases margin and floor", seen);
       apply_regs("floor", 0, 0);
       reg_write(REG_LANE_EN, 32'h3);
       floor_start = first + ((cycle + 300 - first) / PERIOD + 1) * PERIOD;
@@ -2032,7 +2048,7 @@ module lsm_tb;
 
     for (int lane = 0; lane < LANES; lane++)
       disable_lane(lane);
-    wait_status(STATUS_IDLE, STATUS_IDLE, 2000, "lanes disabled between the rounds", seen);
+    wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "lanes disabled between the rounds", seen);
     for (int lane = 0; lane < LANES; lane++)
       load_lane("load_alarm", lane, lane, 0, count);
     reg_write(REG_LANE_EN, STATUS_IDLE);
@@ -2042,7 +2058,7 @@ module lsm_tb;
       feed(lane, 0, blocks, grid, RATED_PERIOD, EXPECT);
     wait_until(slot_close(grid, 0) + 3100);
     disable_lane(0);
-    wait_status(32'h1, 32'h1, 2000, "lane 0 disabled in the averager of its load block", seen);
+    wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 disabled in the averager of its load block", seen);
     reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
     feed(0, 0, blocks, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
     wait_results((blocks + 2) * RATED_PERIOD + 8000);
@@ -2059,6 +2075,12 @@ module lsm_tb;
   localparam int SWEEP_FILLER = 64;
   localparam int SWEEP_LEAD = 8;
   localparam int SWEEP_FIRST_DELTA = -5;
+
+  // Per disable: the lane served first, whose update starts 2 cycles before the next lane's, and the place of
+  // the lane whose code_valid the disable meets. The lanes served after it still run their passes at the
+  // enable. With these, every lane meets a running clock and a sample just before edge E once.
+  localparam int SWEEP_FIRST [SWEEP_ENABLES] = '{0, 0, 1, 0, 0, 0, 0, 3, 2};
+  localparam int SWEEP_TARGET [SWEEP_ENABLES] = '{0, 0, 1, 1, 1, 2, 1, 3, 1};
 
   // Times in whole picoseconds, as the simulator keeps them
   function automatic longint hclk_rise_ps(longint number);
@@ -2151,9 +2173,19 @@ module lsm_tb;
     feed_q[lane].push_back('{base, SWEEP_PERIOD, start, outcome, tag, count, label});
   endtask
 
+  // Code_valid of lane `later` after that of lane `earlier` served just before it, from round 1, where lane
+  // i is served i-th. Lane 0 after the last lane takes the mean gap.
+  function automatic longint pass_gap(longint offset [LANES], int earlier, int later);
+    if (later == earlier + 1)
+      return offset[later] - offset[earlier];
+    return (offset[LANES - 1] - offset[0]) / (LANES - 1);
+  endfunction
+
   // Eight disables and nine enables of every lane with a sample every 8 cycles. Lane i meets offset
-  // t + 2i (mod 8) at disable t and 3t - 2i at enable t. Disables 2 to 8 fall t - 7 cycles from the
-  // code_valid of lane (t - 2) mod 4, placed by the result times that disable 1 saw.
+  // t + 2i (mod 8) at disable t and 3t + 1 - 2i at enable t. Disables 2 to 8 fall t - 7 cycles from the
+  // code_valid of the lane in place SWEEP_TARGET[t] of the round, placed by the result times of round 1.
+  // Lanes sit at different depths of the spectrum buses, so a pass's time from the one before depends on
+  // both lanes, and round 1 serves the lanes in the order of every pair that a disable meets.
   task automatic run_enable_sweep();
     int blocks;
     int filler_base = (2 * SWEEP_ENABLES - 1) * 512;
@@ -2165,8 +2197,12 @@ module lsm_tb;
     longint closed;
     longint load_start [LANES];
     longint filler_start [LANES];
-    longint result_offset [LANES];
+    longint lane_offset [LANES];
+    longint plan_offset;
+    int order [LANES];
     bit decided [SWEEP_ENABLES];
+    longint delta [SWEEP_ENABLES];
+    bit late_sample_running [LANES];
     int quarters = 0;
     logic [31:0] value;
     int status;
@@ -2184,6 +2220,7 @@ module lsm_tb;
     quarters |= 1 << quarter_of(enable_start);
     for (int lane = 0; lane < LANES; lane++) begin
       load_start[lane] = enable_edge + spacing_residue(-2 * lane);
+      late_sample_running[lane] = 1'b0;
       sweep_feed(lane, filler_base, load_start[lane] - SWEEP_LEAD * SWEEP_SPACING, FILLER, -1, SWEEP_LEAD, "");
       sweep_feed(lane, 0, load_start[lane], EXPECT, 0, 512,
                  $sformatf("enable 0, first sample %0d cycles after edge E", load_start[lane] - enable_edge));
@@ -2195,8 +2232,12 @@ module lsm_tb;
     bus_lock.put(1);
 
     for (int trial = 1; trial < SWEEP_ENABLES; trial++) begin
-      int target = (trial - 2) % LANES;
-      int delta = SWEEP_FIRST_DELTA + trial - 2;
+      int place = SWEEP_TARGET[trial];
+      int target = (SWEEP_FIRST[trial] + place) % LANES;
+      int previous = (target + LANES - 1) % LANES;
+      for (int position = 0; position < LANES; position++)
+        order[(SWEEP_FIRST[trial] + position) % LANES] = position;
+      delta[trial] = SWEEP_FIRST_DELTA + trial - 2;
 
       // Update blocks, closing after every result of the load blocks
       closed = 0;
@@ -2209,31 +2250,34 @@ module lsm_tb;
                                    trial % 4);
         disable_edge = write_edge(disable_start);
       end else begin
-        disable_start = pick_write(hclk_edges_now() + 1, update_start + result_offset[target] + delta, -1,
-                                   trial % 4);
+        plan_offset = lane_offset[0];
+        for (int position = 1; position <= place; position++)
+          plan_offset += pass_gap(lane_offset, (SWEEP_FIRST[trial] + position - 1) % LANES,
+                                  (SWEEP_FIRST[trial] + position) % LANES);
+        disable_start = pick_write(hclk_edges_now() + 1, update_start + plan_offset + delta[trial], -1, trial % 4);
         disable_edge = write_edge(disable_start);
-        update_start = disable_edge - delta - result_offset[target];
+        update_start = disable_edge - delta[trial] - plan_offset;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         outcome_t outcome = EXPECT;
         string label = $sformatf("update before disable %0d", trial);
-        if (trial > 1 && lane == target) begin
+        if (trial > 1 && order[lane] == place) begin
           outcome = EITHER;
-          label = $sformatf("update before disable %0d, edge E %0d cycles from code_valid", trial, delta);
-        end else if (trial > 1 && lane > target) begin
+          label = $sformatf("update before disable %0d, edge E %0d cycles from code_valid", trial, delta[trial]);
+        end else if (trial > 1 && order[lane] > place) begin
           outcome = DISCARD;
         end
-        sweep_feed(lane, (2 * trial - 1) * 512, update_start + 2 * lane, outcome, 2 * trial - 1, 512, label);
+        sweep_feed(lane, (2 * trial - 1) * 512, update_start + 2 * order[lane], outcome, 2 * trial - 1, 512, label);
       end
 
       // Filler from before the disable, then the enable and the load blocks
-      enable_start = pick_write(disable_start + 36, 0, spacing_residue(disable_edge - 1 - 4 * trial),
+      enable_start = pick_write(disable_start + 36, 0, spacing_residue(disable_edge - 2 - 4 * trial),
                                 (trial + 2) % 4);
       enable_edge = write_edge(enable_start);
       quarters |= (1 << quarter_of(disable_start)) | (1 << quarter_of(enable_start));
       note($sformatf("sweep disable %0d: hclk edge %0d, request at %0.2f of the clk period, edge E %0d%s",
                      trial, disable_start, write_phase(disable_start), disable_edge,
-                     trial > 1 ? $sformatf(", %0d cycles from lane %0d's code_valid", delta, target) : ""));
+                     trial > 1 ? $sformatf(", %0d cycles from lane %0d's code_valid", delta[trial], target) : ""));
       note($sformatf("sweep enable %0d: hclk edge %0d, request at %0.2f of the clk period, edge E %0d", trial,
                      enable_start, write_phase(enable_start), enable_edge));
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2241,13 +2285,13 @@ module lsm_tb;
         int first;
         int count;
         string clock = "stopped";
-        if (trial > 1 && lane > target)
+        if (trial > 1 && order[lane] > place)
           clock = "running";
         filler_start[lane] = disable_edge - 1 - after_sample - (SWEEP_LEAD - 1) * SWEEP_SPACING;
         first = spacing_residue(filler_start[lane] - enable_edge);
-        if (first != spacing_residue(3 * trial - 2 * lane))
+        if (first != spacing_residue(3 * trial + 1 - 2 * lane))
           error($sformatf("enable %0d: lane %0d's first sample %0d cycles after edge E, planned %0d", trial, lane,
-                          first, spacing_residue(3 * trial - 2 * lane)));
+                          first, spacing_residue(3 * trial + 1 - 2 * lane)));
         load_start[lane] = enable_edge + first;
         count = int'((load_start[lane] - filler_start[lane]) / SWEEP_SPACING);
         if (count > SWEEP_FILLER)
@@ -2259,7 +2303,8 @@ module lsm_tb;
                        lane, after_sample, first, clock));
       end
 
-      // Disable, STATUS and enable with nothing else on the bus
+      // Disable, STATUS and enable with nothing else on the bus. A lane whose pass is still to run must not
+      // report idle, and one that is idle keeps its clock stopped through the enable.
       wait_until(disable_edge - 300);
       bus_lock.get(1);
       sweep_write(disable_start, 32'h0, $sformatf("disable %0d", trial));
@@ -2267,28 +2312,33 @@ module lsm_tb;
         chain_close[lane] = -1;
       bus_operation(BUS_TRANSFER, 1'b0, REG_STATUS, 32'h0, 3'd2, 0, value, status);
       for (int lane = 0; lane < LANES; lane++)
-        if (status != OKAY || ((trial == 1 || lane < target) && value[lane] !== 1'b1))
-          error($sformatf("disable %0d: STATUS %08h (%s), lane %0d not idle", trial, value, ahb.status_name(status),
-                          lane));
-        else if (trial > 1 && lane > target && value[lane] !== 1'b0)
-          error($sformatf("disable %0d: STATUS %08h, lane %0d idle with its pass pending", trial, value, lane));
+        if (status != OKAY || (trial > 1 && order[lane] > place && value[lane] !== 1'b0))
+          error($sformatf("disable %0d: STATUS %08h (%s), lane %0d idle with its pass pending", trial, value,
+                          ahb.status_name(status), lane));
+        else if ((trial == 1 || order[lane] < place) && value[lane] !== 1'b1)
+          note($sformatf("disable %0d: lane %0d not yet idle, its clock may still run at the enable", trial, lane));
+        else if (trial > 1 && order[lane] > place && spacing_residue(3 * trial + 1 - 2 * lane) == SWEEP_SPACING - 1)
+          late_sample_running[lane] = 1'b1;
       sweep_write(enable_start, STATUS_IDLE, $sformatf("enable %0d", trial));
       bus_lock.put(1);
 
-      // Result times, from the updates that all decided before disable 1
+      // Result times of round 1, where every update decides, by place in the round
       if (trial == 1) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          result_offset[lane] = decision_cycle[lane] + 1 - update_start;
-          if (decision_count[lane] != 2 || result_offset[lane] < SWEEP_PERIOD) begin
+          lane_offset[lane] = decision_cycle[lane] + 1 - update_start;
+          if (decision_count[lane] != 2 || lane_offset[lane] < SWEEP_PERIOD) begin
             error($sformatf("lane %0d: %0d decisions before the first disable, expected 2", lane,
                             decision_count[lane]));
             return;
           end
         end
         note($sformatf("sweep: code_valid %0d, %0d, %0d and %0d cycles after the update grid's start",
-                       result_offset[0], result_offset[1], result_offset[2], result_offset[LANES - 1]));
-      end else begin
-        wait_until(update_start + result_offset[target] + 40);
+                       lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[LANES - 1]));
+      end
+
+      // Once every pass is back, DECISIONS, MARGIN and the alarms show exactly the decisions seen
+      wait_until(disable_edge + LANES * PASS_CYCLES + 200);
+      if (trial > 1) begin
         if (pending_q[target].size() > 0 && pending_q[target][0].optional) begin
           void'(pending_q[target].pop_front());
           decided[trial] = 1'b0;
@@ -2297,9 +2347,6 @@ module lsm_tb;
         end
         optional_decided[target] = 1'b0;
       end
-
-      // Once every pass is back, DECISIONS, MARGIN and the alarms show exactly the decisions seen
-      wait_until(disable_edge + LANES * PASS_CYCLES + 200);
       for (int lane = 0; lane < LANES; lane++) begin
         reg_read(lane_reg(lane, DECISIONS), value);
         if (value !== 32'(decision_count[lane] % 65536))
@@ -2309,36 +2356,40 @@ module lsm_tb;
         if (value !== {7'b0, last_margin_field[lane]})
           error($sformatf("disable %0d: lane %0d MARGIN %08h, expected %08h", trial, lane, value,
                           {7'b0, last_margin_field[lane]}));
-        if (trial > 1 && (lane < target || (lane == target && decided[trial]))
-            && decision_cycle[lane] + 1 - update_start != result_offset[lane])
-          error($sformatf("disable %0d: lane %0d's code_valid %0d cycles after the update grid's start, first %0d",
-                          trial, lane, decision_cycle[lane] + 1 - update_start, result_offset[lane]));
       end
       reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, $sformatf("alarms and overruns after disable %0d", trial));
-      if (trial > 1 && decided[trial])
-        note($sformatf("sweep disable %0d: lane %0d's update decided", trial, target));
-      else if (trial > 1)
-        note($sformatf("sweep disable %0d: lane %0d's update discarded", trial, target));
+
+      // Edge E 2 or more cycles before the result's code_valid discards it, 1 before or later lets it complete.
+      // A discarded result's code_valid is taken as the lane before it gave its own plus the gap of round 1.
+      if (trial > 1) begin
+        if (decided[trial]) begin
+          delta[trial] = disable_edge - (decision_cycle[target] + 1);
+          if (delta[trial] < -1)
+            error($sformatf("disable %0d: lane %0d decided with edge E %0d cycles from its code_valid", trial,
+                            target, delta[trial]));
+        end else begin
+          delta[trial] = disable_edge - (decision_cycle[previous] + 1 + pass_gap(lane_offset, previous, target));
+          if (delta[trial] > -2)
+            error($sformatf("disable %0d: lane %0d's result discarded with edge E %0d cycles from its code_valid",
+                            trial, target, delta[trial]));
+        end
+        note($sformatf("sweep disable %0d: lane %0d's update %s, edge E %0d cycles from its code_valid", trial,
+                       target, decided[trial] ? "decided" : "discarded", delta[trial]));
+      end
     end
     wait_results(SWEEP_PERIOD + 8000);
 
-    // Taken whole or not at all, switching once as edge E passes the result. At and after the edge of
-    // code_valid the decision has been made.
+    // The sweep must meet both outcomes and every planned case
     begin
-      int switches = 0;
-      int first = -1;
-      for (int trial = 2; trial < SWEEP_ENABLES; trial++) begin
-        if (trial > 2 && decided[trial] != decided[trial - 1])
-          switches++;
-        if (decided[trial] && first < 0)
-          first = trial;
-      end
-      if (decided[2] || !decided[SWEEP_ENABLES - 2] || !decided[SWEEP_ENABLES - 1] || switches != 1)
-        error($sformatf("sweep: the results of lanes disabled near code_valid switch %0d times", switches));
-      else
-        note($sformatf("sweep: with edge E %0d cycles from code_valid the result is discarded, from %0d on decided",
-                       SWEEP_FIRST_DELTA + first - 3, SWEEP_FIRST_DELTA + first - 2));
+      int taken = 0;
+      for (int trial = 2; trial < SWEEP_ENABLES; trial++)
+        taken += decided[trial];
+      if (taken == 0 || taken == SWEEP_ENABLES - 2)
+        error($sformatf("sweep: %0d of %0d results near code_valid decided", taken, SWEEP_ENABLES - 2));
     end
+    for (int lane = 0; lane < LANES; lane++)
+      if (!late_sample_running[lane])
+        error($sformatf("sweep: lane %0d never met a running clock with a sample in the cycle before edge E", lane));
     if (quarters != 'hF)
       error($sformatf("sweep: requests met only the quarters %04b of the clk period", 4'(quarters)));
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0F0, "overruns in the enable sweep");

@@ -21,6 +21,7 @@ module lsm_tb_ahb (
   localparam int RESET = 2;
   localparam int TIMEOUT = 3;
 
+  localparam real HCLK_PERIOD_NS = 19.988;
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
@@ -32,6 +33,12 @@ module lsm_tb_ahb (
   int min_waits = 1000;
   int max_waits = 0;
   logic read_phase = 1'b0;
+
+  // Bus timing of the last transfer, for the checks that count from it: the edge that took its address, the
+  // edge that ended it, and whether its address phase started 6 or more cycles after the one before ended
+  realtime address_taken = 0.0;
+  realtime last_end = 0.0;
+  bit spaced = 1'b0;
 
   // Another slave's data phase holds hready low on the whole bus
   assign hready = stall ? 1'b0 : hreadyout;
@@ -138,6 +145,7 @@ module lsm_tb_ahb (
     end
 
     read_phase <= #1 1'b0;
+    last_end = $realtime;
     if (status == TIMEOUT)
       complain($sformatf("%03h: no response in 200 cycles", addr));
     if (status == OKAY) begin
@@ -156,10 +164,12 @@ module lsm_tb_ahb (
                                     output logic [31:0] rdata, output int status, output int waits);
     rdata = 32'h0;
     waits = 0;
+    spaced = $realtime - last_end > 5.5 * HCLK_PERIOD_NS;
     drive_address(write, addr, size, NONSEQ);
     do begin
       @(posedge hclk);
     end while (hresetn === 1'b1 && ready_seen() !== 1'b1);
+    address_taken = $realtime;
     release_bus();
     if (hresetn !== 1'b1) begin
       status = RESET;
@@ -231,6 +241,7 @@ module lsm_tb_ahb (
     end
 
     read_phase <= #1 1'b0;
+    last_end = $realtime;
     release_bus();
     hwdata <= #1 $urandom;
     for (int n = 0; n < count; n++)
