@@ -35,17 +35,18 @@ filler samples that close no block. The checks are:
 - at each ``code_valid``, ``code_atten`` and ``code_step`` against the line, and
   the latency from the edge at which the last sample enters the input register
   to the edge at which ``code_valid`` rises. It must be at least 2,560 cycles
-  (the FFT's five passes of 512 memory cycles) and at most the total of the
-  specification's lane schedule, which the bench forms from ``LANES``
-  (6,024 cycles with four lanes, inside the 7,000 that the requirements allow),
-- soon after, ``MARGIN``, ``GAIN`` (with the gain code NOM_GAIN minus the new
+  (the FFT's five passes of 512 memory cycles) and at most the specification's
+  latency limit of 7,000 cycles,
+- after it, ``MARGIN``, ``GAIN`` (with the gain code NOM_GAIN minus the new
   attenuation, floored at 0), ``DECISIONS`` and the lane's alarm bit in
-  ``IRQ_STATUS``, which is then cleared. The alarm bit must be set exactly
-  when the margin is below ``ALARM_LEVEL`` and the block is not the load
-  block, and where a run routes one lane's alarm to ``irq``, ``irq`` must
-  follow the bit,
-- for a line with no qualifying bin, no ``code_valid`` and, 6,400 cycles after
-  the close, ``MARGIN[31]`` set with ``MARGIN[24:0]`` unchanged,
+  ``IRQ_STATUS``, which is then cleared. Each register is read until it shows
+  the decision, for at most 2,560 cycles after ``code_valid``. The alarm bit
+  must be set exactly when the margin is below ``ALARM_LEVEL`` and the block
+  is not the load block, and where a run routes one lane's alarm to ``irq``,
+  ``irq`` must follow the bit within 4 ``hclk`` cycles,
+- for a line with no qualifying bin, no ``code_valid``, ``MARGIN[31]`` set
+  with ``MARGIN[24:0]`` unchanged (read from 6,400 cycles after the close until
+  it shows, at most 9,560 cycles after the close) and no alarm bit,
 - codes that change without ``code_valid``, a ``code_valid`` that no block
   expects, and codes other than 63 and 15 during a core reset,
 - the AHB-Lite protocol on every transfer: 6 to 12 wait states for OKAY, the
@@ -53,15 +54,22 @@ filler samples that close no block. The checks are:
   OKAY read, and ``ahb_hreadyout`` at 1 with ``ahb_hresp`` at 0 during a fabric
   reset,
 - spectra read back through ``RB_CTRL`` against the lane's ``.spc`` file,
-- the order in which lanes whose blocks closed in the same cycle decide, which
-  must follow the round robin of the evaluator (lane 0 first after a reset).
+- the order in which lanes whose blocks closed in the same cycle decide. Any
+  of them may decide first, and the others must follow in round robin from
+  it.
 
-Lanes are identical and their FFT and averager run for a fixed number of
-cycles, so lanes that close together ask for the evaluator together. The
-bench predicts the order only while it knows every pass since the last
-decision. A block that is dropped, aborted or has no qualifying bin, and any
-read-back, leaves the order open until that work is surely over, and the next
-decision sets it again.
+The order rule needs some care. The interface fixes round robin only for
+lanes that ask for the evaluator together, and the bench cannot see when a
+lane asks. The specification gives the FFT and the averager between 2,560 +
+1,024 memory cycles and 2,700 + 1,070 cycles, so lanes that close in the same
+cycle ask within 186 cycles of each other. Whichever asks first may be served
+at once, but a pass takes at least 513 beats, so every other lane of the group
+has asked before the next grant, and from then on round robin decides. Other
+lanes' passes, blocks without a decision and read-backs do not change that
+order, so the bench needs no history of earlier passes.
+
+Every check that depends on timing is listed with its source and window in
+section Timing windows.
 
 The load block is the first block to reach the averager after an enable or
 a reset, and from release 2.3 on its decision raises no alarm. The bench
@@ -185,10 +193,12 @@ Runs
      - Case ``bench_sweep`` on all four lanes, one sample every 8 cycles.
        Eight disables and nine enables, each ``LANE_EN`` write placed so that
        every lane meets each of the eight sample offsets at a disable and at
-       an enable, over all four quarters of the ``clk`` period. Every load
-       block after an enable is judged against the model. Seven disables
-       step edge E from 5 cycles before a lane's ``code_valid`` to 1 after
-       it, and the result must be taken whole or not at all, switching once
+       an enable, over all four quarters of the ``clk`` period. The lane
+       served first changes between rounds, so every lane meets a running
+       clock with a sample in the cycle before edge E. Every load block after
+       an enable is judged against the model. Seven disables place edge E
+       near one lane's ``code_valid``, and each result must be taken whole
+       exactly when edge E comes at most 1 cycle before its ``code_valid``
        (section Enable sweep).
      - lane enable of release 2.4, disable between a result and its alarm
    * - ``readback``
@@ -211,9 +221,203 @@ Runs
        ``irq``. The last decision leaves every gain controller as a reset
        does, so the lanes are disabled, enabled again and run the case a
        second time. Lane 0 is first disabled in the averager of its load
-       block and enabled again, and its next block loads. Three read-back
-       bins a lane.
+       block and enabled again, and its next block loads. Lane 3's load block
+       of the second round finds no qualifying bin under a ``POWER_FLOOR`` of
+       0xFFFFFFFF, and its next block, with the case's floor again, must
+       update and alarm at ``ALARM_LEVEL`` 0x7FFF. Three read-back bins a
+       lane.
      - release 2.3 alarm rule
+
+Timing windows
+--------------
+
+The bench must hold while the RTL changes for power (clock gating, operand
+isolation, fewer memory accesses, units woken later), so it judges the
+interface and the reference model and not the cycles of release 2.4. Where
+the interface leaves a cycle free, the bench accepts the whole range that
+the interface or the specification allows, and where they fix it, the bench
+checks exactly that. The table lists every check that depends on timing.
+All cycle counts are ``clk`` cycles unless ``hclk`` is named. Edge E is the
+fifth ``clk`` edge after the bridge's request (interface, section Lane
+enable).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Check (runs)
+     - Source
+     - Window accepted
+   * - Wait states of an OKAY transfer (every run)
+     - interface, AHB-Lite register port
+     - 6 to 12 ``hclk`` cycles, also for the first transfer after a fabric
+       reset
+   * - First transfer after a core reset ends (``resets``)
+     - interface, AHB-Lite register port
+     - any number of wait states, then OKAY with the reset value. A transfer
+       4 ``hclk`` cycles after ``rst_n`` rises, when both synchronizers
+       (section Resets) have released, takes 6 to 12
+   * - ERROR response (``regs``, ``resets``)
+     - interface, AHB-Lite register port
+     - the two cycles of the ERROR response, after any number of wait states
+   * - Transfer in progress at a core reset (``resets``)
+     - interface, AHB-Lite register port
+     - ERROR, or OKAY if its data phase ends within 2 ``hclk`` cycles
+       (39.976 ns) after the assertion
+   * - ``ahb_hrdata``, and the slave during a fabric reset (every run)
+     - interface, AHB-Lite register port
+     - in every ``hclk`` cycle, sampled in mid-cycle
+   * - Codes in a core reset (every run with a reset)
+     - interface, sections Codes and Resets
+     - 63 and 15 with ``code_valid`` at 0 from the first ``clk`` cycle after
+       ``rst_n`` falls, since it asserts asynchronously
+   * - Codes change only with ``code_valid`` (every run)
+     - interface, section Codes
+     - in every cycle outside a core reset
+   * - Latency from the last sample to ``code_valid`` (every run that
+       decides)
+     - specification, sections Lane schedule and Unit interfaces
+     - 2,560 (the FFT's five passes of 512 memory cycles) to 7,000 cycles,
+       the latency limit
+   * - ``MARGIN``, ``GAIN``, ``DECISIONS`` and the alarm bit after a decision
+       (every run that decides)
+     - interface, sections Lane registers and Interrupt, which give no
+       delay. Specification, section Unit interfaces: a lane's next result
+       comes at least one FFT (2,560 cycles) later
+     - read from 16 cycles after ``code_valid`` until each shows the
+       decision, for at most 2,560 cycles or until the lane decides again.
+       An expected alarm is awaited the same way, and the absence of one is
+       read once the other three show the decision
+   * - ``MARGIN[31]`` after a block with no qualifying bin (``margin``,
+       ``load_alarm``)
+     - interface, section Lane registers. Specification, latency limit
+     - read from 6,400 cycles after the close until it shows, for at most
+       7,000 + 2,560 cycles after the close, with no ``code_valid`` and no
+       alarm bit
+   * - ``irq`` after its status bit changes (``margin``, ``regs``,
+       ``overrun``, ``load_alarm``)
+     - interface, section Interrupt (4 ``hclk`` cycles)
+     - a clear must show 4 ``hclk`` cycles after the ``clk`` edge at which the
+       core takes the W1C write, the fourth after the request, which comes at
+       the second ``hclk`` edge of the data phase or up to two edges later
+       after a close transfer. A set bit must show 4 ``hclk`` cycles after
+       the end of the read that returned it
+   * - Order of decisions of lanes closing together (``workload``,
+       ``lanes03``, ``margin``, ``load_alarm`` and others)
+     - interface, section Where requests meet. Specification, sections
+       Spectrum buses and Lane schedule
+     - any lane of the group first, the others in round robin after it
+       (section How the bench works)
+   * - A disabled lane reports idle (``regs``, ``enable``, ``margin``,
+       ``readback``, ``load_alarm``)
+     - interface, section Lane enable (the pending pass finishes, then the
+       lane reports idle). Specification, section Lane schedule
+     - within 4 x 560 + 10 cycles of passes and code register, plus 200 for
+       the write and the ``STATUS`` read, after the disable write ends
+   * - Decisions that a run waits for beside a reset or a disabled lane
+       (``resets``, ``enable``)
+     - specification, latency limit
+     - within 7,000 cycles of the block's close
+   * - Overrun at one sample every 8 cycles (``overrun``)
+     - interface, section Interrupt. Specification, sections Lane schedule,
+       Averager and Spectrum buses
+     - the second block must be dropped, since its close comes 4,096 cycles
+       after the first's and a lane stays busy for at least 2,560 + 1,024 +
+       513 cycles (FFT, averager and burst). The flag is read from 300
+       cycles after the close until it shows, for at most 2,560 cycles
+   * - BIST (``regs``)
+     - interface, section Memory BIST
+     - 10,240 to 10,280 cycles from the ``clk`` edge that takes the start
+       write to the end, plus up to 11 cycles (4 ``hclk`` cycles) to ``irq``.
+       No lane idle 9,500 cycles after the start, inside the run. A read-back
+       held during BIST ends within 500 cycles after it
+   * - Read-back of an idle lane (``regs``, ``readback``)
+     - interface, section Spectrum read-back ("at once")
+     - within 200 cycles of the ``RB_CTRL`` write, which includes the
+       write, the read and the ``STATUS`` poll (300 in ``regs``)
+   * - Read-back behind other lanes' passes (``readback``)
+     - interface, section Spectrum read-back. Specification, sections
+       Spectrum buses and Lane schedule
+     - after the three other lanes have decided and within 3 x 560 + 200
+       cycles of the ask
+   * - Read-back asked while the lane works on its block (``readback``)
+     - interface, section Spectrum read-back. Specification, section Lane
+       schedule (10 cycles from the result to the code register)
+     - asked before the lane's ``code_valid`` of that block, and that
+       ``code_valid`` at most 10 cycles after the bench sees ``STATUS[11]``
+       clear
+   * - A register write's own effect: ``STATUS[8]``, ``STATUS[10]``,
+       ``STATUS[11]``, ``IRQ_STATUS[9]`` and ``LANE_EN`` (``regs``,
+       ``enable``, ``readback``)
+     - interface, sections Memory BIST and Spectrum read-back
+     - at the next read, since the core takes a write before the write ends
+   * - First sample after an enable, and the samples dropped at a disable
+       (``enable_sweep``)
+     - interface, section Lane enable
+     - edge E exactly, with the request at the second ``hclk`` edge of the
+       data phase. The bench starts each write at least 6 ``hclk`` cycles
+       after the last transfer ended
+   * - Disable near a result (``enable_sweep``)
+     - interface, section Where requests meet (disable between a result and
+       its alarm)
+     - a decided result must have edge E at most 1 cycle before its
+       ``code_valid``, and a discarded one 2 or more cycles before the
+       ``code_valid`` it would have given (see below)
+   * - ``STATUS`` between a disable and the enable (``enable_sweep``)
+     - interface, section Lane enable. Specification, section Lane schedule
+     - a lane whose pass is still to run must not report idle. A lane
+       without work may still report busy
+   * - ``DECISIONS``, ``MARGIN`` and ``IRQ_STATUS`` after a disable
+       (``enable_sweep``)
+     - specification, section Lane schedule
+     - read 4 x 560 + 200 cycles after edge E, when every pass is back
+   * - Fabric and core reset sweeps over a write (``resets``)
+     - interface, sections AHB-Lite register port and Resets
+     - the old or the new value after a fabric reset. ERROR, or OKAY as above,
+       after a core reset. Each sweep must meet both outcomes
+   * - Disables that the ``enable`` and ``load_alarm`` runs place in the FFT,
+       the averager or before a result
+     - specification, section Lane schedule
+     - the expected outcome (no decision, then a load) holds wherever in the
+       lane's work the disable lands. Grid A's disable comes 350 cycles
+       before the result time of the lane's previous block, which the
+       schedule keeps ahead of the result (a lane alone takes 4,097 to
+       4,344 cycles)
+
+A discarded result gives no ``code_valid``, so the bench predicts it: the
+``code_valid`` of the lane served just before it in the same round plus the
+gap between the same two lanes in round 1, where every update decides. The
+interface gives no pass time, so this prediction is the sweep's one
+assumption beyond the interface. A design whose pass time from one lane to
+the next changes between rounds could fail the sweep while keeping the
+interface.
+
+Compared with release 2.4's bench, these windows were relaxed, so a run
+passes more easily:
+
+- The latency limit is the specification's 7,000 cycles instead of the lane
+  schedule's 6,024, which a power change may spend.
+- ``MARGIN``, ``GAIN``, ``DECISIONS``, the alarm bit, ``MARGIN[31]`` and the
+  overrun flag are read until they show, instead of once at a fixed cycle,
+  because the interface gives no delay for them.
+- The first lane served among lanes closing together is free, because the
+  interface fixes round robin only for lanes that ask together.
+- A disabled lane has 2,450 cycles to report idle instead of 2,000, and the
+  decisions that ``resets`` and ``enable`` wait for have the latency limit
+  instead of 6,500 cycles.
+- In the enable sweep, a decided update's ``code_valid`` may come in any
+  cycle, not only that of round 1, and a lane that has decided may still
+  report busy right after the disable.
+
+These windows were made exact, so a run passes less easily: ``irq`` within
+4 ``hclk`` cycles of the status change (a clear was checked 5 to 6 cycles
+after the W1C write ended, the overrun's set 2 cycles after the read), BIST
+within 10,240 to 10,291 cycles from the write in the core (10,200 to 10,340
+from the write's end), codes in reset from the first cycle (the second),
+wait states of the first transfer after a fabric reset (not counted), the
+read-back asked in the averager within 10 cycles of ``code_valid`` (50), and
+the disable near a result, which the interface now gives at the ports (the
+bench checked only that the results switched once).
 
 Vectors
 -------
@@ -624,7 +828,7 @@ fails.
 Each lane's samples lie on its own grid. At disable t (1 to 8) lane i's
 last sample entered its input register (t + 2i) mod 8 cycles before edge E,
 and after enable t its first sample lies in the cycle that begins
-(3t - 2i) mod 8 cycles after edge E. One write thus meets four offsets, and
+(3t + 1 - 2i) mod 8 cycles after edge E. One write thus meets four offsets, and
 each lane meets all eight at a disable and at an enable. Offset 0 at a
 disable is the sample still in the input register at edge E, and offset 7
 the sample in the cycle that begins at edge E. Offset 0 at an enable is a
@@ -636,21 +840,25 @@ Write    Request (clk     Disable offsets,    Enable offsets, lanes 0 to 3
          period)          lanes 0 to 3
 =======  ===============  ==================  ==============================
 0        0.03                                 0, 6, 4, 2
-1        0.39, 0.90       1, 3, 5, 7          3, 1, 7, 5
-2        0.65, 0.16       2, 4, 6, 0          6, 4 (r), 2 (r), 0 (r)
-3        0.81, 0.35       3, 5, 7, 1          1, 7, 5 (r), 3 (r)
-4        0.09, 0.63       4, 6, 0, 2          4, 2, 0, 6 (r)
-5        0.28, 0.99       5, 7, 1, 3          7, 5, 3, 1
-6        0.53, 0.25       6, 0, 2, 4          2, 0 (r), 6 (r), 4 (r)
-7        0.90, 0.44       7, 1, 3, 5          5, 3, 1 (r), 7 (r)
-8        0.18, 0.72       0, 2, 4, 6          0, 6, 4, 2 (r)
+1        0.30, 0.84       1, 3, 5, 7          4, 2, 0, 6
+2        0.54, 0.09       2, 4, 6, 0          7 (r), 5, 3, 1 (r)
+3        0.79, 0.31       3, 5, 7, 1          2, 0, 6 (r), 4 (r)
+4        0.01, 0.73       4, 6, 0, 2          5, 3, 1 (r), 7 (r)
+5        0.33, 0.87       5, 7, 1, 3          0, 6, 4, 2 (r)
+6        0.57, 0.12       6, 0, 2, 4          3, 1, 7 (r), 5 (r)
+7        0.82, 0.34       7, 1, 3, 5          6, 4, 2, 0
+8        0.24, 0.55       0, 2, 4, 6          1 (r), 7 (r), 5, 3
 =======  ===============  ==================  ==============================
 
 The request column gives where the request's ``hclk`` edge falls after the
 last ``clk`` edge, for the disable and then the enable. An (r) marks a lane
 whose clock still runs at the enable because its discarded pass is under
-way, and the other lanes are idle with their clock stopped. The enable's
-edge E comes 107 to 171 cycles after the disable's.
+way, and the other lanes are idle with their clock stopped. Each lane meets
+offset 7, a valid sample in the cycle before edge E, once with its clock
+running (lane 0 at enable 2, lane 3 at 4, lane 2 at 6 and lane 1 at 8), and
+the run fails if the ``STATUS`` read after the disable does not show that
+lane busy. The enable's edge E comes 94 to 166 cycles after the disable's
+(run ``bench30``).
 
 The blocks
 ~~~~~~~~~~
@@ -668,16 +876,26 @@ raises the alarm and no load does. Every expected line then holds whichever
 updates are discarded, and each update's step code differs from its load
 block's by at least 2.
 
-Update block Bt starts on a grid 2i cycles later on lane i, late enough to
-close after every result of At, so lane 0 asks for the evaluator first and
-the lanes are served 0 to 3 in every round. Disable 1 comes after all four
-results of B0, and their times place the later disables. Disable t of 2 to 8
-has edge E t - 7 cycles from the edge at which lane (t - 2) mod 4 raises
-``code_valid`` for its update. The lanes served before that lane have
+Update block Bt starts late enough to close after every result of At, on a
+grid that puts the lane served first 2 cycles ahead of the next, and that
+lane 2 cycles ahead of the one after it. The lane that asks first alone is
+served at once, and round robin takes the others in turn. Round 1 serves
+lanes 0 to 3, and the later rounds start from lane 1, 0, 0, 0, 0, 3 and 2
+(disables 2 to 8). Disable 1 comes after all four results of B0, and their
+times place the later disables. Disable t of 2 to 8 aims edge E at t - 7
+cycles from the ``code_valid`` of the lane in place 1, 1, 1, 2, 1, 3 and 1 of
+its round (lanes 2, 1, 1, 2, 1, 2 and 3). The lanes served before it have
 decided, the lane itself may decide or not, and the lanes after it still run
 their passes, which the disable discards. A ``STATUS`` read between the
-disable and the enable checks that the lanes served before are idle and the
-lanes after are not.
+disable and the enable checks that the lanes after it are busy.
+
+Lanes sit at different depths of the two spectrum buses, so a pass's
+``code_valid`` comes a cycle or two earlier or later depending on the lanes
+involved. The aim uses the times of round 1, in which lane 0 was served
+first, and lands 4 cycles before to 3 after the ``code_valid`` (run
+``bench30``: -3, -4, -3, -2, -1, -1 and +3 for disables 2 to 8). The
+targeted lane is never lane 0, so the lane before it is always one whose
+pass followed it in round 1.
 
 Checks
 ~~~~~~
@@ -687,15 +905,17 @@ Checks
 - After each disable, once every pass is back, ``DECISIONS`` equal to the
   ``code_valid`` pulses seen, ``MARGIN`` holding the last decided result,
   ``IRQ_STATUS`` clear of alarms and overruns (each decided update's alarm
-  was read and cleared), and each decided update's ``code_valid`` at the
-  cycle of the first round.
+  was read and cleared).
 - The codes between decisions, as in every run, so a discarded result that
   changed a code fails.
-- Over disables 2 to 8, each result taken whole or not at all, discarded at
-  5 cycles before ``code_valid`` and decided at and after its edge, with one
-  switch in between. The interface does not give the result's own cycle
-  against ``code_valid``, so the bench checks only that the switch is
-  single. It lies between 2 and 1 cycle before ``code_valid``.
+- Over disables 2 to 8, each result taken whole or not at all, and decided
+  exactly when edge E comes at most 1 cycle before its ``code_valid``
+  (interface, section Where requests meet). A decided result is judged by
+  its own ``code_valid``. A discarded one has none, and is judged by the
+  ``code_valid`` of the lane served before it plus the gap of round 1
+  between the same lanes. The sweep must see both outcomes.
+- Every lane meets a valid sample in the cycle before edge E at an enable
+  with its clock running.
 - Three read-back bins a lane after A8.
 
 The run covers these rows of the interface's table of where requests meet:
@@ -706,7 +926,8 @@ disabled and enabled again before its discarded pass returns, lane disabled
 after the result reached the gain controller, and disable between a result
 and its alarm.
 
-It simulates 1,041 us (135,350 cycles) and took 1.3 s in sign-off's bench.
+It simulates 1,112 us (144,593 cycles), 71 us more than before because the
+update blocks wait for the latency limit of 7,000 cycles instead of 6,024.
 The capture unit bench has two directed cases of the same behaviour: an
 enable in the cycle after a valid sample with the clock running, and a
 clock stopped on a valid sample after a disable. Each block must hold
@@ -881,33 +1102,51 @@ so a transfer whose data phase ends within two ``hclk`` cycles of the reset's
 assertion may still end OKAY. The interface states this window, and the
 ``resets`` sweep allows exactly two ``hclk`` cycles.
 
-The bench does not check a failing BIST (it cannot inject a memory fault), a
-status event in the same core cycle as its W1C write, the ``irq`` delay to
-better than 5 ``hclk`` cycles, or the scan ports, which stay at 0. It checks
-neither the FFT's nor the averager's exact duration, only the latency limit,
-because the specification gives their cycles only as upper bounds. The order
-check assumes that identical lanes take the same time, so a lane that is
-slower than its neighbour by a few cycles shows only if it is the one that
-should be served first.
+These misses are still open, each for the reason given:
 
-Until the bench moved to four lanes the margin run treated its floor case as
-optional, and with ``tests/cases/floor/`` missing it ran case ``margin``
-alone and passed. The floor case is now loaded like the others, and a
-missing ``.smp``, ``.exp`` or ``regs.txt`` fails the run (section Four
-lanes).
+- A failing BIST. The bench drives the ports only and cannot inject a memory
+  fault.
+- A status event in the same core cycle as its W1C write. The interface gives
+  the core cycle of a write but not that of an event, so no write can be aimed
+  at one.
+- The scan ports, which stay at 0. ``make scan-sim`` shifts the chains of the
+  netlist.
+- The exact durations of the FFT and the averager. The specification gives
+  them only as bounds, so the bench checks the latency between them.
+- Lanes at or above ``LANES``. With four lanes there are none, and the checks
+  of unmapped lane blocks and of zeros read back from such lanes act only in
+  a two-lane build.
+- The evaluator's alignment cap (delta above 63), which only the evaluator's
+  unit vectors reach.
+- A load block whose pass is discarded. A disable must land inside the load
+  block's own pass, which the interface does not time, and the lane unit
+  bench covers it (section Alarm of the load block).
+- The cycle that a part's synchronizer can add to edge E when the request's
+  ``hclk`` edge comes close to a ``clk`` edge. A simulation without delays
+  always gives the fifth edge.
+- A discarded result near ``code_valid`` is judged against a predicted
+  ``code_valid`` (section Timing windows), the only assumption of the bench
+  beyond the interface.
+- The absence of an alarm is read once, after ``MARGIN``, ``GAIN`` and
+  ``DECISIONS`` show the decision. An alarm raised later than that read shows
+  only at the lane's next decision or at a run's final ``IRQ_STATUS`` check,
+  and is missed if that next decision should alarm anyway.
+- The ``enable`` run keeps lane 1's ``ALARM_LEVEL`` from its case, where
+  every margin of lane 1 lies above it, so that the run keeps its timing.
 
-With four lanes the bench has no lane index at or above ``LANES``, so the
-checks of unmapped lane blocks and of zeros read back from such lanes find
-nothing to test. They act again in a two-lane build.
+These are closed:
 
-The evaluator's alignment cap (delta above 63) is reached only by the
-evaluator's unit vectors, not at the top level.
-
-No top-level run has a load block without a qualifying bin or a load block
-whose pass is discarded. The lane unit bench covers both (section Alarm of
-the load block). The ``enable`` run keeps lane 1's ``ALARM_LEVEL`` from its
-case, where every margin of lane 1 lies above it, because the capture fault
-below shows when one more register write moves the run.
+- The ``irq`` delay is checked to the interface's 4 ``hclk`` cycles (it was
+  5 to 6 cycles after the W1C write ended).
+- The order check no longer assumes that lanes closing together ask in the
+  same cycle (section How the bench works).
+- Run ``load_alarm`` has a load block without a qualifying bin (lane 3 in its
+  second round), after which the next block must update and alarm.
+- Every lane of the enable sweep meets a running clock with a sample in the
+  cycle before edge E (it was lane 3 alone).
+- Until the bench moved to four lanes the margin run treated its floor case
+  as optional. A missing ``.smp``, ``.exp`` or ``regs.txt`` now fails the
+  run (section Four lanes).
 
 A disable can let a lane's clock gate close in the cycle after a valid
 sample. The capture's input register of releases 2.2 and 2.3 then keeps
@@ -917,12 +1156,6 @@ first sample of the new block, which closes one sample early. A copy of the
 (lane 0's block C0 decided -5333 instead of -5119). Release 2.4 fixes it,
 and the ``enable_sweep`` run checks the first sample after an enable at
 every offset (section Enable sweep). The ``enable`` run keeps its timing.
-The sweep covers only the fifth ``clk`` edge after the request, which is
-what a simulation without delays gives. The synchronizer of a part can add
-a cycle when the request's ``hclk`` edge comes close to a ``clk`` edge, and
-no run can show that. Lane 0 is served first in every round of the sweep,
-so its clock never runs at an enable, and only lane 3 meets a running clock
-with a sample in the cycle before edge E.
 
 The reference model stops where the RTL does not: an S_xx of 0 updated with
 P = 1 at an averaging shift of 2 or more rounds to a mantissa of 0, which the

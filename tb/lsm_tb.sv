@@ -817,6 +817,14 @@ module lsm_tb;
       error($sformatf("%s: irq %b %0.1f ns after the status changed", what, irq, 8.0 * HCLK_HALF_NS));
   endtask
 
+  // A write whose address phase starts 6 hclk cycles after the last transfer ended, so that its request
+  // comes at the second hclk edge of the data phase and the core takes it at a known clk edge
+  task automatic spaced_write(logic [11:0] addr, logic [31:0] data);
+    while ($realtime < ahb.last_end + 5.5 * 2.0 * HCLK_HALF_NS)
+      @(posedge hclk);
+    reg_write(addr, data);
+  endtask
+
   task automatic decision_job(job_t job);
     logic [31:0] value;
     int lane = job.lane;
@@ -856,10 +864,12 @@ module lsm_tb;
                       context_of(job.label)));
     if (alarm_irq_lane_valid && alarm_irq_lane == lane)
       expect_irq(ahb.last_end, value[lane], $sformatf("lane %0d: alarm %b and enabled", lane, value[lane]));
-    if (value[lane] || alarm_unknown[lane])
-      reg_write(REG_IRQ_STATUS, 32'(1) << lane);
-    if (alarm_irq_lane_valid && alarm_irq_lane == lane && value[lane])
+    if (alarm_irq_lane_valid && alarm_irq_lane == lane && value[lane]) begin
+      spaced_write(REG_IRQ_STATUS, 32'(1) << lane);
       expect_irq(write_taken(), 1'b0, $sformatf("lane %0d: alarm cleared", lane));
+    end else if (value[lane] || alarm_unknown[lane]) begin
+      reg_write(REG_IRQ_STATUS, 32'(1) << lane);
+    end
     alarm_unknown[lane] = 1'b0;
   endtask
 
@@ -879,6 +889,9 @@ module lsm_tb;
     if (value !== 32'(job.decision % 65536))
       error($sformatf("lane %0d: DECISIONS %0d after a block with no qualifying bin, expected %0d", lane,
                       value, job.decision));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[lane] !== 1'b0)
+      error($sformatf("lane %0d: IRQ_STATUS %08h after a block with no qualifying bin", lane, value));
   endtask
 
   task automatic result_checker();
@@ -1181,7 +1194,6 @@ module lsm_tb;
     logic [1:0] trans[$];
     logic [31:0] rdata[$];
     longint seen;
-    realtime cleared;
     int status;
 
     start(200.0);
@@ -1262,10 +1274,9 @@ module lsm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FDFF);
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, "IRQ_STATUS after writing 1 to the other bits");
-    reg_write(REG_IRQ_STATUS, 32'h200);
-    cleared = write_taken();
+    spaced_write(REG_IRQ_STATUS, 32'h200);
+    expect_irq(write_taken(), 1'b0, "IRQ_STATUS cleared");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing bit 9");
-    expect_irq(cleared, 1'b0, "IRQ_STATUS cleared");
     reg_write(REG_LANE_EN, 32'h0);
     reg_write(REG_BIST_CTRL, 32'h1);
     wait_status(32'h100, 32'h0, 12000, "end of BIST", seen);
@@ -1386,7 +1397,7 @@ module lsm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h100, 32'hFFFF_FFFF, "IRQ_STATUS after BIST");
     wait_status(32'h800, 32'h0, 500, "read-back after BIST", seen);
     reg_expect(REG_STATUS, 32'h200 | STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after BIST");
-    reg_write(REG_IRQ_STATUS, 32'h100);
+    spaced_write(REG_IRQ_STATUS, 32'h100);
     expect_irq(write_taken(), 1'b0, "BIST interrupt cleared");
 
     // BIST must hand every memory back: the workload's first block decides as from reset
@@ -1617,7 +1628,7 @@ module lsm_tb;
     if (value !== 32'h010)
       error($sformatf("IRQ_STATUS %08h after a block closed in a busy lane", value));
     expect_irq(ahb.last_end, 1'b1, "overrun set and enabled");
-    reg_write(REG_IRQ_STATUS, 32'h010);
+    spaced_write(REG_IRQ_STATUS, 32'h010);
     expect_irq(write_taken(), 1'b0, "overrun cleared");
 
     wait_results(3 * RATED_PERIOD + 8000);
@@ -2030,12 +2041,15 @@ module lsm_tb;
   endtask
 
   // Case load_alarm on every lane, then again after an enable. In the
-  // second round lane 0 is first disabled in the averager of its load block.
+  // second round lane 0 is first disabled in the averager of its load block,
+  // and lane 3's load block finds no bin above a POWER_FLOOR at its maximum,
+  // so its next block updates and must alarm at ALARM_LEVEL 0x7FFF.
   task automatic run_load_alarm();
     int blocks;
     int count;
     longint grid;
     longint seen;
+    logic [31:0] floor;
 
     start(200.0);
     load_case("load_alarm", STATUS_IDLE, blocks);
@@ -2051,16 +2065,26 @@ module lsm_tb;
     wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "lanes disabled between the rounds", seen);
     for (int lane = 0; lane < LANES; lane++)
       load_lane("load_alarm", lane, lane, 0, count);
+    exp_q[LANES - 1][0] = {1'b1, 63'h0};
+    floor = shadow[lane_reg(LANES - 1, POWER_FLOOR)];
+    reg_write(lane_reg(LANES - 1, POWER_FLOOR), 32'hFFFF_FFFF);
+    alarm_on_every_decision(1 << (LANES - 1));
     reg_write(REG_LANE_EN, STATUS_IDLE);
     grid = cycle + 300;
     feed(0, 0, 1, grid, RATED_PERIOD, NONE);
-    for (int lane = 1; lane < LANES; lane++)
+    for (int lane = 1; lane < LANES - 1; lane++)
       feed(lane, 0, blocks, grid, RATED_PERIOD, EXPECT);
+    feed(LANES - 1, 0, 1, grid, RATED_PERIOD, EXPECT);
     wait_until(slot_close(grid, 0) + 3100);
     disable_lane(0);
     wait_status(32'h1, 32'h1, IDLE_LIMIT, "lane 0 disabled in the averager of its load block", seen);
     reg_write(REG_LANE_EN, shadow[REG_LANE_EN] | 32'h1);
     feed(0, 0, blocks, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
+
+    // The floor goes back once the load block's result is in, before the next block's capture starts
+    wait_until(slot_close(grid, 0) + LATENCY_LIMIT);
+    reg_write(lane_reg(LANES - 1, POWER_FLOOR), floor);
+    feed(LANES - 1, 1, blocks - 1, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
     wait_results((blocks + 2) * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the second round");
     check_spectra(STATUS_IDLE, 3, 48, 151, 37);
