@@ -164,8 +164,8 @@ Runs
        selected. Then, from both resets again, the BIST checks of the former
        ``mbist`` run: a start refused with a lane enabled (``STATUS[10]``),
        an accepted start with a read-back and a second start during it, no
-       lane idle 9,500 cycles after the start write, 10,200 to 10,340 cycles
-       from the start write to ``irq``, a pass, the read-back released, and
+       lane idle 9,500 cycles after the start write, 10,240 to 10,291 cycles
+       from the start write in the core to ``irq``, a pass, the read-back released, and
        every lane deciding the workload's first block as from reset, none of
        these load blocks alarming at ``ALARM_LEVEL`` 0x7FFF.
      - AHB-Lite register port, register map, memory BIST, release 2.3 alarm
@@ -314,10 +314,16 @@ enable).
        lane reports idle). Specification, section Lane schedule
      - within 4 x 560 + 10 cycles of passes and code register, plus 200 for
        the write and the ``STATUS`` read, after the disable write ends
+   * - An enabled lane stops reporting idle (``regs``)
+     - interface, sections Common registers and Lane enable, which give no
+       delay for ``STATUS``
+     - within 2,560 cycles of the write's end, the bound the bench uses for
+       every register that shows a lane's state
    * - Decisions that a run waits for beside a reset or a disabled lane
-       (``resets``, ``enable``)
+       (``resets``, ``enable``), and every fed block's decision (every run)
      - specification, latency limit
-     - within 7,000 cycles of the block's close
+     - within 7,000 cycles of the block's close. The runs wait 8,000 cycles
+       after the last close before they report a block without a decision
    * - Overrun at one sample every 8 cycles (``overrun``)
      - interface, section Interrupt. Specification, sections Lane schedule,
        Averager and Spectrum buses
@@ -392,6 +398,12 @@ assumption beyond the interface. A design whose pass time from one lane to
 the next changes between rounds could fail the sweep while keeping the
 interface.
 
+The runs ``workload``, ``one_lane``, ``lanes03`` and ``idle`` keep their
+stimulus, since the power analysis takes its activity windows from them.
+In the four-state simulator every transfer of the four runs starts at the
+same time with the same address and direction as with the bench of release
+2.4, and the samples are fed on the same cycles.
+
 Compared with release 2.4's bench, these windows were relaxed, so a run
 passes more easily:
 
@@ -402,7 +414,8 @@ passes more easily:
   because the interface gives no delay for them.
 - The first lane served among lanes closing together is free, because the
   interface fixes round robin only for lanes that ask together.
-- A disabled lane has 2,450 cycles to report idle instead of 2,000, and the
+- A disabled lane has 2,450 cycles to report idle instead of 2,000, an
+  enabled lane 2,560 cycles to stop reporting idle instead of 300, and the
   decisions that ``resets`` and ``enable`` wait for have the latency limit
   instead of 6,500 cycles.
 - In the enable sweep, a decided update's ``code_valid`` may come in any
@@ -418,6 +431,132 @@ wait states of the first transfer after a fabric reset (not counted), the
 read-back asked in the averager within 10 cycles of ``code_valid`` (50), and
 the disable near a result, which the interface now gives at the ports (the
 bench checked only that the results switched once).
+
+Each new, relaxed or tightened check was seen to fail once. The bad inputs
+were copies of the RTL or of the bench in the build folder, run in the
+four-state simulator with the bench's two files after the kit's models and
+the RTL (``tb/checks/lsm_models.f``, ``tb/checks/lsm_rtl.f``), with
+``+test=NAME +period_ns=7.692``. None was kept. The last column gives the
+result with the bench of release 2.4 (commit 4e82370) where it shows that a
+window became exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 41 18
+
+   * - Bad input
+     - Run
+     - First errors
+     - Bench of release 2.4
+   * - the capture of release 2.3 (``git show 27701ef:rtl/lsm_capture.v``)
+     - ``enable_sweep``
+     - ``lane 3: MARGIN 008aeec7 after decision 3, expected margin -4490 bin
+       138 (enable 1, first sample 6 cycles after edge E, clock stopped)``,
+       115 errors
+     -
+   * - bench copy with the first lane of every round at 0, as before
+     - ``enable_sweep``
+     - ``sweep: lane 0 never met a running clock with a sample in the cycle
+       before edge E``, the same for lane 1
+     -
+   * - lane control copy whose discard follows the enable one cycle late
+       (``enable`` registered once more)
+     - ``enable_sweep``
+     - ``disable 5: lane 2 decided with edge E -2 cycles from its
+       code_valid``
+     -
+   * - lane copy whose gain controller also discards while ``cfg_enable``
+       is low, one cycle early
+     - ``enable_sweep``
+     - ``disable 6: lane 1's result discarded with edge E -1 cycles from its
+       code_valid``
+     -
+   * - register file copy whose ``DECISIONS`` reads one less
+     - ``one_lane``
+     - ``lane 0: DECISIONS 0, expected 1``, after 2,560 cycles of reads
+     -
+   * - register file copy whose ``MARGIN[31]`` reads 0
+     - ``margin``
+     - ``lane 1: MARGIN 00000ffc after a block with no qualifying bin,
+       expected 80000ffc``
+     -
+   * - gain controller copy that raises no alarm
+     - ``load_alarm``
+     - ``lane 0: IRQ_STATUS 00000000 after a margin of -10810 with
+       ALARM_LEVEL -2902``
+     -
+   * - gain controller copy that keeps the load setting of a load block
+       without a qualifying bin until the next decision
+     - ``load_alarm``
+     - ``lane 3: IRQ_STATUS 00000000 after a margin of -1859 with
+       ALARM_LEVEL 32767``, 1 error
+     -
+   * - gain controller copy that raises the alarm on a result without a
+       qualifying bin
+     - ``margin``
+     - ``lane 1: IRQ_STATUS 00000002 after a block with no qualifying bin``
+     -
+   * - capture copy that never raises the overrun
+     - ``overrun``
+     - ``IRQ_STATUS 00000000 after a block closed in a busy lane``
+     -
+   * - arbiter copy whose round robin runs backwards
+     - ``workload``
+     - ``lane 1 decided before lane 3 of the lanes closing at 8066, after
+       lane 2``
+     -
+   * - bridge copy with three more ``hclk`` registers on ``irq`` (5 cycles)
+     - ``overrun``, ``regs``
+     - ``overrun cleared: irq 1 80.0 ns after the status changed``,
+       ``IRQ_STATUS cleared: irq 1 80.0 ns after the status changed``
+     - pass
+   * - BIST copy whose upward elements end at address 509
+     - ``regs``
+     - ``BIST took 10232 cycles from its start write in the core to irq,
+       expected 10240 to 10291`` (and ``BIST_RESULT``)
+     - ``BIST_RESULT`` only (10,231 cycles passed)
+   * - lane copy whose gain controller takes the lane reset one ``clk``
+       edge late
+     - ``margin``
+     - ``lane 1 in core reset: atten 63 step 14 code_valid 0``
+     - pass
+   * - register file copy whose lane 0 idle bit reads 0
+     - ``regs``
+     - ``every lane disabled: STATUS 0000000e, waited 2450 cycles``
+     -
+   * - register file copy whose lane 0 idle bit reads 1
+     - ``regs``
+     - ``every lane enabled: STATUS 00000001, waited 2560 cycles``
+     -
+   * - register file copy whose ``STATUS[11]`` reads 0
+     - ``readback``
+     - ``read-back asked during averaging: served 94 cycles after the ask,
+       ahead of the pass`` (after the read-back words)
+     -
+   * - bench copy with a latency limit of 5,800 cycles
+     - ``workload``
+     - ``lane 3 block 0: latency 5837 cycles``
+     -
+   * - bench copy that allows 6 to 7 wait states
+     - ``resets``
+     - ``ahb: 004: 8 wait states``, the first read after the fabric reset
+     -
+
+The last two show that the relaxed latency limit and the wait states of
+the first transfer after a fabric reset are still judged. On the release 2.3
+capture every other run passes, and the sweep's later errors follow from
+lane 3's stale sample at enable 1, which moves its blocks, the evaluator's
+order and so the other lanes' cases. The blocks after a running clock with a
+sample in the cycle before edge E fail on lanes 3 and 2:
+
+.. code-block:: text
+
+   ERROR lane 3: MARGIN 01e0f538 after decision 7, expected margin -2747 bin 480 (enable 4, first sample 7 cycles after edge E, clock running)
+   ERROR lane 2: MARGIN 01a4f721 after decision 9, expected margin -2372 bin 420 (enable 6, first sample 7 cycles after edge E, clock running)
+
+On lanes 0 and 1 that case comes after their first errors and is not told
+apart. The capture unit bench holds the running and the stopped clock
+apart.
 
 Vectors
 -------
@@ -468,9 +607,10 @@ The RTL builds four lanes by default since commit 8330e1d, so the bench now
 has ``LANES`` = 4. Every run and every check of the two-lane bench stays.
 What changed, and why:
 
-- The latency limit follows the lane schedule at four lanes (6,024 cycles)
-  instead of the requirements' 7,000, and the watchdog is 4 ms, because the
-  read-back of every bin of four lanes takes 2 ms of the ``readback`` run.
+- The latency limit followed the lane schedule at four lanes (6,024 cycles)
+  instead of the requirements' 7,000 (it is 7,000 again, section Timing
+  windows), and the watchdog is 4 ms, because the read-back of every bin of
+  four lanes takes 2 ms of the ``readback`` run.
 - In the ``workload`` run all four lanes close in the same cycle, so the lane
   served last waits for three passes. Its latency of 5,837 cycles is the
   worst case of the plan (6,024 at most in the schedule).

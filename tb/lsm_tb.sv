@@ -203,6 +203,11 @@ module lsm_tb;
   int          order_checks = 0;
   int          group_last [longint];
 
+  // The four-state simulator seeds each process by its place, so a process
+  // added or removed above the runs changes the idle run's random traffic
+  always @(negedge rst_n)
+    group_last.delete();
+
   // Register access
 
   semaphore bus_lock = new(1);
@@ -1233,7 +1238,7 @@ module lsm_tb;
     end
     reg_write(REG_LANE_EN, 32'hFFFF_FFFF);
     reg_expect(REG_LANE_EN, STATUS_IDLE, 32'hFFFF_FFFF, "LANE_EN field");
-    wait_status(STATUS_IDLE, 32'h0, 300, "every lane enabled", seen);
+    wait_status(STATUS_IDLE, 32'h0, REGISTER_LIMIT, "every lane enabled", seen);
     reg_write(REG_LANE_EN, 32'h0);
     wait_status(STATUS_IDLE, STATUS_IDLE, IDLE_LIMIT, "every lane disabled", seen);
     reg_write(REG_RB_CTRL, 32'hFFFF_FFFF);
@@ -2084,6 +2089,7 @@ module lsm_tb;
     // The floor goes back once the load block's result is in, before the next block's capture starts
     wait_until(slot_close(grid, 0) + LATENCY_LIMIT);
     reg_write(lane_reg(LANES - 1, POWER_FLOOR), floor);
+    chain_close[LANES - 1] = -1;
     feed(LANES - 1, 1, blocks - 1, grid + 2 * RATED_PERIOD, RATED_PERIOD, EXPECT);
     wait_results((blocks + 2) * RATED_PERIOD + 8000);
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'h0FF, "alarms and overruns after the second round");
