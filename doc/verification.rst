@@ -1223,6 +1223,88 @@ pass in the four-state simulator, with the same figures.
      - 9.1432
      - 5,837
 
+With the timing windows of section Timing windows (run ``bench30``,
+``signoff run signoff/lsm.toml --only bench,coverage,mutants -j 4`` at commit
+f922658, on a shared machine) all twelve runs pass in sign-off's bench, and
+in the four-state simulator with the same figures. The twelve runs took
+11.2 s of the 40 s allowed (9.7 s before), and the bench check 94 s with its
+build. The runs ``workload``, ``one_lane``, ``lanes03`` and ``idle`` give the
+same transfers, decisions and figures as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 14
+
+   * - Run
+     - Simulated
+     - lane_msps
+     - latency_cycles
+     - Time
+   * - ``workload``
+     - 343 us
+     - 9.1432
+     - 5,837
+     - 0.57 s
+   * - ``one_lane``
+     - 325 us
+     - 9.1432
+     - 4,234
+     - 0.28 s
+   * - ``lanes03``
+     - 329 us
+     - 9.1432
+     - 4,769
+     - 0.39 s
+   * - ``idle``
+     - 76 us
+     -
+     -
+     - 0.06 s
+   * - ``margin``
+     - 1,290 us
+     - 10.8338
+     - 5,837
+     - 1.68 s
+   * - ``enable``
+     - 1,545 us
+     - 9.1432
+     - 4,768
+     - 1.77 s
+   * - ``regs``
+     - 374 us
+     -
+     -
+     - 0.46 s
+   * - ``resets``
+     - 355 us
+     - 9.1432
+     - 4,769
+     - 0.35 s
+   * - ``overrun``
+     - 243 us
+     - 9.1432
+     - 4,234
+     - 0.28 s
+   * - ``enable_sweep``
+     - 1,112 us
+     - 9.4643
+     - 5,835
+     - 2.34 s
+   * - ``readback``
+     - 2,035 us
+     - 9.1432
+     - 5,837
+     - 1.86 s
+   * - ``load_alarm``
+     - 885 us
+     - 9.1432
+     - 5,837
+     - 1.15 s
+
+The sweep's rate figure fell from 10.9876 because its update blocks now
+wait for the latency limit before they start. BIST took 10,256 cycles from
+the start write in the core to ``irq``.
+
 The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
 samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,
 which is why it shows a higher rate. With four lanes closing together the
@@ -1379,6 +1461,10 @@ capture's two new lines are covered. A lane disabled in the one cycle
 between its averager and its request is still not met, since the sweep's
 disables come after every lane has asked for the evaluator.
 
+Run ``bench30`` (the timing windows, commit f922658) gives the same 99.61%
+of lines (2048 of 2056) and 99.46% of branches (1096 of 1102), with the same
+six points uncovered.
+
 The exclusions are the unused codes of two state machines, the unused
 entries of the twiddle table, the arbiter's RELEASE state and its read grant
 that turns into a pass (a lane never holds both requests, and drops its
@@ -1487,6 +1573,12 @@ none on the capture's new lines. It catches 29 of 30 (96.7%, the bar is 85%)
 and 16 of 20 in control logic (80%, the bar is 70%), proves 3, 18 and 95
 equivalent, and the same five survive (25, 93, 100, 107 and 110). Mutants 94
 and 105, which the ``mbist`` run caught, are now caught by ``regs``.
+
+With the timing windows (run ``bench30``, commit f922658, 621 s at four
+threads) the draw is again the same 30 mutants. It catches 29 of 30 (96.7%)
+and 16 of 20 in control logic (80%), and the same five survive (25, 93, 100,
+107 and 110), which need checks inside the design. The relaxed order check
+lost no mutant.
 
 ==========  ==============================================  ================================  =========
 Mutant      Change                                          Test                              Outcome
