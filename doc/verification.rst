@@ -336,7 +336,16 @@ enable).
      - 10,240 to 10,280 cycles from the ``clk`` edge that takes the start
        write to the end, plus up to 11 cycles (4 ``hclk`` cycles) to ``irq``.
        No lane idle 9,500 cycles after the start, inside the run. A read-back
-       held during BIST ends within 500 cycles after it
+       held during BIST ends within 500 cycles after it. BIST started right
+       after a disable (``enable``) ends within 2,450 + 10,280 cycles, the
+       lanes going idle and the run
+   * - Any read-back (every run that reads back)
+     - interface, section Spectrum read-back. Specification, latency limit
+       and section Lane schedule
+     - within 7,000 + 3 x 560 + 200 = 8,880 cycles of the ``RB_CTRL`` write
+       (the lane's pass in work, one pass of each other lane, the write and
+       the poll), and 8,880 - 3,100 cycles for the one asked 3,100 cycles
+       after a close
    * - Read-back of an idle lane (``regs``, ``readback``)
      - interface, section Spectrum read-back ("at once")
      - within 200 cycles of the ``RB_CTRL`` write, which includes the
@@ -344,8 +353,9 @@ enable).
    * - Read-back behind other lanes' passes (``readback``)
      - interface, section Spectrum read-back. Specification, sections
        Spectrum buses and Lane schedule
-     - after the three other lanes have decided and within 3 x 560 + 200
-       cycles of the ask
+     - asked by the lane that decides first, whichever it is, and ended after
+       the three other lanes have decided and within 3 x 560 + 200 cycles of
+       the ask
    * - Read-back asked while the lane works on its block (``readback``)
      - interface, section Spectrum read-back. Specification, section Lane
        schedule (10 cycles from the result to the code register)
@@ -363,6 +373,12 @@ enable).
      - edge E exactly, with the request at the second ``hclk`` edge of the
        data phase. The bench starts each write at least 6 ``hclk`` cycles
        after the last transfer ended
+   * - Order of the sweep's rounds (``enable_sweep``)
+     - none. The interface fixes round robin only for lanes that ask
+       together
+     - the sweep's plan needs the lane whose update closes 2 cycles ahead
+       of the next to ask first, which identical lanes do. Otherwise a lane
+       planned to decide is discarded, or the reverse, and the run fails
    * - Disable near a result (``enable_sweep``)
      - interface, section Where requests meet (disable between a result and
        its alarm)
@@ -393,10 +409,11 @@ enable).
 A discarded result gives no ``code_valid``, so the bench predicts it: the
 ``code_valid`` of the lane served just before it in the same round plus the
 gap between the same two lanes in round 1, where every update decides. The
-interface gives no pass time, so this prediction is the sweep's one
-assumption beyond the interface. A design whose pass time from one lane to
-the next changes between rounds could fail the sweep while keeping the
-interface.
+interface gives no pass time, so this prediction and the order of the
+rounds are the sweep's two assumptions beyond the interface. A design whose
+pass time from one lane to the next changes between rounds, or whose lanes
+ask in another order than their blocks close, could fail the sweep while
+keeping the interface.
 
 The runs ``workload``, ``one_lane``, ``lanes03`` and ``idle`` keep their
 stimulus, since the power analysis takes its activity windows from them.
@@ -413,7 +430,11 @@ passes more easily:
   overrun flag are read until they show, instead of once at a fixed cycle,
   because the interface gives no delay for them.
 - The first lane served among lanes closing together is free, because the
-  interface fixes round robin only for lanes that ask together.
+  interface fixes round robin only for lanes that ask together. For the same
+  reason the read-back behind the other lanes' passes is asked by whichever
+  lane decides first, where it had to be lane 0.
+- BIST started right after a disable has 12,730 cycles to end instead of
+  12,000, since the lanes may take 2,450 cycles to go idle first.
 - A disabled lane has 2,450 cycles to report idle instead of 2,000, an
   enabled lane 2,560 cycles to stop reporting idle instead of 300, and the
   decisions that ``resets`` and ``enable`` wait for have the latency limit
@@ -428,7 +449,9 @@ after the W1C write ended, the overrun's set 2 cycles after the read), BIST
 within 10,240 to 10,291 cycles from the write in the core (10,200 to 10,340
 from the write's end), codes in reset from the first cycle (the second),
 wait states of the first transfer after a fabric reset (not counted), the
-read-back asked in the averager within 10 cycles of ``code_valid`` (50), and
+read-back asked in the averager within 10 cycles of ``code_valid`` (50),
+every read-back within 8,880 cycles (20,000), the one asked in the averager
+within 5,780 cycles (6,000), and
 the disable near a result, which the interface now gives at the ports (the
 bench checked only that the results switched once).
 
@@ -530,8 +553,17 @@ window became exact.
      -
    * - register file copy whose ``STATUS[11]`` reads 0
      - ``readback``
-     - ``read-back asked during averaging: served 94 cycles after the ask,
-       ahead of the pass`` (after the read-back words)
+     - ``read-back behind the passes: served before lane 1 decided``, then
+       ``read-back asked during averaging: served 94 cycles after the ask,
+       ahead of the pass``
+     -
+   * - register file copy whose ``STATUS[11]`` reads 1
+     - ``readback``
+     - ``read-back lane 0 bin 77: STATUS 00000800, waited 8880 cycles``
+     -
+   * - BIST copy that never ends
+     - ``enable``
+     - ``BIST after the disable: STATUS 0000010f, waited 12730 cycles``
      -
    * - bench copy with a latency limit of 5,800 cycles
      - ``workload``
@@ -1347,8 +1379,10 @@ These misses are still open, each for the reason given:
   ``hclk`` edge comes close to a ``clk`` edge. A simulation without delays
   always gives the fifth edge.
 - A discarded result near ``code_valid`` is judged against a predicted
-  ``code_valid`` (section Timing windows), the only assumption of the bench
-  beyond the interface.
+  ``code_valid``, and the enable sweep needs lanes whose updates close 2
+  cycles apart to ask for the evaluator in that order (section Timing
+  windows). These are the bench's only assumptions beyond the interface and
+  the specification.
 - The absence of an alarm is read once, after ``MARGIN``, ``GAIN`` and
   ``DECISIONS`` show the decision. An alarm raised later than that read shows
   only at the lane's next decision or at a run's final ``IRQ_STATUS`` check,

@@ -29,6 +29,10 @@ module lsm_tb;
   // The write of RB_CTRL, its crossing, the lane's read and the STATUS poll
   localparam int READBACK_OVERHEAD = 200;
 
+  // A read-back waits at most for the lane's pass in work, within the latency
+  // limit, and then for one pass of each other lane
+  localparam int READBACK_LIMIT = LATENCY_LIMIT + (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD;
+
   // March C- over both backgrounds, and the irq delay of 4 hclk cycles in clk cycles, rounded up
   localparam int BIST_CYCLES = 10240;
   localparam int IRQ_DELAY_CYCLES = 11;
@@ -959,7 +963,7 @@ module lsm_tb;
     logic [31:0] low;
     logic [31:0] high;
     reg_write(REG_RB_CTRL, (32'(lane) << 12) | 32'(bin));
-    wait_status(32'h800, 32'h0, 20000, $sformatf("read-back lane %0d bin %0d", lane, bin), done);
+    wait_status(32'h800, 32'h0, READBACK_LIMIT, $sformatf("read-back lane %0d bin %0d", lane, bin), done);
     reg_read(REG_RB_SXX, sxx);
     reg_read(REG_RB_SXY_LO, low);
     reg_read(REG_RB_SXY_HI, high);
@@ -1644,27 +1648,38 @@ module lsm_tb;
     print_figures();
   endtask
 
-  // Lane 0 is served first of the lanes closing together. Its read-back,
-  // asked once it has decided, leaves the lane at once, and its beat waits
-  // behind the passes that the other lanes have asked for. The lane control
-  // relies on that wait being at most one pass of each other lane.
+  // The lane served first of the lanes closing together asks for a read-back
+  // once it has decided. The read-back leaves the lane at once, and its beat
+  // waits behind the passes that the other lanes have asked for. The lane
+  // control relies on that wait being at most one pass of each other lane.
   task automatic readback_behind_passes(longint close);
     longint asked;
     longint done;
     logic [95:0] word;
+    int first = -1;
+    int decided = 0;
 
-    wait_decisions(0, 1, int'(close + LATENCY_LIMIT - cycle), "read-back behind the passes");
-    for (int lane = 1; lane < LANES; lane++)
-      if (decision_count[lane] != 0)
-        error($sformatf("read-back behind the passes: lane %0d decided before lane 0", lane));
+    while (first < 0 && cycle < close + LATENCY_LIMIT) begin
+      wait_cycles(16);
+      for (int lane = 0; lane < LANES; lane++)
+        if (decision_count[lane] != 0) begin
+          decided++;
+          if (first < 0)
+            first = lane;
+        end
+    end
+    if (first < 0 || decided > 1) begin
+      error($sformatf("read-back behind the passes: %0d lanes decided when the first was seen", decided));
+      return;
+    end
     asked = cycle;
-    readback(0, 77, word, done);
-    note($sformatf("read-back behind the passes took %0d cycles", done - asked));
+    readback(first, 77, word, done);
+    note($sformatf("read-back of lane %0d behind the passes took %0d cycles", first, done - asked));
     if (done - asked > (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD)
       error($sformatf("read-back behind the passes took %0d cycles, limit %0d", done - asked,
                       (LANES - 1) * PASS_CYCLES + READBACK_OVERHEAD));
-    for (int lane = 1; lane < LANES; lane++)
-      if (decision_count[lane] == 0)
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != first && decision_count[lane] == 0)
         error($sformatf("read-back behind the passes: served before lane %0d decided", lane));
   endtask
 
@@ -1694,7 +1709,7 @@ module lsm_tb;
     reg_write(REG_RB_CTRL, (32'(probe) << 12) | 32'(bin));
     reg_expect(REG_STATUS, 32'h800, 32'h800, "read-back asked during averaging");
     reg_write(REG_RB_CTRL, 32'h7);
-    wait_status(32'h800, 32'h0, 6000, "read-back asked during averaging", done);
+    wait_status(32'h800, 32'h0, READBACK_LIMIT - 3100, "read-back asked during averaging", done);
     reg_expect(REG_RB_CTRL, (32'(probe) << 12) | 32'(bin), 32'hFFFF_FFFF, "RB_CTRL written while busy");
     reg_read(REG_RB_SXX, word[95:64]);
     reg_read(REG_RB_SXY_HI, word[63:32]);
@@ -1814,7 +1829,7 @@ module lsm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h200, 32'h2F0, "LANE_EN written during BIST");
     for (int lane = 0; lane < 2; lane++)
       feed(lane, 9, 1, cycle + 100, RATED_PERIOD, NONE);
-    wait_status(32'h100, 32'h0, 12000, "BIST after the disable", seen);
+    wait_status(32'h100, 32'h0, IDLE_LIMIT + BIST_CYCLES + 40, "BIST after the disable", seen);
     reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST after the disable");
     reg_expect(REG_IRQ_STATUS, 32'h300, 32'h3F0, "BIST after the disable");
     for (int lane = 0; lane < 2; lane++)
