@@ -535,7 +535,7 @@ window became exact.
      - pass
    * - BIST copy whose upward elements end at address 509
      - ``regs``
-     - ``BIST took 10232 cycles from its start write in the core to irq,
+     - ``BIST took 10237 cycles from its start write in the core to irq,
        expected 10240 to 10291`` (and ``BIST_RESULT``)
      - ``BIST_RESULT`` only (10,231 cycles passed)
    * - lane copy whose gain controller takes the lane reset one ``clk``
@@ -1334,8 +1334,10 @@ same transfers, decisions and figures as before.
      - 1.15 s
 
 The sweep's rate figure fell from 10.9876 because its update blocks now
-wait for the latency limit before they start. BIST took 10,256 cycles from
-the start write in the core to ``irq``.
+wait for the latency limit before they start. BIST took 10,261 cycles from
+the start write in the core to ``irq``. The start write begins 6 ``hclk``
+cycles after the last transfer, so the bench knows the ``clk`` edge that
+takes it.
 
 The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
 samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,

@@ -1379,7 +1379,7 @@ module lsm_tb;
     reg_expect(REG_STATUS, 32'h400, 32'hF00, "refused flag kept until a start is accepted");
 
     // Accepted start, then a read-back and a second start during it
-    reg_write(REG_BIST_CTRL, 32'h1);
+    spaced_write(REG_BIST_CTRL, 32'h1);
     written = clk_edges_by(longint'(write_taken() * 1000.0));
     reg_expect(REG_STATUS, 32'h100, 32'hF00, "BIST running");
     reg_write(REG_RB_CTRL, (32'(LANES - 1) << 12) | 32'h5);
