@@ -1257,11 +1257,13 @@ pass in the four-state simulator, with the same figures.
 
 With the timing windows of section Timing windows (run ``bench30``,
 ``signoff run signoff/lsm.toml --only bench,coverage,mutants -j 4`` at commit
-f922658, on a shared machine) all twelve runs pass in sign-off's bench, and
+e20a4f1, on a shared machine) all twelve runs pass in sign-off's bench, and
 in the four-state simulator with the same figures. The twelve runs took
-11.2 s of the 40 s allowed (9.7 s before), and the bench check 94 s with its
-build. The runs ``workload``, ``one_lane``, ``lanes03`` and ``idle`` give the
-same transfers, decisions and figures as before.
+13.2 s of the 40 s allowed (9.7 s before), and the bench check 114 s with
+its build, beside the other groups. An earlier run at commit f922658 took
+11.2 s, so about 2 s of the figure is the machine's load. The runs
+``workload``, ``one_lane``, ``lanes03`` and ``idle`` give the same transfers,
+decisions and figures as before.
 
 .. list-table::
    :header-rows: 1
@@ -1276,62 +1278,62 @@ same transfers, decisions and figures as before.
      - 343 us
      - 9.1432
      - 5,837
-     - 0.57 s
+     - 0.42 s
    * - ``one_lane``
      - 325 us
      - 9.1432
      - 4,234
-     - 0.28 s
+     - 0.35 s
    * - ``lanes03``
      - 329 us
      - 9.1432
      - 4,769
-     - 0.39 s
+     - 0.48 s
    * - ``idle``
      - 76 us
      -
      -
-     - 0.06 s
+     - 0.11 s
    * - ``margin``
      - 1,290 us
      - 10.8338
      - 5,837
-     - 1.68 s
+     - 1.61 s
    * - ``enable``
      - 1,545 us
      - 9.1432
      - 4,768
-     - 1.77 s
+     - 2.05 s
    * - ``regs``
      - 374 us
      -
      -
-     - 0.46 s
+     - 0.60 s
    * - ``resets``
      - 355 us
      - 9.1432
      - 4,769
-     - 0.35 s
+     - 0.43 s
    * - ``overrun``
      - 243 us
      - 9.1432
      - 4,234
-     - 0.28 s
+     - 0.40 s
    * - ``enable_sweep``
      - 1,112 us
      - 9.4643
      - 5,835
-     - 2.34 s
+     - 1.75 s
    * - ``readback``
      - 2,035 us
      - 9.1432
      - 5,837
-     - 1.86 s
+     - 2.19 s
    * - ``load_alarm``
      - 885 us
      - 9.1432
      - 5,837
-     - 1.15 s
+     - 3.13 s
 
 The sweep's rate figure fell from 10.9876 because its update blocks now
 wait for the latency limit before they start. BIST took 10,261 cycles from
@@ -1497,7 +1499,7 @@ capture's two new lines are covered. A lane disabled in the one cycle
 between its averager and its request is still not met, since the sweep's
 disables come after every lane has asked for the evaluator.
 
-Run ``bench30`` (the timing windows, commit f922658) gives the same 99.61%
+Run ``bench30`` (the timing windows, commit e20a4f1) gives the same 99.61%
 of lines (2048 of 2056) and 99.46% of branches (1096 of 1102), with the same
 six points uncovered.
 
@@ -1610,7 +1612,7 @@ and 16 of 20 in control logic (80%, the bar is 70%), proves 3, 18 and 95
 equivalent, and the same five survive (25, 93, 100, 107 and 110). Mutants 94
 and 105, which the ``mbist`` run caught, are now caught by ``regs``.
 
-With the timing windows (run ``bench30``, commit f922658, 621 s at four
+With the timing windows (run ``bench30``, commit e20a4f1, 643 s at four
 threads) the draw is again the same 30 mutants. It catches 29 of 30 (96.7%)
 and 16 of 20 in control logic (80%), and the same five survive (25, 93, 100,
 107 and 110), which need checks inside the design. The relaxed order check
