@@ -15,6 +15,18 @@ No release is tagged, so each is named by its commit. A release is rebuilt and
 judged by checking out its commit and running ``make signoff`` with an empty
 ``build/`` folder and the lock of its time beside the checkout.
 
+Base of release 3.0
+-------------------
+
+Release 3.0 is an all-layer revision for power and is not released yet;
+release 2.4 stays the latest release until it is signed off. Its base on
+main is a whole new layout of the RTL at interface version 3 (``ID``
+0x4C534D03) with release 2.2's flow, its pins and outline held to release
+2.4's by sign-off's frozen check (``base30.rst``). ``make r24`` rebuilds
+release 2.4 from its commit d27f359 inside the build folder, with release
+2.2 and release 2.3 under it, and checks its GDS digest (10 minutes at four
+threads from an empty folder).
+
 Release 2.4
 -----------
 
