@@ -933,3 +933,199 @@ leaves' fanout, and found them correct. Its findings:
        fails. BIST and the four-state reset check run on the fixed netlist.
      - ``make scan-sim``, ``make scan-bad-inputs``; sign-off ``gatesim``
        (``regs``, with BIST); ``make reset-check-final``
+
+Review of the power plan of release 3.0
+---------------------------------------
+
+The power plan of release 3.0 was reviewed with only the requirements, the
+specification, the interface, the power breakdown (run record "Power
+breakdown" with its reports of release 2.4 and of the base of release 3.0)
+and the plan. The cases were worked from the documents, and no simulation
+was run for the review. The reviewer found that changes 1 and 2 alone still
+reach the 10% aim at every workload once the estimates are corrected (about
+23.6, 13.3 and 8.2 mW against the 15.6, 8.5 and 4.6 mW needed, its own
+estimate), and that changes 1 to 3 break function as first written. The
+plan takes each fix below before its change is written, and the last column
+names the test or run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 103
+     - Change 2 loads the lane's configuration copies only on the register
+       file's update pulses. A lane that is written while disabled has its
+       root gate shut, so the pulses are lost, and after the enable it runs
+       on the copies' power-up state. ``NOM_GAIN`` written to a disabled
+       lane no longer shows in ``GAIN`` once it runs.
+     - high
+     - A gated copy reloads whenever the clock above it starts again: the
+       copies' gate stays open for as many edges after the root gate opens
+       as there are configuration stages, plus one, and at reset release.
+     - new run: a disabled lane written with values other than the reset's,
+       then enabled; a lane enabled with no writes; ``NOM_GAIN`` written to
+       a lane that ran and was disabled
+   * - 104
+     - A new gate above an existing load gate, or above the gate that is
+       held open for the FFT read register, puts registers that exchange
+       data at different gate depths. In a simulation without delays the
+       deeper register takes the next word, the race that the specification
+       records for the FFT read register.
+     - high
+     - No new gate stands above an existing one. The unit's enable is
+       folded into its existing gates, so every register of a lane stays one
+       gate below the root gate. A check counts the gates on each register's
+       clock path in the RTL and fails on registers that exchange data at
+       different depths.
+     - FFT unit bench with the wrapper at its real depth; ``workload`` on
+       RTL and on the netlist without delays; the depth check
+   * - 105
+     - A gain controller gated by ``res_valid`` alone passes only the first
+       of the three cycles in which a result changes its registers, so
+       ``code_valid`` stays at 1. Its gain registers would also keep the old
+       ``NOM_GAIN`` until the next result, 6 dB away from the model after a
+       one-octave change.
+     - high
+     - The gate opens on ``res_valid``, on a busy flag held until
+       ``code_valid`` has fallen, on the update of the ``NOM_GAIN`` copy and
+       at reset release, and adds no cycle to the result.
+     - ``workload`` with a ``NOM_GAIN`` change between a result and the next
+       burst; an assertion that ``code_valid`` lasts one cycle; the
+       disable cases of ``enable_sweep``
+   * - 106
+     - One-cycle pulses and valid bits behind a gate that closes with their
+       own event stay at 1: ``DECISIONS`` counts every cycle, a stuck alarm
+       copy sets ``IRQ_STATUS`` again after each clear, and the evaluator's
+       input valid or arbiter can feed bin 511 twice or never grant again.
+     - medium
+     - A register that must return to a rest value stays on the ungated
+       clock or has its own output in its gate's enable. Each change lists
+       the registers that it leaves ungated. The arbiter's enable includes
+       the end of a pass and ``rb_req``.
+     - ``regs`` (``DECISIONS`` one step a decision, ``irq`` falling after
+       each clear); ``one_lane`` (every block granted); ``gate_hold``
+   * - 107
+     - The breakdown counts 2,297 busy cycles a block for S_xx and 3,152 for
+       the FFT datapaths, against windows of at most 1,070 and 2,700. If
+       that work is needed (S_xx words on their way to the evaluator or a
+       read-back), a gate on the window sends stale words. Lane 3's S_xx
+       update draws 2.11 mW against about 1.45 mW in the other lanes.
+     - high
+     - Before change 1, the registers that change outside the windows are
+       listed with their events, lane 3's excess is traced, and the enables
+       take those events or the registers are recorded as unused there. The
+       savings are taken from the window that the enable opens.
+     - ``readback`` and ``lanes03`` added to change 1's tests; an averager
+       unit bench check of the burst words against the stored words
+   * - 108
+     - ``gate_hold`` ("D differs from Q only with the gate open") fails on
+       registers whose input moves while nobody uses it, which changes 4, 8
+       and 9 exist to skip, and it misses a loss behind an existing gate and
+       an enable that is late at the gate's latch.
+     - medium
+     - ``gate_hold`` checks a listed set of cycles in which each group's
+       value is used. A lockstep run simulates release 2.4's RTL and the new
+       RTL on the same stimulus and compares every output port and every
+       AHB read cycle by cycle, with ``ID`` masked, for the changes that
+       add no cycle.
+     - the lockstep comparison on each top-level run on RTL
+   * - 109
+     - A late or stuck ``load_q`` (an enable taken one cycle after the
+       averager's ``start``) either hides every margin alarm of the lane or
+       brings back the load block's alarm. Change 1's named tests expect no
+       alarm and pass either way.
+     - medium
+     - ``start`` itself is in the averager's enable, as a stated rule.
+     - ``load_alarm`` and ``margin`` added to change 1's tests, with a case
+       in which the block after the load block must alarm
+   * - 110
+     - The slack column quotes each unit's register-to-register slack, but
+       a gate's enable path has 0.3 to 0.4 ns less. Change 5's enable
+       crosses a lane region, and the ``LANE_EN`` strobe of change 2 must
+       reach its gate in the same cycle to keep edge E.
+     - medium
+     - Before the RTL is written, the timer's clock-gating checks are run
+       for each new gate placed where its clock branch starts on the base of
+       release 3.0, and the table gives each enable path's slack. Where an
+       inter-lane stage cannot meet it, only the lane's own burst register is
+       gated.
+     - sign-off ``slack`` in both modes at both corners with the gating
+       checks; ``enable_sweep`` on the netlist
+   * - 111
+     - Changes 3 and 4 move registers next to the macros and on the path of
+       least slack (+0.349 ns) onto new leaves, and every named test runs
+       without delays, so a hold miss into ``A_ADDR`` at the fast corner
+       passes them.
+     - medium
+     - The plan names sign-off's fast-corner hold on the pin band's paths
+       into the macros and from the FFT, the clock advance at both corners,
+       and a BIST simulation of the final netlist with delays.
+     - sign-off ``slack``; BIST on the final netlist with delays at the slow
+       and fast corners
+   * - 112
+     - With the clock gated, the FFT passes of four lanes draw about 1.5
+       times the new average (reviewer's estimate), so a static drop judged
+       at 1.25 times the average understates the peak, and the chip's share
+       handed on by the integration notes could put the sum over 2%.
+     - medium
+     - The static drop, and the block's share given to the chip, are judged
+       at 1.25 times the power of a window over the four lanes' FFT passes,
+       and never below release 2.4's full load. The step of current at a
+       block boundary is stated as unmeasured.
+     - a ``make power`` window over the four lanes' FFT passes, fed to
+       sign-off's static drop, after changes 1 and 2 and at the end
+   * - 113
+     - Change 9's estimate applies the closed share to the whole capture, of
+       which only 48 of 137 registers are gated (about 0.77 mW, not
+       1.91 mW). Change 8's 64 new registers a lane cost about half its
+       saving, and change 3 counts edges that load gates already remove.
+     - low
+     - Each saving is computed per register from the edges outside the
+       enable window, without those that existing gates remove, and the
+       clock power of added registers is counted.
+     - the per-change power breakdown against the corrected estimates
+   * - 114
+     - The savings are taken from release 2.4's clock tree while the base's
+       lead is added on top, the half share of the upper tree is assumed,
+       the new gates' own power (about 0.3 mW) and change 7's allowance are
+       left out, and change 11's closed time is not measured at ``hclk``.
+     - low
+     - The estimates are taken on the base's breakdown, with the gates and
+       their enable logic, the upper-tree share stated as an assumption to
+       be measured after change 1, and the overlap note corrected.
+     - ``make power`` with four workloads on both layouts; the per-change
+       breakdown
+   * - 115
+     - The plan gives no area budget. Read per lane, changes 6, 8 and 10 add
+       about 13,100 cells, about 65% utilization against the floorplan
+       check's 64%, and about 151,000 synthesized cells.
+     - medium
+     - An area column gives cells per lane and in total and the utilization
+       against 62% and the 64% check. Changes 6 and 10 wait unless the
+       measured savings of the others fall short.
+     - the floorplan check on each change's layout; the synthesized cell
+       count
+   * - 116
+     - The gain controller, BIST engine, lane port and capture have no
+       ``scan_en`` port, so a gate placed inside them with its test pin tied
+       low stays shut in shift and breaks the chain.
+     - low
+     - Gates of those units stand in ``lsm_lane``, the register file or the
+       centre, or the units get ``scan_en``. The scan check also holds every
+       clock gate's test pin on ``scan_en``.
+     - ``make scan-sim``; the scan check with that rule
+   * - 117
+     - Change 6 shortens the FFT to 2,048 cycles, which removes the
+       specification's argument that ``load_q`` still names the right block
+       when its result arrives: the next averager can start about 200 cycles
+       before the result reaches the gain controller.
+     - low
+     - Before change 6, the RTL is shown to hold ``working_busy`` until the
+       result arrives, and the specification's argument is restated on that.
+     - ``load_alarm`` with four lanes asking together, the lane under test
+       served last, its next block closing as the averager finishes
