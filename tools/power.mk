@@ -4,3 +4,8 @@
 # SAIF activity of lsm_tb.dut from time FROM (in ps, the bench's precision) to the end of the run
 SIM_ACTIVITY = $(SIM) sim -f $(1) --top lsm_tb --seed 1 -nospecify --threads $(THREADS) --build-threads $(THREADS) \
                --activity $(2) --activity-scope lsm_tb.dut --activity-from $(3) $(4)
+
+# $(call SIM_ACTIVITY_SDF,FILE_LIST,SAIF,FROM,PLUSARGS,SDF): the same with the layout's delays on lsm_tb.dut, timing
+# checks off
+SIM_ACTIVITY_SDF = $(SIM) sim -f $(1) --top lsm_tb --seed 1 -sdf typ:lsm_tb.dut=$(5) -notimingchecks --threads $(THREADS) \
+                   --build-threads $(THREADS) --activity $(2) --activity-scope lsm_tb.dut --activity-from $(3) $(4)
