@@ -7,7 +7,7 @@ POWER_NETLIST     = $(BUILD_DIR)/final/lsm_final.v
 POWER_LAYOUT      = $(BUILD_DIR)/final/lsm_final.odb
 POWER_SIM_LIST    = $(POWER_DIR)/power_sim.f
 POWER_REPORT     ?= $(POWER_DIR)/power.txt
-POWER_WORKLOADS   = workload one_lane idle
+POWER_WORKLOADS   = workload lanes03 one_lane idle
 POWER_SAIFS       = $(POWER_WORKLOADS:%=$(POWER_DIR)/%.saif)
 # The bench keeps its own hclk of 19.988 ns, whose edges drift across clk, so only clk is set here.
 POWER_CLK_PERIOD  = 7.692
@@ -97,3 +97,142 @@ power-bad-input: $(POWER_SAIFS)
 	! $(call power_run,$(subst workload=$(POWER_DIR)/workload,workload=$(POWER_DIR)/bad_mixed,$(power_activity)),$(POWER_DIR)/bad_mixed.txt,$(power_limits)) \
 	    > $(POWER_DIR)/bad_mixed.log 2>&1
 	grep '^macro clock edges, counted against the SAIF .*FAIL$$' $(POWER_DIR)/bad_mixed.txt
+
+# Two lanes, the outer lane of each bus (0 and 3 with four lanes, the bench's mask), in the same window as
+# full load
+POWER_LANES_lanes03   = $(shell echo $$(( $(LANES) > 2 ? 1 | (1 << ($(LANES) - 1)) : 2 )))
+POWER_FROM_lanes03    = 110000000
+POWER_CYCLES_lanes03  = 21840
+
+# Breakdown by unit and by kind of any final layout: POWER_BUILD is its build folder and POWER_BENCH the
+# folder of the top-level testbench that matches its ID. Everything it writes stays in POWER_BREAKDOWN_DIR.
+POWER_BUILD               ?= $(BUILD_DIR)
+POWER_BENCH               ?= tb
+POWER_BREAKDOWN_DIR       ?= build/power-breakdown
+POWER_BREAKDOWN_TARGET    ?= power-breakdown
+POWER_BREAKDOWN_RECORD    ?= runs/power-breakdown-base30.txt
+POWER_BREAKDOWN_WORKLOADS ?= workload lanes03 one_lane idle
+POWER_BREAKDOWN_TOLERANCE ?= 1
+
+power_typ_lib = $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(1)_typ_1p20V_25C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib) $(1)-missing)
+POWER_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                     RM_IHPSG13_1P_512x32_c2_bm_bist,$(call power_typ_lib,$(master)))
+
+BREAKDOWN_NETLIST  = $(POWER_BREAKDOWN_DIR)/lsm_final.v
+BREAKDOWN_UNITS    = $(POWER_BREAKDOWN_DIR)/units.tsv
+BREAKDOWN_SIM_LIST = $(POWER_BREAKDOWN_DIR)/power_sim.f
+BREAKDOWN_SAIFS    = $(POWER_BREAKDOWN_WORKLOADS:%=$(POWER_BREAKDOWN_DIR)/%.saif)
+
+.PHONY: power-breakdown power-breakdown-r24 power-breakdown-analysis power-breakdown-bad-input
+
+# A copy of the netlist keeps the runs apart from a build that moves on.
+$(BREAKDOWN_NETLIST):
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	test -f $(POWER_BUILD)/final/lsm_final.v
+	cp $(POWER_BUILD)/final/lsm_final.v $@
+
+$(BREAKDOWN_UNITS): $(BREAKDOWN_NETLIST) flow/power_units.py
+	python3 flow/power_units.py $< $(POWER_TYP_LIBS:%=--liberty %) --out $(POWER_BREAKDOWN_DIR) \
+	    | tee $(POWER_BREAKDOWN_DIR)/units.log
+
+$(BREAKDOWN_SIM_LIST): $(BREAKDOWN_UNITS) tb/checks/lsm_models.f tb/power/lsm_power_tb.f
+	{ cat tb/checks/lsm_models.f; echo $(BREAKDOWN_NETLIST); \
+	  sed -e 's|^tb/lsm_tb|$(POWER_BENCH)/lsm_tb|' tb/power/lsm_power_tb.f; \
+	  echo $(POWER_BREAKDOWN_DIR)/lsm_power_units.sv; } > $@
+
+$(POWER_BREAKDOWN_DIR)/%.saif: $(BREAKDOWN_SIM_LIST) tb/power/lsm_power_window.sv tb/power/lsm_power_macro.sv
+	rm -f $@ $@.part
+	{ time $(call SIM_ACTIVITY,$<,$@.part,$(POWER_FROM_$*),$(call power_window,$*)) ; } \
+	    > $(POWER_BREAKDOWN_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_BREAKDOWN_DIR)/$*.log; exit 1; }
+	grep -e 'POWER WINDOW' -e '^real' $(POWER_BREAKDOWN_DIR)/$*.log
+	grep -q '^POWER WINDOW PASS' $(POWER_BREAKDOWN_DIR)/$*.log
+	grep -e 'POWER WINDOW start' -e '^POWER ACCESS' -e '^POWER PARTIAL' -e '^POWER UNIT' \
+	    $(POWER_BREAKDOWN_DIR)/$*.log > $(POWER_BREAKDOWN_DIR)/$*.accesses
+	mv $@.part $@
+
+# Power of every instance in each run, then the tables. The analysis runs every time, like that of make power.
+# One run of the analysis a workload, since the timer slows down as activities are changed again and again.
+breakdown_analysis = BUILD_DIR=$(POWER_BUILD) POWER_BREAKDOWN_DIR=$(1) POWER_CLOCK_NETS=$(POWER_BREAKDOWN_DIR)/clock_nets.txt \
+                     POWER_WORKLOAD=$(2) POWER_RUN=$(1)/$(2) $(PNR_RUN) flow/power_breakdown.tcl > $(1)/$(2).analysis.log 2>&1 \
+                     || { tail -n 20 $(1)/$(2).analysis.log; exit 1; }
+
+power-breakdown-analysis: $(BREAKDOWN_SAIFS)
+	test -f $(POWER_BUILD)/final/lsm_final.odb
+	for workload in $(POWER_BREAKDOWN_WORKLOADS); do \
+	    $(call breakdown_analysis,$(POWER_BREAKDOWN_DIR),$$workload); \
+	done
+
+power-breakdown: power-breakdown-analysis
+	python3 flow/power_report.py $(POWER_BREAKDOWN_DIR) --workloads $(POWER_BREAKDOWN_WORKLOADS) \
+	    --lanes $(LANES) --tolerance $(POWER_BREAKDOWN_TOLERANCE) --target "$(POWER_BREAKDOWN_TARGET)" \
+	    $(POWER_TYP_LIBS:%=--liberty %) --output $(POWER_BREAKDOWN_DIR)/breakdown.txt
+	cp $(POWER_BREAKDOWN_DIR)/breakdown.txt $(POWER_BREAKDOWN_RECORD)
+
+# Release 2.4 from its own build, simulated with its own testbench, whose ID is that release's
+power-breakdown-r24:
+	test -n "$(R24_BUILD)" && test -n "$(R24_SRC)"
+	$(MAKE) power-breakdown POWER_BUILD=$(R24_BUILD) POWER_BENCH=$(R24_SRC)/tb \
+	    POWER_BREAKDOWN_DIR=build/power-breakdown-r24 POWER_BREAKDOWN_RECORD=runs/power-breakdown-r24.txt \
+	    POWER_BREAKDOWN_TARGET=power-breakdown-r24
+
+# Glitches: lane 0's FFT datapaths in one window during a transform, simulated at zero delay and with the
+# typical delays of the final layout, on the breakdown's netlist copy
+POWER_GLITCH_DIR    ?= build/power-glitch
+POWER_GLITCH_RECORD ?= $(POWER_GLITCH_DIR)/glitch.txt
+POWER_GLITCH_TARGET ?= power-glitch
+POWER_GLITCH_FROM   ?= 119226000
+POWER_GLITCH_CYCLES ?= 1500
+glitch_window = +test=workload +period_ns=$(POWER_CLK_PERIOD) +power_lanes=$(POWER_LANES_workload) \
+                +power_from=$(POWER_GLITCH_FROM) +power_cycles=$(POWER_GLITCH_CYCLES)
+
+.PHONY: power-glitch power-glitch-r24
+
+$(POWER_GLITCH_DIR)/lsm_typ.sdf:
+	mkdir -p $(POWER_GLITCH_DIR)
+	BUILD_DIR=$(POWER_BUILD) POWER_SDF=$@.part $(PNR_RUN) flow/power_sdf.tcl > $(POWER_GLITCH_DIR)/sdf.log 2>&1 \
+	    || { tail -n 20 $(POWER_GLITCH_DIR)/sdf.log; exit 1; }
+	mv $@.part $@
+
+$(POWER_GLITCH_DIR)/zero.saif: $(BREAKDOWN_SIM_LIST)
+	mkdir -p $(POWER_GLITCH_DIR)
+	{ time $(call SIM_ACTIVITY,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window)) ; } > $(POWER_GLITCH_DIR)/zero.log 2>&1 \
+	    || { tail -n 20 $(POWER_GLITCH_DIR)/zero.log; exit 1; }
+	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/zero.log
+	mv $@.part $@
+
+$(POWER_GLITCH_DIR)/sdf.saif: $(BREAKDOWN_SIM_LIST) $(POWER_GLITCH_DIR)/lsm_typ.sdf
+	{ time $(call SIM_ACTIVITY_SDF,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window),$(POWER_GLITCH_DIR)/lsm_typ.sdf) ; } \
+	    > $(POWER_GLITCH_DIR)/sdf.log 2>&1 || { tail -n 20 $(POWER_GLITCH_DIR)/sdf.log; exit 1; }
+	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/sdf.log
+	mv $@.part $@
+
+power-glitch: $(POWER_GLITCH_DIR)/zero.saif $(POWER_GLITCH_DIR)/sdf.saif
+	$(call breakdown_analysis,$(POWER_GLITCH_DIR),zero)
+	$(call breakdown_analysis,$(POWER_GLITCH_DIR),sdf)
+	python3 flow/power_glitch.py $(POWER_GLITCH_DIR) --units $(BREAKDOWN_UNITS) --target "$(POWER_GLITCH_TARGET)" \
+	    --output $(POWER_GLITCH_RECORD)
+
+power-glitch-r24:
+	test -n "$(R24_BUILD)" && test -n "$(R24_SRC)"
+	$(MAKE) power-glitch POWER_BUILD=$(R24_BUILD) POWER_BENCH=$(R24_SRC)/tb POWER_BREAKDOWN_DIR=build/power-breakdown-r24 \
+	    POWER_GLITCH_DIR=build/power-glitch-r24 POWER_GLITCH_RECORD=runs/power-glitch-r24.txt POWER_GLITCH_TARGET=power-glitch-r24
+
+# Each must fail: a workload without runs, and full-load totals 5% above what the instances add up to.
+BREAKDOWN_BAD_DIR = $(POWER_BREAKDOWN_DIR)-bad
+breakdown_report = python3 flow/power_report.py $(1) --workloads $(2) --lanes $(LANES) \
+                   --tolerance $(POWER_BREAKDOWN_TOLERANCE) --target power-breakdown-bad-input \
+                   $(POWER_TYP_LIBS:%=--liberty %) --output $(1)/breakdown.txt
+
+power-breakdown-bad-input:
+	test -f $(POWER_BREAKDOWN_DIR)/workload.totals
+	rm -rf $(BREAKDOWN_BAD_DIR) && mkdir -p $(BREAKDOWN_BAD_DIR)
+	cp -s $(abspath $(POWER_BREAKDOWN_DIR))/* $(BREAKDOWN_BAD_DIR)/
+	! $(call breakdown_report,$(BREAKDOWN_BAD_DIR),$(POWER_BREAKDOWN_WORKLOADS) lanes12) > $(BREAKDOWN_BAD_DIR)/missing.log 2>&1
+	grep 'FAIL .*lanes12.totals is missing' $(BREAKDOWN_BAD_DIR)/missing.log
+	rm $(BREAKDOWN_BAD_DIR)/workload.totals
+	awk '$$1 == "total_sta_mw" { $$2 *= 1.05 } 1' $(POWER_BREAKDOWN_DIR)/workload.totals > $(BREAKDOWN_BAD_DIR)/workload.totals
+	! $(call breakdown_report,$(BREAKDOWN_BAD_DIR),$(POWER_BREAKDOWN_WORKLOADS)) > $(BREAKDOWN_BAD_DIR)/sum.log 2>&1
+	grep 'FAIL workload: the split by units' $(BREAKDOWN_BAD_DIR)/sum.log
+	grep 'FAIL workload: the split by kinds' $(BREAKDOWN_BAD_DIR)/sum.log
