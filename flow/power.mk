@@ -185,7 +185,7 @@ POWER_GLITCH_TARGET ?= power-glitch
 POWER_GLITCH_FROM   ?= 119226000
 POWER_GLITCH_CYCLES ?= 1500
 glitch_window = +test=workload +period_ns=$(POWER_CLK_PERIOD) +power_lanes=$(POWER_LANES_workload) \
-                +power_from=$(POWER_GLITCH_FROM) +power_cycles=$(POWER_GLITCH_CYCLES)
+                +power_from=$(POWER_GLITCH_FROM) +power_cycles=$(POWER_GLITCH_CYCLES) +power_quiet
 
 .PHONY: power-glitch power-glitch-r24
 
@@ -195,14 +195,14 @@ $(POWER_GLITCH_DIR)/lsm_typ.sdf:
 	    || { tail -n 20 $(POWER_GLITCH_DIR)/sdf.log; exit 1; }
 	mv $@.part $@
 
-$(POWER_GLITCH_DIR)/zero.saif: $(BREAKDOWN_SIM_LIST)
+$(POWER_GLITCH_DIR)/zero.saif: $(BREAKDOWN_SIM_LIST) tb/power/lsm_power_window.sv
 	mkdir -p $(POWER_GLITCH_DIR)
 	{ time $(call SIM_ACTIVITY,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window)) ; } > $(POWER_GLITCH_DIR)/zero.log 2>&1 \
 	    || { tail -n 20 $(POWER_GLITCH_DIR)/zero.log; exit 1; }
 	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/zero.log
 	mv $@.part $@
 
-$(POWER_GLITCH_DIR)/sdf.saif: $(BREAKDOWN_SIM_LIST) $(POWER_GLITCH_DIR)/lsm_typ.sdf
+$(POWER_GLITCH_DIR)/sdf.saif: $(BREAKDOWN_SIM_LIST) $(POWER_GLITCH_DIR)/lsm_typ.sdf tb/power/lsm_power_window.sv
 	{ time $(call SIM_ACTIVITY_SDF,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window),$(POWER_GLITCH_DIR)/lsm_typ.sdf) ; } \
 	    > $(POWER_GLITCH_DIR)/sdf.log 2>&1 || { tail -n 20 $(POWER_GLITCH_DIR)/sdf.log; exit 1; }
 	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/sdf.log

@@ -350,8 +350,6 @@ def write_report(args, figures, failures):
 
     # Each unit with the clock tree that serves it, by kind
     for workload, title in zip(workloads, titles):
-        if workload not in ("workload", "one_lane"):
-            continue
         served = figures[workload]["by_served"]
         lines += ["", f"Lane 0 and shared units with the clock tree cells below them, {title}"]
         rows = []

@@ -81,7 +81,8 @@ module lsm_power_window;
       if (!active_lanes[lane] && samples[lane] != 0)
         fail($sformatf("lane %0d took %0d samples", lane, samples[lane]));
     end
-    if (lsm_tb.ahb.transfers == transfers_at_start)
+    // A short window inside a transform sees no register traffic, and says so with +power_quiet.
+    if (lsm_tb.ahb.transfers == transfers_at_start && !$test$plusargs("power_quiet"))
       fail("no register transfer in the window");
     if (lsm_tb.errors + lsm_tb.ahb.errors != 0)
       fail($sformatf("the testbench counts %0d errors", lsm_tb.errors + lsm_tb.ahb.errors));
