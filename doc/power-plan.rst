@@ -271,6 +271,9 @@ Not taken
   an edge without access, and the 24 cells that drive the macro clocks draw
   0.16 mW at full load, while a gate in that path moves the clock advance
   that the macros' read and hold timing rest on.
+- Narrower macro enables. ``A_MEN`` is already high only in the cycles of
+  an access, so every counted edge is idle, a read or a write, and an idle
+  edge has no energy in the Liberty.
 - Operand isolation of the multipliers. With the FFT and averager gated
   between passes their inputs hold still, and inside a pass the multipliers
   work in every cycle, so on the zero-delay basis there is nothing left to

@@ -204,8 +204,14 @@ $(POWER_GLITCH_DIR)/zero.saif: $(BREAKDOWN_SIM_LIST) tb/power/lsm_power_window.s
 	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/zero.log
 	mv $@.part $@
 
-$(POWER_GLITCH_DIR)/sdf.saif: $(BREAKDOWN_SIM_LIST) $(POWER_GLITCH_DIR)/lsm_typ.sdf tb/power/lsm_power_window.sv
-	{ time $(call SIM_ACTIVITY_SDF,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window),$(POWER_GLITCH_DIR)/lsm_typ.sdf) ; } \
+# Only the datapaths' cells and the wires into them take delays. With every cell timed, the run had not
+# reached the window after 25 minutes, against 1 minute at zero delay.
+$(POWER_GLITCH_DIR)/lsm_part.sdf: $(POWER_GLITCH_DIR)/lsm_typ.sdf $(BREAKDOWN_UNITS) flow/power_sdf_part.py
+	python3 flow/power_sdf_part.py $< --units $(BREAKDOWN_UNITS) --lane 0 --unit "FFT reference datapath" \
+	    --unit "FFT residual datapath" --output $@
+
+$(POWER_GLITCH_DIR)/sdf.saif: $(BREAKDOWN_SIM_LIST) $(POWER_GLITCH_DIR)/lsm_part.sdf tb/power/lsm_power_window.sv
+	{ time $(call SIM_ACTIVITY_SDF,$<,$@.part,$(POWER_GLITCH_FROM),$(glitch_window),$(POWER_GLITCH_DIR)/lsm_part.sdf) ; } \
 	    > $(POWER_GLITCH_DIR)/sdf.log 2>&1 || { tail -n 20 $(POWER_GLITCH_DIR)/sdf.log; exit 1; }
 	grep -q '^POWER WINDOW PASS' $(POWER_GLITCH_DIR)/sdf.log
 	mv $@.part $@
