@@ -100,9 +100,9 @@ change on almost none. The FFT's registers change in about 3,150 cycles of
 the block and the averager's in about 1,050, yet they are clocked in all of
 them, because the lane's root gate stays open for the whole block.
 
-===============================  =========  ===========  ===========  =======
+===============================  =========  ===========  ===========  ========
 Unit                             Registers  Busy cycles  Clock edges  Changed
-===============================  =========  ===========  ===========  =======
+===============================  =========  ===========  ===========  ========
 Capture                          137        1,537        997,360      1.88%
 FFT reference datapath           867        3,152        3,193,680    15.96%
 FFT residual datapath            866        3,150        3,186,400    15.87%
@@ -118,9 +118,11 @@ Lane port                        129        516          939,120      2.19%
 Evaluator                        1,336      2,131        4,645,784    14.98%
 Register file                    713        21           5,190,640    0.00%
 Bridge (``hclk``)                175        243          822,395      0.11%
-===============================  =========  ===========  ===========  ======= In idle the register file, the bridge and the
-evaluator's bus and arbiter registers are still clocked, and with the clock
-cells below them they draw 6.5 of the 7.4 mW.
+===============================  =========  ===========  ===========  ========
+
+In idle the register file, the bridge and the evaluator's bus and arbiter
+registers are still clocked, and with the clock cells below them they draw
+6.5 of the 7.4 mW.
 
 Each lane reads and writes its buffers more often than the algorithm needs.
 A block needs 256 capture writes a stream, five passes that read and write
@@ -190,24 +192,53 @@ Glitches
 --------
 
 Every figure above comes from zero-delay activity. ``make power-glitch-r24``
-measures what glitches add in lane 0's FFT datapaths: it writes an SDF of
-release 2.4's final layout at the typical corner with extracted wires, runs
-the workload at zero delay and with that SDF over the same 1,500 cycles from
-cycle 15,500 (inside the transform of the second block, with no register
-traffic, which the window then allows), and compares the timer's power of
-the datapaths' cells and their output toggles under the two activities.
+measures what glitches add in lane 0's FFT datapaths. It writes an SDF of
+release 2.4's final layout at the typical corner with extracted wires, and
+runs the workload at zero delay and with delays over the same 1,500 cycles
+from cycle 15,500, inside the transform of the second block. There is no
+register traffic in that window, which the window module then allows
+(``+power_quiet``). The timer then gives the datapaths' power under each
+activity.
 
-The first run with the SDF gave exactly the zero-delay toggles (6,648,008
-on 14,084 nets). The router writes the corner's delays into the SDF's min
-and max fields and leaves typ empty, and the simulator read the empty field
-as no delay (it reported 2,453,850 empty delay values). The run now takes
-the max field, which holds the same typical delays. That run takes about
-14 minutes to reach the window, against 1 minute at zero delay.
+It took four attempts:
+
+1. The first run with the SDF gave exactly the zero-delay toggles (6,648,008
+   on 14,084 nets). The router writes the corner's delays into the SDF's min
+   and max fields and leaves typ empty, and the simulator read the empty
+   field as no delay. The run now takes the max field.
+2. With every cell of the layout timed, the simulation had not reached the
+   window after 25 minutes (1 minute at zero delay) and was stopped. The
+   SDF is now cut to the datapaths' 14,084 cells and the wires into them.
+3. With that cut, lane 0's first decision came out wrong (``MARGIN
+   0104e803 after decision 1``), because the wires into the datapaths'
+   clock pins were timed while the clock tree above them was not, so data
+   from untimed registers arrived before the clock. Those 1,733 wires now
+   stay untimed too.
+4. The run passed its window and every check of the bench. It took 14
+   minutes, against 1 minute at zero delay.
+
+In the window the datapaths' output nets toggle 1.91 times as often with
+delays as without (12,684,444 against 6,648,008), and their power rises by
+about half (``runs/power-breakdown-glitch-r24.txt``):
+
+========================  ===========  ============  ============
+Lane 0, inside a pass     Zero delay   With delays   Glitch share
+========================  ===========  ============  ============
+FFT reference datapath    6.829 mW     10.401 mW     34.3%
+FFT residual datapath     6.911 mW     10.038 mW     31.2%
+========================  ===========  ============  ============
+
+The FFT works in 3,152 cycles of a block, so if the rest of the pass looks
+like this window, glitches add about 2.9 mW a lane over a block, 11.6 mW at
+full load, that ``make power`` does not count. The delays of the cells that
+drive the datapaths and the glitches of every other unit are left out, so
+the real figure is higher.
 
 What was not measured
 ---------------------
 
-- Glitches outside lane 0's FFT datapaths.
+- Glitches outside lane 0's FFT datapaths, and those that the delays of the
+  cells driving the datapaths would add.
 - The split of the clock tree by unit in the report gives each clock cell
   to the unit that most of its sinks belong to, so the branch buffers that
   feed several units count for one of them.
