@@ -200,9 +200,13 @@ def main():
             cells_sum += total
             if kind in ("clock gate", "clock buffer"):
                 serve = info["serves"].split(":", 1) if info["serves"] != "-" else ["-", "clock network"]
-                by_served[(None if serve[0] == "-" else int(serve[0]), serve[1])]["clock tree"] += total
-                by_kind["clock gates" if kind == "clock gate" else "clock buffers"] += internal
                 share = caps.get(info["output_net"], 0.0)
+                # The clock tree builder names the buffers that drive registers clkbuf_leaf.
+                level = "leaf buffers" if name.startswith("clkbuf_leaf") else "upper tree"
+                served_key = (None if serve[0] == "-" else int(serve[0]), serve[1])
+                by_served[served_key][level] += total - switching * share
+                by_served[served_key]["pin share"] += switching * share
+                by_kind["clock gates" if kind == "clock gate" else "clock buffers"] += internal
                 by_kind["register clock pins"] += switching * share
                 by_kind["clock wires and other clock pins"] += switching * (1.0 - share)
             elif kind == "register":
@@ -351,17 +355,20 @@ def write_report(args, figures, failures):
     # Each unit with the clock tree that serves it, by kind
     for workload, title in zip(workloads, titles):
         served = figures[workload]["by_served"]
-        lines += ["", f"Lane 0 and shared units with the clock tree cells below them, {title}"]
+        lines += ["", f"Lane 0 and shared units with the clock cells below them, {title}: the clock tree above the",
+                  "leaf buffers, the leaf buffers, the clock nets' switching into the register clock pins, the clock",
+                  "pins' own energy with the data held, the registers' data, the logic and the macro accesses"]
         rows = []
-        columns = ["clock tree", "register clock pins", "register data", "logic", "macro access"]
+        columns = ["upper tree", "leaf buffers", "pin share", "register clock pins", "register data", "logic",
+                   "macro access"]
         for key in sorted(served, key=lambda key: (-1 if key[0] is None else key[0], key[1])):
             if key[0] not in (0, None) or sum(served[key].values()) < 0.0005:
                 continue
             values = [served[key].get(column, 0.0) for column in columns]
             rows.append([key[1] if key[0] is None else f"lane 0 {key[1]}"] + [f"{value:.3f}" for value in values]
                         + [f"{sum(values):.3f}"])
-        lines += table(["Unit", "Clock tree", "Reg. clock pins", "Reg. data", "Logic", "Macro access", "Total"], rows,
-                       [36, 10, 15, 9, 8, 12, 8])
+        lines += table(["Unit", "Upper tree", "Leaves", "Pin share", "Clock pins", "Reg. data", "Logic", "Macros",
+                        "Total"], rows, [36, 10, 7, 9, 10, 9, 7, 7, 7])
 
     # By kind
     lines += ["", "By kind"]
