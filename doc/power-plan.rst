@@ -47,12 +47,14 @@ For example, lane 0's S_xy update draws 1.603 mW at its register clock pins,
 A lane's saving counts once for each active lane. Macro savings are the
 removed accesses at the Liberty energy of each access.
 
-Five changes take other figures. Change 2 counts the 168 of the lane
+Seven changes take other figures. Change 2 counts the 168 of the lane
 control's 314 registers that copy configuration, status and results, with
 none of its upper tree. Change 4 takes an access share of 35% for the
 wrappers and none of their upper tree, which carries the macros' clocks.
 Change 5 adds the lane's 96-bit burst register, busy in the lane port's 516
-cycles. Change 7 stops the evaluator's clock edges outside its busy cycles,
+cycles. Change 8 counts half of its macro saving, since its 64 new registers
+a lane cost about the other half, and change 9 only the 48 input data
+registers of the capture's 137 (design review 113). Change 7 stops the evaluator's clock edges outside its busy cycles,
 which its clock edges and busy cycles give for each workload. Change 11
 counts none of the bridge's upper tree.
 
@@ -83,8 +85,8 @@ Rank  Change                                      Full   Two lanes  One lane  Id
       buffer read
 7     Gate the evaluator's bus and arbiter        1.05   1.30       1.44      1.59
       registers
-8     Write whole words from the capture          2.32   1.16       0.58      0
-9     Gate the capture's input data by the        1.91   0.95       0.48      0
+8     Write whole words from the capture          1.16   0.58       0.29      0
+9     Gate the capture's input data by the        0.77   0.38       0.19      0
       valid bit
 10    Read each buffer word once in the averager  1.56   0.78       0.39      0
 11    Gate the bridge's held registers on         0.50   0.51       0.51      0.20
@@ -128,11 +130,12 @@ Rank  Cells                             Slack (ns)    Tests
 11    3 gates and about 10 cells        +3.934        regs, resets, bridge unit bench
 ====  ================================  ============  ==========================================
 
-Changes 1 to 5, 7, 8, 9 and 11 add up to 52.2 mW at full load (33.4%),
-30.0 mW with two lanes (35.5%), 17.7 mW with one lane (38.6%) and 5.1 mW
+Changes 1 to 5, 7, 8, 9 and 11 add up to 49.9 mW at full load (31.9%),
+28.8 mW with two lanes (34.1%), 17.1 mW with one lane (37.4%) and 5.1 mW
 idle. Changes 1 and 2 alone give 25.4 mW (16.3%), 14.4 mW (17.0%) and
 8.9 mW (19.3%), which meets the aim at every workload even if they come out
-a third below the estimate. They go first, and the breakdown is measured
+a third below the estimate, and the design review's own estimate for them
+(23.6, 13.3 and 8.2 mW) also meets it. They go first, and the breakdown is measured
 again before the next ones. The base of release 3.0 starts 1.2 mW below
 release 2.4 at full load and 0.8 mW with one lane (run
 power-breakdown-base30), which adds to the margin.
@@ -229,6 +232,57 @@ power-breakdown-base30), which adds to the margin.
     only on a transfer. Hazard: the fabric reset, after which the three
     registers released on ``hresetn`` itself take the first transfer, so
     they stay ungated.
+
+Fixes from the design review
+----------------------------
+
+The design review of this plan (findings 103 to 117) changes how the
+changes are written, not their order:
+
+- No new gate stands above an existing one. Each unit's enable is folded
+  into its existing gates, so every register of a lane stays one gate below
+  the root gate, and a check fails on registers that exchange data at
+  different depths (104).
+- The lane's configuration copies also load for as many edges after the
+  root gate opens as there are configuration stages, plus one, and at reset
+  release, so a write to a disabled lane is not lost (103). The gain
+  controller's gate opens on ``res_valid``, on a busy flag held until
+  ``code_valid`` has fallen, on the update of the ``NOM_GAIN`` copy and at
+  reset release (105). A pulse or valid bit that must return to rest stays
+  on its ungated clock or has its own output in its gate's enable, and each
+  change lists the registers it leaves ungated (106).
+- ``start`` itself is in the averager's enable (109). Before change 1, the
+  registers that change outside the averager's and the FFT's windows are
+  listed with their events. The largest are the FFT's read register, which
+  follows the buffers' read data while the averager reads them, and the
+  S_xx normaliser's stages, which change in about 1,200 cycles of a block
+  outside the averager's pass, most likely with the S_xx words that the
+  evaluator's burst reads. Lane 3's extra 0.68 mW in its S_xx update is
+  traced at the same time (107). Such registers are gated only where their
+  value is unused.
+- ``gate_hold`` checks a listed set of cycles in which each group's value is
+  used, and a lockstep run compares release 2.4's RTL and the new RTL on the
+  same stimulus at every output port and AHB read, with ``ID`` masked
+  (108).
+- The slack of each enable path comes from the timer's clock-gating checks
+  with the gate placed where its branch starts on the base of release 3.0,
+  since an enable path has 0.3 to 0.4 ns less than the unit's worst
+  register path (110). Fast-corner hold into the macros from the pin band
+  and from the FFT, the clock advance at both corners, and BIST on the
+  final netlist with delays are checked for changes 3 and 4 (111).
+- The static drop and the block's share handed to the chip are judged at
+  1.25 times the power of a window over the four lanes' FFT passes, never
+  below release 2.4's full load (112).
+- The estimates are taken again on the base's breakdown, per register, with
+  the new gates and their enable logic counted, once change 1 has measured
+  the share of the upper tree (113, 114).
+- Gates of units that have no ``scan_en`` stand in ``lsm_lane``, the
+  register file or the centre (116).
+- Changes 6, 8 and 10 add about 13,100 cells if read per lane, which takes
+  the floorplan past its 64% check, so they wait unless the measured savings
+  of the others fall short (115). Before change 6, the RTL must be shown to
+  hold ``working_busy`` until the result arrives, because the shorter FFT
+  removes the specification's argument for ``load_q`` (117).
 
 Hazards common to the gates
 ---------------------------
