@@ -142,9 +142,11 @@ power-breakdown-base30), which adds to the margin.
 
 1. Averager and power updates
    The window, product and update registers load only from the averager's
-   start to the last write-back, 13 cycles after the last read. Each unit
-   gets one gate under the lane's root gate, enabled by ``start`` or
-   ``abort`` or a busy flag that falls after the write-back. Hazards: the
+   start to the last write-back, 13 cycles after the last read. Their
+   registers take gates of their own one level below the lane's root gate,
+   like the existing window and held gates, and those take the same enable
+   folded in: ``start``, ``abort`` or a busy flag that falls after the
+   write-back. Hazards: the
    registers that load in the cycle of ``start`` (``load_q`` among them,
    which the gain controller reads up to 2,250 cycles after ``done``), an
    abort or a disable that leaves the flag set, and a reset in mid-pass.
@@ -167,9 +169,10 @@ power-breakdown-base30), which adds to the margin.
 
 3. FFT
    The datapaths, the sequencer and the twiddle ROM load only from
-   ``start`` to ``done`` and the pipeline's drain. They get a gate above the
-   existing load gates, enabled by ``start``, ``abort`` or the sequencer's
-   busy flag. Hazards: the block boundary, where ``start`` follows the
+   ``start`` to ``done`` and the pipeline's drain. That enable (``start``,
+   ``abort`` or the sequencer's busy flag) is folded into the datapaths'
+   existing load and read gates, and the other registers take gates of
+   their own at the same depth. Hazards: the block boundary, where ``start`` follows the
    capture's ``block_start`` and the first read must find the gate open,
    ``abort``, which clears the unit in one cycle, and the deeper clock path,
    which moves the FFT registers' clock against the macros' 0.9 to 1.2 ns
