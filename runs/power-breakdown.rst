@@ -147,6 +147,18 @@ Cells by rule at full load: 23,381 by name (58.42 mW), 4,657 clock cells
 spares and ties that draw nothing measurable. The 202,467 filler and tap
 cells of the layout have no power in the kit's Liberty.
 
+Slack of release 2.4 by unit
+----------------------------
+
+The plan needs the slack of the paths each change touches.
+``make power-slack-r24`` runs sign-off's slack group on release 2.4's
+layout (run slack-r24, the same worst figures as its sign-off, +0.349 ns
+setup and +0.105 ns hold) and gives each unit of the breakdown its worst
+setup endpoint at the slow corner (``runs/power-breakdown-slack-r24.txt``).
+The FFT datapaths (+0.349 and +0.449 ns), the evaluator (+0.890 ns) and the
+averager (+0.908 ns) have the least, and the enable of each lane's root gate
+has +1.098 ns.
+
 Two lanes in ``make power``
 ---------------------------
 
