@@ -4,13 +4,7 @@ source flow/settings.tcl
 set power $build/power
 file mkdir $power
 
-# Typical views
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $macro_masters {
-    set typ_lib($master) $platform/lib/${master}_typ_1p20V_25C.lib
-    if {![file exists $typ_lib($master)]} { set typ_lib($master) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }
-    read_liberty $typ_lib($master)
-}
+source flow/power_views.tcl
 
 # Energy of an A_CLK edge in each state of {A_MEN, A_WEN, A_REN}, in pJ (pF times V squared), and leakage in nW
 foreach master $macro_masters {
@@ -35,16 +29,6 @@ foreach master $macro_masters {
         error "power: $master has no leakage"
     }
 }
-
-# Final layout
-read_db $build/final/lsm_final.odb
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-set_thread_count $threads
-
-# Parasitics
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set macro_clocks {}
@@ -86,16 +70,7 @@ foreach {workload run} [string map {= " "} $::env(POWER_ACTIVITY)] {
     unset_power_activity -input_ports [all_inputs]
     read_saif -scope lsm_tb/dut $run.saif
 
-    set channel [open $run.saif]
-    set text [read $channel]
-    close $channel
-    regexp {\(DURATION ([0-9]+)\)} $text -> duration
-    set activity {}
-    foreach {- name low high unknown toggles} \
-        [regexp -all -inline {\(([^\s()]+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)\)} $text] {
-        dict set activity [string map {\\ {}} $name] [list $low $high $toggles]
-    }
-    unset text
+    lassign [saif_nets $run.saif] duration activity
 
     # The simulator writes nets, which read_saif matches to the ports alone, so every pin of a net is given the
     # net's activity here. A net that was never 0 or 1 in the window counts as held low.

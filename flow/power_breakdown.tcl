@@ -3,21 +3,7 @@
 source flow/settings.tcl
 set out $::env(POWER_BREAKDOWN_DIR)
 
-# Typical views
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $macro_masters {
-    set typ_lib $platform/lib/${master}_typ_1p20V_25C.lib
-    if {![file exists $typ_lib]} { set typ_lib $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }
-    read_liberty $typ_lib
-}
-
-# Final layout with extracted wires
-read_db $build/final/lsm_final.odb
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-set_thread_count $threads
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/power_views.tcl
 
 set corner [sta::cmd_corner]
 set cells [get_cells *]
@@ -72,16 +58,7 @@ set workload $::env(POWER_WORKLOAD)
 set run $::env(POWER_RUN)
 read_saif -scope lsm_tb/dut $run.saif
 
-set channel [open $run.saif]
-set text [read $channel]
-close $channel
-regexp {\(DURATION ([0-9]+)\)} $text -> duration
-set activity {}
-foreach {- name low high unknown toggles} \
-    [regexp -all -inline {\(([^\s()]+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)\)} $text] {
-    dict set activity [string map {\\ {}} $name] [list $low $high $toggles]
-}
-unset text
+lassign [saif_nets $run.saif] duration activity
 
 # Every pin of a net takes the net's activity, as in the power analysis. A net never at 0 or 1 is held low.
 set annotation {}
