@@ -42,7 +42,14 @@ Results
 
 The whole sign-off on the second layout (run signoff-pre30, without
 ``--record``, 37 minutes at eight threads) read ``SIGNOFF PASS`` with 32
-groups, ``frozen`` and ``rebuilt`` among them.
+groups, ``frozen`` and ``rebuilt`` among them. After the bench with the interface's
+timing windows was merged, ``make signoff SIGNOFF_ARGS=--record`` at
+226b272 (run make-signoff-base30, 38 minutes) read ``SIGNOFF PASS`` with 31
+groups and the same layout figures, wrote them to the record, and every own
+check passed (``make-signoff-base30.txt``, ``signoff-base30.txt``). The power
+check then had three workloads. With the fourth, two lanes (``lanes03``),
+``make power`` gives 83.17 mW and the same three figures as before (run
+power-l4-base30b, ``power-l4-base30b.txt``).
 
 ==============================  ==================  ==================  ==================
 Figure                          Release 2.4         base30-1            base30-2

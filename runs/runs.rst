@@ -779,6 +779,89 @@ paths and the reasons.
      - 0
      - 0
      - 2.747
+   * - ci-30a
+     - 5df21e3
+     - 4
+     - CI's script in a clean clone: release 2.4's rebuild found an empty
+       archive of releases 2.2 and 2.3 (git run from inside the clone's
+       build folder archives only that folder); stopped after the flow step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-30b
+     - e841ad9
+     - 4
+     - CI's script in a clean clone, empty home, no lock beside it, with
+       release 2.4's rebuild given the repository's git folder: 15 of 15
+       steps pass in 2,001 s, 186 s of it waiting for release 2.4
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 2.747
+   * - bench30
+     - e20a4f1
+     - 4
+     - the bench with the interface's timing windows: sign-off's bench,
+       coverage and mutants groups, twelve runs in 13.2 s, 99.61% lines,
+       99.46% branches, mutants 29 of 30 and 16 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - make-signoff-base30
+     - 226b272
+     - 4
+     - make signoff SIGNOFF_ARGS=--record on base30-2 beside the lock, 38
+       minutes: SIGNOFF PASS with 31 groups (lock, frozen and rebuilt among
+       them), every own check passing; the record of later whole runs
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 2.747
+   * - power-l4-base30b
+     - 0e6c826
+     - 4
+     - make power with four workloads on base30-2: 155.18 / 83.17 / 45.06 /
+       7.22 mW, every check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - power-breakdown-r24, power-breakdown-base30
+     - 409bcf2
+     - 4
+     - power split by unit and kind for four workloads (lanes03 added):
+       156.42 / 84.59 / 45.87 / 7.40 mW and 155.19 / 83.17 / 45.06 /
+       7.22 mW, both splits within 0.001% of the total
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - power-glitch-r24
+     - 409bcf2
+     - 4
+     - lane 0's FFT datapaths with the layout's typical delays against zero
+       delay over 1,500 cycles of a pass: 10.40 and 10.04 mW against 6.83
+       and 6.91 mW, toggles 1.91 times
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -860,6 +943,13 @@ Records
   (the sign-off step of make-signoff-r24) and ``make-signoff-r24.txt``.
 - Base of release 3.0 (``base30.rst``): the whole new layout at interface
   version 3, its pins held to release 2.4's, the spare groups' diode, and
-  the sign-off. Excerpt ``power-l4-base30.txt``.
-- ``signoff.csv``: the figures of run make-signoff-r24 (release 2.4), which
-  later whole runs are compared with.
+  the sign-off. Excerpts ``power-l4-base30.txt``, ``signoff-base30.txt``
+  (the sign-off step of make-signoff-base30) and
+  ``make-signoff-base30.txt``.
+- Power breakdown (``power-breakdown.rst``): release 2.4 and the base of
+  release 3.0 by unit and kind, activity, macro accesses, glitches and slack
+  by unit, with the reports ``power-breakdown-r24.txt``,
+  ``power-breakdown-base30.txt``, ``power-breakdown-glitch-r24.txt`` and
+  ``power-breakdown-slack-r24.txt``.
+- ``signoff.csv``: the figures of run make-signoff-base30 (the base of
+  release 3.0), which later whole runs are compared with.

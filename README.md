@@ -13,68 +13,105 @@ results. Each lane has six SRAM macros, 24 in all. The layout carries spare
 cells for metal-only fixes, and `ID` holds an interface version and a metal
 revision.
 
-Release 2.4 is the second metal-only fix, on the layout of release 2.3, which
-was the first on the layout of release 2.2. A lane no longer writes a stale
-sample as the first of a block after an enable, and `ID` reads 0x4C534D22.
+Release 2.4 is the latest release: the second metal-only fix, on the layout
+of release 2.3, which was the first on the layout of release 2.2. A lane no
+longer writes a stale sample as the first of a block after an enable, and
+`ID` reads 0x4C534D22. It is rebuilt from its commit d27f359 (below).
+
+Main holds the base of release 3.0, an all-layer revision whose job is power.
+The base is a whole new layout of the RTL at interface version 3 (`ID`
+0x4C534D03), which keeps both fixes, built with release 2.2's flow on
+release 2.4's outline, pins and taps. It is a run, not a release: the power
+changes come next, after the breakdown of where the power goes and the plan
+([doc/power-plan.rst](doc/power-plan.rst)).
+
+![Routed layout of the base of release 3.0](doc/layout-base30.png)
 
 ![Routed layout of release 2.4](doc/layout.png)
 
-![Routes of the metal fix of release 2.4](doc/layout-fix.png)
-
-The first picture is the routed layout as cell density, lanes 0 and 1 west
-and lanes 2 and 3 east of the 420 um centre. The second shows only what the
-fix of release 2.4 changed: its routes on Metal1 (red), Metal2 (blue) and
-Metal3 (green), the spare cells it uses (orange) and the other cells whose
-pins it moved (purple), over the macros (grey).
+The pictures show the routed layouts as cell density, lanes 0 and 1 west and
+lanes 2 and 3 east of the 420 um centre, the base of release 3.0 first.
 
 ## Targets and results
 
-Figures are from release 2.4, whose design files are those of commit
-115cd24 (later commits change documents and records only). They come from
-run make-signoff-r24, `make signoff` with `--record` in a clean clone of
-85b449d, which rebuilt the base and release 2.3 with both digests matched,
-made the fix and read `SIGNOFF PASS` with 31 groups and every own check
-passing in 42 minutes (`runs/make-signoff-r24.txt`), unless a row names
-another run.
+Release 2.4's figures come from run make-signoff-r24, `make signoff` with
+`--record` in a clean clone of 85b449d (design files of commit 115cd24),
+which read `SIGNOFF PASS` with 31 groups and every own check passing
+(`runs/make-signoff-r24.txt`). The base's come from run make-signoff-base30,
+`make signoff` with `--record` at commit 226b272 beside the lock (design files
+of e447faa), which read `SIGNOFF PASS` with 31 groups, `frozen` and `rebuilt`
+against release 2.4 among them, and every own check passing
+(`runs/make-signoff-base30.txt`, `runs/signoff-base30.txt`,
+`runs/base30.rst`), unless a row names another run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 2.4 | Base of release 3.0 |
 |---|---|---|---|
-| Lanes | 4, or 2 if synthesis runs large | 4 | make-signoff-r24 |
-| Cells | 110,000 planned, at most 220,000 | 137,901 synthesized; the layout is release 2.2's, 166,526 placed (3,615 of them spares, 16 used by release 2.3 and 9 by release 2.4) | make-signoff-r24 |
-| Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.8% with the spares | make-signoff-r24 |
-| Metal-only fix | base cells and places unchanged, as few masks as the routing allows | `frozen` passes on base layers, pins, outline and every mask from Via3 up but one net's shapes on Via3 and Metal4; Metal1 to Metal3 with Via1 and Via2 changed | make-signoff-r24, frozen-all-r24 |
-| Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | bench workload |
-| Latency, last sample to code | at most 7,000 cycles | 5,837 cycles, all four lanes closing together | bench workload |
-| Margin resolution | 0.1 dB over the rated range | 0.030 dB worst at every gain code | make accuracy-full |
-| Setup, `func` | met at every corner | +0.349 ns (slow, lane 0's reference FFT multiplier) | make-signoff-r24 |
-| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | make-signoff-r24 |
-| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow, on sign-off's wires) | make-signoff-r24 (margins step) |
-| DRC, LVS, antennas | clean | DRC 0, LVS clean, antenna check 0, router 0 violations | make-signoff-r24 |
-| Full-load power | none | 156.41 mW | make-signoff-r24 (own power step) |
-| Idle cell power | at most 15% of full-load cell power | 6.62% | make-signoff-r24 (own power step) |
-| One-lane power | at most 35% of full load | 29.32% | make-signoff-r24 (own power step) |
-| Equivalence to the RTL | proved | synthesized netlist against the RTL and the fixed layout against it, both in full; the bad input (release 2.3's layout) ends with a counterexample | equiv-r24 (make equiv); sign-off's equiv in make-signoff-r24 |
+| Lanes | 4, or 2 if synthesis runs large | 4 | 4 |
+| Cells | 110,000 planned, at most 220,000 | 137,901 synthesized, 166,526 placed (3,615 spares) | 137,724 synthesized, 167,530 placed (3,796 spares, a diode in each group) |
+| Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.8% | the same, 62.8%; pins and outline held to release 2.4's by `frozen` |
+| Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | 9.1432 MS/s |
+| Latency, last sample to code | at most 7,000 cycles | 5,837 cycles, all four lanes closing together | 5,837 cycles |
+| Margin resolution | 0.1 dB over the rated range | 0.030 dB worst at every gain code (make accuracy-full) | the same RTL numerics |
+| Setup, `func` | met at every corner | +0.349 ns (slow) | +0.432 ns (slow) |
+| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | +0.111 ns (fast) |
+| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow) | 21.7% slew, 34.8% load (flow) |
+| DRC, LVS, antennas | clean | clean, router 0 violations | clean, router 0 violations |
+| Static drop | within the block's share (integration notes, Static drop) | 0.617% | 0.610% |
+| Full-load power | none (release 3.0: 10% below release 2.4) | 156.41 mW | 155.18 mW |
+| Two-lane power (lanes 0 and 3) | none (release 3.0: 10% below release 2.4) | 84.59 mW (run power-breakdown-r24) | 83.17 mW (run power-l4-base30b) |
+| Idle cell power | at most 15% of full-load cell power | 6.62% | 6.53% |
+| One-lane power | at most 35% of full load | 45.87 mW, 29.32% | 45.06 mW, 29.03% |
+| Equivalence to the RTL | proved | both netlists in full | both netlists in full (run equiv-base30) |
 
 The power budgets are judged on our own basis (`make power`), which counts
 every macro access at its Liberty energy. The specification (section Power)
 and the run record "Power on one basis" explain the difference from
-sign-off's figure.
+sign-off's figure (145.20 mW for release 2.4, 143.92 mW for the base).
+
+Half of the power is clock: at full load on release 2.4 the clock gates,
+buffers and wires draw 29.66 mW and the register clock pins 50.42 mW, while
+a lane's root gate stays open all block although its FFT works in about
+3,150 of the 7,280 cycles and its averager in about 1,050 (run
+power-breakdown-r24, `runs/power-breakdown.rst`). Glitches, which the
+zero-delay basis leaves out, add about 2.9 mW a lane in the FFT datapaths
+(run power-glitch-r24). The plan ranks eleven changes, and its first two
+(gating the averager between passes and the configuration and status
+registers) are estimated to reach the 10% aim at every workload; the design
+review of the plan (findings 103 to 117) gives each change's hazards and
+tests, and no RTL has changed for power yet.
 
 ## What is open
 
 Nothing is listed in `signoff/pending`. Known weaknesses, each with its
 record:
 
-- Via3 and Metal4 change on one net, lane 1's valid register output
-  (`runs/release-2.4.rst`, section Masks; design review 91).
-- The test program's capture patterns must be generated again from the fixed
-  netlist; the project has no pattern generator (integration notes, Fix of
-  release 2.4).
-- The used-spare list is written by the fix itself; the plan names the same
-  cells (integration notes, Metal-only fixes).
-- The spare groups carry no antenna diode (specification, Spare cells).
-- Lane 0's reference FFT multiplier has less slack than a spare gate costs
-  (specification, Spare cells, Timing).
+- Release 3.0's power aim (10% below release 2.4 at full load, two lanes
+  and one lane) is not reached yet: the base only lays the ground, and the
+  changes follow the plan.
+- The plan's savings are estimates from release 2.4's breakdown with assumed
+  factors; the design review asks for them per register on the base, with
+  the new gates' own power. Why S_xx and FFT registers change outside their
+  working windows, and why lane 3's S_xx update draws 0.68 mW more than the
+  other lanes', is not yet traced (design review 107), and the breakdown's
+  register probe and the SAIF differ by 59 register changes at full load
+  (`runs/power-breakdown.rst`).
+- Glitches were measured in lane 0's FFT datapaths alone, with the wires into
+  clock pins and the cells driving the datapaths without delay; a simulation
+  of the whole layout with delays had not reached the window after 25
+  minutes (`runs/power-breakdown.rst`, section Glitches).
+- The review of the plan worked its cases from the documents; no simulation
+  was run for it.
+- Release 2.4: Via3 and Metal4 change on one net, lane 1's valid register
+  output (`runs/release-2.4.rst`, section Masks; design review 91).
+- Release 2.4: the test program's capture patterns must be generated again
+  from the fixed netlist; the project has no pattern generator (integration
+  notes, Fix of release 2.4).
+- Release 2.4: the used-spare list is written by the fix itself; the plan
+  names the same cells (integration notes, Metal-only fixes).
+- Release 2.4's spare groups carry no antenna diode; the base of release 3.0
+  has one in each group (specification, Spare cells).
+- Release 2.4: lane 0's reference FFT multiplier has less slack than a spare
+  gate costs (specification, Spare cells, Timing).
 - The reference model stops on an S_xx of 0 updated at an averaging shift of
   2 or more (verification plan, known misses).
 - Below the rated range (S_xx under 2^17) the margin is not resolved to
@@ -91,8 +128,13 @@ record:
 - Mutant survivors that change no port output (verification plan, section
   Mutants).
 - The enable sweep sees only the simulated edge E, not a synchronizer's extra
-  cycle, and only lane 3 meets a running clock with a sample just before
-  edge E (verification plan, known misses).
+  cycle, judges a discarded result against a predicted `code_valid`, and
+  assumes that lanes whose updates close 2 cycles apart ask for the evaluator
+  in that order (verification plan, known misses).
+- Where the interface gives no delay (STATUS, MARGIN, GAIN, DECISIONS and
+  IRQ_STATUS after an event, a read-back of an idle lane, the first cycles
+  after a core reset), the bench takes a bound of its own, each named with
+  its reason in the verification plan (section Timing windows).
 - No region fences (`runs/four-lane-floorplan.rst`).
 - The capture's input registers sit up to about 700 um from their pins, so
   the input ports carry hold buffers and long wires
@@ -105,20 +147,22 @@ record:
 
 The test command is `make test`, which runs the model's self-test and
 accuracy sweep and every unit testbench. `make signoff` rebuilds every result
-from a clean checkout and judges it: release 2.2 from its commit (`make base`),
-release 2.3 on it (`make r23`), the fix of release 2.4 and the final files
-(`make final`), the whole sign-off (`signoff run signoff/lsm.toml`) and the
-project's own checks. CI (`.ci/run`) runs the test command, the sign-off
-groups that need only sources, the flow to the GDS with the layout groups,
-equivalence and the own checks; its dry run in a clean clone of 77c8f1e, with
-an empty home and no lock beside it, passed all 15 steps in 25 minutes (run
-ci-r24). `build/` holds every product and is never committed.
+from a clean checkout and judges it: release 2.4 from its commit (`make r24`),
+the whole layout of this RTL to the final files (`make final`), the hand-off
+views, the whole sign-off (`signoff run signoff/lsm.toml`) and the project's
+own checks. CI (`.ci/run`) runs the test command, the sign-off groups that
+need only sources, release 2.4's rebuild, the flow to the GDS with the layout
+groups, equivalence and the own checks. `build/` holds every product and is
+never committed.
 
-Release 2.3 is rebuilt by `make r23`, or as a release by checking out
-27701ef and running `make signoff`. Release 2.2, the base of the metal
-fixes, is rebuilt by `make base` from its design commit 8398d4c, or as a
-release from a0a2d95. Release 2.1 is rebuilt from a994ad3 the same way. Each
-release runs beside the lock of its time (`runs/releases.rst`).
+Release 2.4 is rebuilt by `make r24`, which takes commit d27f359 from the
+history into `build/r24/`, builds there release 2.2, release 2.3 and the fix
+with the flow of their time and checks the GDS digest. As a release it is
+rebuilt and judged by checking out d27f359 and running `make signoff` with an
+empty `build/` beside the lock of its time, which took 42 minutes at eight
+threads (run make-signoff-r24). Release 2.3 is rebuilt the same way from
+27701ef, release 2.2 from a0a2d95 and release 2.1 from a994ad3
+(`runs/releases.rst`).
 
 ## Tools
 
@@ -131,5 +175,6 @@ with their versions and steps. Open tools draw the pictures and merge the GDS.
 
 - [doc/spec.rst](doc/spec.rst), [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst): specification, interface, integration notes.
 - [doc/design_review.rst](doc/design_review.rst), [doc/verification.rst](doc/verification.rst): review findings and the test plan.
-- [runs/release-2.4.rst](runs/release-2.4.rst), [runs/releases.rst](runs/releases.rst), [runs/runs.rst](runs/runs.rst): this release, every release, the runs.
-- [handoff/](handoff/): the committed hand-off views of the release layout.
+- [runs/base30.rst](runs/base30.rst), [runs/release-2.4.rst](runs/release-2.4.rst), [runs/releases.rst](runs/releases.rst), [runs/runs.rst](runs/runs.rst): the base of release 3.0, the latest release, every release, the runs.
+- [doc/power-plan.rst](doc/power-plan.rst), [runs/power-breakdown.rst](runs/power-breakdown.rst): where the power goes and the plan of release 3.0.
+- [handoff/](handoff/): the committed hand-off views of release 2.4.
