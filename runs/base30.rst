@@ -84,7 +84,7 @@ simulation, reset check on the RTL and the final netlist, electrical margins,
 hand-off views and their check, power, equivalence (``make equiv``, 46 s and
 6 s, run equiv-base30) and the bad inputs of the spare, scan, margin and
 equivalence checks. Equivalence's bad input is now release 2.4's layout
-against this RTL's netlist, and eqcheck ends it with a counterexample at
+against this RTL's netlist, and equivalence ends it with a counterexample at
 ``ahb_hrdata[0]`` (the interface version in ``ID``).
 
 Not run on this base: the views' bad inputs and the power check's bad inputs,
