@@ -803,6 +803,17 @@ paths and the reasons.
      - 0
      - 0
      - 2.747
+   * - ci-30c
+     - b905ee7
+     - 4
+     - CI's script in a clean clone, empty home, no lock beside it, with
+       release 2.4 built beside the flow: 15 of 15 steps pass in 1,639 s
+     - +0.432
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 2.747
    * - bench30
      - e20a4f1
      - 4

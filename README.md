@@ -152,8 +152,9 @@ the whole layout of this RTL to the final files (`make final`), the hand-off
 views, the whole sign-off (`signoff run signoff/lsm.toml`) and the project's
 own checks. CI (`.ci/run`) runs the test command, the sign-off groups that
 need only sources, release 2.4's rebuild, the flow to the GDS with the layout
-groups, equivalence and the own checks. `build/` holds every product and is
-never committed.
+groups, equivalence and the own checks. Its dry run in a clean clone of
+b905ee7, with an empty home and no lock beside it, passed all 15 steps in 27
+minutes (run ci-30c). `build/` holds every product and is never committed.
 
 Release 2.4 is rebuilt by `make r24`, which takes commit d27f359 from the
 history into `build/r24/`, builds there release 2.2, release 2.3 and the fix
