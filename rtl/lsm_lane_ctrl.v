@@ -464,6 +464,10 @@ module lsm_lane_ctrl (
 
   // idle
   wire mem_active = ref0_men | ref1_men | res0_men | res1_men | sxx_men | sxy_men | (|bist_men);
+  // No edge of the lane's clock follows the one at which the idle flag closes its gate, so every status
+  // register must hold its idle value by that edge: the flag waits for each one's input as well as for
+  // its output.
+  wire status_next = overrun | alarm | decision | bist_done;
   wire status_pulse = st_overrun_q | st_alarm_q | st_decision_q | st_bist_done_q;
 
   // The gain controller needs a few cycles from a result to its code
@@ -472,7 +476,7 @@ module lsm_lane_ctrl (
                (rb_state == RB_NONE) & ~fft_busy & ~avg_busy & ~bist_busy &
                ~mem_active & (mem_recent == 2'd0) & (pipe_valid == 3'd0) &
                ~own_valid_q & ~res_valid_q & (settle == 4'd0) & ~code_valid &
-               ~status_pulse;
+               ~status_next & ~status_pulse;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -71,11 +71,16 @@ module lsm_regs #(
   reg               bist_refused;
   reg               bist_start_pulse;
   reg [LANES-1:0]   lane_bist_done;
+  reg [LANES-1:0]   bist_done_q;
   reg [6*LANES-1:0] bist_result;
+
+  // A lane's BIST done counts when it rises during the run, so that no level left from an earlier run can
+  // end this one or load its result.
+  wire [LANES-1:0] bist_done_event = bist_done & ~bist_done_q;
 
   wire bist_active = bist_pending | bist_running;
   wire bist_request = write_bist_ctrl & reg_wdata[0] & ~bist_active;
-  wire bist_finish = bist_running & (&(lane_bist_done | bist_done));
+  wire bist_finish = bist_running & (&(lane_bist_done | bist_done_event));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +91,10 @@ module lsm_regs #(
       bist_refused <= 1'b0;
       bist_start_pulse <= 1'b0;
       lane_bist_done <= {LANES{1'b0}};
+      bist_done_q <= {LANES{1'b0}};
     end else begin
+      bist_done_q <= bist_done;
+
       if (write_lane_en)
         lane_en <= reg_wdata[LANES-1:0];
 
@@ -108,7 +116,7 @@ module lsm_regs #(
       end
 
       if (bist_running) begin
-        lane_bist_done <= lane_bist_done | bist_done;
+        lane_bist_done <= lane_bist_done | bist_done_event;
       end
 
       if (bist_finish) begin
@@ -124,7 +132,7 @@ module lsm_regs #(
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
           bist_result[6*i +: 6] <= 6'd0;
-        else if (bist_running & bist_done[i])
+        else if (bist_running & bist_done_event[i])
           bist_result[6*i +: 6] <= bist_fail[6*i +: 6];
       end
     end
