@@ -1549,8 +1549,25 @@ released, and from the end of the 100 ns on no ``code_*``, ``ahb_hrdata``,
 ``ahb_hreadyout``, ``ahb_hresp`` or ``irq`` bit may be X or Z for 400 ``clk``
 cycles. ``RESET_CHECK_NETLIST=FILE`` runs it on a netlist instead of the RTL.
 It passes on the RTL and on the final netlist, and CI runs both.
-``make reset-check-bad-input`` shows it failing on a copy of the RTL whose
-attenuation register has no reset.
+
+The check watches every bit of every built lane. Its lane count comes from
+the design under check: make gives it the flow's ``LANES`` for the RTL, which
+it builds with that parameter, and the width of ``code_valid`` for a netlist.
+At time 0 the check fails unless the design's ``code_*`` and ``can_*`` ports
+have exactly that many lanes (seen failing on the final netlist with a count
+of 2). Two bad inputs must fail, each a copy of the RTL:
+
+==============================  ==============================================
+Target                          Fault
+==============================  ==============================================
+``make reset-check-bad-input``  the gain controller's attenuation register has
+                                no reset, so every lane's ``code_atten`` is X
+``make reset-check-bad-lane3``  bit 0 of lane 3's ``code_atten`` is X at the
+                                port (bit 18), every other bit as built
+==============================  ==============================================
+
+Both fail and print the unknown bits. A check that watched only lanes 0 and 1
+passes the second, which is why the lane count is taken from the design.
 
 The check first watched ``scan_out`` too. On the final netlist six chains end
 on data registers without reset, so their ``scan_out`` bits are X after

@@ -3,7 +3,9 @@
 
 module lsm_reset_check_tb;
 
-  localparam int LANES = 2;
+  // Lanes of the design under check, which make defines: the flow's LANES for the RTL, the width of
+  // code_valid for a netlist
+  localparam int LANES = `RESET_CHECK_LANES;
   localparam realtime CLK_HALF = 3.846;
   localparam realtime HCLK_HALF = 10.0;
 
@@ -32,7 +34,13 @@ module lsm_reset_check_tb;
     forever #(HCLK_HALF) hclk = ~hclk;
   end
 
+`ifdef RESET_CHECK_NETLIST
   lsm dut (
+`else
+  lsm #(
+    .LANES(LANES)
+  ) dut (
+`endif
     .clk(clk),
     .hclk(hclk),
     .rst_n(rst_n),
@@ -96,6 +104,16 @@ module lsm_reset_check_tb;
   always @(negedge hclk)
     if (watching)
       check_outputs("hclk");
+
+  // A design whose ports are wider or narrower than the check's lane count would leave bits unwatched
+  initial begin
+    if ($bits(dut.code_atten) != 6 * LANES || $bits(dut.code_step) != 4 * LANES || $bits(dut.code_valid) != LANES ||
+        $bits(dut.can_valid) != LANES || $bits(dut.can_ref_i) != 12 * LANES)
+      $fatal(1, "RESET CHECK FAIL: the design's ports do not have %0d lanes (code_valid is %0d bits)", LANES,
+             $bits(dut.code_valid));
+    $display("reset check of %0d lanes: code_atten %0d, code_step %0d, code_valid %0d bits", LANES,
+             $bits(code_atten), $bits(code_step), $bits(code_valid));
+  end
 
   initial begin
     #(RESET_NS);
