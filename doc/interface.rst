@@ -88,12 +88,17 @@ for:
   ``hclk`` cycles after the assertion (the core reset reaches the fabric side
   through a synchronizer).
 
+A transfer whose data phase begins less than one ``hclk`` cycle before
+``rst_n`` rises may instead wait and complete normally.
+
 An erroneous write changes nothing, and an erroneous read returns 0. Addresses
 that the map below does not name read as 0 and ignore writes, with an OKAY
 response. ``ahb_hrdata`` is 0 except in the last cycle of an OKAY read.
 
 While ``hresetn`` is 0 the slave holds ``ahb_hreadyout`` at 1 and
-``ahb_hresp`` at 0 and starts no transfer. A fabric reset alone leaves the
+``ahb_hresp`` at 0 and starts no transfer. ``irq`` is 0 while ``hresetn`` is 0
+and follows the interrupt status again within four ``hclk`` cycles after it
+rises. A fabric reset alone leaves the
 core, its registers and the running lanes untouched. A write that has crossed
 into the core when ``hresetn`` falls still completes in the core, with the
 address and data that the bus gave, and a write that has not crossed is
@@ -211,9 +216,11 @@ Offset  Name                Access  Reset       Fields
 +0x28   ``DECISIONS``       RO      0           [15:0] decisions since reset, wrapping
 ======  ==================  ======  ==========  ===================================================
 
-Register fields not named read as 0. Configuration may be written at any time
-and takes effect at the lane's next block, except ``AVG_SHIFT``, which is
-sampled when the averager starts a block.
+Register fields not named read as 0. Configuration may be written at any
+time. A lane takes ``AVG_SHIFT`` when its averager starts a block,
+``POWER_FLOOR`` and the forward gain when its evaluator burst starts, and the
+thresholds, steps and release count when a result reaches its gain
+controller.
 
 A disabled lane's clock is stopped, so its read-only registers show its
 state when it stopped. A ``NOM_GAIN`` written to a disabled lane shows in
@@ -249,8 +256,9 @@ Setting a lane's enable starts its capture at the next valid sample. The first
 block after an enable loads the averages (S = P) instead of updating them.
 
 A write to ``LANE_EN`` crosses into the core as every register write does.
-The bridge raises its request at the second rising edge of ``hclk`` in the
-write's data phase, when the handshake of the previous transfer has finished.
+The bridge raises its request at the second rising edge of ``hclk`` after the
+one that ends the write's address phase, when the handshake of the previous
+transfer has finished.
 That is so when the write's address phase starts at least 6 ``hclk`` cycles
 after the previous transfer's data phase ended; closer, the request can come
 one or two ``hclk`` edges later. The core's register then takes the write at
@@ -272,9 +280,9 @@ running its last pass with its clock on. After a disable, the block in
 capture is dropped whole, no sample from the cycle that begins at edge E on
 is taken, and a sample whose ``can_valid`` is 1 in the cycle before edge E,
 still in the input register at edge E, is dropped with it. A block whose
-last sample is written at edge E is dropped without a trace. One whose last
-sample was written at the edge before closes at edge E, and the lane, now
-disabled, drops it. It sets the overrun flag if the lane was still busy with
+last sample has ``can_valid`` 1 in the cycle two before edge E is dropped
+without a trace. One whose last sample has it in the cycle three before edge E
+closes at edge E, and the lane, now disabled, drops it. It sets the overrun flag if the lane was still busy with
 the block before, as any closing block does. Nothing captured
 before a disable is written into a block after it.
 
@@ -307,7 +315,7 @@ Clearing an enable aborts the block in capture, in the FFT and in the
 averager. If the lane has already asked for the evaluator, the pass still
 runs to its end and its result is discarded, so the codes do not change. The
 lane then reports idle in ``STATUS`` and its clock stops. Clearing and setting
-an enable keeps the codes and the attenuation state.
+an enable keeps the codes, the attenuation and the release count.
 
 Memory BIST
 -----------
@@ -329,14 +337,14 @@ Spectrum read-back
 
 Writing ``RB_CTRL`` asks lane ``RB_CTRL[13:12]`` for bin ``RB_CTRL[8:0]`` and
 sets ``STATUS[11]``. The lane reads the bin from its power memories when they
-are free: at once if the lane is disabled and idle, otherwise after its
-averager and its evaluator pass of the current block. The word then travels
+are free: at once if the lane has no block in its FFT, averager or evaluator
+pass, otherwise after that block's evaluator pass. The word then travels
 over the spectrum bus in a gap between passes, so no pass waits for it. When
 it arrives, ``RB_SXX``, ``RB_SXY_LO`` and ``RB_SXY_HI`` are loaded and
 ``STATUS[11]`` clears. A read-back returns the averages after the latest
 update. A write to ``RB_CTRL`` while ``STATUS[11]`` is 1 is ignored. A
 read-back asked for during BIST waits until BIST ends. For a lane index at or
-above ``LANES`` the read-back completes at once with zeros.
+above ``LANES`` the read-back completes at once with zeros, also during BIST.
 
 The words are returned as stored, in the memory formats of the Kitchenet-LSM
 specification (section Number formats). ``RB_SXX`` is ``{e[5:0], m[25:0]}``
@@ -355,9 +363,14 @@ Where requests meet
 ======================================  ========================================================
 Case                                    Outcome
 ======================================  ========================================================
-read-back against the lane's update     served after the averager and the evaluator pass
+read-back against the lane's update     served after the evaluator pass of the block in work
 two lanes ask the evaluator together    round robin, starting from the lane after the one
-                                        served last (lane 0 first after reset)
+                                        served last by a pass or a read-back (lane 0 first
+                                        after reset)
+configuration written while a block is  each field applies from the step named in section Lane
+in capture or in work                   registers, so a threshold that reaches the gain
+                                        controller before the block's result changes that
+                                        block's decision
 lane disabled with a decision pending   the pass finishes, its result is discarded, then idle
 lane disabled during its own pass       as above; the other lanes' passes are not delayed
 ``LANE_EN`` written during BIST         stored, applied when BIST ends, ``IRQ_STATUS[9]`` set

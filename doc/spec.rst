@@ -402,7 +402,7 @@ beats in bin order (data = ``{S_xx word, S_xy word}``), ``last`` on bin 511.
 A read-back is one beat of kind 2. Requests and grants are single wires
 between each lane and the evaluator, registered at both ends. The evaluator
 grants one lane at a time, round robin from the lane after the one served
-last, and grants again only when the last beat and the result are through.
+last by a pass or a read-back (lane 0 first after reset), and grants again only when the last beat and the result are through.
 Eval requests go first; a read-back is granted only when no pass is asked
 for. Results go back on a broadcast chain through the lane ports.
 
