@@ -326,7 +326,10 @@ accepted start. An accepted start sets ``STATUS[8]``, waits until every lane
 is idle, and then runs March C- with a solid and a checkerboard background
 over all 24 macros at once. It takes 10,240 cycles plus at most 40. At the end
 ``BIST_RESULT`` holds a 1 for each failing macro, ``STATUS[8]`` clears,
-``STATUS[9]`` and ``IRQ_STATUS[8]`` are set. A write to ``LANE_EN`` while
+``STATUS[9]`` and ``IRQ_STATUS[8]`` are set. Releases up to 2.4 report every
+BIST after the first since a core reset as finished at once, with the first
+run's result, while the macros are still under test, so software on those
+releases resets the core before each further BIST. A write to ``LANE_EN`` while
 ``STATUS[8]`` is 1 is stored and read back, but takes effect only when BIST
 ends, and it sets ``IRQ_STATUS[9]``. A start while BIST is pending or running
 is ignored. BIST leaves its last pattern in the power memories, and every lane

@@ -632,8 +632,12 @@ pulses; ``st_novalid`` is a level that follows the last result. ``rb_start``
 is a one-cycle pulse. ``port_active`` is 1 while the lane is enabled, not
 idle, or has a read-back in flight; the top ORs it over a bus to enable the
 lane ports' clock branch. ``st_idle`` is 1 only when the lane is disabled, its
-pipelines are clear, no request or result is outstanding, its macros are idle
-and ``code_valid`` is 0. The root clock gate is enabled by ``cfg_enable``,
+pipelines are clear, no request or result is outstanding, its macros are idle,
+``code_valid`` is 0 and no status pulse is on its way. Because the root clock
+gate closes on ``st_idle``, each status register must already hold its idle
+value then, so the flag waits for the inputs of those registers as well as
+their outputs. The register file counts a lane's ``bist_done`` only on its
+rise during a run. The root clock gate is enabled by ``cfg_enable``,
 ``!st_idle``, BIST and a pending read-back, and by ``scan_en`` on its test pin.
 
 ``lsm_regs`` is the register file in the core domain, and ``lsm_ahb_bridge``
