@@ -1352,15 +1352,30 @@ module lsm_tb;
     reg_expect(lane_reg(LANES - 1, NOM_GAIN), saved, 32'hFFFF_FFFF, "address phase withdrawn while hready was low");
     check_config("after the hready and idle tests");
 
-    // BIST from both resets again
+    // BIST from both resets again, then three runs in a row
     bist_checks();
+    bist_repeat();
+  endtask
+
+  // 10,240 to 10,280 cycles from the write in the core to the end, and irq
+  // up to 4 hclk cycles after it
+  task automatic wait_bist_irq(longint written, string what);
+    longint duration;
+    while (irq !== 1'b1 && cycle < written + 12000)
+      @(negedge clk);
+    duration = cycle - written;
+    note($sformatf("%s took %0d cycles from its start write in the core to irq", what, duration));
+    if (irq !== 1'b1)
+      error($sformatf("%s: no interrupt", what));
+    else if (duration < BIST_CYCLES || duration > BIST_CYCLES + 40 + IRQ_DELAY_CYCLES)
+      error($sformatf("%s took %0d cycles from its start write in the core to irq, expected %0d to %0d", what,
+                      duration, BIST_CYCLES, BIST_CYCLES + 40 + IRQ_DELAY_CYCLES));
   endtask
 
   // BIST refused with a lane enabled, then accepted with a read-back and a second start during it. Every
   // lane then decides the workload's first block as from reset, so BIST must have handed the memories back.
   task automatic bist_checks();
     longint written;
-    longint duration;
     longint seen;
     longint first;
     int blocks;
@@ -1391,17 +1406,7 @@ module lsm_tb;
     wait_until(written + 9500);
     reg_expect(REG_STATUS, 32'h900, 32'hF00 | STATUS_IDLE, "every lane still under test late in BIST");
 
-    // 10,240 to 10,280 cycles from the write in the core to the end, and irq
-    // up to 4 hclk cycles after it
-    while (irq !== 1'b1 && cycle < written + 12000)
-      @(negedge clk);
-    duration = cycle - written;
-    note($sformatf("BIST took %0d cycles from its start write in the core to irq", duration));
-    if (irq !== 1'b1)
-      error("no BIST interrupt");
-    else if (duration < BIST_CYCLES || duration > BIST_CYCLES + 40 + IRQ_DELAY_CYCLES)
-      error($sformatf("BIST took %0d cycles from its start write in the core to irq, expected %0d to %0d", duration,
-                      BIST_CYCLES, BIST_CYCLES + 40 + IRQ_DELAY_CYCLES));
+    wait_bist_irq(written, "BIST");
     reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
     reg_expect(REG_IRQ_STATUS, 32'h100, 32'hFFFF_FFFF, "IRQ_STATUS after BIST");
     wait_status(32'h800, 32'h0, 500, "read-back after BIST", seen);
@@ -1417,6 +1422,49 @@ module lsm_tb;
     for (int lane = 0; lane < LANES; lane++)
       feed(lane, 0, 1, first, RATED_PERIOD, EXPECT);
     wait_results(RATED_PERIOD + 8000);
+  endtask
+
+  // Three BIST runs in a row from one reset, with every lane disabled. Only status reads and the W1C come
+  // between them, because a read-back or an enable would wake the lanes and clear what a run left behind.
+  // Every lane then loads the last block of case bench_sweep (A8), whose spectra are that load block's own,
+  // over the patterns that BIST left.
+  task automatic bist_repeat();
+    longint written;
+    longint first;
+    int blocks;
+
+    start(200.0);
+    reg_write(REG_IRQ_ENABLE, 32'h100);
+
+    for (int run = 1; run <= 3; run++) begin
+      string what = $sformatf("BIST run %0d of 3", run);
+      logic [31:0] running = run == 1 ? 32'h100 : 32'h300;
+
+      spaced_write(REG_BIST_CTRL, 32'h1);
+      written = clk_edges_by(longint'(write_taken() * 1000.0));
+      reg_expect(REG_STATUS, running, 32'hF00, {what, ", started"});
+      wait_bist_irq(written, what);
+      reg_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, what);
+      reg_expect(REG_IRQ_STATUS, 32'h100, 32'hFFFF_FFFF, what);
+      reg_expect(REG_STATUS, 32'h200 | STATUS_IDLE, 32'hFFFF_FFFF, {what, ", ended"});
+
+      // Cleared as software would
+      spaced_write(REG_IRQ_STATUS, 32'h100);
+      expect_irq(write_taken(), 1'b0, {what, ", interrupt cleared"});
+      reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {what, ", interrupt cleared"});
+    end
+
+    // Load block after the last run
+    load_case("bench_sweep", STATUS_IDLE, blocks);
+    for (int lane = 0; lane < LANES; lane++)
+      repeat (blocks - 1)
+        void'(exp_q[lane].pop_front());
+    reg_write(REG_LANE_EN, STATUS_IDLE);
+    first = cycle + 64;
+    for (int lane = 0; lane < LANES; lane++)
+      feed(lane, blocks - 1, 1, first, RATED_PERIOD, EXPECT);
+    wait_results(RATED_PERIOD + 8000);
+    check_spectra(STATUS_IDLE, 7, 0, 85, 0);
   endtask
 
   // Fabric reset of exactly 100 ns, then a read in the first hclk cycle
