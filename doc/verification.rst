@@ -167,9 +167,16 @@ Runs
        lane idle 9,500 cycles after the start write, 10,240 to 10,291 cycles
        from the start write in the core to ``irq``, a pass, the read-back released, and
        every lane deciding the workload's first block as from reset, none of
-       these load blocks alarming at ``ALARM_LEVEL`` 0x7FFF.
-     - AHB-Lite register port, register map, memory BIST, release 2.3 alarm
-       rule
+       these load blocks alarming at ``ALARM_LEVEL`` 0x7FFF. After both resets
+       once more, three BIST runs in a row with every lane disabled and only
+       status reads and the W1C of ``IRQ_STATUS[8]`` between them. Each run
+       must show ``STATUS[8]`` at the first read after its start, meet the
+       same time window, pass, and drop ``irq`` when its bit is cleared. Every
+       lane then loads the last block of case ``bench_sweep`` (A8) without an
+       alarm, and bins 0 to 510 in steps of 85 are read back against that
+       block's spectra.
+     - AHB-Lite register port, register map, memory BIST (one run and three
+       in a row after reset), release 2.3 alarm rule
    * - ``resets``
      - Both resets at 100 ns from power-up. A 100 ns fabric reset during
        traffic with a read in its first ``hclk`` cycle after, the lane still
@@ -227,6 +234,13 @@ Runs
        update and alarm at ``ALARM_LEVEL`` 0x7FFF. Three read-back bins a
        lane.
      - release 2.3 alarm rule
+
+The three BIST runs in a row belong to ``regs`` rather than to a run of
+their own, because sign-off allows twelve runs and ``regs`` already holds
+the BIST checks. Nothing may wake a lane between the runs, since a read-back
+or an enable restarts its clock and clears whatever state the last run left
+in it. The runs therefore follow a reset of their own rather than the first
+run, whose read-back would do that.
 
 Timing windows
 --------------
@@ -334,7 +348,8 @@ enable).
    * - BIST (``regs``)
      - interface, section Memory BIST
      - 10,240 to 10,280 cycles from the ``clk`` edge that takes the start
-       write to the end, plus up to 11 cycles (4 ``hclk`` cycles) to ``irq``.
+       write to the end, plus up to 11 cycles (4 ``hclk`` cycles) to ``irq``,
+       in the first run after a reset and in each of three runs in a row.
        No lane idle 9,500 cycles after the start, inside the run. A read-back
        held during BIST ends within 500 cycles after it. BIST started right
        after a disable (``enable``) ends within 2,450 + 10,280 cycles, the
@@ -1340,6 +1355,15 @@ wait for the latency limit before they start. BIST took 10,261 cycles from
 the start write in the core to ``irq``. The start write begins 6 ``hclk``
 cycles after the last transfer, so the bench knows the ``clk`` edge that
 takes it.
+
+With the three BIST runs in a row added to ``regs`` (run ``bench36``,
+``signoff run signoff/lsm.toml --only design,bench -j 4``) all twelve runs
+pass. ``regs`` simulates 748 us instead of 374 us and took 0.94 s, and the
+twelve runs took 9.5 s together, against 8.8 s for the same command on the
+same machine just before the change (run ``bench36-base``). The other runs
+gave the same transfers, decisions and figures. The three runs took 10,261
+to 10,263 cycles from the start write in the core to ``irq``, and ``regs``
+passes in the four-state simulator too.
 
 The goal of 64/7 = 9.142857 MS/s is met at the 7.692 ns period with 512
 samples in 7,280 cycles. The margin run feeds one sample every 12 cycles,
