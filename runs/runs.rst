@@ -873,6 +873,18 @@ paths and the reasons.
      - n/a
      - n/a
      - n/a
+   * - bench36, bench36-bad
+     - c64da54
+     - 4
+     - three BIST runs in a row in ``regs``: sign-off's design and bench
+       groups, twelve runs pass in 9.5 s. On the RTL of aef0a69 ``regs``
+       fails with 45 errors (second run 33 cycles, third 10,068)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -962,5 +974,7 @@ Records
   by unit, with the reports ``power-breakdown-r24.txt``,
   ``power-breakdown-base30.txt``, ``power-breakdown-glitch-r24.txt`` and
   ``power-breakdown-slack-r24.txt``.
+- BIST runs in a row: the ``regs`` run's three BIST runs from one reset,
+  failing on the RTL before the mend of BIST's done and passing after it.
 - ``signoff.csv``: the figures of run make-signoff-base30 (the base of
   release 3.0), which later whole runs are compared with.
