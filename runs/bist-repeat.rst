@@ -29,12 +29,12 @@ checks.
 On the RTL before the mend
 --------------------------
 
-We took the RTL of commit aef0a69 with the bench and cases of commit 95ac004
+We took the RTL of commit aef0a69 with the bench and cases of commit 7c55876
 into the build folder and ran sign-off's bench on it (run ``bench36-bad``)::
 
    git archive aef0a69 | tar -x -C build/bad
    rm -r build/bad/tb build/bad/tests
-   git archive 95ac004 tb tests | tar -x -C build/bad
+   git archive 7c55876 tb tests | tar -x -C build/bad
    cd build/bad && signoff run signoff/lsm.toml --only design,bench -j 4 --out ../signoff/bench-bad
 
 ``regs`` fails with 45 errors, and the other eleven runs pass. The first run

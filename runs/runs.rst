@@ -874,7 +874,7 @@ paths and the reasons.
      - n/a
      - n/a
    * - bench36, bench36-bad
-     - c64da54
+     - 0928c45
      - 4
      - three BIST runs in a row in ``regs``: sign-off's design and bench
        groups, twelve runs pass in 9.5 s. On the RTL of aef0a69 ``regs``
