@@ -885,6 +885,64 @@ paths and the reasons.
      - n/a
      - n/a
      - n/a
+   * - base30-3
+     - c9e0060
+     - 4
+     - the base of release 3.0 laid out whole again from the RTL with the
+       BIST mend, release 2.2's flow unchanged, to the ECO round
+     - +0.092
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 2.746
+   * - early36
+     - 1d4acc5
+     - 4
+     - make early on base30-3's placed layout: lock, constrained,
+       exceptions and sdc pass (SIGNOFF PARTIAL), 106 s at four threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - layout36
+     - 878ecce
+     - 4
+     - sign-off's layout groups on base30-3, frozen among them: 13 pass,
+       15 minutes at eight threads; equivalence of both netlists (equiv36)
+     - +0.186
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 2.746
+   * - reset-lane3
+     - 6f53a4e
+     - 4
+     - the reset check with the design's lane count on the RTL and on
+       base30-3's final netlist passes; it fails on bit 0 of lane 3's
+       ``code_atten`` made unknown, which the two-lane check passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - make-signoff-base30-3
+     - 99c4722
+     - 4
+     - make signoff SIGNOFF_ARGS=--record on base30-3 beside the lock, 36
+       minutes: SIGNOFF PASS with 31 groups (lock, frozen and rebuilt among
+       them), every own check passing; power 156.23 / 83.77 / 44.98 /
+       7.49 mW (power-l4-base30-3); the record of later whole runs
+     - +0.186
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the
@@ -976,5 +1034,10 @@ Records
   ``power-breakdown-slack-r24.txt``.
 - BIST runs in a row: the ``regs`` run's three BIST runs from one reset,
   failing on the RTL before the mend of BIST's done and passing after it.
-- ``signoff.csv``: the figures of run make-signoff-base30 (the base of
-  release 3.0), which later whole runs are compared with.
+- Base of release 3.0 with the BIST mend (``base30-3.rst``): the layout of
+  the mended RTL, its sign-off and its figures against base30-2. Excerpts
+  ``signoff-base30-3.txt`` (the sign-off step of make-signoff-base30-3),
+  ``make-signoff-base30-3.txt`` and ``power-l4-base30-3.txt``, with
+  ``bist-repeat.rst`` for the bench's BIST runs in a row.
+- ``signoff.csv``: the figures of run make-signoff-base30-3 (the base of
+  release 3.0 with the BIST mend), which later whole runs are compared with.
