@@ -31,7 +31,9 @@ make-signoff-base30-3, 36 minutes) read ``SIGNOFF PASS`` with 31 groups,
 ``frozen`` and ``rebuilt`` among them, and every own check passed
 (``make-signoff-base30-3.txt``, ``signoff-base30-3.txt``,
 ``power-l4-base30-3.txt``). The record in ``signoff.csv`` now holds this
-run's figures.
+run's figures. The GDS has sha256 c49b3bc0cb15..., the same in the
+development build and in CI's dry run on a clean clone (run ci-36, 16 of 16
+steps in 2,047 s).
 
 ==============================  ==================  ==================
 Figure                          base30-2            base30-3

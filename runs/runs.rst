@@ -943,6 +943,18 @@ paths and the reasons.
      - 0
      - 0
      - 2.746
+   * - ci-36
+     - f7d2d06
+     - 4
+     - CI's script in a clean clone, empty home, no lock beside it, with the
+       early sign-off run after the flow and the reset check of every lane:
+       16 of 16 steps pass in 2,047 s (early run 120 s)
+     - +0.186
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 2.746
 
 "Overflow" is the congestion estimate of a global route after placement, at
 a layer adjustment of 0.3, up to place-l2-final, and the overflow of the

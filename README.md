@@ -21,9 +21,12 @@ longer writes a stale sample as the first of a block after an enable, and
 Main holds the base of release 3.0, an all-layer revision whose job is power.
 The base is a whole new layout of the RTL at interface version 3 (`ID`
 0x4C534D03), which keeps both fixes, built with release 2.2's flow on
-release 2.4's outline, pins and taps. It is a run, not a release: the power
-changes come next, after the breakdown of where the power goes and the plan
-([doc/power-plan.rst](doc/power-plan.rst)).
+release 2.4's outline, pins and taps. Its RTL also mends memory BIST: on
+every release up to 2.4 each BIST after the first since a core reset is
+reported finished at once, with the first run's result, while the macros are
+still under test (interface, section Memory BIST). It is a run, not a release:
+the power changes come next, after the breakdown of where the power goes and
+the plan ([doc/power-plan.rst](doc/power-plan.rst)).
 
 ![Routed layout of the base of release 3.0](doc/layout-base30.png)
 
@@ -37,36 +40,37 @@ lanes 2 and 3 east of the 420 um centre, the base of release 3.0 first.
 Release 2.4's figures come from run make-signoff-r24, `make signoff` with
 `--record` in a clean clone of 85b449d (design files of commit 115cd24),
 which read `SIGNOFF PASS` with 31 groups and every own check passing
-(`runs/make-signoff-r24.txt`). The base's come from run make-signoff-base30,
-`make signoff` with `--record` at commit 226b272 beside the lock (design files
-of e447faa), which read `SIGNOFF PASS` with 31 groups, `frozen` and `rebuilt`
-against release 2.4 among them, and every own check passing
-(`runs/make-signoff-base30.txt`, `runs/signoff-base30.txt`,
-`runs/base30.rst`), unless a row names another run.
+(`runs/make-signoff-r24.txt`). The base's come from run
+make-signoff-base30-3, `make signoff` with `--record` at commit 99c4722
+beside the lock (design files of c9e0060, layout base30-3), which read
+`SIGNOFF PASS` with 31 groups, `frozen` and `rebuilt` against release 2.4
+among them, and every own check passing, equivalence included
+(`runs/make-signoff-base30-3.txt`, `runs/signoff-base30-3.txt`,
+`runs/power-l4-base30-3.txt`, `runs/base30-3.rst`).
 
 | Target | Limit | Release 2.4 | Base of release 3.0 |
 |---|---|---|---|
 | Lanes | 4, or 2 if synthesis runs large | 4 | 4 |
-| Cells | 110,000 planned, at most 220,000 | 137,901 synthesized, 166,526 placed (3,615 spares) | 137,724 synthesized, 167,530 placed (3,796 spares, a diode in each group) |
+| Cells | 110,000 planned, at most 220,000 | 137,901 synthesized, 166,526 placed (3,615 spares) | 138,271 synthesized, 167,721 placed (3,844 spares, a diode in each group) |
 | Outline | 5:1, 62% after tree and repair, die at most 8,308,100 um2 | 6,445.44 x 1,288.98 um (8,308,043 um2), 62.8% | the same, 62.8%; pins and outline held to release 2.4's by `frozen` |
 | Throughput per lane | at least 64/7 MS/s | 9.1432 MS/s | 9.1432 MS/s |
 | Latency, last sample to code | at most 7,000 cycles | 5,837 cycles, all four lanes closing together | 5,837 cycles |
 | Margin resolution | 0.1 dB over the rated range | 0.030 dB worst at every gain code (make accuracy-full) | the same RTL numerics |
-| Setup, `func` | met at every corner | +0.349 ns (slow) | +0.432 ns (slow) |
-| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | +0.111 ns (fast) |
-| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow) | 21.7% slew, 34.8% load (flow) |
+| Setup, `func` | met at every corner | +0.349 ns (slow) | +0.186 ns (slow) |
+| Hold, `func` and `shift` | met at every corner | +0.105 ns (fast) | +0.107 ns (fast) |
+| Electrical margin | 10% inside slew and load limits | 20.7% slew, 28.1% load (flow) | 20.2% slew, 32.3% load (flow) |
 | DRC, LVS, antennas | clean | clean, router 0 violations | clean, router 0 violations |
-| Static drop | within the block's share (integration notes, Static drop) | 0.617% | 0.610% |
-| Full-load power | none (release 3.0: 10% below release 2.4) | 156.41 mW | 155.18 mW |
-| Two-lane power (lanes 0 and 3) | none (release 3.0: 10% below release 2.4) | 84.59 mW (run power-breakdown-r24) | 83.17 mW (run power-l4-base30b) |
-| Idle cell power | at most 15% of full-load cell power | 6.62% | 6.53% |
-| One-lane power | at most 35% of full load | 45.87 mW, 29.32% | 45.06 mW, 29.03% |
-| Equivalence to the RTL | proved | both netlists in full | both netlists in full (run equiv-base30) |
+| Static drop | within the block's share (integration notes, Static drop) | 0.617% | 0.629% |
+| Full-load power | none (release 3.0: 10% below release 2.4) | 156.41 mW | 156.23 mW |
+| Two-lane power (lanes 0 and 3) | none (release 3.0: 10% below release 2.4) | 84.59 mW (run power-breakdown-r24) | 83.77 mW |
+| Idle cell power | at most 15% of full-load cell power | 6.62% | 6.71% |
+| One-lane power | at most 35% of full load | 45.87 mW, 29.32% | 44.98 mW, 28.79% |
+| Equivalence to the RTL | proved | both netlists in full | both netlists in full |
 
 The power budgets are judged on our own basis (`make power`), which counts
 every macro access at its Liberty energy. The specification (section Power)
 and the run record "Power on one basis" explain the difference from
-sign-off's figure (145.20 mW for release 2.4, 143.92 mW for the base).
+sign-off's figure (145.20 mW for release 2.4, 145.04 mW for the base).
 
 Half of the power is clock: at full load on release 2.4 the clock gates,
 buffers and wires draw 29.66 mW and the register clock pins 50.42 mW, while
@@ -88,6 +92,15 @@ record:
 - Release 3.0's power aim (10% below release 2.4 at full load, two lanes
   and one lane) is not reached yet: the base only lays the ground, and the
   changes follow the plan.
+- The new layout of the base (base30-3) synthesizes to 571 cells more than
+  base30-2, of which 4 are new registers, and its idle power is 0.27 mW
+  higher; neither is traced to a unit (`runs/base30-3.rst`).
+- Releases up to 2.4 report every BIST after the first since a core reset as
+  finished at once; software on them must reset the core before each further
+  BIST (interface, section Memory BIST).
+- The bench may not reach inside the design, so no macro fault is injected,
+  and a stale `BIST_RESULT` with fail bits set is not shown by any test
+  (`runs/bist-repeat.rst`).
 - The plan's savings are estimates from release 2.4's breakdown with assumed
   factors; the design review asks for them per register on the base, with
   the new gates' own power. Why S_xx and FFT registers change outside their
@@ -142,6 +155,9 @@ record:
 - With four lanes, the checks of unmapped lanes act only in a two-lane build
   (verification plan).
 - Releases 2.1 and 2.0 were not rebuilt in this session (`runs/releases.rst`).
+- The stages of the metal-only fixes of releases 2.3 and 2.4 stay in
+  `eco/release-2.4/` as they were; they run at commit d27f359, and neither
+  make nor CI reads them there.
 
 ## Building and testing
 
@@ -151,10 +167,12 @@ from a clean checkout and judges it: release 2.4 from its commit (`make r24`),
 the whole layout of this RTL to the final files (`make final`), the hand-off
 views, the whole sign-off (`signoff run signoff/lsm.toml`) and the project's
 own checks. CI (`.ci/run`) runs the test command, the sign-off groups that
-need only sources, release 2.4's rebuild, the flow to the GDS with the layout
-groups, equivalence and the own checks. Its dry run in a clean clone of
-b905ee7, with an empty home and no lock beside it, passed all 15 steps in 27
-minutes (run ci-30c). `build/` holds every product and is never committed.
+need only sources, release 2.4's rebuild, the flow to the GDS, the early
+sign-off run on the placed layout (`make early`), the layout groups,
+equivalence and the own checks, among them the four-state reset check on the
+RTL and on the final netlist with every lane watched. Its dry run in a
+clean clone of f7d2d06, with an empty home and no lock beside it, passed all
+16 steps in 34 minutes (run ci-36). `build/` holds every product and is never committed.
 
 Release 2.4 is rebuilt by `make r24`, which takes commit d27f359 from the
 history into `build/r24/`, builds there release 2.2, release 2.3 and the fix
@@ -176,6 +194,6 @@ with their versions and steps. Open tools draw the pictures and merge the GDS.
 
 - [doc/spec.rst](doc/spec.rst), [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst): specification, interface, integration notes.
 - [doc/design_review.rst](doc/design_review.rst), [doc/verification.rst](doc/verification.rst): review findings and the test plan.
-- [runs/base30.rst](runs/base30.rst), [runs/release-2.4.rst](runs/release-2.4.rst), [runs/releases.rst](runs/releases.rst), [runs/runs.rst](runs/runs.rst): the base of release 3.0, the latest release, every release, the runs.
+- [runs/base30-3.rst](runs/base30-3.rst), [runs/base30.rst](runs/base30.rst), [runs/release-2.4.rst](runs/release-2.4.rst), [runs/releases.rst](runs/releases.rst), [runs/runs.rst](runs/runs.rst): the base of release 3.0 with the BIST mend and before it, the latest release, every release, the runs.
 - [doc/power-plan.rst](doc/power-plan.rst), [runs/power-breakdown.rst](runs/power-breakdown.rst): where the power goes and the plan of release 3.0.
 - [handoff/](handoff/): the committed hand-off views of release 2.4.
